@@ -1,0 +1,36 @@
+# Pole partition hce_pole: the specification's limits.
+# Source: the statement of work, requirements 2, 5, 6 and 7.
+kind = "block"
+kit = "asap7"
+
+# Requirement 2 estimates 25,000 cells per partition. The ceiling is twice
+# that estimate, since synthesis settings alone move the count by half.
+cells = 50000
+
+[limits]
+# Requirement 7: at most 3% static drop per rail at 1.25 times the larger
+# of the shot-stream and capture power. Static drop is linear in current,
+# so at the workload's own power the bound is 3 / 1.25 = 2.4%.
+ir_drop_pct = 2.4
+
+[routing]
+# Requirement 6: partitions route on M1 to M6.
+top_layer = "M6"
+
+[power]
+# Requirement 7: 1.5 mW per SRAM at 1 GHz.
+macro_mw.fakeram7_128x64 = 1.5
+
+# Requirement 5 and 7: clocks, periods and uncertainty, by mode.
+# Modes: func, shift (scan shift, 100 MHz), capture (launch-on-capture at
+# 1 GHz), bist (memory BIST at 1 GHz). The first entry that matches binds.
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]

@@ -1,0 +1,106 @@
+# Engine top hce_top: the specification's limits.
+# Source: the statement of work, requirements 1 to 7.
+kind = "block"
+kit = "asap7"
+
+# Requirement 2 estimates 14,000 cells at the top. The ceiling is twice
+# that estimate, since synthesis settings alone move the count by half.
+cells = 28000
+
+[limits]
+# Requirement 7: at most 3% static drop per rail at 1.25 times the larger
+# of the shot-stream and capture power. Static drop is linear in current,
+# so at the workload's own power the bound is 3 / 1.25 = 2.4%.
+ir_drop_pct = 2.4
+
+[routing]
+# Requirement 6: the top routes on M1 to M7; M8 and M9 carry power.
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# Requirement 7: 1.5 mW per SRAM at 1 GHz.
+macro_mw.fakeram7_128x64 = 1.5
+
+# Requirement 5 and 7: clocks, periods and uncertainty, by mode.
+# Modes: func, shift (scan shift, 100 MHz), capture (launch-on-capture at
+# 1 GHz), bist (memory BIST at 1 GHz). The first entry that matches binds.
+# aclk is clk divided by two (2.0 ns); in shift it runs at the shift rate.
+[[timing.clock]]
+name = ["aclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.clock]]
+name = ["aclk"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["tck"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Requirement 7: port budgets. Drivers and loads are those of the
+# neighbouring blocks of the data-path ASIC: a mid-size buffer and 5 fF.
+[[timing.port]]
+name = ["shot_in_*", "shot_out_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo", "trst_n"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Every other port and mode: 40% of the port's clock period in, 50% out,
+# the shot interface's share of the core clock.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Throughput (requirements 1 to 3), from the top bench's FIGURE lines.
+# Non-overlapping shots: one per 16/lanes cycles, within 2%.
+[[goal]]
+figure = "sparse_rate_vs_lanes"
+value = "bench_sparse_cycles_per_shot * bench_lanes / 16.0"
+max = 1.02
+
+# Dense patterns, each shot overlapping the previous one, run at the
+# loop's rate: one shot per 24 cycles at most.
+[[goal]]
+figure = "bench_dense_cycles_per_shot"
+max = 24.0
+
+# Requirement 4: one instance's memory BIST in under 50,000 cycles.
+[[goal]]
+figure = "bench_bist_cycles"
+max = 49999.0

@@ -1,0 +1,482 @@
+=====================================================
+Six-pole heating correction engine: specification
+=====================================================
+
+The engine ``hce_top`` corrects the dose of each shot of a variable-shaped-beam
+mask writer for resist heating. Heating is modelled as a sum of six exponential
+decays (poles), each with its own Gaussian spread. Each pole keeps a heat map of
+the current subfield in a pole partition ``hce_pole``. The top holds the shot
+queues, the pole sum, the dose corrector, the register interface and the test
+logic. This document is the reference for the RTL, the reference model in
+``model/`` and the testbench in ``tb/``. Every figure that verification needs
+is given here once.
+
+The implementation parameter ``LANES`` is 4. Figures that depend on it are
+given for 4 and named so that the other accepted values (8, or 2 with a
+four-lane deposit) can be derived.
+
+Shot word
+=========
+
+Shots enter on ``shot_in_*`` and leave on ``shot_out_*`` as 96-bit words.
+
+=========  =====  ==================================================
+Bits       Name   Meaning
+=========  =====  ==================================================
+[5:0]      fx     sub-cell column offset, 1/64 cell
+[11:6]     cx     cell column, 0 to 63
+[17:12]    fy     sub-cell row offset, 1/64 cell
+[23:18]    cy     cell row, 0 to 63
+[31:24]    w      shape width, passed through
+[39:32]    h      shape height, passed through
+[55:40]    dose   requested dose, unsigned; corrected dose on output
+[71:56]    t      exposure time, time units, unsigned modulo 2^16
+[72]       start  subfield start
+[95:73]    tag    passed through
+=========  =====  ==================================================
+
+The output word equals the input word except bits [55:40], which hold the
+corrected dose. Shots leave in arrival order.
+
+Within a subfield, t must not decrease from shot to shot, and a subfield must
+not last more than 65,535 time units. Outside these rules the correction is
+still computed and bounded, but it is not meaningful.
+
+Heat map and memory
+===================
+
+Grid and window
+---------------
+
+Each pole keeps a 64 x 64 grid of cells. A cell state is a 12-bit unsigned
+heat value (0 to 4095). The window of a shot is the 4 x 4 block of rows
+``cy-1`` to ``cy+2`` and columns ``cx-1`` to ``cx+2``. Window row ``i`` and
+column ``j`` (0 to 3) are grid row ``cy-1+i`` and column ``cx-1+j``. Window
+cells outside the grid are neither read nor written, and count as state 0 in
+the interpolation. The central cells are those with ``i`` and ``j`` in {1, 2}.
+
+Memory word and banks
+---------------------
+
+A memory word holds four cells and their common last-update time:
+
+=========  ======================================
+Bits       Content
+=========  ======================================
+[11:0]     cell 0 (column 4w)
+[23:12]    cell 1 (column 4w+1)
+[35:24]    cell 2 (column 4w+2)
+[47:36]    cell 3 (column 4w+3)
+[63:48]    time of last update
+=========  ======================================
+
+Word ``w`` (0 to 15) of row ``r`` holds columns ``4w`` to ``4w+3``. Each
+partition has eight single-port macros ``fakeram7_128x64``. Bank
+``b = 2*(r mod 4) + (w mod 2)`` holds the word at address
+``a = 8*(r div 4) + (w div 2)``. A window touches every row bank at most once,
+and in each row one word (``cx mod 4 = 1``) or two adjacent words, one even and
+one odd. A shot therefore reads at most one word from each bank, and writes the
+same words back.
+
+Arithmetic
+==========
+
+All operations are on unsigned integers unless stated. ``rnd(v, n)`` is
+``(v + 2^(n-1)) >> n``. ``sat(v, m)`` is ``min(v, m)``.
+
+Decay
+-----
+
+Each pole has a decay table ``E[0..63]`` of 13-bit entries (4096 is 1.0) and a
+shift ``k`` (0 to 15). Entry 0 is fixed at 4096 and cannot be written. For
+each word touched by a shot of time ``t``:
+
+1. ``e = (t - time) mod 2^16``.
+2. ``n = e >> k``. If ``n >= 63``, the index is 63 and the new time is ``t``.
+   Otherwise the index is ``n`` and the new time is ``(time + (n << k)) mod 2^16``.
+3. Each of the four cells becomes ``sat(rnd(cell * E[index], 12), 4095)``.
+
+The new time advances only by the time that the table lookup accounted for, so
+the remainder carries to the next touch and quantisation does not compound
+with the number of touches. A touch with ``n = 0`` leaves the word unchanged.
+
+Interpolation
+-------------
+
+With decayed central cells ``c11``, ``c12`` (row ``cy``) and ``c21``,
+``c22`` (row ``cy+1``):
+
+1. ``h0 = c11*(64-fx) + c12*fx``
+2. ``h1 = c21*(64-fx) + c22*fx``
+3. ``heat = rnd(h0*(64-fy) + h1*fy, 12)``, 12 bits.
+
+Sum and corrector
+-----------------
+
+The top adds the six heats: ``s`` = sum of heat over the poles, 15 bits.
+
+The corrector has 16 segments ``m``, each with breakpoint ``bp[m]`` (15 bits),
+slope ``sl[m]`` (16 bits, two's complement) and offset ``of[m]`` (16 bits).
+The segment is the highest ``m`` with ``bp[m] <= s``, or 0 if there is none.
+With ``d = s - bp[m]`` as a signed value:
+
+1. ``f = of[m] + ((sl[m] * d) >>> 12)``, where ``>>>`` is an arithmetic shift
+   (rounding towards minus infinity).
+2. ``factor = min(max(f, 0), 65535)``. 32768 is 1.0.
+3. ``dose_c = sat(rnd(dose * factor, 15), 65535)``.
+
+Deposit
+-------
+
+Each pole has a Gaussian table ``G[p][j]`` for 16 phases ``p`` and 4 taps
+``j``, 12 bits each (4096 is 1.0; unit amplitude), and an amplitude ``a`` of
+16 bits (65536 is 1.0). With ``px = fx >> 2`` and ``py = fy >> 2``:
+
+1. ``ay[i] = rnd(a * G[py][i], 12)``, 16 bits, for each window row ``i``.
+2. ``wt[i][j] = rnd(ay[i] * G[px][j], 12)``, 16 bits.
+3. ``inc[i][j] = rnd(dose_c * wt[i][j], 16)``.
+4. Each window cell inside the grid becomes ``sat(decayed + inc[i][j], 4095)``.
+
+The amplitude is applied once. The weights do not depend on the dose and are
+formed before the dose returns.
+
+Subfield start
+--------------
+
+A shot with ``start`` set waits until every shot ahead of it has written back.
+Every word of all six partitions is then set to state 0 and time ``t`` of the
+starting shot, in 128 cycles with all banks in parallel. The shot is then
+processed as any other; its heat is therefore 0. After reset the engine runs
+the same clear with time 0 before it accepts the first shot, so the memory
+never holds unknown state in use.
+
+Schedule and latency
+====================
+
+Slots
+-----
+
+A slot is ``S = 16/LANES`` cycles (4). The scheduler issues a shot only in the
+first cycle of a slot (slot phase 0), also after a stall. All six partitions
+receive the same issue. The partition reads all words of the shot in one cycle
+and writes them back in one cycle ``D`` cycles later. Between the two, it
+processes one window row per cycle in the order 1, 2, 0, 3.
+
+Stage table
+-----------
+
+Edge numbers count clock edges from the edge at which the top's issue
+register drives the partition's ``iss_*`` ports (edge 0). ``R`` is the read
+edge.
+
+====  ======  =============================================================
+Edge  From R  Stage
+====  ======  =============================================================
+1             partition input wrapper captures the issue
+2             bank addresses, enables and window masks registered
+3     R       macros read all touched words
+4     R+1     read data registered
+5     R+2     row 1: elapsed time, index and table entry registered
+6     R+3     row 1: decay multiply, first stage
+7     R+4     row 1 decayed; row 2 one edge behind
+8     R+5     h0 from row 1
+9     R+6     h1 from row 2
+10    R+7     heat registered
+11    R+8     heat output wrapper: ``heat_valid``, ``heat_value`` at the port
+12    R+9     top: six-input sum registered
+13    R+10    top: corrector segment compare
+14    R+11    top: segment selected, ``d`` registered
+15    R+12    top: slope multiply, first stage
+16    R+13    top: factor registered
+17    R+14    top: dose multiply, first stage
+18    R+15    top: corrected dose register drives ``dose_valid``, ``dose_value``
+19    R+16    partition dose input wrapper
+20    R+17    row 1: deposit multiply, first stage
+21    R+18    row 1: increment registered
+22    R+19    row 1 deposited; rows 2, 0, 3 at edges 23, 24, 25
+26    R+23    macros write all touched words
+====  ======  =============================================================
+
+The loop ``D`` from read to write is 23 cycles, within the 24 that the
+requirements allow, and is not a multiple of ``S``. Reads fall on slot phase 3
+and writes on slot phase 2 (counting phases from the issue edge), so no macro
+is read and written in one cycle.
+
+The stage budget against the plan: read data 1, decay index and table 1, decay
+multiply 2, interpolation 3 (one more than planned, since row 2 is decayed one
+edge after row 1), heat wrapper 1, sum 1, corrector and dose product 6 (two
+more than planned, for two-stage multipliers at 1.0 GHz in the slow corner),
+dose broadcast 1, deposit 3, serialisation 3, write 1.
+
+Overlap
+-------
+
+A shot in flight is one issued less than 24 cycles (``D + 1``) ago. A new shot
+overlaps a shot in flight when their windows share a memory word: grid rows
+within 3 of each other, and word ranges ``[max(cx-1,0) >> 2, min(cx+2,63) >> 2]``
+that intersect. The check compares the head of the input queue with every
+entry of the in-flight table in one cycle. An overlapping shot issues on the
+first slot whose read edge follows the earlier shot's write, 24 cycles after
+it. The in-flight table has ``ceil((I + D + 1)/S) = 7`` entries, where ``I = 3``
+is the issue-to-read latency.
+
+Windows that share a word but no cell (``cx`` 4 apart in one row, for example)
+also wait, although requirement 1 gives such a shot four cycles. This is an
+open item of the design: see the design review table.
+
+Throughput
+----------
+
+Non-overlapping shots issue one per slot: 4 cycles per shot. A stream of shots
+each overlapping the previous one runs at one shot per 24 cycles.
+
+Output and credits
+------------------
+
+The top keeps each shot's 96 bits in its in-flight entry and moves the shot,
+with its corrected dose, into the 16-entry output queue at edge 18. A shot
+issues only if the output queue will have room for it then, so
+``shot_out_ready`` low never stalls the fixed-latency pipeline.
+
+Partition ports
+===============
+
+Every functional port bit of ``hce_pole`` passes through a one-flop wrapper
+cell. Test ports do not.
+
+==============  =====  =====  ================================================
+Port            Dir    Bits   Meaning
+==============  =====  =====  ================================================
+clk             in     1      core clock
+rst_n           in     1      synchronous reset, active low (wrapped)
+iss_valid       in     1      issue a shot
+iss_clear       in     1      start the 128-cycle clear, to time ``iss_t``
+iss_x           in     12     shot x (``cx``, ``fx``)
+iss_y           in     12     shot y (``cy``, ``fy``)
+iss_t           in     16     shot time
+dose_valid      in     1      corrected dose present (edge 18)
+dose_value      in     16     corrected dose
+heat_valid      out    1      heat present (edge 11)
+heat_value      out    12     heat of the pole
+cfg_we          in     1      configuration write
+cfg_addr        in     8      configuration word address
+cfg_wdata       in     16     configuration write data
+cfg_rdata       out    16     read data, two edges after ``cfg_addr``
+bist_en         in     1      collars drive the macros
+bist_we         in     1      BIST write
+bist_re         in     1      BIST read and compare
+bist_clr        in     1      clear the fail flags
+bist_addr       in     7      BIST word address
+bist_bg         in     3      data background
+bist_inv        in     1      invert the background
+bist_fail       out    8      sticky fail flag of each macro
+scan_en         in     1      scan enable (test)
+test_mode       in     1      test mode (test)
+wrap_hold       in     1      input wrapper cells hold in test mode (test)
+scan_in         in     8      scan chain inputs (test)
+scan_out        out    8      scan chain outputs (test)
+==============  =====  =====  ================================================
+
+``iss_valid`` and ``iss_clear`` are never high together. After ``iss_clear``
+no issue arrives for 128 + 4 cycles. ``dose_valid`` is high exactly at edge 18
+of each issued shot; the partition takes the dose at that edge from its
+pipeline's own count, and ``dose_valid`` is checked against it by an
+assertion.
+
+Per-pole configuration space
+----------------------------
+
+=============  =====  ========================================================
+Word address   Bits   Content
+=============  =====  ========================================================
+0x00           13     decay entry 0: reads 4096, writes ignored
+0x01 to 0x3F   13     decay entries 1 to 63
+0x40 to 0x7F   12     Gaussian table, ``G[p][j]`` at ``0x40 + 4p + j``
+0x80           16     amplitude ``a``
+0x81           4      decay shift ``k``
+=============  =====  ========================================================
+
+Other addresses read 0 and ignore writes. Unused high bits read 0. A write
+takes effect two edges after it is presented. A shot in the pipeline while a
+table changes uses either the old or the new entry; software writes tables
+while the engine is idle.
+
+Top ports
+=========
+
+=================  =====  =====  =============================================
+Port               Dir    Bits   Meaning
+=================  =====  =====  =============================================
+clk                in     1      core clock, 1.0 GHz
+aclk               in     1      AXI clock, ``clk`` divided by 2, rising edges aligned
+rst_n              in     1      reset, synchronous to ``clk``, active low
+shot_in_valid      in     1      input shot valid
+shot_in_ready      out    1      input shot accepted when both are high
+shot_in_data       in     96     input shot
+shot_out_valid     out    1      output shot valid
+shot_out_ready     in     1      output shot accepted when both are high
+shot_out_data      out    96     output shot
+s_axi_awvalid      in     1      AXI4-Lite write address channel
+s_axi_awready      out    1
+s_axi_awaddr       in     16
+s_axi_wvalid       in     1      write data channel
+s_axi_wready       out    1
+s_axi_wdata        in     32
+s_axi_wstrb        in     4
+s_axi_bvalid       out    1      write response channel
+s_axi_bready       in     1
+s_axi_bresp        out    2
+s_axi_arvalid      in     1      read address channel
+s_axi_arready      out    1
+s_axi_araddr       in     16
+s_axi_rvalid       out    1      read data channel
+s_axi_rready       in     1
+s_axi_rdata        out    32
+s_axi_rresp        out    2
+tck                in     1      TAP clock, 50 MHz, asynchronous
+tms                in     1
+tdi                in     1
+tdo                out    1
+trst_n             in     1      TAP reset, asynchronous, active low
+scan_in            in     16     [7:0] top chains, [15:8] partition chains
+scan_out           out    16     [7:0] top chains, [15:8] selected partition
+=================  =====  =====  =============================================
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` and ``aclk`` logic. It is synchronous to ``clk``.
+Inside the engine it is registered and stretched to at least three ``clk``
+cycles, so that an ``aclk`` edge always samples it, however short the pulse.
+From the first cycle of reset until both domains have left reset and the
+initial clear has ended, ``shot_in_ready``, ``shot_out_valid``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low. A reset drops every shot in the queues and in
+flight, and every AXI transaction in progress. Tables and corrector registers
+keep their contents through ``rst_n``; their values after power-up are
+undefined until written.
+
+``trst_n`` resets the TAP alone, to Test-Logic-Reset with IDCODE selected and
+every test control inactive. ``rst_n`` does not reset the TAP, since the tester
+drives ``rst_n`` as data in capture. The ASIC must assert ``trst_n`` at
+power-up.
+
+AXI4-Lite registers
+===================
+
+The slave runs on ``aclk``. It takes one transaction at a time. A write needs
+both the address and the data channel; the two may arrive in either order.
+Byte addresses, 32-bit registers:
+
+================  ====  ======================================================
+Address           Type  Content
+================  ====  ======================================================
+0x0000            RO    identification, 0x4843_4501
+0x0004            RW    control: [0] halt (no new issue while set)
+0x0008            RO    status: [4:0] input queue level, [9:5] output queue
+                        level, [12:10] shots in flight, [13] clear running,
+                        [14] BIST running
+0x0100 + 16m      RW    corrector segment m: breakpoint [14:0]
+0x0104 + 16m      RW    corrector segment m: slope [15:0]
+0x0108 + 16m      RW    corrector segment m: offset [15:0]
+0x1000 + 0x400p   RW    pole p (0 to 5): configuration word ``a`` at
+  + 4a                  ``0x1000 + 0x400p + 4a``
+================  ====  ======================================================
+
+Responses: OKAY for a mapped address. SLVERR for an unmapped address, a write
+to a read-only register or to decay entry 0, and a write whose ``wstrb`` is not
+4'b1111; such a write changes nothing. Reads of unmapped addresses return 0.
+The control register resets to 0; the corrector and the pole tables do not
+reset.
+
+The requests are passed into the ``clk`` domain at the top. ``aclk`` is
+synchronous to ``clk`` with aligned rising edges, so the transfer is timed as a
+path between related clocks, with no synchroniser. Configuration writes and
+reads reach the partitions as described under partition ports.
+
+Test
+====
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+4'b0001.
+
+===========  ======  =========================================================
+Code         Name    Data register and effect
+===========  ======  =========================================================
+4'b0001      IDCODE  32-bit identification 0x1EC0_6001 (reset instruction)
+4'b0010      SCAN_SHIFT    bypass; ``test_mode`` = 1, ``scan_en`` = 1
+4'b0011      SCAN_CAPTURE  bypass; ``test_mode`` = 1, ``scan_en`` = 0
+4'b0100      MBIST   16-bit BIST register; ``bist_mode`` = 1
+4'b0101      TESTCTRL  16-bit test control register
+4'b1111      BYPASS  1-bit bypass
+others       BYPASS
+===========  ======  =========================================================
+
+TESTCTRL: [2:0] instance select (0 to 5, 7 for all), [8:3] scan load mask (bit
+``n`` set lets partition ``n`` load ``scan_in[15:8]``; clear loads zeros), [9]
+``wrap_hold``. It resets to instance 0, mask 6'b111111, ``wrap_hold`` 0.
+
+MBIST register: Update-DR with bit 0 set starts a run on the selected
+instance (or all six). Capture-DR loads {running, done, any fail, 5'b0,
+fail[7:0]}, where fail holds the sticky flags of the selected instance's eight
+macros (for select 7, the OR over the instances). The start crosses from
+``tck`` to ``clk`` through a two-flop synchroniser, and the status back the
+same way; the status is stable while read.
+
+``test_mode`` and ``scan_en`` leave the TAP through instantiated, named
+buffer cells (``u_tap/u_test_mode_buf``, ``u_tap/u_scan_en_buf``). Their
+outputs are the roots of the test-control trees and the pins that the
+constraints' case analysis names.
+
+Memory BIST
+-----------
+
+The controller in the top runs March C- on one instance's eight macros in
+parallel, or on all six instances: w0 in any order; ascending (r0, w1);
+ascending (r1, w0); descending (r0, w1); descending (r1, w0); r0 in any order.
+It repeats the march for the seven 64-bit data backgrounds 0x0, 0x5555...,
+0x3333..., 0x0F0F..., 0x00FF..., 0x0000FFFF... and 0x00000000FFFFFFFF, where
+"0" is the background and "1" its inverse. One operation per cycle gives
+10 x 128 x 7 = 8,960 cycles per run, plus the pipeline through the wrappers.
+Each collar compares read data with the expected word one edge after the read
+and sets its sticky fail flag on a mismatch. Functional issue stops while
+BIST runs (``shot_in_ready`` low). The memory contents are lost; software
+starts the next subfield with ``start`` set.
+
+Scan
+----
+
+Every flip-flop of both levels is a scan flip-flop in a chain, except the TAP's
+own registers on ``tck``, which control test and are tested through the TAP
+protocol. Each partition has eight placement-ordered chains, balanced within
+2%, each ending in a lockup latch before ``scan_out``. The top has eight
+chains, none longer than a partition chain, with a lockup latch where a chain
+passes between ``clk`` and ``aclk`` registers. ``scan_in[15:8]``, each ANDed
+with the instance's load mask bit, feed the chains of all six partitions;
+``scan_out[15:8]`` come from the selected instance. Capture is
+launch-on-capture: ``scan_en`` is static while ``clk`` pulses. The input
+wrapper cells of a partition hold their value in capture when ``wrap_hold``
+is set, for a test of the instance alone; with ``wrap_hold`` clear they
+capture the spine, so the connections between the levels and the transitions
+launched from input wrappers are tested at speed.
+
+Clock gating uses ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``hce_clkgate``, with the test enable on ``scan_en``.
+
+Clocks and modes
+================
+
+=======  ======  ========  ===================================================
+Clock    Port    Period    Note
+=======  ======  ========  ===================================================
+clk      clk     1.0 ns    10 ns in ``shift``
+aclk     aclk    2.0 ns    10 ns in ``shift``; related to ``clk``
+tck      tck     20 ns     asynchronous to both
+=======  ======  ========  ===================================================
+
+Modes: ``func`` (functional), ``shift`` (scan shift at 100 MHz), ``capture``
+(launch-on-capture at 1.0 GHz) and ``bist`` (memory BIST at 1.0 GHz). The
+tester drives ``aclk`` in every mode, at the shift rate in ``shift``.
