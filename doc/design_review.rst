@@ -1,0 +1,185 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by readings that worked
+concrete cases through it: one for ordinary operation, one for limits, errors
+and mode changes, one for the budgets. A second reading of the plan against
+the statement of work added the cases DR-11 to DR-15. Each row gives the
+failing case, its severity, the fix as built (or the reason for none), the
+test or run that shows it, and its state. A state of "open" means that the
+evidence does not yet exist or does not yet pass.
+
+Findings of the first review
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix as built
+     - Test or run
+     - State
+   * - DR-1
+     - At four lanes with staggered row writes, shot A writes grid row 10
+       while shot B, issued five slots later, reads grid row 42 in the same
+       cycle: both row bank 2, one port.
+     - High
+     - Shots issue only at slot phase 0, stalls included. Each shot reads all
+       its words in one cycle and writes them in one cycle 23 cycles later
+       (specification, stage table). Reads fall on slot phase 3, writes on
+       phase 2.
+     - Assertion in ``pole_mem`` (no bank read and written in one cycle);
+       bench run ``test=wordgap`` and every other run.
+     - Open
+   * - DR-2
+     - A dependent shot waited for the last staggered write: 25 to 28 cycles
+       per shot at four lanes, above the 24-cycle loop.
+     - High
+     - A dependent shot issues on the first slot whose read edge follows the
+       earlier write: 24 cycles per shot. Lanes = 2 is not used.
+     - Bench run ``test=dense``, figure ``dense_cycles_per_shot``, goal at
+       most 24.
+     - Open
+   * - DR-3
+     - An in-flight table of six entries gives one shot per 4.33 cycles.
+     - Medium
+     - Seven entries, issue to write. An entry stops counting for overlap 24
+       cycles after its issue.
+     - Bench run ``test=workload``, figure ``sparse_cycles_per_shot`` within
+       2% of 4; ``test=wordgap`` with overlaps five and six slots back.
+     - Open
+   * - DR-4
+     - A word touched every 10 time units with 1,024-unit bins never decays
+       if its time is reset on every touch.
+     - High
+     - The word time advances by ``index << shift`` and carries the
+       remainder; it becomes ``t`` only when the index saturates. Entry 0 is
+       fixed at 1.0.
+     - Model test against floating-point decay, dense and sparse touches,
+       1,000 touches (``model/test_model.py``).
+     - Open
+   * - DR-5
+     - An amplitude folded into both 1-D Gaussian factors is applied
+       squared.
+     - High
+     - Unit-amplitude Gaussian table and a per-pole amplitude register,
+       applied once.
+     - Model test with unequal amplitudes; every bench case loads unequal
+       amplitudes.
+     - Open
+   * - DR-6
+     - An AXI master on the other phase of a 500 MHz clock sees 1.0 ns, not
+       2.0 ns.
+     - High
+     - ``aclk`` is an input port, ``clk`` divided by two with aligned rising
+       edges; the AXI budgets count against it; the configuration bus is
+       re-timed into ``clk``.
+     - Top constraints with ``clk`` and ``aclk`` related; the bench drives
+       ``aclk`` from its own divide-by-two of ``clk``.
+     - Open
+   * - DR-7
+     - An internal divider forced open in capture passes both capture
+       pulses to ``aclk``.
+     - Medium
+     - No internal divider. The tester drives ``aclk`` at 500 MHz in capture
+       and BIST.
+     - Capture-mode timing of ``aclk`` paths at 2.0 ns in sign-off.
+     - Open
+   * - DR-8
+     - Without ``trst_n`` the instruction register may power up as
+       SCAN_SHIFT and hold ``scan_en`` high in use.
+     - High
+     - ``trst_n`` resets the TAP to Test-Logic-Reset with IDCODE and every
+       test control inactive. ``rst_n`` does not reset the TAP.
+     - Every bench run starts from a random state with ``trst_n`` and
+       ``rst_n``; gate-level runs from random and all-ones starts.
+     - Open
+   * - DR-9
+     - A partition at 2.0% and a top at 1.0% each pass 2.4%; their sum is
+       3.75% at 1.25 times the load.
+     - High
+     - The 2.4% is divided before the grids are designed (DR-15). The
+       project's own check adds each instance's worst drop to the top's drop
+       at its supply pins, for all six positions. Capture has its own
+       analysis and current map.
+     - Drop check per instance, seen to fail on a grid with straps removed.
+     - Open
+   * - DR-10
+     - 500 ps output delay against an east-end clock arrival of 290 to
+       400 ps.
+     - Not adopted as stated
+     - Port budgets count from the mean clock arrival; registers on port
+       paths are held within 30 ps of it.
+     - Sign-off's clock check at every corner.
+     - Open
+
+Findings of the second reading
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix as built
+     - Test or run
+     - State
+   * - DR-11
+     - Shots at ``cx`` = 2, 6, 10 in one row have windows that share a
+       memory word but no cell. Requirement 1 gives each four cycles; the
+       word-based overlap check holds each for 24.
+     - High
+     - None yet. Relaxing the check alone would lose the earlier shot's
+       deposit, since the later shot writes back its stale copy of the word.
+       The fix needs the earlier shot's decayed word forwarded and its
+       deposited cells merged into the later write-back.
+     - Bench run ``test=wordshare``, figure ``wordshare_cycles_per_shot``;
+       the project's goal of at most 4.08 cycles per shot.
+     - Open, listed
+   * - DR-12
+     - A one-cycle ``rst_n`` sampled on a ``clk`` edge without an ``aclk``
+       edge drops the configuration request on the ``clk`` side, while the
+       AXI slave waits for it and never raises RVALID.
+     - High
+     - ``hce_rst`` registers ``rst_n`` and stretches it to at least three
+       ``clk`` cycles, so an ``aclk`` edge always samples it. Every ready and
+       valid output stays low until both domains have left reset.
+     - Bench run ``test=resets`` (one-cycle reset during an AXI read).
+     - Open
+   * - DR-13
+     - Input wrapper cells that always hold in capture never capture the
+       spine nets and never launch transitions into the deposit multiplier,
+       so a slow spine wire passes production test.
+     - Medium
+     - Partition port ``wrap_hold``, from bit 9 of the TAP's TESTCTRL
+       register. Capture with it set tests an instance alone; with it clear
+       it tests the connections and the paths from input wrappers.
+     - Bench run ``test=tap`` (TESTCTRL read-back); the capture pattern
+       runs on the netlists are not built yet.
+     - Open
+   * - DR-14
+     - ``scan_in[15:8]`` loads all six partitions alike, so each full adder
+       of the pole sum sees only 000 or 111 and a stuck input of its carry
+       gate cannot be detected.
+     - Medium
+     - A load mask per instance in TESTCTRL bits [8:3] ANDs each
+       partition's scan inputs, so any subset loads data while the others
+       load zeros.
+     - Shift simulation on the netlists with a mask (not built yet).
+     - Open
+   * - DR-15
+     - The plan lets each level use the whole 2.4% static drop. A partition
+       at 2.0% and a top at 0.8% both pass and their sum fails.
+     - High
+     - The limit is divided before the grids are designed: 1.4% for the
+       partition and 1.0% for the top, tightened in each level's sign-off
+       configuration, for functional and capture analyses. The summed check
+       of DR-9 stays.
+     - Sign-off ``ir`` at each level; the project's summed drop check.
+     - Open
