@@ -18,7 +18,7 @@ module pole_ctrl
 
   // Decay context, edges 5 to 8
   output logic [TIME_W-1:0]        decay_t,
-  output logic [CELL_IDX_W-1:0]    decay_cy,
+  output logic [1:0]               decay_cy_bank,
 
   // Interpolation context, edges 8 to 11
   output logic [COORD_W-1:0]       interp_x,
@@ -117,7 +117,7 @@ module pole_ctrl
     end
   end
 
-  assign decay_cy = ctx4_y[COORD_W-1:FRAC_W];
+  assign decay_cy_bank = ctx4_y[FRAC_W+1:FRAC_W];
 
   // Row positions of the decay and weight streams
   always_comb begin

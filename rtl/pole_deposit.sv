@@ -1,0 +1,149 @@
+// Dose deposit and write-back words
+module pole_deposit
+  import hce_pkg::*;
+  import pole_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // Wrapped dose, and the shot marker of edge 19
+  input  logic                                 dose_valid,
+  input  logic [DOSE_W-1:0]                    dose_value,
+  input  logic                                 dose_mark,
+
+  // Weights of one window row
+  input  logic                                 weight_valid,
+  input  logic [1:0]                           weight_pos,
+  input  logic [LANES-1:0][AMP_W-1:0]          weight,
+
+  // Decayed rows, delayed to the deposit
+  input  logic                                 row_valid,
+  input  logic [1:0]                           row_pos,
+  input  logic [ROW_CELLS-1:0][CELL_W-1:0]     row_cells,
+  input  logic [1:0][TIME_W-1:0]               row_time,
+
+  // Shot context
+  input  logic [2:0]                           cx_slot,
+  input  logic [1:0]                           cy_bank,
+
+  // Subfield clear
+  input  logic                                 clear_start,
+  input  logic [TIME_W-1:0]                    clear_time,
+
+  // Write-back words
+  output logic [BANKS-1:0][WORD_W-1:0]         write_data
+);
+
+  localparam int PROD_W = DOSE_W + AMP_W;
+  localparam int DOSE_SPLIT = AMP_W / 2;
+  localparam int ADD_W = CELL_W + AMP_W;
+
+  logic [DOSE_W-1:0]                 dose_hold_q;
+  logic [DOSE_W-1:0]                 dose;
+
+  // Rounding drops the low product bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0][PROD_W-1:0]      product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic                              mult_valid_q;
+  logic [1:0]                        mult_pos_q;
+  logic                              inc_valid_q;
+  logic [1:0]                        inc_pos_q;
+  logic [LANES-1:0][AMP_W-1:0]       inc_q;
+  logic [1:0]                        pair;
+  logic [ROW_CELLS-1:0][CELL_W-1:0]  new_cells;
+
+  // Dose held for rows 2, 0 and 3
+  always_ff @(posedge clk) begin
+    if (dose_mark) begin
+      dose_hold_q <= dose_value;
+    end
+  end
+
+  assign dose = dose_mark ? dose_value : dose_hold_q;
+
+  // The top drives the dose exactly at the edge this pipeline counts
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (dose_valid == dose_mark)
+        else $error("pole_deposit: dose_valid %b where the pipeline expects %b", dose_valid, dose_mark);
+    end
+  end
+
+  // Deposit multipliers, inc = rnd(dose * wt, 16)
+  for (genvar j = 0; j < LANES; j++) begin : gen_mult
+    pole_mult #(
+      .A_W(DOSE_W),
+      .B_W(AMP_W),
+      .SPLIT(DOSE_SPLIT),
+      .ROUND_SHIFT(INC_SHIFT)
+    ) u_mult (
+      .clk(clk),
+      .a(dose),
+      .b(weight[j]),
+      .product(product[j])
+    );
+  end
+
+  // Increment stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mult_valid_q <= 1'b0;
+      inc_valid_q <= 1'b0;
+    end else begin
+      mult_valid_q <= weight_valid;
+      inc_valid_q <= mult_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mult_pos_q <= weight_pos;
+    inc_pos_q <= mult_pos_q;
+    for (int j = 0; j < LANES; j++) begin
+      inc_q[j] <= product[j][INC_SHIFT+AMP_W-1:INC_SHIFT];
+    end
+  end
+
+  // Add and saturate, window column j at slot (cx - 1 + j) mod 8
+  always_comb begin
+    pair = cy_bank + window_row(inc_pos_q) - 2'd1;
+    for (int s = 0; s < ROW_CELLS; s++) begin
+      logic [2:0] lane;
+      logic [ADD_W-1:0] sum;
+
+      lane = 3'(s) - cx_slot + 3'd1;
+      sum = ADD_W'(row_cells[s]);
+      if (lane < 3'(LANES)) begin
+        sum = sum + ADD_W'(inc_q[lane[1:0]]);
+      end
+      if (sum > ADD_W'(CELL_MAX)) begin
+        new_cells[s] = CELL_W'(CELL_MAX);
+      end else begin
+        new_cells[s] = sum[CELL_W-1:0];
+      end
+    end
+  end
+
+  // Write-back words, one bank pair per row
+  always_ff @(posedge clk) begin
+    if (clear_start) begin
+      for (int b = 0; b < BANKS; b++) begin
+        write_data[b] <= {clear_time, {(WORD_W - TIME_W){1'b0}}};
+      end
+    end else if (inc_valid_q) begin
+      for (int w = 0; w < 2; w++) begin
+        write_data[{pair, w[0]}] <= {row_time[w], new_cells[w * LANES +: LANES]};
+      end
+    end
+  end
+
+  // The delayed row belongs to the increment row
+  always_ff @(posedge clk) begin
+    if (rst_n && inc_valid_q) begin
+      assert (row_valid && (row_pos == inc_pos_q))
+        else $error("pole_deposit: decayed row %0d does not match increment row %0d", row_pos, inc_pos_q);
+    end
+  end
+
+endmodule

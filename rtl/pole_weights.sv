@@ -1,0 +1,109 @@
+// Deposit weights
+module pole_weights
+  import hce_pkg::*;
+  import pole_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+
+  // Row stream, first row at edge R+13
+  input  logic                                     row_valid,
+  input  logic [1:0]                               row_pos,
+  input  logic [PHASE_W-1:0]                       py,
+  input  logic [PHASE_W-1:0]                       px,
+
+  // Tables
+  input  logic [GAUSS_ENTRIES-1:0][GAUSS_W-1:0]    gauss_table,
+  input  logic [AMP_W-1:0]                         amplitude,
+
+  // Weights of one window row, registered at edge R+16 for the first row
+  output logic                                     out_valid,
+  output logic [1:0]                               out_pos,
+  output logic [LANES-1:0][AMP_W-1:0]              weight
+);
+
+  localparam int PROD_W = AMP_W + GAUSS_W;
+  localparam int GAUSS_SPLIT = GAUSS_W / 2;
+
+  // Rounding drops the low product bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PROD_W-1:0]               row_product;
+  logic [LANES-1:0][PROD_W-1:0]    col_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [GAUSS_W-1:0]              row_gauss;
+  logic [LANES-1:0][GAUSS_W-1:0]   col_gauss;
+  logic                            row_mult_valid_q;
+  logic [1:0]                      row_mult_pos_q;
+  logic                            row_weight_valid_q;
+  logic [1:0]                      row_weight_pos_q;
+  logic [AMP_W-1:0]                row_weight_q;
+  logic                            col_mult_valid_q;
+  logic [1:0]                      col_mult_pos_q;
+
+  // Row tap of phase py, and the four column taps of phase px
+  always_comb begin
+    row_gauss = gauss_table[{py, window_row(row_pos)}];
+    for (int j = 0; j < LANES; j++) begin
+      col_gauss[j] = gauss_table[{px, 2'(j)}];
+    end
+  end
+
+  // Row weight ay = rnd(a * G[py][i], 12)
+  pole_mult #(
+    .A_W(AMP_W),
+    .B_W(GAUSS_W),
+    .SPLIT(GAUSS_SPLIT),
+    .ROUND_SHIFT(WEIGHT_SHIFT)
+  ) u_row_mult (
+    .clk(clk),
+    .a(amplitude),
+    .b(row_gauss),
+    .product(row_product)
+  );
+
+  // Row stream valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_mult_valid_q <= 1'b0;
+      row_weight_valid_q <= 1'b0;
+      col_mult_valid_q <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      row_mult_valid_q <= row_valid;
+      row_weight_valid_q <= row_mult_valid_q;
+      col_mult_valid_q <= row_weight_valid_q;
+      out_valid <= col_mult_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_mult_pos_q <= row_pos;
+    row_weight_pos_q <= row_mult_pos_q;
+    row_weight_q <= row_product[WEIGHT_SHIFT+AMP_W-1:WEIGHT_SHIFT];
+  end
+
+  // Cell weights wt = rnd(ay * G[px][j], 12)
+  for (genvar j = 0; j < LANES; j++) begin : gen_col
+    pole_mult #(
+      .A_W(AMP_W),
+      .B_W(GAUSS_W),
+      .SPLIT(GAUSS_SPLIT),
+      .ROUND_SHIFT(WEIGHT_SHIFT)
+    ) u_col_mult (
+      .clk(clk),
+      .a(row_weight_q),
+      .b(col_gauss[j]),
+      .product(col_product[j])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    col_mult_pos_q <= row_weight_pos_q;
+    out_pos <= col_mult_pos_q;
+    for (int j = 0; j < LANES; j++) begin
+      weight[j] <= col_product[j][WEIGHT_SHIFT+AMP_W-1:WEIGHT_SHIFT];
+    end
+  end
+
+endmodule
