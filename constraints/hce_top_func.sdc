@@ -1,0 +1,20 @@
+# Engine constraints, functional mode
+
+set clk_period 1000
+set aclk_period 2000
+source [file join [file dirname [info script]] hce_top_clocks.sdc]
+
+# Test-control roots, the TAP's named buffer cells, by their flat names
+set test_mode_root [get_pins u_tap.u_test_mode_buf.u_buf/Y]
+set scan_en_root [get_pins u_tap.u_scan_en_buf.u_buf/Y]
+
+# Scan enable low outside scan test
+set_case_analysis 0 $scan_en_root
+# Test mode low outside scan test
+set_case_analysis 0 $test_mode_root
+
+# AXI budgets, the statement of work, requirement 7
+set axi_in_delay 900
+set axi_out_delay 900
+
+source [file join [file dirname [info script]] hce_top_ports.sdc]

@@ -1,0 +1,62 @@
+# Pole partition hce_pole: implementation settings
+include = "signoff/hce_pole.limits.toml"
+design = "designs/hce_pole.json"
+
+[files]
+synth = "build/pole/results/1_2_yosys.v"
+def = "build/pole/results/6_final.def"
+gds = "build/pole/results/6_final.gds"
+
+# Modes, the plan's section 1 item 3
+[[mode]]
+name = "func"
+sdc = ["constraints/hce_pole_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hce_pole_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hce_pole_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hce_pole_bist.sdc"]
+
+# Port budgets
+# Every functional port has a one-flop wrapper cell. The partition keeps 40%
+# of the core clock period for its side of a path across its edge and leaves
+# 60% to the top, which drives or receives the pin across the spine.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Memories
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted and stitched in the flow; the RTL ties scan_out low"
+
+# Static drop
+# The partition's share of the 2.4% bar. Its drop adds to the top's at each
+# instance's supply pins, so the bar is split 1.4% here and 1.0% at the top
+# (the statement of work, requirement 7). The locked limit stays at 2.4%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.4
