@@ -35,8 +35,9 @@ module hce_mbist
   localparam logic [2:0] ELEM_R0 = 3'd5;
 
   // Pipeline after the last operation, in clk edges: input wrapper 1,
-  // macro access 1, collar compare 1, output wrapper 1, fail register 1,
-  // and 2 for a collar that registers its inputs before the macro.
+  // macro access 1, collar compare 1, output wrapper 1, fail register 1.
+  // Two more edges are allowed for a re-timing stage on the spine in each
+  // direction, so that adding one does not lose the last read's result.
   localparam logic [3:0] FLUSH_CYCLES = 4'd7;
 
   typedef enum logic [1:0] {
