@@ -1,0 +1,176 @@
+// Dose corrector
+module hce_pwl
+  import hce_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        sum_valid,
+  input  logic [SUM_W-1:0]            sum_value,
+  input  logic [SEGMENTS*SUM_W-1:0]   seg_bp,
+  input  logic [SEGMENTS*FACTOR_W-1:0] seg_slope,
+  input  logic [SEGMENTS*FACTOR_W-1:0] seg_offset,
+  input  logic [DOSE_W-1:0]           shot_dose,
+  output logic                        dose_load,
+  output logic [DOSE_W-1:0]           dose_next,
+  output logic                        dose_valid,
+  output logic [DOSE_W-1:0]           dose_value
+);
+
+  localparam int DIFF_W = SUM_W + 1;
+  localparam int HALF_W = FACTOR_W / 2;
+  localparam int SLOPE_SHIFT = 12;
+  localparam int FULL_W = 34;
+  localparam int FACTOR_MAX = 65535;
+  localparam int DOSE_SHIFT = 15;
+  localparam int DOSE_MAX = 65535;
+  localparam int PROD_W = DOSE_W + FACTOR_W;
+
+  // Stage valids, edges 13 to 17
+  logic v13;
+  logic v14;
+  logic v15;
+  logic v16;
+  logic v17;
+
+  // Edge 13: segment compare
+  logic [SEGMENTS-1:0] ge13;
+  logic [SUM_W-1:0] s13;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < SEGMENTS; m++) begin
+      ge13[m] <= (seg_bp[m*SUM_W +: SUM_W] <= sum_value);
+    end
+    s13 <= sum_value;
+  end
+
+  // Edge 14: select the segment and form d
+  logic [SEGMENTS-1:0] hot;
+  logic [SUM_W-1:0] bp_sel;
+  logic [FACTOR_W-1:0] sl_sel;
+  logic [FACTOR_W-1:0] of_sel;
+  logic signed [DIFF_W-1:0] d14;
+  logic signed [FACTOR_W-1:0] sl14;
+  logic [FACTOR_W-1:0] of14;
+
+  // The highest segment whose breakpoint is at or below s wins. Segment 0
+  // also takes the case where no breakpoint is at or below s.
+  always_comb begin
+    hot = '0;
+    for (int m = 0; m < SEGMENTS; m++) begin
+      hot[m] = ge13[m] && (ge13 >> (m + 1)) == '0;
+    end
+    hot[0] = hot[0] | (ge13 == '0);
+  end
+
+  always_comb begin
+    bp_sel = '0;
+    sl_sel = '0;
+    of_sel = '0;
+    for (int m = 0; m < SEGMENTS; m++) begin
+      bp_sel = bp_sel | ({SUM_W{hot[m]}} & seg_bp[m*SUM_W +: SUM_W]);
+      sl_sel = sl_sel | ({FACTOR_W{hot[m]}} & seg_slope[m*FACTOR_W +: FACTOR_W]);
+      of_sel = of_sel | ({FACTOR_W{hot[m]}} & seg_offset[m*FACTOR_W +: FACTOR_W]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d14 <= $signed({1'b0, s13}) - $signed({1'b0, bp_sel});
+    sl14 <= $signed(sl_sel);
+    of14 <= of_sel;
+  end
+
+  // Edge 15: slope multiply, first stage
+  // d is split into a low unsigned byte and a high signed byte.
+  logic signed [FACTOR_W+HALF_W:0] slope_lo15;
+  logic signed [FACTOR_W+HALF_W-1:0] slope_hi15;
+  logic [FACTOR_W-1:0] of15;
+
+  always_ff @(posedge clk) begin
+    slope_lo15 <= sl14 * $signed({1'b0, d14[HALF_W-1:0]});
+    slope_hi15 <= sl14 * $signed(d14[DIFF_W-1:HALF_W]);
+    of15 <= of14;
+  end
+
+  // Edge 16: factor
+  // The offset is added at bit 12 before the arithmetic shift, which equals
+  // adding it after the shift, because its low 12 bits are zero.
+  // The low bits of the sum fall to the shift.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [FULL_W-1:0] full16;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [FULL_W-SLOPE_SHIFT-1:0] f16;
+  logic [FACTOR_W-1:0] factor16;
+
+  always_comb begin
+    full16 = (FULL_W'(slope_hi15) <<< HALF_W)
+           + FULL_W'(slope_lo15)
+           + $signed(FULL_W'({of15, {SLOPE_SHIFT{1'b0}}}));
+    f16 = full16[FULL_W-1:SLOPE_SHIFT];
+  end
+
+  always_ff @(posedge clk) begin
+    if (f16[FULL_W-SLOPE_SHIFT-1]) begin
+      factor16 <= '0;
+    end else if (f16 > $signed((FULL_W - SLOPE_SHIFT)'(FACTOR_MAX))) begin
+      factor16 <= FACTOR_W'(FACTOR_MAX);
+    end else begin
+      factor16 <= f16[FACTOR_W-1:0];
+    end
+  end
+
+  // Edge 17: dose multiply, first stage
+  logic [DOSE_W+HALF_W-1:0] dose_lo17;
+  logic [DOSE_W+HALF_W-1:0] dose_hi17;
+
+  always_ff @(posedge clk) begin
+    dose_lo17 <= shot_dose * factor16[HALF_W-1:0];
+    dose_hi17 <= shot_dose * factor16[FACTOR_W-1:HALF_W];
+  end
+
+  // Edge 18: round, saturate and drive the partitions
+  // The low bits of the product fall to the rounding shift.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PROD_W:0] product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PROD_W-DOSE_SHIFT:0] rounded;
+
+  always_comb begin
+    product = ((PROD_W + 1)'(dose_hi17) << HALF_W)
+            + (PROD_W + 1)'(dose_lo17)
+            + (PROD_W + 1)'(1 << (DOSE_SHIFT - 1));
+    rounded = product[PROD_W:DOSE_SHIFT];
+    if (rounded > (PROD_W - DOSE_SHIFT + 1)'(DOSE_MAX)) begin
+      dose_next = DOSE_W'(DOSE_MAX);
+    end else begin
+      dose_next = rounded[DOSE_W-1:0];
+    end
+  end
+
+  assign dose_load = v17;
+
+  always_ff @(posedge clk) begin
+    if (v17) begin
+      dose_value <= dose_next;
+    end
+  end
+
+  // Move valids
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      v13 <= 1'b0;
+      v14 <= 1'b0;
+      v15 <= 1'b0;
+      v16 <= 1'b0;
+      v17 <= 1'b0;
+      dose_valid <= 1'b0;
+    end else begin
+      v13 <= sum_valid;
+      v14 <= v13;
+      v15 <= v14;
+      v16 <= v15;
+      v17 <= v16;
+      dose_valid <= v17;
+    end
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+// Pole heat sum
+module hce_sum
+  import hce_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [5:0]           heat_valid,
+  input  logic [6*HEAT_W-1:0]  heat_value,
+  output logic                 sum_valid,
+  output logic [SUM_W-1:0]     sum_value
+);
+
+  localparam int POLES = 6;
+
+  logic all_valid;
+  logic [SUM_W-1:0] total;
+
+  // Add the six heats
+  always_comb begin
+    total = '0;
+    for (int p = 0; p < POLES; p++) begin
+      total = total + SUM_W'(heat_value[p*HEAT_W +: HEAT_W]);
+    end
+  end
+
+  assign all_valid = &heat_valid;
+
+  // Register the sum at edge 12
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= all_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (all_valid) begin
+      sum_value <= total;
+    end
+  end
+
+  // Check that the poles agree
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (heat_valid == '0 || heat_valid == '1)
+        else $error("hce_sum: heat_valid differs between poles: %b", heat_valid);
+    end
+  end
+
+endmodule
