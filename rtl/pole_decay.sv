@@ -27,7 +27,7 @@ module pole_decay
 );
 
   localparam int PROD_W = CELL_W + DECAY_W;
-  localparam int DECAY_SPLIT = 7;
+  localparam int DECAY_PARTS = 3;
 
   logic [1:0]                         pair;
   logic [1:0][WORD_W-1:0]             word;
@@ -103,7 +103,7 @@ module pole_decay
     pole_mult #(
       .A_W(CELL_W),
       .B_W(DECAY_W),
-      .SPLIT(DECAY_SPLIT),
+      .PARTS(DECAY_PARTS),
       .ROUND_SHIFT(DECAY_SHIFT)
     ) u_mult (
       .clk(clk),

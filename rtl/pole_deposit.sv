@@ -35,7 +35,7 @@ module pole_deposit
 );
 
   localparam int PROD_W = DOSE_W + AMP_W;
-  localparam int DOSE_SPLIT = AMP_W / 2;
+  localparam int DOSE_PARTS = 4;
   localparam int ADD_W = CELL_W + AMP_W;
 
   logic [DOSE_W-1:0]                 dose_hold_q;
@@ -76,7 +76,7 @@ module pole_deposit
     pole_mult #(
       .A_W(DOSE_W),
       .B_W(AMP_W),
-      .SPLIT(DOSE_SPLIT),
+      .PARTS(DOSE_PARTS),
       .ROUND_SHIFT(INC_SHIFT)
     ) u_mult (
       .clk(clk),

@@ -2,7 +2,7 @@
 module pole_mult #(
   parameter int A_W = 12,
   parameter int B_W = 13,
-  parameter int SPLIT = 7,
+  parameter int PARTS = 3,
   parameter int ROUND_SHIFT = 12
 ) (
   input  logic                 clk,
@@ -11,22 +11,32 @@ module pole_mult #(
   output logic [A_W+B_W-1:0]   product
 );
 
-  localparam int LO_W = A_W + SPLIT;
-  localparam int HI_W = A_W + B_W - SPLIT;
+  // Operand b is cut into PARTS digits of CHUNK bits
+  localparam int CHUNK = (B_W + PARTS - 1) / PARTS;
+  localparam int B_PAD = CHUNK * PARTS;
+  localparam int PART_W = A_W + CHUNK;
   localparam int P_W = A_W + B_W;
   localparam logic [P_W-1:0] HALF = P_W'(1) << (ROUND_SHIFT - 1);
 
-  logic [LO_W-1:0] low_q;
-  logic [HI_W-1:0] high_q;
+  logic [B_PAD-1:0]             b_pad;
+  logic [PARTS-1:0][PART_W-1:0] part_q;
 
-  // Partial products
+  assign b_pad = B_PAD'(b);
+
+  // Partial products, first stage
   always_ff @(posedge clk) begin
-    low_q <= LO_W'(a) * LO_W'(b[SPLIT-1:0]);
-    high_q <= HI_W'(a) * HI_W'(b[B_W-1:SPLIT]);
+    for (int p = 0; p < PARTS; p++) begin
+      part_q[p] <= PART_W'(a) * PART_W'(b_pad[p * CHUNK +: CHUNK]);
+    end
   end
 
-  // Sum with the rounding constant
+  // Sum with the rounding constant, second stage
   // The operands' ranges keep the rounded sum inside P_W bits.
-  assign product = P_W'(low_q) + (P_W'(high_q) << SPLIT) + HALF;
+  always_comb begin
+    product = HALF;
+    for (int p = 0; p < PARTS; p++) begin
+      product = product + (P_W'(part_q[p]) << (p * CHUNK));
+    end
+  end
 
 endmodule

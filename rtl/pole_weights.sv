@@ -23,7 +23,7 @@ module pole_weights
 );
 
   localparam int PROD_W = AMP_W + GAUSS_W;
-  localparam int GAUSS_SPLIT = GAUSS_W / 2;
+  localparam int GAUSS_PARTS = 3;
 
   // Rounding drops the low product bits
   /* verilator lint_off UNUSEDSIGNAL */
@@ -53,7 +53,7 @@ module pole_weights
   pole_mult #(
     .A_W(AMP_W),
     .B_W(GAUSS_W),
-    .SPLIT(GAUSS_SPLIT),
+    .PARTS(GAUSS_PARTS),
     .ROUND_SHIFT(WEIGHT_SHIFT)
   ) u_row_mult (
     .clk(clk),
@@ -88,7 +88,7 @@ module pole_weights
     pole_mult #(
       .A_W(AMP_W),
       .B_W(GAUSS_W),
-      .SPLIT(GAUSS_SPLIT),
+      .PARTS(GAUSS_PARTS),
       .ROUND_SHIFT(WEIGHT_SHIFT)
     ) u_col_mult (
       .clk(clk),
