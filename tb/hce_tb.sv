@@ -1,0 +1,847 @@
+// Engine top-level bench
+module hce_tb;
+  import hce_tb_pkg::*;
+
+  // Figures from the specification
+  localparam int LANES = hce_pkg::LANES;
+  localparam int CLEAR_CYCLES = hce_pkg::CLEAR_CYCLES;
+  localparam logic [31:0] AXI_ID = 32'h4843_4501;
+  localparam logic [31:0] TAP_IDCODE = 32'h1EC0_6001;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_SCAN_SHIFT = 4'b0010;
+  localparam logic [3:0] IR_SCAN_CAPTURE = 4'b0011;
+  localparam logic [3:0] IR_MBIST = 4'b0100;
+  localparam logic [3:0] IR_TESTCTRL = 4'b0101;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [15:0] TESTCTRL_RESET = 16'h01F8;
+  localparam logic [63:0] BYPASS_PATTERN = 64'hA5C3_0F1E_96D2_4B87;
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_CORR0_BP = 16'h0100;
+  localparam logic [15:0] ADDR_POLE3_DECAY0 = 16'h1C00;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam int DECAY_ONE = hce_pkg::DECAY_ONE;
+  localparam int START_BIT = hce_pkg::START_BIT;
+
+  // Requirement 4: one instance's BIST run
+  localparam int BIST_LIMIT = 50000;
+
+  // Bench limits
+  localparam longint WATCHDOG_CYCLES = 600000;
+  localparam int RATE_WARMUP = 8;
+  localparam int SPARSE_MIN_SHOTS = 1000;
+  localparam int RESET_SETTLE = 3;
+
+  // Clock period and plusargs
+  real period_ns = 1.0;
+  string test = "workload";
+  int unsigned seed = 1;
+
+  // Clocks and resets
+  logic clk;
+  logic aclk;
+  logic rst_n;
+
+  // Shot streams
+  logic        shot_in_valid;
+  logic        shot_in_ready;
+  logic [95:0] shot_in_data;
+  logic        shot_out_valid;
+  logic        shot_out_ready;
+  logic [95:0] shot_out_data;
+
+  // AXI4-Lite
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+
+  // TAP and scan
+  logic        tck;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        trst_n;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // Cycle count and check enables
+  longint cyc = 0;
+  bit     xcheck_en = 0;
+
+  // clk and aclk from one process, rising edges aligned
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    aclk = 1'b0;
+    #(period_ns * 0.5ns);
+    forever begin
+      clk = 1'b1;
+      aclk = 1'b1;
+      #(period_ns * 0.5ns);
+      clk = 1'b0;
+      #(period_ns * 0.5ns);
+      clk = 1'b1;
+      aclk = 1'b0;
+      #(period_ns * 0.5ns);
+      clk = 1'b0;
+      #(period_ns * 0.5ns);
+    end
+  end
+
+  // Design under test
+  hce_top dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .shot_in_valid (shot_in_valid),
+    .shot_in_ready (shot_in_ready),
+    .shot_in_data  (shot_in_data),
+    .shot_out_valid(shot_out_valid),
+    .shot_out_ready(shot_out_ready),
+    .shot_out_data (shot_out_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .trst_n        (trst_n),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Bench agents
+  hce_tb_src u_src (
+    .clk  (clk),
+    .valid(shot_in_valid),
+    .ready(shot_in_ready),
+    .data (shot_in_data)
+  );
+
+  hce_tb_sink u_sink (
+    .clk  (clk),
+    .cyc  (cyc),
+    .valid(shot_out_valid),
+    .ready(shot_out_ready),
+    .data (shot_out_data)
+  );
+
+  hce_tb_axi u_axi (
+    .aclk   (aclk),
+    .awvalid(s_axi_awvalid),
+    .awready(s_axi_awready),
+    .awaddr (s_axi_awaddr),
+    .wvalid (s_axi_wvalid),
+    .wready (s_axi_wready),
+    .wdata  (s_axi_wdata),
+    .wstrb  (s_axi_wstrb),
+    .bvalid (s_axi_bvalid),
+    .bready (s_axi_bready),
+    .bresp  (s_axi_bresp),
+    .arvalid(s_axi_arvalid),
+    .arready(s_axi_arready),
+    .araddr (s_axi_araddr),
+    .rvalid (s_axi_rvalid),
+    .rready (s_axi_rready),
+    .rdata  (s_axi_rdata),
+    .rresp  (s_axi_rresp)
+  );
+
+  hce_tb_tap u_tap (
+    .tck   (tck),
+    .tms   (tms),
+    .tdi   (tdi),
+    .trst_n(trst_n),
+    .tdo   (tdo)
+  );
+
+  assign scan_in = '0;
+
+  // Reset window: outputs low from the third edge after rst_n is first
+  // sampled low until the initial clear can have ended
+  longint rst_first = -1;
+  longint rst_last = -1;
+  logic   rst_prev = 1'b1;
+  logic [6:0] quiet_outputs;
+
+  assign quiet_outputs = {shot_in_ready, shot_out_valid, s_axi_awready, s_axi_wready,
+                          s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (rst_prev === 1'b1) rst_first = cyc;
+      rst_last = cyc;
+    end
+    rst_prev = rst_n;
+    if (rst_first >= 0 && cyc >= rst_first + RESET_SETTLE && cyc <= rst_last + CLEAR_CYCLES) begin
+      if (quiet_outputs !== 7'b0) begin
+        note_error($sformatf("cycle %0d: output high or unknown in reset or initial clear: %b (shot_in_ready, shot_out_valid, awready, wready, arready, bvalid, rvalid)",
+                             cyc, quiet_outputs));
+      end
+    end
+    if (xcheck_en && $isunknown({shot_in_ready, quiet_outputs})) begin
+      note_error($sformatf("cycle %0d: unknown control output %b", cyc, quiet_outputs));
+    end
+    cyc <= cyc + 1;
+  end
+
+  // Watchdog
+  initial begin
+    #(period_ns * 1ns);
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    note_error($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+  // Control point after a clk edge, ahead of the agents' drive point
+  task automatic ctl_edge();
+    @(posedge clk);
+    #(period_ns * 0.1ns);
+  endtask
+
+  task automatic ctl_cycles(input int n);
+    repeat (n) ctl_edge();
+  endtask
+
+  // Verdict and end
+  task automatic finish_run();
+    $display("errors: %0d", errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Agent timing and seeds
+  task automatic setup_agents();
+    u_src.skew_ns = period_ns * 0.2;
+    u_sink.skew_ns = period_ns * 0.2;
+    u_axi.skew_ns = period_ns * 0.2;
+    u_src.seed = 32'h2468_ace1 ^ (seed * 32'h9E37_79B9);
+    u_sink.seed = 32'h1357_9bdf ^ (seed * 32'h85EB_CA6B);
+    u_axi.seed = 32'h1234_5678 ^ (seed * 32'hC2B2_AE35);
+  endtask
+
+  // Assert rst_n for n cycles; stream agents stop at once
+  task automatic assert_reset(input int n);
+    ctl_edge();
+    rst_n = 1'b0;
+    u_src.stop();
+    u_sink.check_en = 0;
+    u_axi.check_en = 0;
+    u_axi.drop();
+    ctl_cycles(n);
+    rst_n = 1'b1;
+  endtask
+
+  // Wait for shot_in_ready after reset, then judge again
+  task automatic wait_ready_after_reset();
+    int n;
+    n = 0;
+    while (shot_in_ready !== 1'b1) begin
+      ctl_edge();
+      n++;
+      if (n > 4 * CLEAR_CYCLES + 100) begin
+        note_error($sformatf("shot_in_ready not high %0d cycles after reset", n));
+        finish_run();
+      end
+    end
+    $display("engine ready %0d cycles after reset release", n);
+    u_sink.check_en = 1;
+    u_axi.check_en = 1;
+  endtask
+
+  // Power-up: both resets from a random state
+  task automatic power_up();
+    rst_n = 1'b0;
+    u_src.stop();
+    fork
+      u_tap.trst_pulse();
+      begin
+        ctl_cycles(16);
+        rst_n = 1'b1;
+        wait_ready_after_reset();
+        xcheck_en = 1;
+      end
+    join
+    $display("reset done at cycle %0d", cyc);
+  endtask
+
+  // Load a case's table writes over AXI; orders rotate if asked.
+  // Expected responses come from wresp.hex where the case has one, else OKAY.
+  task automatic load_cfg(input string name, input bit rotate);
+    word_q_t cfg;
+    word_q_t wresp;
+    logic [1:0] resp;
+    logic [1:0] exp_resp;
+    bit ok;
+    int order;
+    string dir;
+    dir = {"tests/cases/", name};
+    if (!read_hex({dir, "/cfg.hex"}, cfg)) finish_run();
+    wresp = {};
+    if (file_exists({dir, "/wresp.hex"})) begin
+      if (!read_hex({dir, "/wresp.hex"}, wresp)) finish_run();
+      if (wresp.size() != cfg.size()) begin
+        note_error($sformatf("case %s: %0d writes but %0d responses", name, cfg.size(), wresp.size()));
+        finish_run();
+      end
+    end
+    for (int i = 0; i < cfg.size(); i++) begin
+      order = rotate ? (i % 3) : 0;
+      exp_resp = RESP_OKAY;
+      if (wresp.size() > 0) begin
+        if (wresp[i][47:32] !== cfg[i][47:32]) begin
+          note_error($sformatf("case %s: response %0d names 0x%04h, write names 0x%04h",
+                               name, i, wresp[i][47:32], cfg[i][47:32]));
+        end
+        exp_resp = wresp[i][1:0];
+      end
+      u_axi.write(cfg[i][47:32], cfg[i][31:0], 4'hF, order, resp, ok);
+      if (!ok) finish_run();
+      if (resp !== exp_resp) begin
+        note_error($sformatf("cfg write %0d to 0x%04h: response %b, exp %b", i, cfg[i][47:32], resp, exp_resp));
+      end
+    end
+    $display("loaded %0d cfg writes", cfg.size());
+  endtask
+
+  // Load a case's shots and expected outputs into the agents
+  task automatic load_stream(input string name);
+    word_q_t shots;
+    word_q_t expect_q;
+    if (!read_hex({"tests/cases/", name, "/shots.hex"}, shots)) finish_run();
+    if (!read_hex({"tests/cases/", name, "/expect.hex"}, expect_q)) finish_run();
+    if (shots.size() != expect_q.size() || shots.size() == 0) begin
+      note_error($sformatf("case %s: %0d shots but %0d expected outputs", name, shots.size(), expect_q.size()));
+      finish_run();
+    end
+    u_src.shots = shots;
+    u_sink.expect_q = expect_q;
+    $display("case %s: %0d shots", name, shots.size());
+  endtask
+
+  // Cycle limit of a stream
+  function automatic int stream_limit();
+    return 40 * u_sink.expect_q.size() + 20 * CLEAR_CYCLES + 5000;
+  endfunction
+
+  // Wait until the sink has checked n shots
+  task automatic wait_checked(input int n, input int limit);
+    int c;
+    c = 0;
+    while (u_sink.next < n) begin
+      ctl_edge();
+      c++;
+      if (c > limit) begin
+        note_error($sformatf("timeout: %0d/%0d shots out after %0d cycles (%0d accepted)",
+                             u_sink.next, n, c, u_src.next));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Stream every shot from the first and check all outputs
+  task automatic run_stream();
+    int n;
+    n = u_sink.expect_q.size();
+    u_sink.restart();
+    u_src.restart();
+    wait_checked(n, stream_limit());
+    // No extra output after the last
+    ctl_cycles(200);
+    if (u_sink.next != n) note_error($sformatf("%0d outputs for %0d shots", u_sink.next, n));
+    u_src.stop();
+  endtask
+
+  // Steady-state cycles per shot over the longest run without a subfield start
+  task automatic print_rate(input string figure, input int min_shots);
+    int best_first;
+    int best_len;
+    int first;
+    int len;
+    int a;
+    int b;
+    real rate;
+    best_first = 0;
+    best_len = 0;
+    first = 0;
+    len = 0;
+    for (int i = 0; i < u_sink.expect_q.size(); i++) begin
+      if (u_sink.expect_q[i][START_BIT]) begin
+        first = i;
+        len = 1;
+      end else begin
+        len++;
+      end
+      if (len > best_len) begin
+        best_len = len;
+        best_first = first;
+      end
+    end
+    a = best_first + RATE_WARMUP;
+    b = best_first + best_len - 1;
+    if (b >= u_sink.hs_cyc.size() || b - a < 1) begin
+      note_error($sformatf("%s: too few outputs to measure", figure));
+      return;
+    end
+    if (b - a < min_shots) begin
+      note_error($sformatf("%s: only %0d shots in steady state, %0d needed", figure, b - a, min_shots));
+    end
+    rate = real'(u_sink.hs_cyc[b] - u_sink.hs_cyc[a]) / real'(b - a);
+    $display("%s measured over outputs %0d to %0d", figure, a, b);
+    $display("FIGURE %s %0.3f", figure, rate);
+  endtask
+
+  // Plain case run: tables, stream, exact outputs
+  task automatic run_case(input string name);
+    power_up();
+    load_cfg(name, 0);
+    load_stream(name);
+    run_stream();
+  endtask
+
+  // One AXI read with an expected value and response
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] exp_data,
+                             input logic [1:0] exp_resp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit ok;
+    u_axi.read(addr, data, resp, ok);
+    if (!ok) return;
+    if (data !== exp_data || resp !== exp_resp) begin
+      note_error($sformatf("read 0x%04h: got 0x%08h resp %b, exp 0x%08h resp %b",
+                           addr, data, resp, exp_data, exp_resp));
+    end
+  endtask
+
+  // One AXI write with an expected response
+  task automatic expect_write(input logic [15:0] addr, input logic [31:0] data,
+                              input logic [3:0] strb, input int order,
+                              input logic [1:0] exp_resp);
+    logic [1:0] resp;
+    bit ok;
+    u_axi.write(addr, data, strb, order, resp, ok);
+    if (!ok) return;
+    if (resp !== exp_resp) begin
+      note_error($sformatf("write 0x%04h strb %b: resp %b, exp %b", addr, strb, resp, exp_resp));
+    end
+  endtask
+
+  // Run: workload
+  task automatic test_workload();
+    run_case("workload");
+    $display("FIGURE lanes %0d", LANES);
+    print_rate("sparse_cycles_per_shot", SPARSE_MIN_SHOTS);
+  endtask
+
+  // Run: workload with output stalls, input gaps and a halt
+  task automatic test_stalls();
+    logic [31:0] status;
+    logic [1:0] resp;
+    bit ok;
+    int accepted;
+    power_up();
+    load_cfg("workload", 0);
+    load_stream("workload");
+    // Halt: shots queue but none issues
+    expect_write(ADDR_CONTROL, 32'h1, 4'hF, 0, RESP_OKAY);
+    expect_read(ADDR_CONTROL, 32'h1, RESP_OKAY);
+    u_src.gap_pct = 4;
+    u_src.gap_max = 40;
+    u_sink.stall_pct = 3;
+    u_sink.stall_max = 200;
+    u_sink.restart();
+    u_src.restart();
+    ctl_cycles(300);
+    accepted = u_src.next;
+    u_axi.read(ADDR_STATUS, status, resp, ok);
+    $display("halted: %0d shots accepted, status 0x%08h", accepted, status);
+    if (u_sink.next != 0) note_error($sformatf("%0d shots out while halted", u_sink.next));
+    if (status[4:0] != 5'(accepted) || status[14:5] != 0) begin
+      note_error($sformatf("status 0x%08h while halted with %0d shots queued", status, accepted));
+    end
+    expect_write(ADDR_CONTROL, 32'h0, 4'hF, 0, RESP_OKAY);
+    wait_checked(u_sink.expect_q.size(), 4 * stream_limit());
+    ctl_cycles(200);
+    if (u_sink.next != u_sink.expect_q.size()) note_error("extra outputs");
+    u_src.stop();
+    $display("stalls: output ready low %0d%% of cycles at most %0d long, input gaps %0d%%",
+             u_sink.stall_pct, u_sink.stall_max, u_src.gap_pct);
+  endtask
+
+  // Reset in mid-traffic, then the first shot offered at once
+  task automatic reset_mid_stream(input int after, input int len);
+    int n0;
+    wait_checked(after, stream_limit());
+    n0 = u_sink.next;
+    $display("rst_n low for %0d cycles after %0d shots out", len, n0);
+    assert_reset(len);
+    u_src.restart();
+    ctl_cycles(RESET_SETTLE);
+    u_sink.restart();
+    wait_ready_after_reset();
+  endtask
+
+  // Reset while an AXI read waits for RREADY, then a read in the first aclk cycle
+  task automatic reset_mid_read(input int len);
+    bit ok;
+    logic [31:0] data;
+    logic [1:0] resp;
+    u_axi.read_start(ADDR_ID, ok);
+    ctl_cycles(6);
+    $display("rst_n low for %0d cycles with a read open (rvalid %b)", len, s_axi_rvalid);
+    assert_reset(len);
+    // First aclk cycle after reset
+    u_src.restart();
+    u_axi.start_now = 1;
+    fork
+      u_axi.read(ADDR_ID, data, resp, ok);
+      begin
+        ctl_cycles(RESET_SETTLE);
+        u_sink.restart();
+        wait_ready_after_reset();
+      end
+    join
+    if (!ok || data !== AXI_ID || resp !== RESP_OKAY) begin
+      note_error($sformatf("read in the first aclk cycle after reset: ok %0d data 0x%08h resp %b", ok, data, resp));
+    end
+    expect_read(ADDR_ID, AXI_ID, RESP_OKAY);
+    expect_write(ADDR_CONTROL, 32'h0, 4'hF, 0, RESP_OKAY);
+  endtask
+
+  // Run: resets in mid-traffic
+  task automatic test_resets();
+    power_up();
+    load_cfg("workload", 0);
+    load_stream("workload");
+    u_sink.restart();
+    u_src.restart();
+    reset_mid_stream(120, 1);
+    reset_mid_stream(100, 37);
+    wait_checked(60, stream_limit());
+    reset_mid_read(1);
+    wait_checked(60, stream_limit());
+    reset_mid_read(29);
+    // trst_n alone
+    wait_checked(200, stream_limit());
+    $display("trst_n pulse after %0d shots out", u_sink.next);
+    u_tap.trst_pulse();
+    wait_checked(u_sink.expect_q.size(), stream_limit());
+    ctl_cycles(200);
+    if (u_sink.next != u_sink.expect_q.size()) note_error("extra outputs");
+  endtask
+
+  // Run: registers
+  task automatic test_regs();
+    word_q_t rdback;
+    word_q_t rresp;
+    bit strobe_checked;
+    strobe_checked = 0;
+    power_up();
+    u_axi.ready_delay_max = 4;
+    expect_read(ADDR_ID, AXI_ID, RESP_OKAY);
+    expect_read(ADDR_STATUS, 32'h0, RESP_OKAY);
+    expect_read(ADDR_CONTROL, 32'h0, RESP_OKAY);
+    // Control read-write
+    expect_write(ADDR_CONTROL, 32'h1, 4'hF, 1, RESP_OKAY);
+    expect_read(ADDR_CONTROL, 32'h1, RESP_OKAY);
+    expect_write(ADDR_CONTROL, 32'h0, 4'hF, 2, RESP_OKAY);
+    expect_read(ADDR_CONTROL, 32'h0, RESP_OKAY);
+    // Errors: unmapped, read-only, decay entry 0, partial strobes
+    expect_write(16'h0010, 32'h1, 4'hF, 0, RESP_SLVERR);
+    expect_read(16'h0010, 32'h0, RESP_SLVERR);
+    expect_write(16'h010C, 32'h5, 4'hF, 1, RESP_SLVERR);
+    expect_read(16'h010C, 32'h0, RESP_SLVERR);
+    expect_write(16'h0200, 32'h7, 4'hF, 2, RESP_SLVERR);
+    expect_read(16'h0200, 32'h0, RESP_SLVERR);
+    expect_write(16'h2800, 32'h9, 4'hF, 0, RESP_SLVERR);
+    expect_read(16'h2800, 32'h0, RESP_SLVERR);
+    expect_write(ADDR_ID, 32'h0, 4'hF, 0, RESP_SLVERR);
+    expect_read(ADDR_ID, AXI_ID, RESP_OKAY);
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, 1, RESP_SLVERR);
+    expect_read(ADDR_STATUS, 32'h0, RESP_OKAY);
+    expect_write(ADDR_POLE3_DECAY0, 32'h0123, 4'hF, 2, RESP_SLVERR);
+    expect_read(ADDR_POLE3_DECAY0, DECAY_ONE, RESP_OKAY);
+    expect_write(ADDR_CONTROL, 32'h1, 4'h1, 0, RESP_SLVERR);
+    expect_read(ADDR_CONTROL, 32'h0, RESP_OKAY);
+    // Writes of the case, in all three channel orders
+    load_cfg("regs", 1);
+    if (!read_hex("tests/cases/regs/rdback.hex", rdback)) finish_run();
+    if (!read_hex("tests/cases/regs/rresp.hex", rresp)) finish_run();
+    if (rresp.size() != rdback.size()) begin
+      note_error($sformatf("regs case: %0d reads but %0d responses", rdback.size(), rresp.size()));
+      finish_run();
+    end
+    // Partial strobes on the first corrector breakpoint change nothing
+    for (int i = 0; i < rdback.size(); i++) begin
+      if (rdback[i][47:32] == ADDR_CORR0_BP) begin
+        expect_write(ADDR_CORR0_BP, ~rdback[i][31:0], 4'h7, 0, RESP_SLVERR);
+        expect_write(ADDR_CORR0_BP, ~rdback[i][31:0], 4'h8, 1, RESP_SLVERR);
+        expect_write(ADDR_CORR0_BP, ~rdback[i][31:0], 4'h0, 2, RESP_SLVERR);
+        strobe_checked = 1;
+      end
+    end
+    if (!strobe_checked) note_error("regs case reads no corrector breakpoint 0");
+    // Read-back of every register that the case names
+    for (int i = 0; i < rdback.size(); i++) begin
+      if (rresp[i][47:32] !== rdback[i][47:32]) begin
+        note_error($sformatf("regs case: read response %0d names 0x%04h", i, rresp[i][47:32]));
+      end
+      expect_read(rdback[i][47:32], rdback[i][31:0], rresp[i][1:0]);
+    end
+    $display("read back %0d registers", rdback.size());
+    $display("AXI: %0d writes, %0d reads, B and R held up to %0d aclk cycles",
+             u_axi.writes_done, u_axi.reads_done, u_axi.ready_delay_max);
+    // Shots of the case, if it has them
+    if (file_exists("tests/cases/regs/shots.hex")) begin
+      load_stream("regs");
+      run_stream();
+    end
+  endtask
+
+  // DR check: captured bits, then a marker one after exactly len bits
+  task automatic check_dr_length(input string what, input int len,
+                                 input logic [63:0] capture, input logic [63:0] care);
+    logic [63:0] dout;
+    logic [63:0] din;
+    din = 64'h1;
+    u_tap.shift_dr(64, din, dout);
+    if ((dout & care) !== (capture & care)) begin
+      note_error($sformatf("%s: captured 0x%0h, exp 0x%0h (mask 0x%0h)", what, dout & care, capture & care, care));
+    end
+    if (dout[len] !== 1'b1 || (dout >> (len + 1)) !== 64'h0) begin
+      note_error($sformatf("%s: data register not %0d bits long (tdo 0x%016h)", what, len, dout));
+    end
+  endtask
+
+  // Run: TAP
+  task automatic test_tap();
+    logic [63:0] dout;
+    logic [3:0] cap;
+    logic [3:0] ir;
+    int len;
+    logic [63:0] capture;
+    logic [63:0] care;
+    power_up();
+    load_cfg("workload", 0);
+    load_stream("workload");
+    u_sink.restart();
+    u_src.restart();
+    // IDCODE and BYPASS with shots streaming
+    u_tap.shift_dr(32, 64'h0, dout);
+    if (dout[31:0] !== TAP_IDCODE) note_error($sformatf("IDCODE after trst_n: 0x%08h", dout[31:0]));
+    check_dr_length("IDCODE", 32, TAP_IDCODE, 64'hFFFF_FFFF);
+    u_tap.shift_ir(IR_BYPASS, cap);
+    if (cap !== IR_CAPTURE) note_error($sformatf("IR capture %b", cap));
+    u_tap.shift_dr(64, BYPASS_PATTERN, dout);
+    if (dout !== (BYPASS_PATTERN << 1)) note_error($sformatf("BYPASS: tdo 0x%016h", dout));
+    check_dr_length("BYPASS", 1, 64'h0, 64'h1);
+    u_tap.tms_reset();
+    u_tap.shift_dr(32, 64'h0, dout);
+    if (dout[31:0] !== TAP_IDCODE) note_error($sformatf("IDCODE after Test-Logic-Reset: 0x%08h", dout[31:0]));
+    $display("TAP: IDCODE, BYPASS and Test-Logic-Reset checked with shots streaming");
+    wait_checked(u_sink.expect_q.size(), stream_limit());
+    u_src.stop();
+    // TESTCTRL reset value, write, read-back
+    u_tap.shift_ir(IR_TESTCTRL, cap);
+    u_tap.shift_dr(16, 64'h0203, dout);
+    if (dout[15:0] !== TESTCTRL_RESET) note_error($sformatf("TESTCTRL reset value 0x%04h", dout[15:0]));
+    u_tap.shift_dr(16, 64'h0105, dout);
+    if (dout[15:0] !== 16'h0203) note_error($sformatf("TESTCTRL read-back 0x%04h, exp 0x0203", dout[15:0]));
+    u_tap.shift_dr(16, {48'h0, TESTCTRL_RESET}, dout);
+    if (dout[15:0] !== 16'h0105) note_error($sformatf("TESTCTRL read-back 0x%04h, exp 0x0105", dout[15:0]));
+    $display("TAP: TESTCTRL checked");
+    // Every instruction code selects its register
+    for (int code = 0; code < 16; code++) begin
+      ir = 4'(code);
+      u_tap.shift_ir(ir, cap);
+      if (cap !== IR_CAPTURE) note_error($sformatf("IR capture %b before code %b", cap, ir));
+      len = 1;
+      capture = 64'h0;
+      care = 64'h1;
+      if (ir == IR_IDCODE) begin
+        len = 32;
+        capture = {32'h0, TAP_IDCODE};
+        care = 64'hFFFF_FFFF;
+      end else if (ir == IR_MBIST) begin
+        len = 16;
+        care = 64'h0;
+      end else if (ir == IR_TESTCTRL) begin
+        len = 16;
+        capture = {48'h0, TESTCTRL_RESET};
+        care = 64'hFFFF;
+      end
+      check_dr_length($sformatf("instruction %b", ir), len, capture, care);
+    end
+    $display("TAP: all 16 instruction codes checked");
+    // Back to functional: TAP reset, engine reset, tables, shots
+    u_tap.trst_pulse();
+    assert_reset(4);
+    wait_ready_after_reset();
+    load_cfg("workload", 0);
+    run_stream();
+  endtask
+
+  // Port-observed BIST window: shot_in_ready low
+  longint bist_fall = -1;
+  longint bist_rise = -1;
+  bit     bist_watch = 0;
+
+  always @(posedge clk) begin
+    if (bist_watch) begin
+      if (bist_fall < 0 && shot_in_ready === 1'b0) bist_fall = cyc;
+      if (bist_fall >= 0 && bist_rise < 0 && shot_in_ready === 1'b1) bist_rise = cyc;
+    end
+  end
+
+  // One BIST run through the TAP on instance select sel
+  task automatic bist_run(input int sel, output longint port_cycles);
+    logic [63:0] dout;
+    logic [3:0] cap;
+    longint start_cyc;
+    longint done_cyc;
+    bit seen_running;
+    bit done;
+    int polls;
+    logic [31:0] status;
+    logic [1:0] resp;
+    bit ok;
+    port_cycles = -1;
+    u_tap.shift_ir(IR_TESTCTRL, cap);
+    u_tap.shift_dr(16, {48'h0, 7'b0, 6'b111111, 3'(sel)}, dout);
+    u_tap.shift_ir(IR_MBIST, cap);
+    bist_fall = -1;
+    bist_rise = -1;
+    bist_watch = 1;
+    u_tap.shift_dr(16, 64'h1, dout);
+    start_cyc = cyc;
+    seen_running = 0;
+    done = 0;
+    polls = 0;
+    while (!done) begin
+      u_tap.shift_dr(16, 64'h0, dout);
+      polls++;
+      if (dout[15]) seen_running = 1;
+      if (dout[15] && polls == 3 && sel == 0) begin
+        u_axi.read(ADDR_STATUS, status, resp, ok);
+        if (!status[14]) note_error($sformatf("BIST running but status 0x%08h", status));
+      end
+      if (dout[14] && !dout[15] && seen_running) begin
+        done = 1;
+        done_cyc = cyc;
+      end
+      if (cyc - start_cyc > 4 * BIST_LIMIT) begin
+        note_error($sformatf("BIST select %0d: not done after %0d cycles", sel, cyc - start_cyc));
+        finish_run();
+      end
+    end
+    if (dout[13] !== 1'b0 || dout[12:8] !== 5'b0 || dout[7:0] !== 8'b0) begin
+      note_error($sformatf("BIST select %0d: status 0x%04h shows a failure", sel, dout[15:0]));
+    end
+    ctl_cycles(10);
+    bist_watch = 0;
+    if (bist_fall < 0 || bist_rise < 0) begin
+      note_error($sformatf("BIST select %0d: shot_in_ready did not stay low for the run", sel));
+    end else begin
+      port_cycles = bist_rise - bist_fall;
+    end
+    $display("BIST select %0d: done, no fail, %0d cycles with shot_in_ready low, %0d cycles from Update-DR to done seen in %0d polls",
+             sel, port_cycles, done_cyc - start_cyc, polls);
+    if (port_cycles >= BIST_LIMIT) begin
+      note_error($sformatf("BIST select %0d: %0d cycles", sel, port_cycles));
+    end
+  endtask
+
+  // Run: memory BIST through the TAP
+  task automatic test_bist();
+    longint c;
+    longint first_cycles;
+    power_up();
+    load_cfg("workload", 0);
+    first_cycles = -1;
+    for (int sel = 0; sel < 6; sel++) begin
+      bist_run(sel, c);
+      if (sel == 0) first_cycles = c;
+    end
+    bist_run(7, c);
+    $display("FIGURE bist_cycles %0d", first_cycles);
+    // A subfield start brings the engine back
+    load_stream("workload");
+    if (u_src.shots[0][START_BIT] !== 1'b1) note_error("the workload's first shot has no subfield start");
+    run_stream();
+  endtask
+
+  // Run: wordshare, rate measured, not judged
+  task automatic test_wordshare();
+    run_case("wordshare");
+    print_rate("wordshare_cycles_per_shot", 0);
+  endtask
+
+  // Run: dense
+  task automatic test_dense();
+    run_case("dense");
+    print_rate("dense_cycles_per_shot", 0);
+  endtask
+
+  // Dispatch
+  initial begin
+    rst_n = 1'b0;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("run test=%s seed=%0d period_ns=%0.3f", test, seed, period_ns);
+    setup_agents();
+    case (test)
+      "workload":  test_workload();
+      "dense":     test_dense();
+      "wordgap":   run_case("wordgap");
+      "edges":     run_case("edges");
+      "saturate":  run_case("saturate");
+      "subfield":  run_case("subfield");
+      "stalls":    test_stalls();
+      "resets":    test_resets();
+      "regs":      test_regs();
+      "tap":       test_tap();
+      "bist":      test_bist();
+      "wordshare": test_wordshare();
+      default:     note_error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,92 @@
+// Bench shot sink and checker
+module hce_tb_sink
+  import hce_tb_pkg::*;
+(
+  input  logic        clk,
+  input  longint      cyc,
+  input  logic        valid,
+  output logic        ready,
+  input  logic [95:0] data
+);
+
+  // Settings, written by the bench top
+  real         skew_ns = 0.2;
+  bit          check_en = 0;
+  int          stall_pct = 0;
+  int          stall_max = 0;
+  int unsigned seed = 32'h1357_9bdf;
+  word_q_t     expect_q;
+
+  // Progress, read by the bench top
+  int          next = 0;
+  int          stall_left = 0;
+  longint      hs_cyc[$];
+
+  logic        valid_q = 1'b0;
+  logic        ready_q = 1'b0;
+  logic [95:0] data_q;
+
+  initial begin
+    ready = 1'b1;
+  end
+
+  // Expect the stream again from its first shot
+  task automatic restart();
+    next = 0;
+    hs_cyc = {};
+  endtask
+
+  // Name the fields that differ
+  function automatic string diff_fields(logic [95:0] got, logic [95:0] exp);
+    string s;
+    s = "";
+    if (got[55:40] !== exp[55:40]) s = {s, $sformatf(" dose got %0d exp %0d", got[55:40], exp[55:40])};
+    if (got[39:0] !== exp[39:0]) s = {s, " x/y/w/h"};
+    if (got[95:56] !== exp[95:56]) s = {s, " t/start/tag"};
+    return s;
+  endfunction
+
+  // Compare each accepted shot in order; hold rule while not ready
+  always @(posedge clk) begin
+    if (check_en) begin
+      if ($isunknown(valid)) note_error("shot_out_valid unknown");
+      if (valid_q && !ready_q && (!valid || data !== data_q)) begin
+        note_error("shot_out_valid or shot_out_data changed while shot_out_ready low");
+      end
+      if (valid && ready) begin
+        if (next >= expect_q.size()) begin
+          note_error($sformatf("output shot %0d beyond the %0d expected", next, expect_q.size()));
+        end else if (data !== expect_q[next]) begin
+          note_error($sformatf("output shot %0d at cycle %0d: got %024h exp %024h:%s",
+                               next, cyc, data, expect_q[next], diff_fields(data, expect_q[next])));
+        end
+        hs_cyc.push_back(cyc);
+        next++;
+        if (next % 500 == 0 || next == expect_q.size()) begin
+          $display("%0d/%0d shots checked", next, expect_q.size());
+        end
+      end
+    end
+    valid_q <= valid;
+    ready_q <= ready;
+    data_q <= data;
+  end
+
+  // Random stalls of shot_out_ready
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(skew_ns * 1ns);
+      if (stall_left > 0) begin
+        stall_left--;
+        ready = 1'b0;
+      end else if (stall_pct > 0 && int'(next_rand(seed) % 100) < stall_pct) begin
+        stall_left = int'(next_rand(seed) % (stall_max + 1));
+        ready = 1'b0;
+      end else begin
+        ready = 1'b1;
+      end
+    end
+  end
+
+endmodule
