@@ -51,8 +51,8 @@ package hce_pkg;
   localparam int CFG_ADDR_W = 8;
   localparam int CFG_DATA_W = 16;
   localparam int CFG_READ_LATENCY = 2;
-  localparam int CFG_AMP = 8'h80;
-  localparam int CFG_SHIFT = 8'h81;
+  localparam int CFG_AMP = 'h80;
+  localparam int CFG_SHIFT = 'h81;
 
   // Memory BIST
   localparam int BIST_BG_W = 3;

@@ -12,7 +12,7 @@ module hce_tap (
   output logic [2:0] inst_sel,
   output logic [5:0] scan_mask,
   output logic       wrap_hold,
-  output logic       bist_start_toggle,
+  output logic       bist_start_req,
 
   input  logic       bist_running,
   input  logic       bist_done,
@@ -64,7 +64,7 @@ module hce_tap (
   logic        test_mode_q;
   logic        scan_en_q;
   logic        bist_mode_q;
-  logic        start_toggle_q;
+  logic        start_req_q;
   logic        tdo_q;
 
   // Next state
@@ -195,15 +195,17 @@ module hce_tap (
     end
   end
 
-  // BIST start
-  // The toggle is left alone in Test-Logic-Reset, so that moving through
-  // that state never looks like a start to the clk side. trst_n still
-  // clears it.
+  // BIST start request
+  // The request is a level that only a written 1 raises. Test-Logic-Reset,
+  // trst_n and every new instruction lower it, and the clk side starts a run
+  // on a rising edge only, so a reset can never look like a start.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      start_toggle_q <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == IR_MBIST && dr_shift[0]) begin
-      start_toggle_q <= !start_toggle_q;
+      start_req_q <= 1'b0;
+    end else if (state == TEST_RESET || state == UPDATE_IR) begin
+      start_req_q <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == IR_MBIST) begin
+      start_req_q <= dr_shift[0];
     end
   end
 
@@ -238,6 +240,6 @@ module hce_tap (
   assign inst_sel = testctrl[2:0];
   assign scan_mask = testctrl[8:3];
   assign wrap_hold = testctrl[9];
-  assign bist_start_toggle = start_toggle_q;
+  assign bist_start_req = start_req_q;
 
 endmodule

@@ -74,7 +74,7 @@ module hce_top
   logic [2:0] inst_sel;
   logic [5:0] scan_mask;
   logic wrap_hold;
-  logic bist_start_toggle;
+  logic bist_start_req;
   logic bist_running;
   logic bist_done;
   logic [7:0] bist_fail_sel;
@@ -91,7 +91,7 @@ module hce_top
     .inst_sel(inst_sel),
     .scan_mask(scan_mask),
     .wrap_hold(wrap_hold),
-    .bist_start_toggle(bist_start_toggle),
+    .bist_start_req(bist_start_req),
     .bist_running(bist_running),
     .bist_done(bist_done),
     .bist_fail(bist_fail_sel)
@@ -106,7 +106,7 @@ module hce_top
 
   hce_sync u_start_sync (
     .clk(clk),
-    .d(bist_start_toggle),
+    .d(bist_start_req),
     .q(start_sync)
   );
 
@@ -116,13 +116,13 @@ module hce_top
     .q(bist_mode_sync)
   );
 
-  // The last seen level follows the synchronizer in reset too, so a toggle
+  // The last seen level follows the synchronizer in reset too, so a request
   // left from before the reset starts nothing.
   always_ff @(posedge clk) begin
     start_seen <= start_sync;
   end
 
-  assign bist_start = core_rst_n & (start_sync ^ start_seen);
+  assign bist_start = core_rst_n & start_sync & !start_seen;
   assign bist_busy = bist_mode_sync | bist_running;
 
   // Memory BIST

@@ -5,11 +5,7 @@ package pole_pkg;
 
   // Window geometry
   localparam int CELL_IDX_W = $clog2(GRID);
-  localparam int WIN = 4;
-  localparam int PAIRS = BANKS / 2;
   localparam int ROW_CELLS = 2 * LANES;
-  localparam int ROW_W = ROW_CELLS * CELL_W + 2 * TIME_W;
-  localparam int CELLS_PER_WORD = 4;
 
   // Sub-cell offsets and table phases
   localparam int FRAC_W = COORD_W - CELL_IDX_W;
