@@ -116,7 +116,8 @@ Sum and corrector
 The top adds the six heats: ``s`` = sum of heat over the poles, 15 bits.
 
 The corrector has 16 segments ``m``, each with breakpoint ``bp[m]`` (15 bits),
-slope ``sl[m]`` (16 bits, two's complement) and offset ``of[m]`` (16 bits).
+slope ``sl[m]`` (16 bits, two's complement) and offset ``of[m]`` (16 bits,
+unsigned).
 The segment is the highest ``m`` with ``bp[m] <= s``, or 0 if there is none.
 With ``d = s - bp[m]`` as a signed value:
 
@@ -138,7 +139,10 @@ Each pole has a Gaussian table ``G[p][j]`` for 16 phases ``p`` and 4 taps
 4. Each window cell inside the grid becomes ``sat(decayed + inc[i][j], 4095)``.
 
 The amplitude is applied once. The weights do not depend on the dose and are
-formed before the dose returns.
+formed before the dose returns. A tap is at most 4095, so the four taps of a
+phase sum to about 4096. ``inc`` is at most 65,503 and needs no saturation.
+The written word carries the new time of decay step 2; the deposit does not
+change it.
 
 Subfield start
 --------------
@@ -277,8 +281,10 @@ scan_in         in     8      scan chain inputs (test)
 scan_out        out    8      scan chain outputs (test)
 ==============  =====  =====  ================================================
 
-``iss_valid`` and ``iss_clear`` are never high together. After ``iss_clear``
-no issue arrives for 128 + 4 cycles. ``dose_valid`` is high exactly at edge 18
+``iss_valid`` and ``iss_clear`` are never high together. ``iss_clear`` is high
+for one cycle, on slot phase 0. The clear writes every address at edges 3 to
+130 after it, and the next issue comes 132 cycles after it. Issues are at
+least one slot apart. ``dose_valid`` is high exactly at edge 18
 of each issued shot; the partition takes the dose at that edge from its
 pipeline's own count, and ``dose_valid`` is checked against it by an
 assertion.
@@ -348,11 +354,13 @@ Resets
 ``rst_n`` resets the ``clk`` and ``aclk`` logic. It is synchronous to ``clk``.
 Inside the engine it is registered and stretched to at least three ``clk``
 cycles, so that an ``aclk`` edge always samples it, however short the pulse.
-From the first cycle of reset until both domains have left reset and the
-initial clear has ended, ``shot_in_ready``, ``shot_out_valid``,
+From the first ``aclk`` edge at or after the ``clk`` edge that samples
+``rst_n`` low until both domains have left reset and the initial clear has
+ended, ``shot_in_ready``, ``shot_out_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are low. A reset drops every shot in the queues and in
-flight, and every AXI transaction in progress. Tables and corrector registers
+flight, and every AXI transaction in progress, including one whose handshake
+completes on that first ``aclk`` edge. It also clears the BIST fail flags. Tables and corrector registers
 keep their contents through ``rst_n``; their values after power-up are
 undefined until written.
 
@@ -382,6 +390,11 @@ Address           Type  Content
 0x1000 + 0x400p   RW    pole p (0 to 5): configuration word ``a`` at
   + 4a                  ``0x1000 + 0x400p + 4a``
 ================  ====  ======================================================
+
+Address bits [1:0] are ignored. Configuration words 0x82 to 0xFF of a pole and
+the fourth word of a corrector segment (0x010C + 16m) are unmapped. When a
+read and a write are both waiting in the same idle cycle, the read is taken
+first.
 
 Responses: OKAY for a mapped address. SLVERR for an unmapped address, a write
 to a read-only register or to decay entry 0, and a write whose ``wstrb`` is not
@@ -419,12 +432,18 @@ TESTCTRL: [2:0] instance select (0 to 5, 7 for all), [8:3] scan load mask (bit
 ``n`` set lets partition ``n`` load ``scan_in[15:8]``; clear loads zeros), [9]
 ``wrap_hold``. It resets to instance 0, mask 6'b111111, ``wrap_hold`` 0.
 
-MBIST register: Update-DR with bit 0 set starts a run on the selected
-instance (or all six). Capture-DR loads {running, done, any fail, 5'b0,
+MBIST register: Update-DR with bit 0 set raises the start request, and a run
+starts on the selected instance (or all six) when the request rises. Update-DR
+with bit 0 clear, every new instruction, Test-Logic-Reset and ``trst_n`` lower
+it. A reset therefore never starts a run, and a second run needs a new
+instruction or a 0 written first. Select 6 enables no instance. Capture-DR loads {running, done, any fail, 5'b0,
 fail[7:0]}, where fail holds the sticky flags of the selected instance's eight
-macros (for select 7, the OR over the instances). The start crosses from
+macros (for select 7, the OR over the instances). The start request crosses from
 ``tck`` to ``clk`` through a two-flop synchroniser, and the status back the
-same way; the status is stable while read.
+same way; the status is stable while read. The instruction register, the
+test controls and TESTCTRL update on the falling edge of ``tck``, and ``tdo``
+changes on the falling edge; ``tdo`` is 0 outside the shift states. The
+instance select and the load mask are static while ``clk`` runs a test.
 
 ``test_mode`` and ``scan_en`` leave the TAP through instantiated, named
 buffer cells (``u_tap/u_test_mode_buf``, ``u_tap/u_scan_en_buf``). Their
@@ -442,7 +461,8 @@ It repeats the march for the seven 64-bit data backgrounds 0x0, 0x5555...,
 "0" is the background and "1" its inverse. One operation per cycle gives
 10 x 128 x 7 = 8,960 cycles per run, plus the pipeline through the wrappers.
 Each collar compares read data with the expected word one edge after the read
-and sets its sticky fail flag on a mismatch. Functional issue stops while
+and sets its sticky fail flag on a mismatch. ``bist_clr`` and ``rst_n`` clear
+the flags. Background code 7 is all zeros. Functional issue stops while
 BIST runs (``shot_in_ready`` low). The memory contents are lost; software
 starts the next subfield with ``start`` set.
 
@@ -459,7 +479,7 @@ with the instance's load mask bit, feed the chains of all six partitions;
 ``scan_out[15:8]`` come from the selected instance. Capture is
 launch-on-capture: ``scan_en`` is static while ``clk`` pulses. The input
 wrapper cells of a partition hold their value in capture when ``wrap_hold``
-is set, for a test of the instance alone; with ``wrap_hold`` clear they
+is set and ``test_mode`` is high, for a test of the instance alone; with ``wrap_hold`` clear they
 capture the spine, so the connections between the levels and the transitions
 launched from input wrappers are tested at speed.
 
