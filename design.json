@@ -26,6 +26,7 @@
     "rtl/pole_mem.sv",
     "rtl/pole_decay.sv",
     "rtl/pole_interp.sv",
+    "rtl/pole_weights.sv",
     "rtl/pole_deposit.sv",
     "rtl/pole_tables.sv",
     "rtl/pole_ctrl.sv",

@@ -1,24 +1,31 @@
 # Partition port budgets
 # Shared by every hce_pole mode file, after clocks and case analysis.
-# Reads clk_period (ps) and, where the mode sets it, scan_port_delay (ps).
+# Reads clk_period (ps) and, where the mode sets them, scan_in_delay and
+# scan_out_delay (ps).
 #
 # Every functional port bit has a one-flop wrapper cell, so a path across the
-# partition edge is a top register, the spine wire, the port and a wrapper
-# register. The partition takes 40% of the cycle for its side (port buffer,
-# wire from the south edge to the wrapper cell, setup) and leaves 60% to the
-# top for its clock-to-output, the spine wire and the skew between the two
-# levels' clocks. Outputs are split the same way.
+# partition edge runs between a top register and a wrapper register, over the
+# spine. Inputs: the partition keeps 40% of the cycle (port buffer, wire from
+# the south edge to the wrapper cell, setup) and leaves 60% to the top (its
+# clock-to-output, the broadcast over the spine to six instances, and the skew
+# between the levels' clocks). Outputs: the partition keeps 35% (clock-to-output,
+# wire and port buffer) and leaves 65% to the top, whose heat path carries the
+# spine wire and the six-input sum into one register.
 
 # Neighbour model
 set port_driver BUFx4_ASAP7_75t_R
 set port_load 5
 
 # Budgets, as a share of the core clock period
-set budget_share 0.6
-set port_in_delay [expr {$budget_share * $clk_period}]
-set port_out_delay [expr {$budget_share * $clk_period}]
-if {![info exists scan_port_delay]} {
-    set scan_port_delay $port_in_delay
+set in_share 0.60
+set out_share 0.65
+set port_in_delay [expr {$in_share * $clk_period}]
+set port_out_delay [expr {$out_share * $clk_period}]
+if {![info exists scan_in_delay]} {
+    set scan_in_delay $port_in_delay
+}
+if {![info exists scan_out_delay]} {
+    set scan_out_delay $port_out_delay
 }
 
 # Drivers and loads
@@ -72,7 +79,7 @@ set_input_delay {*}$core -min 0 $test_ports
 # Scan chains
 set scan_in_ports [get_ports scan_in*]
 set scan_out_ports [get_ports scan_out*]
-set_input_delay {*}$core -max $scan_port_delay $scan_in_ports
+set_input_delay {*}$core -max $scan_in_delay $scan_in_ports
 set_input_delay {*}$core -min 0 $scan_in_ports
-set_output_delay {*}$core -max $scan_port_delay $scan_out_ports
+set_output_delay {*}$core -max $scan_out_delay $scan_out_ports
 set_output_delay {*}$core -min 0 $scan_out_ports

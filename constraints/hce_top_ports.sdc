@@ -1,7 +1,7 @@
 # Engine port budgets
 # Shared by every hce_top mode file, after clocks and case analysis. Reads
 # clk_period and aclk_period (ps); a mode file may set axi_in_delay,
-# axi_out_delay and scan_port_delay (ps) where the statement of work,
+# axi_out_delay, scan_in_delay and scan_out_delay (ps) where the statement of work,
 # requirement 7, gives a figure for that mode.
 
 # Neighbour model

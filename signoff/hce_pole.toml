@@ -25,9 +25,10 @@ name = "bist"
 sdc = ["constraints/hce_pole_bist.sdc"]
 
 # Port budgets
-# Every functional port has a one-flop wrapper cell. The partition keeps 40%
-# of the core clock period for its side of a path across its edge and leaves
-# 60% to the top, which drives or receives the pin across the spine.
+# Every functional port has a one-flop wrapper cell. Of the core clock period,
+# the partition keeps 40% on inputs and 35% on outputs, and leaves the rest to
+# the top for the spine wire, the broadcast to six instances and the six-input
+# heat sum.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
@@ -37,7 +38,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
+output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
