@@ -36,6 +36,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Memory macro, 10% early and late, where flat timing loads the partitions
+# fakeram7_128x64 has a typical view only. The top alone sees the partitions
+# as hardened blocks and holds no memory, so the derate applies only when
+# the memory's view is loaded.
+set memory_cells [get_lib_cells -quiet */fakeram7_128x64]
+if {[llength $memory_cells] > 0} {
+    set_timing_derate -early 0.90 -cell_delay $memory_cells
+    set_timing_derate -late 1.10 -cell_delay $memory_cells
+}
+
 # TAP to core
 # tck is asynchronous to clk. The BIST start toggle enters clk through a
 # two-flop synchroniser, and the test control register is static while the
