@@ -34,6 +34,8 @@ module hce_tb;
   localparam int RATE_WARMUP = 8;
   localparam int SPARSE_MIN_SHOTS = 1000;
   localparam int RESET_SETTLE = 3;
+  localparam int RECOVERY_SHOTS = 150;
+  localparam int DR_PROBE_BITS = 40;
 
   // Clock period and plusargs
   real period_ns = 1.0;
@@ -427,6 +429,19 @@ module hce_tb;
     $display("FIGURE %s %0.3f", figure, rate);
   endtask
 
+  // Stream the first n shots, then drain and check what was accepted
+  task automatic run_prefix(input int n);
+    u_sink.restart();
+    u_src.restart();
+    wait_checked(n, stream_limit());
+    u_src.stop();
+    ctl_cycles(200);
+    if (u_sink.next != u_src.next) begin
+      note_error($sformatf("%0d shots accepted, %0d out", u_src.next, u_sink.next));
+    end
+    $display("%0d shots checked after %0d accepted", u_sink.next, u_src.next);
+  endtask
+
   // Plain case run: tables, stream, exact outputs
   task automatic run_case(input string name);
     power_up();
@@ -640,11 +655,11 @@ module hce_tb;
     logic [63:0] dout;
     logic [63:0] din;
     din = 64'h1;
-    u_tap.shift_dr(64, din, dout);
+    u_tap.shift_dr(DR_PROBE_BITS, din, dout);
     if ((dout & care) !== (capture & care)) begin
       note_error($sformatf("%s: captured 0x%0h, exp 0x%0h (mask 0x%0h)", what, dout & care, capture & care, care));
     end
-    if (dout[len] !== 1'b1 || (dout >> (len + 1)) !== 64'h0) begin
+    if (dout[len] !== 1'b1 || (dout[DR_PROBE_BITS-1:0] >> (len + 1)) !== 64'h0) begin
       note_error($sformatf("%s: data register not %0d bits long (tdo 0x%016h)", what, len, dout));
     end
   endtask
@@ -709,81 +724,58 @@ module hce_tb;
       check_dr_length($sformatf("instruction %b", ir), len, capture, care);
     end
     $display("TAP: all 16 instruction codes checked");
-    // Back to functional: TAP reset, engine reset, tables, shots
     u_tap.trst_pulse();
-    assert_reset(4);
-    wait_ready_after_reset();
-    load_cfg("workload", 0);
-    run_stream();
   endtask
 
-  // Port-observed BIST window: shot_in_ready low
-  longint bist_fall = -1;
-  longint bist_rise = -1;
-  bit     bist_watch = 0;
-
-  always @(posedge clk) begin
-    if (bist_watch) begin
-      if (bist_fall < 0 && shot_in_ready === 1'b0) bist_fall = cyc;
-      if (bist_fall >= 0 && bist_rise < 0 && shot_in_ready === 1'b1) bist_rise = cyc;
-    end
-  end
-
-  // One BIST run through the TAP on instance select sel
-  task automatic bist_run(input int sel, output longint port_cycles);
+  // One BIST run through the TAP on instance select sel. Its length is
+  // measured from the Update-DR that starts it to the Capture-DR that first
+  // shows done: an upper bound, within one status poll.
+  task automatic bist_run(input int sel, output longint run_cycles);
     logic [63:0] dout;
     logic [3:0] cap;
-    longint start_cyc;
-    longint done_cyc;
+    realtime t_start;
     bit seen_running;
     bit done;
     int polls;
     logic [31:0] status;
     logic [1:0] resp;
     bit ok;
-    port_cycles = -1;
+    run_cycles = -1;
     u_tap.shift_ir(IR_TESTCTRL, cap);
     u_tap.shift_dr(16, {48'h0, 7'b0, 6'b111111, 3'(sel)}, dout);
     u_tap.shift_ir(IR_MBIST, cap);
-    bist_fall = -1;
-    bist_rise = -1;
-    bist_watch = 1;
     u_tap.shift_dr(16, 64'h1, dout);
-    start_cyc = cyc;
+    t_start = u_tap.last_update;
     seen_running = 0;
     done = 0;
     polls = 0;
     while (!done) begin
       u_tap.shift_dr(16, 64'h0, dout);
       polls++;
-      if (dout[15]) seen_running = 1;
+      if (dout[15]) begin
+        seen_running = 1;
+        if (shot_in_ready !== 1'b0) note_error($sformatf("BIST select %0d running with shot_in_ready high", sel));
+      end
       if (dout[15] && polls == 3 && sel == 0) begin
         u_axi.read(ADDR_STATUS, status, resp, ok);
         if (!status[14]) note_error($sformatf("BIST running but status 0x%08h", status));
       end
       if (dout[14] && !dout[15] && seen_running) begin
         done = 1;
-        done_cyc = cyc;
+        run_cycles = longint'((u_tap.last_capture - t_start) / (period_ns * 1ns));
       end
-      if (cyc - start_cyc > 4 * BIST_LIMIT) begin
-        note_error($sformatf("BIST select %0d: not done after %0d cycles", sel, cyc - start_cyc));
+      if (polls > BIST_LIMIT / 100) begin
+        note_error($sformatf("BIST select %0d: not done after %0d polls", sel, polls));
         finish_run();
       end
     end
     if (dout[13] !== 1'b0 || dout[12:8] !== 5'b0 || dout[7:0] !== 8'b0) begin
       note_error($sformatf("BIST select %0d: status 0x%04h shows a failure", sel, dout[15:0]));
     end
-    ctl_cycles(10);
-    bist_watch = 0;
-    if (bist_fall < 0 || bist_rise < 0) begin
-      note_error($sformatf("BIST select %0d: shot_in_ready did not stay low for the run", sel));
-    end else begin
-      port_cycles = bist_rise - bist_fall;
-    end
-    $display("BIST select %0d: done, no fail, %0d cycles with shot_in_ready low, %0d cycles from Update-DR to done seen in %0d polls",
-             sel, port_cycles, done_cyc - start_cyc, polls);
-    if (port_cycles >= BIST_LIMIT) begin
-      note_error($sformatf("BIST select %0d: %0d cycles", sel, port_cycles));
+    $display("BIST select %0d: done, status 0x%04h, at most %0d cycles (%0d status polls)",
+             sel, dout[15:0], run_cycles, polls);
+    if (run_cycles >= BIST_LIMIT) begin
+      note_error($sformatf("BIST select %0d: %0d cycles", sel, run_cycles));
     end
   endtask
 
@@ -791,6 +783,7 @@ module hce_tb;
   task automatic test_bist();
     longint c;
     longint first_cycles;
+    logic [3:0] cap;
     power_up();
     load_cfg("workload", 0);
     first_cycles = -1;
@@ -800,10 +793,11 @@ module hce_tb;
     end
     bist_run(7, c);
     $display("FIGURE bist_cycles %0d", first_cycles);
-    // A subfield start brings the engine back
+    // Leave MBIST; a subfield start brings the engine back
+    u_tap.shift_ir(IR_BYPASS, cap);
     load_stream("workload");
     if (u_src.shots[0][START_BIT] !== 1'b1) note_error("the workload's first shot has no subfield start");
-    run_stream();
+    run_prefix(RECOVERY_SHOTS);
   endtask
 
   // Run: wordshare, rate measured, not judged

@@ -22,6 +22,10 @@ module hce_tb_tap
     end
   end
 
+  // Times of the last Capture-DR and Update-DR of a data scan
+  realtime last_capture = 0;
+  realtime last_update = 0;
+
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
@@ -80,12 +84,15 @@ module hce_tb_tap
     dout = '0;
     // Select-DR, Capture-DR, Shift-DR
     tms_seq(3, 16'b001);
+    last_capture = $realtime;
     for (int i = 0; i < len; i++) begin
       step(i == len - 1, din[i], o);
       dout[i] = o;
     end
-    // Update-DR, Run-Test/Idle
-    tms_seq(2, 16'b01);
+    // Update-DR on the falling edge, then Run-Test/Idle
+    tms_seq(1, 16'b1);
+    last_update = $realtime + TCK_HALF_NS * 1ns;
+    tms_seq(1, 16'b0);
   endtask
 
   // Idle in Run-Test/Idle
