@@ -533,12 +533,20 @@ module hce_tb;
   endtask
 
   // Reset while an AXI read waits for RREADY, then a read in the first aclk cycle
-  task automatic reset_mid_read(input int len);
+  task automatic reset_mid_read(input int len, input bit wait_rvalid);
     bit ok;
     logic [31:0] data;
     logic [1:0] resp;
+    int n;
     u_axi.read_start(ADDR_ID, ok);
-    ctl_cycles(6);
+    ctl_cycles(2);
+    // Either before RVALID, or with RVALID waiting for RREADY
+    n = 0;
+    while (wait_rvalid && s_axi_rvalid !== 1'b1 && n < 1000) begin
+      ctl_edge();
+      n++;
+    end
+    if (wait_rvalid && s_axi_rvalid !== 1'b1) note_error("no RVALID for the open read");
     $display("rst_n low for %0d cycles with a read open (rvalid %b)", len, s_axi_rvalid);
     assert_reset(len);
     // First aclk cycle after reset
@@ -569,9 +577,9 @@ module hce_tb;
     reset_mid_stream(120, 1);
     reset_mid_stream(100, 37);
     wait_checked(60, stream_limit());
-    reset_mid_read(1);
+    reset_mid_read(1, 0);
     wait_checked(60, stream_limit());
-    reset_mid_read(29);
+    reset_mid_read(29, 1);
     // trst_n alone
     wait_checked(200, stream_limit());
     $display("trst_n pulse after %0d shots out", u_sink.next);
