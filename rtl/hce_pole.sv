@@ -50,6 +50,11 @@ module hce_pole
   localparam int ROW_DELAY = 14;
   localparam int DELAY_W = 1 + 2 + ROW_CELLS * CELL_W + 2 * TIME_W;
 
+  // Assertion enable
+  // The raw port enters reset at once and the wrapped reset follows it, so
+  // assertions never judge the random state before reset has acted.
+  logic check_en;
+
   // Wrapped ports
   logic                            core_rst_n;
   logic                            core_iss_valid;
@@ -173,6 +178,7 @@ module hce_pole
 
   // Pipeline control
   pole_ctrl u_ctrl (
+    .check_en(check_en),
     .clk(clk),
     .rst_n(core_rst_n),
     .iss_valid(core_iss_valid),
@@ -215,6 +221,7 @@ module hce_pole
 
   // Banks
   pole_mem u_mem (
+    .check_en(check_en),
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
@@ -309,6 +316,7 @@ module hce_pole
 
   // Deposit
   pole_deposit u_deposit (
+    .check_en(check_en),
     .clk(clk),
     .rst_n(core_rst_n),
     .dose_valid(core_dose_valid),
@@ -327,5 +335,7 @@ module hce_pole
     .clear_time(core_iss_t),
     .write_data(write_data)
   );
+
+  assign check_en = rst_n & core_rst_n;
 
 endmodule

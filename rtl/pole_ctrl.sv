@@ -5,6 +5,7 @@ module pole_ctrl
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     check_en,
 
   // Wrapped issue
   input  logic                     iss_valid,
@@ -159,7 +160,7 @@ module pole_ctrl
 
   // Issue on the slot grid only, and never into a clear
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_en) begin
       if (mark[1]) begin
         for (int e = 2; e <= LAST_MARK; e++) begin
           if ((e - 1) % SLOT != 0) begin

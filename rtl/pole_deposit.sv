@@ -5,6 +5,7 @@ module pole_deposit
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 check_en,
 
   // Wrapped dose, and the shot marker of edge 19
   input  logic                                 dose_valid,
@@ -65,7 +66,7 @@ module pole_deposit
 
   // The top drives the dose exactly at the edge this pipeline counts
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_en) begin
       assert (dose_valid == dose_mark)
         else $error("pole_deposit: dose_valid %b where the pipeline expects %b", dose_valid, dose_mark);
     end
@@ -140,7 +141,7 @@ module pole_deposit
 
   // The delayed row belongs to the increment row
   always_ff @(posedge clk) begin
-    if (rst_n && inc_valid_q) begin
+    if (check_en && inc_valid_q) begin
       assert (row_valid && (row_pos == inc_pos_q))
         else $error("pole_deposit: decayed row %0d does not match increment row %0d", row_pos, inc_pos_q);
     end

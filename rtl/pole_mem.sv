@@ -4,6 +4,7 @@ module pole_mem
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                check_en,
   input  logic                                test_mode,
 
   // Shot read, registered at edge 2
@@ -67,7 +68,7 @@ module pole_mem
 
   // A single-port bank takes one access per cycle (design review, DR-1)
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_en) begin
       assert ((read_req_q & write_req_q) == '0)
         else $error("pole_mem: bank read and write in one cycle, read %b write %b", read_req_q, write_req_q);
     end

@@ -383,7 +383,7 @@ Address           Type  Content
 0x0004            RW    control: [0] halt (no new issue while set)
 0x0008            RO    status: [4:0] input queue level, [9:5] output queue
                         level, [12:10] shots in flight, [13] clear running,
-                        [14] BIST running
+                        [14] BIST mode (MBIST instruction or a run)
 0x0100 + 16m      RW    corrector segment m: breakpoint [14:0]
 0x0104 + 16m      RW    corrector segment m: slope [15:0]
 0x0108 + 16m      RW    corrector segment m: offset [15:0]
@@ -462,8 +462,9 @@ It repeats the march for the seven 64-bit data backgrounds 0x0, 0x5555...,
 10 x 128 x 7 = 8,960 cycles per run, plus the pipeline through the wrappers.
 Each collar compares read data with the expected word one edge after the read
 and sets its sticky fail flag on a mismatch. ``bist_clr`` and ``rst_n`` clear
-the flags. Background code 7 is all zeros. Functional issue stops while
-BIST runs (``shot_in_ready`` low). The memory contents are lost; software
+the flags. Background code 7 is all zeros. Functional issue stops while the
+MBIST instruction is selected or a run is in progress (``shot_in_ready``
+low), and the engine clears the memories when BIST mode ends. The memory contents are lost; software
 starts the next subfield with ``start`` set.
 
 Scan
