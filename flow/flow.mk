@@ -1,0 +1,223 @@
+# Physical flow targets
+
+HCE_ROOT  ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+include $(HCE_ROOT)/tools/tools.mk
+
+# Threads: one run of 8, or two of 4 side by side
+HCE_CORES ?= 8
+
+include $(HCE_ROOT)/flow/cells.mk
+
+HCE_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+HCE_STAMP = tclsh $(HCE_ROOT)/flow/scripts/stamp.tcl
+HCE_PLACE_STAGES = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+  do-3_6_place_repair_timing
+
+.PHONY: hce-force
+hce-force:
+
+# ---------------------------------------------------------------------
+# Partition hce_pole
+# ---------------------------------------------------------------------
+
+POLE_BUILD   := $(HCE_ROOT)/build/pole
+POLE_WORK    := $(POLE_BUILD)/orfs
+POLE_RESULTS := $(POLE_WORK)/results/asap7/hce_pole/base
+POLE_NETLIST := $(POLE_BUILD)/synth/hce_pole.v
+POLE_RTL     ?= $(HCE_ROOT)/rtl/hce_pkg.sv $(HCE_ROOT)/rtl/pole_pkg.sv \
+  $(HCE_ROOT)/rtl/hce_clkgate.sv \
+  $(filter-out %/pole_pkg.sv,$(wildcard $(HCE_ROOT)/rtl/pole_*.sv)) \
+  $(HCE_ROOT)/rtl/hce_pole.sv
+POLE_SDC     ?= $(HCE_ROOT)/constraints/hce_pole_flow.sdc
+POLE_MODE_SDCS ?= func:$(HCE_ROOT)/constraints/hce_pole_func.sdc \
+  capture:$(HCE_ROOT)/constraints/hce_pole_capture.sdc
+POLE_SCRIPTS := $(wildcard $(HCE_ROOT)/flow/scripts/pole_*.tcl) \
+  $(HCE_ROOT)/flow/scripts/pin_rows.tcl $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
+POLE_SDC_ALL := $(wildcard $(HCE_ROOT)/constraints/hce_pole_*.sdc)
+POLE_SETTINGS := $(HCE_ROOT)/flow/cells.mk $(HCE_ROOT)/tools/tools.mk \
+  $(HCE_ROOT)/flow/pole/config.mk
+
+POLE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(HCE_ROOT)/flow/pole/config.mk WORK_HOME=$(POLE_WORK) \
+  OPENROAD_EXE=$(HCE_PNR_EXE) NUM_CORES=$(HCE_CORES) \
+  DONT_USE_CELLS='$(HCE_FLOW_DONT_USE)' \
+  HCE_POLE_NETLIST=$(POLE_NETLIST) HCE_POLE_SDC=$(POLE_SDC)
+
+# Synthesis
+$(POLE_BUILD)/synth.hash: hce-force
+	@$(HCE_STAMP) $@ $(POLE_RTL) $(POLE_SDC_ALL) $(HCE_ROOT)/tools/synth.tcl $(HCE_ROOT)/tools/tools.mk $(HCE_ROOT)/flow/cells.mk
+
+$(POLE_NETLIST): $(POLE_BUILD)/synth.hash
+	@echo "synth-pole: synthesizing hce_pole"
+	$(call hce_synth,hce_pole,$(POLE_RTL),$(POLE_SDC),$@,$(POLE_BUILD)/synth,$(HCE_MEMORY_LIB))
+
+.PHONY: synth-pole
+synth-pole: $(POLE_NETLIST)
+
+# Floorplan: memories, pins, scan swap, taps and power grid
+$(POLE_BUILD)/floorplan.hash: hce-force $(POLE_NETLIST)
+	@$(HCE_STAMP) $@ $(POLE_NETLIST) $(POLE_SDC_ALL) $(POLE_SETTINGS) $(POLE_SCRIPTS)
+
+$(POLE_BUILD)/floorplan.done: $(POLE_BUILD)/floorplan.hash
+	@echo "floorplan-pole: floorplan and power grid"
+	mkdir -p $(POLE_RESULTS)
+	cp $(POLE_NETLIST) $(POLE_RESULTS)/1_2_yosys.v
+	echo "source $(POLE_SDC)" > $(POLE_RESULTS)/1_2_yosys.sdc
+	$(POLE_ORFS) do-1_synth do-floorplan
+	cp $< $@
+
+.PHONY: floorplan-pole
+floorplan-pole: $(POLE_BUILD)/floorplan.done
+
+# Placement: global placement, scan stitching, repair, legalization
+$(POLE_BUILD)/place.hash: hce-force $(POLE_BUILD)/floorplan.done
+	@$(HCE_STAMP) $@ $(POLE_BUILD)/floorplan.done $(POLE_SETTINGS) $(POLE_SCRIPTS)
+
+$(POLE_BUILD)/place.done: $(POLE_BUILD)/place.hash
+	@echo "place-pole: placement at 1.0 GHz"
+	$(POLE_ORFS) $(HCE_PLACE_STAGES)
+	HCE_REPORT_DB=$(POLE_RESULTS)/3_6_place_repair_timing.odb HCE_REPORT_DEF=$(POLE_BUILD)/hce_pole_place.def \
+	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
+	cp $< $@
+
+.PHONY: place-pole
+place-pole: $(POLE_BUILD)/place.done
+
+# Placed timing by mode, layout picture
+$(POLE_BUILD)/place_report.done: $(POLE_BUILD)/place.done
+	@echo "report-pole: placed timing by mode"
+	for entry in $(POLE_MODE_SDCS); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  HCE_REPORT_DB=$(POLE_RESULTS)/3_6_place_repair_timing.odb HCE_REPORT_SDC=$$sdc \
+	  HCE_REPORT_MODE=$$mode HCE_REPORT_DIR=$(POLE_BUILD)/reports \
+	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=report_$$mode || exit 1; \
+	done
+	mkdir -p $(HCE_ROOT)/doc/img
+	rm -f $(HCE_ROOT)/doc/img/hce_pole_place.png
+	$(call hce_picture,$(HCE_ROOT)/flow/scripts/picture.tcl,$(POLE_BUILD)/picture.log,\
+	  HCE_PICTURE_DEF=$(POLE_BUILD)/hce_pole_place.def HCE_PICTURE_PNG=$(HCE_ROOT)/doc/img/hce_pole_place.png \
+	  HCE_PICTURE_LEFS="$(HCE_PICTURE_LEFS)")
+	test -s $(HCE_ROOT)/doc/img/hce_pole_place.png
+	touch $@
+
+.PHONY: report-pole
+report-pole: $(POLE_BUILD)/place_report.done
+
+# Partition abstract from the placement: LEF, and one timing view per
+# corner, each written in a session of its own from the constraints
+# without port drivers
+POLE_ABSTRACT := $(POLE_BUILD)/abstract
+
+$(POLE_BUILD)/abstract.done: $(POLE_BUILD)/place.done $(HCE_ROOT)/flow/scripts/abstract.tcl
+	@echo "abstract-pole: LEF and timing views"
+	mkdir -p $(POLE_ABSTRACT)
+	echo "set skip_port_drivers 1" > $(POLE_ABSTRACT)/abstract.sdc
+	echo "source $(POLE_SDC)" >> $(POLE_ABSTRACT)/abstract.sdc
+	HCE_ABSTRACT_CORNER=slow HCE_ABSTRACT_DB=$(POLE_RESULTS)/3_6_place_repair_timing.odb \
+	  HCE_ABSTRACT_SDC=$(POLE_ABSTRACT)/abstract.sdc HCE_ABSTRACT_DIR=$(POLE_ABSTRACT) \
+	  HCE_ABSTRACT_LEF=$(POLE_ABSTRACT)/hce_pole.lef \
+	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
+	HCE_ABSTRACT_CORNER=fast HCE_ABSTRACT_DB=$(POLE_RESULTS)/3_6_place_repair_timing.odb \
+	  HCE_ABSTRACT_SDC=$(POLE_ABSTRACT)/abstract.sdc HCE_ABSTRACT_DIR=$(POLE_ABSTRACT) \
+	  HCE_ABSTRACT_LEF= \
+	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
+	test -s $(POLE_ABSTRACT)/hce_pole.lef
+	test -s $(POLE_ABSTRACT)/hce_pole_slow.lib
+	test -s $(POLE_ABSTRACT)/hce_pole_fast.lib
+	cp $< $@
+
+.PHONY: abstract-pole
+abstract-pole: $(POLE_BUILD)/abstract.done
+
+# ---------------------------------------------------------------------
+# Engine top hce_top
+# ---------------------------------------------------------------------
+
+TOP_BUILD    := $(HCE_ROOT)/build/top
+TOP_WORK     := $(TOP_BUILD)/orfs
+TOP_RESULTS  := $(TOP_WORK)/results/asap7/hce_top/base
+TOP_NETLIST  := $(TOP_BUILD)/synth/hce_top.v
+TOP_RTL      ?= $(HCE_ROOT)/rtl/hce_pkg.sv \
+  $(filter-out %/hce_pkg.sv %/hce_pole.sv,$(wildcard $(HCE_ROOT)/rtl/hce_*.sv))
+TOP_SDC      ?= $(HCE_ROOT)/constraints/hce_top_flow.sdc
+TOP_SDC_ALL  := $(wildcard $(HCE_ROOT)/constraints/hce_top_*.sdc)
+TOP_MODE_SDCS ?= func:$(HCE_ROOT)/constraints/hce_top_func.sdc \
+  capture:$(HCE_ROOT)/constraints/hce_top_capture.sdc
+TOP_SCRIPTS  := $(wildcard $(HCE_ROOT)/flow/scripts/top_*.tcl) \
+  $(HCE_ROOT)/flow/scripts/pin_rows.tcl $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
+TOP_SETTINGS := $(HCE_ROOT)/flow/cells.mk $(HCE_ROOT)/tools/tools.mk \
+  $(HCE_ROOT)/flow/top/config.mk
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(HCE_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
+  OPENROAD_EXE=$(HCE_PNR_EXE) NUM_CORES=$(HCE_CORES) \
+  DONT_USE_CELLS='$(HCE_FLOW_DONT_USE)' \
+  HCE_TOP_NETLIST=$(TOP_NETLIST) HCE_TOP_SDC=$(TOP_SDC) HCE_POLE_ABSTRACT=$(POLE_ABSTRACT)
+
+# Synthesis, with the partition as its slow timing view
+$(TOP_BUILD)/synth.hash: hce-force $(POLE_BUILD)/abstract.done
+	@$(HCE_STAMP) $@ $(TOP_RTL) $(TOP_SDC_ALL) $(POLE_BUILD)/abstract.done $(HCE_ROOT)/tools/synth.tcl $(HCE_ROOT)/tools/tools.mk $(HCE_ROOT)/flow/cells.mk
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth.hash
+	@echo "synth-top: synthesizing hce_top"
+	$(call hce_synth,hce_top,$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/synth,$(POLE_ABSTRACT)/hce_pole_slow.lib)
+
+.PHONY: synth-top
+synth-top: $(TOP_NETLIST)
+
+# Floorplan: partitions, pins, scan swap, taps, power mesh and bumps
+$(TOP_BUILD)/floorplan.hash: hce-force $(TOP_NETLIST)
+	@$(HCE_STAMP) $@ $(TOP_NETLIST) $(TOP_SDC_ALL) $(TOP_SETTINGS) $(TOP_SCRIPTS) $(POLE_BUILD)/abstract.done
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.hash
+	@echo "floorplan-top: floorplan and power mesh"
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(TOP_SDC)" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/power_sources.toml $(HCE_ROOT)/flow/top/power_sources.toml
+	cp $< $@
+
+.PHONY: floorplan-top
+floorplan-top: $(TOP_BUILD)/floorplan.done
+
+# Placement
+$(TOP_BUILD)/place.hash: hce-force $(TOP_BUILD)/floorplan.done
+	@$(HCE_STAMP) $@ $(TOP_BUILD)/floorplan.done $(TOP_SETTINGS) $(TOP_SCRIPTS)
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/place.hash
+	@echo "place-top: placement at 1.0 GHz"
+	$(TOP_ORFS) $(HCE_PLACE_STAGES)
+	HCE_REPORT_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb HCE_REPORT_DEF=$(TOP_BUILD)/hce_top_place.def \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
+	cp $< $@
+
+.PHONY: place-top
+place-top: $(TOP_BUILD)/place.done
+
+# Placed timing by mode, layout picture
+$(TOP_BUILD)/place_report.done: $(TOP_BUILD)/place.done
+	@echo "report-top: placed timing by mode"
+	for entry in $(TOP_MODE_SDCS); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  HCE_REPORT_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb HCE_REPORT_SDC=$$sdc \
+	  HCE_REPORT_MODE=$$mode HCE_REPORT_DIR=$(TOP_BUILD)/reports \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=report_$$mode || exit 1; \
+	done
+	mkdir -p $(HCE_ROOT)/doc/img
+	rm -f $(HCE_ROOT)/doc/img/hce_top_place.png
+	$(call hce_picture,$(HCE_ROOT)/flow/scripts/picture.tcl,$(TOP_BUILD)/picture.log,\
+	  HCE_PICTURE_DEF=$(TOP_BUILD)/hce_top_place.def HCE_PICTURE_PNG=$(HCE_ROOT)/doc/img/hce_top_place.png \
+	  HCE_PICTURE_RESOLUTION=0.35 HCE_PICTURE_LEFS="$(HCE_PICTURE_LEFS) $(POLE_ABSTRACT)/hce_pole.lef")
+	test -s $(HCE_ROOT)/doc/img/hce_top_place.png
+	touch $@
+
+.PHONY: report-top
+report-top: $(TOP_BUILD)/place_report.done

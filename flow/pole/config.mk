@@ -1,0 +1,57 @@
+# Pole partition hce_pole
+
+HCE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export DESIGN_NAME      = hce_pole
+export DESIGN_NICKNAME  = hce_pole
+export PLATFORM         = asap7
+export SYNTH_NETLIST_FILES = $(HCE_POLE_NETLIST)
+export SDC_FILE         = $(HCE_POLE_SDC)
+
+# Libraries: all three Vt, slow and fast corners; the memory has one view
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: 117.72 um square core inside a 1.08 um margin
+# Core side derived in flow/README.rst from the synthesized area.
+export DIE_AREA         = 0 0 119.88 119.88
+export CORE_AREA        = 1.08 1.08 118.8 118.8
+export FOOTPRINT_TCL    = $(HCE_FLOW)/scripts/pole_pins.tcl
+export POST_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/scan_swap.tcl
+
+# Memories
+export MACRO_PLACEMENT_TCL = $(HCE_FLOW)/scripts/pole_macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Power grid
+export PDN_TCL          = $(HCE_FLOW)/scripts/pole_pdn.tcl
+
+# Routing layers: M1 to M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export SCAN_ENABLE      = scan_en
+export SCAN_CHAINS      = 8
+export SCAN_IN_FORMAT   = scan_in[%d]
+export SCAN_OUT_FORMAT  = scan_out[%d]
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(HCE_FLOW)/scripts/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY    = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT  = 100
+
+# Runs repeat with a pinned thread count and seed
+export NUM_CORES        = 8
+export OR_SEED          = 1

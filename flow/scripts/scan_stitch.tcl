@@ -1,0 +1,150 @@
+# Scan chain stitching by placement
+
+source [file join [file dirname [info script]] scan_common.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+# Hooks run inside a procedure, so the helpers share this by its global name.
+set ::scan_lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+if {$::scan_lockup_master eq "NULL"} {
+  utl::error FLW 131 "scan_stitch: no lockup cell $::env(SCAN_LOCKUP_CELL)"
+}
+
+# Clock of each register, by the constraints' clocks
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    dict set clock_of [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
+  }
+}
+
+# Scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
+    utl::error FLW 132 "scan_stitch: [$inst getName] is already stitched"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops [list $inst $x $y]
+}
+set total [llength $flops]
+puts "scan_stitch: $total scan flops into $chains chains"
+
+# Cut into stripes by x, lengths within one flop
+set flops [lsort -integer -index 1 $flops]
+set stripes {}
+set start 0
+for {set k 0} {$k < $chains} {incr k} {
+  set size [expr {($total * ($k + 1)) / $chains - ($total * $k) / $chains}]
+  lappend stripes [lrange $flops $start [expr {$start + $size - 1}]]
+  incr start $size
+}
+
+# Order each stripe north on its west half and south on its east half
+# Both chain ends then sit at the south edge, next to the scan ports.
+proc stitch_order {stripe} {
+  set half [expr {[llength $stripe] / 2}]
+  set west [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+  return [concat $west $east]
+}
+
+# Net on an output pin, made if the pin is open
+proc stitch_output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_${pin}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Lockup latch behind a flop, on that flop's clock net
+proc stitch_lockup {flop name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::scan_lockup_master $name]
+  [$latch findITerm D] connect [stitch_output_net $flop QN]
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  set location [$flop getLocation]
+  $latch setLocation [lindex $location 0] [lindex $location 1]
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# Port net, freed of the tie that the source left on an output
+proc stitch_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 133 "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+      if {![string match "TIE*" [[$tie getMaster] getName]]} {
+        utl::error FLW 134 "scan_stitch: $name is driven by [$tie getName]"
+      }
+      $iterm disconnect
+      scan_drop_idle_tie $tie
+    }
+  }
+  return $net
+}
+
+# Stitch each chain, and list its order
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $listing "# chain position instance clock"
+set latches 0
+set lengths {}
+for {set k 0} {$k < $chains} {incr k} {
+  set order [stitch_order [lindex $stripes $k]]
+  set scan_in [stitch_port_net [format $::env(SCAN_IN_FORMAT) $k]]
+  set scan_out [stitch_port_net [format $::env(SCAN_OUT_FORMAT) $k]]
+  set previous ""
+  set previous_clock ""
+  set index 0
+  foreach entry $order {
+    set flop [lindex $entry 0]
+    set clock ""
+    if {[dict exists $clock_of [$flop getName]]} {
+      set clock [dict get $clock_of [$flop getName]]
+    }
+    puts $listing "$k $index [$flop getName] $clock"
+    set si [$flop findITerm SI]
+    if {$previous eq ""} {
+      $si connect $scan_in
+    } elseif {$clock ne $previous_clock} {
+      set latch [stitch_lockup $previous "scan_lockup_${k}_${index}"]
+      set net [odb::dbNet_create $block "scan_lockup_${k}_${index}_q"]
+      [$latch findITerm Q] connect $net
+      $si connect $net
+      incr latches
+    } else {
+      $si connect [stitch_output_net $previous QN]
+    }
+    set previous $flop
+    set previous_clock $clock
+    incr index
+  }
+  set latch [stitch_lockup $previous "scan_lockup_${k}_end"]
+  [$latch findITerm Q] connect $scan_out
+  incr latches
+  lappend lengths [llength $order]
+}
+close $listing
+puts "scan_stitch: chain lengths $lengths, $latches lockup latches"
+
+# Balance within 2 percent
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest > 0 && ($longest - $shortest) > 0.02 * $longest} {
+  utl::error FLW 135 "scan_stitch: chains $shortest to $longest are not within 2%"
+}
