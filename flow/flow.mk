@@ -37,7 +37,7 @@ POLE_SDC     ?= $(HCE_ROOT)/constraints/hce_pole_flow.sdc
 POLE_MODE_SDCS ?= func:$(HCE_ROOT)/constraints/hce_pole_func.sdc \
   capture:$(HCE_ROOT)/constraints/hce_pole_capture.sdc
 POLE_SCRIPTS := $(wildcard $(HCE_ROOT)/flow/scripts/pole_*.tcl) \
-  $(HCE_ROOT)/flow/scripts/pin_rows.tcl $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
+  $(HCE_ROOT)/flow/scripts/pin_rows.tcl $(HCE_ROOT)/flow/scripts/dont_use.tcl $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
 POLE_SDC_ALL := $(wildcard $(HCE_ROOT)/constraints/hce_pole_*.sdc)
 POLE_SETTINGS := $(HCE_ROOT)/flow/cells.mk $(HCE_ROOT)/tools/tools.mk \
   $(HCE_ROOT)/flow/pole/config.mk
@@ -150,7 +150,7 @@ TOP_SDC_ALL  := $(wildcard $(HCE_ROOT)/constraints/hce_top_*.sdc)
 TOP_MODE_SDCS ?= func:$(HCE_ROOT)/constraints/hce_top_func.sdc \
   capture:$(HCE_ROOT)/constraints/hce_top_capture.sdc
 TOP_SCRIPTS  := $(wildcard $(HCE_ROOT)/flow/scripts/top_*.tcl) \
-  $(HCE_ROOT)/flow/scripts/pin_rows.tcl $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
+  $(HCE_ROOT)/flow/scripts/pin_rows.tcl $(HCE_ROOT)/flow/scripts/dont_use.tcl $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
 TOP_SETTINGS := $(HCE_ROOT)/flow/cells.mk $(HCE_ROOT)/tools/tools.mk \
   $(HCE_ROOT)/flow/top/config.mk
 
@@ -215,7 +215,7 @@ $(TOP_BUILD)/place_report.done: $(TOP_BUILD)/place.done
 	rm -f $(HCE_ROOT)/doc/img/hce_top_place.png
 	$(call hce_picture,$(HCE_ROOT)/flow/scripts/picture.tcl,$(TOP_BUILD)/picture.log,\
 	  HCE_PICTURE_DEF=$(TOP_BUILD)/hce_top_place.def HCE_PICTURE_PNG=$(HCE_ROOT)/doc/img/hce_top_place.png \
-	  HCE_PICTURE_RESOLUTION=0.35 HCE_PICTURE_LEFS="$(HCE_PICTURE_LEFS) $(POLE_ABSTRACT)/hce_pole.lef")
+	  HCE_PICTURE_RESOLUTION=0.12 HCE_PICTURE_LEFS="$(HCE_PICTURE_LEFS) $(POLE_ABSTRACT)/hce_pole.lef")
 	test -s $(HCE_ROOT)/doc/img/hce_top_place.png
 	touch $@
 

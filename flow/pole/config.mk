@@ -52,6 +52,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
 
+# Barred cells in every step that sizes or buffers
+export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
+
 # Runs repeat with a pinned thread count and seed
 export NUM_CORES        = 8
 export OR_SEED          = 1

@@ -10,13 +10,17 @@ gui::fit
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/*" visible false
 
-# The whole die at 0.1 um a pixel
+# The whole die, or a given area, at 0.1 um a pixel
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
   [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+if {[info exists ::env(HCE_PICTURE_AREA)]} {
+  set area $::env(HCE_PICTURE_AREA)
+}
 set resolution 0.1
 if {[info exists ::env(HCE_PICTURE_RESOLUTION)]} {
   set resolution $::env(HCE_PICTURE_RESOLUTION)

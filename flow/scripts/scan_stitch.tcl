@@ -78,7 +78,8 @@ proc stitch_lockup {flop name} {
   return $latch
 }
 
-# Port net, freed of the tie that the source left on an output
+# Port net, freed of the constant that the source left on an output
+# Synthesis may drive it from a tie cell, or through a buffer from one.
 proc stitch_port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -87,13 +88,26 @@ proc stitch_port_net {name} {
   }
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
-      if {![string match "TIE*" [[$tie getMaster] getName]]} {
-        utl::error FLW 134 "scan_stitch: $name is driven by [$tie getName]"
-      }
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match "TIE*" $master]} {
       $iterm disconnect
-      scan_drop_idle_tie $tie
+      scan_drop_idle_tie $driver
+    } elseif {[string match "BUF*" $master] && [scan_net_is_constant [[$driver findITerm A] getNet]]} {
+      set source [[$driver findITerm A] getNet]
+      $iterm disconnect
+      [$driver findITerm A] disconnect
+      odb::dbInst_destroy $driver
+      foreach tie_iterm [$source getITerms] {
+        if {[$tie_iterm isOutputSignal]} {
+          scan_drop_idle_tie [$tie_iterm getInst]
+        }
+      }
+    } else {
+      utl::error FLW 134 "scan_stitch: $name is driven by [$driver getName] ($master)"
     }
   }
   return $net
@@ -106,6 +120,28 @@ set latches 0
 set lengths {}
 for {set k 0} {$k < $chains} {incr k} {
   set order [stitch_order [lindex $stripes $k]]
+
+  # End no chain on a synchronizer's first stage
+  if {[info exists ::env(SCAN_AVOID_LAST)]} {
+    set last [expr {[llength $order] - 1}]
+    for {set i $last} {$i > 0} {incr i -1} {
+      set name [[lindex $order $i 0] getName]
+      set avoided 0
+      foreach pattern $::env(SCAN_AVOID_LAST) {
+        if {[string match $pattern $name]} {
+          set avoided 1
+        }
+      }
+      if {!$avoided} {
+        break
+      }
+    }
+    if {$i != $last} {
+      set end [lindex $order $last]
+      lset order $last [lindex $order $i]
+      lset order $i $end
+    }
+  }
   set scan_in [stitch_port_net [format $::env(SCAN_IN_FORMAT) $k]]
   set scan_out [stitch_port_net [format $::env(SCAN_OUT_FORMAT) $k]]
   set previous ""

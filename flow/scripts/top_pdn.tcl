@@ -16,7 +16,7 @@ set bump_pitch $::env(HCE_BUMP_PITCH)
 set bump_first $::env(HCE_BUMP_FIRST)
 
 # M9 and M8 straps in pairs under each bump column and row
-# VDD lies 2.4 um before the bump centre and VSS 2.4 um after it, both
+# The two straps of a pair lie 2.4 um either side of the bump centre, both
 # under the bump's pad, so each bump feeds a strap of its own net.
 set pair_offset_x [expr {$bump_first - 3.2 - $core_xl}]
 set pair_offset_y [expr {$bump_first - 3.2 - $core_yl}]
@@ -29,11 +29,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh over everything: M7, M8 and M9
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# They reach the die edge, so that every bump has a strap under it.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 \
+  -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.2 -pitch [expr {$bump_pitch / 2.0}] \
-  -offset $pair_offset_y
+  -offset $pair_offset_y -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.2 -pitch $bump_pitch \
-  -offset $pair_offset_x
+  -offset $pair_offset_x -extend_to_boundary
 
 # Vias; M6 to M7 and M8 to M9 need wider cut pitches than the defaults
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,0 +1,74 @@
+# Engine top hce_top
+
+HCE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export DESIGN_NAME      = hce_top
+export DESIGN_NICKNAME  = hce_top
+export PLATFORM         = asap7
+export SYNTH_NETLIST_FILES = $(HCE_TOP_NETLIST)
+export SDC_FILE         = $(HCE_TOP_SDC)
+
+# Libraries: the partition's abstract, one view per corner
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(HCE_POLE_ABSTRACT)/hce_pole.lef
+export ADDITIONAL_LIBS  = $(HCE_POLE_ABSTRACT)/hce_pole_slow.lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(HCE_POLE_ABSTRACT)/hce_pole_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(HCE_POLE_ABSTRACT)/hce_pole_fast.lib
+
+# Floorplan: two rows of three 119.88 um partitions with 8.856 um channels
+# and a 27.0 um spine between the rows. The x margin of 1.296 um and the
+# partition pitch of 128.736 um are multiples of 0.432 um, so that the
+# partitions' M5 pins fall on the top's tracks and the rows on the sites.
+export HCE_TOP_PARTITION = 119.88
+export HCE_TOP_CHANNEL  = 8.856
+export DIE_AREA         = 0 0 379.944 268.92
+export CORE_AREA        = 1.296 1.08 378.648 267.84
+export FOOTPRINT_TCL    = $(HCE_FLOW)/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/scan_swap.tcl
+
+# Partitions
+export MACRO_PLACEMENT_TCL = $(HCE_FLOW)/scripts/top_partitions.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Power grid: mesh to M9 fed from a 50 um bump array
+export PDN_TCL          = $(HCE_FLOW)/scripts/top_pdn.tcl
+export POST_PDN_TCL     = $(HCE_FLOW)/scripts/top_bumps.tcl
+export HCE_BUMP_PITCH   = 50.0
+export HCE_BUMP_FIRST   = 25.0
+export HCE_BUMP_FILE    = $(RESULTS_DIR)/power_sources.toml
+
+# Routing layers: signals on M1 to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan: the TAP's own registers on tck stay out of the chains
+export SCAN_ENABLE      = u_tap.u_scan_en_buf.u_buf/Y
+export SCAN_EXCLUDE_CLOCKS = tck
+export SCAN_AVOID_LAST  = *_sync.meta*
+export SCAN_CHAINS      = 8
+export SCAN_IN_FORMAT   = scan_in[%d]
+export SCAN_OUT_FORMAT  = scan_out[%d]
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(HCE_FLOW)/scripts/scan_stitch.tcl
+
+# Units in data-flow order along the spine
+export PRE_GLOBAL_PLACE_TCL = $(HCE_FLOW)/scripts/top_regions.tcl
+
+# Placement
+export PLACE_DENSITY    = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT  = 100
+
+# Barred cells in every step that sizes or buffers
+export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
+
+# Runs repeat with a pinned thread count and seed
+export NUM_CORES        = 8
+export OR_SEED          = 1
