@@ -25,25 +25,14 @@ module hce_pwl
   localparam int DOSE_MAX = 65535;
   localparam int PROD_W = DOSE_W + FACTOR_W;
 
-  // Stage valids, edges 13 to 17
-  logic v13;
+  // Stage valids, edges 14 to 17
   logic v14;
   logic v15;
   logic v16;
   logic v17;
 
-  // Edge 13: segment compare
-  logic [SEGMENTS-1:0] ge13;
-  logic [SUM_W-1:0] s13;
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < SEGMENTS; m++) begin
-      ge13[m] <= (seg_bp[m*SUM_W +: SUM_W] <= sum_value);
-    end
-    s13 <= sum_value;
-  end
-
-  // Edge 14: select the segment and form d
+  // Edge 14: compare, select the segment and form d
+  logic [SEGMENTS-1:0] ge;
   logic [SEGMENTS-1:0] hot;
   logic [SUM_W-1:0] bp_sel;
   logic [FACTOR_W-1:0] sl_sel;
@@ -52,14 +41,20 @@ module hce_pwl
   logic signed [FACTOR_W-1:0] sl14;
   logic [FACTOR_W-1:0] of14;
 
+  always_comb begin
+    for (int m = 0; m < SEGMENTS; m++) begin
+      ge[m] = seg_bp[m*SUM_W +: SUM_W] <= sum_value;
+    end
+  end
+
   // The highest segment whose breakpoint is at or below s wins. Segment 0
   // also takes the case where no breakpoint is at or below s.
   always_comb begin
     hot = '0;
     for (int m = 0; m < SEGMENTS; m++) begin
-      hot[m] = ge13[m] && (ge13 >> (m + 1)) == '0;
+      hot[m] = ge[m] && (ge >> (m + 1)) == '0;
     end
-    hot[0] = hot[0] | (ge13 == '0);
+    hot[0] = hot[0] | (ge == '0);
   end
 
   always_comb begin
@@ -74,7 +69,7 @@ module hce_pwl
   end
 
   always_ff @(posedge clk) begin
-    d14 <= $signed({1'b0, s13}) - $signed({1'b0, bp_sel});
+    d14 <= $signed({1'b0, sum_value}) - $signed({1'b0, bp_sel});
     sl14 <= $signed(sl_sel);
     of14 <= of_sel;
   end
@@ -157,15 +152,13 @@ module hce_pwl
   // Move valids
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      v13 <= 1'b0;
       v14 <= 1'b0;
       v15 <= 1'b0;
       v16 <= 1'b0;
       v17 <= 1'b0;
       dose_valid <= 1'b0;
     end else begin
-      v13 <= sum_valid;
-      v14 <= v13;
+      v14 <= sum_valid;
       v15 <= v14;
       v16 <= v15;
       v17 <= v16;

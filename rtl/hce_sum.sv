@@ -13,29 +13,48 @@ module hce_sum
   localparam int POLES = 6;
 
   logic all_valid;
+  logic heat_valid_q;
+  logic [6*HEAT_W-1:0] heat_q;
   logic [SUM_W-1:0] total;
 
-  // Add the six heats
-  always_comb begin
-    total = '0;
-    for (int p = 0; p < POLES; p++) begin
-      total = total + SUM_W'(heat_value[p*HEAT_W +: HEAT_W]);
-    end
-  end
-
+  // Capture the heats at edge 12
+  // The spine wires from the partitions take most of a cycle, so the heats
+  // are registered on arrival and summed in the next cycle.
   assign all_valid = &heat_valid;
 
-  // Register the sum at edge 12
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      heat_valid_q <= 1'b0;
     end else begin
-      sum_valid <= all_valid;
+      heat_valid_q <= all_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (all_valid) begin
+      heat_q <= heat_value;
+    end
+  end
+
+  // Add the six heats
+  always_comb begin
+    total = '0;
+    for (int p = 0; p < POLES; p++) begin
+      total = total + SUM_W'(heat_q[p*HEAT_W +: HEAT_W]);
+    end
+  end
+
+  // Register the sum at edge 13
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= heat_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (heat_valid_q) begin
       sum_value <= total;
     end
   end

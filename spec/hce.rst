@@ -187,9 +187,9 @@ Edge  From R  Stage
 9     R+6     h1 from row 2
 10    R+7     heat registered
 11    R+8     heat output wrapper: ``heat_valid``, ``heat_value`` at the port
-12    R+9     top: six-input sum registered
-13    R+10    top: corrector segment compare
-14    R+11    top: segment selected, ``d`` registered
+12    R+9     top: six heats registered at the spine centre
+13    R+10    top: six-input sum registered
+14    R+11    top: segment compared and selected, ``d`` registered
 15    R+12    top: slope multiply, first stage
 16    R+13    top: factor registered
 17    R+14    top: dose multiply, first stage
@@ -208,9 +208,9 @@ is read and written in one cycle.
 
 The stage budget against the plan: read data 1, decay index and table 1, decay
 multiply 2, interpolation 3 (one more than planned, since row 2 is decayed one
-edge after row 1), heat wrapper 1, sum 1, corrector and dose product 6 (two
-more than planned, for two-stage multipliers at 1.0 GHz in the slow corner),
-dose broadcast 1, deposit 3, serialisation 3, write 1.
+edge after row 1), heat wrapper 1, spine and sum 2, corrector and dose
+product 5 (one more than planned, for two-stage multipliers at 1.0 GHz in the
+slow corner), dose broadcast 1, deposit 3, serialisation 3, write 1.
 
 Overlap
 -------
