@@ -1,5 +1,6 @@
 // Partition scan fan-out
 module hce_testctl (
+  input  logic           scan_en,
   input  logic [15:8]    scan_in_part,
   input  logic [5:0]     scan_mask,
   input  logic [2:0]     inst_sel,
@@ -19,11 +20,13 @@ module hce_testctl (
   end
 
   // Selected chain outputs
+  // The outputs are held low outside shift, so that no functional or
+  // capture path ends at a scan output.
   always_comb begin
     scan_out_part = '0;
     for (int n = 0; n < INSTANCES; n++) begin
       if (inst_sel == 3'(n)) begin
-        scan_out_part = pole_scan_out[n*CHAINS +: CHAINS];
+        scan_out_part = pole_scan_out[n*CHAINS +: CHAINS] & {CHAINS{scan_en}};
       end
     end
   end

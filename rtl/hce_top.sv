@@ -559,6 +559,7 @@ module hce_top
 
   // Test control fan-out
   hce_testctl u_testctl (
+    .scan_en(scan_en),
     .scan_in_part(scan_in[15:8]),
     .scan_mask(scan_mask),
     .inst_sel(inst_sel),

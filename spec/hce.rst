@@ -477,7 +477,9 @@ protocol. Each partition has eight placement-ordered chains, balanced within
 chains, none longer than a partition chain, with a lockup latch where a chain
 passes between ``clk`` and ``aclk`` registers. ``scan_in[15:8]``, each ANDed
 with the instance's load mask bit, feed the chains of all six partitions;
-``scan_out[15:8]`` come from the selected instance. Capture is
+``scan_out[15:8]`` come from the selected instance. Every scan output of
+both levels is ANDed with ``scan_en``, so it is low outside shift and no
+functional or capture path ends at a scan port. Capture is
 launch-on-capture: ``scan_en`` is static while ``clk`` pulses. The input
 wrapper cells of a partition hold their value in capture when ``wrap_hold``
 is set and ``test_mode`` is high, for a test of the instance alone; with ``wrap_hold`` clear they
