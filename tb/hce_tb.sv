@@ -37,6 +37,18 @@ module hce_tb;
   localparam int RECOVERY_SHOTS = 150;
   localparam int DR_PROBE_BITS = 40;
 
+  // Status test: shots in the short stream, shots let out, polls
+  localparam int OUT_QUEUE = 16;
+  localparam int STATUS_SHOTS = 13;
+  localparam int STATUS_RELEASE = 4;
+  localparam int STATUS_POLLS = 300;
+  localparam int STATUS_CONFIRM = 50;
+  // The design counts a shot in flight from the edge after its issue, one
+  // edge after the input queue level drops; the specification does not say
+  // whether the status fields are taken in one cycle, so one shot of skew
+  // is allowed.
+  localparam int STATUS_SKEW = 1;
+
   // Clock period and plusargs
   real period_ns = 1.0;
   string test = "workload";
@@ -86,6 +98,11 @@ module hce_tb;
   // Cycle count and check enables
   longint cyc = 0;
   bit     xcheck_en = 0;
+
+  // What the status polls have seen
+  bit     status_saw_clear = 0;
+  bit     status_saw_fly = 0;
+  bit     status_saw_all = 0;
 
   // clk and aclk from one process, rising edges aligned
   initial begin
@@ -484,33 +501,141 @@ module hce_tb;
     print_rate("sparse_cycles_per_shot", SPARSE_MIN_SHOTS);
   endtask
 
-  // Run: workload with output stalls, input gaps and a halt
-  task automatic test_stalls();
-    logic [31:0] status;
+  // Status register fields
+  function automatic int status_inq(input logic [31:0] st);
+    return int'(st[4:0]);
+  endfunction
+
+  function automatic int status_outq(input logic [31:0] st);
+    return int'(st[9:5]);
+  endfunction
+
+  function automatic int status_fly(input logic [31:0] st);
+    return int'(st[12:10]);
+  endfunction
+
+  // Poll the status register until it settles at the expected levels.
+  // Every shot accepted and not yet out is in the input queue, in flight or
+  // in the output queue, and a shot moves to the output queue while still
+  // in flight, so each poll taken with no shot accepted meanwhile has
+  // outq <= accepted - out - inq <= outq + in-flight + STATUS_SKEW.
+  // Settled: output queue exp_outq, input queue the rest, none in flight,
+  // no clear; the same value again STATUS_CONFIRM cycles later.
+  task automatic status_settle(input string what, input int exp_outq);
+    logic [31:0] st;
+    logic [31:0] st2;
     logic [1:0] resp;
     bit ok;
-    int accepted;
+    int a0;
+    int a1;
+    int issued;
+    int polls;
+    bit settled;
+    settled = 0;
+    polls = 0;
+    while (!settled) begin
+      a0 = u_src.next;
+      u_axi.read(ADDR_STATUS, st, resp, ok);
+      a1 = u_src.next;
+      if (!ok) finish_run();
+      polls++;
+      if (resp !== RESP_OKAY || $isunknown(st) || st[31:15] != 0 || st[14]) begin
+        note_error($sformatf("%s: status 0x%08h resp %b: unknown, reserved or BIST bits set", what, st, resp));
+      end
+      if (st[13] && status_fly(st) != 0) begin
+        note_error($sformatf("%s: status 0x%08h: clear running with shots in flight", what, st));
+      end
+      if (a0 == a1) begin
+        issued = a0 - u_sink.next - status_inq(st);
+        if (issued < status_outq(st) || issued > status_outq(st) + status_fly(st) + STATUS_SKEW) begin
+          note_error($sformatf("%s: status 0x%08h (in %0d, out %0d, flight %0d) with %0d accepted, %0d out",
+                               what, st, status_inq(st), status_outq(st), status_fly(st), a0, u_sink.next));
+        end
+      end
+      if (st[13]) status_saw_clear = 1;
+      if (status_fly(st) != 0) status_saw_fly = 1;
+      if (status_inq(st) != 0 && status_outq(st) != 0 && status_fly(st) != 0) status_saw_all = 1;
+      settled = a0 == a1 && !st[13] && status_fly(st) == 0 && status_outq(st) == exp_outq
+                && status_inq(st) == a0 - u_sink.next - exp_outq;
+      if (!settled && polls >= STATUS_POLLS) begin
+        note_error($sformatf("%s: status 0x%08h (in %0d, out %0d, flight %0d) after %0d polls; exp out %0d, in %0d, none in flight",
+                             what, st, status_inq(st), status_outq(st), status_fly(st), polls,
+                             exp_outq, a0 - u_sink.next - exp_outq));
+        return;
+      end
+    end
+    // Stable
+    a0 = u_src.next;
+    ctl_cycles(STATUS_CONFIRM);
+    u_axi.read(ADDR_STATUS, st2, resp, ok);
+    if (!ok) finish_run();
+    if (st2 !== st || u_src.next != a0) begin
+      note_error($sformatf("%s: status 0x%08h, then 0x%08h %0d cycles later", what, st, st2, STATUS_CONFIRM));
+    end
+    $display("%s: status 0x%08h: input queue %0d, output queue %0d, none in flight (%0d polls)",
+             what, st, status_inq(st), status_outq(st), polls);
+  endtask
+
+  // Let exactly n more shots out while shot_out_ready is held low
+  task automatic release_shots(input int n);
+    int target;
+    int c;
+    target = u_sink.next + n;
+    u_sink.release_left = n;
+    c = 0;
+    while (u_sink.next < target) begin
+      ctl_edge();
+      c++;
+      if (c > 1000) begin
+        note_error($sformatf("timeout: %0d of %0d shots out", u_sink.next, target));
+        finish_run();
+      end
+    end
+    ctl_cycles(4);
+    if (u_sink.next != target) note_error($sformatf("%0d shots out, %0d released", u_sink.next, target));
+  endtask
+
+  // Run: workload with output stalls, input gaps and a halt.
+  // Status levels first, with shot_out_ready held low: a halted input queue,
+  // the output queue filled by a short stream, drained in part, then filled
+  // to its 16 entries with shots waiting behind it.
+  task automatic test_stalls();
+    word_q_t all_shots;
     power_up();
     load_cfg("workload", 0);
     load_stream("workload");
+    expect_read(ADDR_STATUS, 32'h0, RESP_OKAY);
+    all_shots = u_src.shots;
+    u_src.shots = all_shots[0:STATUS_SHOTS-1];
+    u_sink.hold = 1;
     // Halt: shots queue but none issues
     expect_write(ADDR_CONTROL, 32'h1, 4'hF, 0, RESP_OKAY);
     expect_read(ADDR_CONTROL, 32'h1, RESP_OKAY);
+    u_sink.restart();
+    u_src.restart();
+    ctl_cycles(300);
+    status_settle("halted", 0);
+    if (u_src.next != STATUS_SHOTS) note_error($sformatf("halted: %0d of %0d shots accepted", u_src.next, STATUS_SHOTS));
+    // Issue: a clear, then every shot into the output queue
+    expect_write(ADDR_CONTROL, 32'h0, 4'hF, 0, RESP_OKAY);
+    status_settle("issued", STATUS_SHOTS);
+    if (!status_saw_clear) note_error("no status poll showed the subfield clear running");
+    if (!status_saw_fly) note_error("no status poll showed a shot in flight");
+    if (!status_saw_all) note_error("no status poll showed shots queued in, in flight and queued out together");
+    // Drain part of the output queue
+    release_shots(STATUS_RELEASE);
+    status_settle("drained", STATUS_SHOTS - STATUS_RELEASE);
+    // Fill the output queue; the rest wait in the input queue
+    status_saw_fly = 0;
+    u_src.shots = all_shots;
+    status_settle("full", OUT_QUEUE);
+    if (!status_saw_fly) note_error("no status poll showed a shot in flight while the output queue filled");
+    // Random stalls and gaps for the rest of the stream
     u_src.gap_pct = 4;
     u_src.gap_max = 40;
     u_sink.stall_pct = 3;
     u_sink.stall_max = 200;
-    u_sink.restart();
-    u_src.restart();
-    ctl_cycles(300);
-    accepted = u_src.next;
-    u_axi.read(ADDR_STATUS, status, resp, ok);
-    $display("halted: %0d shots accepted, status 0x%08h", accepted, status);
-    if (u_sink.next != 0) note_error($sformatf("%0d shots out while halted", u_sink.next));
-    if (status[4:0] != 5'(accepted) || status[14:5] != 0) begin
-      note_error($sformatf("status 0x%08h while halted with %0d shots queued", status, accepted));
-    end
-    expect_write(ADDR_CONTROL, 32'h0, 4'hF, 0, RESP_OKAY);
+    u_sink.hold = 0;
     wait_checked(u_sink.expect_q.size(), 4 * stream_limit());
     ctl_cycles(200);
     if (u_sink.next != u_sink.expect_q.size()) note_error("extra outputs");
@@ -735,10 +860,11 @@ module hce_tb;
     u_tap.trst_pulse();
   endtask
 
-  // One BIST run through the TAP on instance select sel. Its length is
-  // measured from the Update-DR that starts it to the Capture-DR that first
-  // shows done: an upper bound, within one status poll.
-  task automatic bist_run(input int sel, output longint run_cycles);
+  // One BIST run through the TAP on instance select sel, expecting the
+  // fail flags exp_fail. Its length is measured from the Update-DR that
+  // starts it to the Capture-DR that first shows done: an upper bound,
+  // within one status poll.
+  task automatic bist_run(input int sel, input logic [7:0] exp_fail, output longint run_cycles);
     logic [63:0] dout;
     logic [3:0] cap;
     realtime t_start;
@@ -777,29 +903,64 @@ module hce_tb;
         finish_run();
       end
     end
-    if (dout[13] !== 1'b0 || dout[12:8] !== 5'b0 || dout[7:0] !== 8'b0) begin
-      note_error($sformatf("BIST select %0d: status 0x%04h shows a failure", sel, dout[15:0]));
+    if (dout[13] !== (exp_fail != 8'h0) || dout[12:8] !== 5'b0 || dout[7:0] !== exp_fail) begin
+      note_error($sformatf("BIST select %0d: status 0x%04h, exp fail flags %08b", sel, dout[15:0], exp_fail));
     end
-    $display("BIST select %0d: done, status 0x%04h, at most %0d cycles (%0d status polls)",
-             sel, dout[15:0], run_cycles, polls);
+    $display("BIST select %0d: done, status 0x%04h, fail flags %08b (exp %08b), at most %0d cycles (%0d status polls)",
+             sel, dout[15:0], dout[7:0], exp_fail, run_cycles, polls);
     if (run_cycles >= BIST_LIMIT) begin
       note_error($sformatf("BIST select %0d: %0d cycles", sel, run_cycles));
     end
   endtask
 
+  // Planted memory fault, from the memory model's +ram_fault plusarg:
+  // instance and bank, or -1 with none
+  task automatic planted_fault(output int inst, output int bank);
+    string part;
+    inst = -1;
+    bank = -1;
+    if (!$value$plusargs("ram_fault=%s", part)) begin
+      $display("BIST: no memory fault planted");
+      return;
+    end
+    if ($sscanf(part, "u_pole%d.u_mem.gen_bank_%d", inst, bank) != 2
+        || inst < 0 || inst > 5 || bank < 0 || bank > 7) begin
+      note_error($sformatf("BIST: +ram_fault=%s names no instance and bank", part));
+      finish_run();
+    end
+    $display("BIST: memory fault planted in instance %0d bank %0d", inst, bank);
+  endtask
+
+  // Fail flags that select sel must report
+  function automatic logic [7:0] bist_expect(input int sel, input int inst, input int bank);
+    if (inst < 0) return 8'h0;
+    if (sel != inst && sel != 7) return 8'h0;
+    return 8'(1 << bank);
+  endfunction
+
   // Run: memory BIST through the TAP
   task automatic test_bist();
     longint c;
     longint first_cycles;
+    logic [63:0] dout;
     logic [3:0] cap;
+    int inst;
+    int bank;
     power_up();
     load_cfg("workload", 0);
+    planted_fault(inst, bank);
+    // Status after reset, before any start: not running, not done, no fail
+    u_tap.shift_ir(IR_MBIST, cap);
+    u_tap.shift_dr(16, 64'h0, dout);
+    if (dout[15:0] !== 16'h0) note_error($sformatf("BIST status before any run 0x%04h, exp 0x0000", dout[15:0]));
+    u_tap.shift_dr(16, 64'h0, dout);
+    if (dout[15:0] !== 16'h0) note_error($sformatf("BIST status after writing 0 0x%04h, exp 0x0000", dout[15:0]));
     first_cycles = -1;
     for (int sel = 0; sel < 6; sel++) begin
-      bist_run(sel, c);
+      bist_run(sel, bist_expect(sel, inst, bank), c);
       if (sel == 0) first_cycles = c;
     end
-    bist_run(7, c);
+    bist_run(7, bist_expect(7, inst, bank), c);
     $display("FIGURE bist_cycles %0d", first_cycles);
     // Leave MBIST; a subfield start brings the engine back
     u_tap.shift_ir(IR_BYPASS, cap);

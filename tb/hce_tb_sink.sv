@@ -12,6 +12,8 @@ module hce_tb_sink
   // Settings, written by the bench top
   real         skew_ns = 0.2;
   bit          check_en = 0;
+  bit          hold = 0;
+  int          release_left = 0;
   int          stall_pct = 0;
   int          stall_max = 0;
   int unsigned seed = 32'h1357_9bdf;
@@ -72,12 +74,18 @@ module hce_tb_sink
     data_q <= data;
   end
 
-  // Random stalls of shot_out_ready
+  // Held or random stalls of shot_out_ready.
+  // While held, ready rises until release_left more shots are out; the
+  // handshake is counted here at the edge, so the count holds whatever the
+  // order of processes at the edge.
   initial begin
     forever begin
       @(posedge clk);
+      if (valid && ready && release_left > 0) release_left--;
       #(skew_ns * 1ns);
-      if (stall_left > 0) begin
+      if (hold) begin
+        ready = release_left > 0;
+      end else if (stall_left > 0) begin
         stall_left--;
         ready = 1'b0;
       end else if (stall_pct > 0 && int'(next_rand(seed) % 100) < stall_pct) begin
