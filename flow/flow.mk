@@ -55,6 +55,8 @@ $(POLE_BUILD)/synth.hash: hce-force
 $(POLE_NETLIST): $(POLE_BUILD)/synth.hash
 	@echo "synth-pole: synthesizing hce_pole"
 	$(call hce_synth,hce_pole,$(POLE_RTL),$(POLE_SDC),$@,$(POLE_BUILD)/synth,$(HCE_MEMORY_LIB))
+	mkdir -p $(POLE_BUILD)/results
+	cp $@ $(POLE_BUILD)/results/1_2_yosys.v
 
 .PHONY: synth-pole
 synth-pole: $(POLE_NETLIST)
@@ -108,6 +110,15 @@ $(POLE_BUILD)/place_report.done: $(POLE_BUILD)/place.done
 
 .PHONY: report-pole
 report-pole: $(POLE_BUILD)/place_report.done
+
+# Static drop of the placed partition, fed at its M6 pins
+.PHONY: ir-pole
+ir-pole: $(POLE_BUILD)/place.done
+	@echo "ir-pole: static drop estimate"
+	mkdir -p $(POLE_BUILD)/ir
+	HCE_IR_DB=$(POLE_RESULTS)/3_6_place_repair_timing.odb HCE_IR_SDC=$(HCE_ROOT)/constraints/hce_pole_func.sdc \
+	  HCE_IR_SUPPLY=0.63 HCE_IR_DIR=$(POLE_BUILD)/ir \
+	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop
 
 # Partition abstract from the placement: LEF, and one timing view per
 # corner, each written in a session of its own from the constraints
@@ -167,6 +178,8 @@ $(TOP_BUILD)/synth.hash: hce-force $(POLE_BUILD)/abstract.done
 $(TOP_NETLIST): $(TOP_BUILD)/synth.hash
 	@echo "synth-top: synthesizing hce_top"
 	$(call hce_synth,hce_top,$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/synth,$(POLE_ABSTRACT)/hce_pole_slow.lib)
+	mkdir -p $(TOP_BUILD)/results
+	cp $@ $(TOP_BUILD)/results/1_2_yosys.v
 
 .PHONY: synth-top
 synth-top: $(TOP_NETLIST)

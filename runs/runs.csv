@@ -4,3 +4,7 @@ top_place_1,hce_top,3_6_place_repair_timing,-370.8,-4114.0,26.2,0.0981,not route
 top_place_2,hce_top,3_6_place_repair_timing,-395.2,-7114.5,31.9,0.0970,not routed,89638,spine regions in data-flow order; heat sum u_poleN/heat_value to u_sum.sum_value misses by 218.2 ps
 pole_place_2,hce_pole,3_6_place_repair_timing,-278.5,-2193.0,7.8,0.0989,not routed,7527,dont-use list held in every repair step; misses are scan_out only; without scan_out WNS +21.2 TNS 0
 top_place_3,hce_top,3_6_place_repair_timing,-590.8,-8249.4,30.5,0.0982,not routed,89700,abstract of pole_place_2; regions and dont-use; without scan_out WNS -237.3 TNS -3073.3 on the heat sum; u_tap.testctrl to scan_out[15:8] -257.5
+pole_place_3,hce_pole,3_6_place_repair_timing,-278.5,-2193.0,7.8,0.0989,not routed,7527,lockup latches joined to the supplies; same figures as pole_place_2
+top_place_4,hce_top,3_6_place_repair_timing,-505.2,-33184.2,14.3,0.0972,not routed,90139,RTL cc6fd47 (heats registered at the spine); regions on every unit; without scan_out WNS -346.5 TNS -28346.0
+top_place_4_free,hce_top,3_6_place_repair_timing,-381.8,-5461.1,28.9,0.0990,not routed,n/a,same netlist without regions; without scan_out WNS -126.2 TNS -1438.4 (rst_n to u_regs.resp_rdata)
+top_place_5,hce_top,3_6_place_repair_timing,-456.2,-6451.6,26.7,0.0979,not routed,89657,regions on the two shot queues only; without scan_out WNS -117.9 TNS -2017.1; misses rst_n to u_regs.resp_rdata and u_pwl edge 14 to 17

@@ -29,6 +29,8 @@ if {[llength $scan_out] > 0} {
 }
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > $::env(HCE_REPORT_DIR)/place_${mode}_paths.txt
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -format end -slack_max 0 -digits 1 > $::env(HCE_REPORT_DIR)/place_${mode}_ends.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 \
   > $::env(HCE_REPORT_DIR)/place_${mode}_hold.txt
 

@@ -55,6 +55,29 @@ proc stitch_order {stripe} {
   return [concat $west $east]
 }
 
+# Order a stripe clock by clock, the largest group first
+# Each chain then changes clock at most once per extra clock.
+proc stitch_group_order {stripe clocks} {
+  set groups [dict create]
+  foreach entry $stripe {
+    set name [[lindex $entry 0] getName]
+    set clock ""
+    if {[dict exists $clocks $name]} {
+      set clock [dict get $clocks $name]
+    }
+    dict lappend groups $clock $entry
+  }
+  set sizes {}
+  dict for {clock members} $groups {
+    lappend sizes [list $clock [llength $members]]
+  }
+  set order {}
+  foreach pair [lsort -integer -decreasing -index 1 $sizes] {
+    lappend order {*}[stitch_order [dict get $groups [lindex $pair 0]]]
+  }
+  return $order
+}
+
 # Net on an output pin, made if the pin is open
 proc stitch_output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -119,7 +142,7 @@ puts $listing "# chain position instance clock"
 set latches 0
 set lengths {}
 for {set k 0} {$k < $chains} {incr k} {
-  set order [stitch_order [lindex $stripes $k]]
+  set order [stitch_group_order [lindex $stripes $k] $clock_of]
 
   # End no chain on a synchronizer's first stage
   if {[info exists ::env(SCAN_AVOID_LAST)]} {
@@ -177,6 +200,9 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 close $listing
 puts "scan_stitch: chain lengths $lengths, $latches lockup latches"
+
+# Supply pins of the latches
+global_connect
 
 # Balance within 2 percent
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -3,7 +3,9 @@
 # Reads the power grid of the top and writes, for each bump of the 50 um
 # array, three feed points on the M9 strap of the bump's own net under its
 # pad, as the [power] sources of the sign-off configuration. Bumps alternate
-# VDD and VSS in a checkerboard.
+# VDD and VSS in a checkerboard. It also writes the bumps of each net as
+# voltage sources for the router's own drop analysis (NET.vsrc beside the
+# sign-off file).
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -57,6 +59,9 @@ set straps(VDD) [bump_strap_centres VDD]
 set straps(VSS) [bump_strap_centres VSS]
 set points(VDD) {}
 set points(VSS) {}
+set sources(VDD) {}
+set sources(VSS) {}
+set pad 16.0
 set bumps 0
 for {set column 0} {$first + $column * $pitch < $die_xh} {incr column} {
   for {set row 0} {$first + $row * $pitch < $die_yh} {incr row} {
@@ -64,6 +69,8 @@ for {set column 0} {$first + $column * $pitch < $die_xh} {incr column} {
     set y [expr {$first + $row * $pitch}]
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     set strap [bump_strap_x $straps($net) $x $y $reach]
+    set volts [expr {$net eq "VDD" ? $::env(VOLTAGE) : 0.0}]
+    lappend sources($net) [format {%.3f, %.3f, %.1f, %.3f} $strap $y $pad $volts]
     foreach dy [list [expr {-$reach}] 0.0 $reach] {
       lappend points($net) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
     }
@@ -80,4 +87,14 @@ foreach net {VDD VSS} {
   puts $handle "sources.$net = \[\n  [join $points($net) ",\n  "]\n\]"
 }
 close $handle
+
+# Voltage sources for the drop analysis, per net
+set folder [file dirname $::env(HCE_BUMP_FILE)]
+foreach net {VDD VSS} {
+  set handle [open [file join $folder $net.vsrc] w]
+  foreach source $sources($net) {
+    puts $handle $source
+  }
+  close $handle
+}
 puts "top_bumps: $bumps bumps written to $::env(HCE_BUMP_FILE)"

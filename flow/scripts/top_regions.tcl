@@ -1,11 +1,13 @@
-# Top unit regions in the spine
+# Shot queue regions in the spine
 
-# Units in data-flow order along the spine, as shares of the core width
-# Registers are grouped by their unit's instance name; gates follow them.
+# Queues at the ends of the spine, next to their shot ports, as shares of
+# the core width. Registers are grouped by their unit's instance name; gates
+# follow them. The scheduler, sum, corrector, registers and test logic are
+# left free: regions on them held their registers away from their gates and
+# cost up to 220 ps (runs/top_place_4.rst).
 set units {
-  {west   0.00 0.35 {u_shotq u_sched}}
-  {centre 0.35 0.67 {u_sum u_pwl u_regs u_axi u_mbist u_tap u_testctl u_rst}}
-  {east   0.67 1.00 {u_outq}}
+  {west 0.00 0.30 {u_shotq}}
+  {east 0.70 1.00 {u_outq}}
 }
 
 set block [ord::get_db_block]
