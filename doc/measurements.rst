@@ -43,8 +43,8 @@ Hold repair runs with the clock tree, so the hold share of a placed layout
 says little. The figure that counts is the routed one.
 
 Seen to fail: the partition's DEF with every RVT master changed to its SLVT
-twin and every synthesized gate renamed ``hold<N>`` gave SLVT 80.6% and
-failed ``slvt_share``.
+twin and every synthesized gate renamed ``hold<N>`` gave SLVT 80.6% and a
+hold share of 44.8%, and failed ``slvt_share`` and ``hold_area``.
 
 Scan chain lengths
 ==================

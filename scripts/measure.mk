@@ -39,14 +39,17 @@ measure-chains:
 	$(MEASURE_POLE_ENV) MEASURE_CHAINS=$(MEASURE_BUILD)/pole/chains.txt $(MEASURE_OR) $(HCE_ROOT)/scripts/measure_chains.tcl
 	$(MEASURE_TOP_ENV) MEASURE_CHAINS=$(MEASURE_BUILD)/pole/chains.txt $(MEASURE_OR) $(HCE_ROOT)/scripts/measure_chains.tcl
 
-# Clock insertion delay and skew; the partitions seen flat from the top
+# Clock insertion delay and skew; the partitions seen flat from the top.
+# The top runs even when the partition fails, since a placed layout has no tree.
 measure-clock:
 	$(MEASURE_POLE_ENV) MEASURE_LIBS="$(MEASURE_LIBS)" MEASURE_SDC=$(HCE_ROOT)/constraints/hce_pole_func.sdc \
 	  MEASURE_RC=$(MEASURE_ASAP7)/setRC.tcl MEASURE_SPEF=$(MEASURE_POLE_SPEF) \
-	  MEASURE_CLOCK_FILE=$(MEASURE_BUILD)/pole/clock.txt $(MEASURE_OR) $(HCE_ROOT)/scripts/measure_clock.tcl
+	  MEASURE_CLOCK_FILE=$(MEASURE_BUILD)/pole/clock.txt $(MEASURE_OR) $(HCE_ROOT)/scripts/measure_clock.tcl; \
+	status=$$?; \
 	$(MEASURE_TOP_ENV) MEASURE_LIBS="$(MEASURE_LIBS) $(MEASURE_POLE_LIB)" MEASURE_SDC=$(HCE_ROOT)/constraints/hce_top_func.sdc \
 	  MEASURE_RC=$(MEASURE_ASAP7)/setRC.tcl MEASURE_SPEF=$(MEASURE_TOP_SPEF) \
-	  MEASURE_CLOCK_FILE=$(MEASURE_BUILD)/pole/clock.txt $(MEASURE_OR) $(HCE_ROOT)/scripts/measure_clock.tcl
+	  MEASURE_CLOCK_FILE=$(MEASURE_BUILD)/pole/clock.txt $(MEASURE_OR) $(HCE_ROOT)/scripts/measure_clock.tcl || status=1; \
+	exit $$status
 
 # Static drop of both levels added at each instance
 measure-ir:
