@@ -98,6 +98,10 @@ unbuffered ``clk`` net, 6,301 registers see 4,160 to 4,806 ps, a skew of
 have no rise arrival and are left out. The run fails ``clock_tree``, as it
 must, until the clock tree is built.
 
+The placed top gives 25.6 to 33.7 ns on its 5,289 ``clk`` registers over the
+unbuffered net, and every ``flat_mean`` item fails by 54 ps. Neither figure
+means anything before the tree is built.
+
 Seen to fail: both placed layouts fail ``clock_tree``.
 
 Static drop summed across the levels
