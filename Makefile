@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 include $(HCE_ROOT)/flow/flow.mk
+include $(HCE_ROOT)/scripts/measure.mk
 
 .PHONY: all test model-test cases sim front-top front-pole early-pole early-top check-layout ci signoff
 

@@ -6,6 +6,7 @@
     "rtl/hce_sync.sv",
     "rtl/hce_tbuf.sv",
     "rtl/hce_clkgate.sv",
+    "rtl/hce_check_arm.sv",
     "rtl/hce_fifo.sv",
     "rtl/hce_rst.sv",
     "rtl/hce_shotq.sv",
@@ -35,12 +36,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "aclk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hce_tb",
     "files": [
@@ -52,7 +75,9 @@
       "tb/hce_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -71,9 +96,23 @@
   },
   "spec": "spec/hce.rst",
   "model": "model/hce_model.py",
-  "macros": ["fakeram7_128x64", "hce_pole"],
+  "macros": [
+    "fakeram7_128x64",
+    "hce_pole"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/hce_top_flow.sdc"]},
-  "goal": {"figure": "bench_sparse_cycles_per_shot", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/hce_top_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sparse_cycles_per_shot",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -4,6 +4,7 @@
     "rtl/hce_pkg.sv",
     "rtl/pole_pkg.sv",
     "rtl/hce_clkgate.sv",
+    "rtl/hce_check_arm.sv",
     "rtl/pole_delay.sv",
     "rtl/pole_mult.sv",
     "rtl/pole_wrap.sv",
@@ -20,9 +21,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "hce_tb",
     "instance": "dut.u_pole0",
@@ -50,7 +59,9 @@
       "tb/hce_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -69,9 +80,22 @@
   },
   "spec": "spec/hce.rst",
   "model": "model/hce_model.py",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pole/config.mk", "sdc": ["constraints/hce_pole_flow.sdc"]},
-  "goal": {"figure": "bench_sparse_cycles_per_shot", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pole/config.mk",
+    "sdc": [
+      "constraints/hce_pole_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sparse_cycles_per_shot",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -30,7 +30,7 @@ POLE_WORK    := $(POLE_BUILD)/orfs
 POLE_RESULTS := $(POLE_WORK)/results/asap7/hce_pole/base
 POLE_NETLIST := $(POLE_BUILD)/synth/hce_pole.v
 POLE_RTL     ?= $(HCE_ROOT)/rtl/hce_pkg.sv $(HCE_ROOT)/rtl/pole_pkg.sv \
-  $(HCE_ROOT)/rtl/hce_clkgate.sv \
+  $(HCE_ROOT)/rtl/hce_clkgate.sv $(HCE_ROOT)/rtl/hce_check_arm.sv \
   $(filter-out %/pole_pkg.sv,$(wildcard $(HCE_ROOT)/rtl/pole_*.sv)) \
   $(HCE_ROOT)/rtl/hce_pole.sv
 POLE_SDC     ?= $(HCE_ROOT)/constraints/hce_pole_flow.sdc

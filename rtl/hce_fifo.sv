@@ -65,9 +65,18 @@ module hce_fifo
     end
   end
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  hce_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Check flow control
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && full)) else $error("hce_fifo: push while full");
       assert (!(pop && !nonempty)) else $error("hce_fifo: pop while empty");
     end

@@ -53,10 +53,19 @@ module hce_outq
 
   assign level = fifo_level + 5'(head_valid);
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  hce_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Check the credits
   // The scheduler's credits keep a push from ever meeting a full queue.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && full)) else $error("hce_outq: shot arrives at a full queue");
     end
   end

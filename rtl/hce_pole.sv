@@ -51,9 +51,8 @@ module hce_pole
   localparam int DELAY_W = 1 + 2 + ROW_CELLS * CELL_W + 2 * TIME_W;
 
   // Assertion enable
-  // The raw port enters reset at once and the wrapped reset follows it, so
-  // assertions never judge the random state before reset has acted.
   logic check_en;
+  logic checks_armed;
 
   // Wrapped ports
   logic                            core_rst_n;
@@ -336,6 +335,12 @@ module hce_pole
     .write_data(write_data)
   );
 
-  assign check_en = rst_n & core_rst_n;
+  hce_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .armed(checks_armed)
+  );
+
+  assign check_en = core_rst_n & checks_armed;
 
 endmodule

@@ -32,9 +32,12 @@ module hce_pwl
   logic v17;
 
   // Edge 14: compare, select the segment and form d
+  // Each segment's difference is formed beside its compare, whose result is
+  // the difference's sign, so no subtraction follows the select.
+  logic signed [DIFF_W-1:0] diff [SEGMENTS];
   logic [SEGMENTS-1:0] ge;
   logic [SEGMENTS-1:0] hot;
-  logic [SUM_W-1:0] bp_sel;
+  logic [DIFF_W-1:0] d_sel;
   logic [FACTOR_W-1:0] sl_sel;
   logic [FACTOR_W-1:0] of_sel;
   logic signed [DIFF_W-1:0] d14;
@@ -43,7 +46,8 @@ module hce_pwl
 
   always_comb begin
     for (int m = 0; m < SEGMENTS; m++) begin
-      ge[m] = seg_bp[m*SUM_W +: SUM_W] <= sum_value;
+      diff[m] = $signed({1'b0, sum_value}) - $signed({1'b0, seg_bp[m*SUM_W +: SUM_W]});
+      ge[m] = !diff[m][DIFF_W-1];
     end
   end
 
@@ -58,18 +62,18 @@ module hce_pwl
   end
 
   always_comb begin
-    bp_sel = '0;
+    d_sel = '0;
     sl_sel = '0;
     of_sel = '0;
     for (int m = 0; m < SEGMENTS; m++) begin
-      bp_sel = bp_sel | ({SUM_W{hot[m]}} & seg_bp[m*SUM_W +: SUM_W]);
+      d_sel = d_sel | ({DIFF_W{hot[m]}} & diff[m]);
       sl_sel = sl_sel | ({FACTOR_W{hot[m]}} & seg_slope[m*FACTOR_W +: FACTOR_W]);
       of_sel = of_sel | ({FACTOR_W{hot[m]}} & seg_offset[m*FACTOR_W +: FACTOR_W]);
     end
   end
 
   always_ff @(posedge clk) begin
-    d14 <= $signed({1'b0, sum_value}) - $signed({1'b0, bp_sel});
+    d14 <= $signed(d_sel);
     sl14 <= $signed(sl_sel);
     of14 <= of_sel;
   end

@@ -13,20 +13,15 @@ module hce_rst (
 
   logic rst_d1;
   logic rst_d2;
-  logic core_rst_q;
 
   // Register and stretch the core reset
   // A one-cycle rst_n pulse holds core_rst_n low for three clk cycles, so
-  // that at least one aclk edge samples it. The port itself enters the
-  // reset at once, so no register of either level is judged before reset
-  // has acted, even from a random start.
+  // that at least one aclk edge samples it.
   always_ff @(posedge clk) begin
     rst_d1 <= rst_n;
     rst_d2 <= rst_d1;
-    core_rst_q <= rst_n & rst_d1 & rst_d2;
+    core_rst_n <= rst_n & rst_d1 & rst_d2;
   end
-
-  assign core_rst_n = core_rst_q & rst_n;
 
   // Sample the core reset on aclk
   always_ff @(posedge aclk) begin

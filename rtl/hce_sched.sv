@@ -316,9 +316,18 @@ module hce_sched
     end
   end
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  hce_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Check the issue rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(issue_now && clear_now)) else $error("hce_sched: issue and clear together");
       assert (!(issue_now && ent_valid[free_entry])) else $error("hce_sched: table entry still in flight");
       assert (!(issue_now && credits_used >= CREDIT_W'(OUT_DEPTH))) else $error("hce_sched: no credit");

@@ -59,9 +59,18 @@ module hce_sum
     end
   end
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  hce_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Check that the poles agree
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (heat_valid == '0 || heat_valid == '1)
         else $error("hce_sum: heat_valid differs between poles: %b", heat_valid);
     end

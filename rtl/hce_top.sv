@@ -549,9 +549,18 @@ module hce_top
     .level(outq_level)
   );
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  hce_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .armed(checks_armed)
+  );
+
   // Check that the dose returns with its shot
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_armed) begin
       assert (done_valid == dose_load)
         else $error("hce_top: corrected dose and shot out of step");
     end

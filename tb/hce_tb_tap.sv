@@ -26,9 +26,13 @@ module hce_tb_tap
   realtime last_capture = 0;
   realtime last_update = 0;
 
+  // Power-up: trst_n falls just after time 0, so the TAP's asynchronous
+  // reset sees an edge whatever its simulated start value
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
+    trst_n = 1'b1;
+    #(0.1ns);
     trst_n = 1'b0;
   end
 
