@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 include $(HCE_ROOT)/flow/flow.mk
 include $(HCE_ROOT)/scripts/measure.mk
 
-.PHONY: all test model-test cases sim front-top front-pole early-pole early-top check-layout ci signoff
+.PHONY: all test model-test cases sim front-top front-pole early-pole early-top check-layout-pole check-layout-top signoff
 
 all: test
 
@@ -23,12 +23,12 @@ cases:
 sim:
 	sh tb/run_bench.sh
 
-# Sign-off front end: lock, design and bench at each level
+# Sign-off front end: lock, design, bench, coverage and mutants at each level
 front-top:
-	$(SIGNOFF) run signoff/hce_top.toml --only lock,design,bench --out build/signoff/front-top
+	$(SIGNOFF) run signoff/hce_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/front-top
 
 front-pole:
-	$(SIGNOFF) run signoff/hce_pole.toml --only lock,design,bench --out build/signoff/front-pole
+	$(SIGNOFF) run signoff/hce_pole.toml --only lock,design,bench,coverage,mutants --out build/signoff/front-pole
 
 # Early checks: constraints and taps before routing
 early-pole: place-pole
@@ -37,7 +37,25 @@ early-pole: place-pole
 early-top: synth-top
 	$(SIGNOFF) run signoff/hce_top.toml --early build/top/synth/hce_top.v --out build/signoff/early-top
 
-# Continuous integration: everything that runs on each landing
-test: model-test front-top front-pole place-pole early-pole early-top
+# Floorplan and scan targets of the placed layouts
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_CELL_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_LEF)/fakeram7_128x64.lef
+CHECK_STAGE ?= place
 
-ci: test
+check-layout-pole: place-pole
+	CHECK_LEVEL=pole CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=build/pole/hce_pole_place.def \
+	  CHECK_CONFIG=flow/pole/config.mk CHECK_LEFS="$(CHECK_CELL_LEFS)" \
+	  openroad -exit -no_init -no_splash scripts/check_layout.tcl
+
+check-layout-top: place-top
+	CHECK_LEVEL=top CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=build/top/hce_top_place.def \
+	  CHECK_CONFIG=flow/top/config.mk CHECK_LEFS="$(CHECK_CELL_LEFS) build/pole/abstract/hce_pole.lef" \
+	  openroad -exit -no_init -no_splash scripts/check_layout.tcl
+
+# Continuous integration: every check that runs on a landing, in order
+CI_STEPS = model-test front-top front-pole place-pole check-layout-pole early-pole early-top
+
+test:
+	sh scripts/steps.sh $(CI_STEPS)
