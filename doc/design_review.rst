@@ -34,7 +34,7 @@ Findings of the first review
        phase 2.
      - Assertion in ``pole_mem`` (no bank read and written in one cycle);
        bench run ``test=wordgap`` and every other run.
-     - Open
+     - Closed on RTL; seen to fail with a loop of 24 (run record ``probe_dr1``)
    * - DR-2
      - A dependent shot waited for the last staggered write: 25 to 28 cycles
        per shot at four lanes, above the 24-cycle loop.
@@ -43,7 +43,7 @@ Findings of the first review
        earlier write: 24 cycles per shot. Lanes = 2 is not used.
      - Bench run ``test=dense``, figure ``dense_cycles_per_shot``, goal at
        most 24.
-     - Open
+     - Closed on RTL (24.000)
    * - DR-3
      - An in-flight table of six entries gives one shot per 4.33 cycles.
      - Medium
@@ -51,7 +51,7 @@ Findings of the first review
        cycles after its issue.
      - Bench run ``test=workload``, figure ``sparse_cycles_per_shot`` within
        2% of 4; ``test=wordgap`` with overlaps five and six slots back.
-     - Open
+     - Closed on RTL (4.000)
    * - DR-4
      - A word touched every 10 time units with 1,024-unit bins never decays
        if its time is reset on every touch.
@@ -61,7 +61,7 @@ Findings of the first review
        fixed at 1.0.
      - Model test against floating-point decay, dense and sparse touches,
        1,000 touches (``model/test_model.py``).
-     - Open
+     - Closed (29 model tests pass)
    * - DR-5
      - An amplitude folded into both 1-D Gaussian factors is applied
        squared.
@@ -70,7 +70,7 @@ Findings of the first review
        applied once.
      - Model test with unequal amplitudes; every bench case loads unequal
        amplitudes.
-     - Open
+     - Closed (model and bench)
    * - DR-6
      - An AXI master on the other phase of a 500 MHz clock sees 1.0 ns, not
        2.0 ns.
@@ -80,7 +80,7 @@ Findings of the first review
        re-timed into ``clk``.
      - Top constraints with ``clk`` and ``aclk`` related; the bench drives
        ``aclk`` from its own divide-by-two of ``clk``.
-     - Open
+     - Closed on RTL; sign-off timing open
    * - DR-7
      - An internal divider forced open in capture passes both capture
        pulses to ``aclk``.
@@ -88,7 +88,7 @@ Findings of the first review
      - No internal divider. The tester drives ``aclk`` at 500 MHz in capture
        and BIST.
      - Capture-mode timing of ``aclk`` paths at 2.0 ns in sign-off.
-     - Open
+     - Open (sign-off timing)
    * - DR-8
      - Without ``trst_n`` the instruction register may power up as
        SCAN_SHIFT and hold ``scan_en`` high in use.
@@ -97,7 +97,7 @@ Findings of the first review
        test control inactive. ``rst_n`` does not reset the TAP.
      - Every bench run starts from a random state with ``trst_n`` and
        ``rst_n``; gate-level runs from random and all-ones starts.
-     - Open
+     - Closed on RTL (random starts, seeds 1, 3, 5, 11, 17); gate level open
    * - DR-9
      - A partition at 2.0% and a top at 1.0% each pass 2.4%; their sum is
        3.75% at 1.25 times the load.
@@ -107,7 +107,7 @@ Findings of the first review
        at its supply pins, for all six positions. Capture has its own
        analysis and current map.
      - Drop check per instance, seen to fail on a grid with straps removed.
-     - Open
+     - Open (script written, no routed layout)
    * - DR-10
      - 500 ps output delay against an east-end clock arrival of 290 to
        400 ps.
@@ -115,14 +115,7 @@ Findings of the first review
      - Port budgets count from the mean clock arrival; registers on port
        paths are held within 30 ps of it.
      - Sign-off's clock check at every corner.
-     - Open
-
-Findings of the second reading
-==============================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 28 20 8
+     - Open (no clock tree yet)
 
    * - Id
      - Failing case
@@ -151,7 +144,7 @@ Findings of the second reading
        ``clk`` cycles, so an ``aclk`` edge always samples it. Every ready and
        valid output stays low until both domains have left reset.
      - Bench run ``test=resets`` (one-cycle reset during an AXI read).
-     - Open
+     - Closed on RTL
    * - DR-13
      - Input wrapper cells that always hold in capture never capture the
        spine nets and never launch transitions into the deposit multiplier,
@@ -162,7 +155,7 @@ Findings of the second reading
        it tests the connections and the paths from input wrappers.
      - Bench run ``test=tap`` (TESTCTRL read-back); the capture pattern
        runs on the netlists are not built yet.
-     - Open
+     - Open (capture runs)
    * - DR-14
      - ``scan_in[15:8]`` loads all six partitions alike, so each full adder
        of the pole sum sees only 000 or 111 and a stuck input of its carry
@@ -172,7 +165,7 @@ Findings of the second reading
        partition's scan inputs, so any subset loads data while the others
        load zeros.
      - Shift simulation on the netlists with a mask (not built yet).
-     - Open
+     - Open (shift runs)
    * - DR-15
      - The plan lets each level use the whole 2.4% static drop. A partition
        at 2.0% and a top at 0.8% both pass and their sum fails.
@@ -182,4 +175,4 @@ Findings of the second reading
        configuration, for functional and capture analyses. The summed check
        of DR-9 stays.
      - Sign-off ``ir`` at each level; the project's summed drop check.
-     - Open
+     - Open (no routed layout)
