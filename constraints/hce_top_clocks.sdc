@@ -50,13 +50,15 @@ if {[llength $memory_cells] > 0} {
 # tck is asynchronous to clk. The BIST start toggle enters clk through a
 # two-flop synchroniser, and the test control register is static while the
 # engine runs. The bound keeps each transfer within one clk cycle of skew.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# In shift that cycle is the shift clock's: the instance select steers the
+# partition scan outputs to scan_out[15:8], which carry the 4 ns tester budget.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # No hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # Core to TAP
 # BIST status enters tck through two-flop synchronisers, one per bit, and is
 # stable while read. The bound keeps the bits within one clk cycle of skew.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # No hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -2,10 +2,11 @@
 include = "signoff/hce_pole.limits.toml"
 design = "designs/hce_pole.json"
 
+# Layout files, as the flow writes them
 [files]
-synth = "build/pole/results/1_2_yosys.v"
-def = "build/pole/results/6_final.def"
-gds = "build/pole/results/6_final.gds"
+synth = "build/pole/synth/hce_pole.v"
+def = "build/pole/hce_pole_final.def"
+gds = "build/pole/hce_pole_final.gds"
 
 # Modes, the plan's section 1 item 3
 [[mode]]
@@ -52,12 +53,14 @@ model = ["tb/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are inserted and stitched in the flow; the RTL ties scan_out low"
+reason = "scan flip-flops and chains are inserted and stitched in the flow; the RTL ties scan_out low, and the flow gates each chain end with scan_en"
 
 # Static drop
 # The partition's share of the 2.4% bar. Its drop adds to the top's at each
 # instance's supply pins, so the bar is split 1.4% here and 1.0% at the top
-# (the statement of work, requirement 7). The locked limit stays at 2.4%.
+# (the statement of work, requirement 7). The share is a goal, since the
+# locked limits already set ir_drop_pct to 2.4%, and sign-off refuses a second
+# value for a key that an included file sets.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.4

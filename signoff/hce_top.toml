@@ -1,14 +1,17 @@
 # Engine top hce_top: implementation settings
-include = "signoff/hce_top.limits.toml"
+# The bump feed points (power.sources) come from flow/top/power_sources.toml,
+# which flow/scripts/top_bumps.tcl writes from the built grid at the floorplan.
+include = ["signoff/hce_top.limits.toml", "flow/top/power_sources.toml"]
 design = "design.json"
 
 # aclk is clk divided by two outside the engine, rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
+# Layout files, as the flow writes them
 [files]
-synth = "build/top/results/1_2_yosys.v"
-def = "build/top/results/6_final.def"
-gds = "build/top/results/6_final.gds"
+synth = "build/top/synth/hce_top.v"
+def = "build/top/hce_top_final.def"
+gds = "build/top/hce_top_final.gds"
 
 # Modes, the plan's section 1 item 3
 [[mode]]
@@ -33,11 +36,14 @@ name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 # Pole partition, hardened at its own level
+# Its abstract (LEF and one timing view per corner) is the one the top is
+# placed with; its sign-off run is the partition's whole run.
 [[macro]]
 name = "hce_pole"
-lef = "build/pole/results/hce_pole.lef"
-gds = "build/pole/results/6_final.gds"
-lib = { slow = "build/pole/results/hce_pole_slow.lib", typical = "build/pole/results/hce_pole_typical.lib", fast = "build/pole/results/hce_pole_fast.lib" }
+lef = "build/pole/abstract/hce_pole.lef"
+gds = "build/pole/hce_pole_final.gds"
+lib = { slow = "build/pole/abstract/hce_pole_slow.lib", typical = "build/pole/abstract/hce_pole_typical.lib", fast = "build/pole/abstract/hce_pole_fast.lib" }
+report = "build/signoff/hce_pole/report.json"
 
 # Clock crossings
 [[crossing]]
@@ -65,12 +71,14 @@ reason = "BIST status, clk to tck through one two-flop synchroniser per bit; sta
 hold = { "u_tap.u_scan_en_buf.u_buf/Y" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and the top chains are inserted and stitched in the flow; the RTL ties scan_out[7:0] low"
+reason = "scan flip-flops and the top chains are inserted and stitched in the flow; the RTL ties scan_out[7:0] low, and the flow gates each chain end with scan_en"
 
 # Static drop
 # The top's share of the 2.4% bar. Each instance's drop adds to the top's at
 # its supply pins, so the bar is split 1.0% here and 1.4% in the partition
-# (the statement of work, requirement 7). The locked limit stays at 2.4%.
+# (the statement of work, requirement 7). The share is a goal, since the
+# locked limits already set ir_drop_pct to 2.4%, and sign-off refuses a second
+# value for a key that an included file sets.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
