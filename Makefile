@@ -59,3 +59,5 @@ CI_STEPS = model-test front-top front-pole place-pole check-layout-pole early-po
 
 test:
 	sh scripts/steps.sh $(CI_STEPS)
+
+include $(HCE_ROOT)/tests/gatesim/gatesim.mk
