@@ -6,7 +6,10 @@
 #         (the trace still passes; the shift simulation must fail);
 #   skip  the next flop's scan input taken from this flop's scan input, so
 #         the flop drops out of the chain (the trace must differ from the
-#         report).
+#         report);
+#   ram   every memory whose name contains --ram reads bit --bit as 1: the
+#         macro's output bit drives a loose wire and its net is tied high
+#         (memory BIST must report a fault).
 import argparse
 import re
 import sys
@@ -50,17 +53,60 @@ def set_pin(text, name, pin, net):
     return text[:start] + stmt + text[end:]
 
 
+def stick_ram_bit(text, part, bit):
+    # Tie one read bit of every matching memory high
+    words = 64
+    names = [clean(m.group(1)) for m in re.finditer(r"^\s*fakeram7_128x64\s+(\\\S+|\w+)\s*\(", text, re.M)]
+    names = [n for n in names if part in n]
+    if not names:
+        sys.exit(f"break_netlist: no memory named like {part}")
+    ties = []
+    for k, name in enumerate(names):
+        start, end = inst_span(text, name)
+        stmt = text[start:end]
+        m = re.search(r"\.rd_out\(\{([^}]*)\}\)", stmt)
+        nets = [n.strip() for n in m.group(1).split(",")]
+        if len(nets) != words:
+            sys.exit(f"break_netlist: {name} rd_out has {len(nets)} nets")
+        net = nets[words - 1 - bit]
+        loose = f"gatesim_loose_{k}"
+        nets[words - 1 - bit] = loose
+        stmt = stmt[:m.start(1)] + ",\n    ".join(nets) + stmt[m.end(1):]
+        text = text[:start] + stmt + text[end:]
+        ties.append((loose, net))
+        print(f"break_netlist: {name} rd_out[{bit}] ({net}) tied high")
+    # Declarations after the port list, ties before endmodule
+    header_end = text.index(");", text.index("module ")) + 2
+    decls = "".join(f"\n wire {loose};" for loose, _net in ties)
+    text = text[:header_end] + decls + text[header_end:]
+    tail = text.rindex("endmodule")
+    assigns = "".join(f" assign {net} = 1'b1;\n" for _loose, net in ties)
+    return text[:tail] + assigns + text[tail:]
+
+
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("netlist")
-    ap.add_argument("--report", required=True)
-    ap.add_argument("--mode", choices=["se", "skip"], required=True)
-    ap.add_argument("--chain", type=int, required=True)
-    ap.add_argument("--position", type=int, required=True)
+    ap.add_argument("--report")
+    ap.add_argument("--mode", choices=["se", "skip", "ram"], required=True)
+    ap.add_argument("--chain", type=int)
+    ap.add_argument("--position", type=int)
+    ap.add_argument("--ram", help="part of the memories' instance names (mode ram)")
+    ap.add_argument("--bit", type=int, help="read bit (mode ram)")
     ap.add_argument("--out", required=True)
     args = ap.parse_args()
 
     text = open(args.netlist).read()
+    if args.mode == "ram":
+        if args.ram is None or args.bit is None or not 0 <= args.bit < 64:
+            sys.exit("break_netlist: mode ram needs --ram and --bit (0-63)")
+        text = stick_ram_bit(text, args.ram, args.bit)
+        with open(args.out, "w") as out:
+            out.write(text)
+        print(f"break_netlist: wrote {args.out}")
+        return
+    if args.report is None or args.chain is None or args.position is None:
+        sys.exit("break_netlist: modes se and skip need --report, --chain and --position")
     flop = chain_flop(args.report, args.chain, args.position)
     if args.mode == "se":
         text = set_pin(text, flop, "SE", "1'b0")
