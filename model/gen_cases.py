@@ -310,6 +310,8 @@ def saturate_poles():
     poles[5]["decay"][1] = 8191
     poles[5]["decay"][2] = 6000
     poles[5]["decay"][3] = 4500
+    # Pole 0 decay entry 2 above 1.0, met by cells near 4095
+    poles[0]["decay"][2] = 4600
     return poles
 
 
@@ -332,12 +334,55 @@ def gen_saturate(rng):
         t += rng.randrange(0, 3)
         if i % 40 == 39:
             t += 300
+    # Sweep of the hot area, 2 apart in time: pole 0's entry 2 above 1.0
+    # meets hot central cells in every column slot
+    for j in range(36):
+        t += 2
+        words.append(shot(rng, 26 + j % 12, 31, rng.randrange(64),
+                          rng.randrange(64), rng.randrange(20000, 65536), t))
     return words
 
 
 # Case: subfield
+# Own poles: shifts up to 15, tau = 16 << shift
+SUBFIELD_SHIFTS = [10, 15, 6, 13, 0, 8]
+SUBFIELD_POLES = [
+    PoleParams(tau=16.0 * (1 << k), shift=k, sigma=0.45 + 0.2 * p,
+               amp=0.40 - 0.05 * p)
+    for p, k in enumerate(SUBFIELD_SHIFTS)
+]
+
+# Long-gap subfield: start time
+GAP_SHOTS_T0 = 1000
+
+
+def long_gaps():
+    """Elapsed times that set every bit of n << k for every k, n < 63."""
+    gaps = set()
+    for k in range(hm.SHIFT_MASK + 1):
+        gaps.add(1 << k)
+        gaps.add(min(62 << k, (0xFFFF >> k) << k))
+    return sorted(gaps)
+
+
+def gen_long_gaps(rng, words, t0):
+    """A start at t0; per gap, the first touch of untouched words and a
+    second touch one time unit later, which reads the advanced time."""
+    gaps = [0] + long_gaps()
+    for j, gap in enumerate(gaps):
+        # Window words apart: 8 columns and 6 rows between positions
+        cx = 2 + 8 * (j % 8)
+        cy = 2 + 6 * (j // 8)
+        touches = [gap] if j == 0 else [gap, min(gap + 1, 0xFFFF)]
+        for n, elapsed in enumerate(touches):
+            words.append(shot(rng, cx, cy, rng.randrange(64),
+                              rng.randrange(64), rng.randrange(8000, 40000),
+                              t0 + elapsed, start=int(j == 0 and n == 0)))
+
+
 def gen_subfield(rng):
-    """Sparse stream with subfield starts in mid-stream, t jumps and a wrap."""
+    """Sparse stream with subfield starts in mid-stream, t jumps and a wrap;
+    then a subfield of long gaps between touches."""
     starts = {0: 100, 40: 90, 80: 30000, 120: 65470, 170: 5}
     words = []
     positions = []
@@ -360,6 +405,7 @@ def gen_subfield(rng):
         words.append(shot(rng, cand[0], cand[1], rng.randrange(64),
                           rng.randrange(64), dose, t, start=int(i in starts)))
         t += rng.randrange(1, 4)
+    gen_long_gaps(rng, words, GAP_SHOTS_T0)
     return words
 
 
@@ -422,6 +468,72 @@ def regs_reads():
     return reads
 
 
+# Decay coverage
+def decay_coverage(writes, words):
+    """Per pole: bits of n << k (n < 63) that a later touch of the word
+    reads back with cells not all 0, and the (word parity, lane) slots
+    whose decay saturates in a cell that the heat reads."""
+    engine = hm.Engine()
+    for addr, data in writes:
+        engine.write(addr, data)
+    advance = [0] * hm.POLES
+    saturated = [set() for _ in range(hm.POLES)]
+    pending = {}
+    for word in words:
+        s = hm.Shot(word)
+        if s.start:
+            pending = {}
+        else:
+            for p in range(hm.POLES):
+                decay, _, _, k = engine.regs.pole_tables(p)
+                pole = engine.poles[p]
+                lo, hi = hm.word_range(s.cx)
+                for r in hm.window_rows(s.cy):
+                    for w in range(lo, hi + 1):
+                        e = (s.t - pole.time[r][w]) % hm.TIME_MOD
+                        n = e >> k
+                        index = min(n, hm.DECAY_LAST)
+                        if any(pole.cells[r][w]):
+                            advance[p] |= pending.get((p, r, w), 0)
+                        pending[(p, r, w)] = 0
+                        if n < hm.DECAY_LAST:
+                            pending[(p, r, w)] = n << k
+                        for lane, c in enumerate(pole.cells[r][w]):
+                            # Heat inputs: rows cy, cy+1, columns cx, cx+1
+                            central = (r - s.cy in (0, 1)
+                                       and 4 * w + lane - s.cx in (0, 1))
+                            if (central and hm.rnd(c * decay[index], 12)
+                                    > hm.CELL_MAX):
+                                saturated[p].add((w % 2, lane))
+        engine.process(word)
+    return advance, saturated
+
+
+def shift_bits(k):
+    """Bits of n << k that some n < 63 can set."""
+    return sum(1 << b for b in range(k, min(k + 6, 16)))
+
+
+def check_subfield(writes, words):
+    advance, _ = decay_coverage(writes, words)
+    for p, k in enumerate(SUBFIELD_SHIFTS):
+        if advance[p] != shift_bits(k):
+            raise RuntimeError("subfield: pole %d shift %d advance bits "
+                               "0x%04x, want 0x%04x"
+                               % (p, k, advance[p], shift_bits(k)))
+    return advance
+
+
+def check_saturate(writes, words):
+    _, saturated = decay_coverage(writes, words)
+    if len(saturated[0]) != 2 * hm.CELLS_PER_WORD:
+        raise RuntimeError("saturate: pole 0 decay saturates in slots "
+                           "%s only" % sorted(saturated[0]))
+    if not saturated[5]:
+        raise RuntimeError("saturate: pole 5 decay never saturates")
+    return [len(v) for v in saturated]
+
+
 # File writers
 def write_lines(path, count_digits, lines):
     with open(path, "w") as f:
@@ -476,23 +588,33 @@ def regs_case(out, log):
     log("%-9s %5d writes %5d reads" % ("regs", len(writes), len(reads)))
 
 
+# Stated properties checked before writing
+CASE_CHECKS = {"subfield": check_subfield, "saturate": check_saturate}
+
+
 def generate(out, log):
     """Write every case under out; return {name: engine}."""
     workload_writes = cfg_writes(smooth_corrector(6000.0, 0.45),
                                  pole_tables(WORKLOAD_POLES))
     saturate_writes = cfg_writes(SATURATE_SEGMENTS, saturate_poles())
+    subfield_writes = cfg_writes(smooth_corrector(6000.0, 0.45),
+                                 pole_tables(SUBFIELD_POLES))
     cases = [
         ("workload", workload_writes, gen_workload, 11),
         ("dense", workload_writes, gen_dense, 12),
         ("wordgap", workload_writes, gen_wordgap, 13),
         ("edges", workload_writes, gen_edges, 14),
         ("saturate", saturate_writes, gen_saturate, 15),
-        ("subfield", workload_writes, gen_subfield, 16),
+        ("subfield", subfield_writes, gen_subfield, 16),
         ("wordshare", workload_writes, gen_wordshare, 17),
     ]
     engines = {}
     for name, writes, gen, seed in cases:
         words = gen(random.Random(seed))
+        if name in CASE_CHECKS:
+            found = CASE_CHECKS[name](writes, words)
+            log("%-9s checked: %s" % (name, " ".join("%04x" % v
+                                                      for v in found)))
         engines[name] = shot_case(out, name, writes, words, log)
     regs_case(out, log)
     return engines

@@ -749,6 +749,9 @@ def test_case_saturate_properties():
     for key in ("cell_saturated", "decay_saturated", "dose_saturated",
                 "factor_clamp_0", "factor_clamp_max"):
         check(engine.stats.get(key, 0) > 0, "saturate: no %s" % key)
+    _, saturated = gc.decay_coverage(writes, shots)
+    check(len(saturated[0]) == 8, "saturate: pole 0 decay saturates in %s"
+          % sorted(saturated[0]))
     print("    %s" % gc.format_stats(engine.stats))
 
 
@@ -760,6 +763,16 @@ def test_case_subfield_properties():
     mid = [k for k in starts if k >= 7]
     check(len(mid) >= 3, "only %d mid-stream starts" % len(mid))
     times_ok(shots)
+    writes, _, _ = load_case("subfield")
+    advance, _ = gc.decay_coverage(writes, shots)
+    total = 0
+    for p in range(hm.POLES):
+        shift = gc.SUBFIELD_SHIFTS[p]
+        check(advance[p] == gc.shift_bits(shift),
+              "pole %d: advance bits 0x%04x" % (p, advance[p]))
+        total |= advance[p]
+    check(total == hm.U16_MASK, "advance bits 0x%04x, not all 16" % total)
+    check(max(gc.SUBFIELD_SHIFTS) == hm.SHIFT_MASK, "no shift of 15")
 
 
 @test

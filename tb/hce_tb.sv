@@ -21,6 +21,8 @@ module hce_tb;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_CORR0_BP = 16'h0100;
   localparam logic [15:0] ADDR_POLE3_DECAY0 = 16'h1C00;
+  localparam logic [15:0] ADDR_POLE0_DECAY63 = 16'h10FC;
+  localparam logic [15:0] TESTCTRL_WRAP_HOLD = 16'h0200;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam int DECAY_ONE = hce_pkg::DECAY_ONE;
@@ -797,6 +799,41 @@ module hce_tb;
     end
   endtask
 
+  // Input wrapper hold: with the engine idle, SCAN_CAPTURE and wrap_hold
+  // hold the partitions' input wrapper cells, so a configuration write
+  // presented meanwhile never reaches them. Out of test mode the old entry
+  // reads back; a write then takes effect.
+  task automatic wrap_hold_write();
+    logic [63:0] dout;
+    logic [3:0] cap;
+    logic [31:0] old_val;
+    logic [31:0] new_val;
+    logic [1:0] resp;
+    bit ok;
+    u_axi.read(ADDR_POLE0_DECAY63, old_val, resp, ok);
+    if (!ok) return;
+    if (resp !== RESP_OKAY) note_error($sformatf("wrap hold: read resp %b", resp));
+    new_val = old_val ^ 32'h0000_1555;
+    // Hold on: wrap_hold set, then SCAN_CAPTURE (scan_en low)
+    u_tap.shift_ir(IR_TESTCTRL, cap);
+    u_tap.shift_dr(16, {48'h0, TESTCTRL_RESET | TESTCTRL_WRAP_HOLD}, dout);
+    u_tap.shift_ir(IR_SCAN_CAPTURE, cap);
+    ctl_cycles(10);
+    expect_write(ADDR_POLE0_DECAY63, new_val, 4'hF, 0, RESP_OKAY);
+    ctl_cycles(20);
+    // Hold off: leave test mode, wrap_hold cleared
+    u_tap.shift_ir(IR_TESTCTRL, cap);
+    u_tap.shift_dr(16, {48'h0, TESTCTRL_RESET}, dout);
+    ctl_cycles(10);
+    expect_read(ADDR_POLE0_DECAY63, old_val, RESP_OKAY);
+    // Same write out of test mode takes effect; then the old value back
+    expect_write(ADDR_POLE0_DECAY63, new_val, 4'hF, 0, RESP_OKAY);
+    expect_read(ADDR_POLE0_DECAY63, new_val, RESP_OKAY);
+    expect_write(ADDR_POLE0_DECAY63, old_val, 4'hF, 0, RESP_OKAY);
+    expect_read(ADDR_POLE0_DECAY63, old_val, RESP_OKAY);
+    $display("TAP: write in SCAN_CAPTURE with wrap_hold checked (entry 0x%04h, write 0x%04h)", old_val[15:0], new_val[15:0]);
+  endtask
+
   // Run: TAP
   task automatic test_tap();
     logic [63:0] dout;
@@ -825,6 +862,7 @@ module hce_tb;
     $display("TAP: IDCODE, BYPASS and Test-Logic-Reset checked with shots streaming");
     wait_checked(u_sink.expect_q.size(), stream_limit());
     u_src.stop();
+    wrap_hold_write();
     // TESTCTRL reset value, write, read-back
     u_tap.shift_ir(IR_TESTCTRL, cap);
     u_tap.shift_dr(16, 64'h0203, dout);
