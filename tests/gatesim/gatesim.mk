@@ -196,6 +196,8 @@ cell-check-bad: $(GATESIM_CELLS)/lib_cells.v $(GATESIM_CELLS)/icg_cells.v
 	  grep -E '^cell:|passed,' $(GATESIM_BAD)/cell_swapped.log; \
 	  echo "cell-check-bad: the swapped model passed"; exit 1; fi; \
 	grep -E '^cell:|passed,' $(GATESIM_BAD)/cell_swapped.log; \
+	grep -qE '^[0-9]+ passed, [1-9][0-9]* failed' $(GATESIM_BAD)/cell_swapped.log \
+	  || { echo "cell-check-bad: the run ended without a verdict"; exit 1; }; \
 	echo "cell-check-bad: the swapped model failed, as it must"
 
 # Clock gates of the tck domain: SE must be constant, or scan enable
@@ -328,4 +330,6 @@ bist-top-bad: $(GATESIM_CELLS)/kit_cells.v $(GATESIM_POLE_NETLIST) $(GATESIM_TOP
 	@$(call gatesim_bist_run,$(GATESIM_BAD)/pole_ram.v,+test=bist,$(GATESIM_BAD)/bist_ram.log); \
 	if grep -q '^BENCH PASS' $(GATESIM_BAD)/bist_ram.log; then \
 	  echo "bist-top-bad: the run passed a stuck memory bit"; exit 1; fi; \
+	grep -qE '^ERROR at .*BIST select [0-9]: status' $(GATESIM_BAD)/bist_ram.log \
+	  || { echo "bist-top-bad: the run ended without a BIST verdict"; exit 1; }; \
 	echo "bist-top-bad: the run failed on the stuck bit, as it must"
