@@ -36,8 +36,10 @@ POLE_RTL     ?= $(HCE_ROOT)/rtl/hce_pkg.sv $(HCE_ROOT)/rtl/pole_pkg.sv \
 POLE_SDC     ?= $(HCE_ROOT)/constraints/hce_pole_flow.sdc
 POLE_MODE_SDCS ?= func:$(HCE_ROOT)/constraints/hce_pole_func.sdc \
   capture:$(HCE_ROOT)/constraints/hce_pole_capture.sdc
-POLE_SCRIPTS := $(wildcard $(HCE_ROOT)/flow/scripts/pole_*.tcl) \
-  $(HCE_ROOT)/flow/scripts/pin_rows.tcl $(HCE_ROOT)/flow/scripts/dont_use.tcl $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
+HCE_COMMON_SCRIPTS := $(addprefix $(HCE_ROOT)/flow/scripts/,pin_rows.tcl dont_use.tcl keep_cells.tcl \
+  floorplan_pre.tcl supplies.tcl) $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
+HCE_CTS_SCRIPTS := $(wildcard $(HCE_ROOT)/flow/scripts/cts_*.tcl)
+POLE_SCRIPTS := $(wildcard $(HCE_ROOT)/flow/scripts/pole_*.tcl) $(HCE_COMMON_SCRIPTS)
 POLE_SDC_ALL := $(wildcard $(HCE_ROOT)/constraints/hce_pole_*.sdc)
 POLE_SETTINGS := $(HCE_ROOT)/flow/cells.mk $(HCE_ROOT)/tools/tools.mk \
   $(HCE_ROOT)/flow/pole/config.mk
@@ -120,27 +122,83 @@ ir-pole: $(POLE_BUILD)/place.done
 	  HCE_IR_SUPPLY=0.63 HCE_IR_DIR=$(POLE_BUILD)/ir \
 	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop
 
-# Partition abstract from the placement: LEF, and one timing view per
-# corner, each written in a session of its own from the constraints
-# without port drivers
-POLE_ABSTRACT := $(POLE_BUILD)/abstract
+# Clock tree: memories on the register tree, constraints read again,
+# setup and hold repair at both corners
+$(POLE_BUILD)/cts.hash: hce-force $(POLE_BUILD)/place.done
+	@$(HCE_STAMP) $@ $(POLE_BUILD)/place.done $(POLE_SETTINGS) $(HCE_CTS_SCRIPTS) $(POLE_SDC_ALL)
 
-$(POLE_BUILD)/abstract.done: $(POLE_BUILD)/place.done $(HCE_ROOT)/flow/scripts/abstract.tcl
-	@echo "abstract-pole: LEF and timing views"
+$(POLE_BUILD)/cts.done: $(POLE_BUILD)/cts.hash
+	@echo "cts-pole: clock tree and repair"
+	$(POLE_ORFS) do-cts
+	cp $< $@
+
+.PHONY: cts-pole
+cts-pole: $(POLE_BUILD)/cts.done
+
+# Global route with repair; judged here before detailed routing
+$(POLE_BUILD)/grt.hash: hce-force $(POLE_BUILD)/cts.done
+	@$(HCE_STAMP) $@ $(POLE_BUILD)/cts.done $(POLE_SETTINGS)
+
+$(POLE_BUILD)/grt.done: $(POLE_BUILD)/grt.hash
+	@echo "grt-pole: global route"
+	$(POLE_ORFS) do-5_1_grt
+	cp $< $@
+
+.PHONY: grt-pole
+grt-pole: $(POLE_BUILD)/grt.done
+
+# Detailed route, antenna repair, fill cells
+$(POLE_BUILD)/route.hash: hce-force $(POLE_BUILD)/grt.done
+	@$(HCE_STAMP) $@ $(POLE_BUILD)/grt.done $(POLE_SETTINGS)
+
+$(POLE_BUILD)/route.done: $(POLE_BUILD)/route.hash
+	@echo "route-pole: detailed route"
+	$(POLE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+.PHONY: route-pole
+route-pole: $(POLE_BUILD)/route.done
+
+# Final layout: extraction, report, DEF and GDS
+$(POLE_BUILD)/final.hash: hce-force $(POLE_BUILD)/route.done
+	@$(HCE_STAMP) $@ $(POLE_BUILD)/route.done $(POLE_SETTINGS)
+
+$(POLE_BUILD)/final.done: $(POLE_BUILD)/final.hash
+	@echo "final-pole: final report and GDS"
+	$(POLE_ORFS) do-finish do-gds
+	test -s $(POLE_RESULTS)/6_final.def
+	test -s $(POLE_RESULTS)/6_final.gds
+	cp $(POLE_RESULTS)/6_final.def $(POLE_BUILD)/hce_pole_final.def
+	cp $(POLE_RESULTS)/6_final.gds $(POLE_BUILD)/hce_pole_final.gds
+	cp $(POLE_RESULTS)/6_final.v $(POLE_BUILD)/hce_pole_final.v
+	cp $< $@
+
+.PHONY: final-pole
+final-pole: $(POLE_BUILD)/final.done
+
+# Partition abstract from the final layout: LEF, GDS and one timing view per
+# corner, each written in a session of its own from the constraints without
+# port drivers and with the tree's mean arrival
+POLE_ABSTRACT := $(POLE_BUILD)/abstract
+POLE_ABSTRACT_CORNERS := slow typical fast
+POLE_ABSTRACT_ENV = HCE_ABSTRACT_DB=$(POLE_RESULTS)/6_final.odb HCE_ABSTRACT_SPEF=$(POLE_RESULTS)/6_final.spef \
+  HCE_ABSTRACT_SDC=$(POLE_ABSTRACT)/abstract.sdc HCE_ABSTRACT_DIR=$(POLE_ABSTRACT)
+
+$(POLE_BUILD)/abstract.done: $(POLE_BUILD)/final.done $(HCE_ROOT)/flow/scripts/abstract.tcl
+	@echo "abstract-pole: LEF, GDS and timing views"
 	mkdir -p $(POLE_ABSTRACT)
 	echo "set skip_port_drivers 1" > $(POLE_ABSTRACT)/abstract.sdc
+	echo "set clock_tree_built 1" >> $(POLE_ABSTRACT)/abstract.sdc
 	echo "source $(POLE_SDC)" >> $(POLE_ABSTRACT)/abstract.sdc
-	HCE_ABSTRACT_CORNER=slow HCE_ABSTRACT_DB=$(POLE_RESULTS)/3_6_place_repair_timing.odb \
-	  HCE_ABSTRACT_SDC=$(POLE_ABSTRACT)/abstract.sdc HCE_ABSTRACT_DIR=$(POLE_ABSTRACT) \
-	  HCE_ABSTRACT_LEF=$(POLE_ABSTRACT)/hce_pole.lef \
-	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
-	HCE_ABSTRACT_CORNER=fast HCE_ABSTRACT_DB=$(POLE_RESULTS)/3_6_place_repair_timing.odb \
-	  HCE_ABSTRACT_SDC=$(POLE_ABSTRACT)/abstract.sdc HCE_ABSTRACT_DIR=$(POLE_ABSTRACT) \
-	  HCE_ABSTRACT_LEF= \
-	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
+	rm -f $(POLE_ABSTRACT)/hce_pole.lef $(POLE_ABSTRACT)/hce_pole_*.lib
+	for corner in $(POLE_ABSTRACT_CORNERS); do \
+	  lef=; if [ $$corner = slow ]; then lef=$(POLE_ABSTRACT)/hce_pole.lef; fi; \
+	  $(POLE_ABSTRACT_ENV) HCE_ABSTRACT_CORNER=$$corner HCE_ABSTRACT_LEF=$$lef \
+	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	  test -s $(POLE_ABSTRACT)/hce_pole_$$corner.lib || exit 1; \
+	done
 	test -s $(POLE_ABSTRACT)/hce_pole.lef
-	test -s $(POLE_ABSTRACT)/hce_pole_slow.lib
-	test -s $(POLE_ABSTRACT)/hce_pole_fast.lib
+	cp $(POLE_RESULTS)/6_final.gds $(POLE_ABSTRACT)/hce_pole.gds
 	cp $< $@
 
 .PHONY: abstract-pole
@@ -160,8 +218,7 @@ TOP_SDC      ?= $(HCE_ROOT)/constraints/hce_top_flow.sdc
 TOP_SDC_ALL  := $(wildcard $(HCE_ROOT)/constraints/hce_top_*.sdc)
 TOP_MODE_SDCS ?= func:$(HCE_ROOT)/constraints/hce_top_func.sdc \
   capture:$(HCE_ROOT)/constraints/hce_top_capture.sdc
-TOP_SCRIPTS  := $(wildcard $(HCE_ROOT)/flow/scripts/top_*.tcl) \
-  $(HCE_ROOT)/flow/scripts/pin_rows.tcl $(HCE_ROOT)/flow/scripts/dont_use.tcl $(wildcard $(HCE_ROOT)/flow/scripts/scan_*.tcl)
+TOP_SCRIPTS  := $(wildcard $(HCE_ROOT)/flow/scripts/top_*.tcl) $(HCE_COMMON_SCRIPTS)
 TOP_SETTINGS := $(HCE_ROOT)/flow/cells.mk $(HCE_ROOT)/tools/tools.mk \
   $(HCE_ROOT)/flow/top/config.mk
 
@@ -234,3 +291,132 @@ $(TOP_BUILD)/place_report.done: $(TOP_BUILD)/place.done
 
 .PHONY: report-top
 report-top: $(TOP_BUILD)/place_report.done
+
+# Clock tree: root at the spine centre, balanced to the partitions' views
+$(TOP_BUILD)/cts.hash: hce-force $(TOP_BUILD)/place.done
+	@$(HCE_STAMP) $@ $(TOP_BUILD)/place.done $(TOP_SETTINGS) $(HCE_CTS_SCRIPTS) $(TOP_SDC_ALL)
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.hash
+	@echo "cts-top: clock tree and repair"
+	$(TOP_ORFS) do-cts
+	cp $< $@
+
+.PHONY: cts-top
+cts-top: $(TOP_BUILD)/cts.done
+
+# Global route with repair; judged here before detailed routing
+$(TOP_BUILD)/grt.hash: hce-force $(TOP_BUILD)/cts.done
+	@$(HCE_STAMP) $@ $(TOP_BUILD)/cts.done $(TOP_SETTINGS)
+
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/grt.hash
+	@echo "grt-top: global route"
+	$(TOP_ORFS) do-5_1_grt
+	cp $< $@
+
+.PHONY: grt-top
+grt-top: $(TOP_BUILD)/grt.done
+
+# Detailed route, antenna repair, fill cells
+$(TOP_BUILD)/route.hash: hce-force $(TOP_BUILD)/grt.done
+	@$(HCE_STAMP) $@ $(TOP_BUILD)/grt.done $(TOP_SETTINGS)
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash
+	@echo "route-top: detailed route"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+.PHONY: route-top
+route-top: $(TOP_BUILD)/route.done
+
+# Final layout: extraction, report, DEF and GDS with the partition merged in
+$(TOP_BUILD)/final.hash: hce-force $(TOP_BUILD)/route.done
+	@$(HCE_STAMP) $@ $(TOP_BUILD)/route.done $(TOP_SETTINGS) $(POLE_BUILD)/abstract.done
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/final.hash
+	@echo "final-top: final report and GDS"
+	$(TOP_ORFS) do-finish do-gds
+	test -s $(TOP_RESULTS)/6_final.def
+	test -s $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/hce_top_final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/hce_top_final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/hce_top_final.v
+	cp $< $@
+
+.PHONY: final-top
+final-top: $(TOP_BUILD)/final.done
+
+# ---------------------------------------------------------------------
+# Equivalence of the final partition netlist with the RTL
+# ---------------------------------------------------------------------
+
+POLE_EQ_HINTS   := $(POLE_BUILD)/synth/hints
+POLE_EQ_NETLIST := $(POLE_BUILD)/hce_pole_final.v
+
+.PHONY: eq-pole
+eq-pole: $(POLE_BUILD)/final.done
+	@echo "eq-pole: final netlist against the RTL, scan_en at 0"
+	$(call hce_equiv,hce_pole,$(POLE_RTL),$(HCE_SYNTH_LIBS) $(HCE_MEMORY_LIB),$(POLE_NETLIST),$(POLE_EQ_HINTS),$(POLE_EQ_NETLIST),clk,$(POLE_BUILD)/equiv)
+
+# ---------------------------------------------------------------------
+# Final pictures: cells of each level, and the RUDY congestion estimate
+# of the global-route placement drawn by openroad
+# ---------------------------------------------------------------------
+
+define hce_final_pictures
+	HCE_REPORT_DB=$(3)/5_1_grt.odb HCE_REPORT_DEF=$(2)/$(1)_grt.def \
+	  $(4) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_grt
+	mkdir -p $(HCE_ROOT)/doc/img
+	rm -f $(HCE_ROOT)/doc/img/$(1)_final.png $(HCE_ROOT)/doc/img/$(1)_congestion.png
+	$(call hce_picture,$(HCE_ROOT)/flow/scripts/picture.tcl,$(2)/picture_final.log,\
+	  HCE_PICTURE_DEF=$(2)/$(1)_final.def HCE_PICTURE_PNG=$(HCE_ROOT)/doc/img/$(1)_final.png \
+	  HCE_PICTURE_RESOLUTION=$(5) HCE_PICTURE_LEFS="$(6)")
+	$(call hce_picture,$(HCE_ROOT)/flow/scripts/picture.tcl,$(2)/picture_congestion.log,\
+	  HCE_PICTURE_DEF=$(2)/$(1)_grt.def HCE_PICTURE_PNG=$(HCE_ROOT)/doc/img/$(1)_congestion.png \
+	  HCE_PICTURE_HEATMAP="Estimated Congestion (RUDY)" \
+	  HCE_PICTURE_RESOLUTION=$(5) HCE_PICTURE_LEFS="$(6)")
+	test -s $(HCE_ROOT)/doc/img/$(1)_final.png
+	test -s $(HCE_ROOT)/doc/img/$(1)_congestion.png
+endef
+
+.PHONY: pictures-pole pictures-top
+pictures-pole: $(POLE_BUILD)/final.done
+	$(call hce_final_pictures,hce_pole,$(POLE_BUILD),$(POLE_RESULTS),$(POLE_ORFS),0.1,$(HCE_PICTURE_LEFS))
+
+pictures-top: $(TOP_BUILD)/final.done
+	$(call hce_final_pictures,hce_top,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_ORFS),0.12,$(HCE_PICTURE_LEFS) $(POLE_ABSTRACT)/hce_pole.lef)
+
+# ---------------------------------------------------------------------
+# Final timing by mode and corner, one session each, extracted parasitics
+# ---------------------------------------------------------------------
+
+POLE_FINAL_MODE_SDCS ?= $(POLE_MODE_SDCS) shift:$(HCE_ROOT)/constraints/hce_pole_shift.sdc \
+  bist:$(HCE_ROOT)/constraints/hce_pole_bist.sdc
+TOP_FINAL_MODE_SDCS ?= $(TOP_MODE_SDCS) shift:$(HCE_ROOT)/constraints/hce_top_shift.sdc \
+  bist:$(HCE_ROOT)/constraints/hce_top_bist.sdc
+HCE_FINAL_CORNERS := slow fast
+
+# $(call hce_final_report,ORFS,RESULTS,BUILD,MODE_SDCS)
+define hce_final_report
+	for entry in $(4); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(HCE_FINAL_CORNERS); do \
+	    HCE_REPORT_DB=$(2)/6_final.odb HCE_REPORT_SPEF=$(2)/6_final.spef HCE_REPORT_SDC=$$sdc \
+	    HCE_REPORT_MODE=$$mode HCE_REPORT_CORNER=$$corner HCE_REPORT_DIR=$(3)/reports \
+	    $(1) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/report_timing.tcl \
+	      RUN_LOG_NAME_STEM=final_$${mode}_$$corner || exit 1; \
+	    test -s $(3)/reports/final_$${mode}_$$corner.summary || exit 1; \
+	  done; \
+	done
+	cat $(3)/reports/final_*.summary
+endef
+
+.PHONY: report-final-pole report-final-top
+report-final-pole: $(POLE_BUILD)/final.done
+	@echo "report-final-pole: final timing by mode and corner"
+	rm -f $(POLE_BUILD)/reports/final_*
+	$(call hce_final_report,$(POLE_ORFS),$(POLE_RESULTS),$(POLE_BUILD),$(POLE_FINAL_MODE_SDCS))
+
+report-final-top: $(TOP_BUILD)/final.done
+	@echo "report-final-top: final timing by mode and corner"
+	rm -f $(TOP_BUILD)/reports/final_*
+	$(call hce_final_report,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_BUILD),$(TOP_FINAL_MODE_SDCS))

@@ -51,7 +51,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
 puts "synth: building"
-synthesize -effort medium
+synthesize -effort medium -stages $reports/stages
+
+# Guides for the equivalence check: inner stages and clock gating hints
+write_hints $reports/hints
 
 # Write netlist and reports
 write_netlist $::env(SYNTH_NETLIST)

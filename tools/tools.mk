@@ -38,3 +38,12 @@ define hce_picture
 ( $(3) QT_QPA_PLATFORM=offscreen $(HCE_PICTURE_EXE) -no_init -no_settings -gui $(1); echo $$? > $(2).rc ) 2>&1 | tee $(2); \
 exit $$(cat $(2).rc)
 endef
+
+# Equivalence: $(call hce_equiv,TOP,RTL,LIBS,SYNTH_NETLIST,HINTS,LAYOUT_NETLIST,CLOCKS,DIR)
+# The scan enable is held at 0 and the scan outputs are left out.
+define hce_equiv
+( EQ_TOP='$(1)' EQ_RTL='$(2)' EQ_LIBS='$(3)' EQ_SYNTH='$(4)' EQ_HINTS='$(5)' EQ_NETLIST='$(6)' \
+  EQ_CLOCKS='$(7)' EQ_DIR='$(8)' EQ_SCAN_EN=scan_en EQ_SCAN_OUT=scan_out EQ_THREADS=$(HCE_CORES) \
+  sh $(HCE_ROOT)/tools/equiv.sh; echo $$? > $(8).rc ) 2>&1 | tee $(8).log; \
+exit $$(cat $(8).rc)
+endef

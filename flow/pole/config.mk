@@ -17,6 +17,8 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical corner for the abstract only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: 117.72 um square core inside a 1.08 um margin
 # Core side derived in flow/README.rst from the synthesized area.
@@ -30,6 +32,8 @@ export MACRO_PLACEMENT_TCL = $(HCE_FLOW)/scripts/pole_macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
+# Gap between stacked memories, ten M4 pitches (um)
+export HCE_MEMORY_GAP   = 0.48
 
 # Power grid
 export PDN_TCL          = $(HCE_FLOW)/scripts/pole_pdn.tcl
@@ -44,6 +48,8 @@ export SCAN_CHAINS      = 8
 export SCAN_IN_FORMAT   = scan_in[%d]
 export SCAN_OUT_FORMAT  = scan_out[%d]
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
+export SCAN_OUT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(HCE_FLOW)/scripts/scan_stitch.tcl
 
 # Placement
@@ -53,8 +59,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
 
 # Barred cells in every step that sizes or buffers
-export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
+export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/floorplan_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
+
+# Clock tree: memories on the register tree, clock wires on M5, skew
+# bounded at 25 ps so that port-path registers stay within 30 ps of the
+# mean arrival; repair after the constraints are read again
+export HCE_CTS_DETACH   = fakeram7_128x64/clk
+export HCE_CTS_SDC      = $(HCE_POLE_SDC)
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = $(HCE_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL     = $(HCE_FLOW)/scripts/cts_post.tcl
+
+# Repair margins at both corners (ps)
+# The memories need about 50 ps of hold at each input; flat timing reads
+# hold inside a block 4 to 6 ps worse than the block alone.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Supplies of cells added in routing and the final step
+export POST_GLOBAL_ROUTE_TCL = $(HCE_FLOW)/scripts/supplies.tcl
+export PRE_FINAL_REPORT_TCL = $(HCE_FLOW)/scripts/supplies.tcl
 
 # Runs repeat with a pinned thread count and seed
 export NUM_CORES        = 8

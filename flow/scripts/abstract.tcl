@@ -8,10 +8,18 @@ foreach lib $::env($key) {
 }
 read_db $::env(HCE_ABSTRACT_DB)
 
-# Constraints without port drivers
+# Extracted parasitics of the final layout, else placement estimates
+if {[info exists ::env(HCE_ABSTRACT_SPEF)] && $::env(HCE_ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(HCE_ABSTRACT_SPEF)
+  puts "abstract: parasitics from $::env(HCE_ABSTRACT_SPEF)"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Constraints without port drivers, port budgets at the tree's mean arrival
 read_sdc $::env(HCE_ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # Latency counts from the port, with no source latency
 set_clock_latency -source 0 [all_clocks]

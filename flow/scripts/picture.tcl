@@ -12,6 +12,11 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/*" visible false
 
+# Optional heat map, such as "Estimated Congestion (RUDY)"
+if {[info exists ::env(HCE_PICTURE_HEATMAP)]} {
+  gui::set_display_controls "Heat Maps/$::env(HCE_PICTURE_HEATMAP)" visible true
+}
+
 # The whole die, or a given area, at 0.1 um a pixel
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -70,7 +70,16 @@ proc pin_rows_place {names edge layers from to} {
       }
     }
     place_pin -pin_name [lindex $names $i] -layer $layer -location $location \
-      -pin_size $size -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary
+  }
+
+  # Hold the pins
+  # The placement stage no longer sees FOOTPRINT_TCL and runs place_pins,
+  # which moves every pin that is not fixed. FIRM is written as FIXED in DEF.
+  foreach name $names {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
   }
   puts "pin_rows: $count pins on the $edge edge, $layers, pitch [format %.3f $pitch] um"
 }

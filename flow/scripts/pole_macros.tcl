@@ -30,10 +30,15 @@ set height [expr {double([$master getHeight]) / $dbu}]
 
 # Pins sit on M4 tracks when the origin is on the M4 pitch
 set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+
+# Gap between stacked memories
+# Abutted, a wire to a memory's lowest M4 pin broke the spacing rule to the
+# memory below (six router violations in the first routed run).
+set gap $::env(HCE_MEMORY_GAP)
 for {set i 0} {$i < $count} {incr i} {
   set inst [lindex $memories $i]
   set row [expr {$i % 4}]
-  set y_dbu [expr {round(($core_yh - ($row + 1) * $height) * $dbu)}]
+  set y_dbu [expr {round(($core_yh - ($row + 1) * $height - $row * $gap) * $dbu)}]
   set y [expr {double(($y_dbu / $pitch) * $pitch) / $dbu}]
   if {$i < 4} {
     set x $core_xl

@@ -10,6 +10,14 @@ set ::scan_lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 if {$::scan_lockup_master eq "NULL"} {
   utl::error FLW 131 "scan_stitch: no lockup cell $::env(SCAN_LOCKUP_CELL)"
 }
+set ::scan_gate_master [$db findMaster $::env(SCAN_OUT_GATE_CELL)]
+if {$::scan_gate_master eq "NULL"} {
+  utl::error FLW 136 "scan_stitch: no scan output gate cell $::env(SCAN_OUT_GATE_CELL)"
+}
+set ::scan_port_buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER_CELL)]
+if {$::scan_port_buffer_master eq "NULL"} {
+  utl::error FLW 137 "scan_stitch: no scan output buffer cell $::env(SCAN_OUT_BUFFER_CELL)"
+}
 
 # Clock of each register, by the constraints' clocks
 set clock_of [dict create]
@@ -99,6 +107,32 @@ proc stitch_lockup {flop name} {
   $latch setLocation [lindex $location 0] [lindex $location 1]
   $latch setPlacementStatus PLACED
   return $latch
+}
+
+# Chain end gated by the scan enable, and a buffer at the port
+# Outside shift the scan output is then constant, so no functional or
+# capture path ends at it through the latch, which opens on the falling edge.
+# The port takes a buffer of its own, kept through repair, since the gate
+# comes after the flow's port buffering.
+proc stitch_out_gate {latch port_net name} {
+  set block [ord::get_db_block]
+  set location [$latch getLocation]
+  set gate [odb::dbInst_create $block $::scan_gate_master $name]
+  set net [odb::dbNet_create $block "${name}_a"]
+  [$latch findITerm Q] connect $net
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [scan_enable_net]
+  set gated [odb::dbNet_create $block "${name}_y"]
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $::scan_port_buffer_master "${name}_buf"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  $buffer setDoNotTouch 1
+  foreach inst [list $gate $buffer] {
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+  }
+  return $gate
 }
 
 # Port net, freed of the constant that the source left on an output
@@ -194,15 +228,15 @@ for {set k 0} {$k < $chains} {incr k} {
     incr index
   }
   set latch [stitch_lockup $previous "scan_lockup_${k}_end"]
-  [$latch findITerm Q] connect $scan_out
+  stitch_out_gate $latch $scan_out "scan_out_gate_${k}"
   incr latches
   lappend lengths [llength $order]
 }
 close $listing
-puts "scan_stitch: chain lengths $lengths, $latches lockup latches"
+puts "scan_stitch: chain lengths $lengths, $latches lockup latches, $chains output gates and port buffers"
 
-# Supply pins of the latches
-global_connect
+# Supply pins of the latches and gates
+source [file join [file dirname [info script]] supplies.tcl]
 
 # Balance within 2 percent
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -54,20 +54,51 @@ export SCAN_CHAINS      = 8
 export SCAN_IN_FORMAT   = scan_in[%d]
 export SCAN_OUT_FORMAT  = scan_out[%d]
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
+export SCAN_OUT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+
+# Test-control buffers that the constraints and SCAN_ENABLE name
+export HCE_KEEP_CELLS   = u_tap.u_scan_en_buf.u_buf u_tap.u_test_mode_buf.u_buf
 export POST_GLOBAL_PLACE_TCL = $(HCE_FLOW)/scripts/scan_stitch.tcl
 
-# Units in data-flow order along the spine
-export PRE_GLOBAL_PLACE_TCL = $(HCE_FLOW)/scripts/top_regions.tcl
-
-# Placement
-export PLACE_DENSITY    = 0.55
+# Placement: no regions, so the shot queues spread along the spine; held in
+# regions they overflowed the spine's horizontal tracks 3 to 1 (runs/top_route_1.rst)
+export PLACE_DENSITY    = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
 
 # Barred cells in every step that sizes or buffers
-export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
+export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/floorplan_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
+
+# Clock tree: one root at the spine centre, clock wires on M5, balanced to
+# the partitions' insertion delay from their timing views; skew bounded at
+# 25 ps; repair after the constraints are read again
+export HCE_CLOCK_ROOT_TCL = $(HCE_FLOW)/scripts/top_clock_root.tcl
+export HCE_CLOCK_ROOT_PORT = clk
+export HCE_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_R
+export HCE_CTS_SDC      = $(HCE_TOP_SDC)
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = $(HCE_FLOW)/scripts/cts_pre.tcl
+# aclk is delayed at its root to clk's mean register arrival
+export HCE_CTS_BALANCE  = aclk clk
+export HCE_CTS_DELAY_CELL = BUFx2_ASAP7_75t_R
+export POST_CTS_TCL     = $(HCE_FLOW)/scripts/cts_post.tcl
+
+# Repair margins at both corners (ps)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Global route: spine layers less derated; supplies of cells added in routing;
+# M8 and M9 resistance for the final step
+export PRE_GLOBAL_ROUTE_TCL = $(HCE_FLOW)/scripts/top_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HCE_FLOW)/scripts/supplies.tcl
+export PRE_FINAL_REPORT_TCL = $(HCE_FLOW)/scripts/top_final_pre.tcl
+
+# GDS: the partition's final layout is merged in
+export ADDITIONAL_GDS   = $(HCE_POLE_ABSTRACT)/hce_pole.gds
 
 # Runs repeat with a pinned thread count and seed
 export NUM_CORES        = 8
