@@ -55,6 +55,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted and stitched in the flow; the RTL ties scan_out low, and the flow gates each chain end with scan_en"
 
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the flow ends each scan chain with a DLLx1 lockup latch before scan_out, which the statement of work, requirement 4, asks for"
+
+# Dose strobe
+[[allow]]
+what = "unread_input"
+names = ["dose_valid"]
+reason = "the partition takes the dose at edge 18 by its own pipeline count, and an assertion alone compares dose_valid with that count (the specification, section Partition ports), so synthesis removes its wrapper flop"
+
 # Static drop
 # The partition's share of the 2.4% bar. Its drop adds to the top's at each
 # instance's supply pins, so the bar is split 1.4% here and 1.0% at the top

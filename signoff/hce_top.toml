@@ -73,6 +73,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the top chains are inserted and stitched in the flow; the RTL ties scan_out[7:0] low, and the flow gates each chain end with scan_en"
 
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the flow puts a DLLx1 lockup latch where a top chain passes between clk and aclk registers and at each chain end, which the statement of work, requirement 4, asks for"
+
 # Static drop
 # The top's share of the 2.4% bar. Each instance's drop adds to the top's at
 # its supply pins, so the bar is split 1.0% here and 1.4% in the partition
