@@ -112,3 +112,21 @@ route added 2,199 and 673 hold buffers; most pad scan shift paths.
 ``check_layout.tcl`` on the final DEF: 25 of 25 items pass (57.0% utilization
 against 56% +- 3, 0 of 157 pins off their edge, eight chains of 799).
 ``eq-pole`` proved the final netlist equal to the RTL (both jobs exit 0).
+
+pole_route_5: memory clock buffers
+----------------------------------
+
+``signoff run --only slack,clocks,electrical`` on pole_route_4: slack
+(72 of 72) and electrical (25 of 25) passed; clocks failed the clock-pin
+slew at the typical corner: 73.1 ps against 60 ps at
+``u_mem.gen_bank[5].u_collar.expect_bg_q[2]``, 144 of 6,400 pins, the
+registers on the eight leaf nets that also carried a memory's clock pin.
+``cts_post.tcl`` now drives each memory clock pin from a copy of its leaf
+buffer, fed from that buffer's input.
+
+pole_route_5: tree 231.7 to 247.1 ps; 1,573 and 665 hold buffers at the
+tree and global route; 1 gcell edge one track over at global route; 0
+router violations; final setup +19.6 ps, hold +8.8 ps (flow SDC), cell
+area 7,870.6 um2 (56.8%). The same sign-off subset passed: clocks 20 of
+20, slack 72 of 72, electrical 25 of 25. ``eq-pole`` passed on its final
+netlist. This is the layout and abstract in use.

@@ -8,3 +8,13 @@ pole_place_3,hce_pole,3_6_place_repair_timing,-278.5,-2193.0,7.8,0.0989,not rout
 top_place_4,hce_top,3_6_place_repair_timing,-505.2,-33184.2,14.3,0.0972,not routed,90139,RTL cc6fd47 (heats registered at the spine); regions on every unit; without scan_out WNS -346.5 TNS -28346.0
 top_place_4_free,hce_top,3_6_place_repair_timing,-381.8,-5461.1,28.9,0.0990,not routed,n/a,same netlist without regions; without scan_out WNS -126.2 TNS -1438.4 (rst_n to u_regs.resp_rdata)
 top_place_5,hce_top,3_6_place_repair_timing,-456.2,-6451.6,26.7,0.0979,not routed,89657,regions on the two shot queues only; without scan_out WNS -117.9 TNS -2017.1; misses rst_n to u_regs.resp_rdata and u_pwl edge 14 to 17
+pole_route_1,hce_pole,6_final,20.0,0.0,6.3,0,6,7932,first routed run; 6 M4 spacing violations where stacked memories abut; flow SDC scan_out budget 0 after scan_en to scan_out -436.6 ps at the tree
+pole_route_2,hce_pole,6_final,20.8,0.0,5.7,0,0,7878,memories 0.48 um apart; sign-off subset: slack pass; electrical fails port_buffers on scan_out[7:0]
+pole_route_3,hce_pole,6_final,25.3,0.0,8.9,1 edge,0,7929,BUFx4 at each scan_out; every mode met at slow and fast
+pole_route_4,hce_pole,6_final,17.9,0.0,6.1,1 edge,0,7903,flow SDC keeps scan_in budget; sign-off subset: slack and electrical pass; clocks fails clock-pin slew 73.1 ps at TT on 144 pins of memory leaves
+pole_route_5,hce_pole,6_final,19.6,0.0,8.8,1 edge,0,7871,memory clock pins on copies of their leaf buffers; sign-off subset clocks slack electrical pass; eq-pole passes
+top_route_1,hce_top,5_1_grt stopped,-84.4,-474.0,2.3,187648 tracks,not routed,n/a,regions on the shot queues; spine horizontal tracks 3 to 1 over; run stopped in global route
+top_route_2,hce_top,5_1_grt,-53.2,-95.0,9.6,115 edges,not routed,n/a,free placement density 0.45; overflow at the south channel mouths; layer adjustment 0.15 chosen by probe
+top_route_3,hce_top,6_final,-51.0,-100.6,9.8,1 edge,0,90192,func slow -189.3 ps on partition scan_in and clk-to-aclk lockup SI paths; GDS holds six hce_pole
+top_route_4,hce_top,6_final,38.0,0.0,9.0,10 edges,0,90041,scan_in budget in flow SDC; aclk delayed 5 cells to clk; every mode met; sign-off subset slack clocks electrical pass
+top_route_5,hce_top,6_final,38.8,0.0,9.2,3 edges,0,89989,abstract of pole_route_5; aclk delayed 6 cells; every mode met at slow and fast

@@ -1,4 +1,4 @@
-# Leaf net of the register tree near a pin
+# Leaf net of the register tree near a pin, and a copy of its buffer
 
 # Driver of a net: an instance terminal or NULL for a port
 proc cts_driver {net} {
@@ -76,4 +76,31 @@ proc cts_leaf_near {pin root} {
     utl::error FLW 181 "cts_leaf: no register leaf of [$root getName] for [[$pin getInst] getName]"
   }
   return $best
+}
+
+# Copy of a leaf net's buffer, fed from its input, driving one pin
+proc cts_leaf_copy {leaf pin name} {
+  set block [ord::get_db_block]
+  set driver [[cts_driver $leaf] getInst]
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  set box [$pin getBBox]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  return $copy
 }

@@ -3,12 +3,17 @@
 source [file join [file dirname [info script]] cts_leaf.tcl]
 
 # Memory clock pins onto the register tree
-# Each joins the ungated leaf net of the nearest register on its clock.
+# Each takes a buffer of its own, a copy of the leaf buffer of the nearest
+# register on its clock, fed from that leaf buffer's input. Hung on the leaf
+# net itself, the memory's pin slowed the leaf's edges past 60 ps at the
+# typical corner (144 register clock pins in pole_route_4).
+set index 0
 foreach entry $::hce_detached {
   lassign $entry iterm root
   set leaf [cts_leaf_near $iterm $root]
-  $iterm connect $leaf
-  puts "cts_post: [[$iterm getInst] getName] clock on [$leaf getName]"
+  set copy [cts_leaf_copy $leaf $iterm "hce_memclk_$index"]
+  puts "cts_post: [[$iterm getInst] getName] clock from [$copy getName], a copy of the driver of [$leaf getName]"
+  incr index
 }
 
 # Constraints again, with port budgets at the tree's mean arrival
