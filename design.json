@@ -90,7 +90,7 @@
       "+test=resets",
       "+test=regs",
       "+test=tap",
-      "+test=bist +ram_fault=u_pole0.u_mem.gen_bank_3.u_collar +ram_fault_addr=42 +ram_fault_bit=29 +ram_fault_value=1",
+      "+test=bist +ram_fault=u_pole0/gen_bank_3 +ram_fault_addr=42 +ram_fault_bit=29 +ram_fault_value=1",
       "+test=wordshare"
     ]
   },

@@ -7,6 +7,7 @@ module hce_fifo
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       check_en,
   input  logic                       scan_en,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
@@ -65,18 +66,9 @@ module hce_fifo
     end
   end
 
-  // Arm the checks once reset has acted
-  logic checks_armed;
-
-  hce_check_arm u_check_arm (
-    .clk(clk),
-    .rst_n(rst_n),
-    .armed(checks_armed)
-  );
-
   // Check flow control
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && check_en) begin
       assert (!(push && full)) else $error("hce_fifo: push while full");
       assert (!(pop && !nonempty)) else $error("hce_fifo: pop while empty");
     end

@@ -4,6 +4,7 @@ module hce_outq
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              check_en,
   input  logic              scan_en,
   input  logic              open,
   input  logic              push,
@@ -53,19 +54,10 @@ module hce_outq
 
   assign level = fifo_level + 5'(head_valid);
 
-  // Arm the checks once reset has acted
-  logic checks_armed;
-
-  hce_check_arm u_check_arm (
-    .clk(clk),
-    .rst_n(rst_n),
-    .armed(checks_armed)
-  );
-
   // Check the credits
   // The scheduler's credits keep a push from ever meeting a full queue.
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && check_en) begin
       assert (!(push && full)) else $error("hce_outq: shot arrives at a full queue");
     end
   end
@@ -76,6 +68,7 @@ module hce_outq
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .check_en(check_en),
     .scan_en(scan_en),
     .push(push),
     .push_data(push_data),

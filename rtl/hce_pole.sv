@@ -338,6 +338,7 @@ module hce_pole
   hce_check_arm u_check_arm (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .armed(checks_armed)
   );
 

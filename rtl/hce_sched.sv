@@ -4,6 +4,7 @@ module hce_sched
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               check_en,
   input  logic               scan_en,
   input  logic               both_out,
   input  logic               halt,
@@ -316,18 +317,9 @@ module hce_sched
     end
   end
 
-  // Arm the checks once reset has acted
-  logic checks_armed;
-
-  hce_check_arm u_check_arm (
-    .clk(clk),
-    .rst_n(rst_n),
-    .armed(checks_armed)
-  );
-
   // Check the issue rules
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && check_en) begin
       assert (!(issue_now && clear_now)) else $error("hce_sched: issue and clear together");
       assert (!(issue_now && ent_valid[free_entry])) else $error("hce_sched: table entry still in flight");
       assert (!(issue_now && credits_used >= CREDIT_W'(OUT_DEPTH))) else $error("hce_sched: no credit");

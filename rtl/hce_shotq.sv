@@ -4,6 +4,7 @@ module hce_shotq
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              check_en,
   input  logic              scan_en,
   input  logic              open,
   input  logic              bist_busy,
@@ -31,6 +32,7 @@ module hce_shotq
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .check_en(check_en),
     .scan_en(scan_en),
     .push(push),
     .push_data(in_data),

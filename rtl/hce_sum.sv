@@ -4,6 +4,7 @@ module hce_sum
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_en,
   input  logic [5:0]           heat_valid,
   input  logic [6*HEAT_W-1:0]  heat_value,
   output logic                 sum_valid,
@@ -59,18 +60,9 @@ module hce_sum
     end
   end
 
-  // Arm the checks once reset has acted
-  logic checks_armed;
-
-  hce_check_arm u_check_arm (
-    .clk(clk),
-    .rst_n(rst_n),
-    .armed(checks_armed)
-  );
-
   // Check that the poles agree
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && check_en) begin
       assert (heat_valid == '0 || heat_valid == '1)
         else $error("hce_sum: heat_valid differs between poles: %b", heat_valid);
     end

@@ -79,6 +79,16 @@ module hce_top
   logic bist_done;
   logic [7:0] bist_fail_sel;
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  hce_check_arm u_check_arm (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .armed(checks_armed)
+  );
+
   hce_tap u_tap (
     .tck(tck),
     .tms(tms),
@@ -252,6 +262,7 @@ module hce_top
   hce_shotq u_shotq (
     .clk(clk),
     .rst_n(core_rst_n),
+    .check_en(checks_armed),
     .scan_en(scan_en),
     .open(core_open),
     .bist_busy(bist_busy),
@@ -278,6 +289,7 @@ module hce_top
   hce_sched u_sched (
     .clk(clk),
     .rst_n(core_rst_n),
+    .check_en(checks_armed),
     .scan_en(scan_en),
     .both_out(both_out),
     .halt(halt),
@@ -500,6 +512,7 @@ module hce_top
   hce_sum u_sum (
     .clk(clk),
     .rst_n(core_rst_n),
+    .check_en(checks_armed),
     .heat_valid(heat_valid),
     .heat_value(heat_value),
     .sum_valid(sum_valid),
@@ -538,6 +551,7 @@ module hce_top
   hce_outq u_outq (
     .clk(clk),
     .rst_n(core_rst_n),
+    .check_en(checks_armed),
     .scan_en(scan_en),
     .open(core_open),
     .push(done_valid),
@@ -547,15 +561,6 @@ module hce_top
     .out_data(shot_out_data),
     .pop(out_pop),
     .level(outq_level)
-  );
-
-  // Arm the checks once reset has acted
-  logic checks_armed;
-
-  hce_check_arm u_check_arm (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .armed(checks_armed)
   );
 
   // Check that the dose returns with its shot

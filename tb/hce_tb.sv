@@ -961,7 +961,7 @@ module hce_tb;
       $display("BIST: no memory fault planted");
       return;
     end
-    if ($sscanf(part, "u_pole%d.u_mem.gen_bank_%d", inst, bank) != 2
+    if ($sscanf(part, "u_pole%d/gen_bank_%d", inst, bank) != 2
         || inst < 0 || inst > 5 || bank < 0 || bank > 7) begin
       note_error($sformatf("BIST: +ram_fault=%s names no instance and bank", part));
       finish_run();

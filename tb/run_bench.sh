@@ -26,7 +26,7 @@ passed=0
 failed=0
 for run in $RUNS; do
   args=$(echo "$run" | tr ',' ' ')
-  name=$(echo "$run" | tr -d '+' | tr '=' '-' | tr ',' '_')
+  name=$(echo "$run" | tr -d '+' | tr '=' '-' | tr ',/' '__')
   extra="+period_ns=1"
   if [ -n "$SEED" ]; then
     extra="$extra +verilator+rand+reset+2 +verilator+seed+$SEED"

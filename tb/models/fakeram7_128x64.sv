@@ -11,7 +11,8 @@ module fakeram7_128x64 (
   logic [63:0] mem [0:127];
 
   // Optional stuck-at fault, for the bench's BIST test:
-  //   +ram_fault=PATH        part of this instance's name (see inst_name)
+  //   +ram_fault=P1/P2       parts that this instance's name must all hold
+  //                          (see inst_name), such as u_pole0/gen_bank_3
   //   +ram_fault_addr=A      faulty word address, 0 to 127
   //   +ram_fault_bit=B       faulty bit, 0 to 63
   //   +ram_fault_value=V     value that reads of that bit return, 0 or 1
@@ -47,6 +48,21 @@ module fakeram7_128x64 (
     return 1'b0;
   endfunction
 
+  // Whether text contains every part of parts, separated by /
+  // A netlist renames the levels between the instance and the macro, so the
+  // selector names the instance and the bank apart.
+  function automatic bit contains_all(input string text, input string parts);
+    int start;
+    start = 0;
+    for (int i = 0; i <= parts.len(); i++) begin
+      if (i == parts.len() || parts[i] == "/") begin
+        if (!contains(text, parts.substr(start, i - 1))) return 1'b0;
+        start = i + 1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Plant the fault
   string fault_part;
   string fault_name;
@@ -55,7 +71,7 @@ module fakeram7_128x64 (
 
   initial begin
     fault_name = inst_name($sformatf("%m"));
-    if ($value$plusargs("ram_fault=%s", fault_part) && contains(fault_name, fault_part)) begin
+    if ($value$plusargs("ram_fault=%s", fault_part) && contains_all(fault_name, fault_part)) begin
       fault_addr_arg = -1;
       fault_bit = -1;
       fault_value_arg = -1;
