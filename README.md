@@ -8,40 +8,43 @@ eight 128 x 64 SRAMs each. The top holds the shot queues, the pole sum, the
 piecewise-linear dose corrector, the AXI4-Lite registers, the memory BIST
 controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Top placement](doc/img/hce_top_place.png)
+![Partition, routed](doc/img/hce_pole_final.png)
 
-The picture is the top's global placement with the six partitions as
-abstracts (run `top_place_5`, see `runs/`).
+The picture is the routed partition `hce_pole` (run `pole_route_5`, see
+`runs/`); the top's pictures are in `doc/img/`.
 
-**Status: not signed off.** The RTL, the bench and both levels' placements
-exist; routing, GDS and the whole sign-off runs are open. The table below
-gives what is closed and what is open, with the run and commit of each
-figure.
+**Status: not signed off.** Both levels are routed to GDS with no router
+violations and positive slack in the flow's per-mode reports. The
+partition's whole sign-off run (run 2, `runs/signoff_hce_pole.rst`) failed
+only `gatesim` and `clocks`; fixes for both have landed and wait for a
+rerun. The top has no whole sign-off run yet. Open items are listed in
+`signoff/pending` and `tb/pending`. Figures below are from commit of this
+README's last change or the runs they name.
 
 ## Targets and results
 
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz | placed partition WNS +21 ps without scan outputs | run `pole_place_2` | open (not routed) |
-| Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed on RTL |
-| Dense rate | at most 24 cycles/shot | 24.000 | bench `test=dense` | closed on RTL |
+| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +19.6 ps, hold +8.8 ps | run `pole_route_5` (flow); sign-off slack 72 of 72 | closed in the flow; whole run pending |
+| Clock, top | 1.0 GHz, every mode | setup +38.8 ps, hold +9.2 ps | run `top_route_5` (flow) | open: no whole sign-off run |
+| Router violations | 0 | 0 partition, 0 top | `pole_route_5`, `top_route_5` | closed in the flow |
+| Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
+| Dense rate | at most 24 cycles/shot | 24.000 | bench `test=dense` | closed |
 | Windows sharing a word but no cell | 4 cycles/shot | 22.9 | bench `test=wordshare` | open (DR-11) |
-| Memory BIST, one instance | under 50,000 cycles | 9,330 (upper bound) | bench `test=bist` | closed on RTL |
-| Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed on RTL |
-| Partition cells (estimate) | about 25,000 | 25,403 synthesized | run `pole_place_2` | as estimated |
-| Top cells (estimate) | about 14,000 | 12,663 synthesized | run `top_place_5` | as estimated |
-| Partition utilization | 56% | 54.3% placed, before the tree | `scripts/check_layout.tcl` | open (final layout) |
-| Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed (placed) |
+| Memory BIST, one instance | under 50,000 cycles | 9,330 (upper bound), also on the routed netlists | bench `test=bist`, `tests/gatesim` | closed |
+| Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed |
+| Partition cells (estimate) | about 25,000 | 25,395 synthesized | sign-off run 2 | as estimated |
+| Top cells (estimate) | about 14,000 | 12,730 synthesized | `synth-top` | as estimated |
+| Partition utilization | 56% | 57.0% | sign-off run 2 | closed |
+| Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed |
 | Partition aspect | at most 1.5:1 | 1.0 (119.88 um square die) | `scripts/check_layout.tcl` | closed |
-| Partition chains | 8, within 2% | 8 x 799 | `scripts/check_layout.tcl` | closed (placed) |
-| Top chains | none longer than a partition chain | 670 to 671 | `scripts/measure_chains.tcl` | closed (placed) |
-| SLVT share | at most 32% of cells | 7.3% partition, 8.9% top | `scripts/measure_cells.tcl` | open (final layout) |
-| Hold buffers | under 8% of cell area | not measured after the tree | `scripts/measure_cells.tcl` | open |
-| Static IR drop | 2.4% at the workload (1.4% partition, 1.0% top) | not measured | sign-off `ir` | open |
-| Sign-off, both levels, every mode | SIGNOFF PASS | not run on a routed layout | `signoff run` | open |
-
-Figures are from commit `see git log` of this README's last change; each
-names its run.
+| Partition chains | 8, within 2% | 8 x 799, shift passes on the routed netlist | `check_layout.tcl`, `make shift-pole` | closed |
+| Top chains | none longer than a partition chain | 670 to 671 | `scripts/measure_chains.tcl` | closed; top shift through the TAP fails (pending `shift-top`) |
+| SLVT share | at most 32% of cells | 7.3% partition, 8.9% top (placed) | `scripts/measure_cells.tcl` | open on the final layouts |
+| Hold buffers | under 8% of cell area | 0.01% partition (placed) | `scripts/measure_cells.tcl` | open on the final layouts |
+| Static IR drop | 1.4% partition, 1.0% top, 2.4% summed | 0.50% partition | sign-off run 2 | partition closed; top and sum open |
+| Coverage, mutants | 90%, 85% / 70% | lines 99.4%, branches 99.1%, mutants 96.7% / 80% (partition); top passes | sign-off | closed |
+| Sign-off, both levels, every mode | SIGNOFF PASS | partition FAIL (gatesim, clocks); top not run | `signoff run` | open |
 
 ## Build and test
 
