@@ -1,4 +1,4 @@
-# Measurement helpers
+# Shared measurement procedures
 
 set measure_passed 0
 set measure_failed 0

@@ -1,4 +1,4 @@
-# Scan insertion helpers
+# Scan insertion procedures
 
 # Net of the scan enable: a port name, or an instance pin as inst/pin
 proc scan_enable_net {} {

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] scan_common.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
-# Hooks run inside a procedure, so the helpers share this by its global name.
+# Hooks run inside a procedure, so the procedures share this by its global name.
 set ::scan_lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 if {$::scan_lockup_master eq "NULL"} {
   utl::error FLW 131 "scan_stitch: no lockup cell $::env(SCAN_LOCKUP_CELL)"
