@@ -18,7 +18,7 @@ violations and positive slack in the flow's per-mode reports. The
 partition's whole sign-off run (run 2, `runs/signoff_hce_pole.rst`) failed
 only `gatesim` and `clocks`; fixes for both have landed and wait for a
 rerun. The top has no whole sign-off run yet. Open items are listed in
-`signoff/pending` and `tb/pending`. Layout figures come from commit 635e318
+`signoff/pending`. Layout figures come from commit 635e318
 and each figure names its run.
 
 ## Targets and results
