@@ -38,6 +38,49 @@ proc scan_excluded_insts {} {
   return $names
 }
 
+# Port names of the excluded clocks' sources
+proc scan_excluded_clock_ports {} {
+  set ports {}
+  if {![info exists ::env(SCAN_EXCLUDE_CLOCKS)]} {
+    return $ports
+  }
+  foreach clock $::env(SCAN_EXCLUDE_CLOCKS) {
+    foreach source [get_property [get_clocks $clock] sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return $ports
+}
+
+# True if a clock gate's CLK comes from an excluded clock's port, traced back
+# through buffers and inverters
+proc scan_gate_on_excluded_clock {inst} {
+  set ports [scan_excluded_clock_ports]
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[lsearch -exact $ports [$bterm getName]] >= 0} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # True if a net carries a constant from a tie cell or has no driver
 proc scan_net_is_constant {net} {
   if {$net eq "NULL"} {

@@ -1,4 +1,7 @@
-# Scan flop swap
+# Scan flop swap: replaces each plain flop in scan scope by its scan twin and
+# moves inferred clock gates' test enable to the scan enable.
+# Reads: the floorplan database, SCAN_ENABLE and SCAN_EXCLUDE_CLOCKS.
+# Writes: the edited database (in place, inside the flow's floorplan step).
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
@@ -37,13 +40,22 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops swapped, $skipped left plain"
 
-# Tie inferred clock gates' test enable to the scan enable
+# Tie inferred clock gates' test enable to the scan enable. Gates clocked by
+# an excluded clock (the TAP's tck) keep SE low: their registers hold the
+# scan enable itself, and a gate opened by scan_en would let them shift.
 set icgs {}
+set kept 0
 foreach inst [$block getInsts] {
-  if {[string match "ICG*" [[$inst getMaster] getName]]} {
-    lappend icgs $inst
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[scan_gate_on_excluded_clock $inst]} {
+    incr kept
+    continue
+  }
+  lappend icgs $inst
 }
+puts "scan_swap: $kept clock gates on excluded clocks keep SE low"
 set gates 0
 foreach inst $icgs {
   set se [$inst findITerm SE]
