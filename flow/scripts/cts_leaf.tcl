@@ -89,7 +89,8 @@ proc cts_leaf_copy {leaf pin name} {
     }
   }
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  # The net takes its own name: Verilog keeps instances and nets apart
+  set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
   foreach iterm [$copy getITerms] {
     if {[$iterm isInputSignal]} {
