@@ -18,3 +18,5 @@ top_route_2,hce_top,5_1_grt,-53.2,-95.0,9.6,115 edges,not routed,n/a,free placem
 top_route_3,hce_top,6_final,-51.0,-100.6,9.8,1 edge,0,90192,func slow -189.3 ps on partition scan_in and clk-to-aclk lockup SI paths; GDS holds six hce_pole
 top_route_4,hce_top,6_final,38.0,0.0,9.0,10 edges,0,90041,scan_in budget in flow SDC; aclk delayed 5 cells to clk; every mode met; sign-off subset slack clocks electrical pass
 top_route_5,hce_top,6_final,38.8,0.0,9.2,3 edges,0,89989,abstract of pole_route_5; aclk delayed 6 cells; every mode met at slow and fast
+pole_route_6,hce_pole,6_final,19.6,0.0,8.8,0,0,7871,memory clock buffer nets named apart from their instances; whole sign-off run SIGNOFF PASS
+top_route_6,hce_top,6_final,50.8,0.0,7.9,1 edge,0,90219,TAP tck clock gates keep SE low; gate-level shift 192 of 192; hold buffers 11.05% of cell area against under 8%

@@ -4,15 +4,15 @@ hce_pole,bench_dense_cycles_per_shot,24
 hce_pole,bench_lanes,4
 hce_pole,bench_sparse_cycles_per_shot,4
 hce_pole,bench_wordshare_cycles_per_shot,22.873
-hce_pole,cell_area_um2,4967.42
+hce_pole,cell_area_um2,4935.08
 hce_pole,core_area_um2,13858
 hce_pole,die_area_um2,14371.2
 hce_pole,excepted_endpoints,0
 hce_pole,exceptions,10
-hce_pole,hold_slack_ns,0.009129
+hce_pole,hold_slack_ns,0.008898
 hce_pole,period_ns,1
-hce_pole,power_mw,43.6463
-hce_pole,setup_slack_ns,0.025741
+hce_pole,power_mw,43.6782
+hce_pole,setup_slack_ns,0.0249
 hce_pole,synth_cells,25395
 hce_pole,timed_endpoints,55122
-hce_pole,wire_length_um,203581
+hce_pole,wire_length_um,203904

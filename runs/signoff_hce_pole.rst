@@ -1,68 +1,76 @@
-===================================
-Run signoff_hce_pole: first whole run
-===================================
+==========================================
+Run signoff_hce_pole_3: partition sign-off
+==========================================
 
-``signoff run signoff/hce_pole.toml --record --out build/signoff/hce_pole``
-on the partition's final layout (``build/pole/hce_pole_final.def`` and
-``.gds``), started at 07:25. The flow wrote a new final layout at 07:46 and
-new abstract views at 08:11, while this run was going, so checks that read
-the layout late may have judged the newer one. Run it again on a layout
-that stays put before the figures are taken as final.
+``signoff run signoff/hce_pole.toml -j 8 --record --out build/signoff/hce_pole``
+on layout pole_route_6 (the flow's final layout of commit 01ea047 with the
+pending list of the following commit). Run time 13 minutes.
 
-Verdict: SIGNOFF FAIL, 26 passed; failed gatesim and clocks; frozen,
-antenna, rebuilt, levels and faults not applicable; record written.
+Verdict: ``SIGNOFF PASS hce_pole: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
 
-::
+The run before it, on the same layout, failed only ``clocks`` and
+``gatesim``, each on a pending row that no longer matched a failure: the
+typical-corner clock slew, the BIST fault selector and the TAP run's
+assertion now pass. The rows were removed. The run before that, on the
+layout of commit f5c724a, stopped in every netlist reader (rtl, structure,
+crossings, equiv, power, ir, gatesim): the memory clock buffers' nets had
+the instances' names (``hce_memclk_N``), which a Verilog netlist cannot
+hold. The flow now names the nets ``hce_memclk_N_clk``; it was stopped
+after 66 s.
 
-  FAIL  clocks       16 of 20 items passed, 1086 s
-          fail slew/func/TT: 73.078 ps (at most 60), u_mem.gen_bank[5].u_collar.expect_bg_q[2]$_DFF_P_/CLK; 144 of 6400 pins over
-          (the same in shift, capture and bist)
-  FAIL  gatesim      21 of 24 items passed, 1728 s
-          fail synth/test=bist,ram_fault=u_pole0.u_mem.gen_bank_3.u_collar,...: BENCH FAIL, after: ERROR at 26913370: BIST select 0: status 0x4000, exp fail flags 00001000
-          fail final/test=tap: %Error: hce_sum.sv:75: Assertion failed in hce_tb.dut.u_sum: hce_sum: heat_valid differs between poles: 011011
-          fail final/test=bist,ram_fault=...: the same as on the synthesized netlist
-  figures: synth_cells=25395 cell_area_um2=4967.4 power_mw=43.646 period_ns=1
-           setup_slack_ns=0.025741 hold_slack_ns=0.009129 timed_endpoints=55122 exceptions=10
-  SIGNOFF FAIL hce_pole (not signed off): 26 passed; failed: gatesim, clocks
+Groups, in the order the run reported them::
 
-Causes
-======
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 12 s
+  PASS  grid         7 of 7 items passed, 19 s
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  structure    7 of 7 items passed, 26 s
+  PASS  design       14 of 14 items passed, 38 s
+  PASS  lvs          7 of 7 items passed, 77 s
+  PASS  equiv        6 of 6 items passed, 120 s
+  PASS  macros       7 of 7 items passed, 156 s
+  PASS  parasitics   3 of 3 items passed, 248 s
+  PASS  electrical   25 of 25 items passed, 248 s
+  PASS  corners      17 of 17 items passed, 250 s
+  PASS  slack        72 of 72 items passed, 250 s
+  PASS  routing      5 of 5 items passed, 257 s
+  PASS  crossings    6 of 6 items passed, 385 s
+  PASS  bench        15 of 15 items passed, 391 s
+  PASS  constrained  33 of 33 items passed, 521 s
+  PASS  exceptions   3 of 3 items passed, 522 s
+  PASS  clocks       20 of 20 items passed, 522 s
+  PASS  sdc          38 of 38 items passed, 522 s
+  PASS  coverage     3 of 3 items passed, 556 s
+  PASS  power        3 of 3 items passed, 606 s
+  PASS  drc          3 of 3 items passed, 621 s
+  PASS  rtl          7 of 7 items passed, 627 s
+  PASS  ir           2 of 2 items passed, 676 s
+  PASS  gatesim      24 of 24 items passed, 686 s
+  PASS  mutants      2 of 2 items passed, 753 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
 
-* ``clocks``: clock-pin slew at the typical corner. The tree leaves the
-  BIST collar registers of bank 5 on slow leaf nets. A flow matter, listed
-  in ``signoff/pending``.
-* ``gatesim``, ``test=bist``: the gate simulation flattens the netlist and
-  names each memory ``u_u_mem.gen_bank[N].u_collar.u_ram``. The memory
-  model's fault selector ``u_pole0.u_mem.gen_bank_3.u_collar`` then matches
-  no macro, no fault is planted, and the run misses its expected fail flags.
-  A bench matter, listed in ``tb/pending``.
-* ``gatesim``, ``final/test=tap``: the run steps the TAP through all 16
-  instruction codes. SCAN_SHIFT shifts the chains of the scan netlist, so
-  the six instances leave step, and the heat-valid assertion of ``hce_sum``
-  fires. The RTL and the synthesized netlist have no scan and pass. A bench
-  matter, listed in ``tb/pending``.
+Figures (also in ``runs/signoff.csv``)::
 
-Before and after
-================
-
-The first whole run (06:47, on the layout of 06:39) also failed
-``structure`` and ``electrical``:
-
-==============================  ==============================  ==========================
-Check                           First run                       This run
-==============================  ==============================  ==========================
-structure: latch                8 lockup latches not listed     listed under [[allow]]
-structure: unread_input         dose_valid not listed           listed under [[allow]]
-electrical: port_buffers        scan_out[7:0] meet the AND2     pass (flow buffers them)
-clocks: slew at TT              63.2 ps, 2 pins                 73.1 ps, 144 pins
-setup slack, func SS            +30.7 ps                        +25.7 ps
-hold slack, FF                  +7.5 ps                         +9.1 ps
-static drop (goal 1.4%)         0.50% VDD, 0.46% VSS            pass
-==============================  ==============================  ==========================
-
-``dose_valid`` is unread by design: the partition takes the dose at edge 18
-by its own pipeline count and only an assertion compares the strobe with
-that count, so synthesis removes its wrapper flop.
-
-Not run here: the top's whole run, which needs this run to end OPEN on the
-same partition GDS.
+  bench_lanes=4
+  bench_sparse_cycles_per_shot=4
+  bench_dense_cycles_per_shot=24
+  bench_bist_cycles=9330
+  bench_wordshare_cycles_per_shot=22.873
+  synth_cells=25395
+  die_area_um2=14371
+  core_area_um2=13858
+  cell_area_um2=4935.1
+  wire_length_um=2.039e+05
+  power_mw=43.678
+  period_ns=1
+  setup_slack_ns=0.0249
+  hold_slack_ns=0.008898
+  timed_endpoints=55122
+  exceptions=10
+  excepted_endpoints=0
