@@ -8,6 +8,7 @@ include $(HCE_ROOT)/tools/tools.mk
 HCE_CORES ?= 8
 
 include $(HCE_ROOT)/flow/cells.mk
+include $(HCE_ROOT)/flow/top/cells.mk
 
 HCE_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -219,13 +220,13 @@ TOP_SDC_ALL  := $(wildcard $(HCE_ROOT)/constraints/hce_top_*.sdc)
 TOP_MODE_SDCS ?= func:$(HCE_ROOT)/constraints/hce_top_func.sdc \
   capture:$(HCE_ROOT)/constraints/hce_top_capture.sdc
 TOP_SCRIPTS  := $(wildcard $(HCE_ROOT)/flow/scripts/top_*.tcl) $(HCE_COMMON_SCRIPTS)
-TOP_SETTINGS := $(HCE_ROOT)/flow/cells.mk $(HCE_ROOT)/tools/tools.mk \
+TOP_SETTINGS := $(HCE_ROOT)/flow/cells.mk $(HCE_ROOT)/flow/top/cells.mk $(HCE_ROOT)/tools/tools.mk \
   $(HCE_ROOT)/flow/top/config.mk
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(HCE_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
   OPENROAD_EXE=$(HCE_PNR_EXE) NUM_CORES=$(HCE_CORES) \
-  DONT_USE_CELLS='$(HCE_FLOW_DONT_USE)' \
+  DONT_USE_CELLS='$(HCE_TOP_FLOW_DONT_USE)' \
   HCE_TOP_NETLIST=$(TOP_NETLIST) HCE_TOP_SDC=$(TOP_SDC) HCE_POLE_ABSTRACT=$(POLE_ABSTRACT)
 
 # Synthesis, with the partition as its slow timing view
@@ -420,3 +421,4 @@ report-final-top: $(TOP_BUILD)/final.done
 	@echo "report-final-top: final timing by mode and corner"
 	rm -f $(TOP_BUILD)/reports/final_*
 	$(call hce_final_report,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_BUILD),$(TOP_FINAL_MODE_SDCS))
+include $(HCE_ROOT)/flow/handoff.mk

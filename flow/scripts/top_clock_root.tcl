@@ -13,7 +13,8 @@ if {$master eq "NULL"} {
 # Loads move to the root net
 set loads [$port_net getITerms]
 set root [odb::dbInst_create $block $master clk_root]
-set net [odb::dbNet_create $block clk_root]
+# The net is named apart from the buffer: a Verilog netlist can't hold both
+set net [odb::dbNet_create $block clk_root_y]
 $net setSigType CLOCK
 foreach iterm $loads {
   $iterm disconnect

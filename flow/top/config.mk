@@ -17,6 +17,7 @@ export ADDITIONAL_LIBS  = $(HCE_POLE_ABSTRACT)/hce_pole_slow.lib
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(HCE_POLE_ABSTRACT)/hce_pole_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(HCE_POLE_ABSTRACT)/hce_pole_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(HCE_POLE_ABSTRACT)/hce_pole_typical.lib
 
 # Floorplan: two rows of three 119.88 um partitions with 8.856 um channels
 # and a 27.0 um spine between the rows. The x margin of 1.296 um and the
