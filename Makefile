@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 
 include $(HCE_ROOT)/flow/flow.mk
 include $(HCE_ROOT)/scripts/measure.mk
+include $(HCE_ROOT)/scripts/capture_ir.mk
 
 .PHONY: all test model-test cases sim front-top front-pole early-pole early-top check-layout-pole check-layout-top signoff
 
