@@ -9,7 +9,10 @@
 #         report);
 #   ram   every memory whose name contains --ram reads bit --bit as 1: the
 #         macro's output bit drives a loose wire and its net is tied high
-#         (memory BIST must report a fault).
+#         (memory BIST must report a fault);
+#   xreg  the register that drives output --port (through buffers and
+#         inverters) takes its D from an undriven wire, so it holds X after
+#         reset (the reset X simulation must fail).
 import argparse
 import re
 import sys
@@ -84,15 +87,67 @@ def stick_ram_bit(text, part, bit):
     return text[:tail] + assigns + text[tail:]
 
 
+# Output pins of the kit's cells, and the cells passed through by xreg
+OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "CON", "SN")
+PASS_CELL = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
+FLOP_CELL = re.compile(r"^\w*(DFF|SDF)\w*_ASAP7_75t_(R|L|SL)$")
+INST_STMT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN_CONN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def drivers(text):
+    # Net to (cell, instance, pins) of the instance whose output drives it
+    found = {}
+    for m in INST_STMT.finditer(text):
+        cell, name = m.group(1), clean(m.group(2))
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: clean(net) for pin, net in PIN_CONN.findall(m.group(3))}
+        for pin in OUTPUT_PINS:
+            if pin in pins and pins[pin]:
+                found[pins[pin]] = (cell, name, pins)
+    return found
+
+
+def driving_register(text, port):
+    # Register behind an output port, through buffers and inverters
+    found = drivers(text)
+    net = port
+    path = []
+    while True:
+        if net not in found:
+            sys.exit(f"break_netlist: nothing drives {net} (from port {port})")
+        cell, name, pins = found[net]
+        path.append(f"{name} ({cell})")
+        if FLOP_CELL.match(cell):
+            return name, path
+        if not PASS_CELL.match(cell) or "A" not in pins:
+            sys.exit(f"break_netlist: {port} is driven through {name} ({cell}), not a register")
+        net = pins["A"]
+
+
+def detach_d(text, port):
+    # The register behind port takes D from a new, undriven wire
+    flop, path = driving_register(text, port)
+    loose = "gatesim_x_d"
+    text = set_pin(text, flop, "D", loose)
+    header_end = text.index(");", text.index("module ")) + 2
+    text = text[:header_end] + f"\n wire {loose};" + text[header_end:]
+    print(f"break_netlist: {port} <- " + " <- ".join(path))
+    print(f"break_netlist: {flop} D from undriven wire {loose}")
+    return text
+
+
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("netlist")
     ap.add_argument("--report")
-    ap.add_argument("--mode", choices=["se", "skip", "ram"], required=True)
+    ap.add_argument("--mode", choices=["se", "skip", "ram", "xreg"], required=True)
     ap.add_argument("--chain", type=int)
     ap.add_argument("--position", type=int)
     ap.add_argument("--ram", help="part of the memories' instance names (mode ram)")
     ap.add_argument("--bit", type=int, help="read bit (mode ram)")
+    ap.add_argument("--port", help="output port whose register is made unknown (mode xreg)")
     ap.add_argument("--out", required=True)
     args = ap.parse_args()
 
@@ -101,6 +156,14 @@ def main():
         if args.ram is None or args.bit is None or not 0 <= args.bit < 64:
             sys.exit("break_netlist: mode ram needs --ram and --bit (0-63)")
         text = stick_ram_bit(text, args.ram, args.bit)
+        with open(args.out, "w") as out:
+            out.write(text)
+        print(f"break_netlist: wrote {args.out}")
+        return
+    if args.mode == "xreg":
+        if args.port is None:
+            sys.exit("break_netlist: mode xreg needs --port")
+        text = detach_d(text, args.port)
         with open(args.out, "w") as out:
             out.write(text)
         print(f"break_netlist: wrote {args.out}")

@@ -333,3 +333,80 @@ bist-top-bad: $(GATESIM_CELLS)/kit_cells.v $(GATESIM_POLE_NETLIST) $(GATESIM_TOP
 	grep -qE '^ERROR at .*BIST select [0-9]: status' $(GATESIM_BAD)/bist_ram.log \
 	  || { echo "bist-top-bad: the run ended without a BIST verdict"; exit 1; }; \
 	echo "bist-top-bad: the run failed on the stuck bit, as it must"
+
+# Reset X: after reset no control output is unknown, four states.
+# reset_x_tb.sv, LEVEL "top" or "pole": the RTL first, then the netlist
+# (the top with the partition netlist linked). Each run ends with
+# "N passed, N failed"; a run without that line fails.
+GATESIM_RESET_X := $(GATESIM_BUILD)/reset_x
+GATESIM_RESET_X_BENCH := $(GATESIM_DIR)/reset_x_tb.sv
+GATESIM_RESET_X_BAD_PORT ?= heat_valid
+GATESIM_RESET_X_BAD_TOP_PORT ?= s_axi_bresp[1]
+
+# One run: $(call gatesim_reset_x_run,LEVEL,FILES,LOG,LABEL). Sets sim to
+# the simulator's exit status, and rc to 1 on a failure.
+define gatesim_reset_x_run
+echo "$(4)"; \
+start=$$(date +%s); \
+$(GATESIM_FOURSTATE) reset_x_tb -G 'LEVEL="$(1)"' $(2) $(GATESIM_RESET_X_BENCH) > $(3) 2>&1; \
+sim=$$?; \
+test $$sim -eq 0 || rc=1; \
+grep -E '^reset_x:|passed,' $(3); \
+grep -qE '^[0-9]+ passed, 0 failed' $(3) || rc=1; \
+echo "$(4): simulator exit $$sim, $$(( $$(date +%s) - start )) s"
+endef
+
+# Verdict of a seen-to-fail run: $(call gatesim_reset_x_verdict,LOG,PORT).
+# The simulator must have exited 1 and the bench named the output of PORT
+# (its name without a bit index) as failed; else bad is set.
+define gatesim_reset_x_verdict
+port='$(2)'; \
+if [ $$rc -eq 0 ] || [ $$sim -ne 1 ]; then echo "reset-x-bad: the run passed an unknown $$port"; bad=1; \
+elif ! grep -qE "^reset_x: FAIL $${port%%[*}: first unknown at cycle [0-9]+" $(1); then \
+  echo "reset-x-bad: the run did not fail on $$port"; bad=1; \
+else echo "reset-x-bad: the run failed on $$port, as it must"; fi
+endef
+
+.PHONY: reset-x reset-x-top reset-x-pole reset-x-bad
+
+reset-x-top: $(GATESIM_CELLS)/kit_cells.v $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST)
+	mkdir -p $(GATESIM_RESET_X)
+	@rc=0; \
+	$(call gatesim_reset_x_run,top,$(GATESIM_RTL) $(GATESIM_RTL_MODELS),$(GATESIM_RESET_X)/top_rtl.log,reset-x-top: RTL top); \
+	$(call gatesim_reset_x_run,top,$(GATESIM_KIT) $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST),\
+	  $(GATESIM_RESET_X)/top_netlist.log,reset-x-top: $(GATESIM_TOP_NETLIST) with $(GATESIM_POLE_NETLIST)); \
+	exit $$rc
+
+reset-x-pole: $(GATESIM_CELLS)/kit_cells.v $(GATESIM_POLE_NETLIST)
+	mkdir -p $(GATESIM_RESET_X)
+	@rc=0; \
+	$(call gatesim_reset_x_run,pole,$(GATESIM_RTL) $(GATESIM_RTL_MODELS),$(GATESIM_RESET_X)/pole_rtl.log,reset-x-pole: RTL partition); \
+	$(call gatesim_reset_x_run,pole,$(GATESIM_KIT) $(GATESIM_POLE_NETLIST),\
+	  $(GATESIM_RESET_X)/pole_netlist.log,reset-x-pole: $(GATESIM_POLE_NETLIST)); \
+	exit $$rc
+
+reset-x: reset-x-top reset-x-pole
+
+# Seen to fail: two netlist copies, each with the register behind one
+# control output taking its D from an undriven wire, so that it holds X
+# after reset (its reset is cut with it): the partition's
+# $(GATESIM_RESET_X_BAD_PORT) (partition run) and the top's
+# $(GATESIM_RESET_X_BAD_TOP_PORT) (top run, good partition netlist). Each
+# run must fail on that output.
+reset-x-bad: $(GATESIM_CELLS)/kit_cells.v $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST)
+	mkdir -p $(GATESIM_BAD)
+	$(PYTHON) $(GATESIM_DIR)/break_netlist.py $(GATESIM_POLE_NETLIST) --mode xreg \
+	  --port '$(GATESIM_RESET_X_BAD_PORT)' --out $(GATESIM_BAD)/pole_xreg.v
+	$(PYTHON) $(GATESIM_DIR)/break_netlist.py $(GATESIM_TOP_NETLIST) --mode xreg \
+	  --port '$(GATESIM_RESET_X_BAD_TOP_PORT)' --out $(GATESIM_BAD)/top_xreg.v
+	@bad=0; \
+	rc=0; \
+	$(call gatesim_reset_x_run,pole,$(GATESIM_KIT) $(GATESIM_BAD)/pole_xreg.v,\
+	  $(GATESIM_BAD)/reset_x_pole.log,reset-x-bad: $(GATESIM_BAD)/pole_xreg.v); \
+	$(call gatesim_reset_x_verdict,$(GATESIM_BAD)/reset_x_pole.log,$(GATESIM_RESET_X_BAD_PORT)); \
+	rc=0; \
+	$(call gatesim_reset_x_run,top,$(GATESIM_KIT) $(GATESIM_POLE_NETLIST) $(GATESIM_BAD)/top_xreg.v,\
+	  $(GATESIM_BAD)/reset_x_top.log,reset-x-bad: $(GATESIM_BAD)/top_xreg.v); \
+	$(call gatesim_reset_x_verdict,$(GATESIM_BAD)/reset_x_top.log,$(GATESIM_RESET_X_BAD_TOP_PORT)); \
+	test $$bad -eq 0 || exit 1; \
+	echo "reset-x-bad: both runs failed on the unknown output, as they must"
