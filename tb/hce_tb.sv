@@ -872,6 +872,14 @@ module hce_tb;
     u_tap.shift_dr(16, {48'h0, TESTCTRL_RESET}, dout);
     if (dout[15:0] !== 16'h0105) note_error($sformatf("TESTCTRL read-back 0x%04h, exp 0x0105", dout[15:0]));
     $display("TAP: TESTCTRL checked");
+    // Hold the engine in reset through the sweep: the scan instructions
+    // shift a scan netlist's chains and leave its registers arbitrary
+    ctl_edge();
+    rst_n = 1'b0;
+    u_src.stop();
+    u_sink.check_en = 0;
+    u_axi.check_en = 0;
+    u_axi.drop();
     // Every instruction code selects its register
     for (int code = 0; code < 16; code++) begin
       ir = 4'(code);
@@ -896,6 +904,16 @@ module hce_tb;
     end
     $display("TAP: all 16 instruction codes checked");
     u_tap.trst_pulse();
+    // Reset, reload the tables and stream the case again
+    ctl_cycles(16);
+    rst_n = 1'b1;
+    wait_ready_after_reset();
+    load_cfg("workload", 0);
+    load_stream("workload");
+    u_sink.restart();
+    u_src.restart();
+    wait_checked(u_sink.expect_q.size(), stream_limit());
+    $display("TAP: case streamed again after the sweep and a reset");
   endtask
 
   // One BIST run through the TAP on instance select sel, expecting the
