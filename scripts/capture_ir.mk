@@ -83,18 +83,15 @@ exit $$(cat $(1).rc)
 endef
 
 # Both levels, then the sum at each instance. The functional part reads
-# sign-off's ir folders, or the flow's functional drop where they are missing.
+# sign-off's ir folders only: where one is missing, that part fails. The
+# flow's own functional drop (capture-ir-func) gives the top's partitions
+# no current and stands in for nothing.
 capture-ir:
 	status=0; \
 	$(MAKE) --no-print-directory capture-ir-pole || status=1; \
 	$(MAKE) --no-print-directory capture-ir-top || status=1; \
-	pole_ir=$(CAPTURE_SIGNOFF_POLE_IR); top_ir=$(CAPTURE_SIGNOFF_TOP_IR); \
-	if [ ! -d $$pole_ir ] || [ ! -d $$top_ir ]; then \
-	  echo "capture-ir: no sign-off ir folders; the functional part takes the flow's ir_drop.tcl"; \
-	  $(MAKE) --no-print-directory capture-ir-func || status=1; \
-	  pole_ir=$(CAPTURE_BUILD)/func/pole; top_ir=$(CAPTURE_BUILD)/func/top; \
-	fi; \
-	$(MAKE) --no-print-directory measure-ir MEASURE_POLE_IR=$$pole_ir MEASURE_TOP_IR=$$top_ir \
+	$(MAKE) --no-print-directory measure-ir \
+	  MEASURE_POLE_IR=$(CAPTURE_SIGNOFF_POLE_IR) MEASURE_TOP_IR=$(CAPTURE_SIGNOFF_TOP_IR) \
 	  MEASURE_POLE_CAPTURE_IR=$(CAPTURE_BUILD)/pole MEASURE_TOP_CAPTURE_IR=$(CAPTURE_BUILD)/top \
 	  > $(CAPTURE_BUILD)/measure_ir.log 2>&1 || status=1; \
 	cat $(CAPTURE_BUILD)/measure_ir.log; \

@@ -9,16 +9,19 @@ MEASURE_LEFS   := $(MEASURE_ASAP7)/lef/asap7_tech_1x_201209.lef \
 MEASURE_LIBS   := $(foreach vt,LVT RVT SLVT,$(wildcard $(MEASURE_ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(MEASURE_ASAP7)/lib/NLDM/fakeram7_128x64.lib
 
-# Layouts: placed until the routed ones exist
-MEASURE_POLE_DEF ?= $(HCE_ROOT)/build/pole/hce_pole_place.def
-MEASURE_TOP_DEF  ?= $(HCE_ROOT)/build/top/hce_top_place.def
+# Layouts: the routed ones where the flow has written them, else the placed
+MEASURE_POLE_DEF ?= $(firstword $(wildcard $(HCE_ROOT)/build/pole/hce_pole_final.def) $(HCE_ROOT)/build/pole/hce_pole_place.def)
+MEASURE_TOP_DEF  ?= $(firstword $(wildcard $(HCE_ROOT)/build/top/hce_top_final.def) $(HCE_ROOT)/build/top/hce_top_place.def)
 MEASURE_POLE_LEF ?= $(HCE_ROOT)/build/pole/abstract/hce_pole.lef
 MEASURE_POLE_LIB ?= $(HCE_ROOT)/build/pole/abstract/hce_pole_slow.lib
-MEASURE_POLE_SPEF ?=
-MEASURE_TOP_SPEF  ?=
+MEASURE_POLE_SPEF ?= $(if $(findstring final,$(MEASURE_POLE_DEF)),$(POLE_RESULTS)/6_final.spef)
+MEASURE_TOP_SPEF  ?= $(if $(findstring final,$(MEASURE_TOP_DEF)),$(TOP_RESULTS)/6_final.spef)
 
 # Static drop inputs: each level's voltage files, sign-off's ir folder or the flow's
-MEASURE_SUPPLY        ?= 0.63
+# Sign-off's static drop runs at its power corner (typical, 0.70 V); the
+# capture analysis at the slow corner (0.63 V)
+MEASURE_SUPPLY         ?= 0.70
+MEASURE_CAPTURE_SUPPLY ?= 0.63
 MEASURE_POLE_IR       ?= $(HCE_ROOT)/build/signoff/hce_pole/ir
 MEASURE_TOP_IR        ?= $(HCE_ROOT)/build/signoff/hce_top/ir
 
@@ -53,7 +56,8 @@ measure-clock:
 
 # Static drop of both levels added at each instance
 measure-ir:
-	MEASURE_SUPPLY=$(MEASURE_SUPPLY) MEASURE_POLE_IR=$(MEASURE_POLE_IR) MEASURE_TOP_IR=$(MEASURE_TOP_IR) \
+	MEASURE_SUPPLY=$(MEASURE_SUPPLY) MEASURE_CAPTURE_SUPPLY=$(MEASURE_CAPTURE_SUPPLY) \
+	  MEASURE_POLE_IR=$(MEASURE_POLE_IR) MEASURE_TOP_IR=$(MEASURE_TOP_IR) \
 	  $(if $(MEASURE_POLE_CAPTURE_IR),MEASURE_POLE_CAPTURE_IR=$(MEASURE_POLE_CAPTURE_IR)) \
 	  $(if $(MEASURE_TOP_CAPTURE_IR),MEASURE_TOP_CAPTURE_IR=$(MEASURE_TOP_CAPTURE_IR)) \
 	  tclsh $(HCE_ROOT)/scripts/measure_ir.tcl

@@ -72,16 +72,22 @@ proc sum_levels {analysis pole_dir top_dir supply} {
   }
 }
 
+# One analysis; a missing or unreadable input fails that analysis alone
+proc sum_analysis {analysis pole_dir top_dir supply} {
+  measure_note "$analysis: supply $supply V"
+  if {[catch {sum_levels $analysis $pole_dir $top_dir $supply} message]} {
+    measure_result 0 $analysis "could not run: $message"
+  }
+}
+
 measure_run measure_ir {
-  set supply [measure_env MEASURE_SUPPLY]
-  measure_note "supply $supply V"
+  # Functional workload, at sign-off's power corner
+  sum_analysis func [measure_env MEASURE_POLE_IR] [measure_env MEASURE_TOP_IR] [measure_env MEASURE_SUPPLY]
 
-  # Functional workload
-  sum_levels func [measure_env MEASURE_POLE_IR] [measure_env MEASURE_TOP_IR] $supply
-
-  # Random-fill capture, each level with its own current map
+  # Random-fill capture, each level with its own current map, at the slow corner
   if {[info exists ::env(MEASURE_POLE_CAPTURE_IR)] && [info exists ::env(MEASURE_TOP_CAPTURE_IR)]} {
-    sum_levels capture $::env(MEASURE_POLE_CAPTURE_IR) $::env(MEASURE_TOP_CAPTURE_IR) $supply
+    sum_analysis capture $::env(MEASURE_POLE_CAPTURE_IR) $::env(MEASURE_TOP_CAPTURE_IR) \
+      [measure_env MEASURE_CAPTURE_SUPPLY]
   } else {
     measure_result 0 capture "no capture analysis given (MEASURE_POLE_CAPTURE_IR, MEASURE_TOP_CAPTURE_IR)"
   }
