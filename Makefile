@@ -6,9 +6,11 @@ SIGNOFF ?= signoff
 
 include $(HCE_ROOT)/flow/flow.mk
 include $(HCE_ROOT)/scripts/measure.mk
+include $(HCE_ROOT)/scripts/flat.mk
 include $(HCE_ROOT)/scripts/capture_ir.mk
 
-.PHONY: all test model-test cases sim front-top front-pole early-pole early-top check-layout-pole check-layout-top signoff
+.PHONY: all test model-test cases sim front-top front-pole early-pole early-top check-layout-pole check-layout-top \
+  signoff signoff-pole signoff-top
 
 all: test
 
@@ -60,5 +62,26 @@ CI_STEPS = model-test front-top front-pole place-pole check-layout-pole early-po
 
 test:
 	sh scripts/steps.sh $(CI_STEPS)
+
+# Sign-off: every level from the committed files to GDS, the sign-off
+# command on each level (the partition first, since the top's levels check
+# reads its report), then the project's own scripts. Each step runs; the
+# closing count names the failures, which are the next work.
+SIGNOFF_OUT := build/signoff
+
+signoff-pole: abstract-pole
+	$(SIGNOFF) run signoff/hce_pole.toml -j $(HCE_CORES) --out $(SIGNOFF_OUT)/hce_pole
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/hce_top.toml -j $(HCE_CORES) --out $(SIGNOFF_OUT)/hce_top
+
+SIGNOFF_STEPS = final-pole abstract-pole final-top report-final-pole report-final-top \
+  signoff-pole signoff-top eq-pole \
+  shift-pole shift-top shift-pole-4s shift-top-4s tck-gates tap-top bist-top reset-x \
+  measure-cells measure-chains measure-clock capture-ir flat-sta \
+  pictures-pole pictures-top handoff
+
+signoff:
+	sh scripts/steps.sh $(SIGNOFF_STEPS)
 
 include $(HCE_ROOT)/tests/gatesim/gatesim.mk

@@ -53,8 +53,8 @@ reason = "TAP reset, asynchronous to tck; it clears the TAP registers directly, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.start_toggle_q*", "u_tap.bist_mode_q*"]
-reason = "BIST start toggle and BIST mode, tck to clk through two-flop synchronisers"
+from = ["u_tap.start_req_q*", "u_tap.bist_mode_q*"]
+reason = "BIST start request level and BIST mode, tck to clk through two-flop synchronisers; the clk side starts a run on the request's rising edge"
 
 [[crossing]]
 scheme = "static"
@@ -68,7 +68,8 @@ reason = "BIST status, clk to tck through one two-flop synchroniser per bit; sta
 
 # Scan
 [[inserted]]
-hold = { "u_tap.u_scan_en_buf.u_buf/Y" = 0 }
+# The scan enable buffer's input: holding it low holds scan_en low
+hold = { "u_tap.u_scan_en_buf.u_buf/A" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the top chains are inserted and stitched in the flow; the RTL ties scan_out[7:0] low, and the flow gates each chain end with scan_en"
@@ -94,3 +95,14 @@ max = 1.0
 [[goal]]
 figure = "bench_wordshare_cycles_per_shot"
 max = 4.08
+
+# AXI4-Lite ports the register map does not use
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (2'b00) or SLVERR (2'b10) only (the specification, section AXI4-Lite registers), so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "address bits [1:0] are ignored, and no register is wider than 16 bits (the specification, section AXI4-Lite registers), so a write's upper half is not stored"
