@@ -100,6 +100,8 @@ module hce_tb;
   // Cycle count and check enables
   longint cyc = 0;
   bit     xcheck_en = 0;
+  // Outputs quiet in reset; off while scan shifts the chains in reset
+  bit     quiet_check_en = 1;
 
   // What the status polls have seen
   bit     status_saw_clear = 0;
@@ -226,7 +228,7 @@ module hce_tb;
       rst_last = cyc;
     end
     rst_prev = rst_n;
-    if (rst_first >= 0 && cyc >= rst_first + RESET_SETTLE && cyc <= rst_last + CLEAR_CYCLES) begin
+    if (quiet_check_en && rst_first >= 0 && cyc >= rst_first + RESET_SETTLE && cyc <= rst_last + CLEAR_CYCLES) begin
       if (quiet_outputs !== 7'b0) begin
         note_error($sformatf("cycle %0d: output high or unknown in reset or initial clear: %b (shot_in_ready, shot_out_valid, awready, wready, arready, bvalid, rvalid)",
                              cyc, quiet_outputs));
@@ -876,6 +878,7 @@ module hce_tb;
     // shift a scan netlist's chains and leave its registers arbitrary
     ctl_edge();
     rst_n = 1'b0;
+    quiet_check_en = 0;
     u_src.stop();
     u_sink.check_en = 0;
     u_axi.check_en = 0;
@@ -906,6 +909,7 @@ module hce_tb;
     u_tap.trst_pulse();
     // Reset, reload the tables and stream the case again
     ctl_cycles(16);
+    quiet_check_en = 1;
     rst_n = 1'b1;
     wait_ready_after_reset();
     load_cfg("workload", 0);
