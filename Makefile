@@ -58,7 +58,8 @@ check-layout-top: place-top
 	  openroad -exit -no_init -no_splash scripts/check_layout.tcl
 
 # Continuous integration: every check that runs on a landing, in order
-CI_STEPS = model-test front-top front-pole place-pole check-layout-pole early-pole early-top
+CI_STEPS = model-test front-top front-pole place-pole check-layout-pole early-pole early-top \
+  eq-pole shift-pole reset-x-pole
 
 test:
 	sh scripts/steps.sh $(CI_STEPS)
