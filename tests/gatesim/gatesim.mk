@@ -65,15 +65,18 @@ GATESIM_BAD_SKIP_POS   ?= 300
 .PHONY: gatesim-cells shift-pole shift-top shift-pole-bad cell-check cell-check-bad \
   tap-top tck-gates tap-top-diag shift-pole-4s shift-top-4s bist-top bist-top-bad
 
-# Cell models
+# Cell models, for the cells of every netlist there is: the partition's
+# alone until the top has a layout
+GATESIM_MODEL_NETLISTS = $(GATESIM_POLE_NETLIST) $(if $(wildcard $(GATESIM_TOP_DEF)),$(GATESIM_TOP_NETLIST))
+
 $(GATESIM_CELLS)/lib_cells.v: $(GATESIM_DIR)/lib_models.tcl
 	mkdir -p $(GATESIM_CELLS)
 	GATESIM_LIBS="$(GATESIM_LIBS)" GATESIM_MODELS=$@ yosys -q -c $<
 
-$(GATESIM_CELLS)/icg_cells.v: $(GATESIM_DIR)/icg_models.py $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST)
+$(GATESIM_CELLS)/icg_cells.v: $(GATESIM_DIR)/icg_models.py $(GATESIM_MODEL_NETLISTS)
 	mkdir -p $(GATESIM_CELLS)
 	$(PYTHON) $< --libs $(foreach lib,$(GATESIM_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))) \
-	  --netlists $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST) --out $@
+	  --netlists $(GATESIM_MODEL_NETLISTS) --out $@
 
 gatesim-cells: $(GATESIM_CELLS)/lib_cells.v $(GATESIM_CELLS)/icg_cells.v
 
@@ -156,9 +159,9 @@ shift-pole-bad: $(GATESIM_POLE_NETLIST) $(GATESIM_CELLS)/lib_cells.v $(GATESIM_C
 	@echo "shift-pole-bad: both bad netlists failed, as they must"
 
 # Kit models in all three Vt, for the four-state runs
-$(GATESIM_CELLS)/kit_cells.v: $(GATESIM_DIR)/kit_models.py $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST)
+$(GATESIM_CELLS)/kit_cells.v: $(GATESIM_DIR)/kit_models.py $(GATESIM_MODEL_NETLISTS)
 	mkdir -p $(GATESIM_CELLS)
-	$(PYTHON) $< --models $(GATESIM_KIT_MODELS) --netlists $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST) \
+	$(PYTHON) $< --models $(GATESIM_KIT_MODELS) --netlists $(GATESIM_MODEL_NETLISTS) \
 	  --others hce_pole fakeram7_128x64 --out $@
 
 GATESIM_KIT = $(GATESIM_CELLS)/kit_cells.v $(GATESIM_MEMORY)
