@@ -40,11 +40,22 @@ proc tree_built {block port} {
   return [expr {$others == 0}]
 }
 
-# Rise arrivals in ps at the edge-triggered register clock pins of a clock
+# Rise arrivals in ps at the clock pins of the registers that the clock's
+# rising edge triggers. Registers of the falling edge (the TAP's) are
+# counted apart: their pins rise half a period later.
 proc register_arrivals {clock} {
   set arrivals {}
   set unreached 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  set falling [llength [all_registers -fall_clock $clock -edge_triggered -clock_pins]]
+  if {$falling > 0} {
+    measure_note "$clock: $falling registers on the falling edge, left out of the figures"
+  }
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    # Hardened partitions and memories are judged apart
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "hce_pole" || $master eq "fakeram7_128x64"} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
       lappend arrivals $arrival
