@@ -1,4 +1,26 @@
 # Top power grid
+#
+# Builds the top's supply mesh for pdngen: rails and M5/M6 straps in the
+# spine and channels, M7 over everything, M8 and M9 as a dense mesh of both
+# nets over the die, and M7 straps over the partitions joined to their M6
+# supply pins. Reads HCE_BUMP_PITCH (for the bump array it must serve);
+# writes nothing itself (pdngen draws the grid).
+#
+# Sizing (runs/top_grid_1.rst):
+#  1. M8 and M9 carry only power (statement of work, requirement 6). Their
+#     straps are at the tech LEF's MAXWIDTH of 2.0 um with the 1.0 um
+#     spacing that the LEF and the deck ask of wires 1 um wide and more,
+#     so each net has a third of each layer. A pad of the 50 um bump array
+#     lies over two or three straps of its own net.
+#  2. Over the partitions the top routes no signal on M7, apart from a few
+#     pin wires, so M7 there is packed: 0.544 um straps (the widest in the
+#     layer's width table) at a pitch of 1.28 um for the pair, 0.096 um
+#     apart, on the 32 nm grid. Each crossing with a partition M6 pin gets a
+#     V6 array.
+#  3. In the spine and channels M5 straps of 0.216 um at a 2.7 um pitch
+#     halve the M1/M2 rail runs and the current of each M2-to-M5 via stack.
+#     The offset puts a pair within 1.3 um of each channel edge.
+#  4. M7 straps in the spine and channels at a 5.4 um pitch.
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -6,36 +28,30 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bump columns and rows, in die coordinates
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_xl [expr {double([$core xMin]) / $dbu}]
-set core_yl [expr {double([$core yMin]) / $dbu}]
-set bump_pitch $::env(HCE_BUMP_PITCH)
-set bump_first $::env(HCE_BUMP_FIRST)
+# Upper mesh: one strap of each net per pitch (item 1)
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
+set mesh_offset 1.0
+if {$::env(HCE_BUMP_PITCH) < 4 * $mesh_pitch} {
+  utl::error FLW 153 "top_pdn: bump pitch $::env(HCE_BUMP_PITCH) um is too fine for a $mesh_pitch um mesh"
+}
 
-# M9 and M8 straps in pairs under each bump column and row
-# The two straps of a pair lie 2.4 um either side of the bump centre, both
-# under the bump's pad, so each bump feeds a strap of its own net.
-set pair_offset_x [expr {$bump_first - 3.2 - $core_xl}]
-set pair_offset_y [expr {$bump_first - 3.2 - $core_yl}]
-
-# Spine and channel cells: rails, M5 and M6 straps
+# Spine and channel cells: rails, M5 and M6 straps (item 3)
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 2.354
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh over everything: M7, M8 and M9
-# They reach the die edge, so that every bump has a strap under it.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 \
+# Mesh over everything: M7 (item 4), M8 and M9 (item 1)
+# They reach the die edge, so that every bump has straps under it.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0 \
   -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.2 -pitch [expr {$bump_pitch / 2.0}] \
-  -offset $pair_offset_y -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.2 -pitch $bump_pitch \
-  -offset $pair_offset_x -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset -extend_to_boundary
 
 # Vias; M6 to M7 and M8 to M9 need wider cut pitches than the defaults
 add_pdn_connect -grid core -layers {M1 M2}
@@ -45,6 +61,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 supply pins join the M7 straps
+# Partitions: packed M7 straps over each (item 2), joined to its M6 supply
+# pins below and to the M8 mesh above
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hce_pole -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.5
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
