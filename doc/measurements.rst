@@ -10,9 +10,10 @@ a failure. ``scripts/measure.mk`` holds the make targets: ``measure`` runs
 all four, ``measure-bad`` runs each on a bad input and passes only when
 every one of them fails.
 
-The scripts read the placed layouts (``build/pole/hce_pole_place.def``,
-``build/top/hce_top_place.def``) until routed ones exist. Set
-``MEASURE_POLE_DEF`` and ``MEASURE_TOP_DEF`` to the routed DEFs then.
+The scripts read the routed layouts (``build/pole/hce_pole_final.def``,
+``build/top/hce_top_final.def``) and their extracted parasitics where the
+flow has written them, else the placed layouts. The routed figures below
+come from runs ``pole_route_6`` and ``top_route_8`` (``runs/runs.csv``).
 
 Cell shares
 ===========
@@ -30,14 +31,18 @@ area.
    That repair names each one ``hold`` followed by a number (for example
    ``hold2409``, a ``BUFx4_ASAP7_75t_R``), and no other step uses that name.
 
-Placed results:
+Routed results:
 
 =========  =======  ============  ==============  ====================
 Level      Cells    SLVT          Hold buffers    Hold share of area
 =========  =======  ============  ==============  ====================
-hce_pole   26,618   1,935 (7.3%)  3               0.01%
-hce_top    17,004   1,510 (8.9%)  0               0.00%
+hce_pole   29,777   2,693 (9.0%)  2,238           3.68%
+hce_top    20,467   1,741 (8.5%)  1,990           3.36%
 =========  =======  ============  ==============  ====================
+
+The top frees the kit's HB delay cells for hold repair (``flow/top/cells.mk``).
+With BUFx2 and BUFx4 alone, run ``top_route_6`` needed 5,028 hold buffers,
+11.05% of its cell area, and failed ``hold_area``.
 
 Hold repair runs with the clock tree, so the hold share of a placed layout
 says little. The figure that counts is the routed one.
@@ -59,9 +64,9 @@ requirement 4: no top chain is longer than a partition chain.
 2. The partition run writes its eight lengths (``build/measure/pole/chains.txt``).
    The top run compares its longest chain with the shortest partition chain.
 
-Placed results: every partition chain holds 799 flops. Top chains hold 670
-or 671 flops, with one or two lockup latches. Chain 5 of the top reaches
-``scan_out[5]`` through five repair buffers.
+Routed results: every partition chain holds 799 flops. Top chains hold 670
+or 671 flops, with one or two lockup latches. Every chain reaches its
+``scan_out``.
 
 Seen to fail: the top against a partition reference of 600 flops per chain
 failed ``top_chain_length`` (671 against 600).
@@ -91,16 +96,25 @@ The memory clock pins are printed against the partition's register mean.
 Registers on port paths within 30 ps of their own level's mean is sign-off's
 clock check, at every corner, and is not repeated here.
 
-Placed result (partition, no tree): with ideal clocks the insertion delay
-and skew are zero by definition. With the clock propagated over the
-unbuffered ``clk`` net, 6,301 registers see 4,160 to 4,806 ps, a skew of
-646 ps, and the memories 293 ps ahead of the mean. 99 register clock pins
-have no rise arrival and are left out. The run fails ``clock_tree``, as it
-must, until the clock tree is built.
+Registers of a clock's rising edge are counted. The TAP's falling-edge
+registers, the memories and the partition instances are counted apart.
 
-The placed top gives 25.6 to 33.7 ns on its 5,289 ``clk`` registers over the
-unbuffered net, and every ``flat_mean`` item fails by 54 ps. Neither figure
-means anything before the tree is built.
+Routed results (functional mode, slow corner, extracted parasitics):
+
+=========  =====  =========  ==================================  ========
+Level      Clock  Registers  Insertion min / mean / max (ps)     Skew
+=========  =====  =========  ==================================  ========
+hce_pole   clk    6,293      230.4 / 237.5 / 249.0               18.6 ps
+hce_top    clk    5,283      495.9 / 507.3 / 514.4               18.5 ps
+hce_top    aclk   78         541.1 / 545.5 / 547.4               6.3 ps
+hce_top    tck    60         258.0 / 259.9 / 263.0               5.0 ps
+=========  =====  =========  ==================================  ========
+
+Each instance's ``clk`` pin plus the partition's mean of 237.5 ps lies
+between 6.7 ps before and 10.9 ps after the top's mean (``flat_mean``, all
+six pass against 30 ps). An earlier version counted the partition pins as
+registers at the top (skew 251.6 ps) and the falling-edge registers half a
+period late (``tck`` skew 10 ns); neither figure meant anything.
 
 Seen to fail: both placed layouts fail ``clock_tree``.
 
@@ -118,21 +132,33 @@ each rail. The plan divides it 1.4% to the partition and 1.0% to the top.
    pin. ``MEASURE_POLE_IR`` and ``MEASURE_TOP_IR`` name the folders.
 2. The partition's worst drop is its largest drop over all rows. The top's
    drop at an instance is its largest drop over that instance's rows.
-3. A voltage beyond the supply (``MEASURE_SUPPLY``, 0.63 V) means that the
-   file was analysed at another supply. The run then stops and fails.
+3. A voltage beyond the supply means that the file was analysed at another
+   supply, and that analysis fails. Sign-off's files are at its power
+   corner (``MEASURE_SUPPLY``, 0.70 V), the capture files at the slow
+   corner (``MEASURE_CAPTURE_SUPPLY``, 0.63 V).
 4. At-speed capture from random scan fill has its own analysis at each level
    with its own current map (``MEASURE_POLE_CAPTURE_IR``,
    ``MEASURE_TOP_CAPTURE_IR``). Without both, the item ``capture`` fails.
 
-Trial: the partition file came from ``make ir-pole``. The top file came from
-a trial analysis of the placed top at the bump feed points of
-``flow/top/power_sources.toml``. Every net had 10% activity, and each
-partition instance was given the partition's own total of 32.8 mW. The
-solver puts an instance's whole current into one node, so the top's figure
-is high. The sums were 4.8% to 6.0%, and every item failed. These figures
-are estimates and are not results.
+The capture analysis is ``make capture-ir`` (``flow/scripts/ir_capture.tcl``;
+its model is in ``runs/capture_ir.rst``). Every register output toggles with
+probability 0.5 at each capture edge at 1.0 GHz, and each level writes its
+own drop and current map per net.
 
-Seen to fail: the trial above, and the run without a capture analysis.
-Not yet run: the partition with straps removed, the sign-off ir outputs
-(no level has a full sign-off run yet), and any capture analysis, since no
-random-fill capture activity exists yet.
+Routed results at capture (0.63 V), grid of run ``top_grid_1``:
+
+=========  =========  =========  =============================================
+Level      VDD        VSS        Summed at each instance (limit 2.4%)
+=========  =========  =========  =============================================
+hce_pole   1.199%     1.364%     goal 1.4%: pass
+hce_top    1.193%     1.247%     goal 1.0%: miss
+sum        1.74% to   1.94% to   11 of 12 pass; VSS at ``u_pole0`` 2.432%
+           2.11%      2.43%
+=========  =========  =========  =============================================
+
+The functional sum needs sign-off's drop at both levels. The partition's
+run gives 0.50%; the top's does not run (``signoff/pending``), so the
+functional part fails.
+
+Seen to fail: the run without a capture analysis, and the first top grid
+(sums 6.2% to 10.8%, ``runs/capture_ir.rst``).
