@@ -80,7 +80,8 @@ Findings of the first review
        re-timed into ``clk``.
      - Top constraints with ``clk`` and ``aclk`` related; the bench drives
        ``aclk`` from its own divide-by-two of ``clk``.
-     - Closed on RTL; sign-off timing open
+     - Closed: top sign-off slack passes every mode and corner with
+       ``clk`` and ``aclk`` related
    * - DR-7
      - An internal divider forced open in capture passes both capture
        pulses to ``aclk``.
@@ -88,7 +89,8 @@ Findings of the first review
      - No internal divider. The tester drives ``aclk`` at 500 MHz in capture
        and BIST.
      - Capture-mode timing of ``aclk`` paths at 2.0 ns in sign-off.
-     - Open (sign-off timing)
+     - Closed: top sign-off slack passes capture and BIST with ``aclk`` at
+       2.0 ns
    * - DR-8
      - Without ``trst_n`` the instruction register may power up as
        SCAN_SHIFT and hold ``scan_en`` high in use.
@@ -97,7 +99,9 @@ Findings of the first review
        test control inactive. ``rst_n`` does not reset the TAP.
      - Every bench run starts from a random state with ``trst_n`` and
        ``rst_n``; gate-level runs from random and all-ones starts.
-     - Closed on RTL (random starts, seeds 1, 3, 5, 11, 17); gate level open
+     - Closed: sign-off gate simulation of both levels' final netlists from
+       three random starts and all ones; the four-state reset check
+       (``make reset-x``) passes on both
    * - DR-9
      - A partition at 2.0% and a top at 1.0% each pass 2.4%; their sum is
        3.75% at 1.25 times the load.
@@ -107,7 +111,9 @@ Findings of the first review
        at its supply pins, for all six positions. Capture has its own
        analysis and current map.
      - Drop check per instance, seen to fail on a grid with straps removed.
-     - Open (script written, no routed layout)
+     - Open: at random-fill capture 11 of 12 sums lie within 2.4%; VSS at
+       ``u_pole0`` is 2.432% (``runs/top_grid_1.rst``); the functional sum
+       needs sign-off's drop at the top, which does not run
    * - DR-10
      - 500 ps output delay against an east-end clock arrival of 290 to
        400 ps.
@@ -115,7 +121,8 @@ Findings of the first review
      - Port budgets count from the mean clock arrival; registers on port
        paths are held within 30 ps of it.
      - Sign-off's clock check at every corner.
-     - Open (no clock tree yet)
+     - Closed: top sign-off clocks passes (44 of 44); each instance lies
+       within 10.9 ps of the top's mean arrival (``measure-clock``)
 
    * - Id
      - Failing case
@@ -153,9 +160,10 @@ Findings of the first review
      - Partition port ``wrap_hold``, from bit 9 of the TAP's TESTCTRL
        register. Capture with it set tests an instance alone; with it clear
        it tests the connections and the paths from input wrappers.
-     - Bench run ``test=tap`` (TESTCTRL read-back); the capture pattern
-       runs on the netlists are not built yet.
-     - Open (capture runs)
+     - Bench run ``test=tap`` (a write in SCAN_CAPTURE with ``wrap_hold``
+       set); no capture pattern run on the netlists, since the project has
+       no ATPG.
+     - Closed on RTL; capture patterns not run
    * - DR-14
      - ``scan_in[15:8]`` loads all six partitions alike, so each full adder
        of the pole sum sees only 000 or 111 and a stuck input of its carry
@@ -164,8 +172,9 @@ Findings of the first review
      - A load mask per instance in TESTCTRL bits [8:3] ANDs each
        partition's scan inputs, so any subset loads data while the others
        load zeros.
-     - Shift simulation on the netlists with a mask (not built yet).
-     - Open (shift runs)
+     - Gate-level shift through the TAP on the routed top with a mask that
+       loads one instance alone (``make shift-top``, 192 of 192).
+     - Closed
    * - DR-15
      - The plan lets each level use the whole 2.4% static drop. A partition
        at 2.0% and a top at 0.8% both pass and their sum fails.
@@ -175,4 +184,5 @@ Findings of the first review
        configuration, for functional and capture analyses. The summed check
        of DR-9 stays.
      - Sign-off ``ir`` at each level; the project's summed drop check.
-     - Open (no routed layout)
+     - Partition closed (sign-off 0.50%, capture 1.36%); top open (capture
+       1.25% against 1.0%; sign-off's drop does not run at the top)
