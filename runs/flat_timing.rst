@@ -231,3 +231,25 @@ fast       +224.8 ps   +8.8 ps     0 of 2,518
 The func, shift and bist sessions still fail their clock-gate item, and
 stay listed in ``signoff/pending`` (``flat-sta``). The flow session bounds
 the paths that they leave out; it does not replace them.
+
+Run on the redrawn top grid
+===========================
+
+``make flat-sta`` again on layouts ``pole_route_6`` and ``top_route_8``
+(the top's grid of run ``top_grid_1``), two sessions side by side while
+the top's sign-off run shared the machine:
+
+=========  ==========  ==========  ==========  ==========  ==============
+Mode       Setup slow  Hold slow   Setup fast  Hold fast   Gates cut
+=========  ==========  ==========  ==========  ==========  ==============
+func       +19.7 ps    +18.7 ps    +274.3 ps   +8.8 ps     102 (fails)
+shift      +581.4 ps   +25.8 ps    +742.8 ps   +10.0 ps    2,507 (fails)
+capture    +19.7 ps    +18.7 ps    +274.3 ps   +8.8 ps     0
+bist       +19.7 ps    +18.7 ps    +274.3 ps   +8.8 ps     102 (fails)
+flow       +10.9 ps    +18.7 ps    +244.1 ps   +8.8 ps     0
+=========  ==========  ==========  ==========  ==========  ==============
+
+The typical corner of the flow session gives +186.1 ps and +16.5 ps.
+The flow session's worst slow setup path (+10.9 ps) starts at the TAP's
+``test_mode`` register, which every sign-off mode holds constant; the worst
+path of every sign-off mode lies inside the partition (+19.7 ps).
