@@ -8,43 +8,86 @@ eight 128 x 64 SRAMs each. The top holds the shot queues, the pole sum, the
 piecewise-linear dose corrector, the AXI4-Lite registers, the memory BIST
 controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Partition, routed](doc/img/hce_pole_final.png)
+![Top, routed](doc/img/hce_top_final.png)
 
-The picture is the routed partition `hce_pole` (run `pole_route_5`, see
-`runs/`); the top's pictures are in `doc/img/`.
+The picture is the routed top `hce_top` with its six partitions (run
+`top_route_8`, see `runs/`); the partition's pictures and both congestion
+views are in `doc/img/`.
 
-**Status: not signed off.** Both levels are routed to GDS with no router
-violations and positive slack in the flow's per-mode reports. The
-partition's whole sign-off run (run 2, `runs/signoff_hce_pole.rst`) failed
-only `gatesim` and `clocks`; fixes for both have landed and wait for a
-rerun. The top has no whole sign-off run yet. Open items are listed in
-`signoff/pending`. Layout figures come from commit 635e318
-and each figure names its run.
+**Status: not signed off.** The partition `hce_pole` is signed off: its
+whole sign-off run gives SIGNOFF PASS (`runs/signoff_hce_pole.rst`). The
+top `hce_top` is not: its whole sign-off run gives SIGNOFF OPEN
+(`runs/signoff_hce_top.rst`): every check passes except those on the
+pending list. Sign-off's power and static drop do not run at the top,
+because the locked top limits name a memory that lies inside the
+partitions. The project's own capture drop stands in and misses by a
+small margin, and windows that share a memory word (DR-11) run at 22.9
+cycles a shot against 4. Every open item stands in
+`signoff/pending` with its reason. Figures come from the layouts of commit 3ae40f7, which later commits leave unchanged; each
+names its run.
+
+## RTL freeze
+
+The RTL is frozen at commit 5cb34d5 (`rtl/`, `design.json`,
+`designs/hce_pole.json`). After freeze, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. The
+partition outline is fixed at freeze: 119.880 um x 119.880 um (aspect 1:1),
+core 117.72 um x 117.72 um, placed six times in a top of
+379.944 um x 268.920 um, north row R0 at y = 147.960 um, south row
+mirrored (FS) at y = 1.080 um.
 
 ## Targets and results
 
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +19.6 ps, hold +8.8 ps | run `pole_route_5` (flow); sign-off slack 72 of 72 | closed in the flow; whole run pending |
-| Clock, top | 1.0 GHz, every mode | setup +38.8 ps, hold +9.2 ps | run `top_route_5` (flow) | open: no whole sign-off run |
-| Router violations | 0 | 0 partition, 0 top | `pole_route_5`, `top_route_5` | closed in the flow |
+| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +24.9 ps, hold +8.9 ps | sign-off, `pole_route_6` | closed |
+| Clock, top | 1.0 GHz, every mode | setup +51.9 ps, hold +9.2 ps | sign-off, `top_route_8` | closed |
+| Flat timing, both netlists | every mode and corner | setup +19.7 ps, hold +8.8 ps | `make flat-sta`, `runs/flat_timing.rst` | slack met; clock-gate item open (tool) |
+| DRC, LVS, routing | clean | 0 and 0 at both levels | sign-off drc, lvs, routing | closed |
 | Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
 | Dense rate | at most 24 cycles/shot | 24.000 | bench `test=dense` | closed |
 | Windows sharing a word but no cell | 4 cycles/shot | 22.9 | bench `test=wordshare` | open (DR-11) |
-| Memory BIST, one instance | under 50,000 cycles | 9,330 (upper bound), also on the routed netlists | bench `test=bist`, `tests/gatesim` | closed |
+| Memory BIST, one instance | under 50,000 cycles | 9,330, also on the routed netlists | bench `test=bist`, `make bist-top` | closed |
 | Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed |
-| Partition cells (estimate) | about 25,000 | 25,395 synthesized | sign-off run 2 | as estimated |
-| Top cells (estimate) | about 14,000 | 12,730 synthesized | `synth-top` | as estimated |
-| Partition utilization | 56% | 57.0% | sign-off run 2 | closed |
+| Partition cells (estimate) | about 25,000 | 25,395 synthesized, 29,777 placed | sign-off | as estimated |
+| Top cells (estimate) | about 14,000 | 12,812 synthesized, 20,467 placed | sign-off | as estimated |
+| Placed instances, all levels | about 164,000 | 165,113 | sign-off levels | as estimated |
+| Partition utilization | 56% | 56.8% | sign-off placement | closed |
 | Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed |
-| Partition aspect | at most 1.5:1 | 1.0 (119.88 um square die) | `scripts/check_layout.tcl` | closed |
-| Partition chains | 8, within 2% | 8 x 799, shift passes on the routed netlist | `check_layout.tcl`, `make shift-pole` | closed |
-| Top chains | none longer than a partition chain | 670 to 671 | `scripts/measure_chains.tcl` | closed; top shift through the TAP fails (pending `shift-top`) |
-| SLVT share | at most 32% of cells | 7.3% partition, 8.9% top (placed) | `scripts/measure_cells.tcl` | open on the final layouts |
-| Hold buffers | under 8% of cell area | 0.01% partition (placed) | `scripts/measure_cells.tcl` | open on the final layouts |
-| Static IR drop | 1.4% partition, 1.0% top, 2.4% summed | 0.50% partition | sign-off run 2 | partition closed; top and sum open |
-| Coverage, mutants | 90%, 85% / 70% | lines 99.4%, branches 99.1%, mutants 96.7% / 80% (partition); top passes | sign-off | closed |
-| Sign-off, both levels, every mode | SIGNOFF PASS | partition FAIL (gatesim, clocks); top not run | `signoff run` | open |
+| Partition aspect | at most 1.5:1 | 1:1 (119.88 um square) | `scripts/check_layout.tcl` | closed |
+| Partition chains | 8, within 2% | 8 x 799, flushed on the routed netlist | `make shift-pole` | closed |
+| Top chains | none longer than a partition chain | 670 to 671; flushed through the TAP, 192 of 192 | `make measure-chains`, `make shift-top` | closed |
+| SLVT share | at most 32% of cells | 9.0% partition, 8.5% top | `make measure-cells` | closed |
+| Hold buffers | under 8% of cell area | 3.68% partition, 3.36% top | `make measure-cells` | closed |
+| Clock skew at registers | within the port budgets | 18.6 ps partition, 18.5 ps top; instances within 10.9 ps of the top's mean | sign-off clocks, `make measure-clock` | closed |
+| Static drop, partition | 1.4% (goal) | 0.50% sign-off; 1.36% at capture | sign-off ir, `make capture-ir` | closed |
+| Static drop, top | 1.0% (goal) | 1.25% at capture; sign-off's does not run | `make capture-ir` | open |
+| Static drop, summed | at most 2.4% | 11 of 12 within; VSS at `u_pole0` 2.432% | `make capture-ir` | open |
+| Control outputs after reset | never unknown | 12 top and 3 partition outputs known, RTL and routed netlists | `make reset-x` | closed |
+| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 96.7% / 80%; top 99.3% / 94.8%, 86.7% / 85% | sign-off | closed |
+| Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN | `signoff run` | open |
+
+## Open items
+
+Each item stands in `signoff/pending` with its figure and reason.
+
+1. DR-11: windows that share a memory word but no cell wait for the earlier
+   shot's write-back (22.9 cycles a shot against 4). The fix needs the
+   earlier shot's decayed word forwarded and its cells merged into the
+   later write-back; it is not built.
+2. The top's power and static drop in sign-off: the locked top limits give
+   `fakeram7_128x64` 1.5 mW under `[power]`, and sign-off stops, since the
+   memories lie inside the hardened partitions. This misstates the top's
+   case; the partition's run judges power with that figure.
+3. The top's own drop at random-fill capture: 1.19% (VDD) and 1.25% (VSS)
+   against its 1.0% goal, and VSS at `u_pole0` sums to 2.432% against 2.4%
+   (`runs/top_grid_1.rst`).
+4. Flat timing (tool): OpenSTA drops the rising arc of an ASAP7 clock gate
+   that a constant holds open, so func, bist and shift leave some
+   registers untimed. The session on the flow's constraints times every
+   path and passes.
+5. Not run: capture patterns on the netlists (no ATPG in the project), and
+   dynamic drop.
 
 ## Build and test
 
@@ -57,31 +100,45 @@ count:
 3. `place-pole`: synthesis, floorplan and placement of the partition.
 4. `check-layout-pole`: the floorplan and scan targets of that placement.
 5. `early-pole`, `early-top`: sign-off's early checks of constraints and taps.
+6. `eq-pole`: the partition's flow to GDS, and the equivalence proof of its
+   final netlist against the RTL.
+7. `shift-pole`, `reset-x-pole`: the routed partition's chains flushed in
+   simulation, and its control outputs known after reset (four states).
 
-`.ci/run` checks that the machine's tools are present and calls `make test`.
-`make sim` runs the bench in the simulator on its own (`tb/run_bench.sh`,
-optionally with a seed for a random start).
+`.ci/run` checks that the machine's tools are present and calls `make test`
+(about 13 minutes on 15 cores).
+
+`make signoff` rebuilds both levels from the committed files to GDS, runs
+the sign-off command on the partition and then on the top, and runs the
+project's own scripts: equivalence, gate-level shift, BIST, TAP and reset
+runs, cell shares, chains, clocks, capture static drop and its sum across
+the levels, flat timing, pictures and hand-off views. `make handoff` writes
+GDS, LEF, netlist, SPEF, SDC by mode and one Liberty view per corner of
+each level into `build/handoff/`. `make sim` runs the bench in the
+simulator on its own (`tb/run_bench.sh`, optionally with a seed for a random
+start).
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with
 their versions in `tools/README.rst`. It also uses OpenROAD-flow-scripts
-with its ASAP7 platform, OpenROAD, Verilator, Python 3 and Tcl.
+with its ASAP7 platform, OpenROAD, OpenSTA, Verilator, Python 3 and Tcl.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `spec/` | the specification |
-| `doc/` | plan, interface, design review, measurements, pictures |
+| `doc/` | plan, interface, integration, test, design review, measurements, pictures |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and its models |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated bench cases |
+| `tests/gatesim/` | gate-level shift, BIST, TAP and reset runs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configurations and hook scripts |
+| `flow/` | ORFS configurations, hook scripts, hand-off |
 | `tools/` | tool-specific make include, synthesis script, versions |
-| `scripts/` | project checks and measurements |
+| `scripts/` | project checks and measurements, flat timing, capture drop |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | run table and run records |
