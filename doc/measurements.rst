@@ -13,7 +13,8 @@ every one of them fails.
 The scripts read the routed layouts (``build/pole/hce_pole_final.def``,
 ``build/top/hce_top_final.def``) and their extracted parasitics where the
 flow has written them, else the placed layouts. The routed figures below
-come from runs ``pole_route_6`` and ``top_route_8`` (``runs/runs.csv``).
+come from runs ``pole_route_6`` and ``top_route_9`` (``runs/runs.csv``),
+except where a table names ``top_route_8``.
 
 Cell shares
 ===========
@@ -33,12 +34,12 @@ area.
 
 Routed results:
 
-=========  =======  ============  ==============  ====================
-Level      Cells    SLVT          Hold buffers    Hold share of area
-=========  =======  ============  ==============  ====================
-hce_pole   29,777   2,693 (9.0%)  2,238           3.68%
-hce_top    20,467   1,741 (8.5%)  1,990           3.36%
-=========  =======  ============  ==============  ====================
+=========  =======  =============  ==============  ====================
+Level      Cells    SLVT           Hold buffers    Hold share of area
+=========  =======  =============  ==============  ====================
+hce_pole   29,777   2,693 (9.0%)   2,238           3.68%
+hce_top    21,795   2,958 (13.6%)  3,459           5.89%
+=========  =======  =============  ==============  ====================
 
 The top frees the kit's HB delay cells for hold repair (``flow/top/cells.mk``).
 With BUFx2 and BUFx4 alone, run ``top_route_6`` needed 5,028 hold buffers,
@@ -105,13 +106,13 @@ Routed results (functional mode, slow corner, extracted parasitics):
 Level      Clock  Registers  Insertion min / mean / max (ps)     Skew
 =========  =====  =========  ==================================  ========
 hce_pole   clk    6,293      230.4 / 237.5 / 249.0               18.6 ps
-hce_top    clk    5,283      495.9 / 507.3 / 514.4               18.5 ps
-hce_top    aclk   78         541.1 / 545.5 / 547.4               6.3 ps
-hce_top    tck    60         258.0 / 259.9 / 263.0               5.0 ps
+hce_top    clk    5,283      515.6 / 529.3 / 537.3               21.7 ps
+hce_top    aclk   78         541.8 / 545.4 / 546.6               4.8 ps
+hce_top    tck    60         237.8 / 240.1 / 243.8               6.0 ps
 =========  =====  =========  ==================================  ========
 
 Each instance's ``clk`` pin plus the partition's mean of 237.5 ps lies
-between 6.7 ps before and 10.9 ps after the top's mean (``flat_mean``, all
+between 15.0 ps and 8.3 ps before the top's mean (``flat_mean``, all
 six pass against 30 ps). An earlier version counted the partition pins as
 registers at the top (skew 251.6 ps) and the falling-edge registers half a
 period late (``tck`` skew 10 ns); neither figure meant anything.
@@ -145,20 +146,22 @@ its model is in ``runs/capture_ir.rst``). Every register output toggles with
 probability 0.5 at each capture edge at 1.0 GHz, and each level writes its
 own drop and current map per net.
 
-Routed results at capture (0.63 V), grid of run ``top_grid_1``:
+Routed results at capture (0.63 V), layout ``top_route_9`` (run
+``top_grid_1``):
 
 =========  =========  =========  =============================================
 Level      VDD        VSS        Summed at each instance (limit 2.4%)
 =========  =========  =========  =============================================
 hce_pole   1.199%     1.364%     goal 1.4%: pass
-hce_top    1.193%     1.247%     goal 1.0%: miss
-sum        1.74% to   1.94% to   11 of 12 pass; VSS at ``u_pole0`` 2.432%
-           2.11%      2.43%
+hce_top    0.956%     0.946%     goal 1.0%: pass, 0.28 mV to spare
+sum        1.83% to   1.83% to   12 of 12 pass; worst VSS at ``u_pole0``
+           2.16%      2.31%      2.310%
 =========  =========  =========  =============================================
 
 The functional sum needs sign-off's drop at both levels. The partition's
 run gives 0.50%; the top's does not run (``signoff/pending``), so the
 functional part fails.
 
-Seen to fail: the run without a capture analysis, and the first top grid
-(sums 6.2% to 10.8%, ``runs/capture_ir.rst``).
+Seen to fail: the run without a capture analysis, the first top grid
+(sums 6.2% to 10.8%, ``runs/capture_ir.rst``), and ``top_route_8`` (VSS at
+``u_pole0`` 2.432%).

@@ -21,4 +21,5 @@ top_route_5,hce_top,6_final,38.8,0.0,9.2,3 edges,0,89989,abstract of pole_route_
 pole_route_6,hce_pole,6_final,19.6,0.0,8.8,0,0,7871,memory clock buffer nets named apart from their instances; whole sign-off run SIGNOFF PASS
 top_route_6,hce_top,6_final,50.8,0.0,7.9,1 edge,0,90219,TAP tck clock gates keep SE low; gate-level shift 192 of 192; hold buffers 11.05% of cell area against under 8%
 top_route_7,hce_top,6_final,26.1,0.0,6.8,1 edge,0,89555,HB delay cells freed for hold repair; hold buffers 4.77% of cell area; clock root net named apart; capture drop top 9.4% (run capture_ir_1)
-top_route_8,hce_top,6_final,42.5,0.0,9.8,11 edges,0,89901,dense M8 and M9 mesh and packed M7 over the partitions (run top_grid_1); capture drop top 1.25% worst; hold buffers 3.36% of cell area
+top_route_8,hce_top,6_final,42.5,0.0,9.8,11 edges,0,89901,dense M8 and M9 mesh and packed M7 over the partitions (run top_grid_1); capture drop top 1.25% worst; sum 2.432% at u_pole0 VSS; hold buffers 3.36% of cell area
+top_route_9,hce_top,6_final,23.7,0.0,3.2,27 edges,0,90008,M9 two VSS straps of three and M5 at 1.35 um pitch (run top_grid_1); capture drop top 0.956% worst; all 12 sums within 2.4% (worst 2.310%)

@@ -21,16 +21,16 @@ hce_top,bench_dense_cycles_per_shot,24
 hce_top,bench_lanes,4
 hce_top,bench_sparse_cycles_per_shot,4
 hce_top,bench_wordshare_cycles_per_shot,22.873
-hce_top,cell_area_um2,3543.13
+hce_top,cell_area_um2,3650.04
 hce_top,core_area_um2,100662
 hce_top,die_area_um2,102175
 hce_top,excepted_endpoints,1040
 hce_top,exceptions,14
-hce_top,hold_slack_ns,0.009194
+hce_top,hold_slack_ns,0.008356
 hce_top,max_delays_ns,31
 hce_top,period_ns,1
-hce_top,setup_slack_ns,0.051852
+hce_top,setup_slack_ns,0.030345
 hce_top,sparse_rate_vs_lanes,1
 hce_top,synth_cells,12812
 hce_top,timed_endpoints,47736
-hce_top,wire_length_um,230949
+hce_top,wire_length_um,234227

@@ -1,9 +1,9 @@
 ==========================================
-Run signoff_hce_top_3: top sign-off
+Run signoff_hce_top_4: top sign-off
 ==========================================
 
 ``signoff run signoff/hce_top.toml -j 8 --record --out build/signoff/hce_top``
-on layout ``top_route_8`` (the top grid of run ``top_grid_1``), after the
+on layout ``top_route_9`` (the top grid of run ``top_grid_1``), after the
 partition's whole run gave SIGNOFF PASS on ``pole_route_6``. Run time
 about 40 minutes; drc and mutants take most of it.
 
@@ -14,6 +14,8 @@ pending row: the locked top limits give the memory ``fakeram7_128x64``
 1.5 mW under ``[power]``, and at the top the memories lie inside the
 hardened partitions, so sign-off stops ("must be a macro of the layout").
 The project's own capture analysis stands in (``runs/top_grid_1.rst``).
+Run 3, on ``top_route_8``, gave the same verdict (setup +51.9 ps, hold
++9.2 ps); that grid missed the capture drop goal.
 The window-sharing goal (DR-11) fails, as listed.
 
 Earlier runs on the way:
@@ -37,32 +39,32 @@ Groups, in the order the run reported them::
   PASS  lock         2 of 2 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   antenna      the kit has no antenna rules
-  PASS  placement    4 of 4 items passed, 19 s
-  PASS  size         2 of 2 items passed, 30 s
-  PASS  structure    7 of 7 items passed, 32 s
-  PASS  design       14 of 14 items passed, 34 s
-  PASS  grid         7 of 7 items passed, 213 s
-  PASS  parasitics   3 of 3 items passed, 243 s
-  PASS  electrical   25 of 25 items passed, 245 s
-  PASS  crossings    10 of 10 items passed, 248 s
-  PASS  slack        84 of 84 items passed, 250 s
-  PASS  macros       7 of 7 items passed, 250 s
-  PASS  corners      17 of 17 items passed, 251 s
-  OPEN  power        0 of 1 items passed, 321 s
-  OPEN  ir           0 of 1 items passed, 321 s
-  PASS  coverage     3 of 3 items passed, 327 s
-  PASS  equiv        6 of 6 items passed, 366 s
-  PASS  lvs          7 of 7 items passed, 447 s
-  PASS  rtl          7 of 7 items passed, 488 s
-  PASS  bench        17 of 17 items passed, 532 s
-  PASS  clocks       44 of 44 items passed, 650 s
-  PASS  constrained  33 of 33 items passed, 650 s
-  PASS  exceptions   3 of 3 items passed, 650 s
-  PASS  sdc          40 of 40 items passed, 650 s
-  PASS  routing      6 of 6 items passed, 660 s
-  PASS  gatesim      24 of 24 items passed, 836 s
-  PASS  mutants      2 of 2 items passed, 2002 s
-  PASS  drc          3 of 3 items passed, 2098 s
+  PASS  placement    4 of 4 items passed, 15 s
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  structure    7 of 7 items passed, 31 s
+  PASS  design       14 of 14 items passed, 42 s
+  PASS  grid         7 of 7 items passed, 155 s
+  PASS  crossings    10 of 10 items passed, 244 s
+  PASS  parasitics   3 of 3 items passed, 283 s
+  PASS  electrical   25 of 25 items passed, 283 s
+  PASS  corners      17 of 17 items passed, 286 s
+  PASS  slack        84 of 84 items passed, 287 s
+  PASS  macros       7 of 7 items passed, 287 s
+  OPEN  power        0 of 1 items passed, 415 s
+  OPEN  ir           0 of 1 items passed, 415 s
+  PASS  equiv        6 of 6 items passed, 427 s
+  PASS  lvs          7 of 7 items passed, 458 s
+  PASS  bench        17 of 17 items passed, 498 s
+  PASS  coverage     3 of 3 items passed, 551 s
+  PASS  rtl          7 of 7 items passed, 583 s
+  PASS  constrained  33 of 33 items passed, 706 s
+  PASS  clocks       44 of 44 items passed, 706 s
+  PASS  exceptions   3 of 3 items passed, 706 s
+  PASS  sdc          40 of 40 items passed, 706 s
+  PASS  routing      6 of 6 items passed, 758 s
+  PASS  gatesim      24 of 24 items passed, 900 s
+  PASS  mutants      2 of 2 items passed, 1940 s
+  PASS  drc          3 of 3 items passed, 2011 s
   PASS  levels       1 of 1 items passed, 0 s
   OPEN  goals        3 of 5 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -78,11 +80,11 @@ Figures (also in ``runs/signoff.csv``)::
   synth_cells=12812
   die_area_um2=1.0217e+05
   core_area_um2=1.0066e+05
-  cell_area_um2=3543.1
-  wire_length_um=2.3095e+05
+  cell_area_um2=3650
+  wire_length_um=2.3423e+05
   period_ns=1
-  setup_slack_ns=0.051852
-  hold_slack_ns=0.009194
+  setup_slack_ns=0.030345
+  hold_slack_ns=0.008356
   timed_endpoints=47736
   exceptions=14
   excepted_endpoints=1040

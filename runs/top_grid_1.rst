@@ -16,37 +16,52 @@ at the spine centre. The grid was too thin at every level above the cells:
 3. In the spine, the M5 straps (0.12 um every 5.4 um) fed the M1 and M2
    rails over long runs.
 
+Heat lost in the grid on VDD: M8 36.5%, M9 29.2%, M7 21.6%, M6 8.6%, vias
+about 3.5%, rails and M5 under 1%. The worst VDD path (44.9 mV, the
+north-east corner of ``u_pole2``) lost 38.0 mV along one M9 strap, 88 um
+from its bump. ``check_power_grid`` found every shape connected: the grid
+was thin, not open.
+
 Changes (``flow/scripts/top_pdn.tcl``, ``flow/scripts/top_bumps.tcl``):
 
-1. M8 and M9, which carry only power, are a dense mesh of both nets:
-   2.0 um straps (the layer's widest) 1.0 um apart, a 6.0 um pitch per
-   pair, so each net has a third of each layer. A bump's pad lies over two
-   or three straps of its own net, and the feed points sit on each of them.
+1. M8 and M9, which carry only power, are a dense mesh: 2.0 um straps (the
+   layer's widest) 1.0 um apart. M8 alternates VDD and VSS. M9 carries VSS
+   on two straps of three, since the partition's own VSS drop leaves the
+   top less of the sum and the north-west corner of ``u_pole0`` lies 75 um
+   and more from the nearest VSS bumps.
 2. Over the partitions, M7 is packed: 0.544 um straps at a 1.28 um pitch
-   per pair, joined to the partitions' M6 pins below (V6 arrays) and to
-   the M8 mesh above. The top routes no signal on M7 there.
-3. In the spine and channels, M5 straps of 0.216 um at a 2.7 um pitch and
-   M7 straps at a 5.4 um pitch.
+   per pair, joined to the partitions' M6 pins below (V6 arrays) and to the
+   M8 mesh above. The top routes no signal on M7 there.
+3. In the spine and channels, M5 straps of 0.216 um at a 1.35 um pitch and
+   M7 straps at a 5.4 um pitch. The six-input adder's cells at the spine
+   centre draw 2.7 mA in 25 um x 17 um.
+4. Each bump feeds every M9 strap of its net under its 16 um pad, three
+   points a strap, in sign-off's sources and in the router's analysis.
 
-Results on the final layouts (run ``top_route_8``, the flow of the commit that
-carries this record; capture analysis at 0.63 V):
+Two layouts were built. ``top_route_8`` had M9 alternating and M5 at a
+2.7 um pitch; ``top_route_9`` has the grid above. Capture analysis at
+0.63 V:
 
-=====================================  ================  ====================
-Figure                                 Before            After
-=====================================  ================  ====================
-Top drop, VDD, worst node              7.13%             1.19% (own cells)
-Top drop, VSS, worst node              9.43%             1.25% (own cells)
-Top drop at a partition, worst         9.42% (VSS)       1.07% (VSS, u_pole0)
-Summed with the partition, worst       10.79%            2.43% (VSS, u_pole0)
-Summed items within 2.4%               0 of 12           11 of 12
-Setup, slow / hold, fast (flow)        +26.1 / +10.1 ps  +42.5 / +9.8 ps
-Router violations                      0                 0
-Hold buffers, share of cell area       4.77%             3.36%
-=====================================  ================  ====================
+=====================================  ============  ============  ============
+Figure                                 Before        top_route_8   top_route_9
+=====================================  ============  ============  ============
+Top drop, VDD, worst node              7.13%         1.19%         0.956%
+Top drop, VSS, worst node              9.43%         1.25%         0.946%
+Summed with the partition, worst       10.79%        2.43%         2.310%
+Summed items within 2.4%               0 of 12       11 of 12      12 of 12
+Setup, slow (flow)                     +26.1 ps      +42.5 ps      +23.7 ps
+Hold, slow / fast (flow)               +6.8 / +10.1  +17.2 / +9.8  +3.2 / +8.1
+Router violations                      0             0             0
+Hold buffers, share of cell area       4.77%         3.36%         5.89%
+=====================================  ============  ============  ============
 
-Still open: the top's own drop is above its 1.0% goal on both nets, and
-the VSS sum at ``u_pole0`` is 0.032 points above 2.4%. Not tried: a finer
-bump pitch (the statement of work sets 50 um) and a change to the
-partition's grid, which is signed off. The figures are the router's static
-solver at random-fill capture; sign-off's own drop does not run at the top
-(``signoff/pending``).
+The margin is small: the top's worst drop is 0.28 mV under its goal. The
+analysis takes M8 and M9 at 0.338 and 0.356 ohm a square (the extraction
+rules' figures); at the 0.40 ohm a square that sign-off reads, the top
+gives 1.054% (VDD) and 1.036% (VSS), and VSS at ``u_pole0`` sums to 2.400%.
+The worst slow hold path of ``top_route_9`` (+3.2 ps) runs from the input
+``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]`` on ``aclk``. The corners are
+set by the bump array, whose last row lies 44 um below the north edge.
+
+The figures are the router's static solver at random-fill capture;
+sign-off's own drop does not run at the top (``signoff/pending``).

@@ -11,7 +11,7 @@ controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 ![Top, routed](doc/img/hce_top_final.png)
 
 The picture is the routed top `hce_top` with its six partitions (run
-`top_route_8`, see `runs/`); the partition's pictures and both congestion
+`top_route_9`, see `runs/`); the partition's pictures and both congestion
 views are in `doc/img/`.
 
 **Status: not signed off.** The partition `hce_pole` is signed off: its
@@ -20,10 +20,10 @@ top `hce_top` is not: its whole sign-off run gives SIGNOFF OPEN
 (`runs/signoff_hce_top.rst`): every check passes except those on the
 pending list. Sign-off's power and static drop do not run at the top,
 because the locked top limits name a memory that lies inside the
-partitions. The project's own capture drop stands in and misses by a
+partitions. The project's own capture drop stands in and passes with a
 small margin, and windows that share a memory word (DR-11) run at 22.9
 cycles a shot against 4. Every open item stands in
-`signoff/pending` with its reason. Figures come from the layouts of commit 3ae40f7, which later commits leave unchanged; each
+`signoff/pending` with its reason. Figures come from the layouts built at the commit that carries them (the top grid of run `top_grid_1`, second version); each
 names its run.
 
 ## RTL freeze
@@ -41,7 +41,7 @@ mirrored (FS) at y = 1.080 um.
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +24.9 ps, hold +8.9 ps | sign-off, `pole_route_6` | closed |
-| Clock, top | 1.0 GHz, every mode | setup +51.9 ps, hold +9.2 ps | sign-off, `top_route_8` | closed |
+| Clock, top | 1.0 GHz, every mode | setup +30.3 ps, hold +8.4 ps | sign-off, `top_route_9` | closed |
 | Flat timing, both netlists | every mode and corner | setup +19.7 ps, hold +8.8 ps | `make flat-sta`, `runs/flat_timing.rst` | slack met; clock-gate item open (tool) |
 | DRC, LVS, routing | clean | 0 and 0 at both levels | sign-off drc, lvs, routing | closed |
 | Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
@@ -50,19 +50,19 @@ mirrored (FS) at y = 1.080 um.
 | Memory BIST, one instance | under 50,000 cycles | 9,330, also on the routed netlists | bench `test=bist`, `make bist-top` | closed |
 | Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed |
 | Partition cells (estimate) | about 25,000 | 25,395 synthesized, 29,777 placed | sign-off | as estimated |
-| Top cells (estimate) | about 14,000 | 12,812 synthesized, 20,467 placed | sign-off | as estimated |
+| Top cells (estimate) | about 14,000 | 12,812 synthesized, 21,795 placed | sign-off | as estimated |
 | Placed instances, all levels | about 164,000 | 165,113 | sign-off levels | as estimated |
 | Partition utilization | 56% | 56.8% | sign-off placement | closed |
 | Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed |
 | Partition aspect | at most 1.5:1 | 1:1 (119.88 um square) | `scripts/check_layout.tcl` | closed |
 | Partition chains | 8, within 2% | 8 x 799, flushed on the routed netlist | `make shift-pole` | closed |
 | Top chains | none longer than a partition chain | 670 to 671; flushed through the TAP, 192 of 192 | `make measure-chains`, `make shift-top` | closed |
-| SLVT share | at most 32% of cells | 9.0% partition, 8.5% top | `make measure-cells` | closed |
-| Hold buffers | under 8% of cell area | 3.68% partition, 3.36% top | `make measure-cells` | closed |
-| Clock skew at registers | within the port budgets | 18.6 ps partition, 18.5 ps top; instances within 10.9 ps of the top's mean | sign-off clocks, `make measure-clock` | closed |
+| SLVT share | at most 32% of cells | 9.0% partition, 13.6% top | `make measure-cells` | closed |
+| Hold buffers | under 8% of cell area | 3.68% partition, 5.89% top | `make measure-cells` | closed |
+| Clock skew at registers | within the port budgets | 18.6 ps partition, 21.7 ps top; instances within 15.0 ps of the top's mean | sign-off clocks, `make measure-clock` | closed |
 | Static drop, partition | 1.4% (goal) | 0.50% sign-off; 1.36% at capture | sign-off ir, `make capture-ir` | closed |
-| Static drop, top | 1.0% (goal) | 1.25% at capture; sign-off's does not run | `make capture-ir` | open |
-| Static drop, summed | at most 2.4% | 11 of 12 within; VSS at `u_pole0` 2.432% | `make capture-ir` | open |
+| Static drop, top | 1.0% (goal) | 0.96% at capture; sign-off's does not run | `make capture-ir` | closed in the project's analysis; sign-off open |
+| Static drop, summed | at most 2.4% | 12 of 12 within at capture, worst 2.310%; functional sum not run | `make capture-ir` | capture closed; functional open |
 | Control outputs after reset | never unknown | 12 top and 3 partition outputs known, RTL and routed netlists | `make reset-x` | closed |
 | Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 96.7% / 80%; top 99.3% / 94.8%, 86.7% / 85% | sign-off | closed |
 | Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN | `signoff run` | open |
@@ -79,9 +79,10 @@ Each item stands in `signoff/pending` with its figure and reason.
    `fakeram7_128x64` 1.5 mW under `[power]`, and sign-off stops, since the
    memories lie inside the hardened partitions. This misstates the top's
    case; the partition's run judges power with that figure.
-3. The top's own drop at random-fill capture: 1.19% (VDD) and 1.25% (VSS)
-   against its 1.0% goal, and VSS at `u_pole0` sums to 2.432% against 2.4%
-   (`runs/top_grid_1.rst`).
+3. The summed drop at the functional workload cannot run without
+   sign-off's drop at the top. At random-fill capture the top drops 0.96%
+   against its 1.0% goal and every sum lies within 2.4% (worst 2.310%),
+   with 0.28 mV to spare at the top (`runs/top_grid_1.rst`).
 4. Flat timing (tool): OpenSTA drops the rising arc of an ASAP7 clock gate
    that a constant holds open, so func, bist and shift leave some
    registers untimed. The session on the flow's constraints times every
