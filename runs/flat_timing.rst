@@ -253,3 +253,28 @@ The typical corner of the flow session gives +186.1 ps and +16.5 ps.
 The flow session's worst slow setup path (+10.9 ps) starts at the TAP's
 ``test_mode`` register, which every sign-off mode holds constant; the worst
 path of every sign-off mode lies inside the partition (+19.7 ps).
+
+Run on layout top_route_9
+=========================
+
+``make flat-sta`` on ``pole_route_6`` and ``top_route_9`` (the second top
+grid of run ``top_grid_1``), one session at a time:
+
+=========  ==========  ==========  ==========  ==========  ==============
+Mode       Setup slow  Hold slow   Setup fast  Hold fast   Gates cut
+=========  ==========  ==========  ==========  ==========  ==============
+func       +19.7 ps    +4.1 ps     +267.6 ps   +8.3 ps     102 (fails)
+shift      +558.5 ps   +24.4 ps    +722.3 ps   +10.0 ps    2,507 (fails)
+capture    +19.7 ps    +4.1 ps     +267.4 ps   +8.3 ps     0
+bist       +19.7 ps    +4.1 ps     +267.6 ps   +8.3 ps     102 (fails)
+flow       -28.6 ps    +4.1 ps     +223.8 ps   +8.3 ps     0 (setup fails)
+=========  ==========  ==========  ==========  ==========  ==============
+
+Every sign-off mode meets setup and hold flat. Slow hold is 4.1 ps flat
+against sign-off's 8.4 ps on the top alone. The flow session fails setup
+at the slow corner (-28.6 ps, TNS -257.0 ps): the three worst paths run
+from the TAP's ``test_mode`` register on ``tck`` to the memories of
+``u_pole0``, a static test control that every sign-off mode holds
+constant. The session's report lists three paths, so the other failing
+endpoints were not read. The flow session no longer bounds the paths that
+the cut gates leave untimed.

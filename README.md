@@ -42,7 +42,7 @@ mirrored (FS) at y = 1.080 um.
 |---|---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +24.9 ps, hold +8.9 ps | sign-off, `pole_route_6` | closed |
 | Clock, top | 1.0 GHz, every mode | setup +30.3 ps, hold +8.4 ps | sign-off, `top_route_9` | closed |
-| Flat timing, both netlists | every mode and corner | setup +19.7 ps, hold +8.8 ps | `make flat-sta`, `runs/flat_timing.rst` | slack met; clock-gate item open (tool) |
+| Flat timing, both netlists | every mode and corner | setup +19.7 ps, hold +4.1 ps | `make flat-sta`, `runs/flat_timing.rst` | slack met in every mode; clock-gate item open (tool) |
 | DRC, LVS, routing | clean | 0 and 0 at both levels | sign-off drc, lvs, routing | closed |
 | Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
 | Dense rate | at most 24 cycles/shot | 24.000 | bench `test=dense` | closed |
@@ -85,8 +85,9 @@ Each item stands in `signoff/pending` with its figure and reason.
    with 0.28 mV to spare at the top (`runs/top_grid_1.rst`).
 4. Flat timing (tool): OpenSTA drops the rising arc of an ASAP7 clock gate
    that a constant holds open, so func, bist and shift leave some
-   registers untimed. The session on the flow's constraints times every
-   path and passes.
+   registers untimed. The session on the flow's constraints, with no
+   constant, fails setup by 28.6 ps on paths from the static `test_mode`
+   register to the memories.
 5. Not run: capture patterns on the netlists (no ATPG in the project), and
    dynamic drop.
 
