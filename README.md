@@ -23,7 +23,7 @@ because the locked top limits name a memory that lies inside the
 partitions. The project's own capture drop stands in and passes with a
 small margin, and windows that share a memory word (DR-11) run at 22.9
 cycles a shot against 4. Every open item stands in
-`signoff/pending` with its reason. Figures come from the layouts built at the commit that carries them (the top grid of run `top_grid_1`, second version); each
+`signoff/pending` with its reason. Figures come from the layouts of commit 06dca9f (partition run `pole_route_6`, top run `top_route_9`); flat timing from commit 3a52ac5; each
 names its run.
 
 ## RTL freeze
