@@ -10,8 +10,10 @@ cells = 50000
 [limits]
 # Requirement 7: at most 3% static drop per rail at 1.25 times the larger
 # of the shot-stream and capture power. Static drop is linear in current,
-# so at the workload's own power the bound is 3 / 1.25 = 2.4%.
-ir_drop_pct = 2.4
+# so at the workload's own power the bound is 3 / 1.25 = 2.4%. The drops of
+# the two levels add at each instance, so the 2.4% is divided: 1.4% inside
+# the partition, from its supply pins to its cells, and 1.0% for the top.
+ir_drop_pct = 1.4
 
 [routing]
 # Requirement 6: partitions route on M1 to M6.
@@ -34,3 +36,9 @@ uncertainty_ns = [0.008, 0.030]
 name = ["*"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# Requirement 6 and 7: 56% utilization gives the outline, fixed at RTL
+# freeze: 119.88 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 14372.0

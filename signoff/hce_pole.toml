@@ -66,13 +66,3 @@ reason = "the flow ends each scan chain with a DLLx1 lockup latch before scan_ou
 what = "unread_input"
 names = ["dose_valid"]
 reason = "the partition takes the dose at edge 18 by its own pipeline count, and an assertion alone compares dose_valid with that count (the specification, section Partition ports), so synthesis removes its wrapper flop"
-
-# Static drop
-# The partition's share of the 2.4% bar. Its drop adds to the top's at each
-# instance's supply pins, so the bar is split 1.4% here and 1.0% at the top
-# (the statement of work, requirement 7). The share is a goal, since the
-# locked limits already set ir_drop_pct to 2.4%, and sign-off refuses a second
-# value for a key that an included file sets.
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.4

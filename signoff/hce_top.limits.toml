@@ -10,17 +10,20 @@ cells = 28000
 [limits]
 # Requirement 7: at most 3% static drop per rail at 1.25 times the larger
 # of the shot-stream and capture power. Static drop is linear in current,
-# so at the workload's own power the bound is 3 / 1.25 = 2.4%.
-ir_drop_pct = 2.4
+# so at the workload's own power the bound is 3 / 1.25 = 2.4%. The drops of
+# the two levels add at each instance, so the 2.4% is divided: 1.0% for the
+# top grid, from the bumps to the partitions' supply pins, and 1.4% inside
+# the partition.
+ir_drop_pct = 1.0
 
 [routing]
 # Requirement 6: the top routes on M1 to M7; M8 and M9 carry power.
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-# Requirement 7: 1.5 mW per SRAM at 1 GHz.
-macro_mw.fakeram7_128x64 = 1.5
+# Requirement 7 gives 1.5 mW per SRAM at 1 GHz. The memories lie inside the
+# hardened partitions, whose power is their own sign-off run's, so the top
+# gives no macro power of its own.
 
 # Requirement 5 and 7: clocks, periods and uncertainty, by mode.
 # Modes: func, shift (scan shift, 100 MHz), capture (launch-on-capture at
@@ -100,7 +103,21 @@ max = 1.02
 figure = "bench_dense_cycles_per_shot"
 max = 24.0
 
+# Requirement 1: a shot whose window shares a memory word but no cell with
+# a shot in flight overlaps none, so it also takes 16/lanes cycles.
+[[goal]]
+figure = "wordshare_rate_vs_lanes"
+value = "bench_wordshare_cycles_per_shot * bench_lanes / 16.0"
+max = 1.02
+
 # Requirement 4: one instance's memory BIST in under 50,000 cycles.
 [[goal]]
 figure = "bench_bist_cycles"
 max = 49999.0
+
+# Requirement 6: the outline is fixed at RTL freeze: six partitions of
+# 119.88 um square in two rows of three, channels at most 10 um, and the
+# spine between the rows (379.944 um x 268.920 um).
+[[goal]]
+figure = "die_area_um2"
+max = 102175.0

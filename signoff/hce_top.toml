@@ -80,22 +80,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the flow puts a DLLx1 lockup latch where a top chain passes between clk and aclk registers and at each chain end, which the statement of work, requirement 4, asks for"
 
-# Static drop
-# The top's share of the 2.4% bar. Each instance's drop adds to the top's at
-# its supply pins, so the bar is split 1.0% here and 1.4% in the partition
-# (the statement of work, requirement 7). The share is a goal, since the
-# locked limits already set ir_drop_pct to 2.4%, and sign-off refuses a second
-# value for a key that an included file sets.
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.0
-
-# Windows that share a memory word but no cell
-# The statement of work, requirement 1, gives such a shot four cycles.
-[[goal]]
-figure = "bench_wordshare_cycles_per_shot"
-max = 4.08
-
 # AXI4-Lite ports the register map does not use
 [[allow]]
 what = "constant_output"
