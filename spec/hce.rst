@@ -215,24 +215,117 @@ slow corner), dose broadcast 1, deposit 3, serialisation 3, write 1.
 Overlap
 -------
 
-A shot in flight is one issued less than 24 cycles (``D + 1``) ago. A new shot
-overlaps a shot in flight when their windows share a memory word: grid rows
-within 3 of each other, and word ranges ``[max(cx-1,0) >> 2, min(cx+2,63) >> 2]``
-that intersect. The check compares the head of the input queue with every
-entry of the in-flight table in one cycle. An overlapping shot issues on the
-first slot whose read edge follows the earlier shot's write, 24 cycles after
-it. The in-flight table has ``ceil((I + D + 1)/S) = 7`` entries, where ``I = 3``
-is the issue-to-read latency.
+A shot in flight is one issued less than 24 cycles (``D + 1``) ago. A new
+shot overlaps a shot in flight when their windows share a cell: rows within 3
+of each other (``|cy - cy'| <= 3``) and columns within 3 of each other
+(``|cx - cx'| <= 3``). The check compares the head of the input queue with
+every entry of the in-flight table in one cycle. An overlapping shot issues on
+the first slot whose read edge follows the earlier shot's write, 24 cycles
+after it. The in-flight table has ``ceil((I + D + 1)/S) = 7`` entries, where
+``I = 3`` is the issue-to-read latency.
 
-Windows that share a word but no cell (``cx`` 4 apart in one row, for example)
-also wait, although requirement 1 gives such a shot four cycles. This is an
-open item of the design: see the design review table.
+Windows that share a memory word but no cell do not overlap (design review,
+DR-11). The later shot issues on the next slot. Its read returns the word as
+it stood before the earlier shot's write, and its write-back merges that
+write, as the next section states.
+
+Shared words
+------------
+
+The read and the write-back of a shot follow these rules. They hold for every
+shot; rule 4 says when they differ from a reading in which each shot ends
+before the next begins.
+
+1. A shot's read returns each word as written by every shot issued at least
+   24 cycles before it, and by no later shot.
+2. The shot decays, interpolates and deposits from the words that its read
+   returned (sections Decay, Interpolation and Deposit). Its heat and its own
+   cells depend on those words alone.
+3. Its write-back forms each word cell by cell:
+
+   a. A cell of the shot's window takes the shot's own value, its decayed
+      value plus its increment (Deposit, step 4).
+   b. Any other cell takes its value in the word's latest content, that is
+      the word as the last earlier shot wrote it, or as the read returned it
+      where no shot wrote it since. It is decayed by the index that Decay
+      steps 1 and 2 give for the shot's time ``t`` and the latest content's
+      time: ``sat(rnd(cell * E[index], 12), 4095)``.
+   c. The word's time is the shot's new time from Decay step 2, from the word
+      that its read returned.
+
+4. Where no shot wrote a word between a shot's read and its write, rule 3b
+   gives the cells that the shot's own decay gives, and the result equals the
+   sequential reading. Where an earlier shot in flight wrote it, the later
+   shot's own cells in that word come from one decay step from the older word
+   time, where the sequential reading takes two (the earlier shot's and its
+   own). The two readings can differ in the last bits of those cells, and in
+   the heat where a central cell lies in that word. The deposits of both shots
+   are kept in either reading.
+5. The result is therefore a function of the shots and their issue cycles.
+   The reference model computes the issue cycles from the rules under "Issue
+   timing" and applies rules 1 to 3.
+
+At most one shot in flight writes a given word that a later shot shares
+without overlap, since two windows that share no cell can meet in one row of
+a word only as its left and right parts. A word's latest content already
+carries the cells of any earlier writer, since that writer merged them by
+rule 3b.
+
+Write-back merge in the partition
+---------------------------------
+
+The macros have no write mask, so every touched word is written whole. The
+partition rereads every word of the shot on the free slot phases, merges the
+write that falls between the reread and its own write, decays the cells
+outside its window and writes them with its own cells.
+
+====  ======  =============================================================
+Edge  From R  Stage
+====  ======  =============================================================
+20    R+17    macros reread the words of row positions 0 and 1 (rows 1, 2)
+21    R+18    reread data registered; macros reread row positions 2 and 3
+22    R+19    rows 1, 2: index and table entry of the reread words, where a
+              word written at edge 22 takes that write's data
+23    R+20    rows 1, 2: multiply, first stage; rows 0, 3: index and entry
+24    R+21    rows 1, 2: outside cells decayed into the write-back words;
+              rows 0, 3: multiply, first stage
+25    R+22    rows 0, 3: outside cells decayed into the write-back words
+26    R+23    macros write all touched words
+====  ======  =============================================================
+
+Each bank is read on slot phase 3, written on phase 2 and reread on phase 0
+(row positions 0 and 1) or phase 1 (row positions 2 and 3). Each window row
+owns one bank pair, so no bank sees two accesses in one cycle. A write on phase 2 before the reread is in the
+macro. The only write between the reread and the shot's own write is that of
+the shot one slot earlier, at edge 22, and the index stage takes its data
+where its bank and address match.
+
+Issue timing
+------------
+
+The scheduler takes its decision in the last cycle of a slot (phase 3), and
+the issue register drives the partitions at the next edge. The head shot
+issues there when all of these hold:
+
+1. the initial clear has ended and no clear is in progress, or due;
+2. halt is clear and BIST mode is off;
+3. the input queue holds a shot, pushed at least one edge before;
+4. it overlaps no shot in flight;
+5. the output queue will have room for it: the shots issued and not yet
+   accepted at ``shot_out`` number less than 16;
+6. a shot with ``start`` set issues only after its clear, which starts when
+   no shot is in flight.
+
+The slot counter runs from the release of ``rst_n``. A shot moves into the
+output queue at edge 18 and can leave at the next edge when
+``shot_out_ready`` is high.
 
 Throughput
 ----------
 
-Non-overlapping shots issue one per slot: 4 cycles per shot. A stream of shots
-each overlapping the previous one runs at one shot per 24 cycles.
+Non-overlapping shots issue one per slot: 4 cycles per shot, also where their
+windows share memory words. A stream of shots each overlapping the previous
+one runs at one shot per 24 cycles.
 
 Output and credits
 ------------------
