@@ -186,3 +186,110 @@ Findings of the first review
      - Sign-off ``ir`` at each level; the project's summed drop check.
      - Partition closed (sign-off 0.50%, capture 1.36%); top open (capture
        1.25% against 1.0%; sign-off's drop does not run at the top)
+
+Review of the shared-word rule (DR-11)
+======================================
+
+The rule that lets a shot share a memory word but no cell with a shot in
+flight (specification, sections "Overlap", "Shared words", "Write-back merge
+in the partition" and "Issue timing") was reviewed before its RTL was
+written. The review had no part in writing the rule. It read the statement
+of work and the changed specification and worked these cases through the
+rule with numbers (decay shift 4, ``E[n]`` = round(4096 x 0.9^n)): shots at
+``cx`` 2, 6, 10 in one row; the sharer 1 to 6 slots back; both sides of one
+window shared with different shots; different rows of one side shared with
+different shots; a chain in which A1 and A2 fill a word and B overlaps A1 by
+cell while A2 is in flight; both grid edges; a subfield start; saturated
+decay indices and times near the wrap; input gaps and output stalls. It found
+no lost deposit and no bank with two accesses in a cycle, except as SW-4
+states. The table gives each finding and what was done with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix as built
+     - Test or run
+     - State
+   * - SW-1
+     - The merge needs up to 8 decayed cells and 4 decay-table lookups a
+       cycle, 512 reread flops and the bypass muxes. The read-path decay is
+       about 28% of the partition's generic gates today, so the merge adds
+       an estimated quarter to half of that again, in an outline fixed at
+       RTL freeze at 56.8% utilization.
+     - High
+     - Four outside-cell lanes per row, since a row has at most four cells
+       outside the window. The partition is synthesized and placed in its
+       frozen outline before the rule is taken as built.
+     - Synthesis cell count and the partition's placement at the frozen
+       outline.
+     - Open
+   * - SW-2
+     - Whether a result is merged depends on the exact issue cycle, and the
+       first text did not fix the slot phase after reset, the queue latency,
+       the credit count's edge, the output queue's first acceptance (edge 20,
+       not 19), the halt latency, or the start of a subfield clear (28
+       cycles after the last issue, not 24).
+     - High
+     - "Issue timing" states each in edges. Rule 5 states that the result
+       depends only on which sharing shots issued less than 24 cycles
+       earlier. The reference model computes issue cycles from these rules,
+       and the bench compares the RTL's issue cycle of each shot with the
+       model's.
+     - Bench issue-cycle check on every timed run.
+     - Open
+   * - SW-3
+     - With a saturated decay index, taking the word time from the later
+       shot's own read drops up to ``2^k - 1`` time units of decay from the
+       cells outside its window: word 1000 x 4 at time 0, A at ``t`` = 1100
+       saturates and writes time 1100; B at 1115 would write time 1115 where
+       the sequential reading gives 1100, and a later touch at 1116 then
+       differs by about 10%.
+     - Medium
+     - Rule 3c: the word time is Decay step 2 applied to the latest content,
+       which equals the sequential reading's time in every case.
+     - Bench saturate cases with a sharer in flight.
+     - Open
+   * - SW-4
+     - The first stage table named the edge-22 bypass for rows 1 and 2
+       only. Row 3 of B at (cx 6, cy 10), reread at edge 21, shares row 12,
+       word 1 with A2 at (cx 2, cy 13) issued one slot earlier, whose write
+       at edge 22 would be lost.
+     - Medium
+     - The reread data register of rows 0 and 3 takes the edge-22 write's
+       data where bank and address match, in the same cycle as the index
+       stage of rows 1 and 2.
+     - Bench case: different rows of one side shared with different shots,
+       sharer one slot back.
+     - Open
+   * - SW-5
+     - Rules 1 and 3b named no writer but shots, so a shot after a subfield
+       start would read literally the old subfield's word. The argument for
+       at most one sharing writer in flight left out that two shots in
+       flight share no cell.
+     - Low
+     - Both rules name the subfield clear as a writer; the argument states
+       the missing step.
+     - Bench case: subfield start with a sharer in flight.
+     - Closed in the specification
+   * - SW-6
+     - The reread adds a third access per touched bank per slot, +50% macro
+       activity, although it matters only for words written since the read.
+     - Low
+     - Not adopted. Gating the reread needs a per-word flag from the
+       scheduler, a new partition port after freeze. Sign-off's power
+       counts each macro at its fixed 1.5 mW (requirement 7), so the extra
+       reads do not show in its figures; they are listed.
+     - None.
+     - Listed
+   * - SW-7
+     - A shot now looks up the decay table twice, so a table write between
+       the lookups can mix entries within one shot.
+     - Low
+     - The specification says each lookup uses the old or the new entry;
+       tables are written while the engine is idle.
+     - None needed.
+     - Closed in the specification

@@ -236,8 +236,8 @@ The read and the write-back of a shot follow these rules. They hold for every
 shot; rule 4 says when they differ from a reading in which each shot ends
 before the next begins.
 
-1. A shot's read returns each word as written by every shot issued at least
-   24 cycles before it, and by no later shot.
+1. A shot's read returns each word as last written by the subfield clear or
+   by a shot issued at least 24 cycles before it, and by no later shot.
 2. The shot decays, interpolates and deposits from the words that its read
    returned (sections Decay, Interpolation and Deposit). Its heat and its own
    cells depend on those words alone.
@@ -246,28 +246,33 @@ before the next begins.
    a. A cell of the shot's window takes the shot's own value, its decayed
       value plus its increment (Deposit, step 4).
    b. Any other cell takes its value in the word's latest content, that is
-      the word as the last earlier shot wrote it, or as the read returned it
-      where no shot wrote it since. It is decayed by the index that Decay
-      steps 1 and 2 give for the shot's time ``t`` and the latest content's
-      time: ``sat(rnd(cell * E[index], 12), 4095)``.
-   c. The word's time is the shot's new time from Decay step 2, from the word
-      that its read returned.
+      the word as last written before this shot's write, by an earlier shot
+      or by the subfield clear. It is decayed by the index that Decay steps 1
+      and 2 give for the shot's time ``t`` and the latest content's time:
+      ``sat(rnd(cell * E[index], 12), 4095)``.
+   c. The word's time is the new time that Decay step 2 gives for the shot's
+      time ``t`` and the latest content's time.
 
-4. Where no shot wrote a word between a shot's read and its write, rule 3b
-   gives the cells that the shot's own decay gives, and the result equals the
-   sequential reading. Where an earlier shot in flight wrote it, the later
+4. Where no shot wrote a word between a shot's read and its write, rules 3b
+   and 3c give the cells and the time that the shot's own decay gives, and
+   the result equals the sequential reading. Where one did, rule 3c gives the
+   time of the sequential reading too, saturated or not. Where an earlier shot in flight wrote it, the later
    shot's own cells in that word come from one decay step from the older word
    time, where the sequential reading takes two (the earlier shot's and its
    own). The two readings can differ in the last bits of those cells, and in
    the heat where a central cell lies in that word. The deposits of both shots
    are kept in either reading.
 5. The result is therefore a function of the shots and their issue cycles.
-   The reference model computes the issue cycles from the rules under "Issue
-   timing" and applies rules 1 to 3.
+   It depends only on which earlier shots that share a word with a shot were
+   issued less than 24 cycles before it; whether such a shot issued 1 or 5
+   slots earlier gives the same result. The reference model computes the
+   issue cycles from the rules under "Issue timing" and applies rules 1 to 3.
 
 At most one shot in flight writes a given word that a later shot shares
-without overlap, since two windows that share no cell can meet in one row of
-a word only as its left and right parts. A word's latest content already
+without overlap. Two shots in flight at once share no cell, since an
+overlapping shot waits 24 cycles; and three windows that share no cell
+pairwise cannot all meet in one row of a four-cell word, since each covers a
+run of its cells from one end. A word's latest content already
 carries the cells of any earlier writer, since that writer merged them by
 rule 3b.
 
@@ -284,8 +289,9 @@ Edge  From R  Stage
 ====  ======  =============================================================
 20    R+17    macros reread the words of row positions 0 and 1 (rows 1, 2)
 21    R+18    reread data registered; macros reread row positions 2 and 3
-22    R+19    rows 1, 2: index and table entry of the reread words, where a
-              word written at edge 22 takes that write's data
+22    R+19    rows 1, 2: index and table entry of the reread words; rows 0,
+              3: reread data registered. At both, a word written at edge 22
+              takes that write's data.
 23    R+20    rows 1, 2: multiply, first stage; rows 0, 3: index and entry
 24    R+21    rows 1, 2: outside cells decayed into the write-back words;
               rows 0, 3: multiply, first stage
@@ -297,28 +303,35 @@ Each bank is read on slot phase 3, written on phase 2 and reread on phase 0
 (row positions 0 and 1) or phase 1 (row positions 2 and 3). Each window row
 owns one bank pair, so no bank sees two accesses in one cycle. A write on phase 2 before the reread is in the
 macro. The only write between the reread and the shot's own write is that of
-the shot one slot earlier, at edge 22, and the index stage takes its data
-where its bank and address match.
+the shot one slot earlier, at edge 22. The index stage of rows 1 and 2 and
+the reread data register of rows 0 and 3 take its data where its bank and
+address match.
 
 Issue timing
 ------------
 
-The scheduler takes its decision in the last cycle of a slot (phase 3), and
-the issue register drives the partitions at the next edge. The head shot
-issues there when all of these hold:
+Edges here count ``clk`` edges. ``X`` is the first edge that samples
+``rst_n`` high after a reset. Slot phase 0 falls on the edges ``X + 2 + 4m``.
+The scheduler takes its decision in the cycle before a phase-0 edge, and the
+issue register drives the partitions at that edge. The head shot issues
+there when all of these hold in that cycle:
 
-1. the initial clear has ended and no clear is in progress, or due;
+1. the initial clear has ended, and the wait after the last clear (132
+   cycles from the clear's edge to the next issue) has run out;
 2. halt is clear and BIST mode is off;
-3. the input queue holds a shot, pushed at least one edge before;
+3. the input queue holds the shot: a shot accepted at ``shot_in`` on edge
+   ``e`` can issue at the first phase-0 edge after ``e``, ``e + 1`` at the
+   earliest;
 4. it overlaps no shot in flight;
-5. the output queue will have room for it: the shots issued and not yet
-   accepted at ``shot_out`` number less than 16;
-6. a shot with ``start`` set issues only after its clear, which starts when
-   no shot is in flight.
+5. the output queue will have room for it: fewer than 16 shots were issued
+   before this cycle and not accepted at ``shot_out`` by its first edge;
+6. a shot with ``start`` set issues only after its clear. The clear is due
+   once every in-flight entry has freed, 28 cycles after the last issue, and
+   starts at the next phase-0 edge; the start shot then issues 132 cycles
+   after the clear's edge.
 
-The slot counter runs from the release of ``rst_n``. A shot moves into the
-output queue at edge 18 and can leave at the next edge when
-``shot_out_ready`` is high.
+A shot enters the output queue at edge 18, is at its head after edge 19, and
+can be accepted at ``shot_out`` at edge 20 at the earliest.
 
 Throughput
 ----------
@@ -397,8 +410,9 @@ Word address   Bits   Content
 
 Other addresses read 0 and ignore writes. Unused high bits read 0. A write
 takes effect two edges after it is presented. A shot in the pipeline while a
-table changes uses either the old or the new entry; software writes tables
-while the engine is idle.
+table changes uses either the old or the new entry at each lookup; a shot
+looks up the decay table twice (edges 5 to 8 and 22 to 25), so the two
+lookups can differ. Software writes tables while the engine is idle.
 
 Top ports
 =========
