@@ -185,7 +185,11 @@ POLE_ABSTRACT_CORNERS := slow typical fast
 POLE_ABSTRACT_ENV = HCE_ABSTRACT_DB=$(POLE_RESULTS)/6_final.odb HCE_ABSTRACT_SPEF=$(POLE_RESULTS)/6_final.spef \
   HCE_ABSTRACT_SDC=$(POLE_ABSTRACT)/abstract.sdc HCE_ABSTRACT_DIR=$(POLE_ABSTRACT)
 
-$(POLE_BUILD)/abstract.done: $(POLE_BUILD)/final.done $(HCE_ROOT)/flow/scripts/abstract.tcl
+$(POLE_BUILD)/abstract.hash: hce-force $(POLE_BUILD)/final.done
+	@$(HCE_STAMP) $@ $(POLE_BUILD)/final.done $(HCE_ROOT)/flow/scripts/abstract.tcl \
+	  $(HCE_ROOT)/flow/scripts/lef_supply_segments.py
+
+$(POLE_BUILD)/abstract.done: $(POLE_BUILD)/abstract.hash
 	@echo "abstract-pole: LEF, GDS and timing views"
 	mkdir -p $(POLE_ABSTRACT)
 	echo "set skip_port_drivers 1" > $(POLE_ABSTRACT)/abstract.sdc
@@ -199,6 +203,8 @@ $(POLE_BUILD)/abstract.done: $(POLE_BUILD)/final.done $(HCE_ROOT)/flow/scripts/a
 	  test -s $(POLE_ABSTRACT)/hce_pole_$$corner.lib || exit 1; \
 	done
 	test -s $(POLE_ABSTRACT)/hce_pole.lef
+	$(PYTHON) $(HCE_ROOT)/flow/scripts/lef_supply_segments.py $(POLE_ABSTRACT)/hce_pole.lef $(POLE_ABSTRACT)/hce_pole_seg.lef
+	mv $(POLE_ABSTRACT)/hce_pole_seg.lef $(POLE_ABSTRACT)/hce_pole.lef
 	cp $(POLE_RESULTS)/6_final.gds $(POLE_ABSTRACT)/hce_pole.gds
 	cp $< $@
 
