@@ -8,6 +8,7 @@ include $(HCE_ROOT)/flow/flow.mk
 include $(HCE_ROOT)/scripts/measure.mk
 include $(HCE_ROOT)/scripts/flat.mk
 include $(HCE_ROOT)/scripts/capture_ir.mk
+include $(HCE_ROOT)/scripts/chain_order.mk
 
 .PHONY: all test model-test cases sim front-top front-pole early-pole early-top check-layout-pole check-layout-top \
   signoff signoff-pole signoff-top

@@ -2,8 +2,55 @@
 Integration notes
 =================
 
-These notes are for the chip integration team that places ``hce_top`` in
-the data-path ASIC, one copy per beam column.
+``hce_top`` is the heating correction engine of the mask writer's
+data-path ASIC. The ASIC carries four engines, one per beam column. Each
+engine takes its column's shot stream from the fracturing unit, corrects
+the dose of every shot for resist heating, and passes the stream on to
+the blanker formatter. These notes give what you need to place an engine:
+its interfaces, clocks, resets, port budgets, supplies and views, and the
+figures of its sign-off runs.
+
+The engine in the ASIC
+======================
+
+The four engines are the same hard macro. No port joins one engine to
+another.
+
+=============  =========================================  ====================  =======
+Interface      Ports                                      Connects to           Clock
+=============  =========================================  ====================  =======
+Shot input     ``shot_in_valid``, ``shot_in_ready``,      the fracturing unit,  clk
+               ``shot_in_data[95:0]``                     this column's stream
+Shot output    ``shot_out_valid``, ``shot_out_ready``,    the blanker           clk
+               ``shot_out_data[95:0]``                    formatter, this
+                                                          column
+Registers      ``s_axi_*``, AXI4-Lite, 16-bit byte        the ASIC's register   aclk
+               address, 32-bit data                       bus master
+Test           ``tck``, ``tms``, ``tdi``, ``tdo``,        the ASIC's test       tck, clk
+               ``trst_n``, ``scan_in[15:0]``,             access
+               ``scan_out[15:0]``
+Clocks, reset  ``clk``, ``aclk``, ``rst_n``               the clock generator
+                                                          and reset controller
+=============  =========================================  ====================  =======
+
+1. The shot streams are valid/ready handshakes on ``clk``. Shots leave in
+   the order they arrive, and only a reset drops them. A low
+   ``shot_out_ready`` stops new issues; ``shot_in_ready`` falls when the
+   16-shot input queue is full. The handshakes, rates and register map are
+   in "Engine interfaces".
+2. The outline is 379.944 um x 268.920 um. The shot input pins are on the
+   west edge and the shot output pins on the east edge, both between
+   y = 121.96 um and 146.96 um (M4 and M6). ``clk``, ``aclk``, ``rst_n``
+   and the AXI write channels are on the south edge between x = 121.68 um
+   and 129.53 um; the AXI read channels, the TAP and the scan ports between
+   x = 250.41 um and 258.27 um (M5 and M7). Place the fracturing unit's
+   output to the west of an engine and the blanker formatter to the east.
+3. The engine uses every layer from M1 to M9 over its whole outline:
+   signals up to M7, its power mesh on M8 and M9. Route no signal of the
+   ASIC over it.
+4. All four engines return the same IDCODE, 0x1EC0_6001. The ASIC's test
+   access tells them apart by how it connects their TAPs.
+5. Scan and BIST of the engine are in "Test description".
 
 Views
 =====
@@ -19,52 +66,246 @@ Clocks
 ======
 
 1. ``clk`` is the core clock, 1.0 GHz.
-2. ``aclk`` must come from the ASIC's clock generator as ``clk`` divided by
-   two, with its rising edges aligned to ``clk``'s. The AXI master must run
-   on the same ``aclk``. The engine times the transfer between the two
-   clocks as a path between related clocks and has no synchroniser there.
-3. ``tck`` is asynchronous, at most 50 MHz.
-4. In test, the tester drives ``aclk`` at the shift rate in shift and at
-   500 MHz in capture and BIST.
+2. ``aclk`` is ``clk`` divided by two (500 MHz) in the ASIC's clock
+   generator, with its rising edges aligned to ``clk``'s at the engine's
+   pins. The AXI master runs on the same ``aclk``. The engine times every
+   transfer between ``clk`` and ``aclk`` as a path between related clocks
+   and has no synchroniser there. Its constraints assume no skew between
+   the two pins, and carry 60 ps of setup and 8 ps of hold uncertainty on
+   those transfers.
+3. ``tck`` is asynchronous to both, at most 50 MHz. The BIST start and
+   status cross between ``tck`` and ``clk`` through two-flop synchronisers;
+   the test control register is static while ``clk`` runs.
+4. In test, the clock generator must let the tester drive ``aclk`` apart
+   from the divider: at the shift rate with ``clk``'s edges (100 MHz) in
+   shift, and at 500 MHz aligned with ``clk`` in capture and BIST.
+5. The engine delays ``aclk``'s tree to meet ``clk``'s mean arrival
+   inside. Its insertion delays (functional mode, slow corner, extracted
+   parasitics, ``make measure-clock`` on layout ``top_route_9``):
 
-Power-up and reset
-==================
+   =======  =========  ===================================  ========
+   Clock    Registers  Insertion min / mean / max (ps)      Skew
+   =======  =========  ===================================  ========
+   clk      5,283      515.6 / 529.3 / 537.3                21.7 ps
+   aclk     78         541.8 / 545.4 / 546.6                4.8 ps
+   tck      60         237.8 / 240.1 / 243.8                6.0 ps
+   =======  =========  ===================================  ========
 
-1. Assert ``trst_n`` at power-up. Without it the TAP's instruction register
-   can power up as a scan instruction and hold ``scan_en`` high in use.
-2. Assert ``rst_n``, synchronous to ``clk``, for at least one cycle. The
-   engine stretches it internally so that the ``aclk`` logic is reset too.
-3. ``shot_in_ready`` and the AXI ready outputs rise about 140 cycles after
-   reset ends, once the engine has cleared its memories.
-4. Load the tables and the corrector over AXI before the first shot.
+   The partitions' registers arrive, on average, 8.3 ps to 15.0 ps before
+   the top's mean.
+6. The port budgets below count from the mean clock arrival at the
+   engine's registers, not from the clock pin. Clock the ASIC's registers
+   on these paths at the same arrival, about 530 ps after the edge at the
+   engine's ``clk`` pin at the slow corner. The Liberty views carry the
+   insertion delay of each clock.
+
+Resets
+======
+
+===========  ============================  ============================================
+Reset        Kind                          What it does
+===========  ============================  ============================================
+``rst_n``    synchronous to ``clk``,       Resets the ``clk`` and ``aclk`` logic. It is
+             active low                    registered and stretched to at least three
+                                           ``clk`` cycles, so any pulse of one cycle or
+                                           more resets both domains. Drops every shot
+                                           in the queues and in flight, and every AXI
+                                           transaction in progress. Clears the BIST fail
+                                           flags and the control register. Keeps the
+                                           decay, Gaussian and corrector tables. Leaves
+                                           the TAP as it is.
+``trst_n``   asynchronous, active low      Resets the TAP alone: Test-Logic-Reset,
+                                           IDCODE selected, ``scan_en``, ``test_mode``
+                                           and BIST mode off, TESTCTRL at 0x01F8. The
+                                           shot streams and registers run on.
+===========  ============================  ============================================
+
+1. Assert ``trst_n`` at power-up and release it with ``tms`` high. Without
+   it the instruction register can power up as a scan instruction and hold
+   ``scan_en`` high in use.
+2. With ``clk`` and ``aclk`` running, hold ``rst_n`` low for at least one
+   ``clk`` cycle. The engine bench holds it for 16.
+3. After the release the engine clears its memories. ``shot_in_ready`` and
+   the AXI ready outputs stay low until the clear has ended: 140 cycles on
+   the final netlists of layouts ``pole_route_6`` and ``top_route_9``
+   (``make reset-x``). No control output is unknown from the release on.
+4. Load the tables and the corrector over AXI, then send the first shot
+   with the subfield start bit set. The tables are undefined after
+   power-up until written.
+5. In capture, the tester drives ``rst_n`` as data. It does not reset the
+   TAP, so the test controls hold.
 
 Port timing
 ===========
 
-Port budgets count from the mean clock arrival at the engine's registers.
+Budgets are the time outside the engine: for an input, its arrival after
+the clock edge; for an output, the time it must be valid before the next
+edge. They count from the mean clock arrival at the engine's registers
+(above). The constraints take every driver as a ``BUFx4_ASAP7_75t_R`` and
+every load as 5 fF. Minimum delays are 0 on every port.
 
-============================  ==========================================
-Ports                         Budget outside the engine
-============================  ==========================================
-``shot_in_*`` inputs          400 ps
-``shot_out_*`` outputs        500 ps
-``s_axi_*``                   900 ps, against ``aclk``
-``tms``, ``tdi``, ``tdo``     8 ns, against ``tck``
-``scan_in``, ``scan_out``     4 ns, in shift
-other ports                   40% of the clock period in, 50% out
-============================  ==========================================
+==================================  =====  =======  =======  =======  ========
+Ports                               Clock  func     bist     capture  shift
+==================================  =====  =======  =======  =======  ========
+``shot_in_valid``,                  clk    400 ps   400 ps   400 ps   4.0 ns
+``shot_in_data``,
+``shot_out_ready``, ``rst_n``
+(in)
+``shot_in_ready``,                  clk    500 ps   500 ps   500 ps   5.0 ns
+``shot_out_valid``,
+``shot_out_data`` (out)
+``s_axi_*`` inputs                  aclk   900 ps   900 ps   800 ps   4.0 ns
+``s_axi_*`` outputs                 aclk   900 ps   900 ps   1.0 ns   5.0 ns
+``tms``, ``tdi``, ``trst_n`` (in),  tck    8.0 ns   8.0 ns   8.0 ns   8.0 ns
+``tdo`` (out)
+``scan_in`` (in)                    clk    400 ps   400 ps   400 ps   4.0 ns
+``scan_out`` (out)                  clk    500 ps   500 ps   500 ps   4.0 ns
+==================================  =====  =======  =======  =======  ========
 
-Drivers are taken as a ``BUFx4_ASAP7_75t_R`` and loads as 5 fF.
+1. Periods: ``clk`` 1.0 ns and ``aclk`` 2.0 ns in func, bist and capture;
+   both 10 ns in shift; ``tck`` 20 ns in every mode.
+2. The figures of the statement of work are 400 ps on shots in, 500 ps on
+   shots out, 900 ps on AXI, 8 ns on the TAP and 4 ns on the scan ports
+   in shift. Every other port and mode takes 40% of its clock's period on
+   inputs and 50% on outputs.
+3. ``trst_n`` is also held to one ``tck`` period (20 ns) to every TAP
+   register, with no removal check, since ``tms`` is high at its release.
+4. ``scan_out`` is 0 outside shift, so no functional or capture path ends
+   at it.
+5. The engine meets these budgets in every mode at the slow, typical and
+   fast corners (runs ``signoff_hce_pole_3`` and ``signoff_hce_top_4``).
 
-Floorplan and power
-===================
+Supplies and power grid
+=======================
 
-1. The shot input pins are on the west edge at the spine, the shot output
-   pins on the east edge, and all other signal pins on the south edge.
-2. Signals route up to M7. M8 and M9 carry only the engine's power mesh.
-3. The mesh is fed from the ASIC's bump array at a 50 um pitch over the
-   block. The feed points that sign-off assumes are generated by the flow
-   (``flow/top/power_sources.toml``).
-4. The engine's static drop budget is 2.4% at the workload's power, of
-   which it uses its own share; the drop of the ASIC's grid up to the bumps
-   is not included.
+1. The engine has one supply, ``VDD``, and one ground, ``VSS``: 0.63 V at
+   the slow corner, 0.70 V at the typical and 0.77 V at the fast. It has no
+   power switch and no level shifter.
+2. Its grid: in each partition M1 and M2 rails and M5 and M6 straps, ending
+   in M6 supply pins; in the top's spine and channels M1 and M2 rails, M5
+   straps of 0.216 um at a 1.35 um pitch and M6 straps; M7 over the whole
+   outline, packed over the partitions (0.544 um at a 1.28 um pitch); M8
+   and M9 as a mesh of 2.0 um straps, 1.0 um apart. M8 alternates VDD and
+   VSS. M9 carries VSS on two straps of three: VDD straps are centred at
+   x = 9.296 um + 9 um n, VSS straps at 3.296 um + 9 um n and 6.296 um +
+   9 um n.
+3. The grid assumes the ASIC's bump array over the engine: a 50 um pitch,
+   the first bump at (25, 25) um from the engine's lower-left corner, 8
+   columns and 5 rows (x = 25 to 375 um, y = 25 to 225 um), 40 bumps. VDD
+   and VSS alternate in a checkerboard, VDD at (25, 25) um. Each bump has a
+   16 um pad and feeds every M9 strap of its net under the pad.
+4. Sign-off's feed points are three points on each such strap, 6 um apart:
+   102 on VDD and 198 on VSS (``flow/top/power_sources.toml``, written by
+   ``flow/scripts/top_bumps.tcl`` from the built grid;
+   ``flow/scripts/top_pdn.tcl`` draws the grid for this array and stops on
+   any other pitch or first position).
+5. The analyses take the bumps as ideal sources. The drop in the ASIC's
+   grid, package and bumps up to the feed points is not in the engine's
+   budget.
+
+Static drop budget
+------------------
+
+The statement of work allows 3% per rail at 1.25 times the larger of the
+sustained shot stream's power and at-speed capture from random scan fill.
+At the engine's own power that is 2.4%. The engine divides it between its
+levels, since their drops add: 1.0% for the top's grid from the bumps to
+the partitions' supply pins, 1.4% inside the partition, and 2.4% summed
+at each of the six instances.
+
+================================  =========  =========  =========  =======================
+Analysis                          VDD        VSS        Budget     Run
+================================  =========  =========  =========  =======================
+Partition, sign-off, workload     0.50%      0.46%      1.4%       ``signoff_hce_pole_3``
+(43.68 mW, typical, 0.70 V)
+Partition, random-fill capture    1.199%     1.364%     1.4%       ``capture_ir_1``
+(slow, 0.63 V)
+Top, random-fill capture          0.956%     0.946%     1.0%       ``top_grid_1``
+                                                                   (``top_route_9``)
+Summed at each instance,          1.83% to   1.83% to   2.4%       ``top_grid_1``
+random-fill capture               2.16%      2.31%
+Top, sign-off, workload           not run    not run    1.0%       ``signoff_hce_top_4``
+Summed, workload                  not run    not run    2.4%       ``signoff_hce_top_4``
+================================  =========  =========  =========  =======================
+
+1. At capture the engine draws 334.30 mW: six partitions at 52.40 mW and
+   the top's own cells at 19.87 mW, with each memory at 1.5 mW (run
+   ``capture_ir_1``).
+2. The worst sum is VSS at ``u_pole0``, 2.310%. The top's worst node is
+   0.28 mV under its goal. At the 0.40 ohm a square that sign-off reads for
+   M8 and M9, the top gives 1.054% (VDD) and 1.036% (VSS), and the sum at
+   ``u_pole0`` 2.400% (run ``top_grid_1``).
+3. Sign-off's static drop at the top did not run in ``signoff_hce_top_4``
+   (the locked limits of that run named a memory power that the top does
+   not hold), so the functional sum was not run either.
+4. Dynamic drop was not analysed.
+
+Abstract
+========
+
+You place the engine with its LEF and time it with its Liberty view of
+each corner. The partitions are inside the engine's GDS and netlist; you
+need no view of ``hce_pole``. The partition's own abstract served only to
+place and time the engine's top.
+
+Limits of the abstract, as ``make handoff`` wrote it for layout
+``top_route_9``:
+
+1. The LEF blocks M1 to M9 over the whole outline. Its ``VDD`` and ``VSS``
+   pins are the ends of the M7, M8 and M9 straps at the die edge, 0.04 um
+   deep. They name the nets; they do not show where the supply enters. Take
+   the bump pattern and the M9 straps from "Supplies and power grid", or
+   from the GDS.
+2. The Liberty views model the engine's boundary: setup and hold from each
+   input to its first register, clock to output, and the insertion delay
+   of ``clk``, ``aclk`` and ``tck``. Paths inside the engine are its own
+   sign-off's. The views carry no power.
+3. One view per corner serves every mode. Time the boundary in shift,
+   capture and BIST with the clocks of that mode (the hand-off's
+   constraints by mode).
+4. The memory ``fakeram7_128x64`` has one timing view for every corner.
+   Timing through the memories, inside the partitions, is an estimate at
+   the slow and fast corners. No boundary path passes through a memory:
+   every partition port has a wrapper cell.
+5. The views hold only for the layout that sign-off read.
+
+Sign-off figures
+================
+
+The figures of the signed-off runs, in one table. The partition's come
+from run ``signoff_hce_pole_3`` on layout ``pole_route_6``, the top's from
+run ``signoff_hce_top_4`` on layout ``top_route_9``
+(``runs/signoff_hce_pole.rst``, ``runs/signoff_hce_top.rst``), unless the
+last column names another run. They change with each sign-off run.
+
+==================================  ==================  ==================  ======================
+Figure                              ``hce_pole``        ``hce_top``         Other run
+==================================  ==================  ==================  ======================
+Verdict                             SIGNOFF PASS        SIGNOFF OPEN
+                                                        (open: power, ir,
+                                                        goals)
+Die (um)                            119.880 x 119.880   379.944 x 268.920
+Setup slack, slow, every mode       +24.9 ps            +30.3 ps
+Hold slack, every mode              +8.9 ps             +8.4 ps
+Cells, synthesized                  25,395              12,812
+Cells, placed                       29,777              21,795
+Cell area (um2)                     4,935.1             3,650.0
+Wire length (um)                    203,904             234,227
+Timed endpoints                     55,122              47,736
+Timing exceptions                   10                  14
+DRC, LVS violations                 0, 0                0, 0
+Power, workload, typical            43.68 mW            not run
+Static drop, sign-off               0.50%               not run
+Static drop, random-fill capture    1.364%              0.956%              ``capture_ir_1``,
+                                                                            ``top_grid_1``
+Placed instances, both levels       \-                  165,113
+Flat timing, both levels, setup     \-                  +19.7 ps, +4.1 ps   ``make flat-sta`` on
+and hold                                                                    both layouts
+Drop summed at the instances,       \-                  worst 2.310%        ``top_grid_1``
+capture (12 of 12 within 2.4%)
+Memory BIST, one instance           \-                  9,330 cycles at     bench; ``gatesim_1``
+                                                        most                on the final netlists
+==================================  ==================  ==================  ======================
+
+Open items stand in ``signoff/pending`` with their reasons; the README
+lists them.
