@@ -326,9 +326,13 @@ there when all of these hold in that cycle:
 5. the output queue will have room for it: fewer than 16 shots were issued
    before this cycle and not accepted at ``shot_out`` by its first edge;
 6. a shot with ``start`` set issues only after its clear. The clear is due
-   once every in-flight entry has freed, 28 cycles after the last issue, and
-   starts at the next phase-0 edge; the start shot then issues 132 cycles
-   after the clear's edge.
+   once every in-flight entry has freed, at edge 26 of the last shot issued,
+   and starts at the next phase-0 edge, 28 cycles after that shot's issue;
+   the start shot then issues 132 cycles after the clear's edge. A clear,
+   like an issue, waits while halt is set or BIST mode is on.
+
+The initial clear starts at edge ``X + 6``; ``shot_in_ready`` is high from
+the cycle after edge ``X + 139``.
 
 A shot enters the output queue at edge 18, is at its head after edge 19, and
 can be accepted at ``shot_out`` at edge 20 at the earliest.
