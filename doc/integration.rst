@@ -55,12 +55,69 @@ Clocks, reset  ``clk``, ``aclk``, ``rst_n``               the clock generator
 Views
 =====
 
-``make handoff`` builds the views of the engine into ``build/handoff``:
-GDS, LEF, Liberty for the slow, typical and fast corners, the final
-netlist, SPEF for each corner and the constraints by mode. The partition's
-own views are inside the top's GDS and netlist. The views are only valid
-together with a sign-off run of the same commit; the README says which
-commit was signed off and what is still open.
+``make handoff`` writes the views of both levels, ``hce_top`` and its
+partition ``hce_pole``, into ``build/handoff/hce_top`` and
+``build/handoff/hce_pole``. Every view comes from the last whole sign-off
+run of its level (``build/signoff/LEVEL``); a run whose recorded layout,
+constraints or RTL differ from the files now is run again first.
+
+=====================  ======================================================
+File                   What it is
+=====================  ======================================================
+``LEVEL.gds``          the GDS that sign-off read; the top's holds the
+                       partitions' layout
+``LEVEL.lef``          ``hce_top``: the outline and pins, written from the DEF
+                       that sign-off read. ``hce_pole``: the abstract that the
+                       top was built and signed off with
+``LEVEL_CORNER.lib``   one timing view per corner (slow, typical, fast), each
+                       written in a session of its own from the DEF, sign-off's
+                       parasitics of the corner and the flow constraints
+                       without port drivers. The top's views hold the
+                       partitions by the abstract its sign-off run read
+``LEVEL.v``            sign-off's netlist of that DEF, without fill and taps
+``LEVEL_CORNER.spef``  sign-off's extraction of the corner. ASAP7 has one RC
+                       set, so within a level the three files are the same
+``sdc/``               the constraints of each mode (func, shift, capture,
+                       bist) as sign-off read them, and the clocks and ports
+                       files they source
+``chain_order.txt``    the scan chain order, from ``make chain-order``
+``MANIFEST.sha256``    the manifest
+=====================  ======================================================
+
+The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+by that path. It belongs to the sign-off tool and is not in the hand-off;
+the manifest gives its sha256.
+
+The manifest is tab-separated. ``run`` lines give each sign-off run's
+report with its sha256 and verdict. ``source`` lines give each file the
+views came from, with its sha256 and role (database, netlist, parasitics
+of a corner, copy, liberty, constraints, helper). ``file`` lines give each
+file of the folder with its sha256, the sha256 of the database (the DEF),
+netlist and parasitics it came from (``-`` where none), and its origin.
+``make handoff-check`` judges both manifests against the folders, the
+sign-off runs' ``report.json`` and run folders, ``signoff/LEVEL.toml``
+and the committed constraints, and fails on any difference, a missing or
+unlisted file, an unparsed line, a source that no run recorded, or a run
+that predates the current layout, constraints or RTL.
+
+``make abstract-check`` times the top with the partition's abstract and
+flat, in every mode and corner, and compares the worst slack of each class
+of path across a partition's edge within a tolerance derived from what the
+abstract leaves out (boundary nets, table interpolation); it also checks
+the partition's LEF against its GDS (pins, layers, positions, supply pins,
+obstructions). The results and the derivation are in ``runs/handoff.rst``.
+Two limits of the partition's abstract follow from them:
+
+1. It holds the partition's clock latency inside its check arcs. A
+   ``set_max_delay -ignore_clock_latency`` bound into a partition (the
+   engine's ``tck`` to ``clk`` transfers) is overstated by that latency,
+   86 to 174 ps; time such bounds flat.
+2. It is written once for all modes, with the test controls free. A mode's
+   constants at its pins (``scan_en``, ``test_mode``) do not reach inside
+   it, so it times paths that the constants block; this is pessimistic.
+
+The views are valid together with the sign-off runs their manifest names.
+The README says which commit was signed off and what is still open.
 
 Clocks
 ======
