@@ -59,7 +59,7 @@ check-layout-top: place-top
 	  openroad -exit -no_init -no_splash scripts/check_layout.tcl
 
 # Continuous integration: every check that runs on a landing, in order
-CI_STEPS = model-test front-top front-pole place-pole check-layout-pole early-pole early-top \
+CI_STEPS = model-test front-top front-pole flat-sta-icg place-pole check-layout-pole early-pole early-top \
   eq-pole shift-pole reset-x-pole
 
 test:
@@ -80,7 +80,7 @@ signoff-top: final-top
 SIGNOFF_STEPS = final-pole abstract-pole final-top report-final-pole report-final-top \
   signoff-pole signoff-top eq-pole \
   shift-pole shift-top shift-pole-4s shift-top-4s tck-gates tap-top bist-top reset-x \
-  measure-cells measure-chains measure-clock capture-ir flat-sta \
+  measure-cells measure-chains measure-clock capture-ir flat-sta-icg flat-sta \
   pictures-pole pictures-top handoff
 
 signoff:

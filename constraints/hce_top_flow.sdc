@@ -16,3 +16,21 @@ source [file join [file dirname [info script]] hce_top_clocks.sdc]
 set axi_in_delay 900
 set axi_out_delay 900
 source [file join [file dirname [info script]] hce_top_ports.sdc]
+
+# test_mode to the memories
+# With test_mode free, its path from the TAP through each collar to the
+# memories' chip enables falls under the one clk cycle bound on tck to clk
+# transfers. test_mode is a static control: the TAP changes it only on a tck
+# falling edge, at Update-IR or in Test-Logic-Reset (the specification,
+# section "TAP"), or at trst_n, and never while the engine runs a shot, a
+# subfield clear or a BIST run. The memories are then idle for 4 clk edges before a change
+# and for 10 after it, which an assertion in hce_top checks in every bench
+# run. A change therefore has half a tck period, 10 clk cycles, to reach the
+# memories. Only flat timing holds the memories; the top alone sees each
+# partition as a block, and this bound then applies to no path.
+set test_mode_settle [expr {$tck_period / 2}]
+set test_mode_memories [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_128x64" *]
+if {[llength $test_mode_memories] > 0} {
+    set_max_delay $test_mode_settle -ignore_clock_latency \
+        -through [get_pins u_tap.u_test_mode_buf.u_buf/Y] -to $test_mode_memories
+}

@@ -3,25 +3,32 @@ Flat timing across the hierarchy: final layouts
 =====================================================
 
 ``make flat-sta`` timed the engine flat in OpenSTA 3.1.0 (``sta``), one
-mode and one corner a session, four threads, three sessions side by side.
-The top's final netlist was linked with ``u_pole0`` to ``u_pole5`` bound to
-the partition's final netlist, not its abstract. The top's parasitics were
-read once and the partition's once per instance (``read_spef -path``).
-Each session read the mode's constraints with ``clock_tree_built`` at 1, so
-every clock is propagated and the port budgets count from the mean arrival.
-The script is ``scripts/flat_sta.tcl``; the targets are in
-``scripts/flat.mk``. Figures below are copied from the run's summaries in
-``build/flat``.
+mode and one corner a session, four threads, two sessions side by side
+(``FLAT_PARALLEL=2``). The top's final netlist was linked with ``u_pole0``
+to ``u_pole5`` bound to the partition's final netlist, not its abstract.
+The top's parasitics were read once and the partition's once per instance
+(``read_spef -path``). Each session read the mode's constraints with
+``clock_tree_built`` at 1, so every clock is propagated and the port
+budgets count from the mean arrival. The script is ``scripts/flat_sta.tcl``;
+the targets are in ``scripts/flat.mk``. Figures below are copied from the
+run's logs and summaries in ``build/flat``.
+
+Since this run the script applies each mode's constants where they select
+the function, and leaves the clock gates' ENA and SE free (section "Mode
+constants"). It judges a new item: every register clock pin carries a clock
+at its active edge.
 
 Inputs
 ======
 
-* Top: the final layout of 18:00 UTC on 2026-12-22 (third top flow run of
-  that day), ``6_final.v`` sha256 c453501a8ea9, ``6_final.spef``
-  ad4946200273.
-* Partition: the final layout of 17:19 UTC, ``6_final.v`` 8a6a2f24e2cb,
-  ``6_final.spef`` ff9e2954f67d.
+* Top: the final layout of 21:48 UTC on 2026-12-22 (``top_route_9``),
+  ``6_final.v`` sha256 e760b9ac2830, ``6_final.spef`` 25499a51c122.
+* Partition: the final layout of 17:19 UTC (``pole_route_6``),
+  ``6_final.v`` 8a6a2f24e2cb, ``6_final.spef`` ff9e2954f67d.
 * The four checksums were the same after the last session.
+* Constraints: ``constraints/hce_top_func.sdc``, ``_shift``, ``_capture``,
+  ``_bist`` and ``_flow``; the flow file with the test_mode exception of
+  section "Flow constraints session".
 * Liberty: ASAP7 AO, INVBUF, OA, SEQ and SIMPLE in LVT, RVT and SLVT (SS
   for slow, TT for typical, FF for fast) and ``fakeram7_128x64``, whose one
   view serves every corner.
@@ -29,32 +36,155 @@ Inputs
 Result
 ======
 
-The target fails. Setup and hold are met in every mode and corner, and
-every instance's parasitics are annotated. The miss is the clock gate
-check in func, bist and shift (below): those sessions leave registers
-untimed.
+The target passes: all 15 sessions exit 0, each with every item passed (31
+items; 30 in flow, which leaves no pin free and so has no false path to
+judge). Every register clock
+pin carries a clock in every session, and setup and hold are met in every
+mode and corner.
 
-=======  =======  ========  =========  ========  =========  =============  ===========  ======
-Mode     Corner   Setup     Setup TNS  Hold      Hold TNS   Unconstrained  Gates cut    Exit
-=======  =======  ========  =========  ========  =========  =============  ===========  ======
-func     slow     +19.7 ps  0          +9.9 ps   0          11,586         102          1
-func     typical  +247.4    0          +13.9     0          11,586         102          1
-func     fast     +291.0    0          +8.8      0          11,586         102          1
-capture  slow     +19.7     0          +9.9      0          0              0            0
-capture  typical  +247.4    0          +13.9     0          0              0            0
-capture  fast     +291.4    0          +8.8      0          0              0            0
-shift    slow     +551.2    0          +25.8     0          41,160         2,507        1
-shift    typical  +666.1    0          +16.5     0          41,160         2,507        1
-shift    fast     +722.8    0          +10.0     0          41,160         2,507        1
-bist     slow     +19.7     0          +9.9      0          11,586         102          1
-bist     typical  +247.4    0          +13.9     0          11,586         102          1
-bist     fast     +291.0    0          +8.8      0          11,586         102          1
-=======  =======  ========  =========  ========  =========  =============  ===========  ======
+=======  =======  ========  =====  =======  =====  =============  =========  ====
+Mode     Corner   Setup     TNS    Hold     TNS    Unconstrained  Unclocked  Exit
+=======  =======  ========  =====  =======  =====  =============  =========  ====
+func     slow     +19.7 ps  0      +4.1 ps  0      0 (2,609)      0          0
+func     typical  +196.5    0      +8.2     0      0 (2,609)      0          0
+func     fast     +267.4    0      +8.3     0      0 (2,609)      0          0
+shift    slow     +561.1    0      +4.1     0      0 (2,507)      0          0
+shift    typical  +665.6    0      +8.2     0      0 (2,507)      0          0
+shift    fast     +723.8    0      +8.3     0      0 (2,507)      0          0
+capture  slow     +19.7     0      +4.1     0      0 (2,507)      0          0
+capture  typical  +196.5    0      +8.2     0      0 (2,507)      0          0
+capture  fast     +267.4    0      +8.3     0      0 (2,507)      0          0
+bist     slow     +19.7     0      +4.1     0      0 (2,609)      0          0
+bist     typical  +196.5    0      +8.2     0      0 (2,609)      0          0
+bist     fast     +267.4    0      +8.3     0      0 (2,609)      0          0
+flow     slow     +19.7     0      +4.1     0      0              0          0
+flow     typical  +165.6    0      +8.2     0      0              0          0
+flow     fast     +223.8    0      +8.3     0      0              0          0
+=======  =======  ========  =====  =======  =====  =============  =========  ====
 
-"Gates cut" counts clock gates that pass the clock while the constants
-disable their rising arc. Every unconstrained endpoint of func and bist
-lies in the partitions (1,931 each); in shift, 6,840 lie in the top and
-5,720 in each partition.
+"Unconstrained" counts the endpoints that ``check_setup`` reports, outside
+the clock gate enables left free; the figure in brackets is those enables,
+which the false path through the free pins leaves with no timed path (see
+"Mode constants", item 6). "Unclocked" counts register clock pins with no
+clock at their active edge, out of 43,898 (43,792 flops, 58 latches, 48
+memories). No clock gate has its rising arc disabled by a constant in any
+session (0 of 2,518).
+
+Mode constants
+==============
+
+Why the constants are not applied at the roots:
+
+1. The mode files hold the test controls by ``set_case_analysis`` at the
+   TAP's buffer outputs, ``u_tap.u_test_mode_buf.u_buf/Y`` and
+   ``u_tap.u_scan_en_buf.u_buf/Y``. The constants reach the SE of 2,507 of
+   the 2,518 clock gates, and through the wrapper hold the ENA of 17 gates
+   per partition. The other 11 gates clock the TAP's own registers on
+   ``tck``; a tie cell holds their SE low.
+2. OpenSTA disables an unconditional timing arc when a conditional arc of
+   the same pins is true under the constants ("Disabled by constant").
+   ``sta_cond_default_arcs_enabled`` does not change that.
+3. The ASAP7 ``ICGx*`` cells carry the CLK to GCLK rising arc only in the
+   unconditional arc. Their two falling arcs have conditions:
+   ``ENA + !ENA*SE`` and ``!ENA*!SE``. Where a constant sets ENA or SE to 1,
+   the first condition is true, so the rising arc is dropped. GCLK carries
+   only the falling edge of ``clk``, and the registers behind the gate
+   launch and capture nothing.
+4. With the constants at the roots, the last run (section "Earlier runs")
+   left the registers behind 102 gates untimed in func and bist, and behind
+   2,507 gates in shift.
+
+How the script applies them (``FLAT_CONSTANTS=function``, the default):
+
+1. While the mode file is read, each ``set_case_analysis`` is recorded as a
+   root. After each one the script sets every root, follows the logic
+   values along wires and combinational arcs to find the cone of pins that
+   the roots hold at 0 or 1, and marks as free each pin of the cone from
+   which the value reaches a clock gate's ENA or SE.
+2. It then removes the roots and sets the same value on each pin of the
+   cone that is not free and takes its value from a free pin (or is a root
+   that reaches no gate). These are the pins where the constants select the
+   function: scan flops' SE, the collars' test_mode inputs, the wrapper
+   hold, the scan output gates and the like. The values spread from there
+   to the rest of the cone as before.
+3. This happens before the file's port budgets are taken, so the mean clock
+   arrival counts the registers behind the gates.
+4. The ``constants`` item checks that every pin of the cone outside the
+   free part keeps the value that the mode gives it, and that no clock gate
+   enable keeps a mode constant.
+5. Paths through the free pins stay untimed, as the constant left them: a
+   false path runs through the free pins.
+6. The free clock gate enables are the only endpoints that the false path
+   leaves with no timed path, and ``check_setup`` counts them as
+   unconstrained. The script counts them apart.
+
+=========  =====  =========  ================  ==========  =========================
+Mode       Roots  Cone pins  Constants placed  Free pins   Free gate enables
+=========  =====  =========  ================  ==========  =========================
+func       2      58,928     17,284            7,591       2,609 (2,507 SE, 102 ENA)
+shift      2      58,242     17,267            7,414       2,507 SE
+capture    2      58,796     17,267            7,414       2,507 SE
+bist       2      58,928     17,284            7,591       2,609 (2,507 SE, 102 ENA)
+flow       0      0          0                 0           0
+=========  =====  =========  ================  ==========  =========================
+
+Of the 17,284 constants placed in func, 15,556 are on scan flops' SE pins.
+Every pin of each cone outside the free part kept its mode value (0 off).
+The lists are in ``MODE_CORNER_constants.txt``.
+
+With the registers behind the gates timed, shift's worst slow hold path is
+``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]`` at +4.1 ps (+24.4 ps before,
+when that register's gate, ``clockgate$_1``, was cut). Shift's setup
+figures moved by a few ps, since the mean arrival that the scan port
+budgets count from now takes in the registers behind the gates.
+
+Flow constraints session
+========================
+
+The flow's constraints (``hce_top_flow.sdc``) hold no test control
+constant. On these layouts the session failed setup at the slow corner by
+28.6 ps (TNS -257.0 ps) before the exception below. The path:
+
+1. Launch: ``u_tap.test_mode_q`` on the falling edge of ``tck``; capture:
+   each memory's ``ce_in`` on ``clk``.
+2. The path runs through the TAP's root buffer, ten buffers of the spine,
+   two buffers at the partition's input, the collar's gate
+   (``ram_ce = func_ce & ~test_mode``, an ``AO331`` and an inverter) and
+   three hold buffers to ``ce_in``: 978.6 ps to
+   ``u_pole0/u_mem.gen_bank[0].u_collar.u_ram/ce_in``.
+3. It is timed at the functional period because the clock file bounds every
+   ``tck`` to ``clk`` path at one ``clk`` period
+   (``set_max_delay 1000 -ignore_clock_latency``), a bound meant for the
+   synchronised BIST start and mode. With 50 ps of the memory's setup, the
+   required time is 950 ps.
+4. 13 endpoints failed, all memory chip enables in ``u_pole0`` and
+   ``u_pole3``. Every sign-off mode holds test_mode by case analysis and
+   never times this path.
+
+The design and the clock file are not wrong: test_mode is a static control,
+and the one-cycle bound is right for the synchronised transfers. The flow
+file now carries an exception: paths through the test_mode root to the 48
+memories are bounded at half a ``tck`` period (10,000 ps). Its reason:
+
+1. The TAP changes test_mode only on a ``tck`` falling edge, at Update-IR or
+   in Test-Logic-Reset, or at ``trst_n`` (the specification, section
+   "TAP").
+2. The engine runs no shot, subfield clear or BIST run while it changes. An
+   assertion in ``rtl/hce_top.sv`` checks this in the RTL bench: at each
+   ``clk`` edge that sees test_mode changed, the memories have been idle for
+   4 edges and stay idle for 10 (the bound). "Idle" means no issue, no shot
+   in flight, no subfield clear and no BIST run, or the core in reset.
+3. The ``tap`` run changes test_mode four times (twice with the engine idle,
+   twice in reset), and the assertion held. All 14 bench runs passed with it.
+   In a scratch copy of the bench that issues SCAN_CAPTURE and then BYPASS
+   with shots streaming (plusarg ``+tm_glitch``), it failed at 16,203.5 ns:
+   "test_mode changed to 1 with the memories in use (idle for 0 edges)".
+
+With the exception, the memory paths meet the bound by 8,971.4 ps. Every
+other test_mode path keeps the one-cycle bound; the worst, to
+``u_pole0/clockgate$_10/ENA``, meets it by 94.3 ps. The flow session meets
+setup by +19.7 ps. At the top alone the partitions are blocks with no
+memory, so the exception binds no path in the top flow.
 
 Annotation
 ==========
@@ -65,122 +195,87 @@ Drivers with no load are counted apart and not judged: 10 in the top and
 no load pin. A net with no load has no wire, so the extractor writes no
 parasitics for it.
 
-Clock gate miss
-===============
-
-1. OpenSTA disables an unconditional timing arc when a conditional arc of
-   the same pins is true under the constants.
-2. The ASAP7 ``ICGx*`` cells carry the CLK to GCLK rising arc only in the
-   unconditional arc. Their two falling arcs have conditions:
-   ``ENA + !ENA*SE`` and ``!ENA*!SE``.
-3. Where the constants set ENA or SE to 1, the first condition is true, so
-   the rising arc is dropped. GCLK then carries only the falling edge of
-   ``clk``. The registers behind the gate launch and capture nothing.
-   Their fan-out ends show as unconstrained. Their own data pins need not:
-   in shift, ``u_axi.req_wdata[1]/D`` has an arrival from ``s_axi_wdata[1]``
-   but no check, and is not in the unconstrained count. The count is
-   therefore a lower bound of what goes untimed.
-4. func and bist (``test_mode`` at 0): 17 gates per partition, the input
-   wrapper registers ``u_wrap.core_iss_*``, ``core_dose_value``,
-   ``core_cfg_*`` and ``core_bist_*``. The constants set their ENA to 1.
-5. shift (``scan_en`` at 1): SE is 1 on 2,507 of 2,518 gates, 263 in the
-   top and 374 in each partition. Most of the scan chains' shift paths are
-   therefore untimed in the shift sessions.
-6. capture (``test_mode`` at 1, ``scan_en`` at 0) sets neither pin, so
-   nothing is cut and no endpoint is unconstrained.
-
-The script names every such gate in ``MODE_CORNER_gates.txt``. The limit is
-0; the design, the constraints and the kit's views are unchanged.
-
-Diagnostic, not a mode: the same flat run with the flow constraints
-(``hce_top_flow.sdc``, no case analysis) cut no gate and left no endpoint
-unconstrained. It met setup by +19.7 ps (slow) and +224.8 ps (fast,
-``u_pole2/scan_lockup_6_end`` to ``scan_out[14]``, whose budget is 0 in that
-file), and hold by +9.9 ps (slow) and +8.8 ps (fast). Its clocks and
-uncertainties are func's. This bounds the wrapper paths that func and bist
-leave out; it does not replace those sessions.
-
 Worst paths
 ===========
 
 Three worst of each check. Register names are shown without their
 ``$_DFF...`` suffix. The three worst are often one path in three instances.
+func, capture and bist share these paths:
 
-func, capture and bist (capture's figures where they differ):
+=====  ======  =============  ======================================================================
+Check  Corner  Slack          Path
+=====  ======  =============  ======================================================================
+setup  slow    +19.7 ps (x3)  ``u_pole2``, ``u_pole5``, ``u_pole3``: ``u_weights.weight[30]`` to
+                              ``u_deposit.gen_mult[1].u_mult.part_q[78]``
+hold   slow    +4.1 ps        ``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]`` (aclk)
+hold   slow    +20.0 ps       ``s_axi_wdata[9]`` to ``u_axi.req_wdata[9]``
+hold   slow    +23.2 ps       ``s_axi_wdata[6]`` to ``u_axi.req_wdata[6]``
+setup  fast    +267.4 ps      ``u_mbist.running`` to ``shot_in_ready``
+setup  fast    +280.5 ps      ``scan_lockup_5_667`` to ``u_rst.axi_open`` (aclk)
+setup  fast    +282.7 ps      ``u_rst.core_open`` to ``shot_out_valid``
+hold   fast    +8.3 ps        ``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]``
+hold   fast    +8.8 ps (x2)   ``u_pole0``, ``u_pole2``: ``u_wrap.cfg_rdata[8]`` to
+                              ``u_tables.gen_decay[49].entry_q[1]``
+=====  ======  =============  ======================================================================
 
-=====  ======  =================  ======================================================================
-Check  Corner  Slack              Path
-=====  ======  =================  ======================================================================
-setup  slow    +19.7 ps (x3)      ``u_pole0``, ``u_pole3``, ``u_pole1``: ``u_weights.weight[30]`` to
-                                  ``u_deposit.gen_mult[1].u_mult.part_q[78]``
-hold   slow    +9.9 ps            ``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]`` (aclk)
-hold   slow    +17.0 ps           ``shot_in_data[39]`` to ``u_shotq.u_fifo.g_entry[10].data_q[39]``
-hold   slow    +17.3 (17.4) ps    ``shot_in_data[39]`` to ``u_shotq.u_fifo.g_entry[2].data_q[39]``
-setup  fast    +291.0 (291.4) ps  ``u_mbist.running`` to ``shot_in_ready``
-setup  fast    +291.5 ps          ``scan_lockup_5_667`` to ``u_rst.axi_open`` (aclk)
-setup  fast    +310.6 (311.1) ps  ``u_outq.head_valid`` to ``shot_out_valid``
-hold   fast    +8.8 ps (x3)       ``u_pole0``, ``u_pole2``, ``u_pole3``: ``u_wrap.cfg_rdata[8]`` to
-                                  ``u_tables.gen_decay[49].entry_q[1]``
-=====  ======  =================  ======================================================================
+shift:
 
-shift (registers behind the 2,507 cut gates are not in these figures):
+=====  ======  =============  ======================================================================
+Check  Corner  Slack          Path
+=====  ======  =============  ======================================================================
+setup  slow    +561.1 ps      ``u_pole2/scan_lockup_6_end`` to ``scan_out[14]``
+setup  slow    +572.3 ps      ``u_pole2/scan_lockup_7_end`` to ``scan_out[15]``
+setup  slow    +575.4 ps      ``u_pole5/scan_lockup_5_end`` to ``scan_out[13]``
+hold   slow    +4.1 ps        ``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]`` (aclk)
+setup  fast    +723.8 ps      ``u_pole2/scan_lockup_6_end`` to ``scan_out[14]``
+hold   fast    +8.3 ps        ``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]``
+hold   fast    +8.8 ps (x2)   ``u_pole0``, ``u_pole2``: ``u_wrap.cfg_rdata[8]`` to
+                              ``u_tables.gen_decay[49].entry_q[1]``
+=====  ======  =============  ======================================================================
 
-=====  ======  =================  ======================================================================
-Check  Corner  Slack              Path
-=====  ======  =================  ======================================================================
-setup  slow    +551.2 ps          ``u_pole0/scan_lockup_2_end`` to ``scan_out[10]``
-setup  slow    +560.8 ps          ``u_pole5/scan_lockup_0_end`` to ``scan_out[8]``
-setup  slow    +561.3 ps          ``u_pole2/scan_lockup_6_end`` to ``scan_out[14]``
-hold   slow    +25.8 ps (x3)      ``u_pole1``, ``u_pole2``, ``u_pole4``: ``u_ctrl.mark[7]`` to
-                                  ``u_decay.index_pos_q[0]``
-setup  fast    +722.8 ps          ``u_pole2/scan_lockup_6_end`` to ``scan_out[14]``
-setup  fast    +733.0 ps          ``u_pole2/scan_lockup_7_end`` to ``scan_out[15]``
-setup  fast    +738.0 ps          ``u_pole0/scan_lockup_2_end`` to ``scan_out[10]``
-hold   fast    +10.0 ps (x3)      ``u_pole0``, ``u_pole1``, ``u_pole2``: ``u_ctrl.mark[7]`` to
-                                  ``u_decay.index_pos_q[0]``
-=====  ======  =================  ======================================================================
+flow: setup at slow as func; at fast +223.8 ps,
+``u_pole2/scan_lockup_6_end`` to ``scan_out[14]``, whose budget is 0 in
+that file. Hold as func.
 
-Against the flow's own reports
-==============================
+Against sign-off's per-level timing
+===================================
 
-The top flow's final reports (``make report-final-top``, 18:00 UTC, same
-top layout) time the top with the partition's abstract. Flat minus flow:
+Read from the last whole sign-off runs, ``build/signoff/hce_top`` (verdict
+OPEN on its pending items) and ``build/signoff/hce_pole`` (PASS); sign-off
+was not run for this note.
 
-=======  ======  ==========  ==========  =======  ==========  ==========  =======
-Mode     Corner  Setup flow  Setup flat  Diff.    Hold flow   Hold flat   Diff.
-=======  ======  ==========  ==========  =======  ==========  ==========  =======
-func     slow    +26.1 ps    +19.7 ps    -6.4     +6.8 ps     +9.9 ps     +3.1
-func     fast    +272.5      +291.0      +18.5    +10.1       +8.8        -1.3
-capture  slow    +26.1       +19.7       -6.4     +6.8        +9.9        +3.1
-capture  fast    +272.5      +291.4      +18.9    +10.1       +8.8        -1.3
-shift    slow    +512.5      +551.2      +38.7    +6.8        +25.8       +19.0
-shift    fast    +696.8      +722.8      +26.0    +10.1       +10.0       -0.1
-bist     slow    +26.1       +19.7       -6.4     +6.8        +9.9        +3.1
-bist     fast    +272.5      +291.0      +18.5    +10.1       +8.8        -1.3
-=======  ======  ==========  ==========  =======  ==========  ==========  =======
+1. At both levels and in every mode: 0 register clock pins without a clock,
+   0 unconstrained endpoints, 0 registers clocked in no mode. Timed
+   endpoints: 47,736 in the top, 55,122 in the partition.
+2. The partition's func and bist sessions time the input wrapper registers
+   behind ``clockgate$_6`` and ``clockgate$_9``, two of the 17 gates whose
+   ENA the func constants hold at 1: setup ``iss_y[11]`` to
+   ``u_wrap.core_iss_y[11]`` +215.4 ps (TT) and +257.6 ps (FF); hold
+   ``iss_t[5]`` to ``u_wrap.core_iss_t[5]`` +14.9 ps (TT).
+3. The top's shift session times ``u_axi.req_wdata[1]``, clocked through
+   ``clockgate$_1``, whose SE the shift constants hold at 1: hold
+   ``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]`` +8.4 ps (SS), +13.0 ps (TT).
+4. Sign-off's per-level timing therefore times the registers behind gates
+   whose ENA or SE a constant holds; it does not meet the arc that OpenSTA
+   3.1.0 drops.
+5. On the test case of ``tests/cases/flat_icg``, with its constraints as
+   written, laypnr keeps the gate's unconditional arc and times ``u_launch``
+   to ``u_capture`` (setup +927.1 ps, hold +35.6 ps); ``openroad`` 26Q2 and
+   ``sta`` 3.1.0 disable it and find no path to ``u_capture``. Which tool
+   sign-off runs was not looked into.
 
-1. Slow setup, -6.4 ps: the flat worst lies inside the partition, which the
-   abstract does not show. The partition's own final report
-   (``make report-final-pole``) has the same path at +19.6 ps.
-2. Fast hold, -1.3 ps: the flat worst lies inside the partition; the
-   partition's own final report has the same path at +8.8 ps. The flow's
-   top worst is ``u_regs.bp_table[9][1]`` to ``u_regs.offset_table[10][9]``.
-3. Slow hold, +3.1 ps: the same path in both, ``s_axi_wdata[1]`` to
-   ``u_axi.req_wdata[1]``. Its input delay counts from the reference
-   register at aclk's mean arrival, whose latency is 471.8 ps flat against
-   468.8 ps in the flow. The capture clock, 547.4 ps, is the same.
-4. Fast setup, +18.5 ps: the same path in both, ``u_mbist.running`` to
-   ``shot_in_ready``. The output delay counts from the reference register at
-   clk's mean arrival: 272.0 ps flat; 236.7 ps plus 16.8 ps of reconvergence
-   credit in the flow. Flat, the mean takes in the partitions' registers;
-   the top flow sees each partition as a block and leaves it out.
-5. shift: not comparable. The flat shift figures leave out the registers
-   behind the 2,507 cut gates. The flow's slow shift hold path,
-   ``s_axi_wdata[1]`` to ``u_axi.req_wdata[1]`` at +6.8 ps, is among those
-   the flat shift session did not time.
+Test case and bad inputs
+========================
 
-Bad inputs
-==========
+``make flat-sta-icg`` passed. On ``tests/cases/flat_icg`` (one
+``ICGx1_ASAP7_75t_R`` with ``set_case_analysis 1`` on ENA, one flop
+launching and one capturing behind the gate):
+
+1. Constants as written (``FLAT_CONSTANTS=sdc``): ``FAIL register clocks``,
+   1 of 2 register clock pins without a clock at its active edge
+   (``u_capture/CLK rise``), and ``FAIL clock gates`` (``u_icg``); exit 1.
+2. Constants where they select the function: 17 items passed, hold path
+   ``u_launch`` to ``u_capture`` +35.6 ps; exit 0.
 
 ``make flat-sta-bad`` passed: each bad run failed on the item it names.
 
@@ -189,92 +284,46 @@ Bad inputs
    32,180 drivers with loads unannotated and 45 partial. The top also
    failed, with 111 partial drivers on nets that enter ``u_pole3``.
 3. func constraints copied to ``build/flat/bad`` with ``clk`` at 600 ps:
-   ``FAIL setup``, worst -591.4 ps.
+   ``FAIL setup``, worst -635.0 ps.
 
 Session time
 ============
 
-Each session took about 2.3 minutes of wall time; three sampled at 1 min
-54 s held 3.2 GB each. The
-figure that the script prints, from reading the Liberty to the last
-report, was 101 to 141 s. Reading the constraints took most of it. The
-twelve sessions took 8 min 29 s, three at a time, while a sign-off run
-shared the machine.
+The 15 sessions took 20 min 58 s, two at a time. The figure that the
+script prints, from reading the Liberty to the last report, was 143 to
+175 s, against 101 to 141 s before: moving the constants and the register
+clock item add about 35 s. A func session run by hand held 3.6 GB.
 
 Known limits
 ============
 
 1. The mean arrival in OpenSTA counts the memories' clock pins among the
    registers. It names no macros without a layout database.
-2. On the top layout of 17:21 UTC, the root buffer and its net were both
-   named ``clk_root``. OpenSTA read the net's nodes as pins of the
-   instance and left that net partly annotated. The top layout of 18:00 UTC
-   has one ``clk_root`` in its name map and reads clean.
+2. The ``constants`` item has not been seen to fail: no bad input moves a
+   constant off its mode value. The ``register clocks`` and ``clock gates``
+   items were seen to fail on the test case.
+3. The script moves only ``set_case_analysis`` values of 0 and 1; a mode
+   file with ``set_logic_zero``, ``set_logic_one`` or a transition value
+   would be applied as written (none does). A gate cut that way would fail
+   the ``register clocks`` item.
+4. The false path runs through every free pin, so a clock gate enable that
+   a mode holds constant is not timed in that mode, as before. The flow
+   session, with no constants, times those enables at 1.0 GHz.
 
-Flow constraints session
-========================
+Earlier runs
+============
 
-The target now also runs the flow's constraints (``flow``), which hold no
-test control constant. OpenSTA then cuts no clock gate, and every path is
-timed at the functional clocks, shift paths included (at 1.0 GHz in place
-of 100 MHz, which is stricter for setup and the same for hold). Same
-layouts as above, second run of ``make flat-sta``:
+Before this run the script applied the constants as written, and judged
+"Gates cut" (gates that pass the clock while a constant disables their
+rising arc). Each run failed that item in func and bist (102 gates) and in
+shift (2,507 gates); setup and hold were met in every sign-off mode.
 
-=========  ==========  ==========  =============
-Corner     Setup       Hold        Gates cut
-=========  ==========  ==========  =============
-slow       +19.7 ps    +9.9 ps     0 of 2,518
-typical    +168.3 ps   +13.9 ps    0 of 2,518
-fast       +224.8 ps   +8.8 ps     0 of 2,518
-=========  ==========  ==========  =============
-
-The func, shift and bist sessions still fail their clock-gate item, and
-stay listed in ``signoff/pending`` (``flat-sta``). The flow session bounds
-the paths that they leave out; it does not replace them.
-
-Run on the redrawn top grid
-===========================
-
-``make flat-sta`` again on layouts ``pole_route_6`` and ``top_route_8``
-(the top's grid of run ``top_grid_1``), two sessions side by side while
-the top's sign-off run shared the machine:
-
-=========  ==========  ==========  ==========  ==========  ==============
-Mode       Setup slow  Hold slow   Setup fast  Hold fast   Gates cut
-=========  ==========  ==========  ==========  ==========  ==============
-func       +19.7 ps    +18.7 ps    +274.3 ps   +8.8 ps     102 (fails)
-shift      +581.4 ps   +25.8 ps    +742.8 ps   +10.0 ps    2,507 (fails)
-capture    +19.7 ps    +18.7 ps    +274.3 ps   +8.8 ps     0
-bist       +19.7 ps    +18.7 ps    +274.3 ps   +8.8 ps     102 (fails)
-flow       +10.9 ps    +18.7 ps    +244.1 ps   +8.8 ps     0
-=========  ==========  ==========  ==========  ==========  ==============
-
-The typical corner of the flow session gives +186.1 ps and +16.5 ps.
-The flow session's worst slow setup path (+10.9 ps) starts at the TAP's
-``test_mode`` register, which every sign-off mode holds constant; the worst
-path of every sign-off mode lies inside the partition (+19.7 ps).
-
-Run on layout top_route_9
-=========================
-
-``make flat-sta`` on ``pole_route_6`` and ``top_route_9`` (the second top
-grid of run ``top_grid_1``), one session at a time:
-
-=========  ==========  ==========  ==========  ==========  ==============
-Mode       Setup slow  Hold slow   Setup fast  Hold fast   Gates cut
-=========  ==========  ==========  ==========  ==========  ==============
-func       +19.7 ps    +4.1 ps     +267.6 ps   +8.3 ps     102 (fails)
-shift      +558.5 ps   +24.4 ps    +722.3 ps   +10.0 ps    2,507 (fails)
-capture    +19.7 ps    +4.1 ps     +267.4 ps   +8.3 ps     0
-bist       +19.7 ps    +4.1 ps     +267.6 ps   +8.3 ps     102 (fails)
-flow       -28.6 ps    +4.1 ps     +223.8 ps   +8.3 ps     0 (setup fails)
-=========  ==========  ==========  ==========  ==========  ==============
-
-Every sign-off mode meets setup and hold flat. Slow hold is 4.1 ps flat
-against sign-off's 8.4 ps on the top alone. The flow session fails setup
-at the slow corner (-28.6 ps, TNS -257.0 ps): the three worst paths run
-from the TAP's ``test_mode`` register on ``tck`` to the memories of
-``u_pole0``, a static test control that every sign-off mode holds
-constant. The session's report lists three paths, so the other failing
-endpoints were not read. The flow session no longer bounds the paths that
-the cut gates leave untimed.
+* Top layout of 18:00 UTC (``6_final.v`` c453501a8ea9) with the same
+  partition: slow setup +19.7 ps and hold +9.9 ps in func, capture and bist;
+  shift +551.2 ps and +25.8 ps; 11,586 unconstrained endpoints in func and
+  bist, 41,160 in shift. The flow session met setup by +19.7 ps.
+* ``top_route_8``: slow setup +19.7 ps and hold +18.7 ps in func, capture
+  and bist; flow +10.9 ps, its worst path from ``test_mode``.
+* ``top_route_9`` (the layout of this run): slow setup +19.7 ps and hold
+  +4.1 ps in func, capture and bist; shift +558.5 ps and +24.4 ps; flow
+  -28.6 ps on the test_mode paths above.

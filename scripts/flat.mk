@@ -4,7 +4,8 @@
 # ASAP7 Liberty of each corner and the top's mode constraints. Runs
 # scripts/flat_sta.tcl in OpenSTA, one mode and one corner a session,
 # three sessions side by side with four threads each. Writes the logs,
-# summaries and path reports to build/flat.
+# summaries and path reports to build/flat. flat-sta-bad and flat-sta-icg
+# run the script on bad inputs and on its test case (tests/cases/flat_icg).
 
 FLAT_BUILD     := $(HCE_ROOT)/build/flat
 FLAT_STA_EXE   ?= sta
@@ -15,8 +16,8 @@ FLAT_STA       = $(FLAT_STA_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -e
 # Specification, Clocks and modes: four modes; three corners of the kit.
 # The flow's constraints (flow) hold no test control constant. OpenSTA
 # drops the rising arc of an ASAP7 clock gate whose ENA or SE a constant
-# holds at 1, so func, bist and shift leave the registers behind such gates
-# untimed; the flow session times every path at the functional clocks.
+# holds at 1, so the script applies each mode's constants where they select
+# the function and leaves the gates' ENA and SE free (its header says how).
 FLAT_MODES     := func shift capture bist flow
 FLAT_CORNERS   := slow typical fast
 FLAT_SESSIONS  := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
@@ -57,7 +58,7 @@ grep -E '^flat_sta:|^[0-9]+ passed' $(strip $(5)); \
 exit $$(cat $(strip $(5)).rc)
 endef
 
-.PHONY: flat-sta flat-sta-sessions flat-sta-bad hce-flat-force
+.PHONY: flat-sta flat-sta-sessions flat-sta-bad flat-sta-icg hce-flat-force
 hce-flat-force:
 
 # Every mode and corner; all sessions run, then any miss fails the target
@@ -91,7 +92,7 @@ FLAT_BAD_PERIOD := 600
 define flat_expect_fail
 @test "$$(cat $(1).rc)" != 0
 @grep -q -E '$(2)' $(1)
-@echo "flat-sta-bad: $(notdir $(1)) failed as it must: $$(grep -m 1 -E '$(2)' $(1))"
+@echo "$@: $(notdir $(1)) failed as it must: $$(grep -m 1 -E '$(2)' $(1))"
 endef
 
 flat-sta-bad:
@@ -112,3 +113,26 @@ flat-sta-bad:
 	@-$(call flat_session,func,slow,$(FLAT_BAD)/hce_top_func.sdc,$(FLAT_BAD)/slack,$(FLAT_BAD)/slack.log,)
 	$(call flat_expect_fail,$(FLAT_BAD)/slack.log,^flat_sta: FAIL setup:)
 	@echo "flat-sta-bad: every bad run failed as it must"
+
+# Test case: one clock gate whose ENA a constant holds at 1, with a flop
+# behind it (tests/cases/flat_icg/README.rst). With the constants applied as
+# written, the register clocks item must fail on the flop behind the gate;
+# with the constants applied where they select the function, every item
+# must pass and that flop must capture.
+FLAT_ICG_CASE := $(HCE_ROOT)/tests/cases/flat_icg
+FLAT_ICG      := $(FLAT_BUILD)/icg
+FLAT_ICG_ENV  := FLAT_TOP_CELL=flat_icg FLAT_POLE_COUNT=0 \
+  FLAT_TOP_V=$(FLAT_ICG_CASE)/flat_icg.v FLAT_TOP_SPEF=$(FLAT_ICG_CASE)/flat_icg.spef
+
+flat-sta-icg:
+	mkdir -p $(FLAT_ICG)
+	@echo "flat-sta-icg: constants as written"
+	@-$(call flat_session,icg,slow,$(FLAT_ICG_CASE)/flat_icg.sdc,$(FLAT_ICG)/sdc,\
+	  $(FLAT_ICG)/sdc.log,$(FLAT_ICG_ENV) FLAT_CONSTANTS=sdc)
+	$(call flat_expect_fail,$(FLAT_ICG)/sdc.log,^flat_sta: FAIL register clocks: .*u_capture/CLK rise)
+	@echo "flat-sta-icg: constants where they select the function"
+	@$(call flat_session,icg,slow,$(FLAT_ICG_CASE)/flat_icg.sdc,$(FLAT_ICG)/function,\
+	  $(FLAT_ICG)/function.log,$(FLAT_ICG_ENV) FLAT_CONSTANTS=function)
+	grep -q -E '^flat_sta: PASS register clocks: 2 register clock pins' $(FLAT_ICG)/function.log
+	grep -q -E '^flat_sta: hold path [0-9]: .* u_launch -> u_capture,' $(FLAT_ICG)/function.log
+	@echo "flat-sta-icg: the flop behind the gate is clocked and captures only with the constants moved"

@@ -3,8 +3,30 @@
 # Links the top's final netlist with each partition instance bound to the
 # partition's final netlist (not its abstract), reads the top's parasitics
 # and the partition's once per instance, reads the mode's constraints with
-# the tree built (propagated clocks) and judges annotation and slack.
-# Runs in OpenSTA (sta).
+# the tree built (propagated clocks) and judges annotation, constants,
+# clocks at every register and slack. Runs in OpenSTA (sta).
+#
+# Mode constants. The mode files hold the test controls by
+# set_case_analysis at the TAP's root buffers; the constants reach the
+# clock gates' test enables (SE), and through the wrapper hold some gates'
+# enable (ENA). OpenSTA 3.1.0 then disables the ASAP7 integrated clock
+# gate's unconditional CLK to GCLK arc ("Disabled by constant"): that arc
+# alone carries the rising edge, and a conditional arc of the same pins
+# (ENA + !ENA*SE) is true. The gate passes only the falling edge, so the
+# registers behind it launch and capture nothing, and no setting
+# (sta_cond_default_arcs_enabled among them) changes that. This script
+# therefore applies each constant where it selects the function, not at
+# the root: while the constraints are read, every set_case_analysis is
+# replaced by constants on the pins of its cone that reach no clock gate
+# (scan flops' SE, the wrapper hold, the memories' test inputs, the scan
+# output gates and the like, found from the netlist), and the pins that
+# reach a clock gate's ENA or SE are left free. Every pin outside that free
+# part keeps the value the mode gives it, and every path through the free
+# part stays untimed (a false path through it), as the constant left it.
+# Clocks, budgets and exceptions are the mode file's own; the budgets are
+# taken on the clock network with the gates passing. FLAT_CONSTANTS=sdc
+# applies the constants as written instead, for the test case that shows
+# the difference.
 #
 # Reads (environment):
 #   FLAT_MODE, FLAT_CORNER      mode and corner names, for the output names
@@ -12,22 +34,30 @@
 #   FLAT_LIBS                   the corner's Liberty files
 #   FLAT_TOP_V, FLAT_TOP_SPEF   top final netlist and parasitics
 #   FLAT_POLE_V, FLAT_POLE_SPEF partition final netlist and parasitics
+#                               (not read when FLAT_POLE_COUNT is 0)
 #   FLAT_SPEF_INSTANCES         partition instances whose parasitics are read
 #                               (default: every instance of hce_pole)
+#   FLAT_CONSTANTS              function (default) or sdc, as above
+#   FLAT_TOP_CELL, FLAT_POLE_CELL, FLAT_POLE_COUNT
+#                               design names and instance count, for a test
+#                               case (default: the engine's)
 #   FLAT_DIR                    output folder
 # Writes, in FLAT_DIR, named MODE_CORNER:
 #   .summary        figures and the three worst paths of each check
 #   _setup.txt, _hold.txt  the worst paths in full
-#   _unannotated.txt, _unconstrained.txt, _gates.txt  the lists behind
-#                   the counts
+#   _unannotated.txt, _unconstrained.txt, _gates.txt, _unclocked.txt,
+#   _constants.txt  the lists behind the counts
 # Prints one line per judged item and a closing count; exits 1 on a miss.
 
 source [file join [file dirname [info script]] measure_common.tcl]
 
-# Implementation plan, Levels and sizes: hce_pole is placed six times
-set pole_cell hce_pole
-set pole_count 6
-set top_cell hce_top
+# Implementation plan, Levels and sizes: hce_pole is placed six times.
+# A test case names its own design.
+set pole_cell [measure_env FLAT_POLE_CELL hce_pole]
+set pole_count [measure_env FLAT_POLE_COUNT 6]
+set top_cell [measure_env FLAT_TOP_CELL hce_top]
+# Where the mode's constants are applied: function or sdc (header)
+set constants_way [measure_env FLAT_CONSTANTS function]
 # Unannotated drivers allowed on nets that have loads. A net with a driver
 # and no load has no wire, so the extractor writes no parasitics for it;
 # such nets are counted apart and not judged. Every other net must be
@@ -36,10 +66,19 @@ set unannotated_limit 0
 set partial_limit 0
 # Parasitics reader messages allowed per file
 set spef_message_limit 0
-# Clock gates that pass the clock yet lose its rising arc to a constant
+# Clock gates whose rising CLK to GCLK arc a constant disables
 set blocked_gate_limit 0
 # ASAP7 integrated clock gates (Liberty clock_gating_integrated_cell)
 set gate_pattern ICG*
+# Pins whose value differs from the mode's after the constants are moved,
+# and clock gate enables still held by a mode constant
+set constant_mismatch_limit 0
+set held_gate_pin_limit 0
+# Register clock pins (flops, latches, memories) without a clock at their
+# active edge
+set unclocked_limit 0
+# Timing graph edges along which a logic value passes
+set value_edge_roles {wire combinational}
 # Paths listed per check
 set path_count 3
 # Liberty time unit of the ASAP7 views; the constraints are in ps
@@ -96,8 +135,12 @@ proc flat_judge_messages {item text limit} {
 
 # Every input file must exist; returns 1 when all do
 proc flat_check_files {} {
+  global pole_count
   set all 1
-  set names {FLAT_SDC FLAT_TOP_V FLAT_TOP_SPEF FLAT_POLE_V FLAT_POLE_SPEF}
+  set names {FLAT_SDC FLAT_TOP_V FLAT_TOP_SPEF}
+  if {$pole_count > 0} {
+    lappend names FLAT_POLE_V FLAT_POLE_SPEF
+  }
   foreach name $names {
     set path [measure_env $name]
     set ok [file readable $path]
@@ -129,8 +172,11 @@ proc flat_read_libs {} {
 
 # Netlists of both levels, linked with the top
 proc flat_link {} {
-  global top_cell
-  set text [flat_capture [list read_verilog [measure_env FLAT_POLE_V]]]
+  global top_cell pole_count
+  set text ""
+  if {$pole_count > 0} {
+    append text [flat_capture [list read_verilog [measure_env FLAT_POLE_V]]]
+  }
   append text [flat_capture [list read_verilog [measure_env FLAT_TOP_V]]]
   append text [flat_capture [list link_design -no_black_boxes $top_cell]]
   flat_judge_messages link $text 0
@@ -141,7 +187,7 @@ proc flat_pole_instances {} {
   global pole_cell pole_count
   set names {}
   set leaf {}
-  foreach inst [get_cells -filter "ref_name == $pole_cell" *] {
+  foreach inst [get_cells -quiet -filter "ref_name == $pole_cell" *] {
     lappend names [get_full_name $inst]
     if {![get_property $inst is_hierarchical]} {
       lappend leaf [get_full_name $inst]
@@ -271,15 +317,255 @@ proc flat_judge_annotation {instances file} {
 }
 
 # ---------------------------------------------------------------------
+# Mode constants
+# ---------------------------------------------------------------------
+#
+# The translation kept between the constraint file's set_case_analysis
+# calls, as arrays keyed by pin:
+#   flat_roots     value of every pin that the file holds constant
+#   flat_cone      value of every pin that those constants hold
+#   flat_freed     1 for each pin of the cone that reaches a clock gate's
+#                  enable or test enable, left free
+#   flat_boundary  value of each constant applied in place of the roots
+array set flat_roots {}
+array set flat_cone {}
+array set flat_freed {}
+array set flat_boundary {}
+
+# A constant's value as 0 or 1; a transition cannot be moved
+proc flat_constant_value {value} {
+  switch -- $value {
+    0 - zero { return 0 }
+    1 - one { return 1 }
+  }
+  error "set_case_analysis $value: only 0 and 1 can be applied where they select the function"
+}
+
+# Pins that a pin's logic value passes to: its net's loads, and the
+# outputs of its cell through combinational arcs
+proc flat_value_fanout {pin} {
+  global value_edge_roles
+  set next {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] in $value_edge_roles} {
+        lappend next [$edge to_pin]
+      }
+    }
+    $edges finish
+  }
+  return $next
+}
+
+# Pins whose logic value passes to a pin: its net's driver, or the inputs
+# of its cell through combinational arcs
+proc flat_value_fanin {pin} {
+  global value_edge_roles
+  set previous {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] in $value_edge_roles} {
+        lappend previous [$edge from_pin]
+      }
+    }
+    $edges finish
+  }
+  return $previous
+}
+
+# An enable or test enable of an integrated clock gate: an input of a
+# clock gate cell (Liberty clock_gating_integrated_cell) that is not its
+# clock pin
+proc flat_is_gate_enable {pin} {
+  set inst [$pin instance]
+  if {$inst eq "NULL" || ![get_property $inst is_clock_gate]} {
+    return 0
+  }
+  if {[get_property $pin direction] ne "input"} {
+    return 0
+  }
+  return [expr {![get_property [$pin liberty_port] is_clock]}]
+}
+
+# The cone of the roots: every pin that the roots' values reach and hold
+# at 0 or 1, with the roots set
+proc flat_find_cone {} {
+  global flat_roots flat_cone
+  array unset flat_cone
+  set queue [array names flat_roots]
+  for {set at 0} {$at < [llength $queue]} {incr at} {
+    set pin [lindex $queue $at]
+    if {[info exists flat_cone($pin)]} continue
+    set value [flat_pin_value $pin]
+    if {$value ni {0 1}} continue
+    set flat_cone($pin) $value
+    lappend queue {*}[flat_value_fanout $pin]
+  }
+}
+
+# The free part of the cone: each pin of the cone from which the value
+# reaches a clock gate's enable inside the cone; returns the gate pins
+proc flat_find_freed {} {
+  global flat_cone flat_freed
+  array unset flat_freed
+  set gate_pins {}
+  foreach pin [array names flat_cone] {
+    if {[flat_is_gate_enable $pin]} {
+      lappend gate_pins $pin
+    }
+  }
+  set queue $gate_pins
+  for {set at 0} {$at < [llength $queue]} {incr at} {
+    set pin [lindex $queue $at]
+    if {[info exists flat_freed($pin)]} continue
+    set flat_freed($pin) 1
+    foreach previous [flat_value_fanin $pin] {
+      if {[info exists flat_cone($previous)]} {
+        lappend queue $previous
+      }
+    }
+  }
+  return $gate_pins
+}
+
+# The pins that take a constant in place of the roots: each pin of the
+# cone outside the free part that is a root or takes its value from a free
+# pin. The values then spread from them to the rest of the cone as before.
+proc flat_find_boundary {} {
+  global flat_roots flat_cone flat_freed flat_boundary
+  array unset flat_boundary
+  foreach pin [array names flat_cone] {
+    if {[info exists flat_freed($pin)]} continue
+    set taken [info exists flat_roots($pin)]
+    foreach previous [flat_value_fanin $pin] {
+      if {[info exists flat_freed($previous)]} {
+        set taken 1
+      }
+    }
+    if {$taken} {
+      set flat_boundary($pin) $flat_cone($pin)
+    }
+  }
+}
+
+# Apply the roots again, find the cone and move its constants to the
+# boundary. Runs after each set_case_analysis of the constraints.
+proc flat_move_constants {} {
+  global flat_roots flat_boundary
+  foreach pin [array names flat_boundary] {
+    sta::unset_case_analysis_cmd $pin
+  }
+  foreach {pin value} [array get flat_roots] {
+    sta::set_case_analysis_cmd $pin $value
+  }
+  flat_find_cone
+  flat_find_freed
+  flat_find_boundary
+  foreach pin [array names flat_roots] {
+    sta::unset_case_analysis_cmd $pin
+  }
+  foreach {pin value} [array get flat_boundary] {
+    sta::set_case_analysis_cmd $pin $value
+  }
+}
+
+# Trace on set_case_analysis while the constraints are read: record the
+# roots the command has just set, then move every constant
+proc flat_case_trace {command code result op} {
+  global flat_roots
+  if {$code != 0} {
+    return
+  }
+  set value [flat_constant_value [lindex $command 1]]
+  foreach pin [sta::get_port_pins_error pins [lindex $command 2]] {
+    set flat_roots($pin) $value
+  }
+  flat_move_constants
+}
+
+# Judge the moved constants: every pin of the cone outside the free part
+# keeps its value, no clock gate enable keeps a mode constant. Lists the
+# roots, the boundary and the free pins to a file; returns the free pins.
+proc flat_judge_constants {file} {
+  global flat_roots flat_cone flat_freed flat_boundary
+  global constant_mismatch_limit held_gate_pin_limit
+  set mismatched {}
+  set gate_pins 0
+  set held {}
+  foreach pin [array names flat_cone] {
+    set now [flat_pin_value $pin]
+    if {[info exists flat_freed($pin)]} {
+      if {[flat_is_gate_enable $pin]} {
+        incr gate_pins
+        if {$now in {0 1}} {
+          lappend held [get_full_name $pin]
+        }
+      }
+    } elseif {$now ne $flat_cone($pin)} {
+      lappend mismatched [get_full_name $pin]
+    }
+  }
+  set handle [open $file w]
+  foreach {label values} [list root [array get flat_roots] boundary [array get flat_boundary]] {
+    set lines {}
+    foreach {pin value} $values {
+      lappend lines "$label [get_full_name $pin] $value"
+    }
+    foreach line [lsort $lines] {
+      puts $handle $line
+    }
+  }
+  foreach pin [lsort [lmap pin [array names flat_freed] {get_full_name $pin}]] {
+    puts $handle "free $pin"
+  }
+  close $handle
+  set ok [expr {[llength $mismatched] <= $constant_mismatch_limit && [llength $held] <= $held_gate_pin_limit}]
+  set detail "[array size flat_roots] roots, cone of [array size flat_cone] pins; [array size flat_boundary] constants applied where they select the function, [array size flat_freed] pins left free, $gate_pins of them clock gate enables; pins off their mode value [llength $mismatched] (limit $constant_mismatch_limit)[flat_list [lrange $mismatched 0 2]]; gate enables still held [llength $held] (limit $held_gate_pin_limit)[flat_list [lrange $held 0 2]]"
+  measure_result $ok constants $detail
+  return [array names flat_freed]
+}
+
+# ---------------------------------------------------------------------
 # Constraints and clocks
 # ---------------------------------------------------------------------
 
 # The mode's constraints with the tree built: the SDC's port budgets then
-# count from the mean arrival and its clocks are propagated
-proc flat_read_sdc {} {
+# count from the mean arrival and its clocks are propagated. With the
+# function way, each constant is moved while the file is read, before its
+# port budgets take the mean arrival; then a false path runs through the
+# free pins. Returns the summary line of the constants.
+proc flat_read_sdc {base} {
+  global constants_way
   set ::clock_tree_built 1
-  set text [flat_capture [list read_sdc [measure_env FLAT_SDC]]]
+  if {$constants_way ni {function sdc}} {
+    error "FLAT_CONSTANTS is $constants_way, not function or sdc"
+  }
+  if {$constants_way eq "function"} {
+    trace add execution ::sta::set_case_analysis leave flat_case_trace
+  }
+  set failed [catch {flat_capture [list read_sdc [measure_env FLAT_SDC]]} text]
+  if {$constants_way eq "function"} {
+    trace remove execution ::sta::set_case_analysis leave flat_case_trace
+  }
+  if {$failed} {
+    error $text
+  }
   flat_judge_messages "constraints" $text 0
+  set line "constants: as written in the constraints"
+  if {$constants_way eq "function"} {
+    set freed [flat_judge_constants ${base}_constants.txt]
+    if {[llength $freed] > 0} {
+      set text [flat_capture [list set_false_path -through $freed]]
+      flat_judge_messages "false path through the free pins" $text 0
+    }
+    set line "constants: [array size ::flat_boundary] applied where they select the function, [llength $freed] pins left free"
+  } else {
+    measure_note "constants applied as written in the constraints (FLAT_CONSTANTS=sdc)"
+  }
   set ideal {}
   set names {}
   foreach clock [all_clocks] {
@@ -290,6 +576,7 @@ proc flat_read_sdc {} {
   }
   measure_result [expr {[llength $names] > 0 && [llength $ideal] == 0}] "propagated clocks" \
     "clocks [join $names {, }]; ideal: [llength $ideal][flat_list $ideal]"
+  return $line
 }
 
 # Logic value of a pin from the constants: 0, 1 or X
@@ -297,12 +584,12 @@ proc flat_pin_value {pin} {
   return [sta::pin_sim_logic_value $pin]
 }
 
-# Clock gates that pass the clock (enable or test enable at 1) while the
-# constants disable their unconditional CLK to GCLK arc. OpenSTA turns off
-# an unconditional arc when a conditional arc of the same pins is true;
-# the ASAP7 gates carry the rising arc only in the unconditional one, so
-# the registers behind such a gate receive no rising edge and launch and
-# capture nothing.
+# Clock gates whose unconditional CLK to GCLK arc the constants disable.
+# OpenSTA turns off an unconditional arc when a conditional arc of the same
+# pins is true under the constants; the ASAP7 gates carry the rising arc
+# only in the unconditional one, so the registers behind such a gate
+# receive no rising edge and launch and capture nothing. A gate stopped
+# by constants (ENA and SE at 0) loses the arc too.
 proc flat_judge_gates {file} {
   global gate_pattern blocked_gate_limit
   set blocked {}
@@ -315,7 +602,6 @@ proc flat_judge_gates {file} {
     set gclk [sta::find_pin $name/GCLK]
     set ena [sta::find_pin $name/ENA]
     set se [sta::find_pin $name/SE]
-    set passing [expr {[flat_pin_value $ena] eq "1" || [flat_pin_value $se] eq "1"}]
     if {[flat_pin_value $ena] eq "0" && [flat_pin_value $se] eq "0"} {
       incr stopped
     }
@@ -323,7 +609,7 @@ proc flat_judge_gates {file} {
     while {[$edges has_next]} {
       set edge [$edges next]
       if {[$edge to_pin] ne $gclk || [$edge cond] ne ""} continue
-      if {$passing && [$edge is_disabled_constant]} {
+      if {[$edge is_disabled_constant]} {
         lappend blocked $name
       }
     }
@@ -334,10 +620,120 @@ proc flat_judge_gates {file} {
     puts $handle $name
   }
   close $handle
-  set ok [expr {[llength $blocked] <= $blocked_gate_limit}]
-  set detail "$total gates, [llength $blocked] pass the clock with the rising arc disabled by constants (limit $blocked_gate_limit)[flat_list [lrange $blocked 0 2]], $stopped stopped by constants"
+  set ok [expr {$total > 0 && [llength $blocked] <= $blocked_gate_limit}]
+  set detail "$total gates, [llength $blocked] with the rising arc disabled by constants (limit $blocked_gate_limit)[flat_list [lrange $blocked 0 2]], $stopped stopped by constants"
   measure_result $ok "clock gates" $detail
   return "clock gates: $detail"
+}
+
+# Active edges of a register clock pin: the from-edges of its clock to
+# output arcs (flops, latches, memory reads), else of its setup checks
+proc flat_active_edges {pin} {
+  set found {}
+  set checks {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      set role [$edge role]
+      foreach arc [$edge timing_arcs] {
+        if {$role in {{Reg Clk to Q} {Latch En to Q}}} {
+          lappend found [$arc from_edge_name]
+        } elseif {$role eq "setup"} {
+          lappend checks [$arc from_edge_name]
+        }
+      }
+    }
+    $edges finish
+  }
+  if {[llength $found] == 0} {
+    set found $checks
+  }
+  return [lsort -unique $found]
+}
+
+# A clock path reaches the pin with this transition, early and late
+proc flat_clock_reaches {pin edge} {
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set found 0
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {\(clock (prop|ideal)\)} [$path tag]]} {
+        set found 1
+      }
+    }
+    $paths finish
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Kind of a register: memory, latch or flop
+proc flat_register_kind {pin} {
+  if {[get_property [$pin instance] is_memory]} {
+    return memory
+  }
+  if {[info exists ::flat_latch_pins($pin)]} {
+    return latch
+  }
+  return flop
+}
+
+# Every register clock pin (flops, latches, memory clock pins) carries a
+# clock at its active edge. Registers are found from their arcs (OpenSTA's
+# all_registers, which takes a memory by its clocked read arc), and every
+# clock pin of a memory or macro is added. Lists the misses to a file.
+proc flat_judge_register_clocks {file} {
+  global unclocked_limit
+  array unset ::flat_latch_pins
+  foreach pin [all_registers -level_sensitive -clock_pins] {
+    set ::flat_latch_pins($pin) 1
+  }
+  array set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set pins($pin) 1
+  }
+  foreach inst [get_cells -quiet -hierarchical -filter "is_memory == 1"] {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property [$pin liberty_port] is_clock]} {
+        set pins($pin) 1
+      }
+    }
+  }
+  array set count {flop 0 latch 0 memory 0}
+  set unclocked {}
+  set no_edge {}
+  foreach pin [array names pins] {
+    incr count([flat_register_kind $pin])
+    set edges [flat_active_edges $pin]
+    if {[llength $edges] == 0} {
+      lappend no_edge [get_full_name $pin]
+      continue
+    }
+    foreach edge $edges {
+      if {![flat_clock_reaches $pin $edge]} {
+        lappend unclocked "[get_full_name $pin] $edge"
+      }
+    }
+  }
+  set unclocked [lsort $unclocked]
+  set handle [open $file w]
+  foreach line $unclocked {
+    puts $handle $line
+  }
+  foreach name [lsort $no_edge] {
+    puts $handle "$name no active edge found"
+  }
+  close $handle
+  set total [array size pins]
+  set ok [expr {$total > 0 && $count(flop) > 0 && [llength $no_edge] == 0 && [llength $unclocked] <= $unclocked_limit}]
+  set detail "$total register clock pins ($count(flop) flops, $count(latch) latches, $count(memory) memories), [llength $unclocked] without a clock at their active edge (limit $unclocked_limit)[flat_list [lrange $unclocked 0 2]], [llength $no_edge] with no active edge found"
+  measure_result $ok "register clocks" $detail
+  return "register clocks: $detail"
 }
 
 # ---------------------------------------------------------------------
@@ -419,8 +815,17 @@ proc flat_judge_slack {base mode corner} {
   return $summary
 }
 
-# Unconstrained endpoints, counted per scope and listed to a file
+# Unconstrained endpoints, counted per scope and listed to a file. A
+# clock gate enable left free has only paths through the free pins, which
+# the false path cuts; such endpoints are counted apart.
 proc flat_unconstrained {summary file instances} {
+  global flat_freed
+  array set free_enables {}
+  foreach pin [array names flat_freed] {
+    if {[flat_is_gate_enable $pin]} {
+      set free_enables([get_full_name $pin]) 1
+    }
+  }
   set text [flat_capture {check_setup -verbose -unconstrained_endpoints}]
   set handle [open $file w]
   puts -nonewline $handle $text
@@ -444,10 +849,15 @@ proc flat_unconstrained {summary file instances} {
   foreach scope [concat top $instances] {
     dict set count $scope 0
   }
+  set cut 0
   foreach pin $pins {
-    dict incr count [flat_scope $pin $instances]
+    if {[info exists free_enables($pin)]} {
+      incr cut
+    } else {
+      dict incr count [flat_scope $pin $instances]
+    }
   }
-  set line "unconstrained endpoints: $header ([join [lmap {scope n} $count {list $scope $n}] {, }])"
+  set line "unconstrained endpoints: $header, of which $cut free clock gate enables under the false path; others [expr {$header - $cut}] ([join [lmap {scope n} $count {list $scope $n}] {, }])"
   measure_note $line
   puts $summary $line
 }
@@ -472,10 +882,12 @@ proc flat_main {} {
   set instances [flat_pole_instances]
   flat_read_spef $instances
   flat_judge_annotation $instances ${base}_unannotated.txt
-  flat_read_sdc
+  set constants [flat_read_sdc $base]
   set gates [flat_judge_gates ${base}_gates.txt]
   set summary [flat_judge_slack $base $mode $corner]
+  puts $summary $constants
   puts $summary $gates
+  puts $summary [flat_judge_register_clocks ${base}_unclocked.txt]
   flat_unconstrained $summary ${base}_unconstrained.txt $instances
   close $summary
   measure_note "session time [expr {[clock seconds] - $start}] s"
