@@ -25,6 +25,8 @@
     "rtl/pole_addr.sv",
     "rtl/pole_collar.sv",
     "rtl/pole_mem.sv",
+    "rtl/pole_reread.sv",
+    "rtl/pole_merge.sv",
     "rtl/pole_decay.sv",
     "rtl/pole_interp.sv",
     "rtl/pole_weights.sv",
@@ -72,6 +74,7 @@
       "tb/hce_tb_sink.sv",
       "tb/hce_tb_axi.sv",
       "tb/hce_tb_tap.sv",
+      "tb/hce_tb_timing.sv",
       "tb/hce_tb.sv"
     ],
     "inc": [],

@@ -44,6 +44,11 @@ package hce_pkg;
   localparam int ISSUE_TO_WRITE = ISSUE_TO_READ + LOOP_D;
   localparam int INFLIGHT = (ISSUE_TO_READ + LOOP_D + 1 + SLOT - 1) / SLOT;
 
+  // Write-back merge: the macros reread a shot's words at edge 20 (row
+  // positions 0 and 1) and edge 21 (row positions 2 and 3), slot phases 0
+  // and 1, which the read (phase 3) and the write (phase 2) leave free
+  localparam int ISSUE_TO_REREAD = ISSUE_TO_READ + 17;
+
   // Subfield clear
   localparam int CLEAR_CYCLES = BANK_DEPTH;
 

@@ -48,7 +48,7 @@ module hce_pole
 
   // Delay from the decayed row to the deposit adder
   localparam int ROW_DELAY = 14;
-  localparam int DELAY_W = 1 + 2 + ROW_CELLS * CELL_W + 2 * TIME_W;
+  localparam int DELAY_W = 1 + 2 + ROW_CELLS * CELL_W;
 
   // Assertion enable
   logic check_en;
@@ -87,6 +87,9 @@ module hce_pole
   logic [PHASE_W-1:0]              weight_px;
   logic [CELL_IDX_W-1:0]           deposit_cx;
   logic [CELL_IDX_W-1:0]           deposit_cy;
+  logic [CELL_IDX_W-1:0]           reread_cx;
+  logic [CELL_IDX_W-1:0]           reread_cy;
+  logic [TIME_W-1:0]               merge_t;
   logic                            decay_row_valid;
   logic [1:0]                      decay_row_pos;
   logic                            weight_row_valid;
@@ -102,6 +105,18 @@ module hce_pole
   logic [BANKS-1:0][BANK_ADDR_W-1:0] write_addr;
   logic [BANKS-1:0][WORD_W-1:0]    write_data;
   logic [BANKS-1:0][WORD_W-1:0]    read_data;
+  logic [BANKS-1:0][WORD_W-1:0]    bank_rd;
+  logic                            reread_load;
+  logic [BANKS-1:0]                reread_en;
+  logic [BANKS-1:0][BANK_ADDR_W-1:0] reread_addr;
+  logic [BANKS-1:0]                bypass_hit;
+  logic [BANKS-1:0][WORD_W-1:0]    reread_word;
+
+  // Merge
+  logic [BANKS-1:0][WORD_CELLS-1:0]             merge_cell_en;
+  logic [BANKS-1:0][WORD_CELLS-1:0][CELL_W-1:0] merge_cell;
+  logic [BANKS-1:0]                             merge_time_en;
+  logic [BANKS-1:0][TIME_W-1:0]                 merge_time;
 
   // Tables
   logic [DECAY_ENTRIES-1:0][DECAY_W-1:0] decay_table;
@@ -113,11 +128,15 @@ module hce_pole
   logic                            decayed_valid;
   logic [1:0]                      decayed_pos;
   logic [ROW_CELLS-1:0][CELL_W-1:0] decayed_cells;
+  // The merge gives the written word time (specification, section Shared
+  // words, rule 3c), so the read decay's new time goes unread and synthesis
+  // drops its registers
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][TIME_W-1:0]          decayed_time;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                            delayed_valid;
   logic [1:0]                      delayed_pos;
   logic [ROW_CELLS-1:0][CELL_W-1:0] delayed_cells;
-  logic [1:0][TIME_W-1:0]          delayed_time;
   logic                            weight_valid;
   logic [1:0]                      weight_pos;
   logic [LANES-1:0][AMP_W-1:0]     weight;
@@ -194,6 +213,9 @@ module hce_pole
     .weight_px(weight_px),
     .deposit_cx(deposit_cx),
     .deposit_cy(deposit_cy),
+    .reread_cx(reread_cx),
+    .reread_cy(reread_cy),
+    .merge_t(merge_t),
     .decay_row_valid(decay_row_valid),
     .decay_row_pos(decay_row_pos),
     .weight_row_valid(weight_row_valid),
@@ -231,10 +253,16 @@ module hce_pole
     .write_en(write_en),
     .write_addr(write_addr),
     .write_data(write_data),
+    .reread_load(reread_load),
+    .reread_en(reread_en),
+    .reread_addr(reread_addr),
+    .bypass_check(mark[ISSUE_TO_REREAD + 1]),
+    .bypass_hit(bypass_hit),
     .clear_req(clear_req),
     .clear_addr(clear_addr),
     .capture(mark[ISSUE_TO_READ]),
     .read_data(read_data),
+    .bank_rd(bank_rd),
     .bist_en(core_bist_en),
     .bist_we(core_bist_we),
     .bist_re(core_bist_re),
@@ -257,6 +285,50 @@ module hce_pole
     .gauss_table(gauss_table),
     .amplitude(amplitude),
     .shift(shift)
+  );
+
+  // Reread for the write-back merge: addresses at edges 19 and 20, data at
+  // edges 21 and 22
+  pole_reread u_reread (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .check_en(check_en),
+    .load_early(mark[ISSUE_TO_REREAD - 2]),
+    .load_late(mark[ISSUE_TO_REREAD - 1]),
+    .capture_early(mark[ISSUE_TO_REREAD]),
+    .capture_late(mark[ISSUE_TO_REREAD + 1]),
+    .cx(reread_cx),
+    .cy(reread_cy),
+    .write_load(mark[ISSUE_TO_WRITE - 2]),
+    .write_en(write_en),
+    .write_addr(write_addr),
+    .write_data(write_data),
+    .bank_rd(bank_rd),
+    .reread_load(reread_load),
+    .reread_en(reread_en),
+    .reread_addr(reread_addr),
+    .bypass_hit(bypass_hit),
+    .reread_word(reread_word)
+  );
+
+  // Merge decay: index stage at edges 22 and 23, outside cells at 24 and 25
+  pole_merge u_merge (
+    .clk(clk),
+    .check_en(check_en),
+    .index_early(mark[ISSUE_TO_REREAD + 1]),
+    .index_late(mark[ISSUE_TO_REREAD + 2]),
+    .decay_early(mark[ISSUE_TO_REREAD + 3]),
+    .decay_late(mark[ISSUE_TO_REREAD + 4]),
+    .shot_t(merge_t),
+    .cx(deposit_cx),
+    .cy_bank(deposit_cy[1:0]),
+    .reread_word(reread_word),
+    .decay_table(decay_table),
+    .shift(shift),
+    .cell_en(merge_cell_en),
+    .cell_value(merge_cell),
+    .time_en(merge_time_en),
+    .time_value(merge_time)
   );
 
   // Decay
@@ -294,8 +366,8 @@ module hce_pole
     .DEPTH(ROW_DELAY)
   ) u_row_delay (
     .clk(clk),
-    .d({decayed_valid, decayed_pos, decayed_cells, decayed_time}),
-    .q({delayed_valid, delayed_pos, delayed_cells, delayed_time})
+    .d({decayed_valid, decayed_pos, decayed_cells}),
+    .q({delayed_valid, delayed_pos, delayed_cells})
   );
 
   // Weights
@@ -327,7 +399,10 @@ module hce_pole
     .row_valid(delayed_valid),
     .row_pos(delayed_pos),
     .row_cells(delayed_cells),
-    .row_time(delayed_time),
+    .merge_cell_en(merge_cell_en),
+    .merge_cell(merge_cell),
+    .merge_time_en(merge_time_en),
+    .merge_time(merge_time),
     .cx_slot(deposit_cx[2:0]),
     .cy_bank(deposit_cy[1:0]),
     .clear_start(clear_start),

@@ -39,42 +39,22 @@ module hce_sched
   localparam int CREDIT_W = 5;
   localparam int CLEAR_GAP = CLEAR_CYCLES + SLOT;
   localparam int WAIT_W = 8;
-  localparam int ROW_REACH = 3;
+  localparam int CELL_REACH = 3;
   localparam int CELL_W6 = 6;
-  localparam int WORD_IDX_W = 4;
-  localparam int CELL_LAST = GRID - 1;
-  localparam int WORD_LAST = GRID / 4 - 1;
 
   typedef enum logic {
     ST_INIT,
     ST_RUN
   } state_t;
 
-  // Window word range of a cell column
-  function automatic logic [WORD_IDX_W-1:0] word_low(input logic [CELL_W6-1:0] column);
-    // The two low bits select the cell within the word.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [CELL_W6-1:0] first;
-    /* verilator lint_on UNUSEDSIGNAL */
-    first = (column == '0) ? '0 : column - CELL_W6'(1);
-    return first[CELL_W6-1:2];
-  endfunction
-
-  function automatic logic [WORD_IDX_W-1:0] word_high(input logic [CELL_W6-1:0] column);
-    logic [CELL_W6:0] last;
-    last = {1'b0, column} + (CELL_W6 + 1)'(2);
-    if (last > (CELL_W6 + 1)'(CELL_LAST)) begin
-      return WORD_IDX_W'(WORD_LAST);
-    end
-    return last[CELL_W6-1:2];
-  endfunction
-
-  // Rows within reach of each other
-  function automatic logic rows_close(input logic [CELL_W6-1:0] a, input logic [CELL_W6-1:0] b);
+  // Cell rows or columns within reach of each other: windows of 4 x 4 cells
+  // share a cell when both their rows and their columns are within 3
+  // (specification, section Overlap)
+  function automatic logic cells_close(input logic [CELL_W6-1:0] a, input logic [CELL_W6-1:0] b);
     logic [CELL_W6:0] a_far;
     logic [CELL_W6:0] b_far;
-    a_far = {1'b0, a} + (CELL_W6 + 1)'(ROW_REACH);
-    b_far = {1'b0, b} + (CELL_W6 + 1)'(ROW_REACH);
+    a_far = {1'b0, a} + (CELL_W6 + 1)'(CELL_REACH);
+    b_far = {1'b0, b} + (CELL_W6 + 1)'(CELL_REACH);
     return ({1'b0, b} <= a_far) && ({1'b0, a} <= b_far);
   endfunction
 
@@ -94,14 +74,11 @@ module hce_sched
   logic [AGE_W-1:0] ent_age [INFLIGHT];
   logic [SHOT_W-1:0] ent_shot [INFLIGHT];
   logic [CELL_W6-1:0] ent_row [INFLIGHT];
-  logic [WORD_IDX_W-1:0] ent_word_low [INFLIGHT];
-  logic [WORD_IDX_W-1:0] ent_word_high [INFLIGHT];
+  logic [CELL_W6-1:0] ent_col [INFLIGHT];
 
   // Head fields
   logic [CELL_W6-1:0] head_cx;
   logic [CELL_W6-1:0] head_cy;
-  logic [WORD_IDX_W-1:0] head_word_low;
-  logic [WORD_IDX_W-1:0] head_word_high;
   logic head_start;
   logic overlap;
   logic clear_due;
@@ -111,17 +88,16 @@ module hce_sched
   assign head_cx = head_data[11:6];
   assign head_cy = head_data[23:18];
   assign head_start = head_data[START_BIT];
-  assign head_word_low = word_low(head_cx);
-  assign head_word_high = word_high(head_cx);
 
-  // Compare the head with every entry in one cycle
+  // Compare the head's cell with every entry's in one cycle
+  // Windows that share a memory word but no cell do not overlap (design
+  // review, DR-11); the partitions merge such words at write-back.
   always_comb begin
     overlap = 1'b0;
     for (int i = 0; i < INFLIGHT; i++) begin
       if (ent_block[i]
-          && rows_close(head_cy, ent_row[i])
-          && head_word_low <= ent_word_high[i]
-          && ent_word_low[i] <= head_word_high) begin
+          && cells_close(head_cy, ent_row[i])
+          && cells_close(head_cx, ent_col[i])) begin
         overlap = 1'b1;
       end
     end
@@ -249,8 +225,7 @@ module hce_sched
     logic entry_clk;
     logic [SHOT_W-1:0] shot_q;
     logic [CELL_W6-1:0] row_q;
-    logic [WORD_IDX_W-1:0] word_low_q;
-    logic [WORD_IDX_W-1:0] word_high_q;
+    logic [CELL_W6-1:0] col_q;
 
     hce_clkgate u_gate (
       .clk(clk),
@@ -262,14 +237,12 @@ module hce_sched
     always_ff @(posedge entry_clk) begin
       shot_q <= head_data;
       row_q <= head_cy;
-      word_low_q <= head_word_low;
-      word_high_q <= head_word_high;
+      col_q <= head_cx;
     end
 
     assign ent_shot[i] = shot_q;
     assign ent_row[i] = row_q;
-    assign ent_word_low[i] = word_low_q;
-    assign ent_word_high[i] = word_high_q;
+    assign ent_col[i] = col_q;
   end
 
   // Hand the dose to the corrector and the shot to the output queue

@@ -571,6 +571,59 @@ module hce_top
     end
   end
 
+  // Check that test_mode changes only while the memories are idle
+  // test_mode reaches every memory's chip enable through the collars with no
+  // synchroniser. The flow's constraints bound that path at half a tck
+  // period, TEST_MODE_SETTLE clk cycles, in place of one clk cycle. That
+  // holds because the TAP changes test_mode only on a tck falling edge, at
+  // Update-IR or in Test-Logic-Reset, or at trst_n, and never while the
+  // engine runs a shot, a subfield clear or a BIST run. From a clk edge that
+  // sees test_mode changed, the memories have been idle for MEMORY_TAIL
+  // edges, which covers a write-back that trails the in-flight count, and
+  // stay idle for TEST_MODE_SETTLE edges. The check starts once the checks
+  // have been armed and stays on in test mode, since the RTL keeps its state
+  // through it. These registers have no load outside the assertions and
+  // vanish in synthesis.
+  localparam int TEST_MODE_SETTLE = 10;
+  localparam int MEMORY_TAIL = 4;
+
+  logic memory_busy;
+
+  /* verilator lint_off PROCASSINIT */
+  logic       tm_known = 1'b0;
+  logic       tm_last = 1'b0;
+  logic [3:0] tm_settle = '0;
+  logic [3:0] tm_quiet = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign memory_busy = core_rst_n && (iss_valid || iss_clear || inflight != '0 || clear_busy
+                                      || bist_running || bist_en != '0);
+
+  always_ff @(posedge clk) begin
+    tm_last <= test_mode;
+    if (checks_armed) begin
+      tm_known <= 1'b1;
+    end
+    if (memory_busy) begin
+      tm_quiet <= '0;
+    end else if (tm_quiet != 4'hF) begin
+      tm_quiet <= tm_quiet + 4'd1;
+    end
+    if (tm_known && test_mode != tm_last) begin
+      tm_settle <= 4'(TEST_MODE_SETTLE);
+    end else if (tm_settle != '0) begin
+      tm_settle <= tm_settle - 4'd1;
+    end
+    if (tm_known && test_mode != tm_last) begin
+      assert (!memory_busy && tm_quiet >= 4'(MEMORY_TAIL))
+        else $error("hce_top: test_mode changed to %b with the memories in use (idle for %0d edges)", test_mode, tm_quiet);
+    end
+    if (tm_settle != '0) begin
+      assert (!memory_busy)
+        else $error("hce_top: memories in use %0d clk edges after test_mode changed", TEST_MODE_SETTLE + 1 - int'(tm_settle));
+    end
+  end
+
   // Test control fan-out
   hce_testctl u_testctl (
     .scan_en(scan_en),

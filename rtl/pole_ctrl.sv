@@ -33,6 +33,13 @@ module pole_ctrl
   output logic [CELL_IDX_W-1:0]    deposit_cx,
   output logic [CELL_IDX_W-1:0]    deposit_cy,
 
+  // Reread context, edges 18 to 21
+  output logic [CELL_IDX_W-1:0]    reread_cx,
+  output logic [CELL_IDX_W-1:0]    reread_cy,
+
+  // Merge decay context, edges 21 to 24
+  output logic [TIME_W-1:0]        merge_t,
+
   // Row streams
   output logic                     decay_row_valid,
   output logic [1:0]               decay_row_pos,
@@ -63,6 +70,9 @@ module pole_ctrl
   logic [PHASE_W-1:0]  ctx15_px;
   logic [CELL_IDX_W-1:0] ctx17_cx;
   logic [CELL_IDX_W-1:0] ctx17_cy;
+  logic [TIME_W-1:0]   ctx8_t;
+  logic [TIME_W-1:0]   ctx12_t;
+  logic [TIME_W-1:0]   ctx16_t;
   logic                clear_busy;
   logic [BANK_ADDR_W-1:0] clear_count;
 
@@ -117,6 +127,26 @@ module pole_ctrl
       deposit_cy <= ctx17_cy;
     end
   end
+
+  // Shot time for the merge decay, carried from the read decay's context
+  // every slot, as the chain above carries the position
+  always_ff @(posedge clk) begin
+    if (mark[7]) begin
+      ctx8_t <= decay_t;
+    end
+    if (mark[11]) begin
+      ctx12_t <= ctx8_t;
+    end
+    if (mark[15]) begin
+      ctx16_t <= ctx12_t;
+    end
+    if (mark[19]) begin
+      merge_t <= ctx16_t;
+    end
+  end
+
+  assign reread_cx = ctx17_cx;
+  assign reread_cy = ctx17_cy;
 
   assign decay_cy_bank = ctx4_y[FRAC_W+1:FRAC_W];
 

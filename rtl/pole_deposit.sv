@@ -1,4 +1,7 @@
 // Dose deposit and write-back words
+// The deposit loads the window cells of each row; the merge loads the cells
+// outside the window and the word times (specification, section Shared
+// words, rule 3).
 module pole_deposit
   import hce_pkg::*;
   import pole_pkg::*;
@@ -21,7 +24,12 @@ module pole_deposit
   input  logic                                 row_valid,
   input  logic [1:0]                           row_pos,
   input  logic [ROW_CELLS-1:0][CELL_W-1:0]     row_cells,
-  input  logic [1:0][TIME_W-1:0]               row_time,
+
+  // Merge: outside cells and word times
+  input  logic [BANKS-1:0][WORD_CELLS-1:0]             merge_cell_en,
+  input  logic [BANKS-1:0][WORD_CELLS-1:0][CELL_W-1:0] merge_cell,
+  input  logic [BANKS-1:0]                             merge_time_en,
+  input  logic [BANKS-1:0][TIME_W-1:0]                 merge_time,
 
   // Shot context
   input  logic [2:0]                           cx_slot,
@@ -53,7 +61,9 @@ module pole_deposit
   logic [1:0]                        inc_pos_q;
   logic [LANES-1:0][AMP_W-1:0]       inc_q;
   logic [1:0]                        pair;
+  logic [ROW_CELLS-1:0]              in_window;
   logic [ROW_CELLS-1:0][CELL_W-1:0]  new_cells;
+  logic [BANKS-1:0][WORD_CELLS-1:0]  window_en;
 
   // Dose held for rows 2, 0 and 3
   always_ff @(posedge clk) begin
@@ -114,10 +124,8 @@ module pole_deposit
       logic [ADD_W-1:0] sum;
 
       lane = 3'(s) - cx_slot + 3'd1;
-      sum = ADD_W'(row_cells[s]);
-      if (lane < 3'(LANES)) begin
-        sum = sum + ADD_W'(inc_q[lane[1:0]]);
-      end
+      in_window[s] = lane < 3'(LANES);
+      sum = ADD_W'(row_cells[s]) + ADD_W'(inc_q[lane[1:0]]);
       if (sum > ADD_W'(CELL_MAX)) begin
         new_cells[s] = CELL_W'(CELL_MAX);
       end else begin
@@ -126,16 +134,42 @@ module pole_deposit
     end
   end
 
-  // Write-back words, one bank pair per row
+  // Window cells of the row's bank pair
+  always_comb begin
+    window_en = '0;
+    for (int s = 0; s < ROW_CELLS; s++) begin
+      window_en[{pair, s[2]}][s[1:0]] = inc_valid_q && in_window[s];
+    end
+  end
+
+  // Write-back words: window cells from the deposit, outside cells and word
+  // times from the merge, every word from the subfield clear
   always_ff @(posedge clk) begin
     if (clear_start) begin
       for (int b = 0; b < BANKS; b++) begin
         write_data[b] <= {clear_time, {(WORD_W - TIME_W){1'b0}}};
       end
-    end else if (inc_valid_q) begin
-      for (int w = 0; w < 2; w++) begin
-        write_data[{pair, w[0]}] <= {row_time[w], new_cells[w * LANES +: LANES]};
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < WORD_CELLS; c++) begin
+          if (window_en[b][c]) begin
+            write_data[b][c * CELL_W +: CELL_W] <= new_cells[{b[0], 2'(c)}];
+          end else if (merge_cell_en[b][c]) begin
+            write_data[b][c * CELL_W +: CELL_W] <= merge_cell[b][c];
+          end
+        end
+        if (merge_time_en[b]) begin
+          write_data[b][WORD_W-1:WORD_W-TIME_W] <= merge_time[b];
+        end
       end
+    end
+  end
+
+  // The deposit and the merge load different cells
+  always_ff @(posedge clk) begin
+    if (check_en) begin
+      assert ((window_en & merge_cell_en) == '0)
+        else $error("pole_deposit: deposit and merge load one cell, deposit %b merge %b", window_en, merge_cell_en);
     end
   end
 

@@ -18,6 +18,16 @@ module pole_mem
   input  logic [BANKS-1:0][BANK_ADDR_W-1:0]   write_addr,
   input  logic [BANKS-1:0][WORD_W-1:0]        write_data,
 
+  // Shot reread, registered at edges 19 and 20
+  input  logic                                reread_load,
+  input  logic [BANKS-1:0]                    reread_en,
+  input  logic [BANKS-1:0][BANK_ADDR_W-1:0]   reread_addr,
+
+  // Edge-22 bypass of the reread (checked only): the merge's flags, and the
+  // cycle before edge 22 of a shot, whose write words pole_addr decodes
+  input  logic                                bypass_check,
+  input  logic [BANKS-1:0]                    bypass_hit,
+
   // Subfield clear
   input  logic                                clear_req,
   input  logic [BANK_ADDR_W-1:0]              clear_addr,
@@ -25,6 +35,9 @@ module pole_mem
   // Read data, registered at edge 4
   input  logic                                capture,
   output logic [BANKS-1:0][WORD_W-1:0]        read_data,
+
+  // Macro read data, for the reread data register
+  output logic [BANKS-1:0][WORD_W-1:0]        bank_rd,
 
   // BIST
   input  logic                                bist_en,
@@ -39,6 +52,7 @@ module pole_mem
 
   logic [BANKS-1:0]                  read_req_q;
   logic [BANKS-1:0]                  write_req_q;
+  logic [BANKS-1:0]                  reread_req_q;
   logic [BANKS-1:0][BANK_ADDR_W-1:0] addr_q;
   logic [BANKS-1:0][WORD_W-1:0]      rd;
 
@@ -47,19 +61,25 @@ module pole_mem
     if (!rst_n) begin
       read_req_q <= '0;
       write_req_q <= '0;
+      reread_req_q <= '0;
     end else begin
       read_req_q <= read_load ? read_en : '0;
       write_req_q <= (write_load ? write_en : '0) | {BANKS{clear_req}};
+      reread_req_q <= reread_load ? reread_en : '0;
     end
   end
 
   // Bank addresses
+  // The loads fall on distinct slot phases (read 2, write 1, reread 3 and
+  // 0), so each access finds its own address one edge after its load.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (read_load) begin
         addr_q[b] <= read_addr[b];
       end else if (write_load) begin
         addr_q[b] <= write_addr[b];
+      end else if (reread_load) begin
+        addr_q[b] <= reread_addr[b];
       end else if (clear_req) begin
         addr_q[b] <= clear_addr;
       end
@@ -71,6 +91,25 @@ module pole_mem
     if (check_en) begin
       assert ((read_req_q & write_req_q) == '0)
         else $error("pole_mem: bank read and write in one cycle, read %b write %b", read_req_q, write_req_q);
+      assert (((read_req_q | write_req_q) & reread_req_q) == '0)
+        else $error("pole_mem: bank reread with another access in one cycle, read %b write %b reread %b",
+                    read_req_q, write_req_q, reread_req_q);
+      assert ($onehot0({read_load, write_load, reread_load, clear_req}))
+        else $error("pole_mem: two address loads in one cycle, read %b write %b reread %b clear %b",
+                    read_load, write_load, reread_load, clear_req);
+    end
+  end
+
+  // The merge's bypass flags name exactly the banks that a shot's write
+  // words share with the write of this cycle (specification, section
+  // Write-back merge in the partition)
+  always_ff @(posedge clk) begin
+    if (check_en) begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert (bypass_hit[b] == (bypass_check && write_req_q[b] && write_en[b] && addr_q[b] == write_addr[b]))
+          else $error("pole_mem: bank %0d bypass flag %b, but write %b at address %0d against word %0d (touched %b, check %b)",
+                      b, bypass_hit[b], write_req_q[b], addr_q[b], write_addr[b], write_en[b], bypass_check);
+      end
     end
   end
 
@@ -80,7 +119,7 @@ module pole_mem
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
-      .func_ce(read_req_q[b] | write_req_q[b]),
+      .func_ce(read_req_q[b] | write_req_q[b] | reread_req_q[b]),
       .func_we(write_req_q[b]),
       .func_addr(addr_q[b]),
       .func_wd(write_data[b]),
@@ -102,5 +141,7 @@ module pole_mem
       read_data <= rd;
     end
   end
+
+  assign bank_rd = rd;
 
 endmodule
