@@ -2,9 +2,16 @@
 #
 # Writes the bench's stimulus and expected results from the reference
 # model hce_model.py. Deterministic: fixed seeds, no input files.
-# Writes <out>/<case>/cfg.hex, shots.hex, expect.hex (and for the case
-# "regs": cfg.hex, rdback.hex, wresp.hex, rresp.hex).
-# Usage: python3 model/gen_cases.py [--out DIR] [--quiet]
+# Writes <out>/<case>/cfg.hex, shots.hex, expect.hex, gaps.hex, stalls.hex,
+# issue.hex, in.hex and out.hex (and for the case "regs": cfg.hex,
+# rdback.hex, wresp.hex, rresp.hex). The issue, input-handshake and
+# output-handshake edges come from the model's issue timing, the expected
+# outputs from the model run at the issue edges. The bench checks in.hex
+# and out.hex at the ports; issue.hex serves the model's own tests.
+# Usage: python3 model/gen_cases.py [--out DIR] [--quiet] [--overlap word]
+# --overlap word times the cases with the scheduler's check before design
+# review DR-11 (windows sharing a memory word wait), to compare the timing
+# model with an RTL that still has it; the default is the specification's.
 
 import argparse
 import math
@@ -21,9 +28,20 @@ DEFAULT_OUT = os.path.join(REPO, "tests", "cases")
 # Hex line widths
 CFG_DIGITS = 12
 SHOT_DIGITS = 24
+CYCLE_DIGITS = 8
+WINDOW_DIGITS = 16
+
+# Stream start: the cycle after this edge, counted from the first edge that
+# samples rst_n high, is stream cycle 0 (the bench's STREAM_START)
+STREAM_START = 16000
 
 # Shots closer than this many slots may be in flight together
 INFLIGHT_SHOTS = 6
+
+# The bench's rate figures skip the first 8 shots of the measured run
+RATE_WARMUP = 8
+# Wordshare run: shots measured that share a word with a shot in flight
+WORDSHARE_MIN = 1000
 
 
 # Table construction
@@ -146,7 +164,7 @@ def shot(rng, cx, cy, fx, fy, dose, t, start=0):
 
 
 def overlaps_recent(pos, recent):
-    return any(hm.overlaps(pos[0], pos[1], q[0], q[1]) for q in recent)
+    return any(hm.shares_word(pos[0], pos[1], q[0], q[1]) for q in recent)
 
 
 def clamp_cell(v):
@@ -250,7 +268,8 @@ def gen_wordgap(rng):
 
 
 def boundary_position(rng, positions, back):
-    """A position that overlaps only the shot `back` places earlier."""
+    """A position that overlaps (shares a cell with) the shot `back` places
+    earlier and shares no word with the shots between."""
     target = positions[-back]
     between = positions[-(back - 1):]
     for _ in range(40):
@@ -259,7 +278,7 @@ def boundary_position(rng, positions, back):
         else:
             cand = (clamp_cell(target[0] + rng.randrange(-4, 5)),
                     clamp_cell(target[1] + rng.randrange(-3, 4)))
-        if not hm.overlaps(cand[0], cand[1], target[0], target[1]):
+        if not hm.shares_cell(cand[0], cand[1], target[0], target[1]):
             continue
         if overlaps_recent(cand, between):
             continue
@@ -410,15 +429,320 @@ def gen_subfield(rng):
 
 
 # Case: wordshare
+WORDSHARE_SHOTS = 1100
+
+
+def wordshare_moves():
+    """Steps (dx, dy) after which two windows can share a word but no cell."""
+    moves = []
+    for dx in range(-6, 7):
+        for dy in range(-3, 4):
+            if abs(dx) > hm.WINDOW_REACH:
+                moves.append((dx, dy))
+    return moves
+
+
+# Margin from the grid edge inside which the wordshare walk turns inward
+WALK_MARGIN = 10
+
+
+def inward(cands, pos):
+    """Candidates that keep the walk off the edges: near an edge, those
+    that do not move further out, where there are any."""
+    keep = []
+    for cand in cands:
+        ok = True
+        for axis in (0, 1):
+            if pos[axis] < WALK_MARGIN and cand[axis] < pos[axis]:
+                ok = False
+            far = hm.GRID - 1 - WALK_MARGIN
+            if pos[axis] > far and cand[axis] > pos[axis]:
+                ok = False
+        if ok:
+            keep.append(cand)
+    return keep or cands
+
+
+def free_position(rng, recent):
+    """A position away from the edges sharing no cell with recent ones."""
+    for _ in range(200):
+        cand = (rng.randrange(WALK_MARGIN, hm.GRID - WALK_MARGIN),
+                rng.randrange(WALK_MARGIN, hm.GRID - WALK_MARGIN))
+        if not any(hm.shares_cell(cand[0], cand[1], q[0], q[1])
+                   for q in recent):
+            return cand
+    raise RuntimeError("wordshare: no free position")
+
+
 def gen_wordshare(rng):
-    """A row of shots 4 cells apart: common words, no common cells."""
+    """1,100 shots in one subfield, each sharing no cell with the six
+    before it, so that every shot issues on the next slot; a walk in which
+    each shot shares a memory word but no cell with the shot before it,
+    restarted at a free position where it meets a dead end (design review
+    DR-11)."""
     words = []
+    positions = []
+    moves = wordshare_moves()
+    pos = (30, 30)
     t = 500
-    for i in range(80):
-        cx = 2 + 4 * (i % 16)
-        words.append(shot(rng, cx, 20, 32, 32, 20000, t, start=int(i == 0)))
-        t += 1
+    for i in range(WORDSHARE_SHOTS):
+        if i > 0:
+            recent = positions[-INFLIGHT_SHOTS:]
+            cands = []
+            for dx, dy in moves:
+                cand = (pos[0] + dx, pos[1] + dy)
+                if not (0 <= cand[0] < hm.GRID and 0 <= cand[1] < hm.GRID):
+                    continue
+                if not hm.shares_word(cand[0], cand[1], pos[0], pos[1]):
+                    continue
+                if any(hm.shares_cell(cand[0], cand[1], q[0], q[1])
+                       for q in recent):
+                    continue
+                cands.append(cand)
+            if cands:
+                pos = rng.choice(inward(cands, pos))
+            else:
+                # Dead end: restart the walk where no recent window is
+                pos = free_position(rng, recent)
+        positions.append(pos)
+        words.append(shot(rng, pos[0], pos[1], rng.randrange(64),
+                          rng.randrange(64), rng.randrange(8000, 30000), t,
+                          start=int(i == 0)))
+        t += rng.randrange(0, 4)
     return words
+
+
+# Case: merge (section "Shared words", design review DR-11)
+# Shots far from every scene, pairwise sharing no word: rows 51 to 62
+FILLER_CELLS = [(5, 52), (21, 52), (37, 52), (53, 52),
+                (13, 60), (29, 60), (45, 60), (61, 60)]
+# Scene rows stay at or below this centre row, clear of the fillers
+SCENE_CY_MAX = 44
+# Separator between scenes: more shots than can be in flight together
+SEPARATOR = INFLIGHT_SHOTS
+# Jump in t that saturates the decay index of poles 0 to 2 (shifts 0, 2,
+# 4 of the workload poles: 63 << 4 = 1008 time units)
+SATURATING_JUMP = 1100
+# Subfield length limit (section "Shot word")
+SUBFIELD_SPAN = 65535
+
+
+class SceneWriter:
+    """Builds a stream of scenes: shots placed by hand, filler shots
+    between them, t advancing by 1 to 3 units a shot unless told."""
+
+    def __init__(self, rng, t0):
+        self.rng = rng
+        self.words = []
+        self.t = t0
+        self.span_start = t0
+        self.filler = 0
+
+    def shot(self, cx, cy, start=0, jump=0):
+        if not (0 <= cx < hm.GRID and 0 <= cy <= SCENE_CY_MAX):
+            raise ValueError("scene shot at (%d, %d)" % (cx, cy))
+        self.place(cx, cy, start, jump)
+
+    def place(self, cx, cy, start=0, jump=0):
+        self.t += jump
+        if start or not self.words:
+            self.span_start = self.t
+            start = 1
+        if self.t - self.span_start > SUBFIELD_SPAN:
+            raise RuntimeError("merge: subfield longer than 65,535 units")
+        self.words.append(shot(self.rng, cx, cy, self.rng.randrange(64),
+                               self.rng.randrange(64),
+                               self.rng.randrange(8000, 40000), self.t,
+                               start=start))
+        self.t += self.rng.randrange(1, 4)
+
+    def fillers(self, n):
+        for _ in range(n):
+            cx, cy = FILLER_CELLS[self.filler % len(FILLER_CELLS)]
+            self.filler += 1
+            self.place(cx, cy)
+
+    def separate(self):
+        self.fillers(SEPARATOR)
+
+
+def sharing_column(rng, low, high):
+    """A centre column whose window spans two words (cx mod 4 in 0, 2, 3),
+    so that a window 4 columns away can share a word with it."""
+    while True:
+        cx = rng.randrange(low, high + 1)
+        if cx % 4 != 1:
+            return cx
+
+
+def scene_back(sw, rng, k):
+    """The sharer k slots back: A, k - 1 fillers, B 4 columns beside A."""
+    side = rng.choice((-1, 1))
+    cx = sharing_column(rng, 6, 57)
+    cy = rng.randrange(4, SCENE_CY_MAX - 3)
+    dy = rng.randrange(-3, 4)
+    for _ in range(2):
+        sw.shot(cx, cy)
+        sw.fillers(k - 1)
+        sw.shot(cx + 4 * side, cy + dy)
+        sw.separate()
+
+
+def scene_both_sides(sw, rng):
+    """Both sides of B's window shared with two different shots."""
+    cx = sharing_column(rng, 6, 57)
+    cy = rng.randrange(4, SCENE_CY_MAX - 3)
+    left = (cx - 4, cy + rng.randrange(-3, 4))
+    right = (cx + 4, cy + rng.randrange(-3, 4))
+    first, second = (left, right) if rng.random() < 0.5 else (right, left)
+    for _ in range(2):
+        sw.shot(*first)
+        sw.fillers(rng.randrange(0, 2))
+        sw.shot(*second)
+        sw.fillers(rng.randrange(0, 2))
+        sw.shot(cx, cy)
+        sw.separate()
+
+
+def scene_rows_one_side(sw, rng, cx=None, cy=None, offsets=None):
+    """Different rows of one side of B's window shared with different
+    shots: A1 above, A2 below, both 4 columns to one side."""
+    side = rng.choice((-1, 1))
+    if cx is None:
+        cx = sharing_column(rng, 6, 57)
+        cy = rng.randrange(6, SCENE_CY_MAX - 3)
+        offsets = rng.choice(((2, 2), (2, 3), (3, 2), (3, 3)))
+        side = rng.choice((-1, 1))
+    else:
+        side = -1
+    up, down = offsets
+    a1 = (cx + 4 * side, cy - up)
+    a2 = (cx + 4 * side, cy + down)
+    for _ in range(2):
+        sw.shot(*a1)
+        sw.shot(*a2)
+        sw.shot(cx, cy)
+        sw.separate()
+
+
+def scene_chain(sw, rng):
+    """A1 and A2 fill a word; B overlaps A1 by cell, waits for it, and
+    shares the word with A2, still in flight."""
+    m = rng.randrange(2, 14)
+    cy = rng.randrange(4, SCENE_CY_MAX - 3)
+    if rng.random() < 0.5:
+        # A1 covers cells 0, 1 of word m; A2 cells 2, 3
+        a1 = (4 * m - 1, cy)
+        a2 = (4 * m + 3, cy + rng.randrange(-2, 3))
+        b = (4 * m - rng.randrange(1, 3), cy + rng.randrange(-2, 3))
+    else:
+        # A1 covers cells 2, 3 of word m; A2 cells 0, 1
+        a1 = (4 * m + 3, cy)
+        a2 = (4 * m - 1, cy + rng.randrange(-2, 3))
+        b = (4 * m + rng.randrange(3, 5), cy + rng.randrange(-2, 3))
+    for _ in range(2):
+        sw.shot(*a1)
+        sw.shot(*a2)
+        sw.shot(*b)
+        sw.separate()
+
+
+def scene_edge(sw, rng, first, second, k):
+    """Grid edge: cx first, then cx second k slots later, in one word."""
+    cy = rng.randrange(4, SCENE_CY_MAX - 3)
+    dy = rng.randrange(-3, 4)
+    for _ in range(2):
+        sw.shot(first, cy)
+        sw.fillers(k - 1)
+        sw.shot(second, cy + dy)
+        sw.separate()
+
+
+def scene_start(sw, rng):
+    """A subfield start that shares a word with the shot before it (it
+    waits for the clear), and a shot that shares a word with the start
+    while it is in flight (its read returns the cleared word)."""
+    cx = sharing_column(rng, 6, 53)
+    cy = rng.randrange(4, SCENE_CY_MAX - 3)
+    sw.shot(cx - 4, cy + rng.randrange(-3, 4))
+    sw.shot(cx, cy, start=1)
+    sw.shot(cx + 4, cy + rng.randrange(-3, 4))
+    sw.separate()
+
+
+def scene_saturated(sw, rng, earlier, later):
+    """A pair sharing a word, the earlier sharer one slot back, with a jump
+    in t before A (its decay index saturates) or before B (B's index for
+    the latest content saturates), or both."""
+    cx = sharing_column(rng, 6, 57)
+    cy = rng.randrange(4, SCENE_CY_MAX - 3)
+    side = rng.choice((-1, 1))
+    dy = rng.randrange(-3, 4)
+    for _ in range(3):
+        sw.shot(cx, cy, jump=SATURATING_JUMP if earlier else 0)
+        sw.shot(cx + 4 * side, cy + dy, jump=SATURATING_JUMP if later else 0)
+        sw.separate()
+
+
+def gen_merge(rng):
+    """Scenes of windows that share a word but no cell with a shot in
+    flight, separated by filler shots."""
+    sw = SceneWriter(rng, 100)
+    sw.fillers(1)
+    for rep in range(2):
+        for k in range(1, INFLIGHT_SHOTS + 1):
+            scene_back(sw, rng, k)
+    scene_start(sw, rng)
+    for rep in range(3):
+        scene_both_sides(sw, rng)
+        scene_rows_one_side(sw, rng)
+    # Design review SW-4: B at (6, 10), A2 at (2, 13) one slot earlier
+    scene_rows_one_side(sw, rng, cx=6, cy=10, offsets=(3, 3))
+    for rep in range(4):
+        scene_chain(sw, rng)
+    scene_start(sw, rng)
+    for k in (1, 2, 5):
+        scene_edge(sw, rng, 59, 63, k)
+        scene_edge(sw, rng, 63, 59, k)
+        scene_edge(sw, rng, 0, 4, k)
+        scene_edge(sw, rng, 4, 0, k)
+    scene_start(sw, rng)
+    for rep in range(2):
+        scene_saturated(sw, rng, True, False)
+        scene_saturated(sw, rng, False, True)
+        scene_saturated(sw, rng, True, True)
+    return sw.words
+
+
+# Input gaps and output stalls of the merge_gaps case
+def merge_gaps(rng, n):
+    """Idle cycles before each shot: mostly none, some within a slot, a
+    few of several slots."""
+    gaps = []
+    for _ in range(n):
+        r = rng.random()
+        if r < 0.70:
+            gaps.append(0)
+        elif r < 0.88:
+            gaps.append(rng.randrange(1, 4))
+        elif r < 0.97:
+            gaps.append(rng.randrange(4, 24))
+        else:
+            gaps.append(rng.randrange(24, 120))
+    return gaps
+
+
+def merge_stalls(rng, cycles):
+    """shot_out_ready low windows (first, length) over the stream: short
+    ones, and long ones that use up the 16 output credits."""
+    windows = []
+    c = rng.randrange(20, 200)
+    while c < cycles:
+        length = rng.choice((1, 2, 3, rng.randrange(4, 40),
+                             rng.randrange(80, 260)))
+        windows.append((c, length))
+        c += length + rng.randrange(20, 400)
+    return windows
 
 
 # Case: regs
@@ -469,18 +793,22 @@ def regs_reads():
 
 
 # Decay coverage
-def decay_coverage(writes, words):
+def decay_coverage(writes, words, issues=None):
     """Per pole: bits of n << k (n < 63) that a later touch of the word
     reads back with cells not all 0, and the (word parity, lane) slots
-    whose decay saturates in a cell that the heat reads."""
+    whose decay saturates in a cell that the heat reads. The shots issue
+    at issues (sequential reading without them)."""
     engine = hm.Engine()
     for addr, data in writes:
         engine.write(addr, data)
+    if issues is None:
+        issues = [None] * len(words)
     advance = [0] * hm.POLES
     saturated = [set() for _ in range(hm.POLES)]
     pending = {}
-    for word in words:
+    for word, issue in zip(words, issues):
         s = hm.Shot(word)
+        read_at = engine.next_issue(issue, s.start)
         if s.start:
             pending = {}
         else:
@@ -490,22 +818,23 @@ def decay_coverage(writes, words):
                 lo, hi = hm.word_range(s.cx)
                 for r in hm.window_rows(s.cy):
                     for w in range(lo, hi + 1):
-                        e = (s.t - pole.time[r][w]) % hm.TIME_MOD
+                        cells, time = pole.read(r, w, read_at)
+                        e = (s.t - time) % hm.TIME_MOD
                         n = e >> k
                         index = min(n, hm.DECAY_LAST)
-                        if any(pole.cells[r][w]):
+                        if any(cells):
                             advance[p] |= pending.get((p, r, w), 0)
                         pending[(p, r, w)] = 0
                         if n < hm.DECAY_LAST:
                             pending[(p, r, w)] = n << k
-                        for lane, c in enumerate(pole.cells[r][w]):
+                        for lane, c in enumerate(cells):
                             # Heat inputs: rows cy, cy+1, columns cx, cx+1
                             central = (r - s.cy in (0, 1)
                                        and 4 * w + lane - s.cx in (0, 1))
                             if (central and hm.rnd(c * decay[index], 12)
                                     > hm.CELL_MAX):
                                 saturated[p].add((w % 2, lane))
-        engine.process(word)
+        engine.process(word, issue)
     return advance, saturated
 
 
@@ -514,8 +843,8 @@ def shift_bits(k):
     return sum(1 << b for b in range(k, min(k + 6, 16)))
 
 
-def check_subfield(writes, words):
-    advance, _ = decay_coverage(writes, words)
+def check_subfield(writes, words, issues):
+    advance, _ = decay_coverage(writes, words, issues)
     for p, k in enumerate(SUBFIELD_SHIFTS):
         if advance[p] != shift_bits(k):
             raise RuntimeError("subfield: pole %d shift %d advance bits "
@@ -524,14 +853,158 @@ def check_subfield(writes, words):
     return advance
 
 
-def check_saturate(writes, words):
-    _, saturated = decay_coverage(writes, words)
+def check_saturate(writes, words, issues):
+    _, saturated = decay_coverage(writes, words, issues)
     if len(saturated[0]) != 2 * hm.CELLS_PER_WORD:
         raise RuntimeError("saturate: pole 0 decay saturates in slots "
                            "%s only" % sorted(saturated[0]))
     if not saturated[5]:
         raise RuntimeError("saturate: pole 5 decay never saturates")
     return [len(v) for v in saturated]
+
+
+# Sharing checks (section "Shared words")
+def window_cells(pos):
+    cx, cy = pos
+    return {(r, c) for r in hm.window_rows(cy) for c in hm.window_columns(cx)}
+
+
+def fill_a_word(a, b):
+    """Windows a and b together cover all four cells of a word in a row
+    that both cover."""
+    cells = window_cells(a) | window_cells(b)
+    rows = set(hm.window_rows(a[1])) & set(hm.window_rows(b[1]))
+    for r in rows:
+        for w in range(hm.WORDS_PER_ROW):
+            if all((r, 4 * w + lane) in cells
+                   for lane in range(hm.CELLS_PER_WORD)):
+                return True
+    return False
+
+
+def sharing_report(words, issues, engine, sequential):
+    """Counts of the sharing situations of a timed case, from its issue
+    cycles and the engine's merge records; sequential holds the outputs of
+    the sequential reading."""
+    pos = [(hm.Shot(w).cx, hm.Shot(w).cy) for w in words]
+    starts = [hm.Shot(w).start for w in words]
+    n = len(words)
+    rep = {"back%d" % k: 0 for k in range(1, INFLIGHT_SHOTS + 1)}
+    for j in range(n):
+        for i in range(max(0, j - 2 * INFLIGHT_SHOTS), j):
+            if not hm.shares_word_only(*pos[i], *pos[j]):
+                continue
+            k, rest = divmod(issues[j] - issues[i], hm.SLOT)
+            if rest == 0 and 1 <= k <= INFLIGHT_SHOTS:
+                rep["back%d" % k] += 1
+    writers = {}
+    for m in engine.merges:
+        writers.setdefault(m["shot"], set()).add(m["writer"])
+    keys = ("both_sides", "rows_one_side", "chain", "right_edge",
+            "left_edge", "start_writer", "start_after_sharer", "sw4",
+            "sat_earlier", "sat_later", "sat_both")
+    for key in keys:
+        rep[key] = 0
+    for j, ws in writers.items():
+        left = [i for i in ws if pos[i][0] < pos[j][0]]
+        right = [i for i in ws if pos[i][0] > pos[j][0]]
+        if left and right:
+            rep["both_sides"] += 1
+        for side in (left, right):
+            if len({pos[i][1] for i in side}) >= 2:
+                rep["rows_one_side"] += 1
+        for i in ws:
+            if {pos[i][0], pos[j][0]} == {59, 63}:
+                rep["right_edge"] += 1
+            if {pos[i][0], pos[j][0]} == {0, 4}:
+                rep["left_edge"] += 1
+            if starts[i]:
+                rep["start_writer"] += 1
+            if is_chain(pos, issues, i, j):
+                rep["chain"] += 1
+    for m in engine.merges:
+        j = m["shot"]
+        # Design review SW-4: window row 3 merged from one slot earlier
+        if (m["row"] == pos[j][1] + 2
+                and issues[j] - issues[m["writer"]] == hm.SLOT):
+            rep["sw4"] += 1
+        early = m["writer_index"] == hm.DECAY_LAST
+        late = m["merge_index"] == hm.DECAY_LAST
+        if early and not late:
+            rep["sat_earlier"] += 1
+        if late and not early:
+            rep["sat_later"] += 1
+        if early and late:
+            rep["sat_both"] += 1
+    for j in range(n):
+        if starts[j] and any(hm.shares_word_only(*pos[i], *pos[j])
+                             for i in range(max(0, j - INFLIGHT_SHOTS), j)):
+            rep["start_after_sharer"] += 1
+    rep["merged_shots"] = len(writers)
+    rep["differs"] = sum(1 for a, b in zip(engine.outputs, sequential)
+                         if a != b)
+    return rep
+
+
+def is_chain(pos, issues, a2, b):
+    """B merges A2's write, waited for A1 (shares a cell, issued 24 cycles
+    before B), and A1 and A2 share a word but no cell and fill a word."""
+    for a1 in range(max(0, b - INFLIGHT_SHOTS), b):
+        if (issues[b] - issues[a1] == hm.READ_AGE
+                and hm.shares_cell(*pos[a1], *pos[b])
+                and hm.shares_word_only(*pos[a1], *pos[a2])
+                and fill_a_word(pos[a1], pos[a2])):
+            return True
+    return False
+
+
+# Situations that each merge case must hold at least once
+MERGE_NEEDS = ["back1", "back2", "back3", "back4", "back5", "back6",
+               "both_sides", "rows_one_side", "chain", "right_edge",
+               "left_edge", "start_writer", "start_after_sharer", "sw4",
+               "sat_earlier", "sat_later", "sat_both", "differs"]
+
+
+def check_merge(name, report):
+    missing = [k for k in MERGE_NEEDS if report.get(k, 0) < 1]
+    if missing:
+        raise RuntimeError("%s: no %s" % (name, ", ".join(missing)))
+
+
+def wordshare_measured(words, issues):
+    """Shots of the measured range (the longest run without a subfield
+    start, after its first RATE_WARMUP) that share a word but no cell with
+    a shot in flight at their issue."""
+    pos = [(hm.Shot(w).cx, hm.Shot(w).cy) for w in words]
+    first = RATE_WARMUP
+    count = 0
+    for j in range(first, len(words)):
+        for i in range(max(0, j - INFLIGHT_SHOTS), j):
+            if (issues[j] - issues[i] < hm.READ_AGE
+                    and hm.shares_word_only(*pos[i], *pos[j])):
+                count += 1
+                break
+    return count
+
+
+def check_wordshare(words, issues):
+    count = wordshare_measured(words, issues)
+    if count < WORDSHARE_MIN:
+        raise RuntimeError("wordshare: %d measured shots share a word with "
+                           "a shot in flight, %d needed"
+                           % (count, WORDSHARE_MIN))
+    return count
+
+
+def check_timing_independent(name, words):
+    """No shot shares a word but no cell with any of the six before it:
+    the result does not depend on the issue cycles (rule 5)."""
+    pos = [(hm.Shot(w).cx, hm.Shot(w).cy) for w in words]
+    for j in range(len(pos)):
+        for i in range(max(0, j - INFLIGHT_SHOTS), j):
+            if hm.shares_word_only(*pos[i], *pos[j]):
+                raise RuntimeError("%s: shot %d shares a word but no cell "
+                                   "with shot %d" % (name, j, i))
 
 
 # File writers
@@ -552,16 +1025,67 @@ def write_shots(path, words):
     write_lines(path, SHOT_DIGITS, lines)
 
 
+def write_cycles(path, values):
+    lines = ["%0*x" % (CYCLE_DIGITS, v) for v in values]
+    write_lines(path, CYCLE_DIGITS, lines)
+
+
+def write_windows(path, windows):
+    lines = ["%0*x%0*x" % (CYCLE_DIGITS, first, CYCLE_DIGITS, length)
+             for first, length in windows]
+    write_lines(path, WINDOW_DIGITS, lines)
+
+
 # Case assembly
-def shot_case(out, name, writes, words, log):
-    outputs, engine = hm.run_case(writes, words)
-    folder = os.path.join(out, name)
+class ShotCase:
+    """One shot case: its name, writes, shots and timing (input gaps,
+    output stalls), and the stated properties that the generator checks."""
+
+    def __init__(self, name, writes, words, gaps=None, stalls=(),
+                 check=None):
+        self.name = name
+        self.writes = writes
+        self.words = words
+        self.gaps = gaps if gaps is not None else [0] * len(words)
+        self.stalls = list(stalls)
+        self.check = check
+
+
+def case_timing(words, gaps, stalls, overlap):
+    """Issue timing of a case's stream, from the bench's stream start."""
+    timing = hm.IssueTiming(overlap)
+    return timing.run(words, STREAM_START, gaps, stalls)
+
+
+def shot_case(out, case, log, overlap=hm.OVERLAP_FINAL):
+    """Time a case, run the model at its issue cycles, check its stated
+    properties and write its files; return the engine."""
+    timing = case_timing(case.words, case.gaps, case.stalls, overlap)
+    outputs, engine = hm.run_case(case.writes, case.words, timing.issue)
+    engine.outputs = outputs
+    sequential, _ = hm.run_case(case.writes, case.words)
+    if case.check is not None:
+        if overlap == hm.OVERLAP_FINAL:
+            found = case.check(case, timing.issue, engine, sequential)
+            log("%-11s checked: %s" % (case.name, found))
+        else:
+            log("%-11s properties not checked (overlap %s)"
+                % (case.name, overlap))
+    folder = os.path.join(out, case.name)
     os.makedirs(folder, exist_ok=True)
-    write_cfg(os.path.join(folder, "cfg.hex"), writes)
-    write_shots(os.path.join(folder, "shots.hex"), words)
+    write_cfg(os.path.join(folder, "cfg.hex"), case.writes)
+    write_shots(os.path.join(folder, "shots.hex"), case.words)
     write_shots(os.path.join(folder, "expect.hex"), outputs)
-    log("%-9s %5d writes %5d shots  %s" % (name, len(writes), len(words),
-                                             format_stats(engine.stats)))
+    write_cycles(os.path.join(folder, "gaps.hex"), case.gaps)
+    write_windows(os.path.join(folder, "stalls.hex"), case.stalls)
+    write_cycles(os.path.join(folder, "issue.hex"), timing.issue)
+    write_cycles(os.path.join(folder, "in.hex"), timing.accept)
+    write_cycles(os.path.join(folder, "out.hex"), timing.out)
+    differs = sum(1 for a, b in zip(outputs, sequential) if a != b)
+    log("%-11s %4d writes %5d shots, last issue %d, %d outputs differ "
+        "from the sequential reading  %s"
+        % (case.name, len(case.writes), len(case.words), timing.issue[-1],
+           differs, format_stats(engine.stats)))
     return engine
 
 
@@ -588,34 +1112,87 @@ def regs_case(out, log):
     log("%-9s %5d writes %5d reads" % ("regs", len(writes), len(reads)))
 
 
-# Stated properties checked before writing
-CASE_CHECKS = {"subfield": check_subfield, "saturate": check_saturate}
+# Stated properties, checked before the files are written
+def subfield_props(case, issues, engine, sequential):
+    found = check_subfield(case.writes, case.words, issues)
+    return " ".join("%04x" % v for v in found)
 
 
-def generate(out, log):
-    """Write every case under out; return {name: engine}."""
+def saturate_props(case, issues, engine, sequential):
+    found = check_saturate(case.writes, case.words, issues)
+    return " ".join("%d" % v for v in found)
+
+
+def workload_props(case, issues, engine, sequential):
+    check_timing_independent(case.name, case.words)
+    return "timing-independent"
+
+
+def wordshare_props(case, issues, engine, sequential):
+    count = check_wordshare(case.words, issues)
+    return "%d measured shots share a word with a shot in flight" % count
+
+
+def merge_props(case, issues, engine, sequential):
+    report = sharing_report(case.words, issues, engine, sequential)
+    check_merge(case.name, report)
+    return " ".join("%s=%d" % (k, report[k]) for k in sorted(report))
+
+
+# Seeds of the cases
+SEEDS = {"workload": 11, "dense": 12, "wordgap": 13, "edges": 14,
+         "saturate": 15, "subfield": 16, "wordshare": 17, "merge": 18,
+         "merge_gaps": 19}
+# Cycles of output stalls generated for merge_gaps, from the stream start
+MERGE_STALL_CYCLES = 12000
+
+# Cases that the bench runs only with timing it does not model (halt,
+# resets, TAP traffic, BIST): their result must not depend on timing
+TIMING_INDEPENDENT = ["workload"]
+
+
+def shot_cases():
+    """Every shot case, in generation order."""
     workload_writes = cfg_writes(smooth_corrector(6000.0, 0.45),
                                  pole_tables(WORKLOAD_POLES))
     saturate_writes = cfg_writes(SATURATE_SEGMENTS, saturate_poles())
     subfield_writes = cfg_writes(smooth_corrector(6000.0, 0.45),
                                  pole_tables(SUBFIELD_POLES))
-    cases = [
-        ("workload", workload_writes, gen_workload, 11),
-        ("dense", workload_writes, gen_dense, 12),
-        ("wordgap", workload_writes, gen_wordgap, 13),
-        ("edges", workload_writes, gen_edges, 14),
-        ("saturate", saturate_writes, gen_saturate, 15),
-        ("subfield", subfield_writes, gen_subfield, 16),
-        ("wordshare", workload_writes, gen_wordshare, 17),
+
+    def words(name, gen):
+        return gen(random.Random(SEEDS[name]))
+
+    merge_words = words("merge", gen_merge)
+    rng = random.Random(SEEDS["merge_gaps"])
+    gaps = merge_gaps(rng, len(merge_words))
+    stalls = merge_stalls(rng, MERGE_STALL_CYCLES)
+    return [
+        ShotCase("workload", workload_writes, words("workload", gen_workload),
+                 check=workload_props),
+        ShotCase("dense", workload_writes, words("dense", gen_dense)),
+        ShotCase("wordgap", workload_writes, words("wordgap", gen_wordgap)),
+        ShotCase("edges", workload_writes, words("edges", gen_edges)),
+        ShotCase("saturate", saturate_writes, words("saturate", gen_saturate),
+                 check=saturate_props),
+        ShotCase("subfield", subfield_writes, words("subfield", gen_subfield),
+                 check=subfield_props),
+        ShotCase("wordshare", workload_writes,
+                 words("wordshare", gen_wordshare), check=wordshare_props),
+        ShotCase("merge", workload_writes, merge_words, check=merge_props),
+        ShotCase("merge_gaps", workload_writes, merge_words, gaps, stalls,
+                 check=merge_props),
     ]
+
+
+# Folders that the generator writes
+CASE_NAMES = list(SEEDS) + ["regs"]
+
+
+def generate(out, log, overlap=hm.OVERLAP_FINAL):
+    """Write every case under out; return {name: engine}."""
     engines = {}
-    for name, writes, gen, seed in cases:
-        words = gen(random.Random(seed))
-        if name in CASE_CHECKS:
-            found = CASE_CHECKS[name](writes, words)
-            log("%-9s checked: %s" % (name, " ".join("%04x" % v
-                                                      for v in found)))
-        engines[name] = shot_case(out, name, writes, words, log)
+    for case in shot_cases():
+        engines[case.name] = shot_case(out, case, log, overlap)
     regs_case(out, log)
     return engines
 
@@ -624,6 +1201,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=DEFAULT_OUT)
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--overlap", default=hm.OVERLAP_FINAL,
+                        choices=sorted(hm.OVERLAP_PREDICATES))
     args = parser.parse_args()
 
     def log(msg):
@@ -631,7 +1210,7 @@ def main():
             print(msg, flush=True)
 
     log("generating cases in %s" % args.out)
-    generate(args.out, log)
+    generate(args.out, log, args.overlap)
     log("done")
 
 

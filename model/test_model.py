@@ -551,6 +551,240 @@ def test_registers():
               % addr)
 
 
+
+# Test 4: shared words (section "Shared words", design review DR-11)
+# Hand-worked numbers: decay shift 4, E[n] = round(4096 * 0.9^n):
+# E[1] = 3686, E[2] = 3318, E[4] = 2687, E[63] = 5.
+TENTH_TABLE = [hm.DECAY_ONE] + [round(4096 * 0.9 ** n) for n in range(1, 64)]
+TENTH_SHIFT = 4
+# Unit Gaussian on tap 2: the deposit lands on cell (cy + 1, cx + 1)
+TAP2_GAUSS = [[0, 0, 4095, 0] for _ in range(hm.GAUSS_PHASES)]
+
+
+def tenth_engine(gauss=UNIT_GAUSS):
+    check(TENTH_TABLE[1:5] == [3686, 3318, 2986, 2687]
+          and TENTH_TABLE[63] == 5, "table E[n] = 4096 * 0.9^n")
+    return single_pole_engine(TENTH_TABLE, TENTH_SHIFT, gauss=gauss)
+
+
+def pair_run(b_issue, b_dose=1000):
+    """Row 10, word 2 (columns 8 to 11) holds 1000, 2000, 3000, 4000 at
+    time 0. A at (7, 10), t = 40, issue 100, dose 0: columns 6 to 9, so
+    lanes 0 and 1 of the word. B at (11, 10), t = 70, dose b_dose: columns
+    10 to 13, lanes 2 and 3. The windows share the word but no cell."""
+    engine = tenth_engine()
+    pole = engine.poles[0]
+    pole.cells[10][2] = [1000, 2000, 3000, 4000]
+    pole.time[10][2] = 0
+    engine.process(hm.make_shot(7, 10, 0, 0, 0, 40), 100)
+    after_a = (list(pole.cells[10][2]), pole.time[10][2])
+    engine.process(hm.make_shot(11, 10, 0, 0, b_dose, 70), b_issue)
+    return engine, after_a
+
+
+@test
+def test_shared_word_rule3_by_hand():
+    """Rules 1 to 3 with numbers: B issued one slot after A."""
+    # A: e = 40, n = 2, time 32; rnd(c * 3318, 12) gives 810, 1620, 2430,
+    # 3240. No shot wrote the word since A's read, so rule 3b decays lanes
+    # 2 and 3 by A's own index: the word is 810, 1620, 2430, 3240 at 32.
+    engine, after_a = pair_run(104)
+    check(after_a == ([810, 1620, 2430, 3240], 32),
+          "A wrote %s, want [810, 1620, 2430, 3240] at 32" % (after_a,))
+    # B, issued 4 cycles after A, reads 1000, 2000, 3000, 4000 at time 0
+    # (rule 1): e = 70, n = 4, rnd(c * 2687, 12) gives 656, 1312, 1968,
+    # 2624. Heat at fx = fy = 0 is the cell (10, 11), lane 3: 2624.
+    check(engine.last["heats"][0] == 2624, "B heat %d, want 2624"
+          % engine.last["heats"][0])
+    # Rule 3a: lanes 2 and 3 are B's own, 1968 and 2624 + 500 (dose 1000,
+    # weight 32752: rnd(1000 * 32752, 16) = 500). Rule 3b: lanes 0 and 1
+    # from A's write at time 32: e = 38, n = 2, rnd(810 * 3318, 12) = 656,
+    # rnd(1620 * 3318, 12) = 1312. Rule 3c: time 32 + (2 << 4) = 64.
+    pole = engine.poles[0]
+    check(pole.cells[10][2] == [656, 1312, 1968, 3124],
+          "B wrote %s, want [656, 1312, 1968, 3124]" % pole.cells[10][2])
+    check(pole.time[10][2] == 64, "B word time %d, want 64"
+          % pole.time[10][2])
+    # Word 2 of rows 9 to 12 in each of the six poles
+    check(engine.last["merged_words"] == 4 * hm.POLES,
+          "merged words %d, want 24 (rows 9 to 12, six poles)"
+          % engine.last["merged_words"])
+
+
+@test
+def test_shared_word_sequential_24_back():
+    """B issued 24 cycles after A reads A's write (rule 1): the sequential
+    reading. Lane 3 is then rnd(3240 * 3318, 12) = 2625, not 2624."""
+    engine, _ = pair_run(124)
+    check(engine.last["heats"][0] == 2625, "B heat %d, want 2625"
+          % engine.last["heats"][0])
+    pole = engine.poles[0]
+    check(pole.cells[10][2] == [656, 1312, 1968, 3125],
+          "B wrote %s, want [656, 1312, 1968, 3125]" % pole.cells[10][2])
+    check(pole.time[10][2] == 64, "word time %d" % pole.time[10][2])
+    check(engine.last["merged_words"] == 0, "a merge 24 cycles back")
+
+
+@test
+def test_shared_word_rule1_boundary():
+    """A read sees a shot issued 24 cycles before it, not 23 (rule 1);
+    the result is the same for 1 and 5 slots back (rule 5)."""
+    heats = {}
+    for gap in (4, 8, 12, 16, 20, 23, 24, 28):
+        engine, _ = pair_run(100 + gap)
+        heats[gap] = engine.last["heats"][0]
+    want = {4: 2624, 8: 2624, 12: 2624, 16: 2624, 20: 2624, 23: 2624,
+            24: 2625, 28: 2625}
+    check(heats == want, "heats by issue distance %s, want %s"
+          % (heats, want))
+    # Slots 1 and 5 back give the same words
+    e1, _ = pair_run(104)
+    e5, _ = pair_run(120)
+    check(e1.poles[0].cells == e5.poles[0].cells
+          and e1.poles[0].time == e5.poles[0].time,
+          "1 and 5 slots back give different grids")
+
+
+@test
+def test_shared_word_rule3c_saturated():
+    """Design review SW-3: word 1000 x 4 at time 0 in row 10, word 2. A at
+    (7, 9), t = 1100: n = 68, index 63, time 1100; cells rnd(1000 * 5, 12)
+    = 1, and A's deposit on (10, 8), lane 0: rnd(8000 * 32752, 16) = 3998,
+    so 3999. B at (11, 10), t = 1115, one slot later: rule 3c gives the
+    time from A's write, e = 15, n = 0: 1100, not B's own 1115. C at t =
+    1116 then decays lane 0 by E[1]: rnd(3999 * 3686, 12) = 3599."""
+    engine = tenth_engine(gauss=TAP2_GAUSS)
+    pole = engine.poles[0]
+    pole.cells[10][2] = [1000, 1000, 1000, 1000]
+    pole.time[10][2] = 0
+    engine.process(hm.make_shot(7, 9, 0, 0, 8000, 1100), 100)
+    check(pole.cells[10][2] == [3999, 1, 1, 1] and pole.time[10][2] == 1100,
+          "A wrote %s at %d" % (pole.cells[10][2], pole.time[10][2]))
+    engine.process(hm.make_shot(11, 10, 0, 0, 0, 1115), 104)
+    check(pole.cells[10][2] == [3999, 1, 1, 1],
+          "B wrote %s, want [3999, 1, 1, 1]" % pole.cells[10][2])
+    check(pole.time[10][2] == 1100, "B word time %d, want 1100"
+          % pole.time[10][2])
+    engine.process(hm.make_shot(7, 9, 0, 0, 0, 1116), 200)
+    check(pole.cells[10][2][0] == 3599 and pole.time[10][2] == 1116,
+          "C: lane 0 %d at %d, want 3599 at 1116"
+          % (pole.cells[10][2][0], pole.time[10][2]))
+
+
+@test
+def test_shared_word_clear_is_a_writer():
+    """A shot that shares a word with a subfield start still in flight
+    reads the cleared word (rule 1 names the clear) and merges the start
+    shot's write (rule 3b)."""
+    engine = tenth_engine(gauss=TAP2_GAUSS)
+    pole = engine.poles[0]
+    engine.process(hm.make_shot(7, 9, 0, 0, 8000, 500), 100)
+    check(pole.cells[10][2][0] == 3998, "deposit before the start")
+    # Start S at (7, 9), t = 600, deposits 3998 on lane 0 again
+    engine.process(hm.make_shot(7, 9, 0, 0, 8000, 600, start=1), 300)
+    check(pole.cells[10][2] == [3998, 0, 0, 0] and pole.time[10][2] == 600,
+          "S wrote %s at %d" % (pole.cells[10][2], pole.time[10][2]))
+    # B one slot later: reads 0 at 600; lane 0 merged from S, t = 610,
+    # n = 0, so 3998 stays; time 600
+    engine.process(hm.make_shot(11, 10, 0, 0, 0, 610), 304)
+    check(engine.last["merged_words"] > 0, "no merge with the start shot")
+    check(pole.cells[10][2] == [3998, 0, 0, 0] and pole.time[10][2] == 600,
+          "B wrote %s at %d" % (pole.cells[10][2], pole.time[10][2]))
+
+
+# Test 5: issue timing (section "Issue timing")
+HAND_STREAM_START = 1000
+
+
+def hand_stream():
+    """A subfield start; a shot; a shot sharing a word but no cell with
+    it; a shot overlapping that one by cell; after a 40-cycle gap, 14
+    shots far apart, pairwise sharing no word."""
+    fillers = [(5, 52), (21, 52), (37, 52), (53, 52),
+               (13, 60), (29, 60), (45, 60), (61, 60)]
+    pos = [(10, 10), (30, 10), (34, 10), (37, 12), (10, 40)]
+    pos += [fillers[k % 8] for k in range(13)]
+    words = [hm.make_shot(cx, cy, 0, 0, 100, k, start=int(k == 0))
+             for k, (cx, cy) in enumerate(pos)]
+    gaps = [0] * len(words)
+    gaps[4] = 40
+    return words, gaps
+
+
+@test
+def test_issue_timing_by_hand():
+    """Issue cycles of hand_stream, worked from the specification.
+
+    Edge 0 samples rst_n high; phase 0 falls on edges 2 + 4m. The stream
+    starts in cycle 1000 with shot_out_ready low for 300 cycles.
+    1. Shots 0 to 3 are accepted at edges 1001 to 1004. Shot 4 is offered
+       40 cycles after edge 1004 and accepted at 1045; shots 5 to 15 at
+       1046 to 1056, which fills the 16-entry input queue.
+    2. Shot 0 has start set: its clear is due in cycle 1001 and starts at
+       the phase-0 edge 1002; shot 0 issues 132 cycles later, at 1134.
+    3. Shot 1 issues at 1138. Shot 2 shares word 8 with it but no cell:
+       1142 (cell rule), or 24 after shot 1, 1162 (word rule).
+    4. Shot 3 overlaps shot 2 by cell: 24 cycles after it, 1166 (1186).
+    5. Shots 4 to 15 issue one a slot: 1170 to 1214 (1190 to 1234).
+    6. Sixteen shots are then issued and none accepted at shot_out, whose
+       ready is low until cycle 1300. Shot 0 is accepted at edge 1301, so
+       shot 16 issues at the phase-0 edge 1302, and shot 17 at 1306.
+    7. Shot 16 enters the full input queue at edge 1135, after the issue
+       at 1134; shot 17 at 1139."""
+    words, gaps = hand_stream()
+    stalls = [(0, 300)]
+    want = {
+        "cell": [1134, 1138, 1142, 1166] + [1170 + 4 * k for k in range(12)]
+                + [1302, 1306],
+        "word": [1134, 1138, 1162, 1186] + [1190 + 4 * k for k in range(12)]
+                + [1302, 1306],
+    }
+    accept = [1001, 1002, 1003, 1004] + list(range(1045, 1057)) + [1135, 1139]
+    for overlap, issues in want.items():
+        timing = hm.IssueTiming(overlap)
+        got = timing.run(words, HAND_STREAM_START, gaps, stalls)
+        check(got.issue == issues, "%s rule: issues %s, want %s"
+              % (overlap, got.issue, issues))
+        check(got.accept == accept, "%s rule: accepted at %s, want %s"
+              % (overlap, got.accept, accept))
+        check(got.clears == [6, 1002], "%s rule: clears at %s, want "
+              "[6, 1002]" % (overlap, got.clears))
+        check(got.out[0] == 1301 and got.out[1] == 1302,
+              "%s rule: first outputs at %s" % (overlap, got.out[:2]))
+
+
+@test
+def test_issue_timing_halt_and_first_output():
+    """Halt set in cycles 1136 to 1150 holds shot 1 from the phase-0 edge
+    1138 to 1154, the first edge whose decision cycle (1153) has halt
+    clear. A shot enters the output queue at edge 18 and is accepted at
+    edge 20 at the earliest: shot 0, issued at 1134, leaves at 1154.
+    A start shot after shot 1: its clear is due once shot 1's entry has
+    freed and starts 28 cycles after shot 1's issue, at 1182; it issues
+    132 cycles later, at 1314."""
+    words = [hm.make_shot(10, 10, 0, 0, 100, 0, start=1),
+             hm.make_shot(30, 30, 0, 0, 100, 1),
+             hm.make_shot(50, 50, 0, 0, 100, 2, start=1)]
+    timing = hm.IssueTiming()
+    got = timing.run(words, HAND_STREAM_START, halt=[(1136, 15)])
+    check(got.issue == [1134, 1154, 1314], "issues %s, want "
+          "[1134, 1154, 1314]" % got.issue)
+    check(got.out[0] == 1154, "shot 0 out at %d, want 1154" % got.out[0])
+    check(got.clears == [6, 1002, 1182], "clears %s" % got.clears)
+
+
+@test
+def test_overlap_predicates():
+    """Cell overlap: |dx| <= 3 and |dy| <= 3; word sharing as before."""
+    check(hm.shares_cell(10, 10, 13, 7), "3 and 3 apart share a cell")
+    check(not hm.shares_cell(10, 10, 14, 10), "4 apart share no cell")
+    check(hm.shares_word(10, 10, 14, 10), "cx 10 and 14 share word 3")
+    check(hm.shares_word_only(59, 20, 63, 20), "right edge pair")
+    check(hm.shares_word_only(0, 20, 4, 20), "left edge pair")
+    check(not hm.shares_word(9, 10, 13, 10), "cx 9 covers word 2 alone")
+    check(not hm.shares_word_only(10, 10, 14, 14), "rows 4 apart")
+
+
 # Fresh generation, made once per run
 FRESH = {}
 
@@ -564,15 +798,22 @@ def fresh_cases():
     return FRESH["dir"]
 
 
-# Test 4: committed cases equal a fresh generation
+# Test 6: committed cases equal a fresh generation
 @test
 def test_cases_regenerate_identically():
     """tests/cases equals the output of gen_cases.py."""
     check(os.path.isdir(CASES), "no folder %s" % CASES)
     tmp = fresh_cases()
     fresh = sorted(list_files(tmp))
+    # Folders that the generator does not write are other tests' inputs
+    others = sorted(d for d in os.listdir(CASES)
+                    if os.path.isdir(os.path.join(CASES, d))
+                    and d not in gc.CASE_NAMES)
+    if others:
+        print("    not the generator's, not compared: %s" % ", ".join(others))
     committed = sorted(f for f in list_files(CASES) if
-                       not f.endswith("README.rst"))
+                       not f.endswith("README.rst")
+                       and f.split(os.sep)[0] not in others)
     check(fresh == committed, "file lists differ: %s against %s"
           % (fresh, committed))
     for rel in fresh:
@@ -590,7 +831,7 @@ def list_files(root):
     return out
 
 
-# Test 5: case files and their stated properties (fresh generation)
+# Test 7: case files and their stated properties (fresh generation)
 def read_hex(path, digits):
     with open(path) as f:
         lines = [line.strip() for line in f if line.strip()]
@@ -614,22 +855,72 @@ def load_case(name, root=None):
     return writes, shots, expect
 
 
+def load_timing(name, root=None):
+    """Timing files of name: gaps, stall windows, issue cycles."""
+    folder = os.path.join(root or fresh_cases(), name)
+    gaps = read_hex(os.path.join(folder, "gaps.hex"), 8)
+    windows = read_hex(os.path.join(folder, "stalls.hex"), 16)
+    stalls = [(v >> 32, v & 0xFFFFFFFF) for v in windows]
+    issues = read_hex(os.path.join(folder, "issue.hex"), 8)
+    return gaps, stalls, issues
+
+
+def load_handshakes(name, root=None):
+    """Port timing files of name: the edges of the input handshakes
+    (in.hex) and of the output handshakes (out.hex), one a shot."""
+    folder = os.path.join(root or fresh_cases(), name)
+    accept = read_hex(os.path.join(folder, "in.hex"), 8)
+    out = read_hex(os.path.join(folder, "out.hex"), 8)
+    return accept, out
+
+
+def check_handshake_order(name, accept, issues, out):
+    """Each shot is accepted at shot_in before it issues and leaves
+    shot_out after its issue; both ports take shots in order."""
+    for k in range(len(issues)):
+        check(accept[k] < issues[k] < out[k],
+              "%s: shot %d accepted at %d, issued at %d, out at %d"
+              % (name, k, accept[k], issues[k], out[k]))
+        if k > 0:
+            check(accept[k] > accept[k - 1] and out[k] > out[k - 1],
+                  "%s: shot %d's handshakes not after shot %d's"
+                  % (name, k, k - 1))
+
+
 SHOT_CASES = ["workload", "dense", "wordgap", "edges", "saturate",
-              "subfield", "wordshare"]
+              "subfield", "wordshare", "merge", "merge_gaps"]
 
 
 @test
 def test_case_files_replay():
-    """Each committed case's expect.hex equals the model run on its files."""
+    """Each committed case's issue.hex, in.hex and out.hex equal the
+    timing model run on its shots, gaps and stalls from the stream start,
+    and its expect.hex equals the model run at those issue cycles."""
     for name in SHOT_CASES:
         writes, shots, expect = load_case(name, CASES)
-        outputs, _ = hm.run_case(writes, shots)
+        gaps, stalls, issues = load_timing(name, CASES)
+        accept, out = load_handshakes(name, CASES)
+        check(len(gaps) == len(shots) and len(issues) == len(shots)
+              and len(accept) == len(shots) and len(out) == len(shots),
+              "%s: %d shots, %d gaps, %d issue, %d input and %d output "
+              "edges" % (name, len(shots), len(gaps), len(issues),
+                         len(accept), len(out)))
+        timing = hm.IssueTiming().run(shots, gc.STREAM_START, gaps, stalls)
+        check(timing.issue == issues, "%s: issue timing replay differs"
+              % name)
+        check(timing.accept == accept, "%s: input handshake replay differs"
+              % name)
+        check(timing.out == out, "%s: output handshake replay differs"
+              % name)
+        check_handshake_order(name, accept, issues, out)
+        outputs, _ = hm.run_case(writes, shots, issues)
         check(outputs == expect, "%s: replay differs" % name)
         check(len(writes) == 822, "%s: %d writes, want all 822 entries"
               % (name, len(writes)))
         first = hm.Shot(shots[0])
         check(first.start == 1, "%s: first shot has no start" % name)
-        print("    %-9s %4d shots replayed" % (name, len(shots)))
+        print("    %-10s %4d shots replayed, last issue at cycle %d"
+              % (name, len(shots), issues[-1]))
 
 
 def positions(shots):
@@ -661,7 +952,7 @@ def test_case_workload_properties():
         for back in range(1, 7):
             if k - back >= 0:
                 a, b = pos[k], pos[k - back]
-                check(not hm.overlaps(a[0], a[1], b[0], b[1]),
+                check(not hm.shares_word(a[0], a[1], b[0], b[1]),
                       "shot %d overlaps shot %d" % (k, k - back))
     starts = sum(hm.Shot(w).start for w in shots)
     check(starts == 1, "workload has %d subfield starts" % starts)
@@ -687,28 +978,33 @@ def test_case_workload_properties():
 
 @test
 def test_case_dense_properties():
-    """300 shots, each sharing a word with the one before; cells saturate."""
+    """300 shots, each overlapping (sharing a cell with) the one before;
+    each issues 24 cycles after it; cells saturate."""
     writes, shots, _ = load_case("dense")
+    _, _, issues = load_timing("dense")
     check(len(shots) == 300, "dense has %d shots" % len(shots))
     pos = positions(shots)
     for k in range(1, len(pos)):
-        check(hm.overlaps(pos[k][0], pos[k][1], pos[k - 1][0],
-                          pos[k - 1][1]),
+        check(hm.shares_cell(pos[k][0], pos[k][1], pos[k - 1][0],
+                             pos[k - 1][1]),
               "shot %d does not overlap shot %d" % (k, k - 1))
-    _, engine = hm.run_case(writes, shots)
+        check(issues[k] - issues[k - 1] == hm.READ_AGE,
+              "shot %d issues %d cycles after shot %d"
+              % (k, issues[k] - issues[k - 1], k - 1))
+    _, engine = hm.run_case(writes, shots, issues)
     check(engine.stats.get("cell_saturated", 0) > 0, "no cell saturates")
 
 
 @test
 def test_case_wordgap_properties():
-    """Adjacent-word pairs, and overlaps exactly 5 and 6 shots back."""
+    """Adjacent-word pairs, and cell overlaps exactly 5 and 6 shots back."""
     _, shots, _ = load_case("wordgap")
     pos = positions(shots)
     only5 = 0
     only6 = 0
     adjacent = 0
     for k in range(6, len(pos)):
-        hits = [back for back in range(1, 7) if hm.overlaps(
+        hits = [back for back in range(1, 7) if hm.shares_cell(
             pos[k][0], pos[k][1], pos[k - back][0], pos[k - back][1])]
         if hits == [5]:
             only5 += 1
@@ -745,11 +1041,13 @@ def test_case_edges_properties():
 def test_case_saturate_properties():
     """Cells, decays and doses saturate; the corrector clamps both ways."""
     writes, shots, _ = load_case("saturate")
-    _, engine = hm.run_case(writes, shots)
+    _, _, issues = load_timing("saturate")
+    _, engine = hm.run_case(writes, shots, issues)
     for key in ("cell_saturated", "decay_saturated", "dose_saturated",
                 "factor_clamp_0", "factor_clamp_max"):
         check(engine.stats.get(key, 0) > 0, "saturate: no %s" % key)
-    _, saturated = gc.decay_coverage(writes, shots)
+    _, _, issues = load_timing("saturate")
+    _, saturated = gc.decay_coverage(writes, shots, issues)
     check(len(saturated[0]) == 8, "saturate: pole 0 decay saturates in %s"
           % sorted(saturated[0]))
     print("    %s" % gc.format_stats(engine.stats))
@@ -764,7 +1062,8 @@ def test_case_subfield_properties():
     check(len(mid) >= 3, "only %d mid-stream starts" % len(mid))
     times_ok(shots)
     writes, _, _ = load_case("subfield")
-    advance, _ = gc.decay_coverage(writes, shots)
+    _, _, issues = load_timing("subfield")
+    advance, _ = gc.decay_coverage(writes, shots, issues)
     total = 0
     for p in range(hm.POLES):
         shift = gc.SUBFIELD_SHIFTS[p]
@@ -777,20 +1076,49 @@ def test_case_subfield_properties():
 
 @test
 def test_case_wordshare_properties():
-    """64 or more shots, each sharing a word but no cell with the previous."""
+    """1,000 or more measured shots share a word but no cell with a shot in
+    flight at their issue; every shot issues one slot after the one before."""
     _, shots, _ = load_case("wordshare")
-    check(len(shots) >= 64, "wordshare has %d shots" % len(shots))
-    pos = positions(shots)
-    sharing = 0
-    for k in range(1, len(pos)):
-        a, b = pos[k], pos[k - 1]
-        cells_a = {(r, c) for r in range(a[1] - 1, a[1] + 3)
-                   for c in range(a[0] - 1, a[0] + 3)}
-        cells_b = {(r, c) for r in range(b[1] - 1, b[1] + 3)
-                   for c in range(b[0] - 1, b[0] + 3)}
-        if hm.overlaps(a[0], a[1], b[0], b[1]) and not (cells_a & cells_b):
-            sharing += 1
-    check(sharing >= 60, "only %d word-sharing pairs" % sharing)
+    _, _, issues = load_timing("wordshare")
+    count = gc.wordshare_measured(shots, issues)
+    print("    %d of %d shots share a word with a shot in flight"
+          % (count, len(shots)))
+    check(count >= 1000, "only %d measured sharing shots" % count)
+    steps = {issues[k] - issues[k - 1] for k in range(1, len(issues))}
+    check(steps == {hm.SLOT}, "issue steps %s, want 4 only" % sorted(steps))
+
+
+@test
+def test_case_merge_properties():
+    """Each merge case holds every sharing situation of its list, under
+    its own timing, and differs from the sequential reading."""
+    for name in ("merge", "merge_gaps"):
+        writes, shots, _ = load_case(name)
+        gaps, stalls, issues = load_timing(name)
+        outputs, engine = hm.run_case(writes, shots, issues)
+        sequential, _ = hm.run_case(writes, shots)
+        report = gc.sharing_report(shots, issues, engine, sequential)
+        gc.check_merge(name, report)
+        print("    %-10s %s" % (name, " ".join(
+            "%s=%d" % (k, report[k]) for k in gc.MERGE_NEEDS)))
+    _, _, merge_shots = load_case("merge")
+    _, gap_shots, _ = load_case("merge_gaps")
+    gaps, stalls, _ = load_timing("merge_gaps")
+    check(load_case("merge")[1] == gap_shots, "merge_gaps has other shots")
+    check(any(gaps) and stalls, "merge_gaps has no gaps or no stalls")
+
+
+@test
+def test_case_timing_independent():
+    """The cases of runs that the model does not time share no word but no
+    cell with any of the six shots before: their outputs do not depend on
+    the issue cycles. Checked: the outputs equal the sequential reading."""
+    for name in gc.TIMING_INDEPENDENT:
+        writes, shots, expect = load_case(name)
+        gc.check_timing_independent(name, shots)
+        sequential, _ = hm.run_case(writes, shots)
+        check(sequential == expect, "%s: differs from the sequential "
+              "reading" % name)
 
 
 @test

@@ -1,4 +1,9 @@
 // Engine top-level bench
+// Drives hce_top (instance dut) and checks it at its ports only; no name
+// below dut is read. Reads the case files of tests/cases/ (or +cases=DIR),
+// written by model/gen_cases.py. Writes no file; prints the checks, the
+// FIGURE lines and, last, BENCH PASS or BENCH FAIL. +test=NAME selects
+// the run (see tb/README.rst, "Runs").
 module hce_tb;
   import hce_tb_pkg::*;
 
@@ -35,9 +40,18 @@ module hce_tb;
   localparam longint WATCHDOG_CYCLES = 600000;
   localparam int RATE_WARMUP = 8;
   localparam int SPARSE_MIN_SHOTS = 1000;
+  localparam int WORDSHARE_MIN_SHOTS = 1000;
   localparam int RESET_SETTLE = 3;
+  // rst_n low at power-up and before each case of a run, in clk cycles
+  localparam int POWER_UP_CYCLES = 16;
   localparam int RECOVERY_SHOTS = 150;
   localparam int DR_PROBE_BITS = 40;
+
+  // Stream start: the cycle after this edge, counted from the first edge
+  // that samples rst_n high (edge 0), is stream cycle 0. The configuration
+  // writes of a case end before it, or the run fails. The reference model
+  // (model/gen_cases.py, STREAM_START) times the cases from the same edge.
+  localparam longint STREAM_START = 16000;
 
   // Status test: shots in the short stream, shots let out, polls
   localparam int OUT_QUEUE = 16;
@@ -55,6 +69,8 @@ module hce_tb;
   real period_ns = 1.0;
   string test = "workload";
   int unsigned seed = 1;
+  // Case folder (+cases=DIR)
+  string cases_dir = "tests/cases";
 
   // Clocks and resets
   logic clk;
@@ -168,6 +184,7 @@ module hce_tb;
   // Bench agents
   hce_tb_src u_src (
     .clk  (clk),
+    .cyc  (cyc),
     .valid(shot_in_valid),
     .ready(shot_in_ready),
     .data (shot_in_data)
@@ -217,6 +234,9 @@ module hce_tb;
   longint rst_first = -1;
   longint rst_last = -1;
   logic   rst_prev = 1'b1;
+  // cyc at the last edge that sampled rst_n high after sampling it low:
+  // edge 0 of the case timing files
+  longint release_cyc = -1;
   logic [6:0] quiet_outputs;
 
   assign quiet_outputs = {shot_in_ready, shot_out_valid, s_axi_awready, s_axi_wready,
@@ -226,6 +246,8 @@ module hce_tb;
     if (rst_n !== 1'b1) begin
       if (rst_prev === 1'b1) rst_first = cyc;
       rst_last = cyc;
+    end else if (rst_prev !== 1'b1) begin
+      release_cyc = cyc;
     end
     rst_prev = rst_n;
     if (quiet_check_en && rst_first >= 0 && cyc >= rst_first + RESET_SETTLE && cyc <= rst_last + CLEAR_CYCLES) begin
@@ -248,6 +270,27 @@ module hce_tb;
     finish_run();
   end
 
+  // Handshake timing at the stream ports, in runs timed by the reference
+  // model: every shot_in and shot_out handshake against the edge that the
+  // case's in.hex and out.hex give, counted from edge 0 (release_cyc)
+  hce_tb_timing u_in_time (
+    .clk   (clk),
+    .cyc   (cyc),
+    .rst_n (rst_n),
+    .origin(release_cyc),
+    .valid (shot_in_valid),
+    .ready (shot_in_ready)
+  );
+
+  hce_tb_timing u_out_time (
+    .clk   (clk),
+    .cyc   (cyc),
+    .rst_n (rst_n),
+    .origin(release_cyc),
+    .valid (shot_out_valid),
+    .ready (shot_out_ready)
+  );
+
   // Control point after a clk edge, ahead of the agents' drive point
   task automatic ctl_edge();
     @(posedge clk);
@@ -269,8 +312,10 @@ module hce_tb;
     $finish;
   endtask
 
-  // Agent timing and seeds
+  // Agent timing and seeds; names of the timed ports
   task automatic setup_agents();
+    u_in_time.port = "shot_in";
+    u_out_time.port = "shot_out";
     u_src.skew_ns = period_ns * 0.2;
     u_sink.skew_ns = period_ns * 0.2;
     u_axi.skew_ns = period_ns * 0.2;
@@ -308,14 +353,25 @@ module hce_tb;
     u_axi.check_en = 1;
   endtask
 
-  // Power-up: both resets from a random state
+  // Power-up, and the reset before each further case of a run: both
+  // resets, from a random state at power-up. rst_n is released in a cycle
+  // whose closing clk edge is an aclk rising edge, so that edge 0 is an
+  // aclk edge, as in the reference model's timing (at power-up this holds
+  // after POWER_UP_CYCLES without waiting).
   task automatic power_up();
     rst_n = 1'b0;
     u_src.stop();
+    u_sink.check_en = 0;
+    u_sink.windows_on = 0;
+    u_axi.check_en = 0;
+    u_axi.drop();
+    u_in_time.off();
+    u_out_time.off();
     fork
       u_tap.trst_pulse();
       begin
-        ctl_cycles(16);
+        ctl_cycles(POWER_UP_CYCLES);
+        while (aclk !== 1'b0) ctl_edge();
         rst_n = 1'b1;
         wait_ready_after_reset();
         xcheck_en = 1;
@@ -334,7 +390,7 @@ module hce_tb;
     bit ok;
     int order;
     string dir;
-    dir = {"tests/cases/", name};
+    dir = {cases_dir, "/", name};
     if (!read_hex({dir, "/cfg.hex"}, cfg)) finish_run();
     wresp = {};
     if (file_exists({dir, "/wresp.hex"})) begin
@@ -367,8 +423,8 @@ module hce_tb;
   task automatic load_stream(input string name);
     word_q_t shots;
     word_q_t expect_q;
-    if (!read_hex({"tests/cases/", name, "/shots.hex"}, shots)) finish_run();
-    if (!read_hex({"tests/cases/", name, "/expect.hex"}, expect_q)) finish_run();
+    if (!read_hex({cases_dir, "/", name, "/shots.hex"}, shots)) finish_run();
+    if (!read_hex({cases_dir, "/", name, "/expect.hex"}, expect_q)) finish_run();
     if (shots.size() != expect_q.size() || shots.size() == 0) begin
       note_error($sformatf("case %s: %0d shots but %0d expected outputs", name, shots.size(), expect_q.size()));
       finish_run();
@@ -376,6 +432,48 @@ module hce_tb;
     u_src.shots = shots;
     u_sink.expect_q = expect_q;
     $display("case %s: %0d shots", name, shots.size());
+  endtask
+
+  // Load a case's timing: input gaps and output stalls for the agents, and
+  // the expected edges of the input and output handshakes for the timing
+  // checkers
+  task automatic load_timing(input string name);
+    word_q_t gaps;
+    word_q_t stalls;
+    word_q_t in_edges;
+    word_q_t out_edges;
+    string dir;
+    dir = {cases_dir, "/", name};
+    if (!read_hex({dir, "/gaps.hex"}, gaps)) finish_run();
+    if (!read_hex({dir, "/stalls.hex"}, stalls)) finish_run();
+    if (!read_hex({dir, "/in.hex"}, in_edges)) finish_run();
+    if (!read_hex({dir, "/out.hex"}, out_edges)) finish_run();
+    if (gaps.size() != u_src.shots.size() || in_edges.size() != u_src.shots.size()
+        || out_edges.size() != u_src.shots.size()) begin
+      note_error($sformatf("case %s: %0d shots, %0d gaps, %0d input and %0d output handshake cycles",
+                           name, u_src.shots.size(), gaps.size(), in_edges.size(), out_edges.size()));
+      finish_run();
+    end
+    u_src.gaps = gaps;
+    u_src.gaps_on = 1;
+    u_sink.windows = stalls;
+    u_in_time.load(in_edges);
+    u_out_time.load(out_edges);
+    $display("case %s: timed by the model, %0d stall windows", name, stalls.size());
+  endtask
+
+  // Wait for the stream start; fail if the configuration writes ran past it
+  task automatic wait_stream_start();
+    longint origin;
+    origin = release_cyc + STREAM_START + 1;
+    $display("configuration writes end at cycle %0d; stream starts after edge %0d",
+             cyc - 1 - release_cyc, STREAM_START);
+    if (release_cyc < 0 || cyc > origin) begin
+      note_error($sformatf("configuration writes end at cycle %0d, after the stream start at cycle %0d",
+                           cyc - 1 - release_cyc, STREAM_START));
+      finish_run();
+    end
+    while (cyc < origin) ctl_edge();
   endtask
 
   // Cycle limit of a stream
@@ -403,11 +501,16 @@ module hce_tb;
     int n;
     n = u_sink.expect_q.size();
     u_sink.restart();
+    if (u_src.gaps_on) u_sink.start_windows();
     u_src.restart();
     wait_checked(n, stream_limit());
     // No extra output after the last
     ctl_cycles(200);
     if (u_sink.next != n) note_error($sformatf("%0d outputs for %0d shots", u_sink.next, n));
+    u_in_time.finish();
+    u_out_time.finish();
+    u_in_time.off();
+    u_out_time.off();
     u_src.stop();
   endtask
 
@@ -468,6 +571,8 @@ module hce_tb;
     power_up();
     load_cfg(name, 0);
     load_stream(name);
+    load_timing(name);
+    wait_stream_start();
     run_stream();
   endtask
 
@@ -608,6 +713,7 @@ module hce_tb;
     power_up();
     load_cfg("workload", 0);
     load_stream("workload");
+    wait_stream_start();
     expect_read(ADDR_STATUS, 32'h0, RESP_OKAY);
     all_shots = u_src.shots;
     u_src.shots = all_shots[0:STATUS_SHOTS-1];
@@ -701,6 +807,7 @@ module hce_tb;
     power_up();
     load_cfg("workload", 0);
     load_stream("workload");
+    wait_stream_start();
     u_sink.restart();
     u_src.restart();
     reset_mid_stream(120, 1);
@@ -753,8 +860,8 @@ module hce_tb;
     expect_read(ADDR_CONTROL, 32'h0, RESP_OKAY);
     // Writes of the case, in all three channel orders
     load_cfg("regs", 1);
-    if (!read_hex("tests/cases/regs/rdback.hex", rdback)) finish_run();
-    if (!read_hex("tests/cases/regs/rresp.hex", rresp)) finish_run();
+    if (!read_hex({cases_dir, "/regs/rdback.hex"}, rdback)) finish_run();
+    if (!read_hex({cases_dir, "/regs/rresp.hex"}, rresp)) finish_run();
     if (rresp.size() != rdback.size()) begin
       note_error($sformatf("regs case: %0d reads but %0d responses", rdback.size(), rresp.size()));
       finish_run();
@@ -780,7 +887,7 @@ module hce_tb;
     $display("AXI: %0d writes, %0d reads, B and R held up to %0d aclk cycles",
              u_axi.writes_done, u_axi.reads_done, u_axi.ready_delay_max);
     // Shots of the case, if it has them
-    if (file_exists("tests/cases/regs/shots.hex")) begin
+    if (file_exists({cases_dir, "/regs/shots.hex"})) begin
       load_stream("regs");
       run_stream();
     end
@@ -847,6 +954,7 @@ module hce_tb;
     power_up();
     load_cfg("workload", 0);
     load_stream("workload");
+    wait_stream_start();
     u_sink.restart();
     u_src.restart();
     // IDCODE and BYPASS with shots streaming
@@ -1029,10 +1137,15 @@ module hce_tb;
     run_prefix(RECOVERY_SHOTS);
   endtask
 
-  // Run: wordshare, rate measured, not judged
+  // Run: wordshare, then the merge and merge_gaps cases, each after its
+  // own reset and configuration. The figure comes from the wordshare case;
+  // its goal is the project's (at most 4.08 cycles a shot), judged by the
+  // sign-off from the figure.
   task automatic test_wordshare();
     run_case("wordshare");
-    print_rate("wordshare_cycles_per_shot", 0);
+    print_rate("wordshare_cycles_per_shot", WORDSHARE_MIN_SHOTS);
+    run_case("merge");
+    run_case("merge_gaps");
   endtask
 
   // Run: dense
@@ -1047,7 +1160,8 @@ module hce_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    $display("run test=%s seed=%0d period_ns=%0.3f", test, seed, period_ns);
+    void'($value$plusargs("cases=%s", cases_dir));
+    $display("run test=%s seed=%0d period_ns=%0.3f cases=%s", test, seed, period_ns, cases_dir);
     setup_agents();
     case (test)
       "workload":  test_workload();
@@ -1062,6 +1176,8 @@ module hce_tb;
       "tap":       test_tap();
       "bist":      test_bist();
       "wordshare": test_wordshare();
+      "merge":     run_case("merge");
+      "merge_gaps": run_case("merge_gaps");
       default:     note_error($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1,4 +1,8 @@
 // Bench shot sink and checker
+// Compares every accepted output shot with the case's expected shots.
+// shot_out_ready is held low on request (hold, release_left), in the
+// windows of a case's stalls.hex ({first cycle, cycles}, counted from the
+// stream start), or at random (stall_pct, stall_max); high otherwise.
 module hce_tb_sink
   import hce_tb_pkg::*;
 (
@@ -18,6 +22,12 @@ module hce_tb_sink
   int          stall_max = 0;
   int unsigned seed = 32'h1357_9bdf;
   word_q_t     expect_q;
+  // Stall file: windows {first[31:0], cycles[31:0]}, in increasing order,
+  // used while windows_on is set; first counts from window_origin
+  bit          windows_on = 0;
+  word_q_t     windows;
+  longint      window_origin = 0;
+  int          window_next = 0;
 
   // Progress, read by the bench top
   int          next = 0;
@@ -37,6 +47,27 @@ module hce_tb_sink
     next = 0;
     hs_cyc = {};
   endtask
+
+  // Start the stall windows: at a control point, cyc names the cycle that
+  // starts there, stream cycle 0
+  task automatic start_windows();
+    window_origin = cyc;
+    window_next = 0;
+    windows_on = 1;
+  endtask
+
+  // Whether stream cycle s lies in a stall window
+  function automatic bit in_window(longint s);
+    longint first;
+    longint last;
+    while (window_next < windows.size()) begin
+      first = longint'(windows[window_next][63:32]);
+      last = first + longint'(windows[window_next][31:0]);
+      if (s < last) return s >= first;
+      window_next++;
+    end
+    return 0;
+  endfunction
 
   // Name the fields that differ
   function automatic string diff_fields(logic [95:0] got, logic [95:0] exp);
@@ -85,6 +116,8 @@ module hce_tb_sink
       #(skew_ns * 1ns);
       if (hold) begin
         ready = release_left > 0;
+      end else if (windows_on) begin
+        ready = !in_window(cyc - window_origin);
       end else if (stall_left > 0) begin
         stall_left--;
         ready = 1'b0;
