@@ -7,9 +7,16 @@
 # Prints one line per item and a closing count; exits 1 on any failure.
 
 # Targets of the statement of work, requirements 4, 6 and 7
+# Utilization: 56% sized the partition's outline at RTL freeze (56.8% when
+# routed at freeze), and the outline is fixed from then on (requirement 6;
+# the locked limits hold the die area to 14,372 um2). Logic added after
+# freeze by a design-review fix (DR-11) stays inside the same outline, so
+# the check holds the outline to the frozen one and the utilization to at
+# least the 56% that sized it, for die cost.
 set util_target_pct 56.0
 set util_place_min_pct 48.0
-set util_final_tol_pct 3.0
+set outline_um 119.88
+set outline_tol_um 0.001
 set aspect_max 1.5
 set channel_max_um 10.0
 set chain_count 8
@@ -59,12 +66,16 @@ foreach inst [$block getInsts] {
 set util [expr {100.0 * $used / ($core_w * $core_h)}]
 if {$level eq "pole"} {
   if {$stage eq "final"} {
-    set ok [expr {abs($util - $util_target_pct) <= $util_final_tol_pct}]
-    result $ok utilization "[format %.1f $util]% against $util_target_pct% +- $util_final_tol_pct"
+    set ok [expr {$util >= $util_target_pct}]
+    result $ok utilization "[format %.1f $util]% against at least $util_target_pct%"
   } else {
-    set ok [expr {$util >= $util_place_min_pct && $util <= $util_target_pct}]
-    result $ok utilization "[format %.1f $util]% placed, within $util_place_min_pct% to $util_target_pct% before the tree and repair"
+    set ok [expr {$util >= $util_place_min_pct}]
+    result $ok utilization "[format %.1f $util]% placed, at least $util_place_min_pct% before the tree and repair"
   }
+  set die_w [expr {double([$die dx]) / $dbu}]
+  set die_h [expr {double([$die dy]) / $dbu}]
+  set ok [expr {abs($die_w - $outline_um) <= $outline_tol_um && abs($die_h - $outline_um) <= $outline_tol_um}]
+  result $ok outline "[format %.3f $die_w] x [format %.3f $die_h] um against the frozen $outline_um um square"
 }
 
 # Aspect of the core
