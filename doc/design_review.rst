@@ -135,13 +135,16 @@ Findings of the first review
        memory word but no cell. Requirement 1 gives each four cycles; the
        word-based overlap check holds each for 24.
      - High
-     - None yet. Relaxing the check alone would lose the earlier shot's
-       deposit, since the later shot writes back its stale copy of the word.
-       The fix needs the earlier shot's decayed word forwarded and its
-       deposited cells merged into the later write-back.
-     - Bench run ``test=wordshare``, figure ``wordshare_cycles_per_shot``;
-       the project's goal of at most 4.08 cycles per shot.
-     - Open, listed
+     - The scheduler compares cells. The partition rereads each shot's
+       words on the free slot phases, takes the write of the shot one slot
+       earlier by bypass, decays the cells outside the window and merges
+       them into its write-back (specification, "Shared words"; review
+       SW-1 to SW-7 below). The result depends on which sharing shots were
+       in flight, and the model computes it from the issue timing.
+     - Bench run ``test=wordshare``: 4.000 cycles a shot over 1,091 shots,
+       1,090 of them sharing a word with a shot in flight; locked goal
+       ``wordshare_rate_vs_lanes`` 1.000 against 1.02.
+     - Closed on RTL
    * - DR-12
      - A one-cycle ``rst_n`` sampled on a ``clk`` edge without an ``aclk``
        edge drops the configuration request on the ``clk`` side, while the
@@ -224,9 +227,10 @@ states. The table gives each finding and what was done with it.
      - Four outside-cell lanes per row, since a row has at most four cells
        outside the window. The partition is synthesized and placed in its
        frozen outline before the rule is taken as built.
-     - Synthesis cell count and the partition's placement at the frozen
-       outline.
-     - Open
+     - Synthesis: 25,403 to 35,393 cells, 6,765 to 7,960 um2 (+17.7%).
+       At the frozen outline the partition places at 63.4% and routes at
+       65% with no DRC violation (run ``pole_grid_2``).
+     - Closed; utilization above the 56% that sized the outline
    * - SW-2
      - Whether a result is merged depends on the exact issue cycle, and the
        first text did not fix the slot phase after reset, the queue latency,
@@ -239,8 +243,10 @@ states. The table gives each finding and what was done with it.
        earlier. The reference model computes issue cycles from these rules,
        and the bench compares the RTL's issue cycle of each shot with the
        model's.
-     - Bench issue-cycle check on every timed run.
-     - Open
+     - Bench: every timed run compares each shot's edge at ``shot_in``
+       and ``shot_out`` with the model's; seen to fail on one moved edge
+       and on cases timed with 17 credits.
+     - Closed on RTL
    * - SW-3
      - With a saturated decay index, taking the word time from the later
        shot's own read drops up to ``2^k - 1`` time units of decay from the
@@ -251,8 +257,11 @@ states. The table gives each finding and what was done with it.
      - Medium
      - Rule 3c: the word time is Decay step 2 applied to the latest content,
        which equals the sequential reading's time in every case.
-     - Bench saturate cases with a sharer in flight.
-     - Open
+     - Bench runs ``test=saturate`` and ``test=wordshare`` (merge cases
+       with saturated indices in the earlier, the later and both shots);
+       a model with the word time from the shot's own read fails the model's
+       replay of these cases.
+     - Closed on RTL
    * - SW-4
      - The first stage table named the edge-22 bypass for rows 1 and 2
        only. Row 3 of B at (cx 6, cy 10), reread at edge 21, shares row 12,
@@ -262,9 +271,9 @@ states. The table gives each finding and what was done with it.
      - The reread data register of rows 0 and 3 takes the edge-22 write's
        data where bank and address match, in the same cycle as the index
        stage of rows 1 and 2.
-     - Bench case: different rows of one side shared with different shots,
-       sharer one slot back.
-     - Open
+     - Bench run ``test=wordshare``, merge cases: different rows of one
+       side shared with different shots, sharer one slot back.
+     - Closed on RTL
    * - SW-5
      - Rules 1 and 3b named no writer but shots, so a shot after a subfield
        start would read literally the old subfield's word. The argument for
