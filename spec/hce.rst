@@ -141,8 +141,8 @@ Each pole has a Gaussian table ``G[p][j]`` for 16 phases ``p`` and 4 taps
 The amplitude is applied once. The weights do not depend on the dose and are
 formed before the dose returns. A tap is at most 4095, so the four taps of a
 phase sum to about 4096. ``inc`` is at most 65,503 and needs no saturation.
-The written word carries the new time of decay step 2; the deposit does not
-change it.
+The written word carries the time that section Shared words, rule 3c gives;
+the deposit does not change it.
 
 Subfield start
 --------------
@@ -300,8 +300,10 @@ Edge  From R  Stage
 ====  ======  =============================================================
 
 Each bank is read on slot phase 3, written on phase 2 and reread on phase 0
-(row positions 0 and 1) or phase 1 (row positions 2 and 3). Each window row
-owns one bank pair, so no bank sees two accesses in one cycle. A write on phase 2 before the reread is in the
+(row positions 0 and 1) or phase 1 (row positions 2 and 3). Within a shot each
+window row owns one bank pair; across shots, which issue at least one slot
+apart, reads, writes and rereads fall on different slot phases; so no bank
+sees two accesses in one cycle. A write on phase 2 before the reread is in the
 macro. The only write between the reread and the shot's own write is that of
 the shot one slot earlier, at edge 22. The index stage of rows 1 and 2 and
 the reread data register of rows 0 and 3 take its data where its bank and
@@ -415,7 +417,7 @@ Word address   Bits   Content
 Other addresses read 0 and ignore writes. Unused high bits read 0. A write
 takes effect two edges after it is presented. A shot in the pipeline while a
 table changes uses either the old or the new entry at each lookup; a shot
-looks up the decay table twice (edges 5 to 8 and 22 to 25), so the two
+looks up the decay table twice (edges 5 to 8 and 22 to 23), so the two
 lookups can differ. Software writes tables while the engine is idle.
 
 Top ports
