@@ -10,7 +10,7 @@ include $(HCE_ROOT)/scripts/flat.mk
 include $(HCE_ROOT)/scripts/capture_ir.mk
 include $(HCE_ROOT)/scripts/chain_order.mk
 
-.PHONY: all test model-test cases sim front-top front-pole early-pole early-top check-layout-pole check-layout-top \
+.PHONY: all test model-test cases sim front front-top front-pole early-pole early-top check-layout-pole check-layout-top \
   signoff signoff-pole signoff-top
 
 all: test
@@ -28,11 +28,17 @@ sim:
 	sh tb/run_bench.sh
 
 # Sign-off front end: lock, design, bench, coverage and mutants at each level
+# front runs both levels side by side, seven jobs each, to keep CI short.
+FRONT_JOBS ?= 7
+
 front-top:
-	$(SIGNOFF) run signoff/hce_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/front-top
+	$(SIGNOFF) run signoff/hce_top.toml --only lock,design,bench,coverage,mutants -j $(FRONT_JOBS) --out build/signoff/front-top
 
 front-pole:
-	$(SIGNOFF) run signoff/hce_pole.toml --only lock,design,bench,coverage,mutants --out build/signoff/front-pole
+	$(SIGNOFF) run signoff/hce_pole.toml --only lock,design,bench,coverage,mutants -j $(FRONT_JOBS) --out build/signoff/front-pole
+
+front:
+	$(MAKE) --no-print-directory -j 2 front-top front-pole
 
 # Early checks: constraints and taps before routing
 early-pole: place-pole
@@ -59,7 +65,7 @@ check-layout-top: place-top
 	  openroad -exit -no_init -no_splash scripts/check_layout.tcl
 
 # Continuous integration: every check that runs on a landing, in order
-CI_STEPS = model-test front-top front-pole flat-sta-icg place-pole check-layout-pole early-pole early-top \
+CI_STEPS = model-test front flat-sta-icg place-pole check-layout-pole early-pole early-top \
   eq-pole shift-pole reset-x-pole
 
 test:
