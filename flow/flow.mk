@@ -365,32 +365,46 @@ eq-pole: $(POLE_BUILD)/final.done
 	$(call hce_equiv,hce_pole,$(POLE_RTL),$(HCE_SYNTH_LIBS) $(HCE_MEMORY_LIB),$(POLE_NETLIST),$(POLE_EQ_HINTS),$(POLE_EQ_NETLIST),clk,$(POLE_BUILD)/equiv)
 
 # ---------------------------------------------------------------------
-# Final pictures: cells of each level, and the RUDY congestion estimate
-# of the global-route placement drawn by openroad
+# Final pictures of each level, drawn by openroad from the final layout
+# (6_final.def, the DEF of 6_final.odb): macros, cells and supply straps;
+# signal wires by group of layers; a window of the lower layers; the RUDY
+# congestion estimate; at the top, the spine's placement density. Each is
+# scaled and reduced to 64 colours by ImageMagick's magick. openroad's GUI
+# exits with 0 on any failure, so the script writes pass or fail to a
+# status file.
 # ---------------------------------------------------------------------
 
+HCE_PICTURE_PACK ?= magick
+HCE_PICTURES_POLE := $(addprefix $(HCE_ROOT)/doc/img/hce_pole_,final.png route_M4_M5_M6.png zoom.png congestion.png)
+HCE_PICTURES_TOP  := $(addprefix $(HCE_ROOT)/doc/img/hce_top_,final.png route_M4_M5.png route_M6_M7.png \
+  zoom.png congestion.png spine_density.png)
+
+# $(call hce_final_pictures,NAME,BUILD,RESULTS,LEFS,PICTURES,SETTINGS)
 define hce_final_pictures
-	HCE_REPORT_DB=$(3)/5_1_grt.odb HCE_REPORT_DEF=$(2)/$(1)_grt.def \
-	  $(4) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_grt
+	@command -v $(HCE_PICTURE_PACK) > /dev/null || { echo "pictures: $(HCE_PICTURE_PACK) not found"; exit 1; }
 	mkdir -p $(HCE_ROOT)/doc/img
-	rm -f $(HCE_ROOT)/doc/img/$(1)_final.png $(HCE_ROOT)/doc/img/$(1)_congestion.png
+	rm -f $(5)
 	$(call hce_picture,$(HCE_ROOT)/flow/scripts/picture.tcl,$(2)/picture_final.log,\
-	  HCE_PICTURE_DEF=$(2)/$(1)_final.def HCE_PICTURE_PNG=$(HCE_ROOT)/doc/img/$(1)_final.png \
-	  HCE_PICTURE_RESOLUTION=$(5) HCE_PICTURE_LEFS="$(6)")
-	$(call hce_picture,$(HCE_ROOT)/flow/scripts/picture.tcl,$(2)/picture_congestion.log,\
-	  HCE_PICTURE_DEF=$(2)/$(1)_grt.def HCE_PICTURE_PNG=$(HCE_ROOT)/doc/img/$(1)_congestion.png \
-	  HCE_PICTURE_HEATMAP="Estimated Congestion (RUDY)" \
-	  HCE_PICTURE_RESOLUTION=$(5) HCE_PICTURE_LEFS="$(6)")
-	test -s $(HCE_ROOT)/doc/img/$(1)_final.png
-	test -s $(HCE_ROOT)/doc/img/$(1)_congestion.png
+	  HCE_PICTURE_DEF=$(3)/6_final.def HCE_PICTURE_SOURCE=6_final.def HCE_PICTURE_LEFS="$(4)" \
+	  HCE_PICTURE_DIR=$(HCE_ROOT)/doc/img HCE_PICTURE_NAME=$(1) HCE_PICTURE_PACK=$(HCE_PICTURE_PACK) \
+	  HCE_PICTURE_STATUS=$(2)/picture_final.status $(6))
+	test "$$(cat $(2)/picture_final.status)" = pass
+	for picture in $(5); do test -s $$picture || exit 1; done
 endef
 
 .PHONY: pictures-pole pictures-top
 pictures-pole: $(POLE_BUILD)/final.done
-	$(call hce_final_pictures,hce_pole,$(POLE_BUILD),$(POLE_RESULTS),$(POLE_ORFS),0.1,$(HCE_PICTURE_LEFS))
+	$(call hce_final_pictures,hce_pole,$(POLE_BUILD),$(POLE_RESULTS),$(HCE_PICTURE_LEFS),$(HCE_PICTURES_POLE),\
+	  HCE_PICTURE_RESOLUTION=0.05 HCE_PICTURE_WIDTH=800 HCE_PICTURE_DETAIL_WIDTH=1000 \
+	  HCE_PICTURE_MACRO_LAYER=M4 HCE_PICTURE_POWER_LAYERS="M5 M6" HCE_PICTURE_POWER_NETS="VDD VSS" \
+	  HCE_PICTURE_ROUTE_GROUPS="{M4 M5 M6}" HCE_PICTURE_ZOOM="56 56 64 61" HCE_PICTURE_ZOOM_RESOLUTION=0.008)
 
 pictures-top: $(TOP_BUILD)/final.done
-	$(call hce_final_pictures,hce_top,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_ORFS),0.12,$(HCE_PICTURE_LEFS) $(POLE_ABSTRACT)/hce_pole.lef)
+	$(call hce_final_pictures,hce_top,$(TOP_BUILD),$(TOP_RESULTS),$(HCE_PICTURE_LEFS) $(POLE_ABSTRACT)/hce_pole.lef,$(HCE_PICTURES_TOP),\
+	  HCE_PICTURE_RESOLUTION=0.1 HCE_PICTURE_WIDTH=800 HCE_PICTURE_DETAIL_WIDTH=1200 HCE_PICTURE_FINAL_MAX_KB=150 \
+	  HCE_PICTURE_MACRO_LAYER=M6 HCE_PICTURE_POWER_LAYERS="M8 M9" HCE_PICTURE_POWER_NETS=VDD \
+	  HCE_PICTURE_ROUTE_GROUPS="{M4 M5} {M6 M7}" HCE_PICTURE_ZOOM="186 132 194 137" HCE_PICTURE_ZOOM_RESOLUTION=0.008 \
+	  HCE_PICTURE_SPINE=1)
 
 # ---------------------------------------------------------------------
 # Final timing by mode and corner, one session each, extracted parasitics

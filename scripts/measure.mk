@@ -77,3 +77,25 @@ measure-bad:
 	! MEASURE_SUPPLY=$(MEASURE_SUPPLY) MEASURE_POLE_IR=$(MEASURE_POLE_IR) MEASURE_TOP_IR=$(MEASURE_TOP_IR) \
 	  tclsh $(HCE_ROOT)/scripts/measure_ir.tcl
 	@echo "measure-bad: every measurement failed as it must"
+
+# Cell growth by kind, each level, from the stage databases that the flow
+# carries on (3_6_place_repair_timing is a side branch for placed reports).
+# laypnr lists each database, one session at a time; tclsh counts.
+MEASURE_PNR           = $(HCE_PNR_EXE) -exit -no_init -threads 4
+MEASURE_GROWTH_STAGES := 1_synth 2_floorplan 3_place 4_cts 5_1_grt 6_final
+
+.PHONY: measure-growth
+measure-growth:
+	status=0; \
+	for entry in pole:$(POLE_RESULTS):$(POLE_NETLIST) top:$(TOP_RESULTS):$(TOP_NETLIST); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; results=$${rest%%:*}; netlist=$${rest#*:}; \
+	  dir=$(MEASURE_BUILD)/$$level/growth; rm -rf $$dir; mkdir -p $$dir; \
+	  for stage in $(MEASURE_GROWTH_STAGES); do \
+	    MEASURE_GROWTH_DB=$$results/$$stage.odb MEASURE_GROWTH_LIST=$$dir/$$stage.list \
+	      $(MEASURE_PNR) $(HCE_ROOT)/scripts/measure_growth.tcl > $$dir/$$stage.log 2>&1 || \
+	      { echo "measure-growth: $$level $$stage not listed (see $$dir/$$stage.log)"; status=1; }; \
+	  done; \
+	  MEASURE_LEVEL=$$level MEASURE_GROWTH_DIR=$$dir MEASURE_GROWTH_STAGES="$(MEASURE_GROWTH_STAGES)" \
+	    MEASURE_GROWTH_NETLIST=$$netlist tclsh $(HCE_ROOT)/scripts/measure_growth.tcl || status=1; \
+	done; \
+	exit $$status
