@@ -11,7 +11,7 @@ include $(HCE_ROOT)/scripts/capture_ir.mk
 include $(HCE_ROOT)/scripts/chain_order.mk
 
 .PHONY: all test model-test cases sim front front-top front-pole early-pole early-top check-layout-pole check-layout-top \
-  signoff signoff-pole signoff-top
+  signoff signoff-pole signoff-top gatesim-record
 
 all: test
 
@@ -85,11 +85,17 @@ signoff-top: final-top
 
 SIGNOFF_STEPS = final-pole abstract-pole final-top report-final-pole report-final-top \
   signoff-pole signoff-top eq-pole \
-  shift-pole shift-top shift-pole-4s shift-top-4s tck-gates tap-top bist-top reset-x \
-  measure-cells measure-chains measure-clock capture-ir flat-sta-icg flat-sta \
-  pictures-pole pictures-top handoff
+  gatesim-record shift-pole-4s shift-top-4s tck-gates reset-x \
+  measure-cells measure-chains measure-clock measure-growth capture-ir flat-sta-icg flat-sta \
+  pictures-pole pictures-top handoff handoff-check abstract-check
 
 signoff:
 	sh scripts/steps.sh $(SIGNOFF_STEPS)
+
+# Gate-level shift, TAP and BIST runs with their record (runs/gatesim.rst)
+GATESIM_RUN ?= gatesim_2
+
+gatesim-record:
+	sh scripts/gatesim_record.sh $(GATESIM_RUN)
 
 include $(HCE_ROOT)/tests/gatesim/gatesim.mk
