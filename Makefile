@@ -76,12 +76,14 @@ test:
 # reads its report), then the project's own scripts. Each step runs; the
 # closing count names the failures, which are the next work.
 SIGNOFF_OUT := build/signoff
+# --record after a change that moves the recorded figures (runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 
 signoff-pole: abstract-pole
-	$(SIGNOFF) run signoff/hce_pole.toml -j $(HCE_CORES) --out $(SIGNOFF_OUT)/hce_pole
+	$(SIGNOFF) run signoff/hce_pole.toml -j $(HCE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hce_pole
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/hce_top.toml -j $(HCE_CORES) --out $(SIGNOFF_OUT)/hce_top
+	$(SIGNOFF) run signoff/hce_top.toml -j $(HCE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hce_top
 
 SIGNOFF_STEPS = final-pole abstract-pole final-top report-final-pole report-final-top \
   signoff-pole signoff-top eq-pole \

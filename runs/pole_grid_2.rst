@@ -16,6 +16,7 @@ Partition grid                       Capture VDD  Capture VSS  Setup, flow
 ===================================  ===========  ===========  ===========
 M5 straps 0.12 um, pitch 5.4 um      1.408%       1.302%       +19.4 ps
 M5 straps 0.216 um, pitch 5.4 um     1.028%       0.982%       +17.3 ps
+M5 straps 0.12 um, pitch 2.7 um      0.660%       0.697%       +17.6 ps
 ===================================  ===========  ===========  ===========
 
 Capture power 71.35 mW with the wider straps. Both layouts routed with no
@@ -26,4 +27,16 @@ straps. A stack onto a 0.216 um strap has more cuts than one onto a 0.12 um
 strap (the same reasoning as the top's spine grid, run ``top_grid_1``).
 The pitch stays 5.4 um, so M5 keeps its signal tracks between the straps.
 
-Change: ``flow/scripts/pole_pdn.tcl``, M5 width 0.216 um.
+The 0.216 um straps passed the partition's own sign-off (SIGNOFF PASS,
+drc 3 of 3), but the top's sign-off drc then failed M4.W.3 at 1,846
+places, all over the partitions' memories: the V4 vias from a 0.216 um
+strap onto a memory's M4 pin (``VIA_via4_5_216_96``) leave M4 pieces
+0.096 um tall, an even multiple of the layer's minimum width. A run of that
+one rule of the kit's deck (KLayout, deep mode) on the top's merged GDS
+finds the via cell with both orientations; on the top built with 0.12 um
+straps at a 2.7 um pitch it finds none. That pitch doubles the via stacks
+from the rails instead of widening each, and halves the capture drop.
+M5 loses about another 4% of its tracks to the straps.
+
+Change: ``flow/scripts/pole_pdn.tcl``, M5 straps 0.12 um at a 2.7 um
+pitch. Capture power 71.69 mW.

@@ -7,14 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 and M6 straps; M6 carries the partition's supply pins
-# M5 straps are 0.216 um wide: a via stack from the M2 rail onto a 0.216 um
-# strap has more cuts than one onto a 0.12 um strap. With the DR-11 merge
-# logic, 0.12 um straps gave 1.408% capture drop on VDD against the 1.4%
-# goal; 0.216 um straps give 1.028% (run pole_grid_2).
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+# M5 straps of 0.12 um every 2.7 um: twice the via stacks from the M2
+# rails of a 5.4 um pitch, for the capture drop with the DR-11 logic
+# (1.408% at 5.4 um, 0.660% at 2.7 um; run pole_grid_2). Straps of 0.216 um
+# cut the drop too, but their V4 vias onto the memories' M4 pins are
+# 0.096 um tall and break M4.W.3 in the top's GDS.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
