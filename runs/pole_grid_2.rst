@@ -38,5 +38,20 @@ straps at a 2.7 um pitch it finds none. That pitch doubles the via stacks
 from the rails instead of widening each, and halves the capture drop.
 M5 loses about another 4% of its tracks to the straps.
 
-Change: ``flow/scripts/pole_pdn.tcl``, M5 straps 0.12 um at a 2.7 um
-pitch. Capture power 71.69 mW.
+The partition with 0.12 um straps at a 2.7 um pitch routed clean (flow
+setup +17.6 ps), but the top built on its abstract missed setup in the
+flow by 53.6 ps, on a path inside the top from ``u_regs.bp_table[1][0]``
+through a 15-stage full-adder chain to ``u_pwl.sl14[5]``, launched behind
+two clock gates 71 ps later than its capture register. The top's RTL is
+unchanged; only the partition's timing views, which the top's synthesis
+reads, differ. The same top logic met the clock by 40.7 ps on the views
+of the 5.4 um partition. The M9 pattern of the top made no difference to
+that path (VSS, VSS, VDD and alternating both gave -53.6 ps).
+
+Decision: the partition keeps 0.12 um straps at 5.4 um, whose layouts meet
+the top's timing and DRC. Its capture drop stays at 1.408% (VDD) against
+the 1.4% goal, and the sum with the top's capture drop exceeds 2.4% (open
+item in the README). Three grids were tried: 0.216 um straps (top DRC),
+0.12 um at 2.7 um (top timing), and the top's M9 rebalanced to alternate
+the nets (top capture 1.189% VDD and 1.359% VSS against 1.448% and 1.205%;
+the sum still over 2.4% with the partition at 1.408%).

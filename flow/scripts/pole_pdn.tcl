@@ -7,14 +7,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 and M6 straps; M6 carries the partition's supply pins
-# M5 straps of 0.12 um every 2.7 um: twice the via stacks from the M2
-# rails of a 5.4 um pitch, for the capture drop with the DR-11 logic
-# (1.408% at 5.4 um, 0.660% at 2.7 um; run pole_grid_2). Straps of 0.216 um
-# cut the drop too, but their V4 vias onto the memories' M4 pins are
-# 0.096 um tall and break M4.W.3 in the top's GDS.
+# M5 straps of 0.12 um every 5.4 um. With the DR-11 logic the capture drop
+# is 1.408% against the 1.4% goal; the two denser grids tried (run
+# pole_grid_2) fixed the drop but broke the top's DRC or its timing.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
