@@ -10,6 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 straps of 0.12 um every 5.4 um. With the DR-11 logic the capture drop
 # is 1.408% against the 1.4% goal; the two denser grids tried (run
 # pole_grid_2) fixed the drop but broke the top's DRC or its timing.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
