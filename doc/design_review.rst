@@ -111,9 +111,10 @@ Findings of the first review
        at its supply pins, for all six positions. Capture has its own
        analysis and current map.
      - Drop check per instance, seen to fail on a grid with straps removed.
-     - Open: at random-fill capture 11 of 12 sums lie within 2.4%; VSS at
-       ``u_pole0`` is 2.432% (``runs/top_grid_1.rst``); the functional sum
-       needs sign-off's drop at the top, which does not run
+     - Functional closed: all 12 sums within 2.4%, worst 0.772% (release
+       run, ``runs/release_1_0.rst``). Capture open: 7 of 12 sums within
+       2.4%, worst 2.852% (VDD at ``u_pole0``), after the DR-11 logic raised
+       the partition's capture power to 70.8 mW (``runs/pole_grid_2.rst``)
    * - DR-10
      - 500 ps output delay against an east-end clock arrival of 290 to
        400 ps.
@@ -187,8 +188,10 @@ Findings of the first review
        configuration, for functional and capture analyses. The summed check
        of DR-9 stays.
      - Sign-off ``ir`` at each level; the project's summed drop check.
-     - Partition closed (sign-off 0.50%, capture 1.36%); top open (capture
-       1.25% against 1.0%; sign-off's drop does not run at the top)
+     - Sign-off closed at both levels: partition 0.56% (VDD) and 0.54%
+       (VSS) against 1.4%, top 0.25% and 0.20% against 1.0% (release run).
+       Capture open: partition 1.408% (VDD) against 1.4%, top 1.444% (VDD)
+       and 1.198% (VSS) against 1.0%
 
 Review of the shared-word rule (DR-11)
 ======================================

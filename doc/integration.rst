@@ -251,8 +251,8 @@ Supplies and power grid
    columns and 5 rows (x = 25 to 375 um, y = 25 to 225 um), 40 bumps. VDD
    and VSS alternate in a checkerboard, VDD at (25, 25) um. Each bump has a
    16 um pad and feeds every M9 strap of its net under the pad.
-4. Sign-off's feed points are three points on each such strap, 6 um apart:
-   102 on VDD and 198 on VSS (``flow/top/power_sources.toml``, written by
+4. Sign-off's feed points lie every 2 um along each such strap under the
+   pad, eight a strap: 272 on VDD and 528 on VSS (``flow/top/power_sources.toml``, written by
    ``flow/scripts/top_bumps.tcl`` from the built grid;
    ``flow/scripts/top_pdn.tcl`` draws the grid for this array and stops on
    any other pitch or first position).
@@ -273,28 +273,29 @@ at each of the six instances.
 ================================  =========  =========  =========  =======================
 Analysis                          VDD        VSS        Budget     Run
 ================================  =========  =========  =========  =======================
-Partition, sign-off, workload     0.50%      0.46%      1.4%       ``signoff_hce_pole_3``
-(43.68 mW, typical, 0.70 V)
-Partition, random-fill capture    1.199%     1.364%     1.4%       ``capture_ir_1``
-(slow, 0.63 V)
-Top, random-fill capture          0.956%     0.946%     1.0%       ``top_grid_1``
-                                                                   (``top_route_9``)
-Summed at each instance,          1.83% to   1.83% to   2.4%       ``top_grid_1``
-random-fill capture               2.16%      2.31%
-Top, sign-off, workload           not run    not run    1.0%       ``signoff_hce_top_4``
-Summed, workload                  not run    not run    2.4%       ``signoff_hce_top_4``
+Partition, sign-off, workload     0.56%      0.54%      1.4%       ``release_1_0``
+(43.75 mW, typical, 0.70 V)
+Top, sign-off, workload           0.25%      0.20%      1.0%       ``release_1_0``
+(264.68 mW)
+Summed, workload, each instance   0.68% to   0.63% to   2.4%       ``release_1_0``
+                                  0.77%      0.66%
+Partition, random-fill capture    1.408%     1.302%     1.4%       ``release_1_0``
+(70.82 mW, slow, 0.63 V)
+Top, random-fill capture          1.444%     1.198%     1.0%       ``release_1_0``
+(443.53 mW)
+Summed, capture, each instance    2.32% to   up to      2.4%       ``release_1_0``
+                                  2.85%      2.50%
 ================================  =========  =========  =========  =======================
 
-1. At capture the engine draws 334.30 mW: six partitions at 52.40 mW and
-   the top's own cells at 19.87 mW, with each memory at 1.5 mW (run
-   ``capture_ir_1``).
-2. The worst sum is VSS at ``u_pole0``, 2.310%. The top's worst node is
-   0.28 mV under its goal. At the 0.40 ohm a square that sign-off reads for
-   M8 and M9, the top gives 1.054% (VDD) and 1.036% (VSS), and the sum at
-   ``u_pole0`` 2.400% (run ``top_grid_1``).
-3. Sign-off's static drop at the top did not run in ``signoff_hce_top_4``
-   (the locked limits of that run named a memory power that the top does
-   not hold), so the functional sum was not run either.
+1. The release run (``runs/release_1_0.rst``) gives these figures, on
+   layouts ``pole_route_7`` and ``top_route_10``.
+2. At capture, 7 of the 12 sums lie within 2.4%; the worst is VDD at
+   ``u_pole0``, 2.852%. The DR-11 merge logic raised the partition's
+   capture power from 52.4 mW to 70.8 mW. This is open (README).
+3. Sign-off's top analysis draws each partition's current at the centres
+   of the partition abstract's supply pin shapes; the abstract gives them
+   as 5.35 um segments so that the current is spread as the cells are
+   (``runs/top_ir_1.rst``).
 4. Dynamic drop was not analysed.
 
 Abstract

@@ -10,6 +10,11 @@ a failure. ``scripts/measure.mk`` holds the make targets: ``measure`` runs
 all four, ``measure-bad`` runs each on a bad input and passes only when
 every one of them fails.
 
+The tables of this file come from runs ``pole_route_6`` and ``top_route_9``,
+before the DR-11 merge logic, unless a section names another run. The
+release run's figures of the same scripts (layouts ``pole_route_7`` and
+``top_route_10``) are in ``runs/release_1_0.rst`` and the README.
+
 The scripts read the routed layouts (``build/pole/hce_pole_final.def``,
 ``build/top/hce_top_final.def``) and their extracted parasitics where the
 flow has written them, else the placed layouts. The routed figures below

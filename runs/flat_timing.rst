@@ -327,3 +327,29 @@ shift (2,507 gates); setup and hold were met in every sign-off mode.
 * ``top_route_9`` (the layout of this run): slow setup +19.7 ps and hold
   +4.1 ps in func, capture and bist; shift +558.5 ps and +24.4 ps; flow
   -28.6 ps on the test_mode paths above.
+
+Release run
+===========
+
+The release run (``runs/release_1_0.rst``) ran ``make flat-sta`` on the
+final netlists of layouts ``pole_route_7`` and ``top_route_10`` (commit
+dd719e8, with the DR-11 merge logic). All 15 sessions pass. Every session
+finds 45,780 register clock pins (45,674 flops, 58 latches, 48 memories)
+and none without a clock at its active edge.
+
+=======  =========================  =========================
+Mode     Setup slow / typ / fast    Hold slow / typ / fast
+=======  =========================  =========================
+func     +19.8 / +181.0 / +254.1    +4.9 / +2.0 / +0.6
+capture  +19.8 / +181.0 / +254.1    +4.9 / +2.0 / +0.6
+bist     +19.8 / +181.0 / +254.1    +4.9 / +2.0 / +0.6
+shift    +547.6 / +677.1 / +735.8   +4.9 / +2.0 / +0.6
+flow     +19.8 / +177.1 / +235.8    +4.9 / +2.0 / +0.6
+=======  =========================  =========================
+
+Times in ps. The worst setup path runs inside each partition, from the
+merge's bypass flag ``u_reread.hit_q[0]`` to its table entry register
+``u_merge.factor_q[38]``. The worst hold path, at every corner, is
+``shot_in_data[81]`` into the input queue (0.6 ps at fast): the port
+budget leaves little hold margin there, and sign-off's own top run gives
++8.7 ps hold with its port model.

@@ -23,3 +23,5 @@ top_route_6,hce_top,6_final,50.8,0.0,7.9,1 edge,0,90219,TAP tck clock gates keep
 top_route_7,hce_top,6_final,26.1,0.0,6.8,1 edge,0,89555,HB delay cells freed for hold repair; hold buffers 4.77% of cell area; clock root net named apart; capture drop top 9.4% (run capture_ir_1)
 top_route_8,hce_top,6_final,42.5,0.0,9.8,11 edges,0,89901,dense M8 and M9 mesh and packed M7 over the partitions (run top_grid_1); capture drop top 1.25% worst; sum 2.432% at u_pole0 VSS; hold buffers 3.36% of cell area
 top_route_9,hce_top,6_final,23.7,0.0,3.2,27 edges,0,90008,M9 two VSS straps of three and M5 at 1.35 um pitch (run top_grid_1); capture drop top 0.956% worst; all 12 sums within 2.4% (worst 2.310%)
+pole_route_7,hce_pole,6_final,19.4,0.0,9.3,1 edge,0,9042,release run: DR-11 merge logic in the frozen outline (65% utilization); sign-off setup +27.9 ps hold +9.3 ps; SIGNOFF PASS
+top_route_10,hce_top,6_final,40.7,0.0,8.7,30 edges,0,89995,release run: partition abstract with segmented supply pins and pad feed points; sign-off setup +58.2 ps hold +8.7 ps; SIGNOFF PASS

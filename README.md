@@ -10,86 +10,106 @@ controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![Top, routed](doc/img/hce_top_final.png)
 
-The picture is the routed top `hce_top` with its six partitions (run
-`top_route_9`, see `runs/`); the partition's pictures and both congestion
-views are in `doc/img/`.
+The routed top of the release run (layout `top_route_10`): six partitions,
+the spine and channel cells, and the VDD straps on M8 and M9. The other
+pictures (signal wiring by layer, a window of the lower layers, congestion,
+the spine's density, the partition) are in `doc/img/`, with captions.
 
-**Status: not signed off.** The partition `hce_pole` is signed off: its
-whole sign-off run gives SIGNOFF PASS (`runs/signoff_hce_pole.rst`). The
-top `hce_top` is not: its whole sign-off run gives SIGNOFF OPEN
-(`runs/signoff_hce_top.rst`): every check passes except those on the
-pending list. Sign-off's power and static drop do not run at the top,
-because the locked top limits name a memory that lies inside the
-partitions. The project's own capture drop stands in and passes with a
-small margin, and windows that share a memory word (DR-11) run at 22.9
-cycles a shot against 4. Every open item stands in
-`signoff/pending` with its reason. Figures come from the layouts of commit 06dca9f (partition run `pole_route_6`, top run `top_route_9`); flat timing from commit 3a52ac5; each
-names its run.
-
-## RTL freeze
-
-The RTL is frozen at commit 5cb34d5 (`rtl/`, `design.json`,
-`designs/hce_pole.json`). After freeze, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. The
-partition outline is fixed at freeze: 119.880 um x 119.880 um (aspect 1:1),
-core 117.72 um x 117.72 um, placed six times in a top of
-379.944 um x 268.920 um, north row R0 at y = 147.960 um, south row
-mirrored (FS) at y = 1.080 um.
+**Status: signed off at both levels; one project check open.** Release 1.0 is commit dd719e8; every figure
+below comes from its release run, `make signoff` from a clean checkout
+with an empty `build/` (record `runs/release_1_0.rst`). Both levels give SIGNOFF PASS in that run. The
+project's capture drop check fails: at random-fill capture 7 of 12 summed
+drops lie within 2.4%, the worst 2.852%. The abstract check finds the
+partition's timing view overstating the tck-to-clk bounds. Both stand as
+open items below and in `signoff/pending`. Release notes:
+`doc/release_1_0.rst`.
 
 ## Targets and results
 
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +24.9 ps, hold +8.9 ps | sign-off, `pole_route_6` | closed |
-| Clock, top | 1.0 GHz, every mode | setup +30.3 ps, hold +8.4 ps | sign-off, `top_route_9` | closed |
-| Flat timing, both netlists | every mode and corner | setup +19.7 ps, hold +4.1 ps | `make flat-sta`, `runs/flat_timing.rst` | slack met in every mode; clock-gate item open (tool) |
-| DRC, LVS, routing | clean | 0 and 0 at both levels | sign-off drc, lvs, routing | closed |
+| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +27.9 ps, hold +9.3 ps | sign-off slack, `pole_route_7` | closed |
+| Clock, top | 1.0 GHz, every mode | setup +58.2 ps, hold +8.7 ps | sign-off slack, `top_route_10` | closed |
+| Flat timing, both netlists, every register | every mode and corner | setup +19.8 ps, hold +0.6 ps (fast); every register clocked | `make flat-sta`, `runs/flat_timing.rst` | closed |
+| DRC, LVS, routing | clean | clean at both levels | sign-off drc, lvs, routing | closed |
 | Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
 | Dense rate | at most 24 cycles/shot | 24.000 | bench `test=dense` | closed |
-| Windows sharing a word but no cell | 4 cycles/shot | 22.9 | bench `test=wordshare` | open (DR-11) |
-| Memory BIST, one instance | under 50,000 cycles | 9,330, also on the routed netlists | bench `test=bist`, `make bist-top` | closed |
+| Windows sharing a word but no cell (DR-11) | 4 cycles/shot (goal 1.02 x 16/lanes) | 4.000 over 1,091 shots (1.000) | bench `test=wordshare` | closed |
+| Memory BIST, one instance | under 50,000 cycles | 9,330; also on the routed netlists | bench `test=bist`, `make gatesim-record` | closed |
 | Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed |
-| Partition cells (estimate) | about 25,000 | 25,395 synthesized, 29,777 placed | sign-off | as estimated |
-| Top cells (estimate) | about 14,000 | 12,812 synthesized, 21,795 placed | sign-off | as estimated |
-| Placed instances, all levels | about 164,000 | 165,113 | sign-off levels | as estimated |
-| Partition utilization | 56% | 56.8% | sign-off placement | closed |
+| Partition cells (estimate) | about 25,000 | 35,385 synthesized, 39,453 placed | sign-off size, `make measure-cells` | above the estimate (DR-11 logic) |
+| Top cells (estimate) | about 14,000 | 12,867 synthesized, 21,860 placed | sign-off size, placement | as estimated |
+| Placed cells, all levels | about 164,000 | 225,108 | sign-off levels | above the estimate (DR-11 logic) |
+| Partition utilization | 56% | 56.8% at freeze; 65% with DR-11 in the frozen outline | flow, `scripts/check_layout.tcl` | outline held; see open items |
 | Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed |
 | Partition aspect | at most 1.5:1 | 1:1 (119.88 um square) | `scripts/check_layout.tcl` | closed |
-| Partition chains | 8, within 2% | 8 x 799, flushed on the routed netlist | `make shift-pole` | closed |
-| Top chains | none longer than a partition chain | 670 to 671; flushed through the TAP, 192 of 192 | `make measure-chains`, `make shift-top` | closed |
-| SLVT share | at most 32% of cells | 9.0% partition, 13.6% top | `make measure-cells` | closed |
-| Hold buffers | under 8% of cell area | 3.68% partition, 5.89% top | `make measure-cells` | closed |
-| Clock skew at registers | within the port budgets | 18.6 ps partition, 21.7 ps top; instances within 15.0 ps of the top's mean | sign-off clocks, `make measure-clock` | closed |
-| Static drop, partition | 1.4% (goal) | 0.50% sign-off; 1.36% at capture | sign-off ir, `make capture-ir` | closed |
-| Static drop, top | 1.0% (goal) | 0.96% at capture; sign-off's does not run | `make capture-ir` | closed in the project's analysis; sign-off open |
-| Static drop, summed | at most 2.4% | 12 of 12 within at capture, worst 2.310%; functional sum not run | `make capture-ir` | capture closed; functional open |
-| Control outputs after reset | never unknown | 12 top and 3 partition outputs known, RTL and routed netlists | `make reset-x` | closed |
-| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 96.7% / 80%; top 99.3% / 94.8%, 86.7% / 85% | sign-off | closed |
-| Sign-off | SIGNOFF PASS at each level | partition PASS; top OPEN | `signoff run` | open |
+| Partition chains | 8, within 2% | 4 x 838 and 4 x 839, flushed on the routed netlist | `make gatesim-record` (shift-pole) | closed |
+| Top chains | none longer than a partition chain | at most 669; flushed through the TAP | `make measure-chains`, `make gatesim-record` (shift-top) | closed |
+| SLVT share | at most 32% of cells | 12.6% partition, 8.5% top | `make measure-cells` | closed |
+| Hold buffers | under 8% of cell area | 2.62% partition, 5.28% top | `make measure-cells` | closed |
+| Clock skew at registers | within the port budgets | 20.3 ps partition, 14.3 ps top; instances within 14.9 ps of the top's mean | sign-off clocks, `make measure-clock` | closed |
+| Static drop, partition | 1.4% (locked limit) | 0.56% (VDD), 0.54% (VSS) | sign-off ir | closed |
+| Static drop, top | 1.0% (locked limit) | 0.25% (VDD), 0.20% (VSS) | sign-off ir | closed |
+| Static drop, summed, functional | at most 2.4% | 12 of 12 within, worst 0.772% | `make capture-ir` | closed |
+| Static drop at capture, per level | 1.4% partition, 1.0% top (DR-15) | 1.408% partition, 1.444% top (VDD) | `make capture-ir` | open |
+| Static drop at capture, summed | at most 2.4% | 7 of 12 within, worst 2.852% | `make capture-ir` | open |
+| Control outputs after reset | never unknown | all known, RTL and routed netlists | `make reset-x` | closed |
+| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 96.7% / 80%; top 99.3% / 95.4%, 90% / 85% | sign-off | closed |
+| Sign-off | SIGNOFF PASS at each level | PASS at both levels | `signoff run` | closed |
 
 ## Open items
 
-Each item stands in `signoff/pending` with its figure and reason.
+Each item stands with its best figure; the first is also a row in
+`signoff/pending`.
 
-1. DR-11: windows that share a memory word but no cell wait for the earlier
-   shot's write-back (22.9 cycles a shot against 4). The fix needs the
-   earlier shot's decayed word forwarded and its cells merged into the
-   later write-back; it is not built.
-2. The top's power and static drop in sign-off: the locked top limits give
-   `fakeram7_128x64` 1.5 mW under `[power]`, and sign-off stops, since the
-   memories lie inside the hardened partitions. This misstates the top's
-   case; the partition's run judges power with that figure.
-3. The summed drop at the functional workload cannot run without
-   sign-off's drop at the top. At random-fill capture the top drops 0.96%
-   against its 1.0% goal and every sum lies within 2.4% (worst 2.310%),
-   with 0.28 mV to spare at the top (`runs/top_grid_1.rst`).
-4. Flat timing (tool): OpenSTA drops the rising arc of an ASAP7 clock gate
-   that a constant holds open, so func, bist and shift leave some
-   registers untimed. The session on the flow's constraints, with no
-   constant, fails setup by 28.6 ps on paths from the static `test_mode`
-   register to the memories.
-5. Not run: capture patterns on the netlists (no ATPG in the project), and
-   dynamic drop.
+1. Static drop at random-fill capture (requirement 7, the plan's section
+   Power). The DR-11 merge logic raised the partition's capture power from
+   52.4 mW to 70.8 mW. The partition drops 1.408% (VDD) against its 1.4%
+   share, the top 1.444% (VDD) and 1.198% (VSS) against 1.0%, and 7 of the
+   12 sums lie within 2.4% (worst 2.852%, VDD at `u_pole0`). Three grids
+   were tried (`runs/pole_grid_2.rst`): 0.216 um partition M5 straps (sum
+   within 2.4%, but their V4 vias break M4.W.3 in the top's GDS), 0.12 um
+   straps at 2.7 um (sum within 2.4%, but the top built on those views
+   misses setup by 53.6 ps on a top-internal path), and the top's M9 with
+   alternating nets (sum still over 2.4%). At the functional workload every
+   drop passes: sign-off 0.56% partition, 0.25% top, sums at most 0.772%.
+2. Partition timing view: the abstract overstates the tck-to-clk
+   `set_max_delay` bounds into the partition (`scan_in`, `wrap_hold`) by
+   133 to 182 ps, since those bounds ignore clock latency and the view's
+   arcs hold the partition's own (`make abstract-check`, 84 of 102 items).
+   Flat timing of both netlists meets them (+326.2 ps at slow). The
+   integration notes state the limit.
+3. Partition utilization: 56% sized the outline at freeze (56.8%). The
+   DR-11 logic adds 17.7% of area inside the frozen outline, so the
+   partition routes at 65%. The layout check holds the outline to the
+   frozen one and the utilization to at least 56%.
+4. Cell counts: 225,108 placed cells over all levels against the plan's
+   estimate of about 164,000, from the DR-11 logic; LANES stays 4.
+5. Mutants: 11 survive sign-off's draw at the two levels (the bars pass).
+   Each was applied by hand; all 12 bench runs pass with it, and by reading
+   none changes an output the specification defines (`tb/README.rst`). No
+   proof was run.
+6. The DR-11 result depends on which sharing shots were in flight; the
+   model computes it from the issue timing. The stalls, resets, tap and
+   bist runs use the workload case, in which no shot shares a word with any
+   of the six before it, so their results do not depend on timing.
+7. Not run: capture patterns from an ATPG tool, a launch-on-capture run on
+   the netlists, dynamic drop. A smaller merge (decaying only the window
+   cells on the read path, about 470 um2 less) was built and benched but
+   not placed; it is not in the release.
+
+## RTL freeze and the change after it
+
+The RTL was frozen at commit 5cb34d5 with the partition outline: 119.880 um
+x 119.880 um (aspect 1:1), core 117.72 um x 117.72 um, placed six times in
+a top of 379.944 um x 268.920 um, north row R0 at y = 147.960 um, south
+row mirrored (FS) at y = 1.080 um. One change followed, for a failing goal:
+DR-11 (commit a2b35a7). Shots whose windows share a memory word but no cell
+now issue one slot apart; the partition rereads each shot's words on the
+free slot phases and merges the cells outside its window into its
+write-back (specification, sections "Shared words" and "Write-back merge in
+the partition"; review SW-1 to SW-7 in `doc/design_review.rst`). It adds
+17.7% of synthesized area inside the frozen outline.
 
 ## Build and test
 
@@ -97,50 +117,67 @@ The test command is `make test`. It runs, as separate steps with a closing
 count:
 
 1. `model-test`: the reference model's own tests.
-2. `front-top`, `front-pole`: sign-off's lock, design, bench, coverage and
-   mutant checks at each level.
-3. `place-pole`: synthesis, floorplan and placement of the partition.
-4. `check-layout-pole`: the floorplan and scan targets of that placement.
-5. `early-pole`, `early-top`: sign-off's early checks of constraints and taps.
-6. `eq-pole`: the partition's flow to GDS, and the equivalence proof of its
+2. `front`: sign-off's lock, design, bench, coverage and mutant checks at
+   both levels, side by side.
+3. `flat-sta-icg`: the flat timing script on its small clock-gate case.
+4. `place-pole`: synthesis, floorplan and placement of the partition.
+5. `check-layout-pole`: the floorplan and scan targets of that placement.
+6. `early-pole`, `early-top`: sign-off's early checks of constraints and taps.
+7. `eq-pole`: the partition's flow to GDS, and the equivalence proof of its
    final netlist against the RTL.
-7. `shift-pole`, `reset-x-pole`: the routed partition's chains flushed in
+8. `shift-pole`, `reset-x-pole`: the routed partition's chains flushed in
    simulation, and its control outputs known after reset (four states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(about 13 minutes on 15 cores).
+(15.5 minutes on 15 cores from a fresh clone with an empty HOME, while the release run shared the machine: 10 steps passed).
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on the partition and then on the top, and runs the
-project's own scripts: equivalence, gate-level shift, BIST, TAP and reset
-runs, cell shares, chains, clocks, capture static drop and its sum across
-the levels, flat timing, pictures and hand-off views. `make handoff` writes
-GDS, LEF, netlist, SPEF, SDC by mode and one Liberty view per corner of
-each level into `build/handoff/`. `make sim` runs the bench in the
-simulator on its own (`tb/run_bench.sh`, optionally with a seed for a random
-start).
+project's own scripts: equivalence, gate-level shift, TAP and BIST runs
+with their record, four-state shift and reset, cell shares, chains, clocks,
+cell growth, capture drop and its sum across the levels, flat timing,
+pictures, hand-off views and their checks. `make signoff
+SIGNOFF_FLAGS=--record` also records the sign-off figures
+(`runs/signoff.csv`) after a change that moves them. `make handoff` writes
+the views of each level into `build/handoff/` with a manifest
+(`doc/integration.rst`, section Views). `make sim` runs the bench on its
+own.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with
 their versions in `tools/README.rst`. It also uses OpenROAD-flow-scripts
-with its ASAP7 platform, OpenROAD, OpenSTA, Verilator, Python 3 and Tcl.
+with its ASAP7 platform, OpenROAD, OpenSTA, Verilator, KLayout, Python 3,
+Tcl, and ImageMagick (`magick`, for the pictures).
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `spec/hce.rst` | the specification |
+| `doc/interface.rst` | ports, registers and what happens when requests meet |
+| `doc/test.rst` | test description: chains, TAP, BIST, sequences |
+| `doc/integration.rst` | integration notes and the hand-off views |
+| `doc/design_review.rst` | review findings DR-1 to DR-15 and SW-1 to SW-7 |
+| `doc/measurements.rst` | the project's own measurements and pictures |
+| `doc/release_1_0.rst` | release notes |
+| `runs/` | run table (`runs.csv`) and records |
 
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `spec/` | the specification |
-| `doc/` | plan, interface, integration, test, design review, measurements, pictures |
+| `doc/` | plan, interface, integration, test, design review, measurements, release notes, pictures |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and its models |
-| `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated bench cases |
+| `model/` | the bit-exact reference model with its issue timing, and the case generator |
+| `tests/cases/` | generated bench cases, and the flat timing script's clock-gate case |
 | `tests/gatesim/` | gate-level shift, BIST, TAP and reset runs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations, hook scripts, hand-off |
 | `tools/` | tool-specific make include, synthesis script, versions |
-| `scripts/` | project checks and measurements, flat timing, capture drop |
+| `scripts/` | project checks and measurements, flat timing, capture drop, hand-off checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | run table and run records |
