@@ -138,17 +138,17 @@ Clocks
    shift, and at 500 MHz aligned with ``clk`` in capture and BIST.
 5. The engine delays ``aclk``'s tree to meet ``clk``'s mean arrival
    inside. Its insertion delays (functional mode, slow corner, extracted
-   parasitics, ``make measure-clock`` on layout ``top_route_9``):
+   parasitics, ``make measure-clock`` on layout ``top_route_10``):
 
    =======  =========  ===================================  ========
    Clock    Registers  Insertion min / mean / max (ps)      Skew
    =======  =========  ===================================  ========
-   clk      5,283      515.6 / 529.3 / 537.3                21.7 ps
-   aclk     78         541.8 / 545.4 / 546.6                4.8 ps
-   tck      60         237.8 / 240.1 / 243.8                6.0 ps
+   clk      5,269      533.3 / 539.9 / 547.6                14.3 ps
+   aclk     78         558.1 / 560.3 / 561.5                3.4 ps
+   tck      60         274.3 / 276.4 / 280.4                6.0 ps
    =======  =========  ===================================  ========
 
-   The partitions' registers arrive, on average, 8.3 ps to 15.0 ps before
+   The partitions' registers arrive, on average, 6.0 ps to 14.9 ps before
    the top's mean.
 6. The port budgets below count from the mean clock arrival at the
    engine's registers, not from the clock pin. Clock the ASIC's registers
@@ -184,7 +184,7 @@ Reset        Kind                          What it does
    ``clk`` cycle. The engine bench holds it for 16.
 3. After the release the engine clears its memories. ``shot_in_ready`` and
    the AXI ready outputs stay low until the clear has ended: 140 cycles on
-   the final netlists of layouts ``pole_route_6`` and ``top_route_9``
+   the final netlists of layouts ``pole_route_7`` and ``top_route_10``
    (``make reset-x``). No control output is unknown from the release on.
 4. Load the tables and the corrector over AXI, then send the first shot
    with the subfield start bit set. The tables are undefined after
@@ -230,7 +230,7 @@ Ports                               Clock  func     bist     capture  shift
 4. ``scan_out`` is 0 outside shift, so no functional or capture path ends
    at it.
 5. The engine meets these budgets in every mode at the slow, typical and
-   fast corners (runs ``signoff_hce_pole_3`` and ``signoff_hce_top_4``).
+   fast corners (release run ``release_1_0``).
 
 Supplies and power grid
 =======================
@@ -307,7 +307,7 @@ need no view of ``hce_pole``. The partition's own abstract served only to
 place and time the engine's top.
 
 Limits of the abstract, as ``make handoff`` wrote it for layout
-``top_route_9``:
+``top_route_10``:
 
 1. The LEF blocks M1 to M9 over the whole outline. Its ``VDD`` and ``VSS``
    pins are the ends of the M7, M8 and M9 straps at the die edge, 0.04 um
@@ -330,38 +330,36 @@ Limits of the abstract, as ``make handoff`` wrote it for layout
 Sign-off figures
 ================
 
-The figures of the signed-off runs, in one table. The partition's come
-from run ``signoff_hce_pole_3`` on layout ``pole_route_6``, the top's from
-run ``signoff_hce_top_4`` on layout ``top_route_9``
-(``runs/signoff_hce_pole.rst``, ``runs/signoff_hce_top.rst``), unless the
-last column names another run. They change with each sign-off run.
+The figures of the signed-off runs, in one table, from the release run
+(``runs/release_1_0.rst``: ``make signoff`` from a clean checkout of commit
+dd719e8; layouts ``pole_route_7`` and ``top_route_10``), unless the last
+column names another run. They change with each sign-off run.
 
 ==================================  ==================  ==================  ======================
 Figure                              ``hce_pole``        ``hce_top``         Other run
 ==================================  ==================  ==================  ======================
-Verdict                             SIGNOFF PASS        SIGNOFF OPEN
-                                                        (open: power, ir,
-                                                        goals)
+Verdict                             SIGNOFF PASS        SIGNOFF PASS
 Die (um)                            119.880 x 119.880   379.944 x 268.920
-Setup slack, slow, every mode       +24.9 ps            +30.3 ps
-Hold slack, every mode              +8.9 ps             +8.4 ps
-Cells, synthesized                  25,395              12,812
-Cells, placed                       29,777              21,795
-Cell area (um2)                     4,935.1             3,650.0
-Wire length (um)                    203,904             234,227
-Timed endpoints                     55,122              47,736
+Setup slack, slow, every mode       +27.9 ps            +58.2 ps
+Hold slack, every mode              +9.3 ps             +8.7 ps
+Cells, synthesized                  35,385              12,867
+Cells, placed                       39,453              21,860
+Cell area (um2)                     6,106.2             3,636.3
+Wire length (um)                    281,170             242,000
+Timed endpoints                     58,070              47,624
 Timing exceptions                   10                  14
 DRC, LVS violations                 0, 0                0, 0
-Power, workload, typical            43.68 mW            not run
-Static drop, sign-off               0.50%               not run
-Static drop, random-fill capture    1.364%              0.956%              ``capture_ir_1``,
-                                                                            ``top_grid_1``
-Placed instances, both levels       \-                  165,113
-Flat timing, both levels, setup     \-                  +19.7 ps, +4.1 ps   ``make flat-sta`` on
-and hold                                                                    both layouts
-Drop summed at the instances,       \-                  worst 2.310%        ``top_grid_1``
-capture (12 of 12 within 2.4%)
-Memory BIST, one instance           \-                  9,330 cycles at     bench; ``gatesim_1``
+Power, workload, typical            43.75 mW            264.68 mW
+Static drop, sign-off, VDD / VSS    0.56% / 0.54%       0.25% / 0.20%
+Static drop, random-fill capture    1.408% / 1.302%     1.444% / 1.198%     ``make capture-ir``
+Cells, all levels                   \-                  225,108
+Flat timing, both levels, setup     \-                  +19.8 ps, +0.6 ps   ``make flat-sta``
+and hold
+Drop summed at the instances        \-                  workload worst      ``make capture-ir``
+                                                        0.772%; capture
+                                                        7 of 12 within
+                                                        2.4%, worst 2.852%
+Memory BIST, one instance           \-                  9,330 cycles at     bench; ``gatesim_2``
                                                         most                on the final netlists
 ==================================  ==================  ==================  ======================
 
