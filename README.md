@@ -15,7 +15,7 @@ the spine and channel cells, and the VDD straps on M8 and M9. The other
 pictures (signal wiring by layer, a window of the lower layers, congestion,
 the spine's density, the partition) are in `doc/img/`, with captions.
 
-**Status: signed off at both levels; one project check open.** Release 1.0 is commit dd719e8; every figure
+**Status: signed off at both levels (SIGNOFF PASS); two of the project's own checks open.** Release 1.0 is commit dd719e8; every figure
 below comes from its release run, `make signoff` from a clean checkout
 with an empty `build/` (record `runs/release_1_0.rst`). Both levels give SIGNOFF PASS in that run. The
 project's capture drop check fails: at random-fill capture 7 of 12 summed
