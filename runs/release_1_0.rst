@@ -98,7 +98,7 @@ Sign-off groups
 
 Partition::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         [line shortened here: the locked copy lies outside the clone, so nothing was compared]
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   antenna      the kit has no antenna rules
@@ -138,7 +138,7 @@ Top::
 
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         [line shortened here: the locked copy lies outside the clone, so nothing was compared]
   N/A   antenna      the kit has no antenna rules
   PASS  placement    4 of 4 items passed, 16 s
   PASS  size         2 of 2 items passed, 26 s

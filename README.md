@@ -59,7 +59,7 @@ open items below and in `signoff/pending`. Release notes:
 
 ## Open items
 
-Each item stands with its best figure; the first is also a row in
+Each item stands with its best figure; the first two are also rows in
 `signoff/pending`.
 
 1. Static drop at random-fill capture (requirement 7, the plan's section
