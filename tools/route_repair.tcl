@@ -1,0 +1,30 @@
+# Timing repair on the routed layout
+#
+# Sourced by the flow after detailed routing (POST_DETAIL_ROUTE_TCL of the
+# top). Reads the routed design that the step holds and the platform's
+# extraction rules; repairs setup and hold on extracted parasitics, routes
+# the changed nets again and extracts, and keeps a round only where it gains
+# (laypnr's repair_routed_timing). The step then writes 5_2_route.odb.
+#
+# Cause (layout top_route_11): the corrector bank registers are clocked
+# behind two clock gates, 31 ps late against the dose corrector's edge-14
+# registers that capture from them. Their path through the breakpoint
+# compare missed setup by 52.8 ps once extracted; the global-route repair
+# had left it at -62.8 ps on estimates.
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# HOLD_SLACK_MARGIN of flow/top/config.mk (ps); the route step erases it
+set hold_margin 10
+
+# Repair to the flow's hold margin; setup to zero slack
+repair_routed_timing -extract_args [list -ext_model_file $rules] \
+  -hold_margin $hold_margin
+
+# Connect the supplies of new cells
+source [file join [file dirname [info script]] .. flow scripts supplies.tcl]
+
+# Report on a full extraction
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
