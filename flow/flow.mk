@@ -325,7 +325,7 @@ grt-top: $(TOP_BUILD)/grt.done
 
 # Detailed route, antenna repair, fill cells
 $(TOP_BUILD)/route.hash: hce-force $(TOP_BUILD)/grt.done
-	@$(HCE_STAMP) $@ $(TOP_BUILD)/grt.done $(TOP_SETTINGS)
+	@$(HCE_STAMP) $@ $(TOP_BUILD)/grt.done $(TOP_SETTINGS) $(HCE_ROOT)/tools/route_repair.tcl
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash
 	@echo "route-top: detailed route"

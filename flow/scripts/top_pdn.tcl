@@ -12,12 +12,14 @@
 #     straps are at the tech LEF's MAXWIDTH of 2.0 um with the 1.0 um
 #     spacing that the LEF and the deck ask of wires 1 um wide and more, so
 #     the two nets share two thirds of each layer.
-#  2. M8 alternates VDD and VSS. M9 carries VSS on two straps of three. The
-#     partition's own VSS drop (1.36%) leaves the top less of the 2.4% sum
-#     than its VDD drop (1.20%), and the north-west corner of u_pole0 lies
-#     75 um and more from the nearest VSS bumps. With M9 alternating, that
-#     corner took 6.7 mV (1.07%) of VSS drop against 5.7 mV of VDD; with
-#     two VSS straps of three both nets stay near 6.0 mV.
+#  2. M8 alternates VDD and VSS. M9 carries VSS on two straps of three.
+#     This was set when the partition's own VSS drop (1.36%) exceeded its
+#     VDD drop (1.20%), and the north-west corner of u_pole0 lies 75 um and
+#     more from the nearest VSS bumps. With M9 alternating, that corner took
+#     6.7 mV (1.07%) of VSS drop against 5.7 mV of VDD; with two VSS straps
+#     of three both nets stayed near 6.0 mV. With the partition's M5 straps
+#     at 2.7 um (run pole_grid_3) the capture sums are 2.10% on VDD and
+#     1.90% on VSS; alternating M9 would give about 1.85% and 2.06%.
 #  3. The M9 offset puts two VDD straps (369.3 and 378.3 um) under the VDD
 #     pads of the east bump column, which feed the north-east corner of
 #     u_pole2. Offsets of 1.75 to 2.25 um give the same drops; at 3.0 um

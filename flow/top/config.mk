@@ -96,6 +96,8 @@ export HOLD_SLACK_MARGIN = 10
 # M8 and M9 resistance for the final step
 export PRE_GLOBAL_ROUTE_TCL = $(HCE_FLOW)/scripts/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HCE_FLOW)/scripts/supplies.tcl
+# Timing repair on the routed layout (the router's own command: tools/)
+export POST_DETAIL_ROUTE_TCL = $(HCE_FLOW)/../tools/route_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(HCE_FLOW)/scripts/top_final_pre.tcl
 
 # GDS: the partition's final layout is merged in
