@@ -61,28 +61,35 @@ partition ``hce_pole``, into ``build/handoff/hce_top`` and
 run of its level (``build/signoff/LEVEL``); a run whose recorded layout,
 constraints or RTL differ from the files now is run again first.
 
-=====================  ======================================================
-File                   What it is
-=====================  ======================================================
-``LEVEL.gds``          the GDS that sign-off read; the top's holds the
-                       partitions' layout
-``LEVEL.lef``          ``hce_top``: the outline and pins, written from the DEF
-                       that sign-off read. ``hce_pole``: the abstract that the
-                       top was built and signed off with
-``LEVEL_CORNER.lib``   one timing view per corner (slow, typical, fast), each
-                       written in a session of its own from the DEF, sign-off's
-                       parasitics of the corner and the flow constraints
-                       without port drivers. The top's views hold the
-                       partitions by the abstract its sign-off run read
-``LEVEL.v``            sign-off's netlist of that DEF, without fill and taps
-``LEVEL_CORNER.spef``  sign-off's extraction of the corner. ASAP7 has one RC
-                       set, so within a level the three files are the same
-``sdc/``               the constraints of each mode (func, shift, capture,
-                       bist) as sign-off read them, and the clocks and ports
-                       files they source
-``chain_order.txt``    the scan chain order, from ``make chain-order``
-``MANIFEST.sha256``    the manifest
-=====================  ======================================================
+==================================  ======================================================
+File                                What it is
+==================================  ======================================================
+``LEVEL.gds``                       the GDS that sign-off read; the top's holds the
+                                    partitions' layout
+``LEVEL.lef``                       ``hce_top``: the outline and pins, written from the DEF
+                                    that sign-off read. ``hce_pole``: the abstract that the
+                                    top was built and signed off with
+``LEVEL_CORNER.lib``                the normal timing view of each corner (slow, typical,
+                                    fast), each written in a session of its own from the
+                                    DEF, sign-off's parasitics of the corner and the flow
+                                    constraints without port drivers, with the clock
+                                    propagated. The top's views hold the partitions by the
+                                    abstract its sign-off run read
+``hce_pole_CORNER_datapath.lib``    ``hce_pole`` only: the data-path view of each corner
+                                    (library ``hce_pole_CORNER_datapath``, cell
+                                    ``hce_pole``), written as the normal view but with the
+                                    clock ideal and zero latency. Its arcs are data path
+                                    only. Use it for the latency-free bounds alone
+                                    (below)
+``LEVEL.v``                         sign-off's netlist of that DEF, without fill and taps
+``LEVEL_CORNER.spef``               sign-off's extraction of the corner. ASAP7 has one RC
+                                    set, so within a level the three files are the same
+``sdc/``                            the constraints of each mode (func, shift, capture,
+                                    bist) as sign-off read them, and the clocks and ports
+                                    files they source
+``chain_order.txt``                 the scan chain order, from ``make chain-order``
+``MANIFEST.sha256``                 the manifest
+==================================  ======================================================
 
 The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
 by that path. It belongs to the sign-off tool and is not in the hand-off;
@@ -100,21 +107,39 @@ and the committed constraints, and fails on any difference, a missing or
 unlisted file, an unparsed line, a source that no run recorded, or a run
 that predates the current layout, constraints or RTL.
 
-``make abstract-check`` times the top with the partition's abstract and
-flat, in every mode and corner, and compares the worst slack of each class
-of path across a partition's edge within a tolerance derived from what the
-abstract leaves out (boundary nets, table interpolation); it also checks
-the partition's LEF against its GDS (pins, layers, positions, supply pins,
-obstructions). The results and the derivation are in ``runs/handoff.rst``.
-Two limits of the partition's abstract follow from them:
+``make abstract-check`` times the top with the partition's normal view,
+with its data-path view and flat, in every mode and corner, and compares
+the worst slack of each class of path across a partition's edge within a
+tolerance derived from what a view leaves out (boundary nets, table
+interpolation, and for the data-path view the ideal clock's slew); it also
+checks the partition's LEF against its GDS (pins, layers, positions,
+supply pins, obstructions). The results and the derivation are in
+``runs/handoff.rst``. When you time ``hce_top`` with the partition's
+views instead of its netlist, use them as follows:
 
-1. It holds the partition's clock latency inside its check arcs. A
-   ``set_max_delay -ignore_clock_latency`` bound into a partition (the
-   engine's ``tck`` to ``clk`` transfers) is overstated by that latency,
-   86 to 174 ps; time such bounds flat.
-2. It is written once for all modes, with the test controls free. A mode's
-   constants at its pins (``scan_en``, ``test_mode``) do not reach inside
-   it, so it times paths that the constants block; this is pessimistic.
+1. Bounds that ignore clock latency: the data-path view. The top's
+   constraints bound every ``tck`` to ``clk`` and ``clk`` to ``tck``
+   transfer with ``set_max_delay -ignore_clock_latency`` (one ``clk``
+   period: 1 ns, 10 ns in shift). The normal view holds the partition's
+   clock latency in its check and clock-to-output arcs, and such a bound
+   cannot remove it: timed with the normal view, these bounds' slack is
+   overstated by 92 to 182 ps. Timed with the data-path view, they agree
+   with the flat design within 10.5 ps (``make abstract-check`` on the
+   release build), the view on the pessimistic side at ``scan_in``.
+2. Everything else: the normal view. That is every path between related
+   clocks, every hold check and the top's clock tree. The data-path view
+   has no clock latency, and its ``clk`` pin capacitance is not the
+   partition's clock load (2.18 fF against 8.25 fF at slow), so it
+   misstates all of these.
+3. Both views are written once for all modes, with the test controls
+   free. A mode's constants at the partition's pins (``scan_en``,
+   ``test_mode``) do not reach inside, so a view times paths that the
+   constants block; this is pessimistic.
+
+Timing the bounds that ignore clock latency flat, with the partition's
+netlist and SPEF, serves as well. The flow's own abstract
+(``build/pole/abstract``, which the top's flow and sign-off read) holds
+the normal views only.
 
 The views are valid together with the sign-off runs their manifest names.
 The README says which commit was signed off and what is still open.
@@ -326,6 +351,13 @@ Limits of the abstract, as ``make handoff`` wrote it for layout
    the slow and fast corners. No boundary path passes through a memory:
    every partition port has a wrapper cell.
 5. The views hold only for the layout that sign-off read.
+6. The engine's views hold its clock latency in their check and
+   clock-to-output arcs, as the partition's normal view does. A bound of
+   yours that ignores clock latency (``set_max_delay
+   -ignore_clock_latency``) and starts or ends inside the engine would be
+   credited with that latency when timed with them. No data-path view of
+   ``hce_top`` is written, and this was not measured at the engine's
+   boundary: time such a bound with the engine's netlist and SPEF.
 
 Sign-off figures
 ================

@@ -15,6 +15,11 @@
 #                          from that DEF, sign-off's parasitics of the
 #                          corner and the flow constraints without port
 #                          drivers (no set_driving_cell)
+#   <level>_<corner>_datapath.lib
+#                          hce_pole only: the data-path view of the corner,
+#                          written the same way with the clock ideal (zero
+#                          latency), for the bounds that ignore clock
+#                          latency (set_max_delay -ignore_clock_latency)
 #   <level>.v              sign-off's netlist of that DEF
 #   <level>_<corner>.spef  sign-off's extraction of the corner
 #   sdc/                   the mode constraints and the files they source
@@ -38,7 +43,12 @@ HANDOFF_CORNERS  := slow typical fast
 # Threads of each view session; sessions run one at a time
 HANDOFF_THREADS  := 4
 HANDOFF_PYTHON   ?= python3
-HANDOFF_CHECK     = $(HANDOFF_PYTHON) $(HCE_ROOT)/scripts/handoff_check.py --root $(HCE_ROOT)
+# Levels whose folder also holds the data-path views: the partition, which
+# the top's constraints cross with latency-free bounds (tck to clk, clk to
+# tck)
+HANDOFF_DATAPATH_LEVELS := hce_pole
+HANDOFF_CHECK     = $(HANDOFF_PYTHON) $(HCE_ROOT)/scripts/handoff_check.py --root $(HCE_ROOT) \
+  $(foreach level,$(HANDOFF_DATAPATH_LEVELS),--datapath-level $(level))
 HANDOFF_RUN_ARGS  = $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUNS)/$(level))
 
 # Sign-off's corner names: slow SS, typical TT, fast FF
@@ -92,6 +102,35 @@ define hce_handoff_session
 
 endef
 
+# $(call hce_handoff_datapath_session,LEVEL,CORNER): the data-path view of
+# one corner, in a session of its own, from the same DEF, parasitics and
+# constraints as the normal view, with the clock ideal; no LEF
+define hce_handoff_datapath_session
+	HCE_ABSTRACT_DEF=$(HANDOFF_DEF_$(1)) \
+	HCE_ABSTRACT_SPEF=$(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(2)).spef \
+	HCE_ABSTRACT_SDC=$(HANDOFF_STAGE_$(1))/abstract.sdc \
+	HCE_ABSTRACT_DIR=$(HANDOFF_STAGE_$(1))/views \
+	HCE_ABSTRACT_CORNER=$(2) \
+	HCE_ABSTRACT_CLOCK=ideal \
+	HCE_ABSTRACT_LEF= \
+	HCE_ABSTRACT_RECORD=$(HANDOFF_STAGE_$(1))/$(1)_$(2)_datapath.record \
+	$(HANDOFF_ORFS_$(1)) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$(2)_datapath
+	test -s $(HANDOFF_STAGE_$(1))/views/$(1)_$(2)_datapath.lib
+	test -s $(HANDOFF_STAGE_$(1))/$(1)_$(2)_datapath.record
+
+endef
+
+# $(call hce_handoff_datapath_views,LEVEL): the data-path sessions of every
+# corner, for a level of HANDOFF_DATAPATH_LEVELS; nothing for another
+hce_handoff_datapath_views = $(if $(filter $(1),$(HANDOFF_DATAPATH_LEVELS)),$(foreach \
+  corner,$(HANDOFF_CORNERS),$(call hce_handoff_datapath_session,$(1),$(corner))))
+
+# $(call hce_handoff_datapath_written,LEVEL,CORNER): the manifest's
+# declaration of a data-path view and its session record
+hce_handoff_datapath_written = $(if $(filter $(1),$(HANDOFF_DATAPATH_LEVELS)),--written \
+  $(1)_$(2)_datapath.lib=$(HANDOFF_STAGE_$(1))/$(1)_$(2)_datapath.record)
+
 # $(call hce_handoff_write,LEVEL,FOLDER,EXTRA): the manifest of a folder;
 # EXTRA may declare more files, or declare a view's origin anew
 define hce_handoff_write
@@ -100,7 +139,8 @@ $(HANDOFF_CHECK) write --level $(1) --folder $(2) $(HANDOFF_RUN_ARGS) \
 	  --copy $(1).gds=$(HANDOFF_GDS_$(1)) --copy $(1).v=$(HANDOFF_RUNS)/$(1)/layout/final.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),\
 	    --copy $(1)_$(corner).spef=$(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef \
-	    --written $(1)_$(corner).lib=$(HANDOFF_STAGE_$(1))/$(1)_$(corner).record) \
+	    --written $(1)_$(corner).lib=$(HANDOFF_STAGE_$(1))/$(1)_$(corner).record \
+	    $(call hce_handoff_datapath_written,$(1),$(corner))) \
 	  $(if $(HANDOFF_LEF_$(1)),--copy $(1).lef=$(HANDOFF_LEF_$(1)) --flow-database $(HANDOFF_ODB_$(1)),\
 	    --written $(1).lef=$(HANDOFF_STAGE_$(1))/$(1)_slow.record) \
 	  $(3)
@@ -116,6 +156,7 @@ define hce_handoff_level
 	printf 'set skip_port_drivers 1\nset clock_tree_built 1\nsource %s\n' \
 	  $(HANDOFF_STAGE_$(1))/constraints/$(notdir $(HANDOFF_FLOW_SDC_$(1))) > $(HANDOFF_STAGE_$(1))/abstract.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call hce_handoff_session,$(1),$(corner)))
+	$(call hce_handoff_datapath_views,$(1))
 	$(if $(HANDOFF_LEF_$(1)),cp $(HANDOFF_LEF_$(1)) $(HANDOFF_STAGE_$(1))/views/$(1).lef,test -s $(HANDOFF_STAGE_$(1))/views/$(1).lef)
 	cp $(HANDOFF_GDS_$(1)) $(HANDOFF_STAGE_$(1))/views/$(1).gds
 	cp $(HANDOFF_RUNS)/$(1)/layout/final.v $(HANDOFF_STAGE_$(1))/views/$(1).v
@@ -170,6 +211,8 @@ HANDOFF_BAD_CELL  := BUFx2_ASAP7_75t_R
 HANDOFF_BAD_SWAP  := BUFx3_ASAP7_75t_R
 # The corner whose SPEF goes missing
 HANDOFF_BAD_CORNER := typical
+# The corner whose data-path view is swapped for its normal view
+HANDOFF_BAD_SWAP_CORNER := slow
 # The runs with the level's own replaced by the stale copy
 HANDOFF_BAD_RUN_ARGS = $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(if \
   $(filter $(level),$(HANDOFF_BAD_LEVEL)),$(HANDOFF_BAD)/stale/run,$(HANDOFF_RUNS)/$(level)))
@@ -228,6 +271,15 @@ handoff-check-bad:
 	sed '/^file\t/{s/\t[^\t]*$$//;}' $(HANDOFF)/$(HANDOFF_BAD_LEVEL)/MANIFEST.sha256 \
 	  > $(HANDOFF_BAD)/unparsed/$(HANDOFF_BAD_LEVEL)/MANIFEST.sha256
 	$(call hce_handoff_expect_fail,unparsed,^handoff_check: FAIL input: .*unparsed line,$(HANDOFF_RUN_ARGS))
+	@echo "handoff-check-bad: swapped, the $(HANDOFF_BAD_SWAP_CORNER) normal view in place of its data-path view, manifest written anew"
+	$(call hce_handoff_bad_copy,swapped)
+	rm $(HANDOFF_BAD)/swapped/$(HANDOFF_BAD_LEVEL)/$(HANDOFF_BAD_LEVEL)_$(HANDOFF_BAD_SWAP_CORNER)_datapath.lib
+	cp $(HANDOFF)/$(HANDOFF_BAD_LEVEL)/$(HANDOFF_BAD_LEVEL)_$(HANDOFF_BAD_SWAP_CORNER).lib \
+	  $(HANDOFF_BAD)/swapped/$(HANDOFF_BAD_LEVEL)/$(HANDOFF_BAD_LEVEL)_$(HANDOFF_BAD_SWAP_CORNER)_datapath.lib
+	$(call hce_handoff_write,$(HANDOFF_BAD_LEVEL),$(HANDOFF_BAD)/swapped/$(HANDOFF_BAD_LEVEL),\
+	  --other chain_order.txt=chain-order \
+	  --copy $(HANDOFF_BAD_LEVEL)_$(HANDOFF_BAD_SWAP_CORNER)_datapath.lib=$(HANDOFF)/$(HANDOFF_BAD_LEVEL)/$(HANDOFF_BAD_LEVEL)_$(HANDOFF_BAD_SWAP_CORNER).lib)
+	$(call hce_handoff_expect_fail,swapped,^handoff_check: FAIL library $(HANDOFF_BAD_LEVEL)_$(HANDOFF_BAD_SWAP_CORNER)_datapath.lib: ,$(HANDOFF_RUN_ARGS))
 	@echo "handoff-check-bad: stale, a sign-off report that recorded another DEF"
 	$(call hce_handoff_bad_copy,stale)
 	mkdir -p $(HANDOFF_BAD)/stale/run
@@ -243,10 +295,13 @@ handoff-check-bad:
 # The partition's abstract against the partition itself
 # ---------------------------------------------------------------------
 # Reads the hand-off folders: the top's netlist, parasitics and mode
-# constraints, the partition's netlist, parasitics, timing views, LEF and
-# GDS. Times the top with the abstract and flat, one mode, corner and side
-# a session (scripts/abstract_check.tcl in laypnr), compares the classes
-# (scripts/abstract_check.py), and checks the LEF against the GDS
+# constraints, the partition's netlist, parasitics, timing views (normal
+# and data-path), LEF and GDS, and the kit's Liberty. Times the top with
+# the normal view (side abstract), with the data-path view (side datapath)
+# and flat, one mode, corner and side a session (scripts/abstract_check.tcl
+# in laypnr), compares the classes (scripts/abstract_check.py: the setup of
+# the latency-free clock pairs against the data-path view, all else against
+# the normal view), and checks the LEF against the GDS
 # (scripts/lef_gds_check.py with the platform's layer map).
 # Writes build/abstract_check/: the sessions' logs and TSV files and
 # comparison.tsv.
@@ -257,13 +312,17 @@ AC_RUN              = $(HCE_PNR_EXE) -no_init -no_splash -threads $(AC_THREADS) 
 AC_LIB_DIR         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 AC_LYT             := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 AC_PYTHON          ?= $(PYTHON_EXE)
-AC_SIDES           := abstract flat
+AC_SIDES           := abstract datapath flat
 AC_POLE            := $(HANDOFF)/hce_pole
 AC_TOP             := $(HANDOFF)/hce_top
 # Folder of the partition's timing views under test: the hand-off's; the
 # flow's abstract (build/pole/abstract, which the top's sign-off read) may
-# be named instead
+# be named instead. The data-path views are the hand-off's.
 AC_VIEW_DIR        ?= $(AC_POLE)
+AC_DATAPATH_DIR    ?= $(AC_POLE)
+
+# $(call hce_ac_view,SIDE,CORNER): the partition view that a side times
+hce_ac_view = $(if $(filter datapath,$(1)),$(AC_DATAPATH_DIR)/hce_pole_$(2)_datapath.lib,$(AC_VIEW_DIR)/hce_pole_$(2).lib)
 
 # The kit's Liberty of a corner (SS, TT or FF), in LVT, RVT and SLVT, and
 # the memory's one view
@@ -289,15 +348,21 @@ define hce_ac_session
 
 endef
 
-# $(call hce_ac_compare,DIR,MODES,CORNERS,LIB_DIR): the comparison; a
-# session that exited non-zero fails it
+# $(call hce_ac_compare_args,CORNERS): the comparison's inputs per corner:
+# the partition's SPEF, its normal and data-path views, the kit's Liberty
+hce_ac_compare_args = $(foreach corner,$(1),--spef $(corner)=$(AC_POLE)/hce_pole_$(corner).spef \
+  --lib $(corner)=$(call hce_ac_view,abstract,$(corner)) \
+  --datapath-lib $(corner)=$(call hce_ac_view,datapath,$(corner)) \
+  $(foreach lib,$(call hce_ac_libs,$(HANDOFF_SIGNOFF_$(corner))),--kit-lib $(corner)=$(lib)))
+
+# $(call hce_ac_compare,DIR,MODES,CORNERS): the comparison; a session that
+# exited non-zero fails it
 define hce_ac_compare
 	@status=0; for rc in $(foreach mode,$(2),$(foreach corner,$(3),$(foreach side,$(AC_SIDES),$(1)/$(mode)_$(corner)_$(side).log.rc))); do \
 	  if [ "$$(cat $$rc 2>/dev/null)" != 0 ]; then echo "abstract-check: session $$rc failed or is missing"; status=1; fi; \
 	done; \
 	$(HANDOFF_PYTHON) $(HCE_ROOT)/scripts/abstract_check.py --dir $(1) --modes $(2) --corners $(3) \
-	  $(foreach corner,$(3),--spef $(corner)=$(AC_POLE)/hce_pole_$(corner).spef --lib $(corner)=$(4)/hce_pole_$(corner).lib) \
-	  --table $(1)/comparison.tsv || status=1; \
+	  $(call hce_ac_compare_args,$(3)) --table $(1)/comparison.tsv || status=1; \
 	exit $$status
 endef
 
@@ -314,8 +379,8 @@ abstract-check-timing:
 	rm -rf $(ABSTRACT_CHECK)
 	mkdir -p $(ABSTRACT_CHECK)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(AC_SIDES),\
-	  $(call hce_ac_session,$(side),$(mode),$(corner),$(ABSTRACT_CHECK),$(AC_VIEW_DIR)/hce_pole_$(corner).lib))))
-	$(call hce_ac_compare,$(ABSTRACT_CHECK),$(HANDOFF_MODES),$(HANDOFF_CORNERS),$(AC_VIEW_DIR))
+	  $(call hce_ac_session,$(side),$(mode),$(corner),$(ABSTRACT_CHECK),$(call hce_ac_view,$(side),$(corner))))))
+	$(call hce_ac_compare,$(ABSTRACT_CHECK),$(HANDOFF_MODES),$(HANDOFF_CORNERS))
 
 # The partition's LEF against its GDS, with the platform's layer map
 lef-gds-check:
@@ -344,20 +409,49 @@ define hce_lef_bad
 	@echo "lef-gds-check-bad: $(1) failed as it must: $$(grep -m 1 -E '$(2)' $(ABSTRACT_CHECK_BAD)/$(1).log | cut -c 1-200)"
 endef
 
+# $(call hce_ac_bad,CASE,MODE,ABSTRACT_LIB,DATAPATH_LIB,PATTERN,OTHERS): one
+# bad timing case in its own folder: the three sessions of one mode at the
+# bad corner, the comparison, which must exit non-zero and print PATTERN;
+# with OTHERS 'only', no item other than PATTERN's may fail
+define hce_ac_bad
+	rm -rf $(ABSTRACT_CHECK_BAD)/$(1)
+	mkdir -p $(ABSTRACT_CHECK_BAD)/$(1)
+	$(call hce_ac_session,abstract,$(2),$(AC_BAD_CORNER),$(ABSTRACT_CHECK_BAD)/$(1),$(3))
+	$(call hce_ac_session,datapath,$(2),$(AC_BAD_CORNER),$(ABSTRACT_CHECK_BAD)/$(1),$(4))
+	$(call hce_ac_session,flat,$(2),$(AC_BAD_CORNER),$(ABSTRACT_CHECK_BAD)/$(1),$(call hce_ac_view,abstract,$(AC_BAD_CORNER)))
+	@-$(HANDOFF_PYTHON) $(HCE_ROOT)/scripts/abstract_check.py --dir $(ABSTRACT_CHECK_BAD)/$(1) \
+	  --modes $(2) --corners $(AC_BAD_CORNER) $(call hce_ac_compare_args,$(AC_BAD_CORNER)) \
+	  --table $(ABSTRACT_CHECK_BAD)/$(1)/comparison.tsv > $(ABSTRACT_CHECK_BAD)/$(1).log 2>&1; \
+	  echo $$? > $(ABSTRACT_CHECK_BAD)/$(1).log.rc
+	@test "$$(cat $(ABSTRACT_CHECK_BAD)/$(1).log.rc)" != 0 || { echo "abstract-check-bad: $(1) passed"; exit 1; }
+	@grep -q -E '$(5)' $(ABSTRACT_CHECK_BAD)/$(1).log || { echo "abstract-check-bad: $(1) failed without: $(5)"; exit 1; }
+	@test '$(6)' != only || ! grep -E '^abstract_check: FAIL' $(ABSTRACT_CHECK_BAD)/$(1).log | grep -v -q -E '$(5)' \
+	  || { echo "abstract-check-bad: $(1) failed on other items too"; exit 1; }
+	@echo "abstract-check-bad: $(1) failed as it must: $$(grep -m 1 -E '$(5)' $(ABSTRACT_CHECK_BAD)/$(1).log | cut -c 1-240)"
+endef
+
+# A latency-free pair (the constraints' tck to clk bounds) in a mode where
+# it has flat paths on both partition pin groups (scan_in, wrap_hold)
+AC_BAD_FREE_MODE   := capture
+AC_BAD_FREE_PAIR   := tck>clk
+
+# Cases: wrong_corner, the fast normal view timed at the slow corner, must
+# fail on out_wrapper; normal_for_free, the normal view in the data-path
+# session (the check before the data-path view), must fail on the
+# latency-free pairs and on nothing else
+AC_BAD_NORMAL      = $(call hce_ac_view,abstract,$(AC_BAD_CORNER))
+AC_BAD_DATAPATH    = $(call hce_ac_view,datapath,$(AC_BAD_CORNER))
+AC_BAD_WRONG_MISS  = ^abstract_check: FAIL $(AC_BAD_MODE) $(AC_BAD_CORNER) out_wrapper setup clk>clk
+AC_BAD_FREE_MISS   = ^abstract_check: FAIL $(AC_BAD_FREE_MODE) $(AC_BAD_CORNER) in_(scan|test) setup $(AC_BAD_FREE_PAIR)
+
 abstract-check-bad:
-	rm -rf $(ABSTRACT_CHECK_BAD)/timing
-	mkdir -p $(ABSTRACT_CHECK_BAD)/timing
-	@echo "abstract-check-bad: the $(AC_BAD_VIEW) view timed at the $(AC_BAD_CORNER) corner"
-	$(call hce_ac_session,abstract,$(AC_BAD_MODE),$(AC_BAD_CORNER),$(ABSTRACT_CHECK_BAD)/timing,$(AC_POLE)/hce_pole_$(AC_BAD_VIEW).lib)
-	$(call hce_ac_session,flat,$(AC_BAD_MODE),$(AC_BAD_CORNER),$(ABSTRACT_CHECK_BAD)/timing,$(AC_POLE)/hce_pole_$(AC_BAD_CORNER).lib)
-	@-$(HANDOFF_PYTHON) $(HCE_ROOT)/scripts/abstract_check.py --dir $(ABSTRACT_CHECK_BAD)/timing \
-	  --modes $(AC_BAD_MODE) --corners $(AC_BAD_CORNER) --spef $(AC_BAD_CORNER)=$(AC_POLE)/hce_pole_$(AC_BAD_CORNER).spef \
-	  --lib $(AC_BAD_CORNER)=$(AC_POLE)/hce_pole_$(AC_BAD_CORNER).lib --table $(ABSTRACT_CHECK_BAD)/timing/comparison.tsv \
-	  > $(ABSTRACT_CHECK_BAD)/timing.log 2>&1; echo $$? > $(ABSTRACT_CHECK_BAD)/timing.log.rc
-	@test "$$(cat $(ABSTRACT_CHECK_BAD)/timing.log.rc)" != 0 || { echo "abstract-check-bad: the wrong view passed"; exit 1; }
-	@grep -q -E '^abstract_check: FAIL $(AC_BAD_MODE) $(AC_BAD_CORNER) out_wrapper setup clk>clk' $(ABSTRACT_CHECK_BAD)/timing.log \
-	  || { echo "abstract-check-bad: no out_wrapper miss"; exit 1; }
-	@echo "abstract-check-bad: the wrong view failed as it must: $$(grep -m 1 -E '^abstract_check: FAIL $(AC_BAD_MODE) $(AC_BAD_CORNER) out_wrapper' $(ABSTRACT_CHECK_BAD)/timing.log)"
+	@echo "abstract-check-bad: wrong_corner, the $(AC_BAD_VIEW) view timed at the $(AC_BAD_CORNER) corner"
+	$(call hce_ac_bad,wrong_corner,$(AC_BAD_MODE),$(AC_POLE)/hce_pole_$(AC_BAD_VIEW).lib,$(AC_BAD_DATAPATH),$(AC_BAD_WRONG_MISS),any)
+	@echo "abstract-check-bad: normal_for_free, the latency-free pairs timed with the normal view"
+	$(call hce_ac_bad,normal_for_free,$(AC_BAD_FREE_MODE),$(AC_BAD_NORMAL),$(AC_BAD_NORMAL),$(AC_BAD_FREE_MISS),only)
+	@grep -c -E '$(AC_BAD_FREE_MISS)' $(ABSTRACT_CHECK_BAD)/normal_for_free.log | grep -q -x 2 \
+	  || { echo "abstract-check-bad: normal_for_free missed in_scan or in_test"; exit 1; }
+	@echo "abstract-check-bad: every bad view failed as it must"
 
 lef-gds-check-bad:
 	mkdir -p $(ABSTRACT_CHECK_BAD)

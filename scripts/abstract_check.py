@@ -2,10 +2,22 @@
 """The partition's abstract against the partition itself: the comparison.
 
 Reads the sessions of scripts/abstract_check.tcl (one TSV per mode,
-corner and side: abstract or flat), the partition's parasitics and its
-timing views, and judges, for each mode, corner, path class, check and
-pair of launch and capture clocks, that the worst slack of the top timed
-with the abstract equals that of the top timed flat within a tolerance.
+corner and side: abstract, datapath or flat), the partition's parasitics,
+its timing views (normal and data-path) and the kit's Liberty of its
+registers, and judges, for each mode, corner, path class, check and pair of
+launch and capture clocks, that the worst slack of the top timed with a
+view of the partition equals that of the top timed flat within a tolerance.
+
+Which view: the constraints bound some clock pairs with set_max_delay
+-ignore_clock_latency (TAP to core, tck to clk, and core to TAP, clk to
+tck). The sessions read these pairs back from the constraints (bound
+lines). Such a bound leaves every clock latency out, but the normal view's
+check and clock-to-output arcs hold the partition's own clock latency, so
+the normal view credits that latency to the bound. The setup check of a
+latency-free pair is therefore judged with the data-path view (written
+with an ideal clock: its arcs are data path only); every other pair and
+check with the normal view. The normal view's slack of a latency-free pair
+is printed and tabled, not judged.
 
 Tolerance of a class, derived from what the abstract leaves out:
   boundary net   the view holds a partition input as one lumped
@@ -32,21 +44,38 @@ Tolerance of a class, derived from what the abstract leaves out:
                  clock latency, not a mean (the sessions record the spread
                  of the wrapper registers' latency to show the size of the
                  term that a mean-latency view would need).
+A latency-free pair, timed with the data-path view, takes the boundary net
+and table terms (the table term from the data-path view's tables) and,
+in place of the clock net term, the ideal clock slew term:
+  clock net      none: the bound leaves the clock's latency out on both
+                 sides, so the clock net's delay is on neither path.
+  ideal clock    the data-path view was written with an ideal clock, so its
+  slew           registers saw a clock slew of 0 ps; in the top they see
+                 the tree's slew. A register's setup (and clock-to-output)
+                 depends on that slew. The bound is the largest change
+                 |T(s) - T(0)| of the kit's tables of the registers at the
+                 class's crossing (the flat session names their cells and
+                 pins), for clock slews s from 0 up to the largest clock
+                 slew at those registers, over the data slews up to the
+                 largest at their constrained pins (setup) or every load
+                 (clock-to-output); T(0) is extrapolated linearly from the
+                 first two index points, as the timer does.
 Port classes are compared after the shift of the port budgets' reference
 register: the budgets count from the register nearest the mean clock
 arrival, which the flat design takes over the partitions' registers too.
 
 Rules: a class with no path on either side passes; paths on the flat side
-only fail (the view misses them); paths on the abstract side only pass as
+only fail (the view misses them); paths on the view's side only pass as
 pessimistic where the mode holds partition pins constant (the view cannot
 see constants inside), and fail otherwise; paths on both sides pass where
-|abstract - flat| <= tolerance.
+|view - flat| <= tolerance. The sessions' latency-free pairs must agree.
 
 Writes a table (--table) and prints one line per judged item and a
 closing count; exit 1 on a miss, a missing session or an unparsed line.
 """
 
 import argparse
+import gzip
 import os
 import re
 import sys
@@ -65,7 +94,12 @@ CLASS_CROSSINGS = {
     "feedthrough": (["in_wrapper", "in_scan", "in_test"], ["out_wrapper", "out_scan"], 0),
 }
 CHECKS = ("setup", "hold")
-SIDES = ("abstract", "flat")
+SIDES = ("abstract", "datapath", "flat")
+# The check that a set_max_delay bounds: setup (max) only
+LATENCY_FREE_CHECK = "setup"
+# The clock slew that an ideal clock gives the data-path view's registers
+# (the partition's constraints set no clock transition), ps
+IDEAL_CLOCK_SLEW_PS = 0.0
 # Partition pin groups by port name (the specification, Partition ports)
 TEST_PINS = ("scan_en", "test_mode", "wrap_hold")
 CLOCK_PINS = ("clk",)
@@ -301,6 +335,206 @@ def group_table_errors(path, region):
 
 
 # ---------------------------------------------------------------------
+# Kit Liberty: how the partition's registers depend on their clock slew
+# ---------------------------------------------------------------------
+
+# Liberty time units, in ps
+TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0}
+# Timing types of a register's checks and of its clock-to-output arcs
+CHECK_TYPES = ("setup_rising", "setup_falling")
+EDGE_TYPES = ("rising_edge", "falling_edge")
+# The table variable that is the clock's slew, per kind of arc
+CLOCK_AXES = {"check": "related_pin_transition", "edge": "input_net_transition"}
+
+
+def read_liberty_text(path):
+    """A Liberty file's text without comments; .gz read as gzip."""
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    return re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+
+
+BRACES = re.compile(r"[{}]")
+
+
+def group_body(text, brace):
+    """The text between the brace at index brace and its match."""
+    depth = 0
+    for found in BRACES.finditer(text, brace):
+        depth += 1 if found.group(0) == "{" else -1
+        if depth == 0:
+            return text[brace + 1:found.start()]
+    raise Fault("unbalanced braces in a Liberty group")
+
+
+def groups(text, kind):
+    """[(name, body)] of the groups of a kind in a text (nested ones too)."""
+    found = []
+    for head in re.finditer(rf'\b{kind}\s*\(\s*"?([^")]*?)"?\s*\)\s*\{{', text):
+        found.append((head.group(1), group_body(text, head.end() - 1)))
+    return found
+
+
+def attribute(body, name):
+    """A simple attribute's value, or None."""
+    found = re.search(rf'\b{name}\s*:\s*"?([^";]+?)"?\s*;', body)
+    return found.group(1).strip() if found else None
+
+
+def index_values(body, number):
+    """An index's values, or None."""
+    found = re.search(rf'\bindex_{number}\s*\(\s*"([^"]*)"\s*\)', body)
+    return numbers(found.group(1)) if found else None
+
+
+def clock_rows(variables, axes, matrix, clock_variable):
+    """(clock_index, other_index, rows) of a table: each row holds the
+    values along the clock slew axis for one point of the other axis."""
+    clock = variables.index(clock_variable)
+    if len(variables) == 1:
+        return axes[0], [0.0], [matrix[0]]
+    if clock == 1:
+        return axes[1], axes[0], matrix
+    return axes[0], axes[1], [list(column) for column in zip(*matrix)]
+
+
+def kit_table(table, template, templates, clock_variable, scale, where):
+    """One table of a timing group as (clock_index_ps, other_index, rows),
+    values in ps; None for a scalar table, which no slew changes."""
+    if template == "scalar":
+        return None
+    if template not in templates:
+        raise Fault(f"{where}: unknown template {template}")
+    variables, defaults = templates[template]
+    if clock_variable not in variables:
+        raise Fault(f"{where}: template {template} has no {clock_variable} axis")
+    axes = [index_values(table, 1) or defaults[0], index_values(table, 2) or defaults[1]]
+    values = re.search(r"\bvalues\s*\((.*?)\)\s*;", table, re.S)
+    if not values:
+        raise Fault(f"{where}: a table of template {template} has no values")
+    matrix = [[value * scale for value in numbers(row)] for row in re.findall(r'"([^"]*)"', values.group(1))]
+    index, other, rows = clock_rows(variables, axes, matrix, clock_variable)
+    index = [value * scale for value in index]
+    if any(len(row) != len(index) for row in rows):
+        raise Fault(f"{where}: a table of template {template} does not match its index")
+    return index, other, rows
+
+
+def kit_tables(body, kinds, templates, scale, where):
+    """[(kind, clock_index_ps, other_index, rows)] of the tables of a pin's
+    timing groups of the given timing types: constraints of a check,
+    delays of a clock-to-output arc."""
+    tables = []
+    for _, timing in groups(body, "timing"):
+        kind = attribute(timing, "timing_type")
+        if kind not in kinds:
+            continue
+        arc = "check" if kind in CHECK_TYPES else "edge"
+        names = ("rise_constraint", "fall_constraint") if arc == "check" else ("cell_rise", "cell_fall")
+        for table_name in names:
+            for template, table in groups(timing, table_name):
+                found = kit_table(table, template, templates, CLOCK_AXES[arc], scale, f"{where} {table_name}")
+                if found:
+                    tables.append((kind, *found))
+    return tables
+
+
+def kit_registers(paths, wanted):
+    """{cell: (pins, templates, scale, path)} of the wanted cells: pins
+    {name: Liberty group body}, the file's table templates and time scale
+    to ps, and the file. Files without compression are read first; reading
+    stops once every cell is found; a cell found in no file is a Fault."""
+    found = {}
+    for path in sorted(paths, key=lambda name: (name.endswith(".gz"), name)):
+        if not set(wanted) - set(found):
+            break
+        text = read_liberty_text(path)
+        heads = {}
+        for cell in wanted:
+            head = None if cell in found else re.search(rf'\bcell\s*\(\s*"?{re.escape(cell)}"?\s*\)\s*\{{', text)
+            if head:
+                heads[cell] = head
+        if not heads:
+            continue
+        unit = attribute(text, "time_unit")
+        if unit not in TIME_UNITS:
+            raise Fault(f"{path}: time unit {unit} unknown")
+        templates = {}
+        for name, body in groups(text, "lu_table_template"):
+            variables = [attribute(body, f"variable_{number}") for number in (1, 2)]
+            templates[name] = ([variable for variable in variables if variable],
+                               (index_values(body, 1), index_values(body, 2)))
+        for cell, head in heads.items():
+            body = group_body(text, head.end() - 1)
+            pins = {}
+            for kind in ("pin", "bus"):
+                for pin, pin_body in groups(body, kind):
+                    pins.setdefault(pin, pin_body)
+            found[cell] = (pins, templates, TIME_UNITS[unit], path)
+    missing = sorted(set(wanted) - set(found))
+    if missing:
+        raise Fault(f"registers not in the kit's Liberty: {', '.join(missing)}")
+    return found
+
+
+def along(index, row, slew):
+    """A row's value at a clock slew: linear between index points and
+    beyond them, as the timer reads a table."""
+    if len(index) == 1:
+        return row[0]
+    segment = 0
+    while segment < len(index) - 2 and slew > index[segment + 1]:
+        segment += 1
+    left, right = index[segment], index[segment + 1]
+    return row[segment] + (row[segment + 1] - row[segment]) * (slew - left) / (right - left)
+
+
+def slew_change(index, rows, limit):
+    """Largest |T(s) - T(ideal)| over the rows, for s from the ideal clock
+    slew up to the limit: at the index points in between and at the limit,
+    since T is piecewise linear."""
+    points = [point for point in index if IDEAL_CLOCK_SLEW_PS < point < limit] + [limit]
+    worst = 0.0
+    for row in rows:
+        base = along(index, row, IDEAL_CLOCK_SLEW_PS)
+        worst = max(worst, max(abs(along(index, row, point) - base) for point in points))
+    return worst
+
+
+def pin_body(pins, pin, where):
+    """A pin's Liberty group, by name or by its bus."""
+    for name in (pin, pin.split("[")[0]):
+        if name in pins:
+            return pins[name]
+    raise Fault(f"{where}: no pin {pin}")
+
+
+def ideal_slew_term(registers, kit):
+    """The ideal clock slew term of one class and clock pair: (ps, detail),
+    from the flat session's registers at the crossing."""
+    worst = (0.0, "no partition register")
+    jobs = [("check", CHECK_TYPES, registers["ends"], registers["end_clock"], registers["end_data"]),
+            ("edge", EDGE_TYPES, registers["starts"], registers["start_clock"], None)]
+    for arc, kinds, members, clock_slew, data_slew in jobs:
+        for member in members:
+            cell, pin = member.split(":", 1)
+            pins, templates, scale, path = kit[cell]
+            where = f"{os.path.basename(path)} {cell}"
+            tables = kit_tables(pin_body(pins, pin, where), kinds, templates, scale, where)
+            if not tables:
+                raise Fault(f"{where}: pin {pin} has no {' or '.join(kinds)} table")
+            for kind, index, other, rows in tables:
+                if data_slew is not None:
+                    other_ps = [value * scale for value in other]
+                    rows = [rows[number] for number in in_region(other_ps, data_slew)]
+                change = slew_change(index, rows, clock_slew)
+                if change > worst[0]:
+                    worst = (change, f"{cell} {pin} {kind}, clock slew 0 to {clock_slew:.1f} ps")
+    return worst
+
+
+# ---------------------------------------------------------------------
 # Sessions
 # ---------------------------------------------------------------------
 
@@ -308,8 +542,9 @@ def read_session(path, mode, corner, side):
     """Class lines, references, latencies and tied pins of one session."""
     if not os.path.isfile(path):
         raise Fault(f"session output missing: {path}")
-    session = {"classes": {}, "references": {}, "latency": {}, "tied": None, "region": None}
-    widths = {"class": 12, "reference": 8, "latency": 9, "tied": 5, "region": 7}
+    session = {"classes": {}, "references": {}, "latency": {}, "tied": None, "region": None,
+               "bounds": set(), "registers": {}}
+    widths = {"class": 12, "reference": 8, "latency": 9, "tied": 5, "region": 7, "bound": 7, "registers": 13}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -333,6 +568,14 @@ def read_session(path, mode, corner, side):
             elif kind == "region":
                 session["region"] = {"clock_slew": float(fields[4]), "input_slew": float(fields[5]),
                                      "output_load": float(fields[6])}
+            elif kind == "bound":
+                session["bounds"].add((fields[4], fields[5]))
+            elif kind == "registers":
+                _, _, _, _, name, check, launch, capture, end_clock, end_data, ends, start_clock, starts = fields
+                session["registers"][(name, check, (launch, capture))] = {
+                    "end_clock": float(end_clock), "end_data": float(end_data),
+                    "ends": [] if ends == "-" else ends.split(","),
+                    "start_clock": float(start_clock), "starts": [] if starts == "-" else starts.split(",")}
             else:
                 session["tied"] = [] if fields[4] == "-" else fields[4].split(",")
     if not session["classes"]:
@@ -380,8 +623,10 @@ class Judge:
         return ok
 
 
-def tolerance(name, taus, errors):
-    """Tolerance of a class (ps) and its terms."""
+def tolerance(name, taus, errors, slew=None):
+    """Tolerance of a class (ps) and its terms. With slew, the ideal clock
+    slew term (ps, detail) of a latency-free pair replaces the clock net
+    term."""
     inputs, outputs, clocks = CLASS_CROSSINGS[name]
     crossings = [inputs, outputs] if name in ("pole_to_pole", "feedthrough") else [inputs or outputs]
     terms = []
@@ -391,7 +636,10 @@ def tolerance(name, taus, errors):
         terms.append(f"net {net} {tau:.{DIGITS}f}")
         total += tau
     clock_tau = taus.get("clock", (0.0, "-"))[0]
-    if clocks:
+    if slew is not None:
+        terms.append(f"ideal clock slew {slew[0]:.{DIGITS}f} ({slew[1]})")
+        total += slew[0]
+    elif clocks:
         terms.append(f"clk net {clocks} x {clock_tau:.{DIGITS}f}")
         total += clocks * clock_tau
     groups = ["feedthrough"] if name == "feedthrough" else inputs + outputs
@@ -401,48 +649,169 @@ def tolerance(name, taus, errors):
     return total, "; ".join(terms)
 
 
-def judge_pair(judge, key, abstract, flat, tied, limit, shift_of, rows):
-    """One mode, corner, class, check and clock pair; shift_of gives the
-    port budgets' reference shift of a class, check and clock pair."""
+class Row:
+    """One judged pair as the table holds it."""
+
+    def __init__(self, key, view, timed, flat, difference, limit, result, normal=None):
+        self.key = key
+        self.view = view
+        self.timed = timed
+        self.flat = flat
+        self.difference = difference
+        self.limit = limit
+        self.result = result
+        self.normal = normal
+
+
+def judge_pair(judge, key, view, timed, flat, tied, limit, shift_of, rows, normal=None):
+    """One mode, corner, class, check and clock pair, timed with one view
+    (abstract: the normal view; datapath: the data-path view); shift_of
+    gives the port budgets' reference shift of a class, check and clock
+    pair; normal is the normal view's path of a latency-free pair, printed
+    and tabled, not judged."""
     mode, corner, name, check, clocks = key
     label = f"{mode} {corner} {name} {check} {clocks[0]}>{clocks[1]}"
-    a = abstract.get(clocks)
+    a = timed.get(clocks)
     f = flat.get(clocks)
+    n = normal["slack"] if normal else None
+    aside = (f"; normal view {n:.{DIGITS}f} ps, not judged: it credits the partition's clock latency "
+             "to a latency-free bound") if normal else ""
     if a is None and f is None:
         return
     if a is None:
-        judge.item(False, label, f"flat {f['slack']:.{DIGITS}f} ps ({f['start']} -> {f['end']}), the view times no such path")
-        rows.append((mode, corner, name, check, clocks, None, f["slack"], None, limit, "FAIL"))
+        judge.item(False, label, f"flat {f['slack']:.{DIGITS}f} ps ({f['start']} -> {f['end']}), "
+                   f"the {view} view times no such path{aside}")
+        rows.append(Row(key, view, None, f["slack"], None, limit, "FAIL", n))
         return
     if f is None:
         ok = bool(tied)
         why = (f"pessimistic: the mode holds {', '.join(tied)} at the partition's pins, which blocks these paths "
                "inside it; the view cannot see constants") if ok else "the flat design has no such path"
-        judge.item(ok, label, f"abstract {a['slack']:.{DIGITS}f} ps ({a['start']} -> {a['end']}), flat none; {why}")
-        rows.append((mode, corner, name, check, clocks, a["slack"], None, None, limit, "pessimistic" if ok else "FAIL"))
+        judge.item(ok, label, f"{view} {a['slack']:.{DIGITS}f} ps ({a['start']} -> {a['end']}), flat none; {why}{aside}")
+        rows.append(Row(key, view, a["slack"], None, None, limit, "pessimistic" if ok else "FAIL", n))
         return
     shift, shift_detail = shift_of(name, check, clocks)
     difference = a["slack"] + shift - f["slack"]
     ok = abs(difference) <= limit
-    detail = (f"abstract {a['slack']:.{DIGITS}f}, flat {f['slack']:.{DIGITS}f}, difference {difference:+.{DIGITS}f} ps"
-              f"{' after ' + shift_detail if shift_detail else ''}; tolerance {limit:.{DIGITS}f} ps")
+    detail = (f"{view} {a['slack']:.{DIGITS}f}, flat {f['slack']:.{DIGITS}f}, difference {difference:+.{DIGITS}f} ps"
+              f"{' after ' + shift_detail if shift_detail else ''}; tolerance {limit:.{DIGITS}f} ps{aside}")
     judge.item(ok, label, detail)
-    rows.append((mode, corner, name, check, clocks, a["slack"], f["slack"], difference, limit, "PASS" if ok else "FAIL"))
+    rows.append(Row(key, view, a["slack"], f["slack"], difference, limit, "PASS" if ok else "FAIL", n))
 
 
 def write_table(path, rows, notes):
     """The comparison as a tab-separated table with notes."""
     with open(path, "w") as handle:
         handle.write("# Written by scripts/abstract_check.py from the sessions of scripts/abstract_check.tcl\n")
+        handle.write("# view: the partition view judged (abstract: the normal view; datapath: the data-path view,\n")
+        handle.write("# for the setup of latency-free pairs); normal_ps: the normal view's slack of such a pair, not judged\n")
         for note in notes:
             handle.write(f"# {note}\n")
-        handle.write("mode\tcorner\tclass\tcheck\tlaunch\tcapture\tabstract_ps\tflat_ps\tdifference_ps\ttolerance_ps\tresult\n")
-        for mode, corner, name, check, clocks, a, f, d, limit, result in rows:
-            cells = [mode, corner, name, check, clocks[0], clocks[1]]
-            for value in (a, f, d, limit):
+        handle.write("mode\tcorner\tclass\tcheck\tlaunch\tcapture\tview\tview_ps\tflat_ps\tdifference_ps\t"
+                     "tolerance_ps\tresult\tnormal_ps\n")
+        for row in rows:
+            mode, corner, name, check, clocks = row.key
+            cells = [mode, corner, name, check, clocks[0], clocks[1], row.view]
+            for value in (row.timed, row.flat, row.difference, row.limit):
                 cells.append("-" if value is None else f"{value:.{DIGITS}f}")
-            cells.append(result)
+            cells.append(row.result)
+            cells.append("-" if row.normal is None else f"{row.normal:.{DIGITS}f}")
             handle.write("\t".join(cells) + "\n")
+
+
+def pairs_of(option, values, corners):
+    """{corner: value} of a CORNER=VALUE option; every corner needs one."""
+    found = {}
+    for pair in values:
+        if "=" not in pair:
+            raise Fault(f"{option} {pair}: expected CORNER=PATH")
+        corner, value = pair.split("=", 1)
+        found.setdefault(corner, []).append(value)
+    for corner in corners:
+        if corner not in found:
+            raise Fault(f"corner {corner} needs {option}")
+    return found
+
+
+def view_figures(corner, side, spef, lib, sessions_of, modes, notes):
+    """Boundary-net bounds and table errors of one view at one corner."""
+    taus, _, unconnected = boundary_nets(spef, view_pin_caps(lib))
+    regions = [sessions_of[(mode, side)]["region"] for mode in modes]
+    if any(region is None for region in regions):
+        raise Fault(f"{corner}: a {side} session has no operating region")
+    region = {figure: max(region[figure] for region in regions) for figure in regions[0]}
+    errors = group_table_errors(lib, region)
+    line = (f"{corner} {side} view: boundary nets (R x C, ps): "
+            + ", ".join(f"{group} {tau:.{DIGITS}f} ({net})" for group, (tau, net) in sorted(taus.items()))
+            + "; operating region: clock slew {clock_slew:.1f} ps, input slew {input_slew:.1f} ps, output load {output_load:.2f} fF".format(**region)
+            + "; view tables (ps): "
+            + ", ".join(f"{group} {error:.{DIGITS}f}" for group, (error, _) in sorted(errors.items())))
+    print(f"abstract_check: note: {line}")
+    notes.append(line)
+    return taus, errors, unconnected
+
+
+def latency_free_pairs(sessions):
+    """The clock pairs that every session read as latency-free bounds."""
+    bounds = [session["bounds"] for session in sessions]
+    if any(other != bounds[0] for other in bounds[1:]):
+        raise Fault(f"the sessions read different latency-free bounds: {bounds}")
+    return bounds[0]
+
+
+def crossing_cells(flat_sessions):
+    """Cells of the registers at the crossings of the latency-free pairs."""
+    cells = set()
+    for session in flat_sessions:
+        for (name, check, clocks), registers in session["registers"].items():
+            if check == LATENCY_FREE_CHECK and clocks in session["bounds"]:
+                cells.update(member.split(":", 1)[0] for member in registers["ends"] + registers["starts"])
+    return sorted(cells)
+
+
+def judge_mode(judge, mode, corner, sessions, figures, kit, rows, notes):
+    """Every class, check and clock pair of one mode and corner."""
+    abstract, datapath, flat = (sessions[side] for side in SIDES)
+    free = latency_free_pairs([abstract, datapath, flat])
+    for spread, values in sorted(flat["latency"].items()):
+        low, mean, high, count = values
+        notes.append(f"{mode} {corner}: clock latency inside the partition, {spread}: {count} registers, "
+                     f"{low:.1f} to {high:.1f} ps, mean {mean:.1f} ps")
+
+    def shift_of(side):
+        def shift(name, check, clocks):
+            port_clock = clocks[0] if name == "in_port" else clocks[1]
+            return reference_shift(sessions[side], flat, port_clock, name, check)
+        return shift
+
+    for name in CLASS_CROSSINGS:
+        limit, terms = tolerance(name, *figures["abstract"])
+        for check in CHECKS:
+            timed = {side: sessions[side]["classes"].get((name, check)) for side in SIDES}
+            if any(classes is None for classes in timed.values()):
+                raise Fault(f"{mode} {corner}: class {name} {check} missing on a side")
+            a, d, f = timed["abstract"], timed["datapath"], timed["flat"]
+            chosen = set(free) if check == LATENCY_FREE_CHECK else set()
+            for clocks in sorted(set(a) | set(f) | (set(d) & chosen)):
+                key = (mode, corner, name, check, clocks)
+                if clocks not in chosen:
+                    judge_pair(judge, key, "abstract", a, f, abstract["tied"] or [], limit, shift_of("abstract"), rows)
+                    continue
+                registers = flat["registers"].get((name, check, clocks))
+                if clocks in f and registers is None:
+                    raise Fault(f"{mode} {corner}: {name} {check} {clocks[0]}>{clocks[1]}: the flat session names no registers")
+                slew = ideal_slew_term(registers, kit) if registers else (0.0, "no flat path")
+                free_limit, free_terms = tolerance(name, *figures["datapath"], slew=slew)
+                judge_pair(judge, key, "datapath", d, f, datapath["tied"] or [], free_limit, shift_of("datapath"),
+                           rows, normal=a.get(clocks))
+                note = (f"{mode} {corner}: tolerance {name} {check} {clocks[0]}>{clocks[1]} (latency-free, data-path view): "
+                        f"{free_limit:.{DIGITS}f} ps ({free_terms})")
+                notes.append(note)
+            if not a and not f and not (set(d) & chosen):
+                rows.append(Row((mode, corner, name, check, ("-", "-")), "abstract", None, None, None, limit, "none"))
+        note = f"{corner}: tolerance {name}: {limit:.{DIGITS}f} ps ({terms})"
+        if note not in notes:
+            notes.append(note)
 
 
 def main():
@@ -451,63 +820,41 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--spef", action="append", required=True, help="CORNER=PATH of the partition's SPEF")
-    parser.add_argument("--lib", action="append", required=True, help="CORNER=PATH of the partition's view")
+    parser.add_argument("--lib", action="append", required=True, help="CORNER=PATH of the partition's normal view")
+    parser.add_argument("--datapath-lib", action="append", required=True,
+                        help="CORNER=PATH of the partition's data-path view")
+    parser.add_argument("--kit-lib", action="append", required=True,
+                        help="CORNER=PATH of a kit Liberty file of the corner, once a file")
     parser.add_argument("--table", required=True, help="table to write")
     args = parser.parse_args()
     judge = Judge()
     rows = []
     notes = []
     try:
-        spefs = dict(pair.split("=", 1) for pair in args.spef)
-        libs = dict(pair.split("=", 1) for pair in args.lib)
+        spefs = pairs_of("--spef", args.spef, args.corners)
+        libs = {"abstract": pairs_of("--lib", args.lib, args.corners),
+                "datapath": pairs_of("--datapath-lib", args.datapath_lib, args.corners)}
+        kit_libs = pairs_of("--kit-lib", args.kit_lib, args.corners)
         for corner in args.corners:
-            if corner not in spefs or corner not in libs:
-                raise Fault(f"corner {corner} needs --spef and --lib")
-            taus, _, unconnected = boundary_nets(spefs[corner], view_pin_caps(libs[corner]))
-            if unconnected:
-                print(f"abstract_check: note: {corner}: ports with no net in the partition's SPEF (no boundary wire): "
-                      f"{', '.join(unconnected)}")
             sessions_of = {(mode, side): read_session(os.path.join(args.dir, f"{mode}_{corner}_{side}.tsv"),
                                                       mode, corner, side)
                            for mode in args.modes for side in SIDES}
-            regions = [sessions_of[(mode, "abstract")]["region"] for mode in args.modes]
-            if any(region is None for region in regions):
-                raise Fault(f"{corner}: an abstract session has no operating region")
-            region = {figure: max(region[figure] for region in regions) for figure in regions[0]}
-            errors = group_table_errors(libs[corner], region)
-            line = (f"{corner}: boundary nets (R x C, ps): "
-                    + ", ".join(f"{group} {tau:.{DIGITS}f} ({net})" for group, (tau, net) in sorted(taus.items()))
-                    + "; operating region: clock slew {clock_slew:.1f} ps, input slew {input_slew:.1f} ps, output load {output_load:.2f} fF".format(**region)
-                    + "; view tables (ps): "
-                    + ", ".join(f"{group} {error:.{DIGITS}f}" for group, (error, _) in sorted(errors.items())))
-            print(f"abstract_check: note: {line}")
-            notes.append(line)
+            figures = {}
+            for side in ("abstract", "datapath"):
+                taus, errors, unconnected = view_figures(corner, side, spefs[corner][0], libs[side][corner][0],
+                                                         sessions_of, args.modes, notes)
+                figures[side] = (taus, errors)
+            if unconnected:
+                print(f"abstract_check: note: {corner}: ports with no net in the partition's SPEF (no boundary wire): "
+                      f"{', '.join(unconnected)}")
+            cells = crossing_cells([sessions_of[(mode, "flat")] for mode in args.modes])
+            kit = kit_registers(kit_libs[corner], cells) if cells else {}
             for mode in args.modes:
-                abstract, flat = sessions_of[(mode, "abstract")], sessions_of[(mode, "flat")]
-                for spread, values in sorted(flat["latency"].items()):
-                    low, mean, high, count = values
-                    text = (f"{mode} {corner}: clock latency inside the partition, {spread}: {count} registers, "
-                            f"{low:.1f} to {high:.1f} ps, mean {mean:.1f} ps")
-                    notes.append(text)
-                def shift_of(name, check, clocks, abstract=abstract, flat=flat):
-                    port_clock = clocks[0] if name == "in_port" else clocks[1]
-                    return reference_shift(abstract, flat, port_clock, name, check)
-                tied = abstract["tied"] or []
-                for name in CLASS_CROSSINGS:
-                    limit, terms = tolerance(name, taus, errors)
-                    for check in CHECKS:
-                        a = abstract["classes"].get((name, check))
-                        f = flat["classes"].get((name, check))
-                        if a is None or f is None:
-                            raise Fault(f"{mode} {corner}: class {name} {check} missing on a side")
-                        for clocks in sorted(set(a) | set(f)):
-                            judge_pair(judge, (mode, corner, name, check, clocks), a, f, tied, limit,
-                                       shift_of, rows)
-                        if not a and not f:
-                            rows.append((mode, corner, name, check, ("-", "-"), None, None, None, limit, "none"))
-                    notes_key = f"{corner}: tolerance {name}: {limit:.{DIGITS}f} ps ({terms})"
-                    if notes_key not in notes:
-                        notes.append(notes_key)
+                sessions = {side: sessions_of[(mode, side)] for side in SIDES}
+                free = sorted(latency_free_pairs(list(sessions.values())))
+                print(f"abstract_check: note: {mode} {corner}: latency-free pairs from the constraints: "
+                      f"{', '.join(f'{launch}>{capture}' for launch, capture in free) or 'none'}")
+                judge_mode(judge, mode, corner, sessions, figures, kit, rows, notes)
         write_table(args.table, rows, notes)
     except (Fault, OSError, ValueError) as fault:
         judge.item(False, "input", str(fault))

@@ -1,11 +1,12 @@
 # Spine path classes of the engine, timed one way in one session
 #
-# Times the top in one mode and one corner either with the partition's
-# abstract (AC_SIDE abstract: each hce_pole instance is the Liberty cell of
-# AC_POLE_LIB) or flat (AC_SIDE flat: each instance bound to the partition's
-# netlist AC_POLE_V, with the partition's parasitics read once per
-# instance), and writes the worst setup and hold slack of each class of
-# path that crosses a partition's edge:
+# Times the top in one mode and one corner either with a view of the
+# partition (AC_SIDE abstract: each hce_pole instance is the Liberty cell of
+# AC_POLE_LIB, the normal view; AC_SIDE datapath: the same with the
+# data-path view, written with an ideal clock) or flat (AC_SIDE flat: each
+# instance bound to the partition's netlist AC_POLE_V, with the partition's
+# parasitics read once per instance), and writes the worst setup and hold
+# slack of each class of path that crosses a partition's edge:
 #   in_wrapper    top register to a functional input's wrapper register
 #   in_scan       top register to the first register of a partition chain
 #   in_test       top register to scan_en, test_mode or wrap_hold
@@ -15,16 +16,18 @@
 #   out_port      a partition's output to a top output port
 #   pole_to_pole  a partition's output to a partition's input, over the top
 #   feedthrough   top to top through a partition's input and output
-# On the abstract side a class's paths end at, or start from, the
-# instance's pins; on the flat side they end at, or start from, the
-# registers inside it.
+# On the abstract and datapath sides a class's paths end at, or start
+# from, the instance's pins; on the flat side they end at, or start from,
+# the registers inside it.
 # Runs in laypnr, which times the ASAP7 clock gates' rising arc under
 # constants (OpenSTA drops it; runs/flat_timing.rst, Clock gate miss).
 #
 # Reads (environment):
-#   AC_SIDE, AC_MODE, AC_CORNER   abstract or flat; names for the output
+#   AC_SIDE, AC_MODE, AC_CORNER   abstract, datapath or flat; names for
+#                                 the output
 #   AC_LIBS                       the kit's Liberty of the corner
-#   AC_POLE_LIB                   the partition's view (abstract side)
+#   AC_POLE_LIB                   the partition's view (abstract and
+#                                 datapath sides)
 #   AC_POLE_V, AC_POLE_SPEF       the partition's netlist and parasitics (flat)
 #   AC_TOP_V, AC_TOP_SPEF         the top's netlist and parasitics
 #   AC_SDC                        the mode's constraints
@@ -42,6 +45,15 @@
 #           constant, read at the view's pins)
 #   region MODE CORNER abstract CLOCK_SLEW_PS INPUT_SLEW_PS OUTPUT_LOAD_FF
 #           (the largest at the view's pins: where its tables are read)
+#   bound MODE CORNER SIDE FROM_CLOCK TO_CLOCK DELAY_PS  (each
+#         set_max_delay -ignore_clock_latency between two clocks, read
+#         back from the constraints as the timer holds them)
+#   registers MODE CORNER flat CLASS CHECK START_CLOCK END_CLOCK
+#         END_CLOCK_SLEW_PS END_DATA_SLEW_PS END_CELLS START_CLOCK_SLEW_PS
+#         START_CELLS  (setup only: the partition's registers at each
+#         class's crossing, CELLS as REF_NAME:PIN,... or '-', and the
+#         largest slews at them)
+# (tied and region lines carry the side: abstract or datapath.)
 # and prints one line per judged item and a closing count; exits 1 when an
 # input is missing, a message is unexpected or a class can't be judged.
 
@@ -320,8 +332,9 @@ proc ac_pole_starts {side instances} {
 # Classes
 # ---------------------------------------------------------------------
 
-# Path ends of a query: {slack start end start_clock end_clock} each,
-# the worst per endpoint
+# Path ends of a query: {slack start end start_clock end_clock
+# end_clock_pin} each, the worst per endpoint; end_clock_pin is the clock
+# pin of the endpoint's register, or '-'
 proc ac_paths {check arguments} {
   global path_limit
   set found {}
@@ -337,8 +350,10 @@ proc ac_paths {check arguments} {
       set clock [get_property $end $property]
       lappend clocks [expr {$clock eq "" ? "-" : [get_name $clock]}]
     }
+    set clock_pin [get_property $end endpoint_clock_pin]
     lappend found [list $slack [get_full_name [get_property $end startpoint]] \
-      [get_full_name [get_property $end endpoint]] {*}$clocks]
+      [get_full_name [get_property $end endpoint]] {*}$clocks \
+      [expr {$clock_pin eq "" ? "-" : [get_full_name $clock_pin]}]]
   }
   if {[llength $found] >= $path_limit} {
     error "a query reached the path limit $path_limit"
@@ -426,6 +441,85 @@ proc ac_write_classes {handle mode corner side check classes} {
 }
 
 # ---------------------------------------------------------------------
+# Registers at the partition's edge (flat side)
+# ---------------------------------------------------------------------
+
+# Largest slew at a pin, in ps
+proc ac_slew {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "no pin $name for its slew"
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "unparsed slew '$slew' at $name"
+  }
+  return $slew
+}
+
+# Cell and pin of a pin inside a partition: REF_NAME:PIN
+proc ac_cell_pin {name} {
+  set pin [get_pins $name]
+  set cell [get_cells -of_objects $pin]
+  return "[get_property $cell ref_name]:[lindex [split $name /] end]"
+}
+
+# For each class and clock pair of a check: the partition's registers at
+# the crossing, as the kit's Liberty names them, and the largest slews at
+# them. Paths that end inside a partition give the capture register (its
+# constrained pin, the data slew there and the clock slew at its clock
+# pin); paths that start inside give the launch register (its output pin
+# and the clock slew at its clock pin). The data-path view's registers see
+# an ideal clock (0 ps slew); these figures bound what that changes
+# (scripts/abstract_check.py).
+proc ac_registers {handle mode corner check classes instances} {
+  # Map each partition register to its clock pin
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[ac_inside $name $instances]} {
+      dict set clock_pins [regsub {/[^/]+$} $name {}] $name
+    }
+  }
+  dict for {class paths} $classes {
+    set pairs [dict create]
+    foreach path $paths {
+      dict lappend pairs "[lindex $path 3] [lindex $path 4]" $path
+    }
+    dict for {pair members} $pairs {
+      set ends {}
+      set starts {}
+      set figures [dict create end_clock 0.0 end_data 0.0 start_clock 0.0]
+      foreach path $members {
+        lassign $path slack start end start_clock end_clock clock_pin
+        if {[ac_inside $end $instances]} {
+          if {$clock_pin eq "-"} {
+            error "endpoint $end of $class has no clock pin"
+          }
+          lappend ends [ac_cell_pin $end]
+          dict set figures end_clock [expr {max([dict get $figures end_clock], [ac_slew $clock_pin])}]
+          dict set figures end_data [expr {max([dict get $figures end_data], [ac_slew $end])}]
+        }
+        if {[ac_inside $start $instances]} {
+          set register [regsub {/[^/]+$} $start {}]
+          if {![dict exists $clock_pins $register]} {
+            error "launch register $register of $class has no clock pin"
+          }
+          lappend starts [ac_cell_pin $start]
+          dict set figures start_clock [expr {max([dict get $figures start_clock], [ac_slew [dict get $clock_pins $register]])}]
+        }
+      }
+      set ends [lsort -unique $ends]
+      set starts [lsort -unique $starts]
+      puts $handle [join [list registers $mode $corner flat $class $check {*}$pair \
+        [format %.3f [dict get $figures end_clock]] [format %.3f [dict get $figures end_data]] \
+        [expr {[llength $ends] ? [join $ends ,] : "-"}] \
+        [format %.3f [dict get $figures start_clock]] [expr {[llength $starts] ? [join $starts ,] : "-"}]] \t]
+    }
+  }
+}
+
+# ---------------------------------------------------------------------
 # Clock arrival inside the partition (flat side)
 # ---------------------------------------------------------------------
 
@@ -496,21 +590,34 @@ proc ac_clock_window {pin clock} {
   return [list $early $late]
 }
 
-# The registers that the port budgets count from (at_mean_arrival's
-# -reference_pin), read back from the constraints as the timer holds them
-proc ac_references {handle mode corner side} {
+# The constraints as the timer holds them: written to AC_OUT.sdc and read
+# back as commands, continuation lines joined
+proc ac_sdc_commands {} {
   set file [ac_env AC_OUT].sdc
   write_sdc -no_timestamp $file
   set input [open $file r]
+  set text [read $input]
+  close $input
+  set commands {}
+  foreach line [split [string map [list "\\\n" " "] $text] \n] {
+    if {[string trim $line] ne ""} {
+      lappend commands [regsub -all {\s+} [string trim $line] " "]
+    }
+  }
+  return $commands
+}
+
+# The registers that the port budgets count from (at_mean_arrival's
+# -reference_pin), read back from the constraints as the timer holds them
+proc ac_references {handle mode corner side commands} {
   set references [dict create]
-  while {[gets $input line] >= 0} {
+  foreach line $commands {
     if {![regexp {^set_(input|output)_delay } $line]} continue
     if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $line -> clock]} continue
     if {[regexp {\-reference_pin \[get_pins \{(\S+)\}\]} $line -> pin]} {
       dict set references $clock $pin 1
     }
   }
-  close $input
   if {[dict size $references] == 0} {
     error "no port delay counts from a reference register (at_mean_arrival)"
   }
@@ -521,6 +628,31 @@ proc ac_references {handle mode corner side} {
       puts "abstract_check: note: port budgets of $clock count from $name, arrival $early to $late ps"
     }
   }
+}
+
+# The latency-free bounds between clocks: each set_max_delay
+# -ignore_clock_latency whose -from and -to are clocks, one line per pair.
+# A latency-free bound from or to other objects (the TAP reset port) is
+# printed as a note; it selects no clock pair.
+proc ac_latency_free {handle mode corner side commands} {
+  set clocks {\[get_clocks \{([^\}]+)\}\]}
+  set count 0
+  foreach line $commands {
+    if {![regexp {^set_max_delay } $line] || [string first -ignore_clock_latency $line] < 0} continue
+    set pattern "^set_max_delay -ignore_clock_latency -from $clocks -to $clocks (\\S+)\$"
+    if {![regexp $pattern $line -> from to delay]} {
+      puts "abstract_check: note: latency-free bound not between clocks: $line"
+      continue
+    }
+    foreach launch $from {
+      foreach capture $to {
+        puts $handle [join [list bound $mode $corner $side $launch $capture $delay] \t]
+        puts "abstract_check: note: latency-free bound $launch to $capture: $delay ps"
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 # Partition pins that the mode's constants hold, by port name
@@ -567,35 +699,40 @@ proc ac_main {} {
   set side [ac_env AC_SIDE]
   set mode [ac_env AC_MODE]
   set corner [ac_env AC_CORNER]
-  if {$side ni {abstract flat}} {
-    error "AC_SIDE is $side, expected abstract or flat"
+  if {$side ni {abstract datapath flat}} {
+    error "AC_SIDE is $side, expected abstract, datapath or flat"
   }
+  # Bind the partition as a view (abstract, datapath) or as its netlist
+  set binding [expr {$side eq "flat" ? "flat" : "abstract"}]
   puts "abstract_check: note: $side, mode $mode, corner $corner"
-  if {![ac_check_files $side]} {
+  if {![ac_check_files $binding]} {
     return
   }
   set start [clock seconds]
-  ac_read_design $side
-  set instances [ac_instances $side]
-  ac_read_parasitics $side $instances
+  ac_read_design $binding
+  set instances [ac_instances $binding]
+  ac_read_parasitics $binding $instances
   ac_read_constraints
   set groups [ac_pin_groups $instances]
   set top_starts [ac_top_starts $instances]
-  set pole_starts [ac_pole_starts $side $instances]
+  set pole_starts [ac_pole_starts $binding $instances]
   ac_result [expr {[llength [lindex $top_starts 0]] > 0 && [llength $pole_starts] > 0}] "start points" \
     "top registers [llength [lindex $top_starts 0]], top inputs [llength [lindex $top_starts 1]], partition [llength $pole_starts]"
   set handle [open [ac_env AC_OUT] w]
-  ac_references $handle $mode $corner $side
+  set commands [ac_sdc_commands]
+  ac_references $handle $mode $corner $side $commands
+  ac_latency_free $handle $mode $corner $side $commands
   # Constants are read at the view's pins; hierarchical pins carry none
-  if {$side eq "abstract"} {
+  if {$binding eq "abstract"} {
     ac_tied $handle $mode $corner $side $instances
     ac_region $handle $mode $corner $side $groups
   }
   foreach check {max min} {
-    set classes [ac_classes $side $check $groups $top_starts $pole_starts $instances]
+    set classes [ac_classes $binding $check $groups $top_starts $pole_starts $instances]
     ac_write_classes $handle $mode $corner $side [expr {$check eq "max" ? "setup" : "hold"}] $classes
     if {$side eq "flat" && $check eq "max"} {
       ac_latency $handle $mode $corner $instances $classes
+      ac_registers $handle $mode $corner setup $classes $instances
     }
   }
   close $handle

@@ -13,7 +13,11 @@ Subcommands:
   check    Compares a manifest with the folder, the sign-off runs' reports
            and run folders, and the committed files. Exit 1 on any
            difference, a missing or unlisted file, an unparsed line or a
-           source that no run recorded.
+           source that no run recorded. A level named by --datapath-level
+           must also hold the data-path views, LEVEL_CORNER_datapath.lib,
+           written from sign-off's database, netlist and parasitics like
+           the normal views. Each Liberty view's library must be named as
+           its file (LEVEL_CORNER or LEVEL_CORNER_datapath).
 
 Reads: build/signoff/<level>/report.json (key 'inputs': path to sha256,
 'verdict'), build/signoff/<level>/layout/final.v and parasitics/<C>.spef,
@@ -47,6 +51,9 @@ MANIFEST = "MANIFEST.sha256"
 # bench or the design description alone is reported, not judged.
 VIEW_INPUTS = ("build/", "constraints/", "rtl/")
 NONE = "-"
+# Suffix of a data-path view, which flow/scripts/abstract.tcl writes with
+# the clock ideal (HCE_ABSTRACT_CLOCK=ideal)
+DATAPATH = "_datapath"
 # A line of flow/scripts/abstract.tcl's input record
 RECORD_LINE = re.compile(r"^abstract: record (\w+) ([0-9a-f]{64}) (\S+)$")
 # 'source' lines that an SDC may hold: beside itself, or an absolute path
@@ -289,7 +296,7 @@ def read_record(path):
 
 def corner_of(name):
     """The corner a view's name ends with, or None."""
-    found = re.search(r"_(slow|typical|fast)\.(lib|spef)$", name)
+    found = re.search(rf"_(slow|typical|fast)(?:{DATAPATH})?\.(lib|spef)$", name)
     return found.group(1) if found else None
 
 
@@ -624,9 +631,10 @@ def recorded(run, path, label):
     return run["inputs"][path]
 
 
-def expected_views(root, level, own, runs, config):
+def expected_views(root, level, own, runs, config, datapath):
     """What each view must be: {name: {column: (sha256, label)}}.
-    The column 'file' is the view's own content."""
+    The column 'file' is the view's own content. With datapath, the
+    level's data-path views are expected too."""
     database = (recorded(own, config["def"], "DEF"), f"sign-off read {config['def']}")
     final_v = run_file(own, "layout", "final.v")
     full_v = absolute(root, final_v)
@@ -644,6 +652,9 @@ def expected_views(root, level, own, runs, config):
         views[f"{level}_{corner}.spef"] = {"file": parasitics, "database": database, "netlist": netlist,
                                            "parasitics": parasitics}
         views[f"{level}_{corner}.lib"] = {"database": database, "netlist": netlist, "parasitics": parasitics}
+        if datapath:
+            views[f"{level}_{corner}{DATAPATH}.lib"] = {"database": database, "netlist": netlist,
+                                                        "parasitics": parasitics}
     for mode in MODES:
         sdc = config["modes"][mode][0]
         views[f"sdc/{os.path.basename(sdc)}"] = {"file": (recorded(own, sdc, "SDC"), f"sign-off read {sdc}")}
@@ -667,11 +678,30 @@ def check_lef(judge, root, name, entry, manifest, runs, database):
                f"{entry['database'][:12]}: {'the flow database, its step DEF judged with the sources' if 'flow_database' in roles else 'neither the DEF sign-off read nor a flow database'}")
 
 
-def check_views(judge, root, manifest, own, runs, config):
+def library_name(path):
+    """The library name of a Liberty file, from its head, or None."""
+    with open(path) as handle:
+        head = handle.read(4096)
+    found = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', head, re.M)
+    return found.group(1) if found else None
+
+
+def check_library(judge, folder, name):
+    """A Liberty view's library is named as its file: the normal and the
+    data-path view of a corner can't stand in for each other."""
+    path = os.path.join(folder, name)
+    if not os.path.isfile(path):
+        return
+    expected = os.path.splitext(os.path.basename(name))[0]
+    found = library_name(path)
+    judge.item(found == expected, f"library {name}", f"{found}, expected {expected}")
+
+
+def check_views(judge, root, folder, manifest, own, runs, config, datapath):
     """Each view is the file that sign-off read or wrote, or was written
     from the database, netlist and parasitics that sign-off read."""
     level = manifest["level"]
-    views, database = expected_views(root, level, own, runs, config)
+    views, database = expected_views(root, level, own, runs, config, datapath)
     sources = manifest["sources"]
     for name, expected in sorted(views.items()):
         entry = manifest["files"].get(name)
@@ -687,6 +717,8 @@ def check_views(judge, root, manifest, own, runs, config):
         if name.endswith(".lef"):
             check_lef(judge, root, name, entry, manifest, runs, database)
             continue
+        if name.endswith(".lib"):
+            check_library(judge, folder, name)
         for column, (digest, label) in expected.items():
             field = "sha" if column == "file" else column
             judge.item(entry[field] == digest, f"{column} {name}", f"{entry[field][:12]}, {label} {digest[:12]}")
@@ -731,7 +763,8 @@ def command_check(args):
         for path, entry in sorted(manifest["sources"].items()):
             check_source(judge, root, path, entry, runs, own)
         config = load_config(root, level)
-        check_views(judge, root, manifest, own, runs, config)
+        datapath = level in args.datapath_level
+        check_views(judge, root, args.folder, manifest, own, runs, config, datapath)
         check_sdc(judge, args.folder, manifest)
         head, changed = manifest["commit"]
         print(f"handoff_check: note: written at commit {head} with {changed} tracked files changed")
@@ -748,6 +781,8 @@ def command_check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--root", default=".", help="repository root")
+    parser.add_argument("--datapath-level", action="append", default=[],
+                        help="a level whose folder must hold the data-path views (check)")
     commands = parser.add_subparsers(dest="command", required=True)
 
     current = commands.add_parser("current", help="is a sign-off run's record of inputs current")

@@ -13,11 +13,30 @@
 #   HCE_ABSTRACT_RECORD  optional file; each input read (layout, parasitics,
 #                        constraints, Liberty outside the platform) and
 #                        each file written is appended with its sha256
-# Writes HCE_ABSTRACT_DIR/DESIGN_NAME_CORNER.lib and, if named, the LEF.
+#   HCE_ABSTRACT_CLOCK   optional: propagated (default) or ideal.
+#                        propagated: the normal view; the clock tree's delay
+#                        is in every check and clock-to-output arc.
+#                        ideal: the data-path view; the clock is ideal with
+#                        zero latency, so a check arc is the data delay plus
+#                        the register's setup or hold, and a clock-to-output
+#                        arc is clock-to-Q plus the data delay.
+# Writes HCE_ABSTRACT_DIR/DESIGN_NAME_CORNER.lib (library DESIGN_NAME_CORNER)
+# or, with an ideal clock, HCE_ABSTRACT_DIR/DESIGN_NAME_CORNER_datapath.lib
+# (library DESIGN_NAME_CORNER_datapath); the cell is DESIGN_NAME in both.
+# Writes the LEF if named.
 
 # One corner a session, so that no view takes another corner's delays
 set corner $::env(HCE_ABSTRACT_CORNER)
 set key "[string toupper $corner]_LIB_FILES"
+
+# Clock of the view: propagated (normal view) or ideal (data-path view)
+set clock_kind propagated
+if {[info exists ::env(HCE_ABSTRACT_CLOCK)] && $::env(HCE_ABSTRACT_CLOCK) ne ""} {
+  set clock_kind $::env(HCE_ABSTRACT_CLOCK)
+}
+if {$clock_kind ni {propagated ideal}} {
+  error "HCE_ABSTRACT_CLOCK is $clock_kind, expected propagated or ideal"
+}
 
 # sha256 of a file read or written, printed and appended to the record
 proc abstract_record {kind path} {
@@ -66,14 +85,28 @@ if {[info exists ::env(HCE_ABSTRACT_SPEF)] && $::env(HCE_ABSTRACT_SPEF) ne ""} {
 # Constraints without port drivers, port budgets at the tree's mean arrival
 read_sdc $::env(HCE_ABSTRACT_SDC)
 abstract_record constraints $::env(HCE_ABSTRACT_SDC)
-set_propagated_clock [all_clocks]
+if {$clock_kind eq "propagated"} {
+  set_propagated_clock [all_clocks]
+  set library $::env(DESIGN_NAME)_$corner
+} else {
+  # Take back the propagation that the constraints' port budgets set
+  # (clock_tree_built), and give the network zero latency
+  unset_propagated_clock [all_clocks]
+  set_clock_latency 0 [all_clocks]
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_propagated]} {
+      error "clock [get_name $clock] is still propagated; the data-path view needs an ideal clock"
+    }
+  }
+  set library $::env(DESIGN_NAME)_${corner}_datapath
+}
 
 # Latency counts from the port, with no source latency
 set_clock_latency -source 0 [all_clocks]
-set view $::env(HCE_ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+set view $::env(HCE_ABSTRACT_DIR)/$library.lib
+write_timing_model -library_name $library -cell_name $::env(DESIGN_NAME) $view
 abstract_record output $view
-puts "abstract: wrote the $corner view"
+puts "abstract: wrote the $corner view ($clock_kind clock)"
 
 # Layout view, once
 if {$::env(HCE_ABSTRACT_LEF) ne ""} {
