@@ -22,11 +22,12 @@ set instance_count 6
 set partition_master hce_pole
 set partition_first_port 8
 
-# Trace limits: a chain is far shorter than this, and repair strings at
-# most a few repeaters on a scan wire
+# Trace limits: a chain is far shorter than this. Repair strings repeaters
+# on scan wires: the top's routed repair (layout top_route_12) put more than
+# 16 cells into the cone of scan_out[8], which 64 covers
 set step_limit 20000
 set walk_limit 64
-set cone_limit 16
+set cone_limit 64
 
 # Cell classes by the kit's master names
 set repeater_pattern {^(BUF|INV|HB|CKINV)}
