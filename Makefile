@@ -95,7 +95,7 @@ signoff:
 	sh scripts/steps.sh $(SIGNOFF_STEPS)
 
 # Gate-level shift, TAP and BIST runs with their record (runs/gatesim.rst)
-GATESIM_RUN ?= gatesim_2
+GATESIM_RUN ?= gatesim_3
 
 gatesim-record:
 	sh scripts/gatesim_record.sh $(GATESIM_RUN)

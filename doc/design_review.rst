@@ -111,10 +111,10 @@ Findings of the first review
        at its supply pins, for all six positions. Capture has its own
        analysis and current map.
      - Drop check per instance, seen to fail on a grid with straps removed.
-     - Functional closed: all 12 sums within 2.4%, worst 0.772% (release
-       run, ``runs/release_1_0.rst``). Capture open: 7 of 12 sums within
-       2.4%, worst 2.852% (VDD at ``u_pole0``), after the DR-11 logic raised
-       the partition's capture power to 70.8 mW (``runs/pole_grid_2.rst``)
+     - Closed: all 12 functional sums within 2.4%, worst 0.511%, and all
+       12 capture sums, worst 2.113% (VDD at ``u_pole0``), with the
+       partition's M5 straps every 2.7 um (release run 1.1,
+       ``runs/release_1_1.rst``, ``runs/pole_grid_3.rst``)
    * - DR-10
      - 500 ps output delay against an east-end clock arrival of 290 to
        400 ps.
@@ -188,10 +188,10 @@ Findings of the first review
        configuration, for functional and capture analyses. The summed check
        of DR-9 stays.
      - Sign-off ``ir`` at each level; the project's summed drop check.
-     - Sign-off closed at both levels: partition 0.56% (VDD) and 0.54%
-       (VSS) against 1.4%, top 0.25% and 0.20% against 1.0% (release run).
-       Capture open: partition 1.408% (VDD) against 1.4%, top 1.444% (VDD)
-       and 1.198% (VSS) against 1.0%
+     - Sign-off closed at both levels: partition 0.29% (VDD) and 0.30%
+       (VSS) against 1.4%, top 0.26% and 0.18% against 1.0% (release run
+       1.1). Capture: partition 0.660% (VDD) and 0.697% (VSS) against 1.4%,
+       closed; top 1.453% (VDD) and 1.205% (VSS) against 1.0%, open
 
 Review of the shared-word rule (DR-11)
 ======================================

@@ -163,14 +163,14 @@ Clocks
    shift, and at 500 MHz aligned with ``clk`` in capture and BIST.
 5. The engine delays ``aclk``'s tree to meet ``clk``'s mean arrival
    inside. Its insertion delays (functional mode, slow corner, extracted
-   parasitics, ``make measure-clock`` on layout ``top_route_10``):
+   parasitics, ``make measure-clock`` on layout ``top_route_13``):
 
    =======  =========  ===================================  ========
    Clock    Registers  Insertion min / mean / max (ps)      Skew
    =======  =========  ===================================  ========
-   clk      5,269      533.3 / 539.9 / 547.6                14.3 ps
-   aclk     78         558.1 / 560.3 / 561.5                3.4 ps
-   tck      60         274.3 / 276.4 / 280.4                6.0 ps
+   clk      5,269      527.0 / 545.0 / 554.5                27.5 ps
+   aclk     78         534.4 / 536.6 / 548.6                14.2 ps
+   tck      60         238.3 / 239.6 / 240.4                2.1 ps
    =======  =========  ===================================  ========
 
    The partitions' registers arrive, on average, 6.0 ps to 14.9 ps before
@@ -209,7 +209,7 @@ Reset        Kind                          What it does
    ``clk`` cycle. The engine bench holds it for 16.
 3. After the release the engine clears its memories. ``shot_in_ready`` and
    the AXI ready outputs stay low until the clear has ended: 140 cycles on
-   the final netlists of layouts ``pole_route_7`` and ``top_route_10``
+   the final netlists of layouts ``pole_route_8`` and ``top_route_13``
    (``make reset-x``). No control output is unknown from the release on.
 4. Load the tables and the corrector over AXI, then send the first shot
    with the subfield start bit set. The tables are undefined after
@@ -255,7 +255,7 @@ Ports                               Clock  func     bist     capture  shift
 4. ``scan_out`` is 0 outside shift, so no functional or capture path ends
    at it.
 5. The engine meets these budgets in every mode at the slow, typical and
-   fast corners (release run ``release_1_0``).
+   fast corners (release run ``release_1_1``).
 
 Supplies and power grid
 =======================
@@ -298,25 +298,26 @@ at each of the six instances.
 ================================  =========  =========  =========  =======================
 Analysis                          VDD        VSS        Budget     Run
 ================================  =========  =========  =========  =======================
-Partition, sign-off, workload     0.56%      0.54%      1.4%       ``release_1_0``
-(43.75 mW, typical, 0.70 V)
-Top, sign-off, workload           0.25%      0.20%      1.0%       ``release_1_0``
-(264.68 mW)
-Summed, workload, each instance   0.68% to   0.63% to   2.4%       ``release_1_0``
-                                  0.77%      0.66%
-Partition, random-fill capture    1.408%     1.302%     1.4%       ``release_1_0``
-(70.82 mW, slow, 0.63 V)
-Top, random-fill capture          1.444%     1.198%     1.0%       ``release_1_0``
-(443.53 mW)
-Summed, capture, each instance    2.32% to   up to      2.4%       ``release_1_0``
-                                  2.85%      2.50%
+Partition, sign-off, workload     0.29%      0.30%      1.4%       ``release_1_1``
+(44.37 mW, typical, 0.70 V)
+Top, sign-off, workload           0.26%      0.18%      1.0%       ``release_1_1``
+(268.41 mW)
+Summed, workload, each instance   0.42% to   0.39% to   2.4%       ``release_1_1``
+                                  0.51%      0.42%
+Partition, random-fill capture    0.660%     0.697%     1.4%       ``release_1_1``
+(71.69 mW, slow, 0.63 V)
+Top, random-fill capture          1.453%     1.205%     1.0%       ``release_1_1``
+(448.53 mW)
+Summed, capture, each instance    1.58% to   1.44% to   2.4%       ``release_1_1``
+                                  2.11%      1.90%
 ================================  =========  =========  =========  =======================
 
-1. The release run (``runs/release_1_0.rst``) gives these figures, on
-   layouts ``pole_route_7`` and ``top_route_10``.
-2. At capture, 7 of the 12 sums lie within 2.4%; the worst is VDD at
-   ``u_pole0``, 2.852%. The DR-11 merge logic raised the partition's
-   capture power from 52.4 mW to 70.8 mW. This is open (README).
+1. The release run (``runs/release_1_1.rst``) gives these figures, on
+   layouts ``pole_route_8`` and ``top_route_13``.
+2. At capture, all 12 sums lie within 2.4%; the worst is VDD at
+   ``u_pole0``, 2.113%. The top's own share at capture, 1.453% against
+   1.0%, is open (README). The partition's M5 straps stand every 2.7 um
+   to hold its capture drop (``runs/pole_grid_3.rst``).
 3. Sign-off's top analysis draws each partition's current at the centres
    of the partition abstract's supply pin shapes; the abstract gives them
    as 5.35 um segments so that the current is spread as the cells are
@@ -332,7 +333,7 @@ need no view of ``hce_pole``. The partition's own abstract served only to
 place and time the engine's top.
 
 Limits of the abstract, as ``make handoff`` wrote it for layout
-``top_route_10``:
+``top_route_13``:
 
 1. The LEF blocks M1 to M9 over the whole outline. Its ``VDD`` and ``VSS``
    pins are the ends of the M7, M8 and M9 straps at the die edge, 0.04 um
@@ -363,8 +364,8 @@ Sign-off figures
 ================
 
 The figures of the signed-off runs, in one table, from the release run
-(``runs/release_1_0.rst``: ``make signoff`` from a clean checkout of commit
-dd719e8; layouts ``pole_route_7`` and ``top_route_10``), unless the last
+(``runs/release_1_1.rst``: ``make signoff`` from a clean checkout of commit
+694bc32; layouts ``pole_route_8`` and ``top_route_13``), unless the last
 column names another run. They change with each sign-off run.
 
 ==================================  ==================  ==================  ======================
@@ -372,26 +373,26 @@ Figure                              ``hce_pole``        ``hce_top``         Othe
 ==================================  ==================  ==================  ======================
 Verdict                             SIGNOFF PASS        SIGNOFF PASS
 Die (um)                            119.880 x 119.880   379.944 x 268.920
-Setup slack, slow, every mode       +27.9 ps            +58.2 ps
-Hold slack, every mode              +9.3 ps             +8.7 ps
-Cells, synthesized                  35,385              12,867
-Cells, placed                       39,453              21,860
-Cell area (um2)                     6,106.2             3,636.3
-Wire length (um)                    281,170             242,000
-Timed endpoints                     58,070              47,624
+Setup slack, slow, every mode       +26.6 ps            +13.1 ps
+Hold slack, every mode              +9.4 ps             +8.9 ps
+Cells, synthesized                  35,385              12,875
+Cells, placed                       40,049              21,955
+Cell area (um2)                     6,229.1             3,636.6
+Wire length (um)                    281,587             238,384
+Timed endpoints                     58,070              47,632
 Timing exceptions                   10                  14
 DRC, LVS violations                 0, 0                0, 0
-Power, workload, typical            43.75 mW            264.68 mW
-Static drop, sign-off, VDD / VSS    0.56% / 0.54%       0.25% / 0.20%
-Static drop, random-fill capture    1.408% / 1.302%     1.444% / 1.198%     ``make capture-ir``
-Cells, all levels                   \-                  225,108
-Flat timing, both levels, setup     \-                  +19.8 ps, +0.6 ps   ``make flat-sta``
+Power, workload, typical            44.37 mW            268.41 mW
+Static drop, sign-off, VDD / VSS    0.29% / 0.30%       0.26% / 0.18%
+Static drop, random-fill capture    0.660% / 0.697%     1.453% / 1.205%     ``make capture-ir``
+Cells, all levels                   \-                  225,116
+Flat timing, both levels, setup     \-                  +2.2 ps, +7.6 ps    ``make flat-sta``
 and hold
 Drop summed at the instances        \-                  workload worst      ``make capture-ir``
-                                                        0.772%; capture
-                                                        7 of 12 within
-                                                        2.4%, worst 2.852%
-Memory BIST, one instance           \-                  9,330 cycles at     bench; ``gatesim_2``
+                                                        0.511%; capture
+                                                        12 of 12 within
+                                                        2.4%, worst 2.113%
+Memory BIST, one instance           \-                  9,330 cycles at     bench; ``gatesim_3``
                                                         most                on the final netlists
 ==================================  ==================  ==================  ======================
 

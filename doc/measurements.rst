@@ -12,8 +12,10 @@ every one of them fails.
 
 The tables of this file come from runs ``pole_route_6`` and ``top_route_9``,
 before the DR-11 merge logic, unless a section names another run. The
-release run's figures of the same scripts (layouts ``pole_route_7`` and
-``top_route_10``) are in ``runs/release_1_0.rst`` and the README.
+figures of the same scripts in the release runs are in
+``runs/release_1_0.rst`` (layouts ``pole_route_7`` and ``top_route_10``),
+``runs/release_1_1.rst`` (layouts ``pole_route_8`` and ``top_route_13``)
+and the README.
 
 The scripts read the routed layouts (``build/pole/hce_pole_final.def``,
 ``build/top/hce_top_final.def``) and their extracted parasitics where the

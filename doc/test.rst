@@ -15,7 +15,7 @@ This guide is for bringing the part up on a tester. The register layouts
 and codes are those of the specification, section "Test". Every sequence
 below but launch-on-capture is one that a gate-level run applies on the
 final netlists, and each names that run. Figures name the run or layout they come from.
-``runs/gatesim.rst`` (run ``gatesim_2``) holds the results, and
+``runs/gatesim.rst`` (run ``gatesim_3``) holds the results, and
 ``tests/gatesim/README.rst`` describes the benches.
 
 Test ports and clocks
@@ -40,8 +40,8 @@ rst_n          in     1      engine reset; data in capture; does not reset the
 =============  =====  =====  ==================================================
 
 Apply the clocks by mode as follows. The modes are those of the
-constraints, which sign-off times in every corner (runs
-``release_1_0`` and ``release_1_0``).
+constraints, which sign-off times in every corner (run
+``release_1_1``).
 
 ========  ============  =============  =======================  ==========
 Mode      Instruction   ``clk``        ``aclk``                 ``tck``
@@ -90,25 +90,25 @@ Top ``hce_top``:
 =====  ============  =============  =====  ===================================  ======
 Chain  In            Out            Flops  Clocks and lockup latches            Parity
 =====  ============  =============  =====  ===================================  ======
-0, 1,  scan_in[k]    scan_out[k]    668    ``clk``; ``scan_lockup_k_end``       0
-3, 4                                       (clk)
+0, 1   scan_in[k]    scan_out[k]    668    ``clk``; ``scan_lockup_k_end``       0
+                                           (clk)
 2, 7   scan_in[k]    scan_out[k]    669    ``clk``; ``scan_lockup_k_end``       1
                                            (clk)
+3, 4,  scan_in[k]    scan_out[k]    668    ``clk`` then ``aclk``, one lockup    0
+6                                          latch between them (clk) and one
+                                           at the end (aclk)
 5      scan_in[5]    scan_out[5]    669    ``clk`` then ``aclk``, one lockup    1
-                                           latch between them and one at the
-                                           end
-6      scan_in[6]    scan_out[6]    668    ``clk`` then ``aclk``, one lockup    0
-                                           latch between them and one at the
-                                           end
+                                           latch between them (clk) and one
+                                           at the end (aclk)
 =====  ============  =============  =====  ===================================  ======
 
 The top holds 5,347 scan flip-flops. The 79 TAP registers on ``tck`` are
-outside the chains; the chain order file lists them. Chains 5 and 6 pass
+outside the chains; the chain order file lists them. Chains 3 to 6 pass
 from ``clk`` to ``aclk`` registers once each, through a lockup latch on
 ``clk``.
 
 The figures come from ``make chain-order`` on the final layouts of the
-release run (``pole_route_7`` and ``top_route_10``), the layouts that
+release run (``pole_route_8`` and ``top_route_13``), the layouts that
 sign-off read; the chain order files give each chain element by element.
 
 Partition chains at the top
@@ -260,12 +260,12 @@ Wait                0 per cycle                         0                  any
 
 The runs check these walks on the final netlists:
 
-* ``make tap-top`` (run ``gatesim_2``): ``scan_en`` and ``test_mode`` are
+* ``make tap-top`` (run ``gatesim_3``): ``scan_en`` and ``test_mode`` are
   0 after ``trst_n``, 1 after SCAN_SHIFT is loaded and still 1 after 1, 2,
   4 and 8 further cycles in Run-Test/Idle, and 0 after TESTCTRL is loaded.
   The instruction register captures 4'b0001.
 * The bench's ``tap`` run (``tb/hce_tb.sv``, ``+test=tap``), which
-  sign-off runs on the final netlist (run ``release_1_0``, group
+  sign-off runs on the final netlist (run ``release_1_1``, group
   gatesim): IDCODE 0x1EC0_6001 after ``trst_n`` and after Reset by TMS; a
   64-bit pattern through BYPASS, delayed one bit; TESTCTRL's reset value
   and read-back; SCAN_CAPTURE with ``wrap_hold`` set, during which a
@@ -291,7 +291,7 @@ Scan shift
 ----------
 
 This is the sequence of ``make shift-top`` (``shift_top_tb.sv``, run
-``gatesim_2``). ``make shift-pole`` shifts the partition alone with
+``gatesim_3``). ``make shift-pole`` shifts the partition alone with
 ``scan_en`` and ``test_mode`` held at its ports.
 
 1. Reset the TAP by ``trst_n`` (2 cycles of ``tck``).
@@ -315,7 +315,7 @@ against a 10 ns cycle, counted from the mean clock arrival at the
 engine's registers: ``scan_in`` may arrive up to 4 ns after a rising edge,
 and ``scan_out`` must be read in the last 4 ns before the next one.
 
-Result on the final netlists (run ``gatesim_2``): every chain of both
+Result on the final netlists (run ``gatesim_3``): every chain of both
 levels returns its stream after exactly its traced length, with its
 traced parity. The mask test returns the stream from instance 3 alone and
 zeros from the other five. 8 of 8 partition checks and 192 of 192 top
@@ -327,7 +327,7 @@ Launch-on-capture
 No gate-level run applies this sequence. It follows from the
 specification (sections "TAP" and "Scan") and from the capture
 constraints, which sign-off times in every corner (run
-``release_1_0``).
+``release_1_1``).
 
 1. Set ``wrap_hold`` in TESTCTRL to test each partition alone: its input
    wrapper cells hold in capture. Clear it to test the spine between the
@@ -373,7 +373,7 @@ and sets its sticky fail flag on a mismatch.
 
 This is the sequence of the bench's ``bist`` run (``tb/hce_tb.sv``,
 ``+test=bist``), which ``make bist-top`` runs on the final netlists (run
-``gatesim_2``):
+``gatesim_3``):
 
 1. Power up (above). The engine must be idle: start BIST only while the
    status register shows no shot in flight.
@@ -400,9 +400,9 @@ Memory ``b`` holds bank ``b`` (row ``r`` and word ``w`` with ``b = 2 (r
 mod 4) + (w mod 2)``, specification, section "Memory word and banks").
 Banks 0 to 3 are stacked on the partition's west edge, bank 0 at the
 north, and banks 4 to 7 on its east edge, bank 4 at the north (partition
-layout ``pole_route_7``).
+layout ``pole_route_8``).
 
-Results on the final netlists (``make bist-top``, run ``gatesim_2``):
+Results on the final netlists (``make bist-top``, run ``gatesim_3``):
 
 ===============================  ==================  ==================
 Run                              Selects 0 to 5      Select 7 (all six)
@@ -456,7 +456,7 @@ Not provided
    one.
 2. A simulated capture. No run applies SCAN_CAPTURE with capture pulses
    and compares the captured state. Sign-off times the capture mode at
-   1 GHz in every corner instead (run ``release_1_0``), and the
+   1 GHz in every corner instead (run ``release_1_1``), and the
    bench's ``tap`` run holds the input wrapper cells with ``wrap_hold``.
 3. Timing in simulation. The gate-level runs use cell models without
    delays. Timing is sign-off's static analysis.

@@ -353,3 +353,29 @@ merge's bypass flag ``u_reread.hit_q[0]`` to its table entry register
 ``shot_in_data[81]`` into the input queue (0.6 ps at fast): the port
 budget leaves little hold margin there, and sign-off's own top run gives
 +8.7 ps hold with its port model.
+
+Release run 1.1
+===============
+
+The release run of 1.1 (``runs/release_1_1.rst``) ran ``make flat-sta`` on
+the final netlists of layouts ``pole_route_8`` and ``top_route_13`` (commit
+694bc32). All 15 sessions pass. Every session finds 45,782 register clock
+pins (45,674 flops, 60 latches, 48 memories) and none without a clock at
+its active edge.
+
+=======  =========================  =========================
+Mode     Setup slow / typ / fast    Hold slow / typ / fast
+=======  =========================  =========================
+func     +2.2 / +190.5 / +259.1     +14.1 / +10.6 / +7.6
+capture  +2.2 / +190.5 / +259.1     +14.1 / +10.6 / +7.6
+bist     +2.2 / +190.5 / +259.1     +14.1 / +10.6 / +7.6
+shift    +542.7 / +663.1 / +729.2   +14.1 / +10.6 / +7.6
+flow     +2.2 / +163.1 / +229.2     +14.1 / +10.6 / +7.6
+=======  =========================  =========================
+
+Times in ps. The worst setup path, at slow, is the top's: from the
+corrector bank's ``u_regs.bp_table[1][0]`` to the dose corrector's
+``u_pwl.sl14[14]``, which the top's routed repair closed
+(``runs/pole_grid_3.rst``); the top's own sign-off run gives it +13.1 ps.
+The worst hold path is ``shot_in_data[53]`` into the input queue (7.6 ps
+at fast).

@@ -649,3 +649,22 @@ Open items and weaknesses
 12. The abstract check judges the worst path of each class, not each pin.
 13. ``handoff`` runs ``chain-order`` before its views; make keeps that
     order only without ``-j``.
+
+Release run 1.1
+===============
+
+The release run of 1.1 (``runs/release_1_1.rst``, commit 694bc32, layouts
+``pole_route_8`` and ``top_route_13``) ran ``make handoff``, ``make
+handoff-check`` and ``make abstract-check`` again from an empty
+``build/``, after both sign-off runs:
+
+1. ``handoff-check``: 105 items for ``hce_pole`` (the data-path views
+   among them) and 89 for ``hce_top``, all passed.
+2. ``abstract-check``: 102 of 102 items; LEF against GDS 25 of 25.
+3. The tck-to-clk bounds, timed with the data-path view, at slow:
+   ``scan_in`` 224.24 ps against 238.12 ps flat (-13.88 ps, tolerance
+   42.25 ps); ``wrap_hold`` and ``test_mode`` in shift and capture 238.89
+   ps against 240.22 ps (-1.33 ps, tolerance 31.88 ps). The normal view
+   gives 430.63 ps and 412.86 ps for the same bounds.
+4. Every other class agrees within 21.50 ps (``out_port`` setup in shift at
+   slow, tolerance 31.85 ps, after the reference shift).

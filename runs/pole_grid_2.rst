@@ -55,3 +55,6 @@ item in the README). Three grids were tried: 0.216 um straps (top DRC),
 0.12 um at 2.7 um (top timing), and the top's M9 rebalanced to alternate
 the nets (top capture 1.189% VDD and 1.359% VSS against 1.448% and 1.205%;
 the sum still over 2.4% with the partition at 1.408%).
+
+Run ``pole_grid_3`` later took the 2.7 um pitch, and closed the top's
+timing on those views with a repair on the routed layout.

@@ -25,3 +25,7 @@ top_route_8,hce_top,6_final,42.5,0.0,9.8,11 edges,0,89901,dense M8 and M9 mesh a
 top_route_9,hce_top,6_final,23.7,0.0,3.2,27 edges,0,90008,M9 two VSS straps of three and M5 at 1.35 um pitch (run top_grid_1); capture drop top 0.956% worst; all 12 sums within 2.4% (worst 2.310%)
 pole_route_7,hce_pole,6_final,19.4,0.0,9.3,1 edge,0,9042,release run: DR-11 merge logic in the frozen outline (65% utilization); sign-off setup +27.9 ps hold +9.3 ps; SIGNOFF PASS
 top_route_10,hce_top,6_final,40.7,0.0,8.7,30 edges,0,89995,release run: partition abstract with segmented supply pins and pad feed points; sign-off setup +58.2 ps hold +8.7 ps; SIGNOFF PASS
+pole_route_8,hce_pole,6_final,17.6,0.0,9.8,8 edges,0,9165,M5 straps every 2.7 um (run pole_grid_3); capture drop 0.660% VDD and 0.697% VSS; sign-off setup +26.6 ps hold +9.4 ps; SIGNOFF PASS
+top_route_11,hce_top,6_final,-53.6,-1228.7,10.1,17 edges,0,89994,on pole_route_8's views; every miss in one cone from the corrector breakpoints to the dose corrector's edge-14 registers (run pole_grid_3); sign-off slack -42.8 ps
+top_route_12,hce_top,6_final,2.3,0.0,12.8,17 edges,0,90112,routed repair with a 10 ps hold margin (run pole_grid_3); sign-off setup +13.1 ps hold +12.8 ps and SIGNOFF PASS; hold buffers 8.19% of cell area against under 8%
+top_route_13,hce_top,6_final,2.2,0.0,10.1,17 edges,0,89995,release run release_1_1: routed repair for setup alone (run pole_grid_3); hold buffers 5.24% of cell area; sign-off setup +13.1 ps hold +8.9 ps; SIGNOFF PASS

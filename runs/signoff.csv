@@ -4,35 +4,35 @@ hce_pole,bench_dense_cycles_per_shot,24
 hce_pole,bench_lanes,4
 hce_pole,bench_sparse_cycles_per_shot,4
 hce_pole,bench_wordshare_cycles_per_shot,4
-hce_pole,cell_area_um2,6106.21
+hce_pole,cell_area_um2,6229.14
 hce_pole,core_area_um2,13858
 hce_pole,die_area_um2,14371.2
 hce_pole,excepted_endpoints,0
 hce_pole,exceptions,10
-hce_pole,hold_slack_ns,0.009319
+hce_pole,hold_slack_ns,0.009376
 hce_pole,period_ns,1
-hce_pole,power_mw,43.745
-hce_pole,setup_slack_ns,0.027904
+hce_pole,power_mw,44.3652
+hce_pole,setup_slack_ns,0.026642
 hce_pole,synth_cells,35385
 hce_pole,timed_endpoints,58070
-hce_pole,wire_length_um,281173
+hce_pole,wire_length_um,281587
 hce_top,bench_bist_cycles,9330
 hce_top,bench_dense_cycles_per_shot,24
 hce_top,bench_lanes,4
 hce_top,bench_sparse_cycles_per_shot,4
 hce_top,bench_wordshare_cycles_per_shot,4
-hce_top,cell_area_um2,3636.31
+hce_top,cell_area_um2,3636.56
 hce_top,core_area_um2,100662
 hce_top,die_area_um2,102175
 hce_top,excepted_endpoints,1040
 hce_top,exceptions,14
-hce_top,hold_slack_ns,0.008654
+hce_top,hold_slack_ns,0.008866
 hce_top,max_delays_ns,31
 hce_top,period_ns,1
-hce_top,power_mw,264.679
-hce_top,setup_slack_ns,0.058203
+hce_top,power_mw,268.414
+hce_top,setup_slack_ns,0.013106
 hce_top,sparse_rate_vs_lanes,1
-hce_top,synth_cells,12867
-hce_top,timed_endpoints,47624
-hce_top,wire_length_um,241999
+hce_top,synth_cells,12875
+hce_top,timed_endpoints,47632
+hce_top,wire_length_um,238384
 hce_top,wordshare_rate_vs_lanes,1

@@ -16,10 +16,10 @@ to a status file (``build/LEVEL/picture_final.status``), which the targets
 read.
 
 The targets draw whatever run the build folder holds. The pictures of the
-routed layouts here were drawn by the release run (``runs/release_1_0.rst``,
-``make signoff`` from a clean checkout of commit dd719e8), from layouts
-``pole_route_7`` and ``top_route_10``. Sizes and figures below are those
-of that run's pictures.
+routed layouts here were drawn by the release run of 1.1
+(``runs/release_1_1.rst``, ``make signoff`` from a clean checkout of commit
+694bc32), from layouts ``pole_route_8`` and ``top_route_13``. Sizes and
+figures below are those of that run's pictures.
 
 Layer colours, the same in every picture: M1 violet, M2 blue, M3 green,
 M4 yellow, M5 cyan, M6 red, M7 pink, M8 orange, M9 grey. Cut layers (vias)
@@ -28,18 +28,18 @@ are not drawn; a via shows as the pads of its metal layers.
 Partition hce_pole
 ==================
 
-Run ``pole_route_7`` (``runs/runs.csv``), database
+Run ``pole_route_8`` (``runs/runs.csv``), database
 ``build/pole/orfs/results/asap7/hce_pole/base/6_final.odb``.
 
-``hce_pole_final.png`` (800 x 832 px, 200 kB)
+``hce_pole_final.png`` (800 x 832 px, 211 kB)
    The whole partition, 119.88 um square. The eight 128 x 64 SRAMs
    (``gen_bank[0]`` to ``gen_bank[7]``) are shaded dark blue by their M4
    obstruction. The standard cells show as grey texture between them. The
-   supply straps of both nets run on M5 (cyan, vertical) and M6 (red,
-   horizontal). The M1 and M2 rails of the rows are not drawn;
+   supply straps of both nets run on M5 (cyan, vertical, a pair every
+   2.7 um) and M6 (red, horizontal). The M1 and M2 rails of the rows are not drawn;
    ``hce_pole_zoom.png`` shows them.
 
-``hce_pole_route_M4_M5_M6.png`` (1000 x 1032 px, 354 kB)
+``hce_pole_route_M4_M5_M6.png`` (1000 x 1032 px, 349 kB)
    Signal wires on M4 (yellow, horizontal), M5 (cyan, vertical) and M6
    (red, horizontal), with the SRAMs outlined. Clock, scan and reset nets
    are drawn with the signal nets; supply nets are not.
@@ -52,7 +52,7 @@ Run ``pole_route_7`` (``runs/runs.csv``), database
    via stacks from the rails to the straps. The other blue (M2, horizontal)
    and green (M3, vertical) wires are signal routing.
 
-``hce_pole_congestion.png`` (1000 x 1031 px, 243 kB)
+``hce_pole_congestion.png`` (1000 x 1031 px, 244 kB)
    openroad's RUDY congestion estimate of the final placement over the
    whole partition, from blue (0%) to red (100%), with its legend. The
    SRAMs show as uniform, since RUDY takes their area as blocked.
@@ -60,7 +60,7 @@ Run ``pole_route_7`` (``runs/runs.csv``), database
 Top hce_top
 ===========
 
-Run ``top_route_10`` (``runs/runs.csv``), database
+Run ``top_route_13`` (``runs/runs.csv``), database
 ``build/top/orfs/results/asap7/hce_top/base/6_final.odb``. The partitions
 are drawn from their abstract (``build/pole/abstract/hce_pole.lef``).
 
@@ -73,12 +73,12 @@ are drawn from their abstract (``build/pole/abstract/hce_pole.lef``).
    three M9 straps, lie between them and are left out, so that the cells
    show; with them the two layers cover the die.
 
-``hce_top_route_M4_M5.png`` and ``hce_top_route_M6_M7.png`` (1200 x 881 px, 76 kB and 58 kB)
+``hce_top_route_M4_M5.png`` and ``hce_top_route_M6_M7.png`` (1200 x 881 px, 76 kB and 57 kB)
    Signal wires on M4 (yellow) and M5 (cyan), and on M6 (red) and M7
    (pink), with the partitions outlined. The spine carries most wires; the
    east channel carries the wires to the south pins.
 
-``hce_top_zoom.png`` (1000 x 657 px, 74 kB)
+``hce_top_zoom.png`` (1000 x 657 px, 84 kB)
    A window of 8.0 x 5.0 um at x 186.0 um, y 132.0 um, in the spine near
    the clock root, with M1, M2 and M3 only, drawn as ``hce_pole_zoom.png``.
 
@@ -86,9 +86,9 @@ are drawn from their abstract (``build/pole/abstract/hce_pole.lef``).
    openroad's placement density heat map of the spine, in 5 um bins, with
    half the spine's height of partitions above and below it. The spine runs
    from y 120.96 um to y 147.96 um across the die. Fill cells are not
-   counted: with them every bin of the rows would be full. Over the 371
-   bins that lie wholly inside the spine the density is 34.1% on average
-   and 71.6% at most, as the script prints them. The partitions
+   counted: with them every bin of the rows would be full. Over the 375
+   bins that lie wholly inside the spine the density is 35.1% on average
+   and 74.3% at most, as the script prints them. The partitions
    count as full. The two ends of the spine are nearly empty.
 
 ``hce_top_congestion.png`` (1200 x 202 px, 58 kB)

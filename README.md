@@ -10,89 +10,88 @@ controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![Top, routed](doc/img/hce_top_final.png)
 
-The routed top of the release run (layout `top_route_10`): six partitions,
+The routed top of the release 1.1 run (layout `top_route_13`): six partitions,
 the spine and channel cells, and the VDD straps on M8 and M9. The other
 pictures (signal wiring by layer, a window of the lower layers, congestion,
 the spine's density, the partition) are in `doc/img/`, with captions.
 
-**Status: signed off at both levels (SIGNOFF PASS); two of the project's own checks open.** Release 1.0 is commit dd719e8; every figure
+**Status: signed off at both levels (SIGNOFF PASS); one of the project's own checks open.** Release 1.1 is commit 694bc32; every figure
 below comes from its release run, `make signoff` from a clean checkout
-with an empty `build/` (record `runs/release_1_0.rst`). Both levels give SIGNOFF PASS in that run. The
-project's capture drop check fails: at random-fill capture 7 of 12 summed
-drops lie within 2.4%, the worst 2.852%. The abstract check finds the
-partition's timing view overstating the tck-to-clk bounds. Both stand as
-open items below and in `signoff/pending`. Release notes:
-`doc/release_1_0.rst`.
+with an empty `build/` (record `runs/release_1_1.rst`). Both levels give SIGNOFF PASS in that run. Every
+summed drop lies within 2.4%, at random-fill capture too (worst 2.113%).
+The project's capture drop check still fails on the top's own share at
+capture: 1.453% against 1.0%. It stands as an open item below and in
+`signoff/pending`. Release notes: `doc/release_1_1.rst`; release 1.0 is
+commit dd719e8 (`doc/release_1_0.rst`).
 
 ## Targets and results
 
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +27.9 ps, hold +9.3 ps | sign-off slack, `pole_route_7` | closed |
-| Clock, top | 1.0 GHz, every mode | setup +58.2 ps, hold +8.7 ps | sign-off slack, `top_route_10` | closed |
-| Flat timing, both netlists, every register | every mode and corner | setup +19.8 ps, hold +0.6 ps (fast); every register clocked | `make flat-sta`, `runs/flat_timing.rst` | closed |
+| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +26.6 ps, hold +9.4 ps | sign-off slack, `pole_route_8` | closed |
+| Clock, top | 1.0 GHz, every mode | setup +13.1 ps, hold +8.9 ps | sign-off slack, `top_route_13` | closed |
+| Flat timing, both netlists, every register | every mode and corner | setup +2.2 ps (slow), hold +7.6 ps (fast); every register clocked | `make flat-sta`, `runs/flat_timing.rst` | closed |
 | DRC, LVS, routing | clean | clean at both levels | sign-off drc, lvs, routing | closed |
+| Hand-off views against the signed-off database | manifest check; abstract within a derived tolerance of flat timing | 105 and 89 manifest items; abstract 102 of 102 (latency-free bounds on the data-path view), LEF against GDS 25 of 25 | `make handoff-check`, `make abstract-check`, `runs/handoff.rst` | closed |
 | Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
 | Dense rate | at most 24 cycles/shot | 24.000 | bench `test=dense` | closed |
 | Windows sharing a word but no cell (DR-11) | 4 cycles/shot (goal 1.02 x 16/lanes) | 4.000 over 1,091 shots (1.000) | bench `test=wordshare` | closed |
 | Memory BIST, one instance | under 50,000 cycles | 9,330; also on the routed netlists | bench `test=bist`, `make gatesim-record` | closed |
 | Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed |
-| Partition cells (estimate) | about 25,000 | 35,385 synthesized, 39,453 placed | sign-off size, `make measure-cells` | above the estimate (DR-11 logic) |
-| Top cells (estimate) | about 14,000 | 12,867 synthesized, 21,860 placed | sign-off size, placement | as estimated |
-| Placed cells, all levels | about 164,000 | 225,108 | sign-off levels | above the estimate (DR-11 logic) |
+| Partition cells (estimate) | about 25,000 | 35,385 synthesized, 40,049 placed | sign-off size, `make measure-cells` | above the estimate (DR-11 logic) |
+| Top cells (estimate) | about 14,000 | 12,875 synthesized, 21,955 placed | sign-off size, placement | as estimated |
+| Placed cells, all levels | about 164,000 | 225,116 | sign-off levels | above the estimate (DR-11 logic) |
 | Partition utilization | 56% | 56.8% at freeze; 65% with DR-11 in the frozen outline | flow, `scripts/check_layout.tcl` | outline held; see open items |
 | Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed |
 | Partition aspect | at most 1.5:1 | 1:1 (119.88 um square) | `scripts/check_layout.tcl` | closed |
 | Partition chains | 8, within 2% | 4 x 838 and 4 x 839, flushed on the routed netlist | `make gatesim-record` (shift-pole) | closed |
 | Top chains | none longer than a partition chain | at most 669; flushed through the TAP | `make measure-chains`, `make gatesim-record` (shift-top) | closed |
-| SLVT share | at most 32% of cells | 12.6% partition, 8.5% top | `make measure-cells` | closed |
-| Hold buffers | under 8% of cell area | 2.62% partition, 5.28% top | `make measure-cells` | closed |
-| Clock skew at registers | within the port budgets | 20.3 ps partition, 14.3 ps top; instances within 14.9 ps of the top's mean | sign-off clocks, `make measure-clock` | closed |
-| Static drop, partition | 1.4% (locked limit) | 0.56% (VDD), 0.54% (VSS) | sign-off ir | closed |
-| Static drop, top | 1.0% (locked limit) | 0.25% (VDD), 0.20% (VSS) | sign-off ir | closed |
-| Static drop, summed, functional | at most 2.4% | 12 of 12 within, worst 0.772% | `make capture-ir` | closed |
-| Static drop at capture, per level | 1.4% partition, 1.0% top (DR-15) | 1.408% partition, 1.444% top (VDD) | `make capture-ir` | open |
-| Static drop at capture, summed | at most 2.4% | 7 of 12 within, worst 2.852% | `make capture-ir` | open |
+| SLVT share | at most 32% of cells | 11.20% partition, 8.85% top | `make measure-cells` | closed |
+| Hold buffers | under 8% of cell area | 2.62% partition, 5.24% top | `make measure-cells` | closed |
+| Clock skew at registers | within the port budgets | 17.5 ps partition, 27.5 ps top; instances within 28.6 ps of the top's mean (30 ps allowed) | sign-off clocks, `make measure-clock` | closed |
+| Static drop, partition | 1.4% (locked limit) | 0.29% (VDD), 0.30% (VSS) | sign-off ir | closed |
+| Static drop, top | 1.0% (locked limit) | 0.26% (VDD), 0.18% (VSS) | sign-off ir | closed |
+| Static drop, summed, functional | at most 2.4% | 12 of 12 within, worst 0.511% | `make capture-ir` | closed |
+| Static drop at capture, partition | 1.4% (DR-15) | 0.660% (VDD), 0.697% (VSS) | `make capture-ir` | closed |
+| Static drop at capture, top | 1.0% (DR-15) | 1.453% (VDD), 1.205% (VSS) | `make capture-ir` | open |
+| Static drop at capture, summed | at most 2.4% | 12 of 12 within, worst 2.113% | `make capture-ir` | closed |
 | Control outputs after reset | never unknown | all known, RTL and routed netlists | `make reset-x` | closed |
 | Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 96.7% / 80%; top 99.3% / 95.4%, 90% / 85% | sign-off | closed |
 | Sign-off | SIGNOFF PASS at each level | PASS at both levels | `signoff run` | closed |
 
 ## Open items
 
-Each item stands with its best figure; the first two are also rows in
+Each item stands with its best figure; the first is also a row in
 `signoff/pending`.
 
-1. Static drop at random-fill capture (requirement 7, the plan's section
-   Power). The DR-11 merge logic raised the partition's capture power from
-   52.4 mW to 70.8 mW. The partition drops 1.408% (VDD) against its 1.4%
-   share, the top 1.444% (VDD) and 1.198% (VSS) against 1.0%, and 7 of the
-   12 sums lie within 2.4% (worst 2.852%, VDD at `u_pole0`). Three grids
-   were tried (`runs/pole_grid_2.rst`): 0.216 um partition M5 straps (sum
-   within 2.4%, but their V4 vias break M4.W.3 in the top's GDS), 0.12 um
-   straps at 2.7 um (sum within 2.4%, but the top built on those views
-   misses setup by 53.6 ps on a top-internal path), and the top's M9 with
-   alternating nets (sum still over 2.4%). At the functional workload every
-   drop passes: sign-off 0.56% partition, 0.25% top, sums at most 0.772%.
-2. Partition timing view: the abstract overstates the tck-to-clk
-   `set_max_delay` bounds into the partition (`scan_in`, `wrap_hold`) by
-   133 to 182 ps, since those bounds ignore clock latency and the view's
-   arcs hold the partition's own (`make abstract-check`, 84 of 102 items).
-   Flat timing of both netlists meets them (+326.2 ps at slow). The
-   integration notes state the limit.
-3. Partition utilization: 56% sized the outline at freeze (56.8%). The
+1. The top's share of static drop at random-fill capture (requirement 7,
+   the plan's section Power, DR-15): 1.453% (VDD) and 1.205% (VSS) against
+   1.0%, worst at the corner tiles of `u_pole0`. The sum with the
+   partition's own capture drop, which the statement of work bounds, lies
+   within 2.4% at all six instances (worst 2.113%). The drop is lateral
+   spreading from the 50 um bump array through M8 and M9, which already
+   carry the widest straps at the tightest spacing that the deck allows
+   (`runs/pole_grid_3.rst`). The top's capture power is 448.5 mW against
+   268.4 mW at the functional workload, where sign-off's drop at the top is
+   0.26%.
+2. Partition utilization: 56% sized the outline at freeze (56.8%). The
    DR-11 logic adds 17.7% of area inside the frozen outline, so the
    partition routes at 65%. The layout check holds the outline to the
    frozen one and the utilization to at least 56%.
-4. Cell counts: 225,108 placed cells over all levels against the plan's
+3. Cell counts: 225,116 placed cells over all levels against the plan's
    estimate of about 164,000, from the DR-11 logic; LANES stays 4.
-5. Mutants: 11 survive sign-off's draw at the two levels (the bars pass).
+4. Mutants: 11 survive sign-off's draw at the two levels (the bars pass).
    Each was applied by hand; all 12 bench runs pass with it, and by reading
    none changes an output the specification defines (`tb/README.rst`). No
    proof was run.
-6. The DR-11 result depends on which sharing shots were in flight; the
+5. The DR-11 result depends on which sharing shots were in flight; the
    model computes it from the issue timing. The stalls, resets, tap and
    bist runs use the workload case, in which no shot shares a word with any
    of the six before it, so their results do not depend on timing.
+6. Flat timing of both netlists meets setup at the slow corner by 2.2 ps,
+   on the corrector bank's breakpoint compare that the top's routed repair
+   closed (`runs/pole_grid_3.rst`). The top's own sign-off run gives that
+   cone +13.1 ps.
 7. Not run: capture patterns from an ATPG tool, a launch-on-capture run on
    the netlists, dynamic drop. A smaller merge (decaying only the window
    cells on the read path, about 470 um2 less) was built and benched but
@@ -129,7 +128,7 @@ count:
    simulation, and its control outputs known after reset (four states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(15.5 minutes on 15 cores from a fresh clone with an empty HOME, while the release run shared the machine: 10 steps passed).
+(19.1 minutes on 15 cores from a fresh clone of commit 694bc32 with an empty HOME, while the release run shared the machine: 10 steps passed).
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on the partition and then on the top, and runs the
@@ -161,7 +160,7 @@ Tcl, and ImageMagick (`magick`, for the pictures).
 | `doc/integration.rst` | integration notes and the hand-off views |
 | `doc/design_review.rst` | review findings DR-1 to DR-15 and SW-1 to SW-7 |
 | `doc/measurements.rst` | the project's own measurements and pictures |
-| `doc/release_1_0.rst` | release notes |
+| `doc/release_1_1.rst`, `doc/release_1_0.rst` | release notes |
 | `runs/` | run table (`runs.csv`) and records |
 
 ## Repository
