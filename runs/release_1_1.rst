@@ -120,7 +120,7 @@ Sign-off groups
 
 Partition::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         [line shortened here: the locked copy lies outside the clone, so nothing was compared]
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   antenna      the kit has no antenna rules
@@ -160,7 +160,7 @@ Top::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         [line shortened here: the locked copy lies outside the clone, so nothing was compared]
   N/A   antenna      the kit has no antenna rules
   PASS  placement    4 of 4 items passed, 18 s
   PASS  size         2 of 2 items passed, 24 s
