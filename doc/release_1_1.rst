@@ -37,7 +37,9 @@ What was run
    capture drop and the sum across the levels; flat timing of both
    netlists; pictures; hand-off views with their manifest check and the
    abstract check.
-3. CI (``.ci/run``, ``make test``) from a fresh clone with an empty HOME.
+3. CI (``.ci/run``, ``make test``) from a fresh clone of 694bc32 with an
+   empty HOME: 10 of 10 steps passed in 19.1 minutes, beside the release
+   run.
 
 What is open
 ============
