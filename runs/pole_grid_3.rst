@@ -29,7 +29,7 @@ Setup, sign-off                +27.9 ps            +26.6 ps
 Hold, sign-off                 +9.3 ps             +9.4 ps
 Cell area, sign-off            6,106.2 um2         6,229.1 um2
 Power, sign-off (workload)     43.75 mW            44.37 mW
-Static drop, sign-off (VDD)    0.56%               0.30%
+Static drop, sign-off (VDD)    0.56%               0.29%
 Capture drop VDD / VSS         1.408% / 1.302%     0.660% / 0.697%
 Capture power                  70.82 mW            71.69 mW
 =============================  ==================  ==================
@@ -50,7 +50,7 @@ missed setup in the flow by 53.6 ps (sign-off, ``--only slack``: -42.8 ps,
 40 endpoints). Every miss lies in one cone: from the corrector bank's
 breakpoint ``u_regs.bp_table[1][0]`` through the breakpoint compare
 (a 15-stage carry chain) to the dose corrector's edge-14 registers
-``u_pwl.sl14``, ``d14`` and ``of14``. laypnr's ``report_failing_paths``
+``u_pwl.sl14``, ``d14`` and ``of14``. The router's failing-path report
 gives the worst: 767 ps of logic, 53 ps of wire and -31 ps of skew, since
 the bank's registers are clocked behind two clock gates
 (``u_regs.u_seg_clkgate`` and an inferred gate) and reach their clock
@@ -58,8 +58,8 @@ the bank's registers are clocked behind two clock gates
 cone at -62.8 ps on estimates.
 
 The top now repairs once more on its routed layout, after detailed routing
-(``tools/route_repair.tcl``: ``repair_routed_timing`` with the platform's
-extraction rules). Rounds are kept only where they gain. The first version
+(``tools/route_repair.tcl``: the router's own repair on extracted
+parasitics, with the platform's extraction rules). Rounds are kept only where they gain. The first version
 also repaired hold to the flow's 10 ps margin. Hold already met that
 margin, but the command then padded 2,196 ends that met hold narrowly with
 2,007 delay cells, and ``make measure-cells`` found the top's hold buffers
@@ -83,7 +83,7 @@ Sign-off of ``top_route_11`` ran its slack check alone (``--only slack``).
 
 Round 1 of the repair was kept; later rounds gained nothing and were
 undone, and the router's checker found no violation in any round. A scratch
-trial that first evened out the routed clock tree (``repair_clock_tree``)
+trial that first evened out the routed clock tree with the router
 moved setup by 2 ps and cost 7 ps of hold, and is not in the flow.
 
 Capture drop
@@ -140,5 +140,5 @@ Open
 1. The top's share of capture drop, 1.453% against 1.0% (``capture-ir`` in
    ``signoff/pending``). The sum, which the statement of work bounds, passes
    at every instance.
-2. The routed repair is laypnr's own command. Another router would need its
+2. The routed repair is the router's own command. Another router would need its
    own post-route repair.
