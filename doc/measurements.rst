@@ -180,7 +180,7 @@ Cell growth from synthesis to the routed layout
 ``measure``) counts each level's instances by kind in the stage databases
 that the flow carries on: ``1_synth`` (the synthesized netlist read in),
 ``2_floorplan``, ``3_place``, ``4_cts``, ``5_1_grt`` and ``6_final``.
-laypnr lists each database, one session at a time, and tclsh counts; both
+The router lists each database, one session at a time, and tclsh counts; both
 levels take about 10 s. ``3_6_place_repair_timing`` is left out: it is a
 side branch for the placed reports, and the clock tree starts from
 ``3_place``.

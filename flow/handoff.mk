@@ -299,7 +299,7 @@ handoff-check-bad:
 # and data-path), LEF and GDS, and the kit's Liberty. Times the top with
 # the normal view (side abstract), with the data-path view (side datapath)
 # and flat, one mode, corner and side a session (scripts/abstract_check.tcl
-# in laypnr), compares the classes (scripts/abstract_check.py: the setup of
+# in the router), compares the classes (scripts/abstract_check.py: the setup of
 # the latency-free clock pairs against the data-path view, all else against
 # the normal view), and checks the LEF against the GDS
 # (scripts/lef_gds_check.py with the platform's layer map).

@@ -5,7 +5,7 @@ Run capture_ir_1: static drop of random-fill capture
 The router's own static analysis of at-speed capture from random scan fill,
 run on the final layouts of both levels (partition and top 6_final, with
 their extracted parasitics) by ``make capture-ir``
-(``flow/scripts/ir_capture.tcl``, ``scripts/capture_ir.mk``), laypnr with
+(``flow/scripts/ir_capture.tcl``, ``scripts/capture_ir.mk``), the router with
 4 threads. Figures are copied from the run's logs in ``build/capture_ir``;
 they are estimates of the router's solver, not sign-off results.
 

@@ -259,7 +259,7 @@ was not run for this note.
    whose ENA or SE a constant holds; it does not meet the arc that OpenSTA
    3.1.0 drops.
 5. On the test case of ``tests/cases/flat_icg``, with its constraints as
-   written, laypnr keeps the gate's unconditional arc and times ``u_launch``
+   written, the router keeps the gate's unconditional arc and times ``u_launch``
    to ``u_capture`` (setup +927.1 ps, hold +35.6 ps); ``openroad`` 26Q2 and
    ``sta`` 3.1.0 disable it and find no path to ``u_capture``. Which tool
    sign-off runs was not looked into.

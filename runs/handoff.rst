@@ -129,7 +129,7 @@ LEVEL.lef                    9c8695bc38fa  ca650a3dbef4  hce_pole: the abstract 
                                                          from the DEF sign-off read (outline and pins)
 LEVEL_slow.lib               90c57c884e0f  bbdcfec6fb64  written from the DEF, sign-off's SS.spef and the flow
                                                          constraints without set_driving_cell, one corner a
-                                                         session (flow/scripts/abstract.tcl in laypnr)
+                                                         session (flow/scripts/abstract.tcl in the router)
 LEVEL_typical.lib            36749e42e498  d17005b42a8c  the same, TT.spef
 LEVEL_fast.lib               f6597bc890aa  62674d433b8d  the same, FF.spef
 LEVEL_slow_datapath.lib      06b73f3f6608  none          handoff_2, on the release build, hce_pole only: the
@@ -285,7 +285,7 @@ Method
 
 ``make abstract-check`` times the top in each mode (func, shift, capture,
 bist) and corner (slow, typical, fast) three times, one session each, in
-laypnr at four threads:
+the router at four threads:
 
 1. abstract: each ``hce_pole`` instance is the normal view
    ``hce_pole_CORNER.lib``;
@@ -314,10 +314,10 @@ No class has a ``clk>tck`` path in any mode: no partition output reaches a
 (file times of the second run); ``make abstract-check`` took 3 min 7 s,
 3 min 23 s and 3 min 53 s in three runs.
 
-laypnr, not OpenSTA, times both sides: OpenSTA drops the rising arc of an
+The router, not OpenSTA, times both sides: OpenSTA drops the rising arc of an
 ASAP7 clock gate whose enable a constant holds at 1, and so leaves the
 input wrapper registers untimed in func and bist
-(``runs/flat_timing.rst``, Clock gate miss). In laypnr the flat design
+(``runs/flat_timing.rst``, Clock gate miss). In the router the flat design
 times them (594 wrapper endpoints in func).
 
 Classes

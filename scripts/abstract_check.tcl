@@ -19,7 +19,7 @@
 # On the abstract and datapath sides a class's paths end at, or start
 # from, the instance's pins; on the flat side they end at, or start from,
 # the registers inside it.
-# Runs in laypnr, which times the ASAP7 clock gates' rising arc under
+# Runs in the router, which times the ASAP7 clock gates' rising arc under
 # constants (OpenSTA drops it; runs/flat_timing.rst, Clock gate miss).
 #
 # Reads (environment):
@@ -71,7 +71,7 @@ set path_limit 200000
 # Liberty time unit of the ASAP7 views (ps)
 set time_unit 1ps
 # Messages that are expected and printed as notes, not judged:
-#   LPN-0068  laypnr links from Liberty alone when no LEF is read, which
+#   LPN-0068  the router links from Liberty alone when no LEF is read, which
 #             timing needs no more than OpenSTA does
 #   STA-3793  the view cannot see the constants that a mode sets on a
 #             partition's pins; the classes show what that changes

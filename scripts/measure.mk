@@ -80,7 +80,7 @@ measure-bad:
 
 # Cell growth by kind, each level, from the stage databases that the flow
 # carries on (3_6_place_repair_timing is a side branch for placed reports).
-# laypnr lists each database, one session at a time; tclsh counts.
+# The router lists each database, one session at a time; tclsh counts.
 MEASURE_PNR           = $(HCE_PNR_EXE) -exit -no_init -threads 4
 MEASURE_GROWTH_STAGES := 1_synth 2_floorplan 3_place 4_cts 5_1_grt 6_final
 

@@ -2,7 +2,7 @@
 #
 # Two modes, one job each:
 #
-# 1. List (run in laypnr, which reads the flow's .odb files): reads one
+# 1. List (run in the router, which reads the flow's .odb files): reads one
 #    stage database (MEASURE_GROWTH_DB) and writes one Tcl list a line to
 #    MEASURE_GROWTH_LIST: instance name, master, LEF class of the master,
 #    1 where the instance drives a net of signal type CLOCK, and what its

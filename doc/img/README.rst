@@ -6,7 +6,7 @@ The pictures in this folder are generated files. ``make pictures-pole`` and
 ``make pictures-top`` draw them with ``flow/scripts/picture.tcl`` in
 openroad's GUI, headless (``save_image``), from each level's final database
 ``6_final.odb``, read as the DEF that the flow's final stage writes from it
-(``6_final.def``; openroad cannot read laypnr's ``.odb``). Each picture is
+(``6_final.def``; openroad cannot read the router's ``.odb``). Each picture is
 drawn at a fine resolution, scaled to its width and reduced to 64 colours
 by ImageMagick (``magick``). A strip under each picture names the level,
 the database and the colour of each layer shown. The script fails a
