@@ -128,7 +128,7 @@ count:
    simulation, and its control outputs known after reset (four states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(19.1 minutes on 15 cores from a fresh clone of commit 694bc32 with an empty HOME, while the release run shared the machine: 10 steps passed).
+(14.2 minutes on 15 cores from a fresh clone of commit 536f003 with an empty HOME: 10 steps passed; 19.1 minutes for 694bc32 beside the release run).
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on the partition and then on the top, and runs the
