@@ -194,6 +194,23 @@ Top::
   N/A   record       20 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS hce_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+Report excerpts
+===============
+
+Worst items of slack and ir, from each level's ``report.json``::
+
+  hce_pole setup/func/SS 0.026642 ns (at least 0), u_ctrl.deposit_cy[1]$_DFFE_PP_/QN to u_merge.factor_q[38]$_DFF_P_/D
+  hce_pole hold/func/FF  0.009376 ns (at least 0), u_reread.reread_q[48]$_DFFE_PP_/QN to u_reread.reread_q[58]$_DFFE_PP_/SI
+  hce_pole drop/VDD      0.29271 % (at most 1.4), 2.05 mV at u_mem.gen_bank[4].u_collar.u_ram (110.44, 108)
+  hce_pole drop/VSS      0.29643 % (at most 1.4), 2.08 mV at u_mem.gen_bank[4].u_collar.u_ram (110.44, 107.616)
+  hce_top  setup/func/SS 0.013106 ns (at least 0), u_regs.bp_table[1][0]$_DFFE_PP_/QN to u_pwl.sl14[14]$_DFF_P_/D
+  hce_top  hold/func/FF  0.008866 ns (at least 0), u_outq.u_fifo.g_entry[12].data_q[37]$_DFF_P_/QN to u_outq.head_data[37]$_DFFE_PP_/SI
+  hce_top  drop/VDD      0.25843 % (at most 1), 1.81 mV at clkbuf_leaf_12_clk_root_y (197.586, 134.73)
+  hce_top  drop/VSS      0.17643 % (at most 1), 1.23 mV at clkbuf_3_1__f_clk_root_y (231.228, 137.16)
+
+The partition's ir fed VDD and VSS over their 22 M6 pin shapes; the top's
+fed them at the 272 and 528 points of ``flow/top/power_sources.toml``.
+
 Not run
 =======
 
