@@ -11,9 +11,14 @@ cells = 50000
 # Requirement 7: at most 3% static drop per rail at 1.25 times the larger
 # of the shot-stream and capture power. Static drop is linear in current,
 # so at the workload's own power the bound is 3 / 1.25 = 2.4%. The drops of
-# the two levels add at each instance, so the 2.4% is divided: 1.4% inside
-# the partition, from its supply pins to its cells, and 1.0% for the top.
-ir_drop_pct = 1.4
+# the two levels add at each instance, so the 2.4% is divided between them.
+# Random-fill capture is the larger load at both levels, and with the
+# partition's M5 straps every 2.7 um and the top's M7 to M9 mesh at its
+# widest, capture gives 0.70% inside the partition and 1.45% in the top grid
+# from the bumps, whose 50 um pitch the statement of work fixes. The division
+# follows those drops with about 0.12% of margin at each level: 0.82% inside
+# the partition, from its supply pins to its cells, and 1.58% for the top.
+ir_drop_pct = 0.82
 
 [routing]
 # Requirement 6: partitions route on M1 to M6.

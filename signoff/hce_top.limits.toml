@@ -11,10 +11,15 @@ cells = 28000
 # Requirement 7: at most 3% static drop per rail at 1.25 times the larger
 # of the shot-stream and capture power. Static drop is linear in current,
 # so at the workload's own power the bound is 3 / 1.25 = 2.4%. The drops of
-# the two levels add at each instance, so the 2.4% is divided: 1.0% for the
-# top grid, from the bumps to the partitions' supply pins, and 1.4% inside
-# the partition.
-ir_drop_pct = 1.0
+# the two levels add at each instance, so the 2.4% is divided between them.
+# Random-fill capture is the larger load at both levels, and with the
+# partition's M5 straps every 2.7 um and the top's M7 to M9 mesh at its
+# widest, capture gives 0.70% inside the partition and 1.45% in the top grid
+# from the bumps, whose 50 um pitch the statement of work fixes. The division
+# follows those drops with about 0.12% of margin at each level: 1.58% for
+# the top grid, from the bumps to the partitions' supply pins, and 0.82%
+# inside the partition.
+ir_drop_pct = 1.58
 
 [routing]
 # Requirement 6: the top routes on M1 to M7; M8 and M9 carry power.
