@@ -32,8 +32,37 @@ module hce_pwl
   logic v17;
 
   // Edge 14: compare, select the segment and form d
-  // Each segment's difference is formed beside its compare, whose result is
-  // the difference's sign, so no subtraction follows the select.
+  // Each segment's difference is formed beside its compare, so no
+  // subtraction follows the select. The compare s >= bp[m] is a tree of
+  // four levels over the bits, not the difference's carry chain, so the
+  // select no longer waits for the subtraction (run top_route_11: the
+  // carry chain took 15 stages ahead of the select).
+  localparam int CMP_W = 16;
+  localparam int CMP_LEVELS = 4;
+
+  // s >= b, unsigned, by a tree of (greater, equal) pairs: a pair's upper
+  // half decides unless it is equal, and then the lower half decides.
+  function automatic logic at_or_above(input logic [SUM_W-1:0] s, input logic [SUM_W-1:0] b);
+    logic [CMP_W-1:0] gt;
+    logic [CMP_W-1:0] eq;
+    int width;
+    gt = '0;
+    eq = '1;
+    for (int i = 0; i < SUM_W; i++) begin
+      gt[i] = s[i] & ~b[i];
+      eq[i] = ~(s[i] ^ b[i]);
+    end
+    width = CMP_W;
+    for (int level = 0; level < CMP_LEVELS; level++) begin
+      width = width / 2;
+      for (int i = 0; i < width; i++) begin
+        gt[i] = gt[2*i+1] | (eq[2*i+1] & gt[2*i]);
+        eq[i] = eq[2*i+1] & eq[2*i];
+      end
+    end
+    return gt[0] | eq[0];
+  endfunction
+
   logic signed [DIFF_W-1:0] diff [SEGMENTS];
   logic [SEGMENTS-1:0] ge;
   logic [SEGMENTS-1:0] hot;
@@ -47,7 +76,7 @@ module hce_pwl
   always_comb begin
     for (int m = 0; m < SEGMENTS; m++) begin
       diff[m] = $signed({1'b0, sum_value}) - $signed({1'b0, seg_bp[m*SUM_W +: SUM_W]});
-      ge[m] = !diff[m][DIFF_W-1];
+      ge[m] = at_or_above(sum_value, seg_bp[m*SUM_W +: SUM_W]);
     end
   end
 
