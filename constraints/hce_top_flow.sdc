@@ -4,11 +4,18 @@
 # test_mode roots are left free, unlike in the sign-off modes, so that the
 # scan shift paths get hold repair along with the functional ones.
 set clk_period 1000
-# Scan outputs carry no budget here. With the enable free, the enable's
-# own path through each chain-end gate reaches them, which the sign-off
-# modes hold constant; shift times them at 100 MHz. Scan inputs keep their
+# Scan outputs get the time that shift mode leaves them. Only shift mode
+# opens the chain-end gates (scan_en high); the other sign-off modes hold
+# them closed. Shift runs at 100 MHz with the tester's 4 ns output budget,
+# so a partition's chain end, launched on the falling edge, has
+# 10000 / 2 - 4000 = 1000 ps to reach its port. At this flow's 1000 ps
+# period a falling-edge launch has that time with an output delay of
+# 1000 / 2 - 1000 = -500 ps. Chain ends launched on the rising edge then
+# have 1500 ps here, against 6000 ps in shift. Scan inputs keep their
 # budget: the scan flops' SI checks stand in every mode.
-set scan_out_delay 0
+set shift_period 10000
+set shift_scan_out_delay 4000
+set scan_out_delay [expr {$clk_period / 2 - ($shift_period / 2 - $shift_scan_out_delay)}]
 set aclk_period 2000
 source [file join [file dirname [info script]] hce_top_clocks.sdc]
 
