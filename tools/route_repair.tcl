@@ -14,6 +14,13 @@
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# Report the routed layout before any repair, on a full extraction
+extract_parasitics -for_timing -ext_model_file $rules
+puts "route_repair: before the routed repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Repair setup to zero slack, and leave hold as routed
 # Hold already has the flow's 10 ps margin here (+10.1 ps on top_route_11).
 # With a hold margin the command also pads every end that meets hold
@@ -25,7 +32,8 @@ repair_routed_timing -extract_args [list -ext_model_file $rules] -skip_hold
 # Connect the supplies of new cells
 source [file join [file dirname [info script]] .. flow scripts supplies.tcl]
 
-# Report on a full extraction
+# Report on a full extraction, after the repair
+puts "route_repair: after the routed repair"
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max
 report_worst_slack -min
