@@ -29,3 +29,5 @@ pole_route_8,hce_pole,6_final,17.6,0.0,9.8,8 edges,0,9165,M5 straps every 2.7 um
 top_route_11,hce_top,6_final,-53.6,-1228.7,10.1,17 edges,0,89994,on pole_route_8's views; every miss in one cone from the corrector breakpoints to the dose corrector's edge-14 registers (run pole_grid_3); sign-off slack -42.8 ps
 top_route_12,hce_top,6_final,2.3,0.0,12.8,17 edges,0,90112,routed repair with a 10 ps hold margin (run pole_grid_3); sign-off setup +13.1 ps hold +12.8 ps and SIGNOFF PASS; hold buffers 8.19% of cell area against under 8%
 top_route_13,hce_top,6_final,2.2,0.0,10.1,17 edges,0,89995,release run release_1_1: routed repair for setup alone (run pole_grid_3); hold buffers 5.24% of cell area; sign-off setup +13.1 ps hold +8.9 ps; SIGNOFF PASS
+top_route_14,hce_top,5_1_grt,-49.2,,10.0,,not routed,,breakpoint compare as a tree (run top_route_15); the edge-14 cone meets; the worst path is scan_out[8] from u_pole2's falling-edge chain end under the flow's old 0 ps scan output delay
+top_route_15,hce_top,6_final,73.42,0.0,8.93,,0,90132,breakpoint compare as a tree and scan outputs timed as shift leaves them (run top_route_15); +73.46 ps before the routed repair, which changed nothing; sign-off setup +80.3 ps hold +8.5 ps
