@@ -379,3 +379,46 @@ corrector bank's ``u_regs.bp_table[1][0]`` to the dose corrector's
 (``runs/pole_grid_3.rst``); the top's own sign-off run gives it +13.1 ps.
 The worst hold path is ``shot_in_data[53]`` into the input queue (7.6 ps
 at fast).
+
+Flat timing against the top's sign-off on one cone
+==================================================
+
+On the layouts of release 1.1 the flow's final report and flat timing gave
+the breakpoint cone (``u_regs.bp_table[1][0]`` to ``u_pwl.sl14[14]``)
++2.2 ps at the slow corner, and the top's sign-off gave it +13.1 ps. The
+path was timed again on that layout in the router, with the flow's
+constraints, once with each set of parasitics:
+
+======================================  ==============  ==============
+Parasitics                              Data arrival    Slack
+======================================  ==============  ==============
+Flow's ``6_final.spef``                 1465.40 ps      +2.26 ps
+Sign-off's ``parasitics/SS.spef``       1448.52 ps      +13.14 ps
+The router's extraction, cut            1465.40 ps      +2.26 ps
+resistances set as sign-off sets them
+======================================  ==============  ==============
+
+1. The cause is the extraction. Same layout, same constraints, same
+   derates and clock pessimism removal (40 ps on this path): the flow's
+   parasitics make the data path 16.9 ps slower and the capture clock
+   5.6 ps slower, for 10.9 ps less slack.
+2. Sign-off extracts the final layout with OpenROAD's extractor and the
+   platform's rules, after it sets the cut layers' resistance (V1 to V3
+   17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8 and V9 6.3). The flow's
+   final step and the routed repair extract in the router, which prices
+   the nets that decide timing exactly and the rest by a quicker estimate.
+   Setting the same cut resistances in the router left its figure
+   unchanged, so the gap is in the extractors, not in the cut values.
+3. Flat timing reads the flow's parasitics (``6_final.spef`` of both
+   levels), so it shares the flow's figure.
+4. The partitions' clock pin loads and the derates are the same in all
+   three: the capture path's clock to ``u_pwl.sl14[14]`` runs only through
+   top buffers, and the launch through the two clock gates.
+
+Which to trust: sign-off's figure decides, since its extraction is the
+one the project signs off with. The flow's and flat timing's figures are
+the safer guide while closing, because on this path they read 11 ps
+worse: a layout that meets setup in the flow's final report meets it in
+sign-off. Since ``top_route_15`` (``runs/top_route_15.rst``) the cone no
+longer binds: the flow's final report gives the top +73.4 ps and sign-off
++80.3 ps.
