@@ -315,3 +315,262 @@ states. The table gives each finding and what was done with it.
        tables are written while the engine is idle.
      - None needed.
      - Closed in the specification
+
+Review of revision 2 (limit events register)
+============================================
+
+The review had no part in writing the text. It ran on the text before the
+revision 2 RTL was reviewed or committed: a first draft of the RTL change
+existed, for a trial of the physical change, and the review did not read
+it. Its findings were recorded here, and the text corrected, before the
+RTL patch was committed. It read the changed text of revision 2
+(specification, sections "Stage table", "Resets", "AXI4-Lite registers",
+"Limit events register (revision 2)", "TAP" and "Revisions"; Engine
+interfaces, sections "Identification", "Limit events register" and "Limit
+events: requests that meet") with the RTL of ``hce_regs``, ``hce_axi``,
+``hce_pwl``, ``hce_tap``, ``hce_top``, ``hce_rst``, ``hce_sched``,
+``hce_sum`` and ``hce_mbist``. It also read the Test description, the
+Integration notes, the model and the bench for the values that revision 2
+changes. It worked these cases through the text by reading, without
+simulation:
+
+a. a read, then a clear, while shots are in flight; clears that meet an
+   event at one edge;
+b. the count at 65534 and 65535, with and without a count clear;
+c. a read in the first cycles after reset;
+d. a core reset in mid-traffic;
+e. successive shots at both limits, and factors exactly at 0 and 65535;
+f. a subfield start, halt, BIST, and knowing that every event is in;
+g. AXI corner cases: ignored bits, partial ``wstrb``, a read at the edge of
+   an event, a read and a clear;
+h. the identification values, revision 1 at byte address 0x000C, the top
+   chain lengths and ``trst_n``.
+
+It reported the 17 findings in the table. The cases that came out right:
+
+1. A clear of a flag meeting that flag's event leaves the flag 1; a clear
+   of the other flag takes effect; a count clear meeting an event gives 1;
+   a write of 0x7 meeting an event leaves its flag 1 and the count 1.
+2. 65534 plus an event gives 65535; 65535 plus an event stays 65535 and
+   sets the flag; 65534 or 65535 with an event and a count clear gives 1;
+   a count clear alone gives 0.
+3. A read after reset waits until the initial clear has ended and returns
+   0; no shot can reach edge 18 before that read's sample edge.
+4. A core reset drops the shots between edges 16 and 18 and any read or
+   clear in progress, and leaves the register 0.
+5. Factors of 0 and then 65535 on shots 4 cycles apart set low, then high,
+   and count 2; the event comes from the same registered factor that sets
+   the dose.
+6. The subfield clear makes no event; the start shot counts with the factor
+   for ``s`` = 0; no shot issues after the edge that sets halt; under halt,
+   no shot in flight means every event is in (edge 26 follows edge 18); a
+   BIST run issues no shot.
+7. Bits [31:3] of a write are ignored and a write of 0 changes nothing; a
+   partial ``wstrb`` gets SLVERR in ``hce_axi`` and never reaches
+   ``hce_regs``; a read at the edge of an event returns the value without
+   it; a read and a clear never meet; all fields of a read come from one
+   edge.
+8. 0x4843_4502 and 0x2EC0_6001 carry the revision in the stated bits;
+   revision 1 returns SLVERR with 0 at 0x000C; about 20 added flip-flops
+   keep the top chains (at most 669) below a partition chain (838);
+   ``trst_n`` leaves the register alone.
+
+Each row gives the case, the finding, its severity, the fix and its state.
+A state of "open" means that the fix is not yet made, with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 8 28 20
+
+   * - Id
+     - Case
+     - Finding
+     - Severity
+     - Fix
+     - State
+   * - RV2-1
+     - a, g
+     - The text covered a clear and an event at one edge, and a read after
+       a clear, but not an event between a read's sample edge and a later
+       clear's write edge. Software that reads low = 1 and then writes 0x7
+       loses such an event from both the flag and the count.
+     - Medium
+     - The outcome is stated, with two safe ways: clear only with halt set
+       and no shot in flight, or keep the count and compare successive
+       reads.
+     - Closed in the specification ("Limit events register (revision 2)",
+       after the requests that meet) and in Engine interfaces ("Limit
+       events: requests that meet", new row)
+   * - RV2-2
+     - f
+     - The procedure read 0x000C after the last shot left at ``shot_out``,
+       which an AXI host may not see. One status read without halt can
+       show the input queue empty and no shot in flight and still miss a
+       shot that has just issued: status sampled at ``I + 1`` after the
+       issue edge ``I``, the next read sampled near ``I + 15``, the event at
+       ``I + 18`` (counted from the RTL for a master that holds its valid
+       and ready high; not measured).
+     - Medium
+     - The procedure's step 4 has a register-only way: input queue 0, set
+       halt, read the status register until no shot is in flight. The text
+       states that one status read without halt does not bound the
+       events. Specification item 12 states the same.
+     - Closed in Engine interfaces ("Limit events register", procedure)
+       and the specification (item 12)
+   * - RV2-3
+     - f
+     - The specification, Engine interfaces and Test description said that
+       the engine clears the memories when BIST mode ends. The RTL has no
+       such clear: ``hce_sched`` clears only at reset and for a start shot,
+       ``hce_shotq`` raises ``shot_in_ready`` as soon as BIST mode and the
+       run end, and the macros keep the last march background. The
+       statement of work does not ask for the clear. Revision 2's items 5
+       and 13 relied on it. This is a correction of revision 1's text to
+       its RTL, found by this review; the design is unchanged.
+     - Medium
+     - The documents state what both revisions do: every word of a tested
+       instance holds 0x0000_0000_FFFF_FFFF after a run (cells 4095, 4095,
+       255, 0; time 0), other instances keep their contents, and the next
+       subfield starts with ``start`` set, whose clear sets every word to
+       0. A shot issued after BIST without ``start`` reads, decays and
+       deposits on those words, and its dose is bounded but not
+       meaningful; a start shot whose clear ran before BIST mode began
+       issues without a new clear. BIST is started only with the input
+       queue empty, no shot in flight and no clear running. Items 5 and 13
+       no longer name the clear. The Integration notes did not state the
+       clear and are unchanged on this point.
+     - Closed in the specification ("Memory BIST", items 5 and 13,
+       "Revisions" item 3), Engine interfaces ("Shot streams", "Test
+       access") and Test description ("Memory BIST", steps 1 and 8)
+   * - RV2-4
+     - scan
+     - "Across other operations" covered reset, subfield start, halt and
+       BIST, not SCAN_SHIFT or SCAN_CAPTURE. The register and its edge-17
+       stage are in the top's chains and hold arbitrary values after shift
+       or capture.
+     - Medium
+     - New item: scan changes the register and the event stage like every
+       chain flip-flop; the register is defined again only after
+       ``rst_n``.
+     - Closed in the specification (item 14) and Engine interfaces (new
+       row)
+   * - RV2-5
+     - h
+     - Integration notes and Test description still gave revision 1 alone:
+       the IDCODE 0x1EC0_6001 and version 0x1, the ``rst_n`` row without
+       the limit events register, and the top chain table (668 and 669
+       flip-flops, 5,347 in all).
+     - Medium
+     - The IDCODE and reset entries give the revision 2 value, marked
+       "revision 2", with revision 1's kept. The chain table stays as
+       measured for revision 1; one sentence says that revision 2 adds its
+       flip-flops to the nearest top chains and that its chain table is in
+       the change order's run record. Neither document names the AXI
+       identification value.
+     - Closed in Integration notes ("The engine in the ASIC", item 4;
+       "Resets") and Test
+       description ("Data registers", "State walks", top chains). The
+       chain lengths of revision 2 are open until the change order is run
+   * - RV2-6
+     - h
+     - The model, the testbench and the ``regs`` case are revision 1: the
+       model's identification 0x4843_4501 and no register at 0x000C, the
+       cases expecting SLVERR at 0x000C, the bench's identification and
+       IDCODE. The untimed model cannot check the one-edge cases.
+     - Medium
+     - The model, bench and cases of revision 2 are patches that the build
+       applies to a copy; they will live in the folder ``eco/``. The
+       repository's own model and bench stay at revision 1. Bench
+       assertions for the one-edge cases belong in those patches.
+     - Open: the patches are not written yet
+   * - RV2-7
+     - d
+     - "0 from the first edge of the core reset" can be read as the edge
+       that samples ``rst_n`` low (``E0``); the registered reset acts at
+       ``E0 + 1``, and an event at ``E0`` lands and is cleared at
+       ``E0 + 1``. Not visible over AXI.
+     - Low
+     - Item 10 names ``E0`` and ``E0 + 1`` and states the event at ``E0``.
+     - Closed in the specification (item 10)
+   * - RV2-8
+     - d
+     - The text did not say whether the edge-17 event stage resets.
+     - Low
+     - Item 3 states that it resets with the core reset.
+     - Closed in the specification (item 3)
+   * - RV2-9
+     - g
+     - Engine interfaces item 5, "as it stood in one ``clk`` cycle after
+       its address handshake", reads as exactly one cycle after; the RTL
+       samples several cycles later.
+     - Low
+     - "In a single ``clk`` cycle, which falls after its address handshake
+       and before ``s_axi_rvalid`` rises."
+     - Closed in Engine interfaces ("Limit events register", item 5)
+   * - RV2-10
+     - g
+     - The row "A read and a clear" of Engine interfaces mixed cycles and
+       edges.
+     - Low
+     - The row uses the specification's wording: at or after the clear's
+       write edge and before the read's sample edge.
+     - Closed in Engine interfaces
+   * - RV2-11
+     - b
+     - Not stated: that 65535 means 65535 or more, that the flags and the
+       count hold until a clear of that field or the core reset, and that
+       a read clears nothing.
+     - Low
+     - One sentence each at the field tables.
+     - Closed in the specification and Engine interfaces
+   * - RV2-12
+     - f
+     - "The register keeps its value" for BIST and halt hides that shots in
+       flight when a run starts or halt is set still add events.
+     - Low
+     - "BIST neither sets nor clears the register; shots already issued
+       still add their events", and the same for halt.
+     - Closed in the specification (items 12 and 13) and Engine interfaces
+   * - RV2-13
+     - f
+     - "Shots issued before halt took effect": the issue decision uses halt
+       as registered the cycle before, so a shot can issue at the halt
+       write's own edge.
+     - Low
+     - "Every shot that issues counts; the last that can issue does so at
+       the write edge that sets halt."
+     - Closed in the specification (item 12) and Engine interfaces
+   * - RV2-14
+     - a
+     - A count clear meeting an event gives 1. The outcome is clear, but
+       "the event wins" then reads differently for the count (the clear
+       still acts) than for a flag.
+     - Low
+     - The row is kept. A sentence states the reading: the event is never
+       lost; a clear of its flag has no effect, a clear of the count takes
+       effect and the event is then counted.
+     - Closed in the specification and Engine interfaces
+   * - RV2-15
+     - e
+     - The text did not say that events never meet at one edge; the update
+       relies on shots issuing at least one slot apart.
+     - Low
+     - "At most one event reaches the register per edge."
+     - Closed in the specification (item 4) and Engine interfaces (item 3)
+   * - RV2-16
+     - map
+     - RW1C was a new type in a column that otherwise held RO and RW.
+       "Tables and corrector registers keep their contents" can be read as
+       covering the limit events register.
+     - Low
+     - The types are defined under the register map; "Resets" names the
+       pole tables and the corrector segment registers.
+     - Closed in the specification
+   * - RV2-17
+     - h
+     - "Revision 1 is the frozen design of release 1.2" while the
+       repository holds release records 1.0 and 1.1 only.
+     - Low
+     - The sentence is kept: release 1.2 is recorded before the change
+       order is built.
+     - Open until the release record of 1.2 is in the repository

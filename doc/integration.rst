@@ -48,8 +48,9 @@ Clocks, reset  ``clk``, ``aclk``, ``rst_n``               the clock generator
 3. The engine uses every layer from M1 to M9 over its whole outline:
    signals up to M7, its power mesh on M8 and M9. Route no signal of the
    ASIC over it.
-4. All four engines return the same IDCODE, 0x1EC0_6001. The ASIC's test
-   access tells them apart by how it connects their TAPs.
+4. All four engines return the same IDCODE: 0x1EC0_6001 in revision 1,
+   0x2EC0_6001 in revision 2. The ASIC's test access tells them apart by
+   how it connects their TAPs.
 5. Scan and BIST of the engine are in "Test description".
 
 Views
@@ -193,9 +194,10 @@ Reset        Kind                          What it does
                                            more resets both domains. Drops every shot
                                            in the queues and in flight, and every AXI
                                            transaction in progress. Clears the BIST fail
-                                           flags and the control register. Keeps the
-                                           decay, Gaussian and corrector tables. Leaves
-                                           the TAP as it is.
+                                           flags and the control register, and in
+                                           revision 2 the limit events register. Keeps
+                                           the decay, Gaussian and corrector tables.
+                                           Leaves the TAP as it is.
 ``trst_n``   asynchronous, active low      Resets the TAP alone: Test-Logic-Reset,
                                            IDCODE selected, ``scan_en``, ``test_mode``
                                            and BIST mode off, TESTCTRL at 0x01F8. The

@@ -107,6 +107,10 @@ outside the chains; the chain order file lists them. Chains 3 to 6 pass
 from ``clk`` to ``aclk`` registers once each, through a lockup latch on
 ``clk``.
 
+The table and the count above are those of revision 1: revision 2 adds its
+flip-flops to the nearest top chains, and the chain table of revision 2 is
+in the change order's run record.
+
 The figures come from ``make chain-order`` on the final layouts of the
 release run (``pole_route_8`` and ``top_route_13``), the layouts that
 sign-off read; the chain order files give each chain element by element.
@@ -200,8 +204,9 @@ you shift the least significant bit first, on ``tdi`` and on ``tdo``.
 ==========  ======  =========================================================
 Register    Bits    Fields
 ==========  ======  =========================================================
-IDCODE      32      0x1EC0_6001: version [31:28] 0x1, part [27:12] 0xEC06,
-                    manufacturer [11:1] 0x000, [0] 1
+IDCODE      32      revision 1: 0x1EC0_6001, version [31:28] 0x1;
+                    revision 2: 0x2EC0_6001, version [31:28] 0x2. Both:
+                    part [27:12] 0xEC06, manufacturer [11:1] 0x000, [0] 1
 BYPASS      1       captures 0
 TESTCTRL    16      [2:0] instance select (0 to 5; 7 all six in BIST; 6 none),
                     [8:3] load mask (bit ``n``: instance ``n`` loads
@@ -266,7 +271,8 @@ The runs check these walks on the final netlists:
   The instruction register captures 4'b0001.
 * The bench's ``tap`` run (``tb/hce_tb.sv``, ``+test=tap``), which
   sign-off runs on the final netlist (run ``release_1_1``, group
-  gatesim): IDCODE 0x1EC0_6001 after ``trst_n`` and after Reset by TMS; a
+  gatesim): IDCODE 0x1EC0_6001 (revision 1, the netlist that run read;
+  revision 2 returns 0x2EC0_6001) after ``trst_n`` and after Reset by TMS; a
   64-bit pattern through BYPASS, delayed one bit; TESTCTRL's reset value
   and read-back; SCAN_CAPTURE with ``wrap_hold`` set, during which a
   configuration write does not reach the partitions; the register length
@@ -375,8 +381,9 @@ This is the sequence of the bench's ``bist`` run (``tb/hce_tb.sv``,
 ``+test=bist``), which ``make bist-top`` runs on the final netlists (run
 ``gatesim_3``):
 
-1. Power up (above). The engine must be idle: start BIST only while the
-   status register shows no shot in flight.
+1. Power up (above). The engine must be idle: stop sending shots, and
+   start BIST only while the status register shows the input queue empty,
+   no shot in flight and no clear running.
 2. Run ``clk`` at 1 GHz and ``aclk`` at 500 MHz throughout.
 3. Load TESTCTRL and scan {mask 6'b111111, select} (31 cycles of ``tck``).
    The select is 0 to 5 for one partition, 7 for all six.
@@ -389,9 +396,13 @@ This is the sequence of the bench's ``bist`` run (``tb/hce_tb.sv``,
    fail flag of memory ``b``.
 7. For the next select, repeat from step 3. Loading a new instruction also
    lowers the start request.
-8. Load BYPASS to leave BIST mode. The engine clears its memories when BIST
-   mode ends and then accepts shots. Their contents are lost: start the
-   next subfield with the start bit set.
+8. Load BYPASS to leave BIST mode. The engine accepts shots again once
+   BIST mode has ended. It does not clear its memories: every word of a
+   tested instance holds the last march background,
+   0x0000_0000_FFFF_FFFF, and the other instances keep their contents.
+   Start the next subfield with the start bit set; its subfield clear sets
+   every word to state 0. A shot sent without it uses the words as BIST
+   left them, and its corrected dose is not meaningful.
 
 A run with select 7 reports the OR of the six instances' flags. To find
 the failing macro, run each select 0 to 5 alone. Fail bit ``b`` of

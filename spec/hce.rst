@@ -11,6 +11,10 @@ logic. This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench in ``tb/``. Every figure that verification needs
 is given here once.
 
+This document describes revision 2 of the engine. Text that revision 2 adds
+or changes is marked "revision 2". Section "Revisions" lists the revisions
+and what differs in revision 1.
+
 The implementation parameter ``LANES`` is 4. Figures that depend on it are
 given for 4 and named so that the other accepted values (8, or 2 with a
 four-lane deposit) can be derived.
@@ -192,8 +196,10 @@ Edge  From R  Stage
 14    R+11    top: segment compared and selected, ``d`` registered
 15    R+12    top: slope multiply, first stage
 16    R+13    top: factor registered
-17    R+14    top: dose multiply, first stage
+17    R+14    top: dose multiply, first stage (revision 2: limit events
+              registered from the factor of edge 16 and its valid)
 18    R+15    top: corrected dose register drives ``dose_valid``, ``dose_value``
+              (revision 2: the limit events register takes the shot's events)
 19    R+16    partition dose input wrapper
 20    R+17    row 1: deposit multiply, first stage
 21    R+18    row 1: increment registered
@@ -473,9 +479,10 @@ ended, ``shot_in_ready``, ``shot_out_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are low. A reset drops every shot in the queues and in
 flight, and every AXI transaction in progress, including one whose handshake
-completes on that first ``aclk`` edge. It also clears the BIST fail flags. Tables and corrector registers
-keep their contents through ``rst_n``; their values after power-up are
-undefined until written.
+completes on that first ``aclk`` edge. It also clears the BIST fail flags
+and, in revision 2, the limit events register. The pole tables and the
+corrector segment registers keep their contents through ``rst_n``; their
+values after power-up are undefined until written.
 
 ``trst_n`` resets the TAP alone, to Test-Logic-Reset with IDCODE selected and
 every test control inactive. ``rst_n`` does not reset the TAP, since the tester
@@ -492,11 +499,15 @@ Byte addresses, 32-bit registers:
 ================  ====  ======================================================
 Address           Type  Content
 ================  ====  ======================================================
-0x0000            RO    identification, 0x4843_4501
+0x0000            RO    identification, revision 2: 0x4843_4502
+                        (revision 1: 0x4843_4501)
 0x0004            RW    control: [0] halt (no new issue while set)
 0x0008            RO    status: [4:0] input queue level, [9:5] output queue
                         level, [12:10] shots in flight, [13] clear running,
                         [14] BIST mode (MBIST instruction or a run)
+0x000C            RW1C  limit events, revision 2 (revision 1: unmapped):
+                        [0] low, [1] high, [31:16] count; writing 1 to
+                        [2] clears the count
 0x0100 + 16m      RW    corrector segment m: breakpoint [14:0]
 0x0104 + 16m      RW    corrector segment m: slope [15:0]
 0x0108 + 16m      RW    corrector segment m: offset [15:0]
@@ -504,21 +515,172 @@ Address           Type  Content
   + 4a                  ``0x1000 + 0x400p + 4a``
 ================  ====  ======================================================
 
+Types: RO, read only; RW, read and write; RW1C (revision 2), read, and a
+write of 1 to a field's clear bit clears that field (section "Limit events
+register (revision 2)").
+
 Address bits [1:0] are ignored. Configuration words 0x82 to 0xFF of a pole and
 the fourth word of a corrector segment (0x010C + 16m) are unmapped. When a
 read and a write are both waiting in the same idle cycle, the read is taken
 first.
 
+Bits [31:8] of the identification are 0x484345, "HCE" in ASCII. Bits [7:0]
+are the revision: 0x02 in revision 2, 0x01 in revision 1.
+
 Responses: OKAY for a mapped address. SLVERR for an unmapped address, a write
 to a read-only register or to decay entry 0, and a write whose ``wstrb`` is not
 4'b1111; such a write changes nothing. Reads of unmapped addresses return 0.
 The control register resets to 0; the corrector and the pole tables do not
+reset. In revision 2 the limit events register resets to 0 with the core
 reset.
 
 The requests are passed into the ``clk`` domain at the top. ``aclk`` is
 synchronous to ``clk`` with aligned rising edges, so the transfer is timed as a
 path between related clocks, with no synchroniser. Configuration writes and
 reads reach the partitions as described under partition ports.
+
+Limit events register (revision 2)
+----------------------------------
+
+The limit events register, at byte address 0x000C, records shots whose
+corrector factor came out at one of its limits, 0 or 65535 (section "Sum and
+corrector", step 2). You read it to reject a corrector table that drives
+shots to the limits.
+
+=======  =====  ======  ======================================================
+Bits     Name   Access  Content
+=======  =====  ======  ======================================================
+[0]      low    R/W1C   1: a shot's factor came out 0
+[1]      high   R/W1C   1: a shot's factor came out 65535
+[2]             W1C     writing 1 clears the count; reads 0
+[15:3]          none    read 0; writes ignored
+[31:16]  count  R       number of shots whose factor came out 0 or 65535,
+                        saturating at 65535; 65535 means 65535 or more
+=======  =====  ======  ======================================================
+
+Access R/W1C: you read the field, and a write of 1 to its bit clears it.
+W1C: the bit only clears, and reads 0.
+
+Each flag and the count hold their value until a write clears that field or
+the core reset clears the register. A read clears nothing.
+
+The register resets to 0x0000_0000 with the core reset, that is ``rst_n`` as
+registered and stretched in the ``clk`` domain (section "Resets").
+``trst_n`` does not change it.
+
+Events:
+
+1. Every shot that issues passes the corrector once and gets one factor,
+   whatever the heats of its six poles, since the six heats form one sum.
+   A shot therefore counts once at most.
+2. A shot's event is low when its factor is 0 and high when its factor is
+   65535. The factor decides, not ``f``: a factor that step 2 clamps and a
+   factor that ``f`` gives exactly count alike. A shot has one event at most.
+3. The event is formed from the factor registered at edge 16 and its valid,
+   not from the corrector's adder. It is registered at edge 17, in an event
+   stage that resets with the core reset, and reaches the register at edge
+   18 of the shot (section "Stage table").
+4. At edge 18 the event sets its flag. The count increases by 1, or stays at
+   65535 if it is there. At most one event reaches the register per edge,
+   since shots issue at least one slot (4 cycles) apart.
+5. A shot with ``start`` set counts like any other shot. Its heat is 0, so
+   its factor is the one that the corrector gives for ``s`` = 0. The
+   subfield clear and the initial clear are not shots and make no event.
+
+Clears and reads:
+
+6. A write with ``wstrb`` 4'b1111 clears each field whose clear bit is 1:
+   bit 0 clears low, bit 1 clears high, bit 2 clears the count. A clear bit
+   written 0 leaves its field unchanged. Bits [31:3] are ignored. The write
+   returns OKAY. A write with any other ``wstrb`` returns SLVERR and clears
+   nothing.
+7. A write takes effect at one ``clk`` edge, its write edge, which falls
+   after the write's address and data handshakes and before
+   ``s_axi_bvalid`` rises.
+8. A read returns the register as it stands before one ``clk`` edge, its
+   sample edge, which falls after the read address handshake and before
+   ``s_axi_rvalid`` rises. All three fields come from that one edge.
+
+Requests that meet at one ``clk`` edge:
+
+====================================  ========================================
+Case                                  Outcome
+====================================  ========================================
+An event; a clear of its flag         The flag is 1: the event wins.
+An event; a clear of the count        The count is 1: the clear takes effect
+                                      and the event is the first shot counted
+                                      after it.
+An event; a clear of the other flag   The cleared flag is 0. The event sets
+                                      its own flag and counts.
+The count at 65535; an event          The count stays at 65535. The event
+                                      sets its flag.
+Count at 65535; event; count clear    The count is 1, as in the second row.
+A read's sample edge; an event        The read returns the register without
+                                      the event. The next read shows it.
+A write of bits other than 0 to 2     Those bits are ignored. Bits 0 to 2 act
+                                      as item 6 states; a write of 0 changes
+                                      nothing.
+====================================  ========================================
+
+An event wins over a clear at the same edge in both cases: it is never
+lost. A clear of its flag has no effect on that flag. A clear of the count
+takes effect, and the event is then counted, so the count is 1.
+
+The slave takes one transaction at a time, so a read and a clear never meet
+at one edge. A read taken after the response of a clear returns the cleared
+fields as 0, unless an event reached the register at or after the clear's
+write edge and before the read's sample edge.
+
+A read followed by a clear of what it showed can lose events. An event that
+reaches the register at or after the read's sample edge and before the
+clear's write edge is not in the value read. The clear then removes its
+flag, and its count if the clear writes bit 2. While shots are in flight,
+read and clear in one of these two ways:
+
+a. Clear only with no shot in flight: set halt, read the status register
+   until it shows no shot in flight (item 12), then read and clear.
+b. Do not clear the count. Keep the count of each read and take the
+   difference of successive reads as the shots at a limit between them,
+   until the count reaches 65535.
+
+Across other operations:
+
+9. Reset. The slave takes no request in the first cycle after reset ends; it
+   waits until both domains have left reset and the initial clear has ended
+   (section "Resets"). A read taken before any shot issued after the reset
+   has reached edge 18 returns 0x0000_0000.
+10. Core reset in mid-traffic. ``E0`` is the ``clk`` edge that samples
+    ``rst_n`` low. The core reset is ``rst_n`` registered: it goes low at
+    ``E0``, and the register takes it at the next edge. The register is 0
+    from edge ``E0 + 1`` until the core reset ends. An event that reaches
+    the register at ``E0`` is cleared at ``E0 + 1``, and an event that
+    meets the core reset at a later edge is lost. The reset drops every
+    shot in flight, and none of them reaches the register afterwards. After
+    the reset the register counts only the shots issued after it. A read or
+    a clear in progress is dropped with its transaction.
+11. Subfield start. The register keeps its value through the subfield clear.
+    The start shot counts as item 5 states.
+12. Halt. Halt stops new issues only; it neither sets nor clears the
+    register. Every shot that issues counts. The decision to issue uses halt
+    as registered in the cycle before, so the last shot that can issue does
+    so at the write edge that sets halt, and its event reaches the register
+    18 edges later. After the response of the write that sets halt, once a
+    read of the status register shows no shot in flight, the register holds
+    the events of every shot issued, and no event reaches it while halt
+    stays set. A status read without halt does not bound the events: it can
+    miss, in both of its fields, a shot that has just issued (Engine
+    interfaces, section "Status register"), and that shot's event can reach
+    the register after the sample edge of the next read of 0x000C.
+13. BIST. BIST neither sets nor clears the register; shots already issued
+    still add their events. No shot issues in BIST mode or during a run, so
+    BIST makes no event of its own. A shot still in flight when a run starts
+    reaches edge 18 and can make an event from a heat that is not
+    meaningful; start BIST only with no shot in flight (section "Memory
+    BIST").
+14. Scan. The register and the event stage of edge 17 are scan flip-flops
+    in the top's chains. SCAN_SHIFT and SCAN_CAPTURE change them as they
+    change every flip-flop of the chains. After scan the register holds no
+    defined value until the core reset, ``rst_n``, sets it to 0.
 
 Test
 ====
@@ -529,17 +691,21 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 4'b0001.
 
-===========  ======  =========================================================
-Code         Name    Data register and effect
-===========  ======  =========================================================
-4'b0001      IDCODE  32-bit identification 0x1EC0_6001 (reset instruction)
+===========  ============  ===================================================
+Code         Name          Data register and effect
+===========  ============  ===================================================
+4'b0001      IDCODE        32-bit identification, revision 2: 0x2EC0_6001
+                           (revision 1: 0x1EC0_6001); reset instruction
 4'b0010      SCAN_SHIFT    bypass; ``test_mode`` = 1, ``scan_en`` = 1
 4'b0011      SCAN_CAPTURE  bypass; ``test_mode`` = 1, ``scan_en`` = 0
-4'b0100      MBIST   16-bit BIST register; ``bist_mode`` = 1
-4'b0101      TESTCTRL  16-bit test control register
-4'b1111      BYPASS  1-bit bypass
+4'b0100      MBIST         16-bit BIST register; ``bist_mode`` = 1
+4'b0101      TESTCTRL      16-bit test control register
+4'b1111      BYPASS        1-bit bypass
 others       BYPASS
-===========  ======  =========================================================
+===========  ============  ===================================================
+
+IDCODE bits [31:28] hold the version, which is the revision: 2 in revision
+2, 1 in revision 1. Bits [27:0] are 0xEC0_6001 in both revisions.
 
 TESTCTRL: [2:0] instance select (0 to 5, 7 for all), [8:3] scan load mask (bit
 ``n`` set lets partition ``n`` load ``scan_in[15:8]``; clear loads zeros), [9]
@@ -577,8 +743,22 @@ Each collar compares read data with the expected word one edge after the read
 and sets its sticky fail flag on a mismatch. ``bist_clr`` and ``rst_n`` clear
 the flags. Background code 7 is all zeros. Functional issue stops while the
 MBIST instruction is selected or a run is in progress (``shot_in_ready``
-low), and the engine clears the memories when BIST mode ends. The memory contents are lost; software
-starts the next subfield with ``start`` set.
+low). Start BIST only while the status register shows the input queue
+empty, no shot in flight and no clear running.
+
+The engine does not clear the memories when BIST mode ends. A run leaves
+every word of each instance that it tests at the last march background,
+0x0000_0000_FFFF_FFFF: cells 0 and 1 at 4095, cell 2 at 255, cell 3 at 0
+and time 0. The instances that it does not test keep their contents.
+Software starts the next subfield with ``start`` set: that shot's subfield
+clear sets every word of all six partitions to state 0 (section "Subfield
+start"). A shot that issues after BIST without ``start`` reads the words as
+BIST left them. It decays them from time 0, takes its heat from them and
+deposits into them, and leaves with a corrected dose that is bounded but
+not meaningful. A shot with ``start`` set whose clear ran before BIST mode
+began and which waited in the input queue through BIST issues without a new
+clear, and is treated the same way. A core reset also clears the memories,
+by the initial clear.
 
 Scan
 ----
@@ -616,3 +796,25 @@ tck      tck     20 ns     asynchronous to both
 Modes: ``func`` (functional), ``shift`` (scan shift at 100 MHz), ``capture``
 (launch-on-capture at 1.0 GHz) and ``bist`` (memory BIST at 1.0 GHz). The
 tester drives ``aclk`` in every mode, at the shift rate in ``shift``.
+
+Revisions
+=========
+
+1. Revision 1 is the frozen design of release 1.2. Its identification is
+   0x4843_4501 and its IDCODE 0x1EC0_6001. Byte address 0x000C is unmapped:
+   a read returns 0 with SLVERR, and a write returns SLVERR and changes
+   nothing.
+2. Revision 2 adds the limit events register at 0x000C (section "AXI4-Lite
+   registers") and its two stages at edges 17 and 18 (section "Stage
+   table"). Its identification is 0x4843_4502 and its IDCODE 0x2EC0_6001.
+   It is made as an engineering change order on the signed-off top
+   ``hce_top``. The partitions are unchanged: ``hce_pole``, its ports and
+   its six instances are those of revision 1. The flip-flops that revision 2
+   adds are scan flip-flops in the top's chains (section "Scan").
+3. Section "Memory BIST" states what both revisions do when BIST mode ends:
+   the engine does not clear the memories. Earlier text of this document
+   said that it did; the RTL of revision 1 never did (design review,
+   RV2-3). The design is unchanged.
+
+Everything in this document that is not marked "revision 2" holds for both
+revisions.
