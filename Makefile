@@ -85,14 +85,85 @@ signoff-pole: abstract-pole
 signoff-top: final-top
 	$(SIGNOFF) run signoff/hce_top.toml -j $(HCE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hce_top
 
-SIGNOFF_STEPS = final-pole abstract-pole final-top report-final-pole report-final-top \
-  signoff-pole signoff-top eq-pole \
-  gatesim-record shift-pole-4s shift-top-4s tck-gates reset-x \
-  measure-cells measure-chains measure-clock measure-growth capture-ir flat-sta-icg flat-sta \
-  pictures-pole pictures-top handoff handoff-check abstract-check
+# Steps of make signoff. make looks for a step to start in this order, so
+# the longest chain comes first: both flows and both sign-off runs; then
+# flat-sta, the longest of the others.
+SIGNOFF_STEPS = final-pole abstract-pole signoff-pole final-top signoff-top \
+  flat-sta-icg eq-pole report-final-pole flat-sta report-final-top \
+  shift-pole-4s shift-top-4s tck-gates reset-x \
+  measure-cells measure-chains measure-clock measure-growth pictures-pole pictures-top \
+  gatesim-record capture-ir handoff handoff-check abstract-check
 
+# Steps run side by side: two, so that a sign-off run (HCE_CORES threads)
+# or a flow (8 threads) has at most one other step beside it. The other
+# steps take 1 to 12 threads (flat-sta: three sessions of 4) and at most
+# 15 GB (flat-sta; every other one 8 GB or less). Two steps so take at most
+# 20 threads of the machine's 15 cores, and leave a sign-off run 32 GB of
+# the machine's 47 GB. The two sign-off runs never overlap: the top's runs
+# after the partition's.
+SIGNOFF_JOBS := 2
+
+# Each step's prerequisites among the steps, of two kinds:
+# SIGNOFF_NEEDS_<step>: steps whose outputs the step builds on; it runs only
+#   if they passed (else its make would build them again, side by side
+#   with the other steps that need them), and is a failure otherwise.
+# SIGNOFF_AFTER_<step>: steps whose outputs it reads, or whose build folder
+#   it shares; it runs after them, whatever their result.
+SIGNOFF_NEEDS_abstract-pole     := final-pole
+SIGNOFF_NEEDS_signoff-pole      := abstract-pole
+SIGNOFF_NEEDS_final-top         := abstract-pole
+SIGNOFF_NEEDS_signoff-top       := final-top
+SIGNOFF_AFTER_signoff-top       := signoff-pole
+SIGNOFF_NEEDS_eq-pole           := final-pole
+SIGNOFF_NEEDS_report-final-pole := final-pole
+SIGNOFF_NEEDS_pictures-pole     := final-pole
+SIGNOFF_NEEDS_report-final-top  := final-top
+SIGNOFF_NEEDS_pictures-top      := final-top
+# The final layouts of both levels, and the partition's abstract
+SIGNOFF_NEEDS_flat-sta          := final-top
+SIGNOFF_NEEDS_measure-cells     := final-top
+SIGNOFF_NEEDS_measure-chains    := final-top
+SIGNOFF_NEEDS_measure-clock     := final-top
+SIGNOFF_NEEDS_measure-growth    := final-top
+# The gate-level steps share build/gatesim, so they run one after another
+SIGNOFF_NEEDS_shift-pole-4s     := final-top
+SIGNOFF_NEEDS_shift-top-4s      := final-top
+SIGNOFF_AFTER_shift-top-4s      := shift-pole-4s
+SIGNOFF_NEEDS_tck-gates         := final-top
+SIGNOFF_AFTER_tck-gates         := shift-top-4s
+SIGNOFF_NEEDS_reset-x           := final-top
+SIGNOFF_AFTER_reset-x           := tck-gates
+# The record names the layouts that each level's sign-off report read
+SIGNOFF_NEEDS_gatesim-record    := final-top
+SIGNOFF_AFTER_gatesim-record    := reset-x signoff-pole signoff-top
+# capture-ir sums the sign-off runs' static drop; handoff takes the views
+# from the sign-off runs, and runs a sign-off run again where its inputs
+# changed, so it starts when neither sign-off run is running
+SIGNOFF_NEEDS_capture-ir        := final-top
+SIGNOFF_AFTER_capture-ir        := signoff-pole signoff-top
+SIGNOFF_NEEDS_handoff           := final-top
+SIGNOFF_AFTER_handoff           := signoff-pole signoff-top
+SIGNOFF_NEEDS_handoff-check     := handoff
+SIGNOFF_NEEDS_abstract-check    := handoff
+
+# One make target a step, after its prerequisite steps. Prerequisites
+# outside SIGNOFF_STEPS (a shorter list given on the command line) are left
+# out: such a step's own make builds what it needs, as when run alone.
+SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff_needs = $(filter $(SIGNOFF_STEPS),$(SIGNOFF_NEEDS_$(1)))
+signoff_after = $(filter $(SIGNOFF_STEPS),$(SIGNOFF_AFTER_$(1)))
+$(foreach step,$(SIGNOFF_STEPS),\
+  $(eval signoff-step-$(step): $(addprefix signoff-step-,$(call signoff_needs,$(step)) $(call signoff_after,$(step)))))
+
+.PHONY: $(SIGNOFF_STEP_TARGETS)
+$(SIGNOFF_STEP_TARGETS): signoff-step-%:
+	@sh scripts/steps.sh --run $* $(call signoff_needs,$*)
+
+# Every step, SIGNOFF_JOBS at a time, then the closing count
 signoff:
-	sh scripts/steps.sh $(SIGNOFF_STEPS)
+	@sh scripts/steps.sh --clear $(SIGNOFF_STEPS)
+	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_STEP_TARGETS)
+	@sh scripts/steps.sh --count $(SIGNOFF_STEPS)
 
 # Gate-level shift, TAP and BIST runs with their record (runs/gatesim.rst)
 GATESIM_RUN ?= gatesim_3

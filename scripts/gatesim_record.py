@@ -1,11 +1,13 @@
 """Gate-level run record.
 
 Reads the folder that scripts/gatesim_record.sh fills (one log, exit status
-and run time per make target, the layout digests before and after the runs,
-and copies of the sign-off reports) and prints runs/gatesim.rst in
-reStructuredText on standard output. A target passes only with exit status
-0 and its closing line in the log; a missing log or an unparsed result
-line is written down as a failure, never dropped.
+and run time per make target, the record's own chain traces of both levels
+with their tables, copies of the chain tables that the shift runs read, the
+layout digests before and after the runs, and copies of the sign-off
+reports) and prints runs/gatesim.rst in reStructuredText on standard
+output. A target passes only with exit status 0 and its closing line in the
+log; a missing log or an unparsed result line is written down as a failure,
+never dropped.
 
 Usage: python3 scripts/gatesim_record.py LOGS > runs/gatesim.rst
 """
@@ -37,6 +39,12 @@ PURPOSE = {
 MARCH_CYCLES = 10 * 128 * 7
 
 LEVELS = {"hce_pole": "partition", "hce_top": "top"}
+
+# The record's own chain traces (make gatesim-trace) and the chain tables
+# that the shift runs read, by level, as the record script names them
+TRACE_LOGS = {"pole": "chains_pole.log", "top": "chains_top.log"}
+TRACE_TABLES = {"pole": "chains_pole.txt", "top": "chains_top.txt"}
+SHIFT_TABLES = {"pole": "shift_chains_pole.txt", "top": "shift_chains_top.txt"}
 
 # shift_top_tb.sv: each instance select with the full load mask, then with
 # one instance loading; every top chain is checked in each of these runs,
@@ -187,13 +195,28 @@ def runs_section(folder, out):
 
 
 def trace_rows(log):
-    """Chain traces that chains.py printed: {chain: (length, inversions, lockups)}."""
+    """Chain traces that chains.py printed: {chain: (length, inversions, lockups, order)}."""
     traces = {}
     for line in lines_matching(log, r"^chains: chain \d+ length"):
         m = re.match(r"^chains: chain (\d+) length (\d+) inversions (\d+) lockups (\d+), (.*)$", line)
         if m:
             traces[int(m.group(1))] = (m.group(2), m.group(3), m.group(4), m.group(5))
     return traces
+
+
+def table_note(folder, level):
+    """Lines that say where the record's trace and the shift run's chain
+    table disagree, or that either is missing; none when they agree."""
+    traced = read(folder, TRACE_TABLES[level])
+    shifted = read(folder, SHIFT_TABLES[level])
+    if traced is None:
+        return ["FAIL: the record's trace wrote no chain table.", ""]
+    if shifted is None:
+        return ["FAIL: no chain table of the shift runs was found.", ""]
+    if traced != shifted:
+        return ["FAIL: the chain table that the shift runs read differs from",
+                "the record's trace.", ""]
+    return []
 
 
 def shift_section(folder, out):
@@ -212,7 +235,7 @@ def shift_section(folder, out):
 
     # Partition alone
     out += ["Partition alone (``make shift-pole``):", ""]
-    traces = trace_rows(pole)
+    traces = trace_rows(read(folder, TRACE_LOGS["pole"]))
     results = {}
     for line in lines_matching(pole, r"^gatesim: pole chain \d+ length"):
         m = re.match(r"^gatesim: pole chain (\d+) length (\d+) (PASS|FAIL)(.*)$", line)
@@ -225,11 +248,12 @@ def shift_section(folder, out):
         rows.append([str(k), length, lockups, inversions, order, f"{state} {detail}".strip()])
     out += table(["Chain", "Flops (shift cycles)", "Lockups", "Inversions", "Trace", "Result"], rows)
     out.append("")
+    out += table_note(folder, "pole")
     out += literal(lines_matching(pole, r"^shift_pole: \d+ cycles|passed, .* failed$|^shift_pole: (PASS|FAIL)"))
 
     # Top, through the TAP
     out += ["Top through the TAP (``make shift-top``), top chains:", ""]
-    traces = trace_rows(top)
+    traces = trace_rows(read(folder, TRACE_LOGS["top"]))
     runs = lines_matching(top, r"^shift_top: .*select \d")
     checks = {}
     for line in lines_matching(top, r"^gatesim: .* chain \d+ length"):
@@ -244,6 +268,7 @@ def shift_section(folder, out):
         rows.append([str(k), length, lockups, inversions, order, count_note(states, TOP_RUNS, "runs")])
     out += table(["Chain", "Flops (shift cycles)", "Lockups", "Inversions", "Trace", "Result"], rows)
     out.append("")
+    out += table_note(folder, "top")
     out += ["Partition chains seen from the top (``scan_in[15:8]``, ``scan_out[15:8]``):", ""]
     rows = []
     for n in range(6):
@@ -347,7 +372,10 @@ def context_section(folder, out):
         "   ``tests/cases/workload`` that it loads over AXI, and the planted",
         "   fault of ``design.json``.",
         "4. The chain tracer compares each chain with the flow's stitch report",
-        "   (``scan_chains.txt`` in each level's results).",
+        "   (``scan_chains.txt`` in each level's results). The Trace columns",
+        "   come from the record's own trace of both netlists after the runs",
+        "   (``make gatesim-trace``), whatever make had built before; the",
+        "   chain tables that the shift runs read must equal its tables.",
         "",
         "Not covered by these runs",
         "=========================",

@@ -93,14 +93,38 @@ $(GATESIM_TOP_FROM_DEF): $(GATESIM_TOP_DEF) $(GATESIM_POLE_LEF) $(GATESIM_DIR)/d
 	GATESIM_LEFS="$(GATESIM_LEFS) $(GATESIM_POLE_LEF)" GATESIM_DEF=$< GATESIM_NETLIST=$@ \
 	  openroad -exit -no_init $(GATESIM_DIR)/def_to_verilog.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
+# One chain trace: $(call gatesim_trace,LEVEL,NETLIST,TABLE), LEVEL POLE or
+# TOP. Prints one line a chain and writes the chain table; exits 1 if a
+# chain cannot be traced or differs from the flow's report.
+gatesim_trace = $(PYTHON) $(GATESIM_DIR)/chains.py $(2) --module $(GATESIM_$(1)_MODULE) \
+  --enable '$(GATESIM_$(1)_ENABLE)' --report $(GATESIM_$(1)_REPORT) --table $(3)
+GATESIM_POLE_MODULE := hce_pole
+GATESIM_TOP_MODULE  := hce_top
+
 # Chain tables, traced from the netlists and compared with the reports
 $(GATESIM_POLE_CHAINS): $(GATESIM_POLE_NETLIST) $(GATESIM_DIR)/chains.py
-	$(PYTHON) $(GATESIM_DIR)/chains.py $< --module hce_pole --enable '$(GATESIM_POLE_ENABLE)' \
-	  --report $(GATESIM_POLE_REPORT) --table $@ || { rm -f $@; exit 1; }
+	$(call gatesim_trace,POLE,$<,$@) || { rm -f $@; exit 1; }
 
 $(GATESIM_TOP_CHAINS): $(GATESIM_TOP_NETLIST) $(GATESIM_DIR)/chains.py
-	$(PYTHON) $(GATESIM_DIR)/chains.py $< --module hce_top --enable '$(GATESIM_TOP_ENABLE)' \
-	  --report $(GATESIM_TOP_REPORT) --table $@ || { rm -f $@; exit 1; }
+	$(call gatesim_trace,TOP,$<,$@) || { rm -f $@; exit 1; }
+
+# Both levels traced again into GATESIM_TRACE_DIR, whatever make built
+# before: the gate-level record (scripts/gatesim_record.sh) reads these
+# traces, since make runs the tracer above only when a chain table is out
+# of date. Writes chains_pole.log, chains_top.log and their chain tables
+# there; the tables above are left as they are.
+GATESIM_TRACE_DIR ?= $(GATESIM_BUILD)/trace
+
+.PHONY: gatesim-trace
+gatesim-trace: $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST) $(GATESIM_DIR)/chains.py
+	mkdir -p $(GATESIM_TRACE_DIR)
+	@status=0; \
+	$(call gatesim_trace,POLE,$(GATESIM_POLE_NETLIST),$(GATESIM_TRACE_DIR)/chains_pole.txt) \
+	  > $(GATESIM_TRACE_DIR)/chains_pole.log 2>&1 || status=1; \
+	$(call gatesim_trace,TOP,$(GATESIM_TOP_NETLIST),$(GATESIM_TRACE_DIR)/chains_top.txt) \
+	  > $(GATESIM_TRACE_DIR)/chains_top.log 2>&1 || status=1; \
+	cat $(GATESIM_TRACE_DIR)/chains_pole.log $(GATESIM_TRACE_DIR)/chains_top.log; \
+	exit $$status
 
 # Partition shift bench
 GATESIM_POLE_BENCH = $(GATESIM_DIR)/gatesim_pkg.sv $(GATESIM_DIR)/shift_pole_tb.sv
