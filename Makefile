@@ -9,6 +9,7 @@ include $(HCE_ROOT)/scripts/measure.mk
 include $(HCE_ROOT)/scripts/flat.mk
 include $(HCE_ROOT)/scripts/capture_ir.mk
 include $(HCE_ROOT)/scripts/chain_order.mk
+include $(HCE_ROOT)/tests/formal/formal.mk
 
 .PHONY: all test model-test cases sim front front-top front-pole early-pole early-top check-layout-pole check-layout-top \
   signoff signoff-pole signoff-top gatesim-record
@@ -65,7 +66,7 @@ check-layout-top: place-top
 	  openroad -exit -no_init -no_splash scripts/check_layout.tcl
 
 # Continuous integration: every check that runs on a landing, in order
-CI_STEPS = model-test front flat-sta-icg place-pole check-layout-pole early-pole early-top \
+CI_STEPS = model-test front formal flat-sta-icg place-pole check-layout-pole early-pole early-top \
   eq-pole shift-pole reset-x-pole
 
 test:

@@ -3,8 +3,9 @@
 # Writes the bench's stimulus and expected results from the reference
 # model hce_model.py. Deterministic: fixed seeds, no input files.
 # Writes <out>/<case>/cfg.hex, shots.hex, expect.hex, gaps.hex, stalls.hex,
-# issue.hex, in.hex and out.hex (and for the case "regs": cfg.hex,
-# rdback.hex, wresp.hex, rresp.hex). The issue, input-handshake and
+# issue.hex, in.hex and out.hex (for the case "regs": cfg.hex, rdback.hex,
+# wresp.hex, rresp.hex; for the case "bist_left": cfg.hex, shots.hex,
+# expect.hex). The issue, input-handshake and
 # output-handshake edges come from the model's issue timing, the expected
 # outputs from the model run at the issue edges. The bench checks in.hex
 # and out.hex at the ports; issue.hex serves the model's own tests.
@@ -202,6 +203,47 @@ def gen_workload(rng):
         dose = rng.randrange(6000, 30000)
         words.append(shot(rng, pos[0], pos[1], rng.randrange(64),
                           rng.randrange(64), dose, t, start=int(i == 0)))
+        t += rng.randrange(0, 4)
+    return words
+
+
+# Case: bist_left
+# Word that a BIST run leaves in every word of each instance that it tests:
+# the last march background 0x0000_0000_FFFF_FFFF, cells 0 and 1 at 4095,
+# cell 2 at 255, cell 3 at 0, time 0 (specification, section Memory BIST)
+BIST_LEFT_CELLS = [4095, 4095, 255, 0]
+BIST_LEFT_TIME = 0
+BIST_LEFT_SHOTS = 24
+# Word of the bench's planted memory fault: bank 3 address 42 of instance 0
+# is row 21, word 5 (the bench's notes, "Memory fault"); no shot reads it
+FAULT_ROW = 21
+FAULT_WORD = 5
+
+
+def reads_fault_word(pos):
+    lo, hi = hm.word_range(pos[0])
+    return FAULT_ROW in hm.window_rows(pos[1]) and lo <= FAULT_WORD <= hi
+
+
+def gen_bist_left(rng):
+    """Shots without a subfield start, none sharing a memory word with any
+    of the six before it, none reading the planted fault's word."""
+    positions = []
+    words = []
+    t = 0
+    for i in range(BIST_LEFT_SHOTS):
+        recent = positions[-INFLIGHT_SHOTS:]
+        pos = None
+        for _ in range(100):
+            cand = (rng.randrange(64), rng.randrange(64))
+            if not overlaps_recent(cand, recent) and not reads_fault_word(cand):
+                pos = cand
+                break
+        if pos is None:
+            raise RuntimeError("bist_left: no free position at shot %d" % i)
+        positions.append(pos)
+        words.append(shot(rng, pos[0], pos[1], rng.randrange(64),
+                          rng.randrange(64), rng.randrange(6000, 30000), t))
         t += rng.randrange(0, 4)
     return words
 
@@ -1112,6 +1154,52 @@ def regs_case(out, log):
     log("%-9s %5d writes %5d reads" % ("regs", len(writes), len(reads)))
 
 
+def bist_left_writes():
+    """The workload's corrector and pole tables, which the bench's bist run
+    loads before its BIST runs."""
+    return cfg_writes(smooth_corrector(6000.0, 0.45),
+                      pole_tables(WORKLOAD_POLES))
+
+
+def bist_left_engine(writes, cells, time):
+    """Engine with the tables loaded and every word of every pole set."""
+    engine = hm.Engine()
+    for addr, data in writes:
+        if engine.write(addr, data) != hm.RESP_OKAY:
+            raise ValueError("write to 0x%04x refused" % addr)
+    for pole in engine.poles:
+        for r in range(hm.GRID):
+            for w in range(hm.WORDS_PER_ROW):
+                pole.cells[r][w] = list(cells)
+                pole.time[r][w] = time
+    return engine
+
+
+def bist_left_case(out, log):
+    """Shots after a BIST run on all six instances (select 7), without a
+    subfield start: every word starts as the run left it. The bench runs
+    them with timing it does not model, so the result must not depend on
+    timing. At least one output must differ from the same shots on words
+    cleared to state 0 and time 0, or the case shows nothing."""
+    writes = bist_left_writes()
+    words = gen_bist_left(random.Random(SEEDS["bist_left"]))
+    check_timing_independent("bist_left", words)
+    engine = bist_left_engine(writes, BIST_LEFT_CELLS, BIST_LEFT_TIME)
+    outputs = [engine.process(word) for word in words]
+    cleared = bist_left_engine(writes, [0] * hm.CELLS_PER_WORD, 0)
+    differs = sum(1 for word, o in zip(words, outputs)
+                  if cleared.process(word) != o)
+    if differs == 0:
+        raise RuntimeError("bist_left: no output differs from cleared words")
+    folder = os.path.join(out, "bist_left")
+    os.makedirs(folder, exist_ok=True)
+    write_cfg(os.path.join(folder, "cfg.hex"), writes)
+    write_shots(os.path.join(folder, "shots.hex"), words)
+    write_shots(os.path.join(folder, "expect.hex"), outputs)
+    log("%-11s %4d writes %5d shots, %d outputs differ from cleared words"
+        % ("bist_left", len(writes), len(words), differs))
+
+
 # Stated properties, checked before the files are written
 def subfield_props(case, issues, engine, sequential):
     found = check_subfield(case.writes, case.words, issues)
@@ -1142,7 +1230,7 @@ def merge_props(case, issues, engine, sequential):
 # Seeds of the cases
 SEEDS = {"workload": 11, "dense": 12, "wordgap": 13, "edges": 14,
          "saturate": 15, "subfield": 16, "wordshare": 17, "merge": 18,
-         "merge_gaps": 19}
+         "merge_gaps": 19, "bist_left": 20}
 # Cycles of output stalls generated for merge_gaps, from the stream start
 MERGE_STALL_CYCLES = 12000
 
@@ -1193,6 +1281,7 @@ def generate(out, log, overlap=hm.OVERLAP_FINAL):
     engines = {}
     for case in shot_cases():
         engines[case.name] = shot_case(out, case, log, overlap)
+    bist_left_case(out, log)
     regs_case(out, log)
     return engines
 

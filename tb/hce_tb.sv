@@ -32,6 +32,7 @@ module hce_tb;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam int DECAY_ONE = hce_pkg::DECAY_ONE;
   localparam int START_BIT = hce_pkg::START_BIT;
+  localparam int BANK_DEPTH = hce_pkg::BANK_DEPTH;
 
   // Requirement 4: one instance's BIST run
   localparam int BIST_LIMIT = 50000;
@@ -1032,7 +1033,8 @@ module hce_tb;
   // fail flags exp_fail. Its length is measured from the Update-DR that
   // starts it to the Capture-DR that first shows done: an upper bound,
   // within one status poll.
-  task automatic bist_run(input int sel, input logic [7:0] exp_fail, output longint run_cycles);
+  task automatic bist_run(input int sel, input logic [7:0] exp_fail, input int early_addr,
+                          output longint run_cycles);
     logic [63:0] dout;
     logic [3:0] cap;
     realtime t_start;
@@ -1048,6 +1050,7 @@ module hce_tb;
     u_tap.shift_ir(IR_MBIST, cap);
     u_tap.shift_dr(16, 64'h1, dout);
     t_start = u_tap.last_update;
+    if (early_addr >= 0) early_status(sel, t_start, early_addr);
     seen_running = 0;
     done = 0;
     polls = 0;
@@ -1081,12 +1084,49 @@ module hce_tb;
     end
   endtask
 
+  // Early status scan in a run that covers the planted fault's macro.
+  // March C- reads word addr first in its first ascending element, after
+  // the w0 element's BANK_DEPTH writes and addr (r0, w1) pairs, one
+  // operation a cycle, and the collar compares one edge after the read
+  // (specification, section Memory BIST). No operation comes before the
+  // start request rises at the Update-DR, so a scan captured fewer than
+  // BANK_DEPTH + 2 * addr + 1 clk cycles after it shows no fail flag,
+  // whatever the pipeline's latency. The scan is placed as late as that
+  // bound allows, so that a run that reads the word out of order (a
+  // swapped address bit) shows its flag there.
+  task automatic early_status(input int sel, input realtime t_start, input int addr);
+    logic [63:0] dout;
+    realtime tck_period;
+    longint bound;
+    longint at;
+    int n;
+    tck_period = 2 * u_tap.TCK_HALF_NS * 1ns;
+    bound = BANK_DEPTH + 2 * addr + 1;
+    // Count the idle tck cycles before the scan. The agent stands in
+    // Run-Test/Idle at a rising edge of tck; after n idle cycles a data scan
+    // captures at the (n + 3)th rising edge from now.
+    n = 0;
+    while ($realtime + (n + 1 + 3) * tck_period - t_start < bound * period_ns * 1ns) n++;
+    u_tap.idle(n);
+    u_tap.shift_dr(16, 64'h0, dout);
+    at = longint'((u_tap.last_capture - t_start) / (period_ns * 1ns));
+    if (at >= bound) begin
+      note_error($sformatf("BIST select %0d: early status scan at %0d cycles, not before %0d", sel, at, bound));
+    end else if (dout[13] !== 1'b0 || dout[7:0] !== 8'h0) begin
+      note_error($sformatf("BIST select %0d: status 0x%04h %0d cycles after the start, before March C- reads word %0d (%0d cycles)",
+                           sel, dout[15:0], at, addr, bound));
+    end
+    $display("BIST select %0d: early status 0x%04h %0d cycles after the start (word %0d read from %0d cycles)",
+             sel, dout[15:0], at, addr, bound);
+  endtask
+
   // Planted memory fault, from the memory model's +ram_fault plusarg:
   // instance and bank, or -1 with none
-  task automatic planted_fault(output int inst, output int bank);
+  task automatic planted_fault(output int inst, output int bank, output int addr);
     string part;
     inst = -1;
     bank = -1;
+    addr = -1;
     if (!$value$plusargs("ram_fault=%s", part)) begin
       $display("BIST: no memory fault planted");
       return;
@@ -1096,7 +1136,11 @@ module hce_tb;
       note_error($sformatf("BIST: +ram_fault=%s names no instance and bank", part));
       finish_run();
     end
-    $display("BIST: memory fault planted in instance %0d bank %0d", inst, bank);
+    if (!$value$plusargs("ram_fault_addr=%d", addr) || addr < 0 || addr >= BANK_DEPTH) begin
+      note_error("BIST: +ram_fault names no word address");
+      finish_run();
+    end
+    $display("BIST: memory fault planted in instance %0d bank %0d word %0d", inst, bank, addr);
   endtask
 
   // Fail flags that select sel must report
@@ -1114,9 +1158,10 @@ module hce_tb;
     logic [3:0] cap;
     int inst;
     int bank;
+    int addr;
     power_up();
     load_cfg("workload", 0);
-    planted_fault(inst, bank);
+    planted_fault(inst, bank, addr);
     // Status after reset, before any start: not running, not done, no fail
     u_tap.shift_ir(IR_MBIST, cap);
     u_tap.shift_dr(16, 64'h0, dout);
@@ -1125,13 +1170,21 @@ module hce_tb;
     if (dout[15:0] !== 16'h0) note_error($sformatf("BIST status after writing 0 0x%04h, exp 0x0000", dout[15:0]));
     first_cycles = -1;
     for (int sel = 0; sel < 6; sel++) begin
-      bist_run(sel, bist_expect(sel, inst, bank), c);
+      bist_run(sel, bist_expect(sel, inst, bank), -1, c);
       if (sel == 0) first_cycles = c;
     end
-    bist_run(7, bist_expect(7, inst, bank), c);
+    // Select 7 covers the fault's instance; select 0 gives the figure
+    bist_run(7, bist_expect(7, inst, bank), addr, c);
     $display("FIGURE bist_cycles %0d", first_cycles);
-    // Leave MBIST; a subfield start brings the engine back
+    // Leave MBIST. Shots without a subfield start read every word as the
+    // select-7 run left it (specification, section Memory BIST)
     u_tap.shift_ir(IR_BYPASS, cap);
+    load_stream("bist_left");
+    foreach (u_src.shots[i]) begin
+      if (u_src.shots[i][START_BIT] !== 1'b0) note_error($sformatf("bist_left shot %0d has a subfield start", i));
+    end
+    run_prefix(u_src.shots.size());
+    // A subfield start brings the engine back
     load_stream("workload");
     if (u_src.shots[0][START_BIT] !== 1'b1) note_error("the workload's first shot has no subfield start");
     run_prefix(RECOVERY_SHOTS);
