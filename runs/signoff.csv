@@ -21,18 +21,18 @@ hce_top,bench_dense_cycles_per_shot,24
 hce_top,bench_lanes,4
 hce_top,bench_sparse_cycles_per_shot,4
 hce_top,bench_wordshare_cycles_per_shot,4
-hce_top,cell_area_um2,3636.56
+hce_top,cell_area_um2,3774.09
 hce_top,core_area_um2,100662
 hce_top,die_area_um2,102175
 hce_top,excepted_endpoints,1040
 hce_top,exceptions,14
-hce_top,hold_slack_ns,0.008866
+hce_top,hold_slack_ns,0.008506
 hce_top,max_delays_ns,31
 hce_top,period_ns,1
-hce_top,power_mw,268.414
-hce_top,setup_slack_ns,0.013106
+hce_top,power_mw,268.563
+hce_top,setup_slack_ns,0.080285
 hce_top,sparse_rate_vs_lanes,1
-hce_top,synth_cells,12875
-hce_top,timed_endpoints,47632
-hce_top,wire_length_um,238384
+hce_top,synth_cells,13422
+hce_top,timed_endpoints,47624
+hce_top,wire_length_um,244600
 hce_top,wordshare_rate_vs_lanes,1
