@@ -10,6 +10,7 @@ include $(HCE_ROOT)/scripts/flat.mk
 include $(HCE_ROOT)/scripts/capture_ir.mk
 include $(HCE_ROOT)/scripts/chain_order.mk
 include $(HCE_ROOT)/tests/formal/formal.mk
+include $(HCE_ROOT)/eco/eco.mk
 
 .PHONY: all test model-test cases sim front front-top front-pole early-pole early-top check-layout-pole check-layout-top \
   signoff signoff-pole signoff-top gatesim-record

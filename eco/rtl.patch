@@ -1,0 +1,196 @@
+--- a/rtl/hce_pwl.sv
++++ b/rtl/hce_pwl.sv
+@@ -13,7 +13,10 @@
+   output logic                        dose_load,
+   output logic [DOSE_W-1:0]           dose_next,
+   output logic                        dose_valid,
+-  output logic [DOSE_W-1:0]           dose_value
++  output logic [DOSE_W-1:0]           dose_value,
++  // Revision 2: limit events of the shot at edge 17
++  output logic                        limit_low,
++  output logic                        limit_high
+ );
+ 
+   localparam int DIFF_W = SUM_W + 1;
+@@ -176,6 +179,18 @@
+ 
+   assign dose_load = v17;
+ 
++  // Edge 17 (revision 2): limit events from the registered factor
++  // A shot's factor of 0 is a low event and 65535 a high event.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      limit_low <= 1'b0;
++      limit_high <= 1'b0;
++    end else begin
++      limit_low <= v16 && (factor16 == '0);
++      limit_high <= v16 && (factor16 == FACTOR_W'(FACTOR_MAX));
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (v17) begin
+       dose_value <= dose_next;
+--- a/rtl/hce_regs.sv
++++ b/rtl/hce_regs.sv
+@@ -31,14 +31,20 @@
+   input  logic [4:0]            stat_outq_level,
+   input  logic [2:0]            stat_inflight,
+   input  logic                  stat_clear_busy,
+-  input  logic                  stat_bist_busy
++  input  logic                  stat_bist_busy,
++
++  // Revision 2: limit events of the shot at edge 17
++  input  logic                  limit_low,
++  input  logic                  limit_high
+ );
+ 
+   // Register map, word addresses (byte address >> 2)
+   localparam logic [13:0] WORD_ID = 14'h0000;
+   localparam logic [13:0] WORD_CONTROL = 14'h0001;
+   localparam logic [13:0] WORD_STATUS = 14'h0002;
+-  localparam logic [31:0] ID_VALUE = 32'h4843_4501;
++  localparam logic [13:0] WORD_LIMIT = 14'h0003;
++  localparam logic [31:0] ID_VALUE = 32'h4843_4502;
++  localparam logic [15:0] COUNT_MAX = 16'hFFFF;
+   localparam logic [7:0] SEG_PAGE = 8'h01;
+   localparam logic [1:0] SEG_FIELD_BP = 2'd0;
+   localparam logic [1:0] SEG_FIELD_SLOPE = 2'd1;
+@@ -67,6 +73,7 @@
+   logic        hit_id;
+   logic        hit_control;
+   logic        hit_status;
++  logic        hit_limit;
+   logic        hit_seg;
+   logic        hit_pole;
+   logic        write_error;
+@@ -94,12 +101,17 @@
+   assign pole_match = (page >= POLE_FIRST_PAGE) && (page < POLE_FIRST_PAGE + 6'(POLES))
+                       && (pole_word <= CFG_LAST);
+   assign mapped = (word == WORD_ID) || (word == WORD_CONTROL) || (word == WORD_STATUS)
+-                  || seg_match || pole_match;
++                  || (word == WORD_LIMIT) || seg_match || pole_match;
+   assign read_only = (word == WORD_ID) || (word == WORD_STATUS)
+                      || (pole_match && (pole_word == CFG_DECAY_ZERO));
+ 
+   // Read data
+   logic [31:0] read_data;
++
++  // Limit events register fields (revision 2)
++  logic        limit_low_flag;
++  logic        limit_high_flag;
++  logic [15:0] limit_count;
+   logic [15:0] pole_rdata;
+ 
+   // Corrector bank
+@@ -127,6 +139,7 @@
+       hit_id <= 1'b0;
+       hit_control <= 1'b0;
+       hit_status <= 1'b0;
++      hit_limit <= 1'b0;
+       hit_seg <= 1'b0;
+       hit_pole <= 1'b0;
+       write_error <= 1'b0;
+@@ -153,6 +166,7 @@
+           hit_id <= (word == WORD_ID);
+           hit_control <= (word == WORD_CONTROL);
+           hit_status <= (word == WORD_STATUS);
++          hit_limit <= (word == WORD_LIMIT);
+           hit_seg <= seg_match;
+           hit_pole <= pole_match;
+           write_error <= !mapped || read_only;
+@@ -226,6 +240,9 @@
+       read_data = {17'd0, stat_bist_busy, stat_clear_busy, stat_inflight,
+                    stat_outq_level, stat_inq_level};
+     end
++    if (hit_limit) begin
++      read_data = {limit_count, 14'd0, limit_high_flag, limit_low_flag};
++    end
+     if (hit_seg) begin
+       case (seg_field)
+         SEG_FIELD_BP: read_data = {17'd0, bp_table[seg_index]};
+@@ -268,4 +285,38 @@
+     end
+   end
+ 
++  // Limit events register (revision 2)
++  // A write of 1 to bit 0, 1 or 2 clears the low flag, the high flag or the
++  // count at the request's execute edge. An event of the same edge wins
++  // over a clear of its flag; a count clear with an event leaves 1.
++  logic limit_write;
++  logic clear_low;
++  logic clear_high;
++  logic clear_count;
++  logic limit_event;
++  logic [15:0] count_base;
++
++  assign limit_write = (state == EXECUTE) && write_q && hit_limit && !write_error;
++  assign clear_low = limit_write && wdata_q[0];
++  assign clear_high = limit_write && wdata_q[1];
++  assign clear_count = limit_write && wdata_q[2];
++  assign limit_event = limit_low || limit_high;
++  assign count_base = clear_count ? 16'd0 : limit_count;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      limit_low_flag <= 1'b0;
++      limit_high_flag <= 1'b0;
++      limit_count <= '0;
++    end else begin
++      limit_low_flag <= limit_low || (limit_low_flag && !clear_low);
++      limit_high_flag <= limit_high || (limit_high_flag && !clear_high);
++      if (limit_event && count_base != COUNT_MAX) begin
++        limit_count <= count_base + 16'd1;
++      end else begin
++        limit_count <= count_base;
++      end
++    end
++  end
++
+ endmodule
+--- a/rtl/hce_tap.sv
++++ b/rtl/hce_tap.sv
+@@ -48,7 +48,7 @@
+   localparam logic [3:0] IR_CAPTURE_VALUE = 4'b0001;
+ 
+   // Data registers
+-  localparam logic [31:0] IDCODE_VALUE = 32'h1EC0_6001;
++  localparam logic [31:0] IDCODE_VALUE = 32'h2EC0_6001;
+   localparam int IDCODE_LENGTH = 32;
+   localparam int STATUS_LENGTH = 16;
+   localparam int TESTCTRL_BITS = 10;
+--- a/rtl/hce_top.sv
++++ b/rtl/hce_top.sv
+@@ -228,6 +228,10 @@
+   logic [2:0] inflight;
+   logic clear_busy;
+ 
++  // Limit events of the shot at edge 17 (revision 2)
++  logic limit_low;
++  logic limit_high;
++
+   hce_regs u_regs (
+     .clk(clk),
+     .rst_n(core_rst_n),
+@@ -251,7 +255,9 @@
+     .stat_outq_level(outq_level),
+     .stat_inflight(inflight),
+     .stat_clear_busy(clear_busy),
+-    .stat_bist_busy(bist_busy)
++    .stat_bist_busy(bist_busy),
++    .limit_low(limit_low),
++    .limit_high(limit_high)
+   );
+ 
+   // Input queue
+@@ -535,7 +541,9 @@
+     .dose_load(dose_load),
+     .dose_next(dose_next),
+     .dose_valid(dose_valid),
+-    .dose_value(dose_value)
++    .dose_value(dose_value),
++    .limit_low(limit_low),
++    .limit_high(limit_high)
+   );
+ 
+   // Output queue
