@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 include $(HCE_ROOT)/flow/flow.mk
+include $(HCE_ROOT)/flow/eco.mk
 include $(HCE_ROOT)/scripts/measure.mk
 include $(HCE_ROOT)/scripts/flat.mk
 include $(HCE_ROOT)/scripts/capture_ir.mk

@@ -1,0 +1,156 @@
+# ECO 1 of the engine top hce_top: revision 2's logic in the routed top
+#
+# Included from the Makefile after flow/flow.mk, whose top variables it
+# reads. Every output lies under build/eco/. Each stage is redone when the
+# content of its inputs changes (flow/scripts/stamp.tcl), as in flow.mk.
+#
+#   eco-rtl     the RTL with the ECO's patch applied (build/eco/src/rtl)
+#   eco-synth   that RTL through the project's synthesis (build/eco/synth)
+#   eco-route   the change found, copied into the routed top, placed in
+#               free sites, clocked, stitched and routed (flow/scripts/eco_layout.tcl)
+#   eco-final   the flow's final step: DEF, Verilog, SPEF, and the GDS
+#               merged with the partition's
+#   eco-report  setup and hold by mode and corner, of the base and of the
+#               ECO, on the router's extraction
+#
+# The base is the top's final routed layout (build/top, target final-top).
+# Threads: HCE_CORES, as in flow.mk.
+
+ECO_BUILD   := $(HCE_ROOT)/build/eco
+ECO_WORK    := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_WORK)/results/asap7/hce_top/base
+ECO_PATCH   ?= $(HCE_ROOT)/eco/rtl.patch
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_RTL_DIR := $(ECO_SRC)/rtl
+# The top's RTL files, from the patched copy
+ECO_RTL     := $(patsubst $(HCE_ROOT)/rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
+ECO_NETLIST := $(ECO_BUILD)/synth/hce_top.v
+ECO_LAYOUT  := $(ECO_BUILD)/layout
+ECO_NAME    := hce_top_eco1
+ECO_SCRIPTS := $(wildcard $(HCE_ROOT)/flow/scripts/eco_*.tcl) $(HCE_ROOT)/flow/scripts/cts_leaf.tcl \
+  $(HCE_ROOT)/flow/scripts/supplies.tcl $(HCE_ROOT)/tools/eco_check.tcl $(HCE_ROOT)/tools/eco_repair.tcl
+# The partition's chain listing: its shortest chain bounds the top's chains
+ECO_POLE_CHAINS := $(POLE_RESULTS)/scan_chains.txt
+# 1: the copy stops at nets that the base already computes, proved equal
+ECO_REUSE   ?= 1
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(HCE_ROOT)/flow/top/config.mk WORK_HOME=$(ECO_WORK) \
+  OPENROAD_EXE=$(HCE_PNR_EXE) NUM_CORES=$(HCE_CORES) \
+  DONT_USE_CELLS='$(HCE_TOP_FLOW_DONT_USE)' \
+  HCE_TOP_NETLIST=$(TOP_NETLIST) HCE_TOP_SDC=$(TOP_SDC) HCE_POLE_ABSTRACT=$(POLE_ABSTRACT)
+
+.PHONY: eco-rtl eco-synth eco-route eco-final eco-report
+
+# Patched RTL: a copy of rtl/ with the ECO's patch applied
+$(ECO_BUILD)/rtl.hash: hce-force
+	@test -s $(ECO_PATCH) || { echo "eco-rtl: no patch $(ECO_PATCH)"; exit 1; }
+	@$(HCE_STAMP) $@ $(wildcard $(HCE_ROOT)/rtl/*.sv) $(ECO_PATCH)
+
+$(ECO_BUILD)/rtl.done: $(ECO_BUILD)/rtl.hash
+	@echo "eco-rtl: applying $(ECO_PATCH)"
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp $(HCE_ROOT)/rtl/*.sv $(ECO_RTL_DIR)/
+	cd $(ECO_SRC) && patch -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	cp $< $@
+
+eco-rtl: $(ECO_BUILD)/rtl.done
+
+# Synthesis of the patched RTL, as synth-top does it
+$(ECO_BUILD)/synth.hash: hce-force $(ECO_BUILD)/rtl.done $(POLE_BUILD)/abstract.done
+	@$(HCE_STAMP) $@ $(ECO_RTL) $(TOP_SDC_ALL) $(POLE_BUILD)/abstract.done $(HCE_ROOT)/tools/synth.tcl \
+	  $(HCE_ROOT)/tools/tools.mk $(HCE_ROOT)/flow/cells.mk
+
+$(ECO_NETLIST): $(ECO_BUILD)/synth.hash
+	@echo "eco-synth: synthesizing the patched hce_top"
+	$(call hce_synth,hce_top,$(ECO_RTL),$(TOP_SDC),$@,$(ECO_BUILD)/synth,$(POLE_ABSTRACT)/hce_pole_slow.lib)
+
+eco-synth: $(ECO_NETLIST)
+
+# Layout: difference, copy, sweep, placement, clock, scan and routing
+# The base's final database and constraints are copied in first; the
+# stage writes 5_route.odb for the final step.
+ECO_LAYOUT_ENV = ECO_NEW_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(TOP_NETLIST) \
+  ECO_LIBS='$(HCE_SYNTH_LIBS)' ECO_REUSE=$(ECO_REUSE) ECO_THREADS=$(HCE_CORES) \
+  ECO_DIR=$(ECO_LAYOUT) ECO_POLE_CHAINS=$(ECO_POLE_CHAINS) \
+  ECO_CHECK_TCL=$(HCE_ROOT)/tools/eco_check.tcl ECO_REPAIR_TCL=$(HCE_ROOT)/tools/eco_repair.tcl
+
+$(ECO_BUILD)/route.hash: hce-force $(ECO_NETLIST) $(TOP_BUILD)/final.done
+	@$(HCE_STAMP) $@ $(ECO_NETLIST) $(TOP_NETLIST) $(TOP_BUILD)/final.done $(ECO_POLE_CHAINS) \
+	  $(ECO_SCRIPTS) $(TOP_SETTINGS) $(HCE_ROOT)/flow/eco.mk
+
+$(ECO_BUILD)/route.done: $(ECO_BUILD)/route.hash
+	@echo "eco-route: ECO 1 in the routed top"
+	rm -rf $(ECO_WORK) $(ECO_LAYOUT)
+	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_base.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_base.sdc
+	$(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout
+	test -s $(ECO_RESULTS)/5_route.odb
+	test -s $(ECO_RESULTS)/scan_chains.txt
+	cp $< $@
+
+eco-route: $(ECO_BUILD)/route.done
+
+# Final layout: the flow's final step on the ECO's routed layout
+$(ECO_BUILD)/final.hash: hce-force $(ECO_BUILD)/route.done
+	@$(HCE_STAMP) $@ $(ECO_BUILD)/route.done $(TOP_SETTINGS) $(POLE_BUILD)/abstract.done
+
+$(ECO_BUILD)/final.done: $(ECO_BUILD)/final.hash
+	@echo "eco-final: final report and GDS of ECO 1"
+	$(ECO_ORFS) do-finish do-gds
+	for ext in def gds v spef; do \
+	  test -s $(ECO_RESULTS)/6_final.$$ext || exit 1; \
+	  cp $(ECO_RESULTS)/6_final.$$ext $(ECO_BUILD)/$(ECO_NAME)_final.$$ext; \
+	done
+	cp $< $@
+
+eco-final: $(ECO_BUILD)/final.done
+
+# Timing by mode and corner, of the base and of the ECO, one session each
+eco-report: $(ECO_BUILD)/final.done
+	@echo "eco-report: base and ECO timing by mode and corner"
+	rm -rf $(ECO_BUILD)/base/reports $(ECO_BUILD)/reports
+	$(call hce_final_report,$(ECO_ORFS),$(TOP_RESULTS),$(ECO_BUILD)/base,$(TOP_FINAL_MODE_SDCS))
+	$(call hce_final_report,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_BUILD),$(TOP_FINAL_MODE_SDCS))
+
+# Equivalence of the ECO's final netlist with the patched synthesis
+# (tools/eco_equiv.tcl): the scan enable held at 0 at its source pin, the
+# scan outputs taken off. eco-equiv-bad is seen to fail: the same netlist
+# against the base synthesis, of the RTL before the patch.
+# The scan enable's source pin is the top flow's SCAN_ENABLE; the clocks
+# are design.json's.
+ECO_SCAN_ENABLE := $(shell sed -n 's/^export SCAN_ENABLE *= *//p' $(HCE_ROOT)/flow/top/config.mk)
+ECO_CLOCKS      := clk aclk tck
+ECO_EQUIV_ENV = EQ_TOP=hce_top EQ_NETLIST=$(ECO_BUILD)/$(ECO_NAME)_final.v \
+  EQ_LIBS='$(HCE_SYNTH_LIBS) $(POLE_ABSTRACT)/hce_pole_slow.lib' EQ_HOLD=$(ECO_SCAN_ENABLE) \
+  EQ_SCAN_OUT=scan_out EQ_CLOCKS='$(ECO_CLOCKS)' EQ_THREADS=$(HCE_CORES)
+
+.PHONY: eco-equiv eco-equiv-bad
+eco-equiv: $(ECO_BUILD)/final.done
+	@echo "eco-equiv: ECO netlist against the patched synthesis"
+	$(ECO_EQUIV_ENV) EQ_SYNTH=$(ECO_NETLIST) EQ_DIR=$(ECO_BUILD)/equiv tclsh $(HCE_ROOT)/tools/eco_equiv.tcl
+
+eco-equiv-bad: $(ECO_BUILD)/final.done
+	@echo "eco-equiv-bad: ECO netlist against the base synthesis, which must fail"
+	@if $(ECO_EQUIV_ENV) EQ_SYNTH=$(TOP_NETLIST) EQ_DIR=$(ECO_BUILD)/equiv_bad tclsh $(HCE_ROOT)/tools/eco_equiv.tcl \
+	  > $(ECO_BUILD)/equiv_bad.log 2>&1; then \
+	  echo "eco-equiv-bad: the base synthesis passed as the ECO's"; exit 1; fi
+	grep -q 'NOT-EQUIVALENT' $(ECO_BUILD)/equiv_bad/eq.log || { echo "eco-equiv-bad: failed without a verdict"; exit 1; }
+	@echo "eco-equiv-bad: the base synthesis differs from the ECO netlist, as it must"
+
+# The [frozen] table and goals for signoff/hce_top_eco1.toml, from the
+# ECO's layout records (flow/scripts/eco_frozen.tcl)
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/route.done
+	ECO_DIR=$(ECO_LAYOUT) ECO_START=build/top/hce_top_final.def ECO_OUT=$(ECO_BUILD)/frozen.toml \
+	  tclsh $(HCE_ROOT)/flow/scripts/eco_frozen.tcl
+
+# The ECO's layout checks seen to fail, on a copy with one net opened
+.PHONY: eco-check-bad
+eco-check-bad: $(ECO_BUILD)/route.done
+	mkdir -p $(ECO_BUILD)/check_bad
+	$(call hce_pnr,$(HCE_ROOT)/flow/scripts/eco_check_bad.tcl,$(ECO_BUILD)/check_bad/run.log,\
+	  ECO_BAD_DB=$(ECO_RESULTS)/5_route.odb ECO_CHECK_TCL=$(HCE_ROOT)/tools/eco_check.tcl \
+	  ECO_DIR=$(ECO_BUILD)/check_bad REPORTS_DIR=$(ECO_BUILD)/check_bad)

@@ -1,0 +1,197 @@
+# ECO placement: new cells in free sites, no existing cell moved
+#
+# Sourced by eco_layout.tcl. Works on the database of the session.
+# Reads FILL_CELLS (the flow's fill masters). Procedures:
+#   eco_snapshot          places of every instance, by name
+#   eco_remove_fill       takes the fill cells out and keeps their places
+#   eco_seed_places       puts each new cell at the mean of its neighbours
+#   eco_legalise          legalises the new cells with every other cell locked
+#   eco_moved             counts existing instances whose place changed
+#   eco_restore_fill      puts back each fill cell that no new cell overlaps
+# Writes nothing.
+
+# Rounds of the neighbour mean for cells joined only to new cells
+set ::eco_seed_rounds 20
+
+# Place, orientation, status and master of every instance
+proc eco_snapshot {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list $x $y [$inst getOrient] [$inst getPlacementStatus] \
+      [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# True if a master is one of the flow's fill masters
+proc eco_is_fill {master} {
+  foreach pattern $::env(FILL_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Take the fill cells out; returns {name master x y orient status} each
+proc eco_remove_fill {} {
+  set removed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![eco_is_fill $master]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend removed [list [$inst getName] $master $x $y [$inst getOrient] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+  return $removed
+}
+
+# Centre of an instance
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Put each new cell at the mean centre of the cells it shares nets with
+# Placed neighbours count at their place; new ones at their last estimate.
+# Clock and supply nets are left out, and so are nets of more than 64 pins.
+proc eco_seed_places {insts} {
+  set new [dict create]
+  foreach inst $insts {
+    dict set new [$inst getName] 1
+  }
+  set estimate [dict create]
+  set core [[ord::get_db_block] getCoreArea]
+  set cx [expr {([$core xMin] + [$core xMax]) / 2}]
+  set cy [expr {([$core yMin] + [$core yMax]) / 2}]
+  for {set round 0} {$round < $::eco_seed_rounds} {incr round} {
+    foreach inst $insts {
+      set sx 0
+      set sy 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          set name [$neighbour getName]
+          if {[dict exists $new $name]} {
+            if {![dict exists $estimate $name]} {
+              continue
+            }
+            lassign [dict get $estimate $name] x y
+          } else {
+            lassign [eco_centre $neighbour] x y
+          }
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        dict set estimate [$inst getName] [list [expr {$sx / $count}] [expr {$sy / $count}]]
+      }
+    }
+  }
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[dict exists $estimate $name]} {
+      lassign [dict get $estimate $name] x y
+    } else {
+      set x $cx
+      set y $cy
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalise the new cells; every other placed cell is locked meanwhile
+# and gets its own status back afterwards.
+proc eco_legalise {insts} {
+  set new [dict create]
+  foreach inst $insts {
+    dict set new [$inst getName] 1
+  }
+  set restore {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $new [$inst getName]]} {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+      lappend restore $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $restore {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Existing instances whose place or orientation changed since the snapshot
+# Instances that are gone are not counted here (fill and swept cells).
+proc eco_moved {snapshot} {
+  set moved {}
+  set block [ord::get_db_block]
+  dict for {name place} $snapshot {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $place x y orient
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
+# Put back each fill cell that no new cell overlaps, at its old place and
+# with its old name; returns the count of fill cells left out.
+proc eco_restore_fill {removed insts} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  # Boxes of the new cells by row bottom
+  set rows [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set dropped 0
+  foreach entry $removed {
+    lassign $entry name master x y orient status
+    set db_master [$db findMaster $master]
+    set width [$db_master getWidth]
+    # Row cells are one row high: only cells of the same row can overlap
+    set overlap 0
+    if {[dict exists $rows $y]} {
+      foreach box [dict get $rows $y] {
+        lassign $box x0 x1 y1
+        if {$x0 < $x + $width && $x1 > $x} {
+          set overlap 1
+          break
+        }
+      }
+    }
+    if {$overlap} {
+      incr dropped
+      continue
+    }
+    set inst [odb::dbInst_create $block $db_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
+  return $dropped
+}
