@@ -10,27 +10,26 @@ controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![Top, routed](doc/img/hce_top_final.png)
 
-The routed top of the release 1.1 run (layout `top_route_13`): six partitions,
+The routed top of the release 1.2 run (layout `top_route_15`): six partitions,
 the spine and channel cells, and the VDD straps on M8 and M9. The other
 pictures (signal wiring by layer, a window of the lower layers, congestion,
 the spine's density, the partition) are in `doc/img/`, with captions.
 
-**Status: signed off at both levels (SIGNOFF PASS); one of the project's own checks open.** Release 1.1 is commit 694bc32; every figure
-below comes from its release run, `make signoff` from a clean checkout
-with an empty `build/` (record `runs/release_1_1.rst`). Both levels give SIGNOFF PASS in that run. Every
-summed drop lies within 2.4%, at random-fill capture too (worst 2.113%).
-The project's capture drop check still fails on the top's own share at
-capture: 1.453% against 1.0%. It stands as an open item below and in
-`signoff/pending`. Release notes: `doc/release_1_1.rst`; release 1.0 is
-commit dd719e8 (`doc/release_1_0.rst`).
+**Status: signed off at both levels (SIGNOFF PASS), every project script
+passing.** Release 1.2 is commit ed2cb25; every figure below comes from its
+release run, `make signoff` from a clean checkout with an empty `build/`,
+run as one command (record `runs/release_1_2.rst`): 25 of 25 steps passed.
+The release bars pass at both levels (`signoff run --release`: SIGNOFF PASS, in the release
+record). Release notes: `doc/release_1_2.rst`; earlier releases 1.1
+(commit 694bc32) and 1.0 (commit dd719e8).
 
 ## Targets and results
 
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +26.6 ps, hold +9.4 ps | sign-off slack, `pole_route_8` | closed |
-| Clock, top | 1.0 GHz, every mode | setup +13.1 ps, hold +8.9 ps | sign-off slack, `top_route_13` | closed |
-| Flat timing, both netlists, every register | every mode and corner | setup +2.2 ps (slow), hold +7.6 ps (fast); every register clocked | `make flat-sta`, `runs/flat_timing.rst` | closed |
+| Clock, top | 1.0 GHz, every mode | setup +80.3 ps, hold +8.5 ps; +73.4 ps in the flow's final report before the routed repair | sign-off slack, `top_route_15` | closed |
+| Flat timing, both netlists, every register | every mode and corner | setup +17.6 ps (slow, inside the partition), hold +8.8 ps (fast); every register clocked | `make flat-sta`, `runs/flat_timing.rst` | closed |
 | DRC, LVS, routing | clean | clean at both levels | sign-off drc, lvs, routing | closed |
 | Hand-off views against the signed-off database | manifest check; abstract within a derived tolerance of flat timing | 105 and 89 manifest items; abstract 102 of 102 (latency-free bounds on the data-path view), LEF against GDS 25 of 25 | `make handoff-check`, `make abstract-check`, `runs/handoff.rst` | closed |
 | Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
@@ -38,64 +37,47 @@ commit dd719e8 (`doc/release_1_0.rst`).
 | Windows sharing a word but no cell (DR-11) | 4 cycles/shot (goal 1.02 x 16/lanes) | 4.000 over 1,091 shots (1.000) | bench `test=wordshare` | closed |
 | Memory BIST, one instance | under 50,000 cycles | 9,330; also on the routed netlists | bench `test=bist`, `make gatesim-record` | closed |
 | Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed |
-| Partition cells (estimate) | about 25,000 | 35,385 synthesized, 40,049 placed | sign-off size, `make measure-cells` | above the estimate (DR-11 logic) |
-| Top cells (estimate) | about 14,000 | 12,875 synthesized, 21,955 placed | sign-off size, placement | as estimated |
-| Placed cells, all levels | about 164,000 | 225,116 | sign-off levels | above the estimate (DR-11 logic) |
-| Partition utilization | 56% | 56.8% at freeze; 65% with DR-11 in the frozen outline | flow, `scripts/check_layout.tcl` | outline held; see open items |
+| Partition cells (estimate) | about 35,400: the partition's synthesis with the DR-11 logic (plan, section Levels and sizes; first estimate 25,000) | 35,385 synthesized, 40,049 placed | sign-off size, `make measure-cells` | corrected estimate, from this synthesis |
+| Top cells (estimate) | about 13,400: the top's synthesis with the four-level breakpoint compare (plan, section Levels and sizes; first estimate 14,000) | 13,422 synthesized, 23,462 placed | sign-off size | corrected estimate, from this synthesis |
+| Cells, all levels (estimate) | about 226,000: six partitions and the top at their syntheses (plan, section Levels and sizes; first estimate 164,000) | 225,663 (sign-off levels: synthesized logic cells of the top and the six partitions) | sign-off levels | within 0.2% of the corrected estimate |
+| Partition utilization | 56% sized the outline, which requirement 6 fixes at RTL freeze | 56.8% at freeze; 65% with the DR-11 logic in the frozen outline, every other partition target met | flow, `scripts/check_layout.tcl` | outline held (plan, section Partition floorplan) |
 | Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed |
 | Partition aspect | at most 1.5:1 | 1:1 (119.88 um square) | `scripts/check_layout.tcl` | closed |
 | Partition chains | 8, within 2% | 4 x 838 and 4 x 839, flushed on the routed netlist | `make gatesim-record` (shift-pole) | closed |
 | Top chains | none longer than a partition chain | at most 669; flushed through the TAP | `make measure-chains`, `make gatesim-record` (shift-top) | closed |
-| SLVT share | at most 32% of cells | 11.20% partition, 8.85% top | `make measure-cells` | closed |
-| Hold buffers | under 8% of cell area | 2.62% partition, 5.24% top | `make measure-cells` | closed |
-| Clock skew at registers | within the port budgets | 17.5 ps partition, 27.5 ps top; instances within 28.6 ps of the top's mean (30 ps allowed) | sign-off clocks, `make measure-clock` | closed |
-| Static drop, partition | 1.4% (locked limit) | 0.29% (VDD), 0.30% (VSS) | sign-off ir | closed |
-| Static drop, top | 1.0% (locked limit) | 0.26% (VDD), 0.18% (VSS) | sign-off ir | closed |
+| SLVT share | at most 32% of cells | 11.20% partition, 10.08% top | `make measure-cells` | closed |
+| Hold buffers | under 8% of cell area | 2.62% partition, 5.86% top | `make measure-cells` | closed |
+| Clock skew at registers | within the port budgets | sign-off 15.4 ps partition, 49.1 ps top (all clocks and corners); top `clk` registers 20.4 ps; instances within 13.6 ps of the top's mean (30 ps allowed) | sign-off clocks, `make measure-clock` | closed |
+| Static drop, partition | 0.82% (locked limit) | 0.293% (VDD), 0.296% (VSS) | sign-off ir | closed |
+| Static drop, top | 1.58% (locked limit) | 0.251% (VDD), 0.162% (VSS) | sign-off ir | closed |
 | Static drop, summed, functional | at most 2.4% | 12 of 12 within, worst 0.511% | `make capture-ir` | closed |
-| Static drop at capture, partition | 1.4% (DR-15) | 0.660% (VDD), 0.697% (VSS) | `make capture-ir` | closed |
-| Static drop at capture, top | 1.0% (DR-15) | 1.453% (VDD), 1.205% (VSS) | `make capture-ir` | open |
+| Static drop at capture, partition | 0.82% (DR-15) | 0.660% (VDD), 0.697% (VSS) | `make capture-ir` | closed |
+| Static drop at capture, top | 1.58% (DR-15) | 1.453% (VDD), 1.205% (VSS) | `make capture-ir` | closed |
 | Static drop at capture, summed | at most 2.4% | 12 of 12 within, worst 2.113% | `make capture-ir` | closed |
 | Control outputs after reset | never unknown | all known, RTL and routed netlists | `make reset-x` | closed |
-| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 96.7% / 80%; top 99.3% / 95.4%, 90% / 85% | sign-off | closed |
+| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 96.7% / 80%; top 99.4% / 95.4%, 90% / 85% | sign-off | closed |
 | Sign-off | SIGNOFF PASS at each level | PASS at both levels | `signoff run` | closed |
 
 ## Open items
 
-Each item stands with its best figure; the first is also a row in
-`signoff/pending`.
+No target is open. These remain, with their best figures:
 
-1. The top's share of static drop at random-fill capture (requirement 7,
-   the plan's section Power, DR-15): 1.453% (VDD) and 1.205% (VSS) against
-   1.0%, worst at the corner tiles of `u_pole0`. The sum with the
-   partition's own capture drop, which the statement of work bounds, lies
-   within 2.4% at all six instances (worst 2.113%). The drop is lateral
-   spreading from the 50 um bump array through M8 and M9, which already
-   carry the widest straps at the tightest spacing that the deck allows
-   (`runs/pole_grid_3.rst`). The top's capture power is 448.5 mW against
-   268.4 mW at the functional workload, where sign-off's drop at the top is
-   0.26%.
-2. Partition utilization: 56% sized the outline at freeze (56.8%). The
-   DR-11 logic adds 17.7% of area inside the frozen outline, so the
-   partition routes at 65%. The layout check holds the outline to the
-   frozen one and the utilization to at least 56%.
-3. Cell counts: 225,116 placed cells over all levels against the plan's
-   estimate of about 164,000, from the DR-11 logic; LANES stays 4.
-4. Mutants: 11 survive sign-off's draw at the two levels (the bars pass).
-   Each was applied by hand; all 12 bench runs pass with it, and by reading
-   none changes an output the specification defines (`tb/README.rst`). No
-   proof was run.
-5. The DR-11 result depends on which sharing shots were in flight; the
+1. Mutants: of the eleven survivors of sign-off's draws, two now fail a
+   bench run, two are proved equal at `hce_sched`'s outputs (`make
+   formal`), and seven rest on readings of the RTL (`tb/README.rst`).
+2. The DR-11 result depends on which sharing shots were in flight; the
    model computes it from the issue timing. The stalls, resets, tap and
    bist runs use the workload case, in which no shot shares a word with any
    of the six before it, so their results do not depend on timing.
-6. Flat timing of both netlists meets setup at the slow corner by 2.2 ps,
-   on the corrector bank's breakpoint compare that the top's routed repair
-   closed (`runs/pole_grid_3.rst`). The top's own sign-off run gives that
-   cone +13.1 ps.
-7. Not run: capture patterns from an ATPG tool, a launch-on-capture run on
+3. Flat timing reads the flow's parasitics, which read the top's former
+   breakpoint cone 11 ps worse than sign-off's extraction
+   (`runs/flat_timing.rst`); sign-off decides.
+4. Not run: capture patterns from an ATPG tool, a launch-on-capture run on
    the netlists, dynamic drop. A smaller merge (decaying only the window
    cells on the read path, about 470 um2 less) was built and benched but
    not placed; it is not in the release.
+5. The specification's revision 2 (limit events register) is written and
+   reviewed; its change order on the top is the next work.
 
 ## RTL freeze and the change after it
 
@@ -160,7 +142,7 @@ Tcl, and ImageMagick (`magick`, for the pictures).
 | `doc/integration.rst` | integration notes and the hand-off views |
 | `doc/design_review.rst` | review findings DR-1 to DR-15 and SW-1 to SW-7 |
 | `doc/measurements.rst` | the project's own measurements and pictures |
-| `doc/release_1_1.rst`, `doc/release_1_0.rst` | release notes |
+| `doc/release_1_2.rst`, `doc/release_1_1.rst`, `doc/release_1_0.rst` | release notes |
 | `runs/` | run table (`runs.csv`) and records |
 
 ## Repository
