@@ -14,7 +14,7 @@ include $(HCE_ROOT)/tests/formal/formal.mk
 include $(HCE_ROOT)/eco/eco.mk
 
 .PHONY: all test model-test cases sim front front-top front-pole early-pole early-top check-layout-pole check-layout-top \
-  signoff signoff-pole signoff-top gatesim-record
+  signoff signoff-pole signoff-top signoff-eco eco-func gatesim-record
 
 all: test
 
@@ -88,6 +88,13 @@ signoff-pole: abstract-pole
 signoff-top: final-top
 	$(SIGNOFF) run signoff/hce_top.toml -j $(HCE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hce_top
 
+# The change order's top (revision 2 on the routed 1.2 top): its layout
+# (flow/eco.mk) and its patched design description (eco/eco.mk)
+eco-func: eco-src eco-cases eco-model-test eco-bench
+
+signoff-eco: eco-final $(ECO_FUNC_BUILD)/cases.stamp
+	$(SIGNOFF) run signoff/hce_top_eco1.toml -j $(HCE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hce_top_eco1
+
 # Steps of make signoff. make looks for a step to start in this order, so
 # the longest chain comes first: both flows and both sign-off runs; then
 # flat-sta, the longest of the others.
@@ -95,7 +102,8 @@ SIGNOFF_STEPS = final-pole abstract-pole signoff-pole final-top signoff-top \
   flat-sta-icg eq-pole report-final-pole flat-sta report-final-top \
   shift-pole-4s shift-top-4s tck-gates reset-x \
   measure-cells measure-chains measure-clock measure-growth pictures-pole pictures-top \
-  gatesim-record capture-ir handoff handoff-check abstract-check
+  gatesim-record capture-ir handoff handoff-check abstract-check \
+  eco-final eco-func eco-equiv eco-mutants signoff-eco
 
 # Steps run side by side: two, so that a sign-off run (HCE_CORES threads)
 # or a flow (8 threads) has at most one other step beside it. The other
@@ -148,6 +156,12 @@ SIGNOFF_NEEDS_handoff           := final-top
 SIGNOFF_AFTER_handoff           := signoff-pole signoff-top
 SIGNOFF_NEEDS_handoff-check     := handoff
 SIGNOFF_NEEDS_abstract-check    := handoff
+# The change order on the 1.2 top: its sign-off runs after the other two
+SIGNOFF_NEEDS_eco-final         := final-top
+SIGNOFF_NEEDS_eco-equiv         := eco-final
+SIGNOFF_NEEDS_eco-mutants       := eco-func
+SIGNOFF_NEEDS_signoff-eco       := eco-final eco-func
+SIGNOFF_AFTER_signoff-eco       := signoff-pole signoff-top handoff
 
 # One make target a step, after its prerequisite steps. Prerequisites
 # outside SIGNOFF_STEPS (a shorter list given on the command line) are left
