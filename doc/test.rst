@@ -107,9 +107,14 @@ outside the chains; the chain order file lists them. Chains 3 to 6 pass
 from ``clk`` to ``aclk`` registers once each, through a lockup latch on
 ``clk``.
 
-The table and the count above are those of revision 1: revision 2 adds its
-flip-flops to the nearest top chains, and the chain table of revision 2 is
-in the change order's run record.
+The table and the count above are those of revision 1. Revision 2 (change
+order ECO 1, release 1.3) adds its 21 flip-flops to chain 6 alone, in its
+``clk`` part: behind ``u_regs.req_ack`` and then behind each other. Chain 6
+then holds 689 flops with parity 1; no lockup latch is added, and the top
+holds 5,368 scan flip-flops. The other chains are unchanged. The order of
+revision 2's chains is the change order's chain listing
+(``build/eco/orfs/results/asap7/hce_top/base/scan_chains.txt``, run record
+``runs/eco_1.rst``).
 
 The figures come from ``make chain-order`` on the final layouts of the
 release run (``pole_route_8`` and ``top_route_13``), the layouts that
