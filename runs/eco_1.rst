@@ -1,10 +1,10 @@
 ==========================================================
-Run eco_1 (draft): revision 2 in the routed top
+Run eco_1: revision 2 in the routed top
 ==========================================================
 
-Status: draft. It holds the ECO's method and the derivation of its
-sign-off goals, written before the first full sign-off run of
-``signoff/hce_top_eco1.toml``, and the figures of one try.
+The ECO's method, the derivation of its sign-off goals (written before
+the first full sign-off run of ``signoff/hce_top_eco1.toml``), the figures
+of the first try, and the full sign-off runs (section "Sign-off").
 
 Base: the 1.2 top, layout ``top_route_15`` (commit c73411f), its final
 routed layout ``build/top/orfs/results/asap7/hce_top/base/6_final.odb``.
@@ -253,29 +253,77 @@ Checks seen to fail
 - The difference step's own proof: its first rounds find differences
   (58 points) before the last round passes.
 
+Sign-off
+========
+
+The ECO stage was run twice from the same committed inputs: in the
+working build (commit 943fa20) and in the release build of 1.2 (commit
+d48fc2c, ``make eco-final eco-func``). Both wrote the same final DEF
+(sha256 e4abd9b368d7), and ``make eco-frozen`` wrote the same
+``[frozen]`` block as the committed one. ``make eco-func`` passed there:
+patched model tests, the twelve bench runs and the count to 65,535.
+
+Full sign-off run in the working build
+--------------------------------------
+
+``signoff run signoff/hce_top_eco1.toml -j 8``: 29 checks passed, two
+failed, both on inputs outside the ECO:
+
+1. levels: the working build's partition report
+   (``build/signoff/hce_pole/report.json``) was of an older partition run
+   and said FAIL. The partition's layout and RTL are those of release
+   1.2, whose release build holds a passing report.
+2. record: ``runs/signoff.csv`` had no row for ``hce_top_eco1``; a first
+   run records it with ``--record``.
+
+Every other check passed: frozen 5 of 5, equiv, rtl, bench 17 of 17,
+coverage (lines 99.4%, branches 95.5%), mutants 27 of 30 and 17 of 20,
+slack 84 of 84, electrical 25 of 25, clocks, crossings, drc, lvs,
+routing, gatesim 24 of 24, ir, goals 10 of 10.
+
+=======================================  =============  ============
+Figure (sign-off)                        Base (1.2)     ECO 1
+=======================================  =============  ============
+Setup slack, SS                          +80.3 ps       +50.0 ps
+Hold slack, FF                           +8.5 ps        +8.4 ps
+Synthesized cells                        13,422         13,609
+Placed cells                             23,462         23,636
+Cell area                                3,774.1 um2    3,794.2 um2
+Power (workload)                         268.56 mW      268.61 mW
+Static drop (VDD)                        0.251%         0.251%
+Cells, all levels                        225,663        225,850
+cells_added / bound                      ..             939 / 1,398
+cells_removed / bound                    ..             765 / 1,540
+cells_moved / bound                      ..             0 / 0
+nets_rerouted / bound                    ..             4,305 / 8,422
+=======================================  =============  ============
+
+The worst setup path of the ECO top runs from ``u_regs.hit_pole`` to
+``u_regs.resp_rdata[22]``, through the new read mux.
+
+Sign-off run in the release build
+---------------------------------
+
+See the release record of 1.3 (``runs/release_1_3.rst``).
+
 Open items
 ==========
 
-1. The sign-off run of the whole configuration has not been made. Only
-   frozen, slack and goals ran. Equivalence, rtl, structure, crossings,
-   electrical, clocks, DRC and LVS of the ECO are not judged here.
-2. ``design`` in ``signoff/hce_top_eco1.toml`` is a placeholder
-   (``build/eco/func/design.json``, the name that ``eco/eco.mk`` writes
-   today); the lead confirms it.
-3. Slew and load limits: the layout session's extraction left 24 pins at
-   or over their limits after the repair. Sign-off's electrical check has
-   not run on the ECO.
-4. The repair is needed because the patched RTL's count logic misses
+1. Slew and load limits: the layout session's extraction left 24 pins at
+   or over their limits after the repair; sign-off's electrical check
+   passes (25 of 25).
+2. The repair is needed because the patched RTL's count logic misses
    setup in synthesis (-160.3 ps). A change of the RTL (the count's
    increment and saturation formed from ``limit_count`` itself, the clear
    applied after them) would take that path off the ECO.
-5. The bounds on cells_added and nets_rerouted rest on two allowances,
+3. The bounds on cells_added and nets_rerouted rest on two allowances,
    one repair cell per new cell and one moved neighbour per touched net,
    which are assumptions and not counts.
-6. 23 end points (the MBIST counters and the TAP's test control register)
+4. 23 end points (the MBIST counters and the TAP's test control register)
    are copied although the patch does not touch their RTL: synthesis of
    the whole top chose other logic for their unreachable states. A
    sequential proof could keep their old logic; none is made.
-7. The ``[frozen]`` except list holds 765 cell names of this layout. A
+5. The ``[frozen]`` except list holds 765 cell names of this layout. A
    new ECO layout needs ``make eco-frozen`` and a new copy of its block.
-8. Gate-level shift and TAP runs on the ECO's netlist have not been run.
+6. Gate-level shift and TAP runs of the project's own scripts on the
+   ECO's netlist: see the release record of 1.3.
