@@ -15,13 +15,22 @@ the spine and channel cells, and the VDD straps on M8 and M9. The other
 pictures (signal wiring by layer, a window of the lower layers, congestion,
 the spine's density, the partition) are in `doc/img/`, with captions.
 
-**Status: signed off at both levels (SIGNOFF PASS), every project script
-passing.** Release 1.2 is commit ed2cb25; every figure below comes from its
-release run, `make signoff` from a clean checkout with an empty `build/`,
-run as one command (record `runs/release_1_2.rst`): 25 of 25 steps passed.
-The release bars pass at both levels (`signoff run --release`: SIGNOFF PASS, in the release
-record). Release notes: `doc/release_1_2.rst`; earlier releases 1.1
-(commit 694bc32) and 1.0 (commit dd719e8).
+**Status: release 1.3 is the change order ECO 1 (revision 2: the limit
+events register, identification 0x4843_4502, IDCODE 0x2EC0_6001) on the
+signed-off top of release 1.2, with the 1.2 partitions. It is not signed
+off:** its sign-off run passes 29 checks and fails levels, since the
+rebuild wrote the partition's GDS file again and no partition run judged
+that file (`runs/release_1_3.rst`, which also says what did not run); the change order's method
+and figures in `runs/eco_1.rst` (ECO top: setup +50.0 ps, hold +8.4 ps,
+939 cells added, 765 removed, 0 moved). Release notes: `doc/release_1_3.rst`.
+
+The table below is release 1.2 (revision 1), commit ed2cb25: every figure
+comes from its release run, `make signoff` from a clean checkout with an
+empty `build/`, run as one command (record `runs/release_1_2.rst`): 25 of
+25 steps passed, SIGNOFF PASS at both levels. The release bars pass at
+both levels (`signoff run --release`: SIGNOFF PASS, in the release record).
+Release notes: `doc/release_1_2.rst`; earlier releases 1.1 (commit 694bc32)
+and 1.0 (commit dd719e8).
 
 ## Targets and results
 
@@ -76,8 +85,12 @@ No target is open. These remain, with their best figures:
    the netlists, dynamic drop. A smaller merge (decaying only the window
    cells on the read path, about 470 um2 less) was built and benched but
    not placed; it is not in the release.
-5. The specification's revision 2 (limit events register) is written and
-   reviewed; its change order on the top is the next work.
+5. Release 1.3 (the change order): `make signoff` with the ECO steps has
+   not run from a clean checkout as one command; the project's scripts on
+   the ECO database ran from targets not yet committed, and flat timing,
+   capture drop and hand-off views of the ECO top have not run; the ECO's
+   new count logic needed a setup repair (`runs/release_1_3.rst`,
+   `runs/eco_1.rst`).
 
 ## RTL freeze and the change after it
 
@@ -110,7 +123,7 @@ count:
    simulation, and its control outputs known after reset (four states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(14.2 minutes on 15 cores from a fresh clone of commit 536f003 with an empty HOME: 10 steps passed; 19.1 minutes for 694bc32 beside the release run).
+(19.9 minutes on 15 cores from a fresh clone of commit 4f41d80 with an empty HOME, beside the change order's sign-off run: 11 steps passed, `formal` among them).
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on the partition and then on the top, and runs the
@@ -142,7 +155,7 @@ Tcl, and ImageMagick (`magick`, for the pictures).
 | `doc/integration.rst` | integration notes and the hand-off views |
 | `doc/design_review.rst` | review findings DR-1 to DR-15 and SW-1 to SW-7 |
 | `doc/measurements.rst` | the project's own measurements and pictures |
-| `doc/release_1_2.rst`, `doc/release_1_1.rst`, `doc/release_1_0.rst` | release notes |
+| `doc/release_1_3.rst`, `doc/release_1_2.rst`, `doc/release_1_1.rst`, `doc/release_1_0.rst` | release notes |
 | `runs/` | run table (`runs.csv`) and records |
 
 ## Repository
