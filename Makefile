@@ -189,3 +189,4 @@ gatesim-record:
 	sh scripts/gatesim_record.sh $(GATESIM_RUN)
 
 include $(HCE_ROOT)/tests/gatesim/gatesim.mk
+include $(HCE_ROOT)/scripts/eco_scripts.mk

@@ -51,6 +51,17 @@ HANDOFF_CHECK     = $(HANDOFF_PYTHON) $(HCE_ROOT)/scripts/handoff_check.py --roo
   $(foreach level,$(HANDOFF_DATAPATH_LEVELS),--datapath-level $(level))
 HANDOFF_RUN_ARGS  = $(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(HANDOFF_RUNS)/$(level))
 
+# A level beside the release's (an ECO level, never part of make handoff)
+# may set HANDOFF_DESIGN_<level>, its design (top module) where the level
+# is named otherwise, and HANDOFF_RUN_LEVELS_<level>, the sign-off runs
+# that its manifest names (default HANDOFF_LEVELS). Unset for the release's
+# levels, so their commands are as before.
+# $(call hce_handoff_design,LEVEL): the name that the level's views carry
+hce_handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
+# $(call hce_handoff_run_args,LEVEL): the runs of the level's manifest
+hce_handoff_run_args = $(foreach level,$(or $(HANDOFF_RUN_LEVELS_$(1)),$(HANDOFF_LEVELS)),\
+  --run $(level)=$(HANDOFF_RUNS)/$(level)$(if $(HANDOFF_DESIGN_$(level)), --design $(level)=$(HANDOFF_DESIGN_$(level))))
+
 # Sign-off's corner names: slow SS, typical TT, fast FF
 HANDOFF_SIGNOFF_slow    := SS
 HANDOFF_SIGNOFF_typical := TT
@@ -92,13 +103,13 @@ define hce_handoff_session
 	HCE_ABSTRACT_SDC=$(HANDOFF_STAGE_$(1))/abstract.sdc \
 	HCE_ABSTRACT_DIR=$(HANDOFF_STAGE_$(1))/views \
 	HCE_ABSTRACT_CORNER=$(2) \
-	HCE_ABSTRACT_LEF=$(if $(and $(filter slow,$(2)),$(if $(HANDOFF_LEF_$(1)),,write)),$(HANDOFF_STAGE_$(1))/views/$(1).lef) \
+	HCE_ABSTRACT_LEF=$(if $(and $(filter slow,$(2)),$(if $(HANDOFF_LEF_$(1)),,write)),$(HANDOFF_STAGE_$(1))/views/$(call hce_handoff_design,$(1)).lef) \
 	HCE_ABSTRACT_RECORD=$(HANDOFF_STAGE_$(1))/$(1)_$(2).record \
 	$(HANDOFF_ORFS_$(1)) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=handoff_$(2)
-	test -s $(HANDOFF_STAGE_$(1))/views/$(1)_$(2).lib
+	test -s $(HANDOFF_STAGE_$(1))/views/$(call hce_handoff_design,$(1))_$(2).lib
 	test -s $(HANDOFF_STAGE_$(1))/$(1)_$(2).record
-	cp $(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(2)).spef $(HANDOFF_STAGE_$(1))/views/$(1)_$(2).spef
+	cp $(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(2)).spef $(HANDOFF_STAGE_$(1))/views/$(call hce_handoff_design,$(1))_$(2).spef
 
 endef
 
@@ -116,7 +127,7 @@ define hce_handoff_datapath_session
 	HCE_ABSTRACT_RECORD=$(HANDOFF_STAGE_$(1))/$(1)_$(2)_datapath.record \
 	$(HANDOFF_ORFS_$(1)) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=handoff_$(2)_datapath
-	test -s $(HANDOFF_STAGE_$(1))/views/$(1)_$(2)_datapath.lib
+	test -s $(HANDOFF_STAGE_$(1))/views/$(call hce_handoff_design,$(1))_$(2)_datapath.lib
 	test -s $(HANDOFF_STAGE_$(1))/$(1)_$(2)_datapath.record
 
 endef
@@ -129,20 +140,21 @@ hce_handoff_datapath_views = $(if $(filter $(1),$(HANDOFF_DATAPATH_LEVELS)),$(fo
 # $(call hce_handoff_datapath_written,LEVEL,CORNER): the manifest's
 # declaration of a data-path view and its session record
 hce_handoff_datapath_written = $(if $(filter $(1),$(HANDOFF_DATAPATH_LEVELS)),--written \
-  $(1)_$(2)_datapath.lib=$(HANDOFF_STAGE_$(1))/$(1)_$(2)_datapath.record)
+  $(call hce_handoff_design,$(1))_$(2)_datapath.lib=$(HANDOFF_STAGE_$(1))/$(1)_$(2)_datapath.record)
 
 # $(call hce_handoff_write,LEVEL,FOLDER,EXTRA): the manifest of a folder;
 # EXTRA may declare more files, or declare a view's origin anew
 define hce_handoff_write
-$(HANDOFF_CHECK) write --level $(1) --folder $(2) $(HANDOFF_RUN_ARGS) \
+$(HANDOFF_CHECK) write --level $(1) --folder $(2) $(call hce_handoff_run_args,$(1)) \
 	  --database $(HANDOFF_DEF_$(1)) --sdc-from $(HCE_ROOT)/constraints \
-	  --copy $(1).gds=$(HANDOFF_GDS_$(1)) --copy $(1).v=$(HANDOFF_RUNS)/$(1)/layout/final.v \
+	  --copy $(call hce_handoff_design,$(1)).gds=$(HANDOFF_GDS_$(1)) \
+	  --copy $(call hce_handoff_design,$(1)).v=$(HANDOFF_RUNS)/$(1)/layout/final.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),\
-	    --copy $(1)_$(corner).spef=$(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef \
-	    --written $(1)_$(corner).lib=$(HANDOFF_STAGE_$(1))/$(1)_$(corner).record \
+	    --copy $(call hce_handoff_design,$(1))_$(corner).spef=$(HANDOFF_RUNS)/$(1)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef \
+	    --written $(call hce_handoff_design,$(1))_$(corner).lib=$(HANDOFF_STAGE_$(1))/$(1)_$(corner).record \
 	    $(call hce_handoff_datapath_written,$(1),$(corner))) \
-	  $(if $(HANDOFF_LEF_$(1)),--copy $(1).lef=$(HANDOFF_LEF_$(1)) --flow-database $(HANDOFF_ODB_$(1)),\
-	    --written $(1).lef=$(HANDOFF_STAGE_$(1))/$(1)_slow.record) \
+	  $(if $(HANDOFF_LEF_$(1)),--copy $(call hce_handoff_design,$(1)).lef=$(HANDOFF_LEF_$(1)) --flow-database $(HANDOFF_ODB_$(1)),\
+	    --written $(call hce_handoff_design,$(1)).lef=$(HANDOFF_STAGE_$(1))/$(1)_slow.record) \
 	  $(3)
 endef
 
@@ -157,11 +169,12 @@ define hce_handoff_level
 	  $(HANDOFF_STAGE_$(1))/constraints/$(notdir $(HANDOFF_FLOW_SDC_$(1))) > $(HANDOFF_STAGE_$(1))/abstract.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call hce_handoff_session,$(1),$(corner)))
 	$(call hce_handoff_datapath_views,$(1))
-	$(if $(HANDOFF_LEF_$(1)),cp $(HANDOFF_LEF_$(1)) $(HANDOFF_STAGE_$(1))/views/$(1).lef,test -s $(HANDOFF_STAGE_$(1))/views/$(1).lef)
-	cp $(HANDOFF_GDS_$(1)) $(HANDOFF_STAGE_$(1))/views/$(1).gds
-	cp $(HANDOFF_RUNS)/$(1)/layout/final.v $(HANDOFF_STAGE_$(1))/views/$(1).v
+	$(if $(HANDOFF_LEF_$(1)),cp $(HANDOFF_LEF_$(1)) $(HANDOFF_STAGE_$(1))/views/$(call hce_handoff_design,$(1)).lef,\
+	  test -s $(HANDOFF_STAGE_$(1))/views/$(call hce_handoff_design,$(1)).lef)
+	cp $(HANDOFF_GDS_$(1)) $(HANDOFF_STAGE_$(1))/views/$(call hce_handoff_design,$(1)).gds
+	cp $(HANDOFF_RUNS)/$(1)/layout/final.v $(HANDOFF_STAGE_$(1))/views/$(call hce_handoff_design,$(1)).v
 	$(HANDOFF_CHECK) sdc --dest $(HANDOFF_STAGE_$(1))/views/sdc \
-	  $(foreach mode,$(HANDOFF_MODES),$(HCE_ROOT)/constraints/$(1)_$(mode).sdc)
+	  $(foreach mode,$(HANDOFF_MODES),$(HCE_ROOT)/constraints/$(call hce_handoff_design,$(1))_$(mode).sdc)
 	mkdir -p $(HANDOFF)/$(1)
 	find $(HANDOFF)/$(1) -mindepth 1 \
 	  $(foreach target,$(HANDOFF_KEEP_TARGETS),! -path $(HANDOFF)/$(1)/$(HANDOFF_KEEP_$(target))) -delete
@@ -170,7 +183,7 @@ define hce_handoff_level
 	$(foreach target,$(HANDOFF_KEEP_TARGETS),if [ -f $(HANDOFF)/$(1)/$(HANDOFF_KEEP_$(target)) ]; then \
 	  kept="$$kept --other $(HANDOFF_KEEP_$(target))=$(target)"; fi;) \
 	$(call hce_handoff_write,$(1),$(HANDOFF)/$(1),$$kept)
-	$(HANDOFF_CHECK) check --folder $(HANDOFF)/$(1) $(HANDOFF_RUN_ARGS)
+	$(HANDOFF_CHECK) check --folder $(HANDOFF)/$(1) $(call hce_handoff_run_args,$(1))
 endef
 
 # Sign-off runs on the current layouts: each run whose recorded inputs

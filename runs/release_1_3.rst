@@ -51,36 +51,37 @@ Verdict
 Project scripts on the ECO database
 ===================================
 
-In the working build (same ECO DEF), from make targets that were still
-being written when the session ended and are not committed
-(``scripts/eco_scripts.mk`` and small overrides in the gate-level and
-hand-off makefiles). The results stand as runs, not as reproducible steps:
+In the working build (same ECO DEF, sha256 e4abd9b368d7), each target of
+``scripts/eco_scripts.mk`` run on its own (committed after the runs, with
+overrides in the gate-level, hand-off, capture and chain-order makefiles
+that keep every 1.2 default):
 
 ==================  =====================================================
-Script              Result
+Target              Result
 ==================  =====================================================
-make eco-equiv      eqcheck: the ECO's final netlist equals the patched
-                    synthesis (committed target)
-eco-mutants         25 of 25 hand-written mutants of the new logic caught
-                    (committed target, ``make eco-mutants``)
-equivalence         eqcheck: the patched synthesis against the patched
-                    RTL, EQUIVALENT (exit 0)
-shift, top          every top chain of the ECO netlist flushed (689 in
-                    chain 6): exit 0; four-state shift exit 0
-TAP                 the new IDCODE 0x2EC0_6001: exit 0; the revision 1
-                    value expected on the ECO netlist fails (exit 2), as
-                    it must
-BIST, reset         BIST on every instance and the planted fault: exit 0;
-                    four-state reset: exit 0; tck gates: exit 0
-measure-cells       SLVT 10.20% of the top's cells; hold buffers 5.83% of
-                    its cell area
-measure-chains      longest top chain 689 against the partition's 838
-measure-clock       top clk registers 27.4 ps of spread; instances within
-                    30 ps of the top's mean
-flat timing         not finished when the session ended
-capture drop        not run on the ECO layout (needs the ECO's sign-off
-                    ir folder)
-hand-off views      not written for the ECO top
+eco-eq              patched RTL against patched synthesis: EQUIVALENT;
+                    patched synthesis against the final netlist:
+                    EQUIVALENT. eco-eq-bad (1.2 RTL): NOT-EQUIVALENT at
+                    ``tdo`` (IDCODE bits 28 and 29), as it must
+eco-shift-top       shift-top 192 passed, shift-top-4s 192 passed;
+                    tck-gates 11 gates; tap-top 8 passed, IDCODE read
+                    0x2EC0_6001 (the revision 1 value fails, as it must);
+                    bist-top 2 passed, bist-top-bad fails as it must;
+                    reset-x-top 12 passed
+eco-measure         SLVT 10.20% of the top's cells; hold buffers 5.83% of
+                    its cell area; chains 668, 668, 669, 668, 668, 669,
+                    689, 669 (longest 689 against 838); clk skew 27.4 ps,
+                    instances within 14.6 ps of the top's mean
+eco-flat-sta        15 of 15 sessions; slow setup +17.6 ps, fast hold
+                    +8.8 ps; TNS 0 everywhere
+eco-capture-ir      24 of 24: top 1.453% (VDD) against 1.58%, worst sum
+                    2.113%; it read the working build's partition ir
+                    folder, of an older partition run
+eco-handoff         not written: it stops because the working build's
+                    partition sign-off run is stale; a scratch run past
+                    that gate wrote all 16 views, and the check failed only
+                    on the two sign-off verdicts and the stale run
+eco-mutants         25 of 25 mutants of the new logic caught
 ==================  =====================================================
 
 Open
@@ -88,9 +89,9 @@ Open
 
 1. ``make signoff`` as one command with the ECO steps, from a clean
    checkout, has not run.
-2. The project's scripts on the ECO database are not committed as
-   targets; flat timing, capture drop and the ECO's hand-off views
-   (``make handoff``) have not run on it.
+2. The ECO's hand-off views (``make eco-handoff``) wait for passing
+   sign-off runs of the partition and the ECO in one build. The project's
+   ECO targets are not yet steps of ``make signoff``.
 3. The ECO needed a setup repair of its new logic: the patched count
    logic misses setup in synthesis by 160.3 ps (``runs/eco_1.rst``).
 4. The ECO top is not signed off: its levels check needs a partition

@@ -24,11 +24,16 @@ CAPTURE_POLE_ENV = CAPTURE_LEVEL=pole CAPTURE_LIBS="$(CAPTURE_POLE_LIBS)" \
   CAPTURE_DB=$(POLE_RESULTS)/6_final.odb CAPTURE_SPEF=$(POLE_RESULTS)/6_final.spef \
   CAPTURE_SDC=$(HCE_ROOT)/constraints/hce_pole_capture.sdc CAPTURE_RC=$(CAPTURE_ASAP7)/setRC.tcl \
   CAPTURE_SUPPLY=$(CAPTURE_SUPPLY) CAPTURE_GOAL_PCT=$(CAPTURE_POLE_GOAL)
+# The top's final layout, its parasitics and the folder of its bump feed
+# points (NET.vsrc): the flow's; another top layout (an ECO's) may be named
+CAPTURE_TOP_DB       ?= $(TOP_RESULTS)/6_final.odb
+CAPTURE_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+CAPTURE_TOP_VSRC_DIR ?= $(TOP_RESULTS)
 CAPTURE_TOP_ENV = CAPTURE_LEVEL=top CAPTURE_LIBS="$(CAPTURE_TOP_LIBS)" \
-  CAPTURE_DB=$(TOP_RESULTS)/6_final.odb CAPTURE_SPEF=$(TOP_RESULTS)/6_final.spef \
+  CAPTURE_DB=$(CAPTURE_TOP_DB) CAPTURE_SPEF=$(CAPTURE_TOP_SPEF) \
   CAPTURE_SDC=$(HCE_ROOT)/constraints/hce_top_capture.sdc CAPTURE_RC=$(CAPTURE_ASAP7)/setRC.tcl \
   CAPTURE_SUPPLY=$(CAPTURE_SUPPLY) CAPTURE_GOAL_PCT=$(CAPTURE_TOP_GOAL) \
-  CAPTURE_VSRC_DIR=$(TOP_RESULTS)
+  CAPTURE_VSRC_DIR=$(CAPTURE_TOP_VSRC_DIR)
 
 # One session: $(call capture_run,LOG,ENVIRONMENT); fails with the session
 define capture_run

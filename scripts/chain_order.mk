@@ -20,6 +20,10 @@ CHAIN_POLE_OUT := $(HCE_ROOT)/build/handoff/hce_pole/chain_order.txt
 CHAIN_TOP_OUT  := $(HCE_ROOT)/build/handoff/hce_top/chain_order.txt
 CHAIN_BAD      := $(HCE_ROOT)/build/chain_order_bad
 
+# Command line written into each file's header; a caller that runs
+# chain-order-top on another layout (an ECO's) names itself
+CHAIN_GENERATOR ?= make chain-order
+
 # Flop whose SI the bad copy loses: the 300th scan flop of the DEF
 CHAIN_BAD_INDEX ?= 300
 
@@ -32,7 +36,7 @@ chain-order-pole:
 	mkdir -p $(dir $(CHAIN_POLE_OUT))
 	rm -f $(CHAIN_POLE_OUT)
 	CHAIN_LEVEL=pole CHAIN_DEF=$(CHAIN_POLE_DEF) CHAIN_LEFS="$(CHAIN_LEFS)" \
-	  CHAIN_OUT=$(CHAIN_POLE_OUT) CHAIN_GENERATOR="make chain-order" \
+	  CHAIN_OUT=$(CHAIN_POLE_OUT) CHAIN_GENERATOR="$(CHAIN_GENERATOR)" \
 	  $(CHAIN_OR) $(CHAIN_SCRIPT)
 	test -s $(CHAIN_POLE_OUT)
 
@@ -42,7 +46,7 @@ chain-order-top:
 	mkdir -p $(dir $(CHAIN_TOP_OUT))
 	rm -f $(CHAIN_TOP_OUT)
 	CHAIN_LEVEL=top CHAIN_DEF=$(CHAIN_TOP_DEF) CHAIN_LEFS="$(CHAIN_LEFS) $(CHAIN_POLE_LEF)" \
-	  CHAIN_OUT=$(CHAIN_TOP_OUT) CHAIN_GENERATOR="make chain-order" \
+	  CHAIN_OUT=$(CHAIN_TOP_OUT) CHAIN_GENERATOR="$(CHAIN_GENERATOR)" \
 	  $(CHAIN_OR) $(CHAIN_SCRIPT)
 	test -s $(CHAIN_TOP_OUT)
 

@@ -19,6 +19,14 @@ Subcommands:
            the normal views. Each Liberty view's library must be named as
            its file (LEVEL_CORNER or LEVEL_CORNER_datapath).
 
+A level is named after its sign-off configuration, signoff/<level>.toml.
+Its design (the top module, whose name the views carry and the sign-off
+report gives as 'top') is the level's own name unless --design
+LEVEL=DESIGN names another: an ECO level such as hce_top_eco1 is of the
+design hce_top. A run that recorded several DEFs (an ECO run records its
+frozen start too) is judged by the DEF that its configuration's [files]
+names.
+
 Reads: build/signoff/<level>/report.json (key 'inputs': path to sha256,
 'verdict'), build/signoff/<level>/layout/final.v and parasitics/<C>.spef,
 the hand-off folder, the records written by flow/scripts/abstract.tcl
@@ -92,8 +100,20 @@ def absolute(root, path):
     return path if os.path.isabs(path) else os.path.join(root, path)
 
 
-def load_run(root, level, folder):
-    """A sign-off run: its report's verdict and recorded inputs."""
+def configured_def(root, level):
+    """The DEF under [files] in signoff/<level>.toml, or None."""
+    path = os.path.join(root, "signoff", f"{level}.toml")
+    try:
+        with open(path, "rb") as handle:
+            return tomllib.load(handle)["files"]["def"]
+    except (OSError, KeyError, TypeError, tomllib.TOMLDecodeError):
+        return None
+
+
+def load_run(root, level, folder, design=None):
+    """A sign-off run: its report's verdict and recorded inputs. The
+    report's top must be the level's design (the level itself by default)."""
+    design = design or level
     report = os.path.join(absolute(root, folder), "report.json")
     try:
         with open(report) as handle:
@@ -103,8 +123,8 @@ def load_run(root, level, folder):
     for key in ("verdict", "inputs", "top"):
         if key not in data:
             raise Fault(f"run {level}: report has no '{key}'")
-    if data["top"] != level:
-        raise Fault(f"run {level}: report is of {data['top']}")
+    if data["top"] != design:
+        raise Fault(f"run {level}: report is of {data['top']}, expected {design}")
     inputs = data["inputs"]
     if not isinstance(inputs, dict) or not inputs:
         raise Fault(f"run {level}: report lists no inputs")
@@ -112,10 +132,14 @@ def load_run(root, level, folder):
         if not re.fullmatch(r"[0-9a-f]{64}", str(digest)):
             raise Fault(f"run {level}: unparsed checksum for {path}: {digest}")
     defs = [path for path in inputs if path.endswith(".def")]
+    # Several DEFs (an ECO's frozen start beside its layout): the configured one
+    if len(defs) > 1 and configured_def(root, level) in defs:
+        defs = [configured_def(root, level)]
     if len(defs) != 1:
         raise Fault(f"run {level}: {len(defs)} DEF inputs recorded, expected 1")
     return {
         "level": level,
+        "design": design,
         "folder": rel(root, absolute(root, folder)),
         "report": rel(root, report),
         "verdict": data["verdict"],
@@ -129,14 +153,26 @@ def run_file(run, *parts):
     return os.path.join(run["folder"], *parts)
 
 
-def parse_runs(root, pairs):
-    """--run LEVEL=FOLDER arguments as loaded runs."""
+def parse_designs(pairs):
+    """--design LEVEL=DESIGN arguments as a dict."""
+    designs = {}
+    for pair in pairs or []:
+        if "=" not in pair:
+            raise Fault(f"--design {pair}: expected LEVEL=DESIGN")
+        level, design = pair.split("=", 1)
+        designs[level] = design
+    return designs
+
+
+def parse_runs(root, pairs, designs=None):
+    """--run LEVEL=FOLDER arguments as loaded runs; designs maps a level to
+    its design where the two names differ."""
     runs = {}
     for pair in pairs:
         if "=" not in pair:
             raise Fault(f"--run {pair}: expected LEVEL=FOLDER")
         level, folder = pair.split("=", 1)
-        runs[level] = load_run(root, level, folder)
+        runs[level] = load_run(root, level, folder, (designs or {}).get(level))
     return runs
 
 
@@ -247,7 +283,7 @@ def command_current(args):
     """Exit 0 when every view input recorded by the run equals the file now."""
     root = os.path.abspath(args.root)
     try:
-        run = load_run(root, args.level, args.run)
+        run = load_run(root, args.level, args.run, parse_designs(args.design).get(args.level))
     except Fault as fault:
         print(f"handoff current: {fault}")
         return 1
@@ -395,7 +431,7 @@ def copied_view(manifest, name, path, database, netlist, flow_database, run):
 def command_write(args):
     """Write MANIFEST.sha256 of one level's folder."""
     root = os.path.abspath(args.root)
-    runs = parse_runs(root, args.run)
+    runs = parse_runs(root, args.run, parse_designs(args.design))
     if args.level not in runs:
         raise Fault(f"no --run for {args.level}")
     run = runs[args.level]
@@ -634,7 +670,9 @@ def recorded(run, path, label):
 def expected_views(root, level, own, runs, config, datapath):
     """What each view must be: {name: {column: (sha256, label)}}.
     The column 'file' is the view's own content. With datapath, the
-    level's data-path views are expected too."""
+    level's data-path views are expected too. Views carry the name of the
+    level's design (own run's), which is the level's unless --design says."""
+    level = own["design"]
     database = (recorded(own, config["def"], "DEF"), f"sign-off read {config['def']}")
     final_v = run_file(own, "layout", "final.v")
     full_v = absolute(root, final_v)
@@ -752,7 +790,7 @@ def command_check(args):
     root = os.path.abspath(args.root)
     judge = Judge()
     try:
-        runs = parse_runs(root, args.run)
+        runs = parse_runs(root, args.run, parse_designs(args.design))
         manifest = parse_manifest(os.path.join(args.folder, MANIFEST))
         level = manifest["level"]
         if level not in runs:
@@ -788,6 +826,7 @@ def main():
     current = commands.add_parser("current", help="is a sign-off run's record of inputs current")
     current.add_argument("--level", required=True)
     current.add_argument("--run", required=True, help="the run's folder")
+    current.add_argument("--design", action="append", help="LEVEL=DESIGN: the design of a level named otherwise")
 
     sdc = commands.add_parser("sdc", help="copy mode SDCs and what they source")
     sdc.add_argument("--dest", required=True)
@@ -797,6 +836,7 @@ def main():
     write.add_argument("--level", required=True)
     write.add_argument("--folder", required=True)
     write.add_argument("--run", action="append", required=True, help="LEVEL=FOLDER of a sign-off run")
+    write.add_argument("--design", action="append", help="LEVEL=DESIGN: the design of a level named otherwise")
     write.add_argument("--database", required=True, help="the DEF that the level's sign-off run read")
     write.add_argument("--flow-database", help="the flow's .odb that a copied LEF was written from")
     write.add_argument("--copy", action="append", help="NAME=PATH: a copied view and its original")
@@ -808,6 +848,7 @@ def main():
     check = commands.add_parser("check", help="check a level's manifest")
     check.add_argument("--folder", required=True)
     check.add_argument("--run", action="append", required=True, help="LEVEL=FOLDER of a sign-off run")
+    check.add_argument("--design", action="append", help="LEVEL=DESIGN: the design of a level named otherwise")
 
     args = parser.parse_args()
     handlers = {"current": command_current, "sdc": command_sdc, "write": command_write, "check": command_check}

@@ -232,23 +232,31 @@ cell-check-bad: $(GATESIM_CELLS)/lib_cells.v $(GATESIM_CELLS)/icg_cells.v
 tck-gates: $(GATESIM_TOP_NETLIST)
 	$(PYTHON) $(GATESIM_DIR)/tck_gates.py $(GATESIM_TOP_NETLIST)
 
-# TAP test controls, four states: the RTL top, then the netlists
+# Design description whose RTL files, bench files and BIST run the RTL and
+# bench runs read (paths relative to HCE_ROOT); a patched copy may be named
+GATESIM_DESIGN ?= $(HCE_ROOT)/design.json
+
+# TAP test controls, four states: the RTL top, then the netlists.
+# GATESIM_TAP_IDCODE (8 hexadecimal digits, empty by default): the IDCODE
+# that the bench must read after trst_n; empty, the bench reads none.
 GATESIM_RTL = $(addprefix $(HCE_ROOT)/,$(shell $(PYTHON) -c "import json; \
-  print(' '.join(json.load(open('$(HCE_ROOT)/design.json'))['files']))"))
+  print(' '.join(json.load(open('$(GATESIM_DESIGN)'))['files']))"))
 GATESIM_RTL_MODELS = $(GATESIM_MEMORY) $(HCE_ROOT)/tb/models/asap7_cells.sv
 GATESIM_TAP_BENCH = $(HCE_ROOT)/tb/hce_tb_pkg.sv $(HCE_ROOT)/tb/hce_tb_tap.sv $(GATESIM_DIR)/tap_top_tb.sv
-GATESIM_TAP := $(GATESIM_BUILD)/tap
+GATESIM_TAP ?= $(GATESIM_BUILD)/tap
+GATESIM_TAP_IDCODE ?=
+GATESIM_TAP_ARGS = $(if $(GATESIM_TAP_IDCODE),+idcode=$(GATESIM_TAP_IDCODE))
 
 tap-top: $(GATESIM_CELLS)/kit_cells.v $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST)
 	mkdir -p $(GATESIM_TAP)
 	@rc=0; \
 	echo "tap-top: RTL top"; \
 	$(GATESIM_FOURSTATE) tap_top_tb $(GATESIM_RTL) $(GATESIM_RTL_MODELS) $(GATESIM_TAP_BENCH) \
-	  > $(GATESIM_TAP)/rtl.log 2>&1 || rc=1; \
+	  $(GATESIM_TAP_ARGS) > $(GATESIM_TAP)/rtl.log 2>&1 || rc=1; \
 	grep -E '^tap_top:|passed,' $(GATESIM_TAP)/rtl.log; \
 	echo "tap-top: $(GATESIM_TOP_NETLIST) with $(GATESIM_POLE_NETLIST)"; \
 	$(GATESIM_FOURSTATE) tap_top_tb $(GATESIM_KIT) $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NETLIST) \
-	  $(GATESIM_TAP_BENCH) > $(GATESIM_TAP)/netlist.log 2>&1 || rc=1; \
+	  $(GATESIM_TAP_BENCH) $(GATESIM_TAP_ARGS) > $(GATESIM_TAP)/netlist.log 2>&1 || rc=1; \
 	grep -E '^tap_top:|passed,' $(GATESIM_TAP)/netlist.log; \
 	exit $$rc
 
@@ -313,10 +321,13 @@ tap-top-diag: $(GATESIM_POLE_CHAINS) $(GATESIM_TOP_CHAINS) $(GATESIM_CELLS)/kit_
 # bench's run list (design.json); and, seen to fail, a netlist copy whose
 # memories read one bit stuck at 1 while the run expects no fault.
 GATESIM_TB_FILES = $(addprefix $(HCE_ROOT)/,$(shell $(PYTHON) -c "import json; \
-  print(' '.join(json.load(open('$(HCE_ROOT)/design.json'))['bench']['files']))"))
+  print(' '.join(json.load(open('$(GATESIM_DESIGN)'))['bench']['files']))"))
 GATESIM_BIST_ARGS = $(shell $(PYTHON) -c "import json; \
-  print(*[a for a in json.load(open('$(HCE_ROOT)/design.json'))['bench']['plusargs'] if '+test=bist' in a])")
-GATESIM_TB_PKGS = $(HCE_ROOT)/rtl/hce_pkg.sv $(HCE_ROOT)/rtl/pole_pkg.sv
+  print(*[a for a in json.load(open('$(GATESIM_DESIGN)'))['bench']['plusargs'] if '+test=bist' in a])")
+GATESIM_TB_PKGS ?= $(HCE_ROOT)/rtl/hce_pkg.sv $(HCE_ROOT)/rtl/pole_pkg.sv
+# Plusargs of the runs with no planted fault: the bench's own case folder
+# (tests/cases) unless the design description's cases lie elsewhere
+GATESIM_BIST_CLEAN_ARGS ?= +test=bist
 GATESIM_BIST := $(GATESIM_BUILD)/bist
 GATESIM_BAD_RAM  ?= u_mem.gen_bank[5].u_collar.u_ram
 GATESIM_BAD_RAM_BIT ?= 7
@@ -334,7 +345,7 @@ bist-top: $(GATESIM_CELLS)/kit_cells.v $(GATESIM_POLE_NETLIST) $(GATESIM_TOP_NET
 	@passed=0; failed=0; \
 	echo "bist-top: run 1, no fault"; \
 	start=$$(date +%s); \
-	$(call gatesim_bist_run,$(GATESIM_POLE_NETLIST),+test=bist,$(GATESIM_BIST)/clean.log); \
+	$(call gatesim_bist_run,$(GATESIM_POLE_NETLIST),$(GATESIM_BIST_CLEAN_ARGS),$(GATESIM_BIST)/clean.log); \
 	echo "bist-top: run 1 took $$(( $$(date +%s) - start )) s"; \
 	if grep -q '^BENCH PASS' $(GATESIM_BIST)/clean.log && ! grep -q '^BENCH FAIL' $(GATESIM_BIST)/clean.log; then \
 	  passed=$$((passed + 1)); echo "bist-top: no fault PASS"; else failed=$$((failed + 1)); echo "bist-top: no fault FAIL"; fi; \
@@ -354,7 +365,7 @@ bist-top-bad: $(GATESIM_CELLS)/kit_cells.v $(GATESIM_POLE_NETLIST) $(GATESIM_TOP
 	mkdir -p $(GATESIM_BAD)
 	$(PYTHON) $(GATESIM_DIR)/break_netlist.py $(GATESIM_POLE_NETLIST) --mode ram \
 	  --ram '$(GATESIM_BAD_RAM)' --bit $(GATESIM_BAD_RAM_BIT) --out $(GATESIM_BAD)/pole_ram.v
-	@$(call gatesim_bist_run,$(GATESIM_BAD)/pole_ram.v,+test=bist,$(GATESIM_BAD)/bist_ram.log); \
+	@$(call gatesim_bist_run,$(GATESIM_BAD)/pole_ram.v,$(GATESIM_BIST_CLEAN_ARGS),$(GATESIM_BAD)/bist_ram.log); \
 	if grep -q '^BENCH PASS' $(GATESIM_BAD)/bist_ram.log; then \
 	  echo "bist-top-bad: the run passed a stuck memory bit"; exit 1; fi; \
 	grep -qE '^ERROR at .*BIST select [0-9]: status' $(GATESIM_BAD)/bist_ram.log \

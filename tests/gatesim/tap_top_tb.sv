@@ -6,6 +6,9 @@
 //   2. after SCAN_SHIFT is loaded: scan_en 1, test_mode 1;
 //   3. the same after 1, 2, 4 and 8 further tck cycles in Run-Test/Idle;
 //   4. after TESTCTRL is loaded: scan_en 0, test_mode 0.
+// With +idcode=HEX (32 bits, hexadecimal) it also reads the IDCODE
+// register after trst_n (the TAP's reset instruction) and compares it with
+// HEX; without it no IDCODE is read and the count is that of items 1 to 4.
 // A value must be known (0 or 1) to pass. Ends with "N passed, N failed".
 `timescale 1ns / 1ps
 module tap_top_tb;
@@ -71,6 +74,11 @@ module tap_top_tb;
   int passed = 0;
   int failed = 0;
 
+  // Expected IDCODE, from +idcode=HEX; none: the register is not read
+  localparam int IDCODE_LENGTH = 32;
+  logic [31:0] idcode_expected;
+  bit idcode_given;
+
   // One check of both controls
   task automatic expect_controls(input string when, input logic exp);
     logic se;
@@ -86,11 +94,26 @@ module tap_top_tb;
     end
   endtask
 
+  // Read the IDCODE register (selected by trst_n) and compare it
+  task automatic expect_idcode(input logic [31:0] exp);
+    logic [63:0] dout;
+    tap.shift_dr(IDCODE_LENGTH, 64'h0, dout);
+    if (dout[31:0] === exp) begin
+      $display("tap_top: IDCODE after trst_n: 0x%08h PASS", dout[31:0]);
+      passed++;
+    end else begin
+      $display("tap_top: IDCODE after trst_n: 0x%08h, expected 0x%08h FAIL", dout[31:0], exp);
+      failed++;
+    end
+  endtask
+
   initial begin
     logic [3:0] captured;
     int waited;
+    idcode_given = $value$plusargs("idcode=%h", idcode_expected);
     tap.trst_pulse();
     expect_controls("after trst_n", 1'b0);
+    if (idcode_given) expect_idcode(idcode_expected);
     tap.shift_ir(IR_SCAN_SHIFT, captured);
     if (captured !== 4'b0001) begin
       $display("tap_top: IR capture %b, expected 0001 FAIL", captured);

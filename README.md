@@ -87,8 +87,8 @@ No target is open. These remain, with their best figures:
    not placed; it is not in the release.
 5. Release 1.3 (the change order): `make signoff` with the ECO steps has
    not run from a clean checkout as one command; the project's scripts on
-   the ECO database ran from targets not yet committed, and flat timing,
-   capture drop and hand-off views of the ECO top have not run; the ECO's
+   the ECO database pass (`make eco-scripts`, `eco-capture-ir`), but its
+   hand-off views wait for passing sign-off runs in one build; the ECO's
    new count logic needed a setup repair (`runs/release_1_3.rst`,
    `runs/eco_1.rst`).
 
