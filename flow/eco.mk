@@ -154,3 +154,13 @@ eco-check-bad: $(ECO_BUILD)/route.done
 	$(call hce_pnr,$(HCE_ROOT)/flow/scripts/eco_check_bad.tcl,$(ECO_BUILD)/check_bad/run.log,\
 	  ECO_BAD_DB=$(ECO_RESULTS)/5_route.odb ECO_CHECK_TCL=$(HCE_ROOT)/tools/eco_check.tcl \
 	  ECO_DIR=$(ECO_BUILD)/check_bad REPORTS_DIR=$(ECO_BUILD)/check_bad)
+
+# Pictures of the ECO's final layout, as pictures-top draws the 1.2 top
+HCE_PICTURES_ECO := $(addprefix $(HCE_ROOT)/doc/img/hce_top_eco1_,final.png route_M4_M5.png route_M6_M7.png zoom.png)
+
+.PHONY: pictures-eco
+pictures-eco: $(ECO_BUILD)/final.done
+	$(call hce_final_pictures,hce_top_eco1,$(ECO_BUILD),$(ECO_RESULTS),$(HCE_PICTURE_LEFS) $(POLE_ABSTRACT)/hce_pole.lef,$(HCE_PICTURES_ECO),\
+	  HCE_PICTURE_RESOLUTION=0.1 HCE_PICTURE_WIDTH=800 HCE_PICTURE_DETAIL_WIDTH=1200 HCE_PICTURE_FINAL_MAX_KB=150 \
+	  HCE_PICTURE_MACRO_LAYER=M6 HCE_PICTURE_POWER_LAYERS="M8 M9" HCE_PICTURE_POWER_NETS=VDD \
+	  HCE_PICTURE_ROUTE_GROUPS="{M4 M5} {M6 M7}" HCE_PICTURE_ZOOM="186 132 194 137" HCE_PICTURE_ZOOM_RESOLUTION=0.008)

@@ -16,10 +16,13 @@ to a status file (``build/LEVEL/picture_final.status``), which the targets
 read.
 
 The targets draw whatever run the build folder holds. The pictures of the
-routed layouts here were drawn by the release run of 1.1
-(``runs/release_1_1.rst``, ``make signoff`` from a clean checkout of commit
-694bc32), from layouts ``pole_route_8`` and ``top_route_13``. Sizes and
-figures below are those of that run's pictures.
+routed layouts here were drawn by the release run of 1.2
+(``runs/release_1_2.rst``, ``make signoff`` from a clean checkout of commit
+ed2cb25), from layouts ``pole_route_8`` and ``top_route_15``. The
+partition's pictures are unchanged from 1.1; the top's captions below keep
+1.1's sizes and figures. ``make pictures-eco`` draws the change order's top
+(``hce_top_eco1_*.png``, section "Change order top"), from the ECO's final
+layout in the working build (commit 95c963a; ``runs/eco_1.rst``).
 
 Layer colours, the same in every picture: M1 violet, M2 blue, M3 green,
 M4 yellow, M5 cyan, M6 red, M7 pink, M8 orange, M9 grey. Cut layers (vias)
@@ -103,3 +106,16 @@ Pictures of the placed layouts
 (``3_6_place_repair_timing``) with instance outlines only. They are 1.15 MB
 and 0.78 MB, over the sizes above, since those targets neither scale nor
 reduce them.
+
+
+Change order top hce_top_eco1
+=============================
+
+``hce_top_eco1_final.png``
+  The ECO 1 top (revision 2) as ``hce_top_final.png`` draws the 1.2 top:
+  partitions, spine and channel cells, VDD straps on M8 and M9. Its 939
+  added cells sit in free sites of the spine; no existing cell moved.
+``hce_top_eco1_route_M4_M5.png``, ``hce_top_eco1_route_M6_M7.png``
+  Signal wiring of the ECO top by layer pair.
+``hce_top_eco1_zoom.png``
+  The same window of the spine as ``hce_top_zoom.png``.
