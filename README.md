@@ -13,7 +13,9 @@ controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 The routed top of the release 1.2 run (layout `top_route_15`): six partitions,
 the spine and channel cells, and the VDD straps on M8 and M9. The other
 pictures (signal wiring by layer, a window of the lower layers, congestion,
-the spine's density, the partition) are in `doc/img/`, with captions.
+the spine's density, the partition) are in `doc/img/`, with captions. The
+change order's top (ECO 1, working build, `make pictures-eco`) is
+`doc/img/hce_top_eco1_final.png`.
 
 **Status: release 1.3 is the change order ECO 1 (revision 2: the limit
 events register, identification 0x4843_4502, IDCODE 0x2EC0_6001) on the
