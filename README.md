@@ -125,7 +125,7 @@ count:
    simulation, and its control outputs known after reset (four states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(19.9 minutes on 15 cores from a fresh clone of commit 4f41d80 with an empty HOME, beside the change order's sign-off run: 11 steps passed, `formal` among them).
+(19.1 minutes on 15 cores from a fresh clone of commit 95c963a with an empty HOME: 11 steps passed, `formal` among them; 19.9 minutes for 4f41d80 beside a sign-off run).
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on the partition and then on the top, and runs the
