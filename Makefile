@@ -96,14 +96,15 @@ signoff-eco: eco-final $(ECO_FUNC_BUILD)/cases.stamp
 	$(SIGNOFF) run signoff/hce_top_eco1.toml -j $(HCE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hce_top_eco1
 
 # Steps of make signoff. make looks for a step to start in this order, so
-# the longest chain comes first: both flows and both sign-off runs; then
-# flat-sta, the longest of the others.
+# the longest chain comes first: both flows, the three sign-off runs with
+# the ECO between them, and the hand-off; then flat-sta, the longest of the
+# others.
 SIGNOFF_STEPS = final-pole abstract-pole signoff-pole final-top signoff-top \
+  eco-final eco-func signoff-eco handoff handoff-check abstract-check \
   flat-sta-icg eq-pole report-final-pole flat-sta report-final-top \
   shift-pole-4s shift-top-4s tck-gates reset-x \
   measure-cells measure-chains measure-clock measure-growth pictures-pole pictures-top \
-  gatesim-record capture-ir handoff handoff-check abstract-check \
-  eco-final eco-func eco-equiv eco-mutants signoff-eco
+  gatesim-record capture-ir eco-equiv eco-mutants eco-scripts eco-capture-ir
 
 # Steps run side by side: two, so that a sign-off run (HCE_CORES threads)
 # or a flow (8 threads) has at most one other step beside it. The other
@@ -148,12 +149,13 @@ SIGNOFF_AFTER_reset-x           := tck-gates
 SIGNOFF_NEEDS_gatesim-record    := final-top
 SIGNOFF_AFTER_gatesim-record    := reset-x signoff-pole signoff-top
 # capture-ir sums the sign-off runs' static drop; handoff takes the views
-# from the sign-off runs, and runs a sign-off run again where its inputs
-# changed, so it starts when neither sign-off run is running
+# of the partition, the 1.2 top and the ECO top from their sign-off runs,
+# and runs a sign-off run again where its inputs changed, so it starts when
+# no sign-off run is running
 SIGNOFF_NEEDS_capture-ir        := final-top
 SIGNOFF_AFTER_capture-ir        := signoff-pole signoff-top
 SIGNOFF_NEEDS_handoff           := final-top
-SIGNOFF_AFTER_handoff           := signoff-pole signoff-top
+SIGNOFF_AFTER_handoff           := signoff-pole signoff-top signoff-eco
 SIGNOFF_NEEDS_handoff-check     := handoff
 SIGNOFF_NEEDS_abstract-check    := handoff
 # The change order on the 1.2 top: its sign-off runs after the other two
@@ -161,7 +163,12 @@ SIGNOFF_NEEDS_eco-final         := final-top
 SIGNOFF_NEEDS_eco-equiv         := eco-final
 SIGNOFF_NEEDS_eco-mutants       := eco-func
 SIGNOFF_NEEDS_signoff-eco       := eco-final eco-func
-SIGNOFF_AFTER_signoff-eco       := signoff-pole signoff-top handoff
+SIGNOFF_AFTER_signoff-eco       := signoff-pole signoff-top
+# The project's scripts on the ECO database (scripts/eco_scripts.mk); the
+# capture drop sums read the ECO's sign-off run
+SIGNOFF_NEEDS_eco-scripts       := eco-final eco-func
+SIGNOFF_NEEDS_eco-capture-ir    := eco-final
+SIGNOFF_AFTER_eco-capture-ir    := signoff-pole signoff-eco eco-scripts
 
 # One make target a step, after its prerequisite steps. Prerequisites
 # outside SIGNOFF_STEPS (a shorter list given on the command line) are left

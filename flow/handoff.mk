@@ -29,7 +29,9 @@
 # A sign-off run whose recorded layout, constraint or RTL inputs differ from
 # the files now is run again first (the top's after the partition's).
 #
-# Targets: handoff; handoff-check (the manifests alone); handoff-check-bad
+# Targets: handoff (with the levels of HANDOFF_MORE_TARGETS after, the ECO
+# top's in release 1.3); handoff-check (the manifests alone, those of
+# HANDOFF_MORE_CHECK_TARGETS too); handoff-check-bad
 # (the check seen to fail on bad folders); abstract-check (the partition's
 # abstract against the partition: timing and LEF); abstract-check-bad and
 # lef-gds-check-bad (those checks seen to fail). runs/handoff.rst has the
@@ -66,6 +68,13 @@ hce_handoff_run_args = $(foreach level,$(or $(HANDOFF_RUN_LEVELS_$(1)),$(HANDOFF
 HANDOFF_SIGNOFF_slow    := SS
 HANDOFF_SIGNOFF_typical := TT
 HANDOFF_SIGNOFF_fast    := FF
+
+# Levels beside the release's levels (an ECO top): make handoff runs
+# HANDOFF_MORE_TARGETS after its own levels, each of which writes and checks
+# one more folder, and make handoff-check runs HANDOFF_MORE_CHECK_TARGETS.
+# Empty here; scripts/eco_scripts.mk names the ECO top's targets.
+HANDOFF_MORE_TARGETS       ?=
+HANDOFF_MORE_CHECK_TARGETS ?=
 
 # Files of the folder that other targets write before the views; kept, and
 # listed in the manifest with the target that wrote them
@@ -201,6 +210,7 @@ handoff-signoff: $(POLE_BUILD)/abstract.done $(TOP_BUILD)/final.done
 handoff: handoff-signoff chain-order
 	$(call hce_handoff_level,hce_pole)
 	$(call hce_handoff_level,hce_top)
+	$(foreach target,$(HANDOFF_MORE_TARGETS),$(MAKE) --no-print-directory -C $(HCE_ROOT) $(target) || exit 1;)
 	git -C $(HCE_ROOT) rev-parse HEAD > $(HANDOFF)/COMMIT
 
 # The manifests against the sign-off runs, without building anything
@@ -208,6 +218,9 @@ handoff-check:
 	@status=0; \
 	for level in $(HANDOFF_LEVELS); do \
 	  $(HANDOFF_CHECK) check --folder $(HANDOFF)/$$level $(HANDOFF_RUN_ARGS) || status=1; \
+	done; \
+	for target in $(HANDOFF_MORE_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -C $(HCE_ROOT) $$target || status=1; \
 	done; \
 	exit $$status
 

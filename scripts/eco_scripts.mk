@@ -319,8 +319,12 @@ eco-capture-ir:
 # written as the release top's are: the timing views from the DEF that
 # sign-off read, its extraction of each corner and the flow constraints,
 # in sessions of the ECO top's flow settings (work folder under
-# build/eco/scripts). A stale sign-off run fails the target; it is never
-# run from here.
+# build/eco/scripts). The partition's sign-off run must be current (make
+# handoff runs it again first where it is stale); the ECO's run is run
+# again here (make signoff-eco) where it is missing or stale, as make
+# handoff does for the release's levels. make handoff and make
+# handoff-check end with eco-handoff and eco-handoff-check
+# (HANDOFF_MORE_TARGETS, HANDOFF_MORE_CHECK_TARGETS).
 
 HANDOFF_DESIGN_$(ECO_LEVEL)     := $(ECO_DESIGN)
 HANDOFF_RUN_LEVELS_$(ECO_LEVEL) := hce_pole $(ECO_LEVEL)
@@ -347,13 +351,15 @@ eco-chain-order:
 	$(MAKE) --no-print-directory -C $(HCE_ROOT) chain-order-top $(ECO_CHAIN_VARS)
 
 # Both sign-off runs must have read the layouts, constraints and RTL as
-# they are now
+# they are now: the partition's is checked; the ECO's is run again where
+# it is missing or stale, and checked after
 eco-handoff-current:
 	$(HANDOFF_CHECK) current --level hce_pole --run $(HANDOFF_RUNS)/hce_pole
 	@$(HANDOFF_CHECK) current --level $(ECO_LEVEL) --run $(ECO_SIGNOFF_RUN) \
 	  --design $(ECO_LEVEL)=$(ECO_DESIGN) || { \
-	  echo "eco-handoff: the ECO's sign-off run $(ECO_SIGNOFF_RUN) is missing or stale; make signoff-eco first"; \
-	  exit 1; }
+	  echo "eco-handoff: the ECO's sign-off run $(ECO_SIGNOFF_RUN) is missing or stale; make signoff-eco"; \
+	  $(MAKE) --no-print-directory -C $(HCE_ROOT) signoff-eco; }
+	$(HANDOFF_CHECK) current --level $(ECO_LEVEL) --run $(ECO_SIGNOFF_RUN) --design $(ECO_LEVEL)=$(ECO_DESIGN)
 
 # In order: runs current, chain order, views, manifest and its check
 eco-handoff: HANDOFF_KEEP_TARGETS := eco-chain-order
@@ -364,6 +370,11 @@ eco-handoff:
 
 eco-handoff-check:
 	$(HANDOFF_CHECK) check --folder $(HANDOFF)/$(ECO_LEVEL) $(call hce_handoff_run_args,$(ECO_LEVEL))
+
+# make handoff and make handoff-check (flow/handoff.mk) take the ECO top's
+# folder too: release 1.3 hands off the ECO top with the 1.2 partition
+HANDOFF_MORE_TARGETS       := eco-handoff
+HANDOFF_MORE_CHECK_TARGETS := eco-handoff-check
 
 # ---------------------------------------------------------------------
 # 6. Everything, in turn
