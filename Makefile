@@ -67,12 +67,25 @@ check-layout-top: place-top
 	  CHECK_CONFIG=flow/top/config.mk CHECK_LEFS="$(CHECK_CELL_LEFS) build/pole/abstract/hce_pole.lef" \
 	  openroad -exit -no_init -no_splash scripts/check_layout.tcl
 
-# Continuous integration: every check that runs on a landing, in order
-CI_STEPS = model-test front formal flat-sta-icg place-pole check-layout-pole early-pole early-top \
+# Continuous integration: every check that runs on a landing, in two lanes
+# side by side. The front end (the sign-off command's lock, design, bench,
+# coverage and mutants at both levels) shares no file with the other steps,
+# which run in turn in the second lane. The front end takes CI_FRONT_JOBS
+# jobs a level (10 threads); the other lane at most 8 (the partition's
+# placement), so both take 18 threads of the machine's 15 cores.
+CI_LANE_FRONT = front
+CI_LANE_REST  = model-test formal flat-sta-icg place-pole check-layout-pole early-pole early-top \
   eq-pole shift-pole reset-x-pole
+CI_STEPS      = $(CI_LANE_FRONT) $(CI_LANE_REST)
+CI_FRONT_JOBS := 5
 
+# Both lanes, then the closing count of every step
 test:
-	sh scripts/steps.sh $(CI_STEPS)
+	@sh scripts/steps.sh --clear $(CI_STEPS)
+	-@FRONT_JOBS=$(CI_FRONT_JOBS) sh scripts/steps.sh $(CI_LANE_FRONT) & \
+	  sh scripts/steps.sh $(CI_LANE_REST); \
+	  wait
+	@sh scripts/steps.sh --count $(CI_STEPS)
 
 # Sign-off: every level from the committed files to GDS, the sign-off
 # command on each level (the partition first, since the top's levels check
