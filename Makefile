@@ -108,25 +108,28 @@ eco-func: eco-src eco-cases eco-model-test eco-bench
 signoff-eco: eco-final $(ECO_FUNC_BUILD)/cases.stamp
 	$(SIGNOFF) run signoff/hce_top_eco1.toml -j $(HCE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/hce_top_eco1
 
-# Steps of make signoff. make looks for a step to start in this order, so
-# the longest chain comes first: both flows, the three sign-off runs with
-# the ECO between them, and the hand-off; then flat-sta, the longest of the
-# others.
-SIGNOFF_STEPS = final-pole abstract-pole signoff-pole final-top signoff-top \
-  eco-final eco-func signoff-eco handoff handoff-check abstract-check \
-  flat-sta-icg eq-pole report-final-pole flat-sta report-final-top \
-  shift-pole-4s shift-top-4s tck-gates reset-x \
-  measure-cells measure-chains measure-clock measure-growth pictures-pole pictures-top \
-  gatesim-record capture-ir eco-equiv eco-mutants eco-scripts eco-capture-ir
+# Steps of make signoff, in two lanes that run side by side; each lane runs
+# its steps in turn. Lane 1 holds the longest chain: both levels' sign-off
+# runs, the ECO's, and the hand-off that reads all three. Lane 2 holds the
+# flows that lane 1 waits for (the top's, the ECO's) early, and then every
+# other step. A step first waits for the steps that it needs or follows
+# (below) to have a result, in either lane; each of those stands earlier in
+# its own lane, so that neither lane waits for a step that the other has
+# still to reach.
+SIGNOFF_LANE_1 = final-pole abstract-pole signoff-pole signoff-top signoff-eco \
+  handoff handoff-check abstract-check
+SIGNOFF_LANE_2 = eco-func final-top eco-final flat-sta-icg eq-pole report-final-pole pictures-pole \
+  report-final-top flat-sta shift-pole-4s shift-top-4s tck-gates reset-x \
+  measure-cells measure-chains measure-clock measure-growth pictures-top \
+  eco-equiv eco-scripts eco-mutants gatesim-record capture-ir eco-capture-ir
+SIGNOFF_STEPS = $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
 
-# Steps run side by side: two, so that a sign-off run (HCE_CORES threads)
+# Two steps side by side, one a lane: a sign-off run (HCE_CORES threads)
 # or a flow (8 threads) has at most one other step beside it. The other
 # steps take 1 to 12 threads (flat-sta: three sessions of 4) and at most
 # 15 GB (flat-sta; every other one 8 GB or less). Two steps so take at most
 # 20 threads of the machine's 15 cores, and leave a sign-off run 32 GB of
-# the machine's 47 GB. The two sign-off runs never overlap: the top's runs
-# after the partition's.
-SIGNOFF_JOBS := 2
+# the machine's 47 GB. The sign-off runs, all in lane 1, never overlap.
 
 # Each step's prerequisites among the steps, of two kinds:
 # SIGNOFF_NEEDS_<step>: steps whose outputs the step builds on; it runs only
@@ -183,23 +186,34 @@ SIGNOFF_NEEDS_eco-scripts       := eco-final eco-func
 SIGNOFF_NEEDS_eco-capture-ir    := eco-final
 SIGNOFF_AFTER_eco-capture-ir    := signoff-pole signoff-eco eco-scripts
 
-# One make target a step, after its prerequisite steps. Prerequisites
-# outside SIGNOFF_STEPS (a shorter list given on the command line) are left
-# out: such a step's own make builds what it needs, as when run alone.
-SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+# One lane's commands: each step waits for its prerequisite steps, then
+# runs if those it needs passed
 signoff_needs = $(filter $(SIGNOFF_STEPS),$(SIGNOFF_NEEDS_$(1)))
 signoff_after = $(filter $(SIGNOFF_STEPS),$(SIGNOFF_AFTER_$(1)))
-$(foreach step,$(SIGNOFF_STEPS),\
-  $(eval signoff-step-$(step): $(addprefix signoff-step-,$(call signoff_needs,$(step)) $(call signoff_after,$(step)))))
+signoff_lane = $(foreach step,$(1),\
+  sh scripts/steps.sh --wait $(call signoff_needs,$(step)) $(call signoff_after,$(step)); \
+  sh scripts/steps.sh --run $(step) $(call signoff_needs,$(step));)
 
-.PHONY: $(SIGNOFF_STEP_TARGETS)
-$(SIGNOFF_STEP_TARGETS): signoff-step-%:
-	@sh scripts/steps.sh --run $* $(call signoff_needs,$*)
+# A step's prerequisites in its own lane must stand before it, or the lane
+# would wait for itself. $(call signoff_misordered,LANE): each pair
+# STEP-before-PREREQUISITE where the prerequisite comes later in the lane;
+# make signoff stops before any run if there is one. Between the lanes:
+# lane 1 waits only for the first three steps of lane 2, and those wait
+# only for the first two of lane 1.
+signoff_rest = $(wordlist 2,$(words $(1)),$(1))
+signoff_misordered = $(if $(1),$(foreach before,$(call signoff_needs,$(firstword $(1))) \
+  $(call signoff_after,$(firstword $(1))),$(if $(filter $(before),$(call signoff_rest,$(1))),\
+  $(firstword $(1))-before-$(before))) $(call signoff_misordered,$(call signoff_rest,$(1))))
+signoff_lane_check = $(strip $(call signoff_misordered,$(SIGNOFF_LANE_1)) $(call signoff_misordered,$(SIGNOFF_LANE_2)))
 
-# Every step, SIGNOFF_JOBS at a time, then the closing count
+# Every step, both lanes side by side, then the closing count
 signoff:
+	@test -z "$(strip $(call signoff_lane_check))" || \
+	  { echo "signoff: steps before their prerequisites in a lane: $(call signoff_lane_check)"; exit 1; }
 	@sh scripts/steps.sh --clear $(SIGNOFF_STEPS)
-	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_STEP_TARGETS)
+	-@{ $(call signoff_lane,$(SIGNOFF_LANE_1)) } & \
+	  { $(call signoff_lane,$(SIGNOFF_LANE_2)) } ; \
+	  wait
 	@sh scripts/steps.sh --count $(SIGNOFF_STEPS)
 
 # Gate-level shift, TAP and BIST runs with their record (runs/gatesim.rst)

@@ -13,6 +13,9 @@
 #       one step of a make-driven run (make signoff); the step runs only if
 #       every NEEDED step passed, and is a failure otherwise. Exits 0, so
 #       that make goes on; the result is in the result file.
+#   sh scripts/steps.sh --wait STEP...
+#       wait until each step has a result (PASS or FAIL), as one lane of a
+#       run waits for a step of the other lane (make signoff)
 #   sh scripts/steps.sh --count STEP...
 #       the log tails of the failed steps, then the closing count
 # Reads: the results of the needed steps.
@@ -20,6 +23,9 @@
 
 STEPS_DIR=build/steps
 TAIL_LINES=25
+# Seconds between looks at a result file that a step of the other lane
+# writes
+WAIT_SECONDS=10
 
 mkdir -p $STEPS_DIR
 
@@ -131,6 +137,15 @@ run_one() {
   return 0
 }
 
+# Wait until every named step has a result file
+wait_steps() {
+  for step in "$@"; do
+    while [ ! -f $STEPS_DIR/$step.result ]; do
+      sleep $WAIT_SECONDS
+    done
+  done
+}
+
 # Choose the mode from the first argument
 case "${1:-}" in
   --clear)
@@ -142,6 +157,10 @@ case "${1:-}" in
   --run)
     shift
     run_one "$@"
+    ;;
+  --wait)
+    shift
+    wait_steps "$@"
     ;;
   --count)
     shift
