@@ -49,7 +49,7 @@ hce_top_eco1,exceptions,14
 hce_top_eco1,hold_slack_ns,0.008437
 hce_top_eco1,max_delays_ns,31
 hce_top_eco1,period_ns,1
-hce_top_eco1,power_mw,2.41616
+hce_top_eco1,power_mw,268.607
 hce_top_eco1,setup_slack_ns,0.049976
 hce_top_eco1,sparse_rate_vs_lanes,1
 hce_top_eco1,synth_cells,13609
