@@ -498,7 +498,7 @@ proc judge_drops {level dir supply goal_pct partitions} {
         [expr {1e3 * $drop}] [expr {100.0 * $drop / $supply}]]
     }
     capture_result [expr {$pct <= $goal_pct}] "$level/$net drop" \
-      [format "worst %.2f mV, %.3f%% of %.2f V against the %.1f%% goal" \
+      [format "worst %.2f mV, %.3f%% of %.2f V against the %.2f%% goal" \
         [expr {1e3 * $worst}] $pct $supply $goal_pct]
   }
 }
