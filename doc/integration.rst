@@ -56,11 +56,16 @@ Clocks, reset  ``clk``, ``aclk``, ``rst_n``               the clock generator
 Views
 =====
 
-``make handoff`` writes the views of both levels, ``hce_top`` and its
-partition ``hce_pole``, into ``build/handoff/hce_top`` and
-``build/handoff/hce_pole``. Every view comes from the last whole sign-off
-run of its level (``build/signoff/LEVEL``); a run whose recorded layout,
-constraints or RTL differ from the files now is run again first.
+``make handoff`` writes the views of three levels: the partition
+``hce_pole`` into ``build/handoff/hce_pole``, the top of release 1.2 into
+``build/handoff/hce_top``, and the released top of 1.3, the ECO top
+(revision 2), into ``build/handoff/hce_top_eco1``. Integrate revision 2
+from ``hce_top_eco1`` and ``hce_pole``. The ECO top's files carry the
+design's name, ``hce_top`` (``hce_top.gds``, ``hce_top_slow.lib`` and so
+on); its manifest names the partition's sign-off run and the ECO's
+(``signoff/hce_top_eco1.toml``). Every view comes from the last whole
+sign-off run of its level (``build/signoff/LEVEL``); a run whose recorded
+layout, constraints or RTL differ from the files now is run again first.
 
 ==================================  ======================================================
 File                                What it is
@@ -102,7 +107,7 @@ views came from, with its sha256 and role (database, netlist, parasitics
 of a corner, copy, liberty, constraints, helper). ``file`` lines give each
 file of the folder with its sha256, the sha256 of the database (the DEF),
 netlist and parasitics it came from (``-`` where none), and its origin.
-``make handoff-check`` judges both manifests against the folders, the
+``make handoff-check`` judges the three manifests against the folders, the
 sign-off runs' ``report.json`` and run folders, ``signoff/LEVEL.toml``
 and the committed constraints, and fails on any difference, a missing or
 unlisted file, an unparsed line, a source that no run recorded, or a run

@@ -304,7 +304,11 @@ The worst setup path of the ECO top runs from ``u_regs.hit_pole`` to
 Sign-off run in the release build
 ---------------------------------
 
-See the release record of 1.3 (``runs/release_1_3.rst``).
+In release 1.3's run, one ``make signoff`` on a clean checkout of commit
+754f678, the ECO stage wrote the same final DEF (sha256 e4abd9b368d7), and
+``signoff run signoff/hce_top_eco1.toml`` gave SIGNOFF PASS: 30 checks
+passed, frozen 5 of 5 and goals 10 of 10 among them, with the same figures
+as the table above (``runs/release_1_3.rst``).
 
 Open items
 ==========
@@ -326,4 +330,4 @@ Open items
 5. The ``[frozen]`` except list holds 765 cell names of this layout. A
    new ECO layout needs ``make eco-frozen`` and a new copy of its block.
 6. Gate-level shift and TAP runs of the project's own scripts on the
-   ECO's netlist: see the release record of 1.3.
+   ECO's netlist passed in release 1.3's run (``runs/release_1_3.rst``).
