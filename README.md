@@ -8,15 +8,16 @@ eight 128 x 64 SRAMs each. The top holds the shot queues, the pole sum, the
 piecewise-linear dose corrector, the AXI4-Lite registers, the memory BIST
 controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Top, routed](doc/img/hce_top_final.png)
+![Top of release 1.3, routed](doc/img/hce_top_eco1_final.png)
 
-The routed top of release 1.2 (layout `top_route_15`): six partitions, the
-spine and channel cells, and the VDD straps on M8 and M9. The other
+The released top of 1.3 (`make pictures-eco`, from the ECO's final DEF of
+sha256 e4abd9b368d7, the one that the release run built and signed off):
+the change order ECO 1 on the routed top of release 1.2 (layout
+`top_route_15`), six partitions, the spine and channel cells, and the VDD
+straps on M8 and M9. The 1.2 top is `doc/img/hce_top_final.png`; the other
 pictures (signal wiring by layer, a window of the lower layers, congestion,
-the spine's density, the partition) are in `doc/img/`, with captions. The
-released top of 1.3, the change order ECO 1 on that layout, is
-`doc/img/hce_top_eco1_final.png` (`make pictures-eco`, from the ECO DEF of
-sha256 e4abd9b368d7, the one that the release run built and signed off).
+the spine's density, the partition, the ECO top by layer) are in `doc/img/`,
+with captions.
 
 **Status: release 1.3 is signed off.** It is the change order ECO 1
 (revision 2: the limit events register, identification 0x4843_4502, IDCODE
@@ -25,8 +26,9 @@ partitions. One `make signoff` on a clean checkout of commit 754f678 (2 h
 24 min, record `runs/release_1_3.rst`) rebuilt release 1.2 unchanged, made
 the ECO, and passed 32 of 32 steps: SIGNOFF PASS for the partition, the 1.2
 top and the ECO top, whose `[frozen]` check passed against the 1.2 top's
-final DEF. The release bars pass for the partition and the ECO top (`signoff run --release`: SIGNOFF PASS, in the release record). The ECO's method and figures:
-`runs/eco_1.rst`. Release notes: `doc/release_1_3.rst`; earlier releases
+final DEF. The release bars pass for the partition and the ECO top
+(`signoff run --release`: SIGNOFF PASS, in the release record). The ECO's
+method and figures: `runs/eco_1.rst`. Release notes: `doc/release_1_3.rst`; earlier releases
 1.2 (commit ed2cb25), 1.1 (694bc32) and 1.0 (dd719e8).
 
 The table below is release 1.3, from that run (commit 754f678). "Top" is
