@@ -67,7 +67,7 @@ differ, follow in brackets.
 | Static drop at capture, top | 1.58% (DR-15) | 1.453% (VDD), 1.205% (VSS) | `make capture-ir`, `make eco-capture-ir` (same figures) | closed |
 | Static drop at capture, summed | at most 2.4% | 12 of 12 within, worst 2.113% | `make capture-ir`, `make eco-capture-ir` (same figures) | closed |
 | Control outputs after reset | never unknown | all known, RTL and routed netlists | `make reset-x` | closed |
-| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 96.7% / 80%; top 99.4% / 95.5%, 90% / 85% [1.2: 99.4% / 95.4%]; ECO's new logic 25 of 25 mutants caught | sign-off, `make eco-mutants` | closed |
+| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 100% / 85%; top 99.4% / 95.5%, 90% / 85% [1.2: 99.4% / 95.4%]; ECO's new logic 25 of 25 mutants caught | sign-off, `make eco-mutants` | closed |
 | Sign-off | SIGNOFF PASS at each level | PASS for the partition, the 1.2 top and the ECO top | `signoff run` | closed |
 | ECO on the signed-off top | cells_moved 0; added, removed and rerouted within bounds derived before the first run | `[frozen]` 5 of 5; cells_moved 0, cells_added 939 of 1,398, cells_removed 765 of 1,540, nets_rerouted 4,305 of 8,422 | sign-off frozen, goals; `runs/eco_1.rst` | closed |
 
@@ -75,9 +75,11 @@ differ, follow in brackets.
 
 No target is open. These remain, with their best figures:
 
-1. Mutants: of the eleven survivors of sign-off's draws, two now fail a
-   bench run, two are proved equal at `hce_sched`'s outputs (`make
-   formal`), and seven rest on readings of the RTL (`tb/README.rst`).
+1. Mutants: of the eleven survivors of sign-off's earlier draws, two now
+   fail a bench run, two are proved equal at `hce_sched`'s outputs (`make
+   formal`), and seven rest on readings of the RTL (`tb/README.rst`). In
+   the release 1.3 run, nine survive (three in the partition's draw, six
+   in each top's), all of them on that list: two proofs, seven readings.
 2. The DR-11 result depends on which sharing shots were in flight; the
    model computes it from the issue timing. The stalls, resets, tap and
    bist runs use the workload case, in which no shot shares a word with any
