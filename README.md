@@ -28,7 +28,8 @@ the ECO, and passed 32 of 32 steps: SIGNOFF PASS for the partition, the 1.2
 top and the ECO top, whose `[frozen]` check passed against the 1.2 top's
 final DEF. The release bars pass for the partition and the ECO top
 (`signoff run --release`: SIGNOFF PASS, in the release record). The ECO's
-method and figures: `runs/eco_1.rst`. Release notes: `doc/release_1_3.rst`; earlier releases
+method and figures: `runs/eco_1.rst`. Sign-off report excerpts of each
+level from that run: `runs/signoff_release_1_3.rst`. Release notes: `doc/release_1_3.rst`; earlier releases
 1.2 (commit ed2cb25), 1.1 (694bc32) and 1.0 (dd719e8).
 
 The table below is release 1.3, from that run (commit 754f678). "Top" is
