@@ -406,5 +406,5 @@ Memory BIST, one instance           \-                  9,330 cycles at     benc
                                                         most                on the final netlists
 ==================================  ==================  ==================  ======================
 
-Open items stand in ``signoff/pending`` with their reasons; the README
+Open items stand in ``tb/pending`` with their reasons; the README
 lists them.

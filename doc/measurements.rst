@@ -166,7 +166,7 @@ sum        1.83% to   1.83% to   12 of 12 pass; worst VSS at ``u_pole0``
 =========  =========  =========  =============================================
 
 The functional sum needs sign-off's drop at both levels. The partition's
-run gives 0.50%; the top's does not run (``signoff/pending``), so the
+run gives 0.50%; the top's did not run then (a pending row), so the
 functional part fails.
 
 Seen to fail: the run without a capture analysis, the first top grid

@@ -4,8 +4,8 @@ Release notes, 1.0
 
 Release 1.0 of the six-pole heating correction engine ``hce_top``, commit
 dd719e8 (design files) with the records of its release run committed after
-it. The tag ``v1.0`` marks the commit that adds the run's records; its
-design, constraint, flow and script files equal those of dd719e8. The
+it. Commit 66f56a8 adds the run's records; its design, constraint, flow
+and script files equal those of dd719e8. The
 release run is ``make signoff`` from a clean checkout with an empty
 ``build/`` (``runs/release_1_0.rst``).
 

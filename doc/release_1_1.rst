@@ -4,8 +4,8 @@ Release notes, 1.1
 
 Release 1.1 of the six-pole heating correction engine ``hce_top``, commit
 694bc32 (design files), with the records of its release run committed
-after it. The tag ``v1.1`` marks the commit that adds the run's records;
-its design, constraint, flow and script files equal those of 694bc32. The
+after it. Commit 1bb1189 adds the run's records; its design, constraint,
+flow and script files equal those of 694bc32. The
 release run is ``make signoff`` from a clean checkout with an empty
 ``build/`` (``runs/release_1_1.rst``). The RTL is that of release 1.0.
 

@@ -4,9 +4,8 @@ Release notes, 1.2
 
 Release 1.2 of the six-pole heating correction engine ``hce_top``, commit
 ed2cb25 (design files), with the records of its release run committed
-after it. The tag ``v1.2`` marks the commit that adds the run's records
-and the release-bar verdicts; its RTL, constraint and flow files equal
-those of ed2cb25. The release run is ``make signoff`` from a clean
+after it. Commit 4f41d80 adds the run's records and the release-bar
+verdicts; its RTL, constraint and flow files equal those of ed2cb25. The release run is ``make signoff`` from a clean
 checkout with an empty ``build/``, run as one command
 (``runs/release_1_2.rst``). The design is revision 1 of the specification.
 

@@ -95,7 +95,7 @@ All twelve capture items fail. The partition adds 1.199% (VDD) and
 
 The functional part of the sum reads sign-off's ir folders. The top has
 none, since sign-off's static drop at the top does not run (see
-``signoff/pending``), so the functional part fails. A first version of the
+the pending list at the time), so the functional part fails. A first version of the
 target fell back on the flow's ``ir_drop.tcl``, whose top analysis draws
 no current in the partitions; its twelve sums (0.78% to 1.08%) passed
 without meaning, and the fallback was removed.

@@ -10,8 +10,8 @@ Base: the 1.2 top, layout ``top_route_15`` (commit c73411f), its final
 routed layout ``build/top/orfs/results/asap7/hce_top/base/6_final.odb``.
 Change: revision 2, the limit events register and the new
 identification constants. The try used a stand-in of the RTL patch; the
-patch's owner writes its final form to ``eco/rtl.patch``, which
-``flow/eco.mk`` reads. Threads: 4.
+final form of the patch is ``eco/rtl.patch``, which ``flow/eco.mk``
+reads. Threads: 4.
 
 How you run it
 ==============

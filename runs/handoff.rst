@@ -555,7 +555,7 @@ with the layer map of ``$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt``
    LEF. The implant obstructions (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP)
    are not in the platform's map and are not judged.
 
-The lead's ``flow/scripts/lef_supply_segments.py`` (commit 9d86613) splits
+``flow/scripts/lef_supply_segments.py`` (commit 9d86613) splits
 the abstract's supply straps into 5.4 um segments. A copy of the hand-off
 LEF so split (484 shapes per supply) also passed 25 of 25, since pins are
 compared as unions.

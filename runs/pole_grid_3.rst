@@ -138,7 +138,7 @@ Open
 ====
 
 1. The top's share of capture drop, 1.453% against 1.0% (``capture-ir`` in
-   ``signoff/pending``). The sum, which the statement of work bounds, passes
+   the pending list at the time). The sum, which the statement of work bounds, passes
    at every instance.
 2. The routed repair is the router's own command. Another router would need its
    own post-route repair.

@@ -64,4 +64,4 @@ The worst slow hold path of ``top_route_9`` (+3.2 ps) runs from the input
 set by the bump array, whose last row lies 44 um below the north edge.
 
 The figures are the router's static solver at random-fill capture;
-sign-off's own drop does not run at the top (``signoff/pending``).
+sign-off's own drop did not run at the top then (a pending row).

@@ -47,3 +47,11 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 14372.0
+
+# Power recovery after release 1.3. The partition drew 44.37 mW on the
+# bench's workload at the typical corner, 12 mW of it in the eight memories
+# at 1.5 mW each. The goal takes 10% off the whole, 14% off the logic and
+# clock, with the bench, its cases and the shot rates unchanged.
+[[goal]]
+figure = "power_mw"
+max = 40.0

@@ -197,7 +197,7 @@ Tcl, and ImageMagick (`magick`, for the pictures).
 | `spec/` | the specification |
 | `doc/` | plan, interface, integration, test, design review, measurements, release notes, pictures |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level bench and its models |
+| `tb/` | the top-level bench and its models (locked), and the open items (`tb/pending`) |
 | `model/` | the bit-exact reference model with its issue timing, and the case generator |
 | `tests/cases/` | generated bench cases, and the flat timing script's clock-gate case |
 | `tests/gatesim/` | gate-level shift, BIST, TAP and reset runs |
@@ -206,5 +206,5 @@ Tcl, and ImageMagick (`magick`, for the pictures).
 | `tools/` | tool-specific make include, synthesis script, versions |
 | `scripts/` | project checks and measurements, flat timing, capture drop, hand-off checks |
 | `eco/` | revision 2: RTL, model and bench patches, and their tests |
-| `signoff/` | sign-off configurations, locked limits, pending items |
+| `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table and run records |
