@@ -9,6 +9,7 @@ include $(HCE_ROOT)/flow/eco.mk
 include $(HCE_ROOT)/scripts/measure.mk
 include $(HCE_ROOT)/scripts/flat.mk
 include $(HCE_ROOT)/scripts/capture_ir.mk
+include $(HCE_ROOT)/scripts/power.mk
 include $(HCE_ROOT)/scripts/chain_order.mk
 include $(HCE_ROOT)/tests/formal/formal.mk
 include $(HCE_ROOT)/eco/eco.mk

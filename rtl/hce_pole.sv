@@ -246,6 +246,7 @@ module hce_pole
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .read_load(mark[ISSUE_TO_READ - 2]),
     .read_en(read_en),
     .read_addr(read_addr),

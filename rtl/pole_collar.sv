@@ -5,6 +5,7 @@ module pole_collar
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
+  input  logic                    scan_en,
 
   // Functional access
   input  logic                    func_ce,
@@ -25,6 +26,7 @@ module pole_collar
 );
 
   logic                   ram_ce;
+  logic                   ram_clk;
   logic                   ram_we;
   logic [BANK_ADDR_W-1:0] ram_addr;
   logic [WORD_W-1:0]      ram_wd;
@@ -67,8 +69,21 @@ module pole_collar
     end
   end
 
-  fakeram7_128x64 u_ram (
+  // Memory clock gate
+  // The macro draws its clock pin's energy on every edge, with or without
+  // an access; the gate passes only the edges of cycles with ce_in high,
+  // in which alone the macro reads or writes. The enable is the macro's
+  // own chip enable, formed from registered requests and wrapped BIST
+  // inputs. In scan shift the gate is transparent.
+  hce_clkgate u_ram_gate (
     .clk(clk),
+    .enable(ram_ce),
+    .scan_en(scan_en),
+    .gclk(ram_clk)
+  );
+
+  fakeram7_128x64 u_ram (
+    .clk(ram_clk),
     .ce_in(ram_ce),
     .we_in(ram_we),
     .addr_in(ram_addr),

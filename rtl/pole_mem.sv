@@ -6,6 +6,7 @@ module pole_mem
   input  logic                                rst_n,
   input  logic                                check_en,
   input  logic                                test_mode,
+  input  logic                                scan_en,
 
   // Shot read, registered at edge 2
   input  logic                                read_load,
@@ -119,6 +120,7 @@ module pole_mem
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
+      .scan_en(scan_en),
       .func_ce(read_req_q[b] | write_req_q[b] | reread_req_q[b]),
       .func_we(write_req_q[b]),
       .func_addr(addr_q[b]),

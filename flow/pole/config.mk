@@ -62,10 +62,11 @@ export TNS_END_PERCENT  = 100
 export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/floorplan_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
 
-# Clock tree: memories on the register tree, clock wires on M5, skew
-# bounded at 25 ps so that port-path registers stay within 30 ps of the
-# mean arrival; repair after the constraints are read again
-export HCE_CTS_DETACH   = fakeram7_128x64/clk
+# Clock tree: clock wires on M5, skew bounded at 25 ps so that port-path
+# registers stay within 30 ps of the mean arrival; repair after the
+# constraints are read again. Each memory's clock pin is the only load of
+# its own clock gate (pole_collar), which the tree clocks as a register
+# sink, so no memory pin is detached from its net (HCE_CTS_DETACH unset).
 export HCE_CTS_SDC      = $(HCE_POLE_SDC)
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
