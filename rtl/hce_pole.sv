@@ -48,7 +48,7 @@ module hce_pole
 
   // Delay from the decayed row to the deposit adder
   localparam int ROW_DELAY = 14;
-  localparam int DELAY_W = 1 + 2 + ROW_CELLS * CELL_W;
+  localparam int DELAY_W = 2 + ROW_CELLS * CELL_W;
 
   // Assertion enable
   logic check_en;
@@ -367,8 +367,10 @@ module hce_pole
     .DEPTH(ROW_DELAY)
   ) u_row_delay (
     .clk(clk),
-    .d({decayed_valid, decayed_pos, decayed_cells}),
-    .q({delayed_valid, delayed_pos, delayed_cells})
+    .d_valid(decayed_valid),
+    .d({decayed_pos, decayed_cells}),
+    .q_valid(delayed_valid),
+    .q({delayed_pos, delayed_cells})
   );
 
   // Weights

@@ -279,6 +279,18 @@ def main():
             entry[3] += leakage
             entry[4] += total
     listed = sum(entry[4] for entry in by_class.values())
+    # Unit by class: total power of each unit's registers, clock network
+    # (buffers, inverters and gates) and other cells
+    unit_class = collections.defaultdict(lambda: collections.defaultdict(float))
+    for name, (master, internal, switching, leakage, total) in power.items():
+        klass = cell_class(master, name)
+        if klass == "physical":
+            continue
+        if klass == "clock gates" or name in tree:
+            klass = "clock network"
+        elif klass not in ("registers", "memories"):
+            klass = "other"
+        unit_class[units.get(name, "unloaded")][klass] += total
     header = ["Group", "Cells", "Internal mW", "Switching mW", "Leakage mW", "Total mW"]
     for title, table in (("By cell class", by_class), ("By unit", by_unit)):
         rows = [[key, entry[0], fmt_mw(entry[1]), fmt_mw(entry[2]), fmt_mw(entry[3]), fmt_mw(entry[4])]
@@ -286,6 +298,13 @@ def main():
         rows.append(["sum", sum(e[0] for e in table.values()), "", "", "", fmt_mw(listed)])
         out.append(f"{title} (Liberty power of the instances, without power.macro_mw)\n\n"
                    + rst_table(header, rows))
+
+    rows = []
+    for unit, classes in sorted(unit_class.items(), key=lambda item: -sum(item[1].values())):
+        rows.append([unit, fmt_mw(classes["memories"]), fmt_mw(classes["registers"]),
+                     fmt_mw(classes["clock network"]), fmt_mw(classes["other"])])
+    out.append("By unit and class (mW)\n\n"
+               + rst_table(["Unit", "Memories", "Registers", "Clock network", "Other"], rows))
 
     # Clock gating
     gates = {name for name, (master, _) in insts.items() if master.startswith("ICG")}
