@@ -87,14 +87,18 @@ module pole_decay
   end
 
   // Index stage, edge R+2
+  // Data stages load only with a valid row (inferred clock gates): the
+  // row's consumers read them only with out_valid.
   always_ff @(posedge clk) begin
     index_pos_q <= row_pos;
-    for (int w = 0; w < 2; w++) begin
-      for (int c = 0; c < LANES; c++) begin
-        index_cells_q[w * LANES + c] <= word[w][c * CELL_W +: CELL_W];
+    if (row_valid) begin
+      for (int w = 0; w < 2; w++) begin
+        for (int c = 0; c < LANES; c++) begin
+          index_cells_q[w * LANES + c] <= word[w][c * CELL_W +: CELL_W];
+        end
+        index_factor_q[w] <= decay_table[index[w]];
+        index_time_q[w] <= new_time[w];
       end
-      index_factor_q[w] <= decay_table[index[w]];
-      index_time_q[w] <= new_time[w];
     end
   end
 
@@ -107,6 +111,7 @@ module pole_decay
       .ROUND_SHIFT(DECAY_SHIFT)
     ) u_mult (
       .clk(clk),
+      .en(index_valid_q),
       .a(index_cells_q[c]),
       .b(index_factor_q[c / LANES]),
       .product(product[c])
@@ -115,18 +120,22 @@ module pole_decay
 
   always_ff @(posedge clk) begin
     mult_pos_q <= index_pos_q;
-    mult_time_q <= index_time_q;
+    if (index_valid_q) begin
+      mult_time_q <= index_time_q;
+    end
   end
 
   // Round and saturate, edge R+4
   always_ff @(posedge clk) begin
     out_pos <= mult_pos_q;
-    out_time <= mult_time_q;
-    for (int c = 0; c < ROW_CELLS; c++) begin
-      if (product[c][PROD_W-1:DECAY_SHIFT] > (PROD_W - DECAY_SHIFT)'(CELL_MAX)) begin
-        out_cells[c] <= CELL_W'(CELL_MAX);
-      end else begin
-        out_cells[c] <= product[c][DECAY_SHIFT+CELL_W-1:DECAY_SHIFT];
+    if (mult_valid_q) begin
+      out_time <= mult_time_q;
+      for (int c = 0; c < ROW_CELLS; c++) begin
+        if (product[c][PROD_W-1:DECAY_SHIFT] > (PROD_W - DECAY_SHIFT)'(CELL_MAX)) begin
+          out_cells[c] <= CELL_W'(CELL_MAX);
+        end else begin
+          out_cells[c] <= product[c][DECAY_SHIFT+CELL_W-1:DECAY_SHIFT];
+        end
       end
     end
   end

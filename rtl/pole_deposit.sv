@@ -91,6 +91,7 @@ module pole_deposit
       .ROUND_SHIFT(INC_SHIFT)
     ) u_mult (
       .clk(clk),
+      .en(weight_valid),
       .a(dose),
       .b(weight[j]),
       .product(product[j])
@@ -111,8 +112,11 @@ module pole_deposit
   always_ff @(posedge clk) begin
     mult_pos_q <= weight_pos;
     inc_pos_q <= mult_pos_q;
-    for (int j = 0; j < LANES; j++) begin
-      inc_q[j] <= product[j][INC_SHIFT+AMP_W-1:INC_SHIFT];
+    // The increments load only with a valid row (an inferred clock gate)
+    if (mult_valid_q) begin
+      for (int j = 0; j < LANES; j++) begin
+        inc_q[j] <= product[j][INC_SHIFT+AMP_W-1:INC_SHIFT];
+      end
     end
   end
 

@@ -72,6 +72,7 @@ module pole_merge
   logic [UNITS-1:0][1:0][DECAY_IDX_W-1:0]             index;
   logic [UNITS-1:0][WORD_CELLS-1:0][CELL_W-1:0]       lane_cell;
 
+  logic                                               index_q;
   logic [UNITS-1:0][1:0][DECAY_W-1:0]                 factor_q;
   logic [UNITS-1:0][WORD_CELLS-1:0][CELL_W-1:0]       cell_q;
   logic [UNITS-1:0][WORD_CELLS-1:0][PROD_W-1:0]       product;
@@ -115,12 +116,18 @@ module pole_merge
     end
   end
 
+  // The index stage's registers load only at the index edges, and the
+  // multipliers only one edge later (inferred clock gates); the decay
+  // edges read them only then
   always_ff @(posedge clk) begin
-    for (int u = 0; u < UNITS; u++) begin
-      for (int w = 0; w < 2; w++) begin
-        factor_q[u][w] <= decay_table[index[u][w]];
+    index_q <= index_early || index_late;
+    if (index_early || index_late) begin
+      for (int u = 0; u < UNITS; u++) begin
+        for (int w = 0; w < 2; w++) begin
+          factor_q[u][w] <= decay_table[index[u][w]];
+        end
+        cell_q[u] <= lane_cell[u];
       end
-      cell_q[u] <= lane_cell[u];
     end
   end
 
@@ -134,6 +141,7 @@ module pole_merge
         .ROUND_SHIFT(DECAY_SHIFT)
       ) u_mult (
         .clk(clk),
+        .en(index_q),
         .a(cell_q[u][i]),
         .b(factor_q[u][lanes.odd[i]]),
         .product(product[u][i])

@@ -1,4 +1,6 @@
 // Two-stage multiplier
+// The partial product registers load only in cycles with en high (an
+// inferred clock gate); the product is read one cycle after such a load.
 module pole_mult #(
   parameter int A_W = 12,
   parameter int B_W = 13,
@@ -6,6 +8,7 @@ module pole_mult #(
   parameter int ROUND_SHIFT = 12
 ) (
   input  logic                 clk,
+  input  logic                 en,
   input  logic [A_W-1:0]       a,
   input  logic [B_W-1:0]       b,
   output logic [A_W+B_W-1:0]   product
@@ -25,8 +28,10 @@ module pole_mult #(
 
   // Partial products, first stage
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PARTS; p++) begin
-      part_q[p] <= PART_W'(a) * PART_W'(b_pad[p * CHUNK +: CHUNK]);
+    if (en) begin
+      for (int p = 0; p < PARTS; p++) begin
+        part_q[p] <= PART_W'(a) * PART_W'(b_pad[p * CHUNK +: CHUNK]);
+      end
     end
   end
 

@@ -57,6 +57,7 @@ module pole_weights
     .ROUND_SHIFT(WEIGHT_SHIFT)
   ) u_row_mult (
     .clk(clk),
+    .en(row_valid),
     .a(amplitude),
     .b(row_gauss),
     .product(row_product)
@@ -77,10 +78,13 @@ module pole_weights
     end
   end
 
+  // Data stages load only with a valid row (inferred clock gates)
   always_ff @(posedge clk) begin
     row_mult_pos_q <= row_pos;
     row_weight_pos_q <= row_mult_pos_q;
-    row_weight_q <= row_product[WEIGHT_SHIFT+AMP_W-1:WEIGHT_SHIFT];
+    if (row_mult_valid_q) begin
+      row_weight_q <= row_product[WEIGHT_SHIFT+AMP_W-1:WEIGHT_SHIFT];
+    end
   end
 
   // Cell weights wt = rnd(ay * G[px][j], 12)
@@ -92,6 +96,7 @@ module pole_weights
       .ROUND_SHIFT(WEIGHT_SHIFT)
     ) u_col_mult (
       .clk(clk),
+      .en(row_weight_valid_q),
       .a(row_weight_q),
       .b(col_gauss[j]),
       .product(col_product[j])
@@ -101,8 +106,10 @@ module pole_weights
   always_ff @(posedge clk) begin
     col_mult_pos_q <= row_weight_pos_q;
     out_pos <= col_mult_pos_q;
-    for (int j = 0; j < LANES; j++) begin
-      weight[j] <= col_product[j][WEIGHT_SHIFT+AMP_W-1:WEIGHT_SHIFT];
+    if (col_mult_valid_q) begin
+      for (int j = 0; j < LANES; j++) begin
+        weight[j] <= col_product[j][WEIGHT_SHIFT+AMP_W-1:WEIGHT_SHIFT];
+      end
     end
   end
 
