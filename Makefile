@@ -122,7 +122,8 @@ SIGNOFF_LANE_1 = final-pole abstract-pole signoff-pole signoff-top signoff-eco \
 SIGNOFF_LANE_2 = eco-func final-top eco-final flat-sta-icg eq-pole report-final-pole pictures-pole \
   report-final-top flat-sta shift-pole-4s shift-top-4s tck-gates reset-x \
   measure-cells measure-chains measure-clock measure-growth pictures-top \
-  eco-equiv eco-scripts eco-mutants gatesim-record capture-ir eco-capture-ir
+  eco-equiv eco-scripts eco-mutants gatesim-record capture-ir eco-capture-ir \
+  power-breakdown-pole power-breakdown-bad
 SIGNOFF_STEPS = $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2)
 
 # Two steps side by side, one a lane: a sign-off run (HCE_CORES threads)
@@ -186,6 +187,12 @@ SIGNOFF_AFTER_signoff-eco       := signoff-pole signoff-top
 SIGNOFF_NEEDS_eco-scripts       := eco-final eco-func
 SIGNOFF_NEEDS_eco-capture-ir    := eco-final
 SIGNOFF_AFTER_eco-capture-ir    := signoff-pole signoff-eco eco-scripts
+
+# The partition's power breakdown reads its sign-off run and final netlist
+SIGNOFF_NEEDS_power-breakdown-pole := final-pole
+SIGNOFF_AFTER_power-breakdown-pole := signoff-pole
+SIGNOFF_NEEDS_power-breakdown-bad  := final-pole
+SIGNOFF_AFTER_power-breakdown-bad  := signoff-pole
 
 # One lane's commands: each step waits for its prerequisite steps, then
 # runs if those it needs passed

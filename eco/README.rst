@@ -32,6 +32,18 @@ Files
    ``hce_top`` connects the two event lines. ``hce_pole`` and the
    ``pole_*`` files are not touched. 21 flip-flops are added: 2 at edge 17,
    2 flags, 16 count bits and the decode flag ``hit_limit``.
+
+   The form of the logic serves the change order on the routed top
+   (``runs/eco_1.rst``). The count's step (``count_step``) and its
+   saturation test (``count_full``) read ``limit_count`` alone; the clear,
+   which comes late from the request's decode, selects last between
+   ``{15'd0, limit_event}`` and the held or stepped count. The read data is
+   the OR of ``read_data_rest`` (the read data of every register but the
+   identification and limit events words, a net kept by ``(* keep *)``),
+   the identification word under ``hit_id`` and the limit events word
+   (``limit_word``) under ``hit_limit``. The hit flags are decoded from
+   one word address at one edge and reset together, so at most one is set
+   and the OR reads as the priority chain of revision 1 did.
 ``model.patch``
    Against ``model/`` and ``tests/cases/README.rst``. The model of
    revision 2: the identification values, the limit events register

@@ -112,16 +112,17 @@ MUTANTS = [
            ["limit_edge"],
            "a high event loses to a clear of high at one edge"),
     mutant("m11_count_event_loses", REGS,
-           "if (limit_event && count_base != COUNT_MAX) begin",
-           "if (limit_event && !clear_count && count_base != COUNT_MAX) begin",
+           "limit_count <= {15'd0, limit_event};",
+           "limit_count <= 16'd0;",
            ["limit_edge"], "a count clear with an event leaves 0, not 1"),
     mutant("m12_event_dropped_on_write", REGS,
            "assign limit_event = limit_low || limit_high;",
            "assign limit_event = (limit_low || limit_high) && !limit_write;",
            ["limit_edge"], "an event at a write edge is not counted"),
     mutant("m13_no_saturation", REGS,
-           "if (limit_event && count_base != COUNT_MAX) begin",
-           "if (limit_event) begin",
+           "assign count_held = (limit_event && !count_full) ? count_step"
+           " : limit_count;",
+           "assign count_held = limit_event ? count_step : limit_count;",
            ["limit_count"], "the count wraps past 65535"),
     mutant("m14_saturation_early", REGS,
            "localparam logic [15:0] COUNT_MAX = 16'hFFFF;",
@@ -132,8 +133,8 @@ MUTANTS = [
            "assign limit_event = limit_low;",
            ["limit_flags"], "high events not counted"),
     mutant("m16_count_step_two", REGS,
-           "limit_count <= count_base + 16'd1;",
-           "limit_count <= count_base + 16'd2;",
+           "assign count_step = limit_count + 16'd1;",
+           "assign count_step = limit_count + 16'd2;",
            ["limit_flags"], "the count steps by 2"),
     mutant("m17_count_reset_one", REGS,
            "      limit_count <= '0;\n    end else begin",
@@ -157,8 +158,10 @@ MUTANTS = [
            " && !write_error;",
            ["limit_flags"], "a write to any register clears"),
     mutant("m21_read_flags_swapped", REGS,
-           "read_data = {limit_count, 14'd0, limit_high_flag, limit_low_flag};",
-           "read_data = {limit_count, 14'd0, limit_low_flag, limit_high_flag};",
+           "assign limit_word = {limit_count, 14'd0, limit_high_flag,"
+           " limit_low_flag};",
+           "assign limit_word = {limit_count, 14'd0, limit_low_flag,"
+           " limit_high_flag};",
            ["limit_flags"], "low and high swapped in the read data"),
     mutant("m22_read_decode_status", REGS,
            "hit_limit <= (word == WORD_LIMIT);",

@@ -64,7 +64,7 @@
    logic        hit_seg;
    logic        hit_pole;
    logic        write_error;
-@@ -94,12 +101,17 @@
+@@ -94,12 +101,23 @@
    assign pole_match = (page >= POLE_FIRST_PAGE) && (page < POLE_FIRST_PAGE + 6'(POLES))
                        && (pole_word <= CFG_LAST);
    assign mapped = (word == WORD_ID) || (word == WORD_CONTROL) || (word == WORD_STATUS)
@@ -75,15 +75,21 @@
  
    // Read data
    logic [31:0] read_data;
++  // Revision 2: the read data of the registers but the identification and
++  // the limit events words, held as nets of their own (keep), so that the
++  // change order can find them, or their complements, in the routed top
++  (* keep *) logic [31:0] read_data_rest;
 +
 +  // Limit events register fields (revision 2)
 +  logic        limit_low_flag;
 +  logic        limit_high_flag;
 +  logic [15:0] limit_count;
++  logic [31:0] limit_word;
++  assign limit_word = {limit_count, 14'd0, limit_high_flag, limit_low_flag};
    logic [15:0] pole_rdata;
  
    // Corrector bank
-@@ -127,6 +139,7 @@
+@@ -127,6 +145,7 @@
        hit_id <= 1'b0;
        hit_control <= 1'b0;
        hit_status <= 1'b0;
@@ -91,7 +97,7 @@
        hit_seg <= 1'b0;
        hit_pole <= 1'b0;
        write_error <= 1'b0;
-@@ -153,6 +166,7 @@
+@@ -153,6 +172,7 @@
            hit_id <= (word == WORD_ID);
            hit_control <= (word == WORD_CONTROL);
            hit_status <= (word == WORD_STATUS);
@@ -99,17 +105,58 @@
            hit_seg <= seg_match;
            hit_pole <= pole_match;
            write_error <= !mapped || read_only;
-@@ -226,6 +240,9 @@
-       read_data = {17'd0, stat_bist_busy, stat_clear_busy, stat_inflight,
-                    stat_outq_level, stat_inq_level};
+@@ -215,27 +235,38 @@
+   end
+ 
+   always_comb begin
+-    read_data = '0;
+-    if (hit_id) begin
+-      read_data = ID_VALUE;
+-    end
++    read_data_rest = '0;
+     if (hit_control) begin
+-      read_data = {31'd0, halt};
++      read_data_rest = {31'd0, halt};
      end
-+    if (hit_limit) begin
-+      read_data = {limit_count, 14'd0, limit_high_flag, limit_low_flag};
-+    end
+     if (hit_status) begin
+-      read_data = {17'd0, stat_bist_busy, stat_clear_busy, stat_inflight,
+-                   stat_outq_level, stat_inq_level};
++      read_data_rest = {17'd0, stat_bist_busy, stat_clear_busy, stat_inflight,
++                        stat_outq_level, stat_inq_level};
+     end
      if (hit_seg) begin
        case (seg_field)
-         SEG_FIELD_BP: read_data = {17'd0, bp_table[seg_index]};
-@@ -268,4 +285,38 @@
+-        SEG_FIELD_BP: read_data = {17'd0, bp_table[seg_index]};
+-        SEG_FIELD_SLOPE: read_data = {16'd0, slope_table[seg_index]};
+-        SEG_FIELD_OFFSET: read_data = {16'd0, offset_table[seg_index]};
+-        default: read_data = '0;
++        SEG_FIELD_BP: read_data_rest = {17'd0, bp_table[seg_index]};
++        SEG_FIELD_SLOPE: read_data_rest = {16'd0, slope_table[seg_index]};
++        SEG_FIELD_OFFSET: read_data_rest = {16'd0, offset_table[seg_index]};
++        default: read_data_rest = '0;
+       endcase
+     end
+     if (hit_pole) begin
+-      read_data = {16'd0, pole_rdata};
++      read_data_rest = {16'd0, pole_rdata};
++    end
++  end
++
++  // The identification word where no other register is hit, as the order
++  // of revision 1 gives it. The hit flags are decoded from one word address
++  // at one edge and reset together, so at most one is set: the limit
++  // events word (revision 2) is ORed in.
++  always_comb begin
++    read_data = read_data_rest;
++    if (hit_id && !(hit_control || hit_status || hit_seg || hit_pole)) begin
++      read_data = ID_VALUE;
++    end
++    if (hit_limit) begin
++      read_data = read_data | limit_word;
+     end
+   end
+ 
+@@ -268,4 +299,44 @@
      end
    end
  
@@ -117,19 +164,25 @@
 +  // A write of 1 to bit 0, 1 or 2 clears the low flag, the high flag or the
 +  // count at the request's execute edge. An event of the same edge wins
 +  // over a clear of its flag; a count clear with an event leaves 1.
++  // The step and the saturation test read the count register alone; the
++  // clear, which comes late from the request's decode, selects last.
 +  logic limit_write;
 +  logic clear_low;
 +  logic clear_high;
 +  logic clear_count;
 +  logic limit_event;
-+  logic [15:0] count_base;
++  logic count_full;
++  logic [15:0] count_step;
++  logic [15:0] count_held;
 +
 +  assign limit_write = (state == EXECUTE) && write_q && hit_limit && !write_error;
 +  assign clear_low = limit_write && wdata_q[0];
 +  assign clear_high = limit_write && wdata_q[1];
 +  assign clear_count = limit_write && wdata_q[2];
 +  assign limit_event = limit_low || limit_high;
-+  assign count_base = clear_count ? 16'd0 : limit_count;
++  assign count_full = (limit_count == COUNT_MAX);
++  assign count_step = limit_count + 16'd1;
++  assign count_held = (limit_event && !count_full) ? count_step : limit_count;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -139,10 +192,10 @@
 +    end else begin
 +      limit_low_flag <= limit_low || (limit_low_flag && !clear_low);
 +      limit_high_flag <= limit_high || (limit_high_flag && !clear_high);
-+      if (limit_event && count_base != COUNT_MAX) begin
-+        limit_count <= count_base + 16'd1;
++      if (clear_count) begin
++        limit_count <= {15'd0, limit_event};
 +      end else begin
-+        limit_count <= count_base;
++        limit_count <= count_held;
 +      end
 +    end
 +  end

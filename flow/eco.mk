@@ -6,6 +6,10 @@
 #
 #   eco-rtl     the RTL with the ECO's patch applied (build/eco/src/rtl)
 #   eco-synth   that RTL through the project's synthesis (build/eco/synth)
+#   eco-splice  the patched netlist that the ECO copies from and sign-off
+#               compares with: the synthesis, with the base's logic kept at
+#               end points where a proof from reset allows it
+#               (flow/scripts/eco_splice.tcl, build/eco/splice)
 #   eco-route   the change found, copied into the routed top, placed in
 #               free sites, clocked, stitched and routed (flow/scripts/eco_layout.tcl)
 #   eco-final   the flow's final step: DEF, Verilog, SPEF, and the GDS
@@ -24,15 +28,27 @@ ECO_SRC     := $(ECO_BUILD)/src
 ECO_RTL_DIR := $(ECO_SRC)/rtl
 # The top's RTL files, from the patched copy
 ECO_RTL     := $(patsubst $(HCE_ROOT)/rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
-ECO_NETLIST := $(ECO_BUILD)/synth/hce_top.v
+# gatesyn's netlist of the patched RTL
+ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/hce_top.v
+# The spliced netlist: the ECO's and sign-off's patched netlist
+ECO_SPLICE  := $(ECO_BUILD)/splice
+ECO_NETLIST := $(ECO_SPLICE)/hce_top.v
 ECO_LAYOUT  := $(ECO_BUILD)/layout
 ECO_NAME    := hce_top_eco1
-ECO_SCRIPTS := $(wildcard $(HCE_ROOT)/flow/scripts/eco_*.tcl) $(HCE_ROOT)/flow/scripts/cts_leaf.tcl \
+# The layout's scripts; the splice's own script is left out, since the
+# layout reads the spliced netlist, whose content the stamp holds
+ECO_SCRIPTS := $(filter-out %/eco_splice.tcl,$(wildcard $(HCE_ROOT)/flow/scripts/eco_*.tcl)) \
+  $(HCE_ROOT)/flow/scripts/cts_leaf.tcl \
   $(HCE_ROOT)/flow/scripts/supplies.tcl $(HCE_ROOT)/tools/eco_check.tcl $(HCE_ROOT)/tools/eco_repair.tcl
 # The partition's chain listing: its shortest chain bounds the top's chains
 ECO_POLE_CHAINS := $(POLE_RESULTS)/scan_chains.txt
 # 1: the copy stops at nets that the base already computes, proved equal
 ECO_REUSE   ?= 1
+# Cells that the setup repair may add before eco-route fails. The goal is
+# none; the ECO of release 1.4 places 53 (runs/eco_1.rst, open items), all
+# on the read-data cone, which has no base net to stop at. The bound sits
+# just above that, so that a change needing more repair stops the stage.
+ECO_REPAIR_CELLS_MAX ?= 60
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(HCE_ROOT)/flow/top/config.mk WORK_HOME=$(ECO_WORK) \
@@ -40,7 +56,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(HCE_TOP_FLOW_DONT_USE)' \
   HCE_TOP_NETLIST=$(TOP_NETLIST) HCE_TOP_SDC=$(TOP_SDC) HCE_POLE_ABSTRACT=$(POLE_ABSTRACT)
 
-.PHONY: eco-rtl eco-synth eco-route eco-final eco-report
+.PHONY: eco-rtl eco-synth eco-splice eco-route eco-final eco-report
 
 # Patched RTL: a copy of rtl/ with the ECO's patch applied
 $(ECO_BUILD)/rtl.hash: hce-force
@@ -62,11 +78,37 @@ $(ECO_BUILD)/synth.hash: hce-force $(ECO_BUILD)/rtl.done $(POLE_BUILD)/abstract.
 	@$(HCE_STAMP) $@ $(ECO_RTL) $(TOP_SDC_ALL) $(POLE_BUILD)/abstract.done $(HCE_ROOT)/tools/synth.tcl \
 	  $(HCE_ROOT)/tools/tools.mk $(HCE_ROOT)/flow/cells.mk
 
-$(ECO_NETLIST): $(ECO_BUILD)/synth.hash
+$(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth.hash
 	@echo "eco-synth: synthesizing the patched hce_top"
 	$(call hce_synth,hce_top,$(ECO_RTL),$(TOP_SDC),$@,$(ECO_BUILD)/synth,$(POLE_ABSTRACT)/hce_pole_slow.lib)
 
-eco-synth: $(ECO_NETLIST)
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Splice: the synthesis with the base's logic kept where it is proved to
+# act as the synthesis' from reset (flow/scripts/eco_splice.tcl). The
+# resets are the core reset port and the TAP reset, held for a few clk
+# ticks, longer than the core reset's synchroniser.
+ECO_SPLICE_SCRIPTS := $(addprefix $(HCE_ROOT)/flow/scripts/,eco_splice.tcl eco_diff.tcl eco_netlist.tcl)
+ECO_RESETS  := rst_n=0 trst_n=0
+ECO_RESET_CYCLES := 8
+
+$(ECO_SPLICE)/splice.hash: hce-force $(ECO_SYNTH_NETLIST) $(TOP_BUILD)/final.done
+	@mkdir -p $(ECO_SPLICE)
+	@$(HCE_STAMP) $@ $(ECO_SYNTH_NETLIST) $(TOP_NETLIST) $(TOP_BUILD)/final.done $(ECO_SPLICE_SCRIPTS) \
+	  $(HCE_ROOT)/flow/eco.mk
+
+$(ECO_NETLIST): $(ECO_SPLICE)/splice.hash
+	@echo "eco-splice: the patched netlist with the base's logic where proved"
+	rm -rf $(ECO_SPLICE)/eq $(ECO_SPLICE)/seq $@
+	$(call hce_pnr,$(HCE_ROOT)/flow/scripts/eco_splice.tcl,$(ECO_SPLICE)/splice.log,\
+	  ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb DESIGN_NAME=hce_top \
+	  ECO_NEW_NETLIST=$(ECO_SYNTH_NETLIST) ECO_BASE_NETLIST=$(TOP_NETLIST) \
+	  ECO_LIBS='$(HCE_SYNTH_LIBS)' ECO_MACRO_LIBS=$(POLE_ABSTRACT)/hce_pole_slow.lib \
+	  ECO_THREADS=$(HCE_CORES) ECO_CLOCKS='$(ECO_CLOCKS)' ECO_RESETS='$(ECO_RESETS)' \
+	  ECO_RESET_CYCLES=$(ECO_RESET_CYCLES) ECO_DIR=$(ECO_SPLICE) ECO_SPLICE_NETLIST=$@)
+	test -s $@
+
+eco-splice: $(ECO_NETLIST)
 
 # Layout: difference, copy, sweep, placement, clock, scan and routing
 # The base's final database and constraints are copied in first; the
@@ -74,7 +116,8 @@ eco-synth: $(ECO_NETLIST)
 ECO_LAYOUT_ENV = ECO_NEW_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(TOP_NETLIST) \
   ECO_LIBS='$(HCE_SYNTH_LIBS)' ECO_REUSE=$(ECO_REUSE) ECO_THREADS=$(HCE_CORES) \
   ECO_DIR=$(ECO_LAYOUT) ECO_POLE_CHAINS=$(ECO_POLE_CHAINS) \
-  ECO_CHECK_TCL=$(HCE_ROOT)/tools/eco_check.tcl ECO_REPAIR_TCL=$(HCE_ROOT)/tools/eco_repair.tcl
+  ECO_CHECK_TCL=$(HCE_ROOT)/tools/eco_check.tcl ECO_REPAIR_TCL=$(HCE_ROOT)/tools/eco_repair.tcl \
+  ECO_REPAIR_CELLS_MAX=$(ECO_REPAIR_CELLS_MAX)
 
 $(ECO_BUILD)/route.hash: hce-force $(ECO_NETLIST) $(TOP_BUILD)/final.done
 	@$(HCE_STAMP) $@ $(ECO_NETLIST) $(TOP_NETLIST) $(TOP_BUILD)/final.done $(ECO_POLE_CHAINS) \
@@ -115,7 +158,8 @@ eco-report: $(ECO_BUILD)/final.done
 	$(call hce_final_report,$(ECO_ORFS),$(TOP_RESULTS),$(ECO_BUILD)/base,$(TOP_FINAL_MODE_SDCS))
 	$(call hce_final_report,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_BUILD),$(TOP_FINAL_MODE_SDCS))
 
-# Equivalence of the ECO's final netlist with the patched synthesis
+# Equivalence of the ECO's final netlist with the patched netlist (the
+# spliced synthesis, ECO_NETLIST, which sign-off's files.synth names)
 # (tools/eco_equiv.tcl): the scan enable held at 0 at its source pin, the
 # scan outputs taken off. eco-equiv-bad is seen to fail: the same netlist
 # against the base synthesis, of the RTL before the patch.
@@ -129,7 +173,7 @@ ECO_EQUIV_ENV = EQ_TOP=hce_top EQ_NETLIST=$(ECO_BUILD)/$(ECO_NAME)_final.v \
 
 .PHONY: eco-equiv eco-equiv-bad
 eco-equiv: $(ECO_BUILD)/final.done
-	@echo "eco-equiv: ECO netlist against the patched synthesis"
+	@echo "eco-equiv: ECO netlist against the patched netlist"
 	$(ECO_EQUIV_ENV) EQ_SYNTH=$(ECO_NETLIST) EQ_DIR=$(ECO_BUILD)/equiv tclsh $(HCE_ROOT)/tools/eco_equiv.tcl
 
 eco-equiv-bad: $(ECO_BUILD)/final.done

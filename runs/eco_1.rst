@@ -4,7 +4,10 @@ Run eco_1: revision 2 in the routed top
 
 The ECO's method, the derivation of its sign-off goals (written before
 the first full sign-off run of ``signoff/hce_top_eco1.toml``), the figures
-of the first try, and the full sign-off runs (section "Sign-off").
+of the first try, the full sign-off runs of the first form (section
+"Sign-off"), and the second try, which takes out two weak spots of the
+first: the setup repair and the copy of end points that the patch does
+not touch (section "Second try").
 
 Base: the 1.2 top, layout ``top_route_15`` (commit c73411f), its final
 routed layout ``build/top/orfs/results/asap7/hce_top/base/6_final.odb``.
@@ -24,19 +27,24 @@ How you run it
 2. ``make eco-synth``: that RTL through ``tools/synth.tcl`` (``hce_synth``),
    with the top's constraints and libraries, to
    ``build/eco/synth/hce_top.v``.
-3. ``make eco-route``: ``flow/scripts/eco_layout.tcl`` in the layout tool
+3. ``make eco-splice``: ``flow/scripts/eco_splice.tcl`` in the layout
+   tool; the patched netlist that the ECO copies from and that sign-off's
+   ``files.synth`` names, ``build/eco/splice/hce_top.v``: the synthesis,
+   with the base's logic kept at end points where a proof from reset
+   allows it (section "Splice"). Record: ``build/eco/splice/splice.txt``.
+4. ``make eco-route``: ``flow/scripts/eco_layout.tcl`` in the layout tool
    on a copy of the base; writes ``build/eco/orfs/.../5_route.odb``, the
    new chain order ``scan_chains.txt`` beside it, and the records in
    ``build/eco/layout/``.
-4. ``make eco-final``: the flow's final step (``do-finish do-gds``) on
+5. ``make eco-final``: the flow's final step (``do-finish do-gds``) on
    that layout: DEF, Verilog, SPEF, and the GDS merged with the
    partition's, copied to ``build/eco/hce_top_eco1_final.*``.
-5. ``make eco-frozen``: the ``[frozen]`` table and the goals for
+6. ``make eco-frozen``: the ``[frozen]`` table and the goals for
    ``signoff/hce_top_eco1.toml`` (``build/eco/frozen.toml``).
-6. ``make eco-equiv``: eqcheck, the ECO's netlist against the patched
-   synthesis. ``make eco-equiv-bad`` and ``make eco-check-bad`` are seen
+7. ``make eco-equiv``: eqcheck, the ECO's netlist against the spliced
+   netlist. ``make eco-equiv-bad`` and ``make eco-check-bad`` are seen
    to fail (below).
-7. ``make eco-report``: setup and hold by mode and corner of the base and
+8. ``make eco-report``: setup and hold by mode and corner of the base and
    of the ECO, on the router's extraction.
 
 Each stage is redone when its inputs' content changes
@@ -52,17 +60,20 @@ into a script.
 
 1. Record every instance's place and master, and every net's wire.
 2. Take the fill cells out (52,422) and open an incremental global route.
-3. Find the change (``eco_diff.tcl``). Both netlists, the patched one and
+3. Find the change (``eco_diff.tcl``). Both netlists, the spliced one and
    the one the base was built from (``build/top/synth/hce_top.v``), are
    cut at registers, macros and ports. eqcheck compares every end point
    (register and macro input pins, output ports) of the two cuts by
    name. Points found different move to the changed list; the check runs
    again until the rest is proved equal.
 4. Copy the changed points' fan-in cones and the new registers' cones
-   from the patched netlist, back to registers, macros, ports and
+   from the spliced netlist, back to registers, macros, ports and
    constants. The copy stops earlier at a net whose logic the base
    already computes: a candidate shares a simulated value (512 random
-   patterns) with a base net, and eqcheck proves the pair equal.
+   patterns) with a base net, and eqcheck proves the pair equal. Since
+   the second try a candidate may also be a base net's complement
+   (proved so); the copy then reads that net through one new inverter
+   (``INVx2``), which counts as a copied cell.
 5. Rewire the changed pins to the new cones and sweep the logic left
    without a load (registers, macros and dont_touch cells stay).
 6. Place the new cells at the mean of their neighbours and legalise them
@@ -79,12 +90,54 @@ into a script.
 10. Repair setup on the new logic alone (``tools/eco_repair.tcl``): every
     base cell is dont_touch and locked, and the top's barred cells stay
     barred. A rebuild and sizing without buffers, an incremental route,
-    then laypnr's routed repair.
+    then laypnr's routed repair. The goal is a repair that adds nothing:
+    ``changes.txt`` records the cells that it adds, removes and resizes
+    (``repair_cells_added``, ``repair_cells_removed``,
+    ``repair_cells_resized``), and the stage fails after writing its
+    layout and records if it adds more than ``ECO_REPAIR_CELLS_MAX``
+    (default 0).
 11. Put back each fill cell that no new cell overlaps, under its old name,
     fill the gaps, connect the supplies.
 12. Check: placement, no existing cell moved, and the router's counts of
     rule violations, wiring faults and antenna violations
     (``tools/eco_check.tcl``). A fault stops the stage.
+
+Splice
+------
+
+Synthesis of the whole patched top may build other logic for end points
+whose RTL the patch does not touch, where it is free to: in states that no
+run from reset reaches. In the first try 23 such end points
+(``u_mbist.addr_count[6:0]``, ``bg_count[2:0]``, ``element[2:0]``,
+``u_tap.testctrl[9:0]``) differed from the base as functions of the
+register outputs, and the ECO copied their cones. ``eco-splice``
+(``flow/scripts/eco_splice.tcl``) takes them out before the layout:
+
+1. ``eco_diff.tcl``, without reuse, finds the end points of the patched
+   synthesis that differ from the base's.
+2. Candidates: the changed data and enable pins of registers that the
+   base has, grouped by register name without the bit index. Macro pins
+   and output ports keep the patched logic.
+3. For each group alone, the group's pins are driven by copies of the
+   base's cones (cells and nets named ``eco_base.NAME``) whose leaves are
+   the same registers, macros, ports and constants of the patched
+   netlist; the patched cells that then drive nothing go.
+4. eqcheck proves that netlist equal to the patched synthesis in mode
+   ``reset``: both after ``rst_n`` and ``trst_n`` held for 8 ticks,
+   registers free, clocks clk, aclk and tck. A group proved equal keeps
+   the base's logic; one that differs, or whose proof gives no answer,
+   keeps the patched logic. A proof that eqcheck refuses stops the stage.
+5. The groups that passed are spliced in together and proved once more;
+   a failure there stops the stage. With no group passed, the spliced
+   netlist is the synthesis' text unchanged.
+
+The spliced netlist is the ECO's patched netlist: the layout copies from
+it, ``make eco-equiv`` compares the layout with it, and sign-off's
+``files.synth`` (``signoff/hce_top_eco1.toml``) names it, so that
+sign-off's ``equiv`` compares the layout with it register by register.
+Its proof against the patched synthesis is sequential, from reset; the
+patched synthesis itself comes from the patched RTL. Sign-off's ``rtl``
+check compares the layout with the patched RTL directly.
 
 Identification constants
 ------------------------
@@ -111,9 +164,11 @@ The try found 21 new registers and 58 changed end points; the other
   ``u_mbist.bg_count[2:0]``, ``u_mbist.element[2:0]`` and
   ``u_tap.testctrl[9:0]``. Their RTL did not change; synthesis of the
   whole top chose other logic for their unreachable states, so their
-  cones differ as functions of the register outputs. The ECO copies them
-  too, since sign-off's equivalence compares the layout with the patched
-  netlist.
+  cones differ as functions of the register outputs. The first try
+  copied them too, since sign-off's equivalence compares the layout with
+  the patched netlist. Since the second try the splice keeps their base
+  logic where eqcheck proves it from reset (section "Splice"); run on the
+  first form's synthesis it keeps all 23.
 
 Goals and their derivation
 ==========================
@@ -156,7 +211,8 @@ Distinct nets on the pins of those cells               2,469
 
 The bounds on cells_added and nets_rerouted rest on two allowances that
 are assumptions, not counts: the repair's cells and the router's
-neighbours.
+neighbours. The second try keeps this derivation; its figures are in
+section "Second try".
 
 Results of the try
 ==================
@@ -310,24 +366,200 @@ In release 1.3's run, one ``make signoff`` on a clean checkout of commit
 passed, frozen 5 of 5 and goals 10 of 10 among them, with the same figures
 as the table above (``runs/release_1_3.rst``).
 
+Second try
+==========
+
+A try in the clone ``h-eco`` (base commit 7637abd, 4 threads), with the
+final ``eco/rtl.patch`` of this try, the splice and the complement reuse.
+Every figure in this section is of that try, in the clone's build folder;
+none of it is committed layout.
+
+RTL
+---
+
+1. The count: ``count_step = limit_count + 1`` and ``count_full =
+   (limit_count == COUNT_MAX)`` read the count register alone; the
+   held-or-stepped count is chosen by the event and ``count_full``; the
+   clear (``clear_count``) selects last, between ``{15'd0, limit_event}``
+   and that count. The function is that of the first form: a clear with
+   an event leaves 1, a clear alone 0, an event below 65,535 steps.
+2. The read data: ``read_data_rest`` (kept by ``(* keep *)``) is the read
+   data of control, status, corrector bank and poles, in the order of
+   revision 1; the identification word stands where no other register is
+   hit, as the order of revision 1 gives it; the limit events word
+   (``limit_word``) is ORed in under ``hit_limit``. The hit flags are
+   decoded from one word address at one edge and reset together, so at
+   most one is set, and the OR reads as the priority chain did. With this
+   form the read data's bits 15 to 2 keep revision 1's function and are
+   not copied.
+3. ``eco/mutants.py``: m11, m13, m16 and m21 find the new text; the
+   changes they make are the same. Run with ``--only`` those four: 4
+   caught of 4 (515 s).
+
+Synthesis (``make eco-synth``), worst setup slack at the slow corner:
+
+==========================================  ============  ============
+End points                                  First form    Second try
+==========================================  ============  ============
+``u_regs.limit_count[15:0]``                -160.3 ps     +57.4 ps
+``u_regs.resp_rdata[31:0]``                 +34.5 ps      +45.8 ps
+Other new and changed end points            +365.8 ps     +256.1 ps
+Whole netlist (WNS)                         -160.3 ps     -88.9 ps
+==========================================  ============  ============
+
+The whole netlist's worst path of the second try ends at
+``u_pwl.slope_lo15[19]``, logic that the patch does not touch, which the
+difference step proves equal to the base's and the ECO does not copy. The
+base's own synthesis misses by -79.4 ps at ``u_pwl.dose_hi17[23]``; the
+flow's repairs closed it in the 1.2 layout.
+
+Two earlier forms of this try are not kept: the count alone changed
+(count +128.5 ps in synthesis) left the read data's copy 621 cells deep,
+-370.9 ps after the route, and a detailed route that did not close (698
+rule violations, 9 wiring faults); the read data as an OR without the
+identification word's order changed bits 14, 10 and 8 as well (-305.5 ps
+after the route).
+
+Splice
+------
+
+On the synthesis of the second try: 22 changed end points, 4 groups
+(``u_regs.resp_rdata``, 18 pins; ``read_error``; ``write_error``;
+``u_tap.dr_shift``, 2 pins), each NOT-EQUIVALENT, as the patch changes
+them; the spliced netlist is the synthesis' text unchanged. This
+synthesis built the MBIST counters and the TAP's test control register as
+the base did, so no end point outside the patch changed.
+
+The splice was also run by hand (the stage's script, other output folder)
+on the first form's synthesis: 58 changed end points in 8 groups;
+``u_mbist.addr_count``, ``bg_count``, ``element`` and ``u_tap.testctrl``
+(23 pins) proved EQUIVALENT from reset and keep the base's logic;
+``u_regs.resp_rdata`` (31), ``read_error``, ``write_error`` and
+``u_tap.dr_shift`` (2) NOT-EQUIVALENT; the 23 together EQUIVALENT (eqcheck:
+mode reset, registers free, resets ``rst_n`` and ``trst_n``). On the
+second form of this try the same held for the three MBIST groups (13
+pins). A group proof took 10 s to 40 s; one refuting proof
+(``write_error``) took about 10 minutes of its 900 s budget.
+
+Layout (``make eco-route eco-final``)
+-------------------------------------
+
+=====================================================  ======
+Count (``build/eco/layout/diff.txt``, ``changes.txt``)  Value
+=====================================================  ======
+Changed end points                                     22
+New registers                                          21
+Cells of the copy (258 logic, 13 inverters)            271
+Cells of the whole cones, without reuse                359
+Reused base nets (13 of them complements)              90
+Cells added by the setup repair                        53
+New cells resized by the repair                        32
+cells_added (copy, registers, repair)                  345
+cells_removed (swept)                                  124
+cells_resized, cells_moved                             0, 0
+nets_rerouted                                          882
+Fill cells left out, new fill cells                    369, 768
+=====================================================  ======
+
+The 22 changed end points are those the patch changes:
+``u_regs.resp_rdata[31:16]`` and ``[1:0]``, ``write_error``,
+``read_error``, ``u_tap.dr_shift[28]`` and ``[29]``.
+
+Timing in the layout session (router's extraction, flow constraints):
+-340.9 ps setup after the copy and route (3 end points, worst
+``u_regs.resp_rdata[1]``), +8.4 ps after the repair; hold +8.9 ps. The
+count meets setup without repair. The repair still adds cells: the
+copied cone of ``resp_rdata[1]`` (the identification word's changed bit
+and the limit high flag, over the corrector bank's read) has no base net
+to stop at, and its cells, placed at the mean of their neighbours, spread
+over the bank; laypnr's routed repair put 53 buffers on long wires and
+nets over the partitions, then sized. The stage's bar
+(``ECO_REPAIR_CELLS_MAX``, default 0) therefore fails it; this try ran
+``make eco-route eco-final HCE_CORES=4 ECO_REPAIR_CELLS_MAX=60`` to go on
+to the checks. A second run from the same inputs gave the same counts.
+
+Router's checks: 0 rule violations, 0 wiring faults, 0 antenna
+violations; no existing cell moved. Chains: 668 to 689 flops (limit
+838), the 21 new flops in chain 6 as in the first try.
+
+Checks:
+
+- ``make eco-equiv``: EQUIVALENT (mode settled, registers free, scan
+  enable held at 0).
+- ``make eco-equiv-bad``: NOT-EQUIVALENT, as it must.
+- ``make eco-func``: patched model tests 45 passed; the twelve bench runs
+  passed; ``limit_count`` passed.
+
+Goals of this try (``make eco-frozen``, ``build/eco/frozen.toml``, copied
+into ``signoff/hce_top_eco1.toml``), by the same derivation: C = 271 + 21
++ 0 = 292, cells_added at most 2 C = 584; cells_removed at most 464 (logic
+cells of the base's cones); nets_rerouted at most N + 2 T with N = 271 +
+21 + 0 + 292 = 584 and T = 207 + 3 x 21 + 639 = 909: 2,402.
+
+Sign-off, ``signoff run signoff/hce_top_eco1.toml --only
+frozen,slack,goals,equiv -j 4 --out build/signoff/eco-try`` (SIGNOFF FAIL,
+as a run of four checks that includes goals whose figures it does not
+measure):
+
+- frozen: PASS, 5 of 5 items; except allows 124 placement changes (the
+  swept cells) and 21 clock-tree changes (the new registers).
+- equiv: PASS, 6 of 6 items (the layout against the spliced netlist, scan
+  enable buffer input held at 0, scan outputs not compared).
+- slack: PASS, 84 of 84 items. Setup +37.6 ps (SS, func, capture and
+  bist), +223.2 ps (SS, shift); hold +8.5 ps (FF).
+- goals: the five ECO goals pass; the five goals of the locked limits
+  (bench figures, die area) end in ERROR, since this run measures no
+  bench and no die, as in the first try.
+
+=====================================  ============  ==========
+Figure (sign-off)                      Measured      Bound
+=====================================  ============  ==========
+cells_added                            345           584
+cells_removed                          124           464
+cells_resized                          0             0
+cells_moved                            0             0
+nets_rerouted                          1,438         2,402
+=====================================  ============  ==========
+
+Sign-off counts 1,438 rerouted nets where the layout session's own
+record counts 882 (``changes.txt``); the bound is sign-off's. Not run
+in this try: the full sign-off, ``make eco-report``, ``make
+eco-check-bad``, ``make eco-mutants`` (all 25), the gate-level runs.
+
 Open items
 ==========
 
 1. Slew and load limits: the layout session's extraction left 24 pins at
    or over their limits after the repair; sign-off's electrical check
-   passes (25 of 25).
-2. The repair is needed because the patched RTL's count logic misses
-   setup in synthesis (-160.3 ps). A change of the RTL (the count's
-   increment and saturation formed from ``limit_count`` itself, the clear
-   applied after them) would take that path off the ECO.
+   passes (25 of 25). Not measured in the second try (its sign-off run
+   covers frozen, slack, goals and equiv only).
+2. The setup repair: the count no longer needs it (second try: +57.4 ps
+   in synthesis), but the copied cone of ``u_regs.resp_rdata[1]`` still
+   does (53 buffers in the second try and in the replay on the top of
+   release 1.4). The goal of no repair cell is missed. The stage counts
+   the repair's cells and fails above ``ECO_REPAIR_CELLS_MAX`` (60, just
+   above the 53 of release 1.4), so that a change needing more repair
+   stops it. Ways still open: a form of bit 1 whose pieces the base
+   computes, or a placement of copied cones that follows their leaves.
 3. The bounds on cells_added and nets_rerouted rest on two allowances,
    one repair cell per new cell and one moved neighbour per touched net,
-   which are assumptions and not counts.
-4. 23 end points (the MBIST counters and the TAP's test control register)
-   are copied although the patch does not touch their RTL: synthesis of
-   the whole top chose other logic for their unreachable states. A
-   sequential proof could keep their old logic; none is made.
-5. The ``[frozen]`` except list holds 765 cell names of this layout. A
-   new ECO layout needs ``make eco-frozen`` and a new copy of its block.
+   which are assumptions and not counts. With a repair that adds no cell
+   the first allowance would no longer be needed, and cells_added could
+   be bounded by C alone (a tighter bound); in the second try the repair
+   still adds 53 cells, within the allowance of 292, so the derivation
+   stands unchanged.
+4. End points whose RTL the patch does not touch: the splice
+   (``eco-splice``) keeps the base's logic for each register group that
+   eqcheck proves equal to the patched synthesis from reset. Points that
+   are not register pins (macro pins, output ports) are not candidates,
+   and a group whose proof gives no answer keeps the patched logic, so
+   such points would still be copied. ``scripts/eco_scripts.mk``'s
+   ``eco-eq-rtl`` proves the patched RTL against ``ECO_NETLIST`` with the
+   synthesis' hints; where the splice keeps base logic, those hints do
+   not describe the kept cones. Not run in the second try.
+5. The ``[frozen]`` except list holds the swept cell names of one layout
+   (765 in the first try, 124 in the second). A new ECO layout needs
+   ``make eco-frozen`` and a new copy of its block.
 6. Gate-level shift and TAP runs of the project's own scripts on the
-   ECO's netlist passed in release 1.3's run (``runs/release_1_3.rst``).
+   ECO's netlist passed in release 1.3's run (``runs/release_1_3.rst``),
+   on the first form. Not run on the second try's layout.

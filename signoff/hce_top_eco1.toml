@@ -12,9 +12,11 @@ design = "build/eco/func/design.json"
 # aclk is clk divided by two outside the engine, rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
-# Layout files, as flow/eco.mk writes them
+# Layout files, as flow/eco.mk writes them. synth is the spliced netlist
+# (make eco-splice): the patched synthesis, with the base's logic kept at
+# end points where a proof from reset allows it; the ECO copies from it.
 [files]
-synth = "build/eco/synth/hce_top.v"
+synth = "build/eco/splice/hce_top.v"
 def = "build/eco/hce_top_eco1_final.def"
 gds = "build/eco/hce_top_eco1_final.gds"
 
@@ -100,794 +102,151 @@ reason = "address bits [1:0] are ignored, and no register is wider than 16 bits 
 [frozen]
 start = "build/top/hce_top_final.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-# The swept cells (765): logic that the changed end points
+# The swept cells (122): logic that the changed end points
 # no longer read, removed; and the new registers (21), which
 # join the clock tree as sinks.
 except = [
-  "_20605_",
-  "_20603_",
-  "_20601_",
-  "_20599_",
-  "_20597_",
-  "_20595_",
-  "_20593_",
-  "_20591_",
-  "_20590_",
-  "_20588_",
-  "_20712_",
-  "_20586_",
-  "_20460_",
-  "_20459_",
-  "_16165_",
-  "_16164_",
-  "_16163_",
-  "_16162_",
-  "_16161_",
-  "_16005_",
-  "_16004_",
-  "_16003_",
-  "_16002_",
-  "_16001_",
-  "load_slew5495",
-  "load_slew7949",
-  "_15990_",
-  "load_slew5942",
-  "load_slew7948",
-  "_15989_",
-  "_15988_",
-  "load_slew7947",
-  "_15987_",
-  "_15986_",
-  "load_slew7946",
-  "_15985_",
-  "_15983_",
-  "_15982_",
-  "_15981_",
-  "load_slew6017",
-  "_15980_",
-  "load_slew6050",
-  "_15979_",
-  "load_slew6009",
-  "_15978_",
-  "_15977_",
-  "load_slew5740",
-  "_15976_",
-  "load_slew5767",
-  "load_slew7945",
-  "_15975_",
-  "_15974_",
-  "_15973_",
-  "_15972_",
-  "_15971_",
-  "load_slew8052",
-  "_15970_",
-  "_15969_",
-  "_15966_",
-  "_15965_",
-  "load_slew5928",
-  "_15964_",
-  "load_slew5990",
-  "_15963_",
-  "_15962_",
-  "_15961_",
-  "_15960_",
-  "_15959_",
-  "load_slew5872",
-  "_15958_",
-  "_15957_",
-  "_15955_",
-  "load_slew5168",
-  "load_slew5393",
-  "rebuffer896",
-  "load_slew8480",
-  "load_slew5267",
-  "load_slew5410",
-  "rebuffer2923",
-  "rebuffer793",
-  "load_slew5142",
-  "_15954_",
-  "_15950_",
-  "load_slew5250",
-  "load_slew5355",
-  "load_slew8580",
-  "rebuffer862",
-  "load_slew5223",
-  "rebuffer825",
-  "load_slew5186",
-  "_15949_",
-  "_15948_",
-  "_15947_",
-  "_15946_",
-  "_15945_",
-  "load_slew6103",
-  "_15944_",
-  "_15943_",
-  "_15942_",
-  "_15941_",
-  "_15940_",
-  "_15939_",
-  "_15938_",
-  "_15937_",
-  "load_slew8003",
-  "_15926_",
-  "_15925_",
-  "_15924_",
-  "_15920_",
-  "_15916_",
-  "_15912_",
-  "_15908_",
-  "_15907_",
-  "_15906_",
-  "load_slew6015",
-  "_15905_",
-  "load_slew6030",
-  "_15904_",
-  "_15903_",
-  "load_slew7943",
-  "_15902_",
-  "load_slew8584",
-  "load_slew8629",
-  "load_slew5354",
-  "load_slew8489",
-  "rebuffer861",
-  "load_slew5222",
-  "load_slew5167",
-  "_15899_",
-  "_15898_",
-  "load_slew5249",
-  "load_slew5266",
-  "rebuffer824",
-  "load_slew5185",
-  "_15897_",
-  "load_slew5408",
-  "rebuffer2322",
-  "rebuffer792",
-  "load_slew5141",
-  "load_slew6359",
-  "_15894_",
-  "_15893_",
-  "_15892_",
-  "_15891_",
-  "_15890_",
-  "load_slew6014",
-  "_15888_",
-  "_15887_",
-  "load_slew5248",
-  "load_slew5265",
-  "rebuffer823",
-  "load_slew5184",
-  "load_slew7942",
-  "_15886_",
-  "_15885_",
-  "load_slew5353",
-  "rebuffer860",
-  "load_slew5221",
-  "load_slew5166",
-  "_15881_",
-  "_15880_",
-  "_15879_",
-  "load_slew5303",
-  "load_slew8578",
-  "rebuffer791",
-  "load_slew5140",
-  "_15709_",
-  "_15872_",
-  "_15870_",
-  "_15869_",
-  "_15868_",
-  "_15867_",
-  "_15866_",
-  "load_slew7941",
-  "_15865_",
-  "_15863_",
-  "_15877_",
-  "_15876_",
-  "_15875_",
-  "load_slew7783",
-  "_15874_",
-  "_15873_",
-  "_15862_",
-  "_15861_",
-  "_15845_",
-  "_15844_",
-  "_15843_",
-  "_15842_",
-  "_15841_",
-  "_15840_",
-  "_15839_",
-  "_15838_",
-  "load_slew5938",
-  "load_slew5927",
-  "_15837_",
-  "load_slew5897",
-  "_15836_",
-  "_15835_",
-  "_15834_",
-  "_15833_",
-  "_15829_",
-  "load_slew6370",
-  "load_slew6369",
-  "_15825_",
-  "_15821_",
-  "_15859_",
-  "load_slew6033",
-  "load_slew5977",
-  "load_slew8051",
-  "_15860_",
-  "_15856_",
-  "_15855_",
-  "load_slew7789",
-  "_15854_",
-  "load_slew5352",
-  "rebuffer859",
-  "load_slew5220",
-  "load_slew5302",
-  "rebuffer790",
-  "load_slew5139",
-  "_15853_",
-  "_15852_",
-  "load_slew5247",
-  "load_slew5264",
-  "load_slew5263",
-  "_15848_",
-  "load_slew5183",
-  "_15858_",
-  "load_slew6044",
-  "load_slew6053",
-  "load_slew7940",
-  "_15857_",
-  "_15817_",
-  "_15816_",
-  "_15815_",
-  "_15814_",
-  "load_slew6043",
-  "_15813_",
-  "_15812_",
-  "load_slew7939",
-  "_15811_",
-  "_15810_",
-  "load_slew5392",
-  "rebuffer895",
-  "rebuffer2437",
-  "load_slew6350",
-  "_15809_",
-  "load_slew5351",
-  "rebuffer858",
-  "load_slew5219",
-  "load_slew5301",
-  "rebuffer789",
-  "load_slew5138",
-  "_15808_",
-  "_15791_",
-  "load_slew5182",
-  "_15806_",
-  "_15805_",
-  "_15804_",
-  "_15803_",
-  "_15802_",
-  "_15801_",
-  "_15800_",
-  "_15799_",
-  "_15798_",
-  "load_slew6099",
-  "_15797_",
-  "_15796_",
-  "_15795_",
-  "_15794_",
-  "_15793_",
-  "_15792_",
-  "_15789_",
-  "_15788_",
-  "_15787_",
-  "_15786_",
-  "_15785_",
-  "_15784_",
-  "_15783_",
-  "_15782_",
-  "_15781_",
-  "load_slew5181",
-  "load_slew7938",
-  "_15778_",
-  "_15777_",
-  "load_slew5391",
-  "rebuffer894",
-  "load_slew6368",
-  "_15775_",
-  "load_slew5350",
+  "_20784_",
+  "_20783_",
+  "_20533_",
+  "_20532_",
+  "_16766_",
+  "_16765_",
+  "_16764_",
+  "_20571_",
+  "_20570_",
+  "_20531_",
+  "_16763_",
+  "_16762_",
+  "_16761_",
+  "_16760_",
+  "_16759_",
+  "_16758_",
+  "_16757_",
+  "_16756_",
+  "_16755_",
+  "_16754_",
+  "_16753_",
+  "_16752_",
+  "_16751_",
+  "load_slew7254",
+  "rebuffer2579",
+  "load_slew6866",
+  "load_slew6674",
+  "rebuffer1431",
+  "load_slew6262",
+  "load_slew7378",
+  "rebuffer1795",
+  "_16323_",
+  "_16322_",
+  "_16319_",
+  "_16318_",
+  "_16315_",
+  "_16312_",
+  "load_slew5478",
+  "load_slew5394",
+  "_16309_",
+  "load_slew7295",
+  "_16308_",
+  "_16307_",
+  "load_slew8018",
+  "load_slew4771",
+  "rebuffer893",
+  "load_slew5847",
+  "_16303_",
+  "load_slew4727",
   "rebuffer857",
-  "load_slew5218",
-  "load_slew5300",
-  "load_slew8486",
-  "rebuffer788",
-  "load_slew5137",
-  "_15774_",
-  "_15773_",
-  "_15772_",
-  "_15771_",
-  "_15770_",
-  "_15769_",
-  "_15768_",
-  "_15767_",
-  "_15766_",
-  "_15765_",
-  "_15764_",
-  "_15763_",
-  "_15762_",
-  "_15758_",
-  "_15754_",
-  "_15750_",
-  "_15746_",
-  "_15745_",
-  "_15744_",
-  "_15743_",
-  "load_slew6041",
-  "_15742_",
-  "_15741_",
-  "_15740_",
-  "_14496_",
-  "load_slew7760",
-  "_14495_",
-  "max_length2772",
-  "load_slew5262",
-  "load_slew5261",
-  "rebuffer2946",
-  "load_slew6344",
-  "load_slew7759",
-  "_14487_",
-  "load_slew5349",
-  "rebuffer856",
-  "load_slew5217",
-  "load_slew5299",
-  "rebuffer787",
-  "load_slew5136",
-  "_14482_",
-  "_14481_",
-  "load_slew5180",
-  "_14465_",
-  "_15739_",
-  "_15738_",
-  "_15737_",
-  "_15736_",
-  "_15735_",
-  "_15734_",
-  "_15733_",
-  "_15732_",
-  "_15731_",
-  "load_slew6097",
-  "_15730_",
-  "_15729_",
-  "_15728_",
-  "_15724_",
-  "_15720_",
-  "_15716_",
-  "load_slew7785",
-  "_20711_",
-  "_16160_",
-  "_16159_",
-  "_16158_",
-  "_16157_",
-  "_16156_",
-  "_16155_",
-  "_16154_",
-  "_16153_",
-  "_16152_",
-  "_16151_",
-  "_16150_",
-  "load_slew8209",
-  "rebuffer2977",
-  "load_slew8032",
-  "load_slew7198",
-  "rebuffer1390",
-  "load_slew8033",
-  "rebuffer1785",
-  "load_slew7936",
-  "_16142_",
-  "_16141_",
-  "load_slew7796",
-  "_16140_",
-  "load_slew5397",
-  "rebuffer902",
-  "load_slew5273",
-  "load_slew5252",
-  "_16139_",
-  "load_slew7795",
-  "_16138_",
-  "load_slew5308",
-  "rebuffer799",
-  "load_slew5148",
-  "_16137_",
-  "load_slew5334",
-  "rebuffer831",
-  "load_slew5192",
-  "_16136_",
-  "load_slew7794",
-  "_16135_",
-  "_16131_",
-  "load_slew5407",
-  "rebuffer869",
-  "rebuffer2324",
-  "load_slew5228",
-  "_16128_",
-  "_16124_",
-  "_16120_",
-  "_16119_",
-  "_16118_",
-  "load_slew6039",
-  "_16117_",
-  "_16116_",
-  "_16115_",
-  "load_slew6019",
-  "_16114_",
-  "_16113_",
-  "_16112_",
-  "_16111_",
-  "_16110_",
-  "_16109_",
-  "_16108_",
-  "_16107_",
-  "load_slew5852",
-  "_16106_",
-  "_16105_",
-  "load_slew5947",
-  "load_slew5933",
-  "_16104_",
-  "_16103_",
-  "_16102_",
-  "load_slew8004",
-  "_16101_",
-  "_16092_",
-  "_16095_",
-  "_16094_",
-  "load_slew5413",
-  "rebuffer2930",
-  "rebuffer868",
-  "load_slew5227",
-  "_16100_",
-  "_16099_",
-  "_16098_",
-  "rebuffer901",
-  "load_slew8577",
-  "load_slew5272",
-  "load_slew6375",
-  "_16096_",
-  "rebuffer830",
-  "load_slew5191",
-  "load_slew5307",
-  "rebuffer798",
-  "load_slew5147",
-  "load_slew8468",
-  "_16090_",
-  "_16089_",
-  "_16088_",
-  "_16087_",
-  "load_slew5973",
-  "_16086_",
-  "_16085_",
-  "_16084_",
-  "_16083_",
-  "_16082_",
-  "_16081_",
-  "_16080_",
-  "_16079_",
-  "_16078_",
-  "_16077_",
-  "_16076_",
-  "_16091_",
-  "load_slew6038",
-  "_16075_",
-  "_14907_",
-  "load_slew8213",
-  "_14906_",
-  "_14905_",
-  "_14901_",
-  "_14897_",
-  "load_slew7931",
-  "_14892_",
-  "load_slew6076",
-  "_14888_",
-  "_14887_",
-  "_14881_",
-  "_14875_",
-  "_14871_",
-  "_14865_",
-  "_14864_",
-  "_14863_",
-  "_14856_",
-  "_14849_",
-  "_14841_",
-  "_14834_",
-  "_14833_",
-  "load_slew6037",
-  "_14828_",
-  "_14820_",
-  "_14812_",
-  "_14811_",
-  "_14810_",
-  "load_slew5412",
-  "rebuffer2926",
-  "load_slew5358",
-  "rebuffer867",
-  "_14807_",
-  "_14806_",
-  "load_slew5396",
-  "rebuffer900",
-  "load_slew8482",
-  "load_slew5271",
-  "load_slew6348",
-  "_14804_",
-  "load_slew5170",
-  "load_slew5333",
-  "rebuffer829",
-  "load_slew5190",
-  "load_slew5306",
-  "rebuffer797",
-  "load_slew5146",
-  "_16074_",
-  "_16073_",
-  "_16072_",
-  "load_slew6036",
-  "load_slew7952",
-  "_16071_",
-  "load_slew7951",
-  "_16070_",
-  "_16060_",
-  "_16059_",
-  "_16058_",
-  "_16057_",
-  "load_slew6018",
-  "_16056_",
-  "_16055_",
-  "_16054_",
-  "_16053_",
-  "_16052_",
-  "_16051_",
-  "_16050_",
-  "_16049_",
-  "_15727_",
-  "_15726_",
-  "_15725_",
-  "_16048_",
-  "_15715_",
-  "_15721_",
-  "_16047_",
-  "load_slew5849",
-  "load_slew7788",
-  "_16046_",
-  "_15723_",
-  "_16069_",
-  "_16068_",
-  "_16067_",
-  "load_slew7793",
-  "_16063_",
-  "load_slew5395",
-  "rebuffer899",
-  "load_slew8481",
-  "load_slew5270",
-  "_16061_",
-  "rebuffer828",
-  "load_slew5189",
-  "load_slew7553",
-  "load_slew5305",
-  "rebuffer796",
-  "load_slew5145",
-  "_16066_",
-  "load_slew5409",
-  "rebuffer2721",
-  "rebuffer866",
-  "load_slew5226",
-  "_15712_",
-  "_15708_",
-  "_15695_",
-  "_15694_",
-  "load_slew6057",
-  "_15693_",
-  "_15692_",
-  "_15691_",
-  "load_slew7887",
-  "load_slew6087",
-  "_15690_",
-  "_15689_",
-  "load_slew5925",
-  "_15688_",
-  "load_slew5909",
-  "_15687_",
-  "_15686_",
-  "_15685_",
-  "_15684_",
-  "_15683_",
-  "_15679_",
-  "_15675_",
-  "_15671_",
-  "_15707_",
-  "_15706_",
-  "_15705_",
-  "load_slew7763",
-  "_15704_",
-  "load_slew5179",
-  "_15701_",
-  "load_slew5246",
-  "rebuffer892",
-  "load_slew5260",
-  "load_slew5259",
-  "rebuffer2440",
-  "load_slew6367",
-  "load_slew7192",
-  "rebuffer1378",
-  "load_slew7782",
-  "_15699_",
-  "load_slew5348",
-  "rebuffer855",
-  "load_slew5216",
-  "load_slew5298",
+  "load_slew4582",
+  "load_slew4678",
   "rebuffer786",
-  "load_slew5135",
-  "load_slew7937",
-  "_15698_",
-  "load_slew7762",
-  "rebuffer1778",
-  "load_slew7761",
-  "_15697_",
-  "load_slew7765",
-  "_15696_",
-  "load_slew6040",
-  "load_slew8002",
-  "load_slew7781",
-  "_20725_",
-  "_20724_",
-  "_20722_",
-  "_20720_",
-  "_20718_",
-  "_20716_",
-  "_20715_",
-  "_20500_",
-  "_20499_",
-  "_20458_",
-  "_20104_",
-  "_20103_",
-  "_20102_",
-  "_20100_",
-  "_16260_",
-  "_16258_",
-  "_16256_",
-  "_16045_",
-  "_16044_",
-  "_16015_",
-  "_16014_",
-  "_16013_",
-  "_16012_",
-  "load_slew5888",
-  "load_slew7463",
-  "_16011_",
-  "_16010_",
-  "_16009_",
-  "load_slew7786",
-  "_16008_",
-  "load_slew7771",
-  "load_slew7770",
-  "_14883_",
-  "_14882_",
-  "_16007_",
-  "load_slew5958",
-  "_16006_",
-  "_16043_",
-  "_16042_",
-  "load_slew5992",
-  "load_slew7455",
-  "load_slew5981",
-  "_16041_",
-  "_16040_",
-  "load_slew7950",
-  "_16039_",
-  "_16038_",
-  "_16037_",
-  "load_slew7792",
-  "_16036_",
-  "load_slew7459",
-  "_14859_",
-  "_16034_",
-  "load_slew7460",
-  "_14861_",
-  "load_slew7458",
-  "_14857_",
-  "_16032_",
-  "load_slew5406",
-  "load_slew5405",
-  "rebuffer864",
-  "load_slew5357",
-  "rebuffer865",
-  "load_slew5225",
-  "load_slew7558",
-  "load_slew7447",
-  "_14475_",
-  "_16029_",
-  "_14852_",
-  "_16025_",
-  "_16021_",
-  "load_slew6606",
-  "_15956_",
-  "load_slew7791",
-  "_16020_",
-  "load_slew5251",
-  "rebuffer898",
-  "load_slew5269",
-  "load_slew7624",
-  "load_slew6582",
-  "_14489_",
-  "_16018_",
-  "_16017_",
-  "load_slew5169",
-  "load_slew5304",
-  "rebuffer795",
-  "load_slew5144",
-  "load_slew8467",
-  "_16016_",
-  "rebuffer827",
-  "load_slew5188",
-  "_15666_",
-  "_15665_",
-  "load_slew8050",
-  "_15664_",
-  "_15663_",
-  "load_slew6959",
-  "rebuffer2439",
-  "_15661_",
-  "_15657_",
-  "_15656_",
-  "_15655_",
-  "_15654_",
-  "_15653_",
-  "_15652_",
-  "_15651_",
-  "_15650_",
-  "_15649_",
-  "_15640_",
-  "load_slew6343",
-  "_15639_",
-  "_15638_",
-  "load_slew7472",
-  "_15637_",
-  "_15636_",
-  "load_slew5830",
-  "_15635_",
-  "_15634_",
-  "_15617_",
-  "load_slew5245",
-  "load_slew5258",
-  "load_slew5257",
-  "_15604_",
-  "_15603_",
-  "load_slew5404",
-  "rebuffer785",
-  "load_slew5297",
-  "rebuffer784",
-  "load_slew5134",
-  "rebuffer822",
-  "load_slew8574",
-  "load_slew5178",
-  "load_slew5165",
-  "load_slew8583",
-  "load_slew5347",
-  "rebuffer854",
-  "load_slew5215",
-  "u_regs.limit_count[0]$_SDFF_PP0_",
-  "u_regs.limit_count[1]$_SDFF_PP0_",
-  "u_regs.limit_count[2]$_SDFF_PP0_",
-  "u_regs.limit_count[3]$_SDFF_PP0_",
-  "u_regs.limit_count[4]$_SDFF_PP0_",
-  "u_regs.limit_count[5]$_SDFF_PP0_",
-  "u_regs.limit_count[6]$_SDFF_PP0_",
-  "u_regs.limit_count[7]$_SDFF_PP0_",
-  "u_regs.limit_count[8]$_SDFF_PP0_",
-  "u_regs.limit_count[9]$_SDFF_PP0_",
-  "u_regs.limit_count[10]$_SDFF_PP0_",
-  "u_regs.limit_count[11]$_SDFF_PP0_",
-  "u_regs.limit_count[12]$_SDFF_PP0_",
-  "u_regs.limit_count[13]$_SDFF_PP0_",
-  "u_regs.limit_count[14]$_SDFF_PP0_",
-  "u_regs.limit_count[15]$_SDFF_PP0_",
-  "u_regs.hit_limit$_SDFFE_PP0P_",
+  "load_slew4492",
+  "_16298_",
+  "_16297_",
+  "load_slew4543",
+  "_16293_",
+  "_16292_",
+  "_16291_",
+  "_16290_",
+  "_16287_",
+  "_16283_",
+  "_16277_",
+  "_16273_",
+  "_16272_",
+  "_16267_",
+  "_16262_",
+  "_16257_",
+  "_16252_",
+  "_16251_",
+  "_16250_",
+  "_16248_",
+  "_16242_",
+  "_16234_",
+  "load_slew5319",
+  "_16230_",
+  "_16229_",
+  "load_slew7488",
+  "load_slew7971",
+  "_16226_",
+  "_16225_",
+  "load_slew6519",
+  "rebuffer2443",
+  "load_slew5849",
+  "load_slew5848",
+  "_16223_",
+  "_16220_",
+  "_16219_",
+  "_16214_",
+  "_16209_",
+  "_16208_",
+  "_16197_",
+  "_16196_",
+  "_16195_",
+  "_16180_",
+  "_16194_",
+  "_16193_",
+  "_16192_",
+  "_16191_",
+  "_16189_",
+  "_16186_",
+  "_16185_",
+  "_16202_",
+  "_16201_",
+  "_16200_",
+  "_16199_",
+  "_16198_",
+  "_16207_",
+  "_16206_",
+  "_16205_",
+  "rebuffer2465",
+  "load_slew5881",
+  "_16204_",
+  "_16203_",
+  "load_slew5878",
+  "load_slew5705",
+  "_16179_",
+  "load_slew4612",
+  "load_slew4627",
+  "load_slew8011",
+  "load_slew4626",
+  "u_regs.limit_count[0]$_SDFFE_PP0P_",
+  "u_regs.limit_count[1]$_SDFFE_PP0P_",
+  "u_regs.limit_count[2]$_SDFFE_PP0P_",
+  "u_regs.limit_count[3]$_SDFFE_PP0P_",
+  "u_regs.limit_count[4]$_SDFFE_PP0P_",
+  "u_regs.limit_count[5]$_SDFFE_PP0P_",
+  "u_regs.limit_count[6]$_SDFFE_PP0P_",
+  "u_regs.limit_count[7]$_SDFFE_PP0P_",
+  "u_regs.limit_count[8]$_SDFFE_PP0P_",
+  "u_regs.limit_count[9]$_SDFFE_PP0P_",
+  "u_regs.limit_count[10]$_SDFFE_PP0P_",
+  "u_regs.limit_count[11]$_SDFFE_PP0P_",
+  "u_regs.limit_count[12]$_SDFFE_PP0P_",
+  "u_regs.limit_count[13]$_SDFFE_PP0P_",
+  "u_regs.limit_count[14]$_SDFFE_PP0P_",
+  "u_regs.limit_count[15]$_SDFFE_PP0P_",
   "u_regs.limit_low_flag$_SDFF_PP0_",
   "u_regs.limit_high_flag$_SDFF_PP0_",
+  "u_regs.hit_limit$_SDFFE_PP0P_",
   "u_pwl.limit_low$_SDFF_PP0_",
   "u_pwl.limit_high$_SDFF_PP0_",
 ]
@@ -902,11 +261,11 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "cells_added"
-max = 1398
+max = 578
 [[goal]]
 figure = "cells_removed"
-max = 1540
+max = 493
 [[goal]]
 figure = "nets_rerouted"
-max = 8422
+max = 2462
 # ECO_FROZEN_END

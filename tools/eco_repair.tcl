@@ -10,11 +10,19 @@
 # Calls eco_detail_route (flow/scripts/eco_route.tcl) after the first
 # repair. Writes nothing; reports slack before and after.
 #
-# Cause: the patched netlist's count logic (u_regs.limit_count) misses
-# setup by 160 ps in synthesis already, and the ECO copies it as it is;
-# the flow closes such paths in its own repairs. In the try the copied
+# The ECO's goal is a layout that needs no repair: the patched RTL forms
+# the count's step and saturation from the count register alone and the
+# read data as an OR of the revision 1 read data and the new words, so
+# that the copied logic meets setup in synthesis and stays shallow.
+# eco_layout.tcl counts the cells that this repair adds, removes and
+# resizes (ECO_DIR/changes.txt) and fails the stage if it adds any.
+# In the second try the count met setup without repair, but the copy of
+# the read data's bit 1 (spread over the corrector bank) did not: the
+# routed repair added buffers there (runs/eco_1.rst, "Second try").
+# In the first try, with the count's clear before its step, the copied
 # logic missed by 324 ps on the router's extraction; the rebuild and
-# sizing below took it to -151 ps, and the routed repair to +1.5 ps.
+# sizing below took it to -151 ps, and the routed repair to +1.5 ps, with
+# 240 cells added.
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]

@@ -135,7 +135,8 @@ proc eco_cut_inputs {netlist} {
 }
 set ::eco_cut_inputs [lsort -unique [concat [eco_cut_inputs $::eco_new] [eco_cut_inputs $::eco_base]]]
 
-# Prove pairs of nets equal: pairs is a list of {name new_net base_net}.
+# Prove pairs of nets equal: pairs is a list of {name new_net base_net
+# ?invert?}; with invert 1 the new net is proved the base net's complement.
 # Returns the names that eqcheck finds different; the others are proved.
 proc eco_prove {label pairs} {
   global eq_dir eco_max_rounds
@@ -153,9 +154,9 @@ proc eco_prove {label pairs} {
     set new_outputs {}
     set base_outputs {}
     foreach pair $open {
-      lassign $pair name new_net base_net
+      lassign $pair name new_net base_net invert
       lappend new_outputs [list "e|$name" $new_net]
-      lappend base_outputs [list "e|$name" $base_net]
+      lappend base_outputs [list "e|$name" $base_net $invert]
     }
     eco_write_cut $::eco_base $eq_dir/in/base_cut.v eco_cut $::eco_cut_inputs $base_outputs
     eco_write_cut $::eco_new $eq_dir/in/new_cut.v eco_cut $::eco_cut_inputs $new_outputs
@@ -291,8 +292,11 @@ proc eco_routed_base_nets {} {
   return $nets
 }
 
-# Reuse candidates: copy outputs whose simulated word a base net shares
-# Constant words are left out: those nets keep their copied logic.
+# Reuse candidates: copy outputs whose simulated word a base net shares,
+# or whose word is a base net's complement (the copy then reads that net
+# through a new inverter). Constant words are left out: those nets keep
+# their copied logic. A base net of the same word comes before one of the
+# complement.
 proc eco_reuse_candidates {} {
   global eco_sim_patterns eco_sim_seed
   eco_read_functions $::env(ECO_LIBS)
@@ -314,10 +318,17 @@ proc eco_reuse_candidates {} {
       }
       set net [dict get $pins $pin]
       set word [eco_net_word new $::eco_new $net]
-      if {$word == 0 || $word == $::eco_sim_mask || ![dict exists $by_word $word]} {
+      if {$word == 0 || $word == $::eco_sim_mask} {
         continue
       }
-      lappend candidates [list "r$index" $net [dict get $by_word $word]]
+      set complement [expr {$word ^ $::eco_sim_mask}]
+      if {[dict exists $by_word $word]} {
+        lappend candidates [list "r$index" $net [dict get $by_word $word] 0]
+      } elseif {[dict exists $by_word $complement]} {
+        lappend candidates [list "r$index" $net [dict get $by_word $complement] 1]
+      } else {
+        continue
+      }
       incr index
     }
   }
@@ -326,19 +337,52 @@ proc eco_reuse_candidates {} {
 
 # Prove the reuse candidates and keep those that hold
 set ::eco_reuse [dict create]
+set ::eco_reuse_inverted [dict create]
 set reuse_on [expr {[info exists ::env(ECO_REUSE)] && $::env(ECO_REUSE) eq "1"}]
 if {$reuse_on} {
   set candidates [eco_reuse_candidates]
   set refused [eco_prove reuse $candidates]
   foreach candidate $candidates {
-    lassign $candidate name new_net base_net
+    lassign $candidate name new_net base_net invert
     if {[lsearch -exact $refused $name] < 0} {
       dict set ::eco_reuse $new_net $base_net
+      if {$invert} {
+        dict set ::eco_reuse_inverted $new_net 1
+      }
     }
   }
-  puts "eco_diff: [dict size $::eco_reuse] of [llength $candidates] reuse candidates proved"
+  puts "eco_diff: [dict size $::eco_reuse] of [llength $candidates] reuse candidates proved ([dict size $::eco_reuse_inverted] as complements)"
 }
 set ::eco_copy [eco_copy_cells $::eco_reuse]
+# Reused complements that the copy reads: each gets one new inverter
+proc eco_used_inverters {} {
+  set used [dict create]
+  foreach cell $::eco_copy {
+    dict for {pin net} [lindex [dict get $::eco_new insts $cell] 1] {
+      if {[dict exists $::eco_reuse_inverted $net]} {
+        dict set used $net 1
+      }
+    }
+  }
+  foreach cell [dict keys [dict get $::eco_new insts]] {
+    if {[lsearch -exact $::eco_new_registers [eco_register_key $cell]] < 0} {
+      continue
+    }
+    dict for {pin net} [lindex [dict get $::eco_new insts $cell] 1] {
+      if {[dict exists $::eco_reuse_inverted $net]} {
+        dict set used $net 1
+      }
+    }
+  }
+  foreach point $::eco_changed {
+    set net [eco_point_net $::eco_new $point]
+    if {[dict exists $::eco_reuse_inverted $net]} {
+      dict set used $net 1
+    }
+  }
+  return [dict size $used]
+}
+set ::eco_inverters [eco_used_inverters]
 
 # Count the tie cells in a cone: the constants that a bit could take
 proc eco_cone_ties {netlist net} {
@@ -422,6 +466,7 @@ puts $report "# ECO difference: $::env(ECO_NEW_NETLIST) against $::env(ECO_BASE_
 puts $report "# new_register KEY MASTER"
 puts $report "# changed KIND KEY PIN TIES_IN_BASE_CONE TIES_IN_NEW_CONE"
 puts $report "# reused NEW_NET BASE_NET"
+puts $report "# reused_complement NEW_NET BASE_NET: NEW_NET is BASE_NET inverted"
 dict for {inst entry} [dict get $::eco_new insts] {
   if {[lsearch -exact $::eco_new_registers [eco_register_key $inst]] >= 0} {
     puts $report "new_register [eco_register_key $inst] [lindex $entry 0]"
@@ -436,10 +481,15 @@ foreach point $::eco_changed {
   puts $report "changed $kind $key $pin $base_ties $new_ties"
 }
 dict for {new_net base_net} $::eco_reuse {
-  puts $report "reused $new_net $base_net"
+  if {[dict exists $::eco_reuse_inverted $new_net]} {
+    puts $report "reused_complement $new_net $base_net"
+  } else {
+    puts $report "reused $new_net $base_net"
+  }
 }
-puts $report "summary new_registers [llength $::eco_new_registers] changed_points [llength $::eco_changed] copy_cells [llength $::eco_copy] full_cone_cells [llength $full_copy] reused_nets [dict size $::eco_reuse] reuse $reuse_on"
-puts $report "pins full_cone_inputs $full_inputs full_cone_outputs $full_outputs copy_inputs $copy_inputs copy_outputs $copy_outputs register_inputs $register_inputs register_outputs $register_outputs tie_cells [expr {$copy_constants + $register_constants}] feeding_nets [eco_feeding_nets [concat $::eco_copy $register_cells]]"
+# The copy's cells and pins count the inverters of reused complements
+puts $report "summary new_registers [llength $::eco_new_registers] changed_points [llength $::eco_changed] copy_cells [expr {[llength $::eco_copy] + $::eco_inverters}] copied_logic_cells [llength $::eco_copy] reuse_inverters $::eco_inverters full_cone_cells [llength $full_copy] reused_nets [dict size $::eco_reuse] reused_complements [dict size $::eco_reuse_inverted] reuse $reuse_on"
+puts $report "pins full_cone_inputs $full_inputs full_cone_outputs $full_outputs copy_inputs [expr {$copy_inputs + $::eco_inverters}] copy_outputs [expr {$copy_outputs + $::eco_inverters}] register_inputs $register_inputs register_outputs $register_outputs tie_cells [expr {$copy_constants + $register_constants}] feeding_nets [eco_feeding_nets [concat $::eco_copy $register_cells]]"
 close $report
 puts "eco_diff: [llength $::eco_new_registers] new registers, [llength $::eco_changed] changed end points"
-puts "eco_diff: [llength $::eco_copy] cells to copy ([llength $full_copy] in the whole cones)"
+puts "eco_diff: [llength $::eco_copy] cells to copy and $::eco_inverters inverters of reused complements ([llength $full_copy] in the whole cones)"

@@ -2,7 +2,8 @@
 #
 # Sourced by eco_layout.tcl after eco_diff.tcl. Works on the routed base
 # database of the session. Reads the globals that eco_diff.tcl leaves
-# (::eco_new, ::eco_new_registers, ::eco_changed, ::eco_reuse, ::eco_copy).
+# (::eco_new, ::eco_new_registers, ::eco_changed, ::eco_reuse,
+# ::eco_reuse_inverted, ::eco_copy).
 # Leaves: ::eco_added (new instances), ::eco_registers (new registers by
 # key), ::eco_swept (names and masters of swept instances), ::eco_touched
 # (names of existing nets whose pins changed). Writes nothing.
@@ -13,6 +14,8 @@
 
 # Prefix of the new logic cells' and nets' names
 set ::eco_prefix eco1_
+# Inverter of a reused complement (eco_diff.tcl)
+set ::eco_inverter INVx2_ASAP7_75t_R
 # Scan flop for a plain flop of the patched netlist, by drive and flavour
 set ::eco_scan_twin_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
 
@@ -97,6 +100,20 @@ proc eco_map_net {net} {
       error "eco_edit: reused base net $base is not in the database"
     }
     set db_net [dict get $::eco_db_nets $base]
+    if {[dict exists $::eco_reuse_inverted $net]} {
+      # A reused complement: a new inverter from the base net
+      set base_net $db_net
+      set db_net [odb::dbNet_create $block [eco_db_name "$::eco_prefix$net"]]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_inverter] \
+        [eco_db_name "${::eco_prefix}inv$net"]]
+      if {$inst eq "NULL"} {
+        error "eco_edit: could not create the inverter of $net"
+      }
+      [$inst findITerm A] connect $base_net
+      [$inst findITerm Y] connect $db_net
+      eco_touch $base_net
+      lappend ::eco_added $inst
+    }
   } else {
     lassign [dict get [dict get $::eco_new driver] $net] kind name pin
     switch $kind {

@@ -12,9 +12,12 @@
 # order), ECO_DIR/diff.txt, ECO_DIR/changes.txt (cells added, swept,
 # resized, moved; nets rerouted; checks), ECO_DIR/swept.txt,
 # ECO_DIR/added.txt, ECO_DIR/rerouted.txt. ECO_REPAIR_TCL is the setup
-# repair of the new logic (the router's own command).
+# repair of the new logic (the router's own command); changes.txt counts
+# the cells that it adds, removes and resizes.
 # Stops with an error if an existing cell moved, a chain grew past the
-# limit, the placement is illegal or a supply pin is open.
+# limit, the placement is illegal or a supply pin is open, and, after
+# writing the layout and its records, if the router's checks find a fault
+# or the repair added more cells than ECO_REPAIR_CELLS_MAX (default 0).
 
 set eco_scripts [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -154,8 +157,31 @@ dict for {name place} $start_places {
     lappend ::eco_start_names $name
   }
 }
+# The repair's own cells and sizes: instances and masters before it
+set before_repair [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
 source $::env(ECO_REPAIR_TCL)
 source $eco_scripts/supplies.tcl
+set repair_added 0
+set repair_resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_repair $name]} {
+    incr repair_added
+  } elseif {[dict get $before_repair $name] ne [[$inst getMaster] getName]} {
+    incr repair_resized
+  }
+}
+set repair_removed 0
+set block [ord::get_db_block]
+dict for {name master} $before_repair {
+  if {[$block findInst $name] eq "NULL"} {
+    incr repair_removed
+  }
+}
+puts "eco_layout: the setup repair added $repair_added cells, removed $repair_removed and resized $repair_resized (goal: none added)"
 set ::eco_added {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $start_places [$inst getName]]} {
@@ -205,6 +231,9 @@ foreach name $removed {
 set handle [open $eco_dir/changes.txt w]
 puts $handle "new_registers [dict size $::eco_registers]"
 puts $handle "cells_added [llength $::eco_added]"
+puts $handle "repair_cells_added $repair_added"
+puts $handle "repair_cells_removed $repair_removed"
+puts $handle "repair_cells_resized $repair_resized"
 puts $handle "cells_swept [llength $::eco_swept]"
 puts $handle "cells_resized [llength $resized]"
 puts $handle "cells_moved [llength $moved]"
@@ -260,4 +289,15 @@ file copy -force $::env(RESULTS_DIR)/eco_0_base.sdc $::env(RESULTS_DIR)/5_route.
 puts "eco_layout: done"
 if {$::eco_check_faults > 0} {
   error "eco_layout: the routed layout has $::eco_check_faults check faults (ECO_DIR/checks.txt)"
+}
+# The ECO's goal is a layout that meets timing without repair cells: the
+# patched logic meets setup in synthesis, and the copy keeps its cells.
+# Cells that the repair adds fail the stage (ECO_DIR/changes.txt counts
+# them); ECO_REPAIR_CELLS_MAX raises the bar for a trial.
+set repair_max 0
+if {[info exists ::env(ECO_REPAIR_CELLS_MAX)] && $::env(ECO_REPAIR_CELLS_MAX) ne ""} {
+  set repair_max $::env(ECO_REPAIR_CELLS_MAX)
+}
+if {$repair_added > $repair_max} {
+  error "eco_layout: the setup repair added $repair_added cells, over $repair_max (ECO_DIR/changes.txt)"
 }

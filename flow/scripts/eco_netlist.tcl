@@ -278,7 +278,7 @@ proc eco_cut_name {netlist net} {
 # Registers and macros are cut out: their outputs become inputs and their
 # input pins outputs, so that a combinational equivalence check compares
 # every end point by name. 'inputs' and 'points' fix both modules' ports:
-# inputs are cut names, points are {name net-of-this-netlist} pairs.
+# inputs are cut names, points are {name net-of-this-netlist ?invert?}.
 proc eco_write_cut {netlist path module inputs points} {
   set handle [open $path w]
   set ports {}
@@ -324,10 +324,11 @@ proc eco_write_cut {netlist path module inputs points} {
     }
     puts $handle "  $master \\c|$name  ([join $connections {, }]);"
   }
-  # End points
+  # End points; a third element 1 inverts the point
   foreach point $points {
-    lassign $point name net
-    puts $handle "  assign \\$name  = \\[eco_cut_name $netlist $net] ;"
+    lassign $point name net invert
+    set not [expr {$invert eq "1" ? "~" : ""}]
+    puts $handle "  assign \\$name  = $not\\[eco_cut_name $netlist $net] ;"
   }
   puts $handle "endmodule"
   close $handle
