@@ -213,9 +213,18 @@ Changes and their savings
 
 Each change was judged on the routed database of its own run with the
 workload's activity on it (sign-off's power check alone, ``--only
-power,slack,electrical``), 8 threads. The flow takes about 4 minutes for
-the partition, so the routed database was as quick to judge as the
-placed one.
+power,slack,electrical``), 8 threads. The partition's flow from synthesis
+to the routed database takes about 4 minutes, and the power check about
+10 more.
+
+Not done: an estimate at placement or clock-tree synthesis. A project
+estimate of that kind (the workload run on the clock-tree netlist in
+Verilator with its activity traced, then the layout tool's power report
+with placement parasitics) was written outside the repository; its traced
+simulation build ran out of memory three times (over 45 minutes, 8 GB
+each, killed with signal 9) and gave no figure. It is not in the
+repository. The estimates in the table are the ones written before each
+change, from the release 1.3 breakdown.
 
 =========================================  ============  ========  ========  ========  ================
 Change                                     Run           Expected  Measured  power_mw  Setup / hold
