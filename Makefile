@@ -12,6 +12,7 @@ include $(HCE_ROOT)/scripts/capture_ir.mk
 include $(HCE_ROOT)/scripts/power.mk
 include $(HCE_ROOT)/scripts/chain_order.mk
 include $(HCE_ROOT)/tests/formal/formal.mk
+include $(HCE_ROOT)/tests/scan_en/scan_en.mk
 include $(HCE_ROOT)/eco/eco.mk
 
 .PHONY: all test model-test cases sim front front-top front-pole early-pole early-top check-layout-pole check-layout-top \
@@ -75,7 +76,7 @@ check-layout-top: place-top
 # jobs a level (10 threads); the other lane at most 8 (the partition's
 # placement), so both take 18 threads of the machine's 15 cores.
 CI_LANE_FRONT = front
-CI_LANE_REST  = model-test formal flat-sta-icg place-pole check-layout-pole early-pole early-top \
+CI_LANE_REST  = model-test formal scan-en-mutant flat-sta-icg place-pole check-layout-pole early-pole early-top \
   eq-pole shift-pole reset-x-pole
 CI_STEPS      = $(CI_LANE_FRONT) $(CI_LANE_REST)
 CI_FRONT_JOBS := 5
