@@ -65,8 +65,11 @@ repair_timing -setup -remap -skip_cell_moves -skip_last_gasp -skip_buffering
 detailed_placement
 global_route -end_incremental
 eco_detail_route
-# Repair slews, loads and setup on extracted wires, routing each round
-repair_routed_timing -extract_args [list -ext_model_file $rules] -skip_hold
+# Repair slews, loads, setup and hold on extracted wires, routing each
+# round. Hold is repaired too since the new registers hang on several
+# clock leaves: on the top of release 1.4 the scan links between them
+# missed hold by 6.9 ps at the fast corner before this repair.
+repair_routed_timing -extract_args [list -ext_model_file $rules]
 extract_parasitics -for_timing -ext_model_file $rules
 puts "eco_repair: after the repair"
 report_worst_slack -max

@@ -75,7 +75,53 @@ proc eco_clock_root {name} {
   }
   error "eco_layout: the clock of $name comes from $kind $source, which this ECO does not hang"
 }
+# Leaves of a root's tree by distance from a pin: the clock nets of the
+# scan flops on that root, each at its nearest flop, nearest first
+proc eco_leaves_by_distance {pin root} {
+  set box [[$pin getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set checked [dict create]
+  set nearest [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "SDF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $checked $name]} {
+      dict set checked $name [cts_on_root $net $root]
+    }
+    if {![dict get $checked $name]} {
+      continue
+    }
+    set location [$inst getLocation]
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 0]} {
+      dict set nearest $name [list $distance $net]
+    }
+  }
+  set leaves {}
+  foreach entry [lsort -integer -index 0 [dict values $nearest]] {
+    lappend leaves [lindex $entry 1]
+  }
+  if {$leaves eq {}} {
+    utl::error FLW 182 "eco_layout: no register leaf of [$root getName] for [[$pin getInst] getName]"
+  }
+  return $leaves
+}
+
+# New registers a leaf may take. One leaf took all 21 registers in
+# release 1.3; on the top of release 1.4 the leaf so loaded reached a
+# 69.7 ps clock slew at the typical corner against sign-off's 60 ps. Each
+# register now takes the nearest leaf that holds fewer than this many new
+# registers.
+set eco_leaf_new_max 3
 set clock_leaves [dict create]
+set leaf_new [dict create]
 dict for {name entry} [dict get $::eco_new insts] {
   set key [eco_register_key $name]
   if {![dict exists $::eco_registers $key]} {
@@ -83,11 +129,23 @@ dict for {name entry} [dict get $::eco_new insts] {
   }
   set inst [dict get $::eco_registers $key]
   set pin [$inst findITerm CLK]
-  set leaf [cts_leaf_near $pin [eco_clock_root $name]]
+  set leaf ""
+  foreach candidate [eco_leaves_by_distance $pin [eco_clock_root $name]] {
+    set taken [expr {[dict exists $leaf_new [$candidate getName]] ? [dict get $leaf_new [$candidate getName]] : 0}]
+    if {$taken < $eco_leaf_new_max} {
+      set leaf $candidate
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    utl::error FLW 183 "eco_layout: every leaf of the tree holds $eco_leaf_new_max new registers"
+  }
+  dict incr leaf_new [$leaf getName]
   $pin connect $leaf
   eco_touch $leaf
   dict set clock_leaves $key [$leaf getName]
 }
+puts "eco_layout: [dict size $clock_leaves] new registers on [dict size $leaf_new] leaves, at most $eco_leaf_new_max a leaf"
 
 # Stitch each new scan flop into the nearest chain of its clock
 proc eco_chain_limit {path} {
