@@ -260,16 +260,16 @@ count fill.
 Timing
 ------
 
-=======================================  =============  ============
-Figure                                   Base (1.2)     ECO 1
-=======================================  =============  ============
-Sign-off setup, SS (func, capture, bist) +80.3 ps       +50.0 ps
-Sign-off setup, SS (shift)               ..             +211.1 ps
-Sign-off hold, FF                        +8.5 ps        +8.4 ps
-Flow's final report, func slow, setup    +73.4 ps       +27.0 ps
-Flow's final report, func fast, hold     +8.9 ps        +8.8 ps
-Flow's final report, shift slow, setup   +169.0 ps      +154.8 ps
-=======================================  =============  ============
+==========================================  =============  ============
+Figure                                      Base (1.2)     ECO 1
+==========================================  =============  ============
+Sign-off setup, SS (func, capture, bist)    +80.3 ps       +50.0 ps
+Sign-off setup, SS (shift)                  ..             +211.1 ps
+Sign-off hold, FF                           +8.5 ps        +8.4 ps
+Flow's final report, func slow, setup       +73.4 ps       +27.0 ps
+Flow's final report, func fast, hold        +8.9 ps        +8.8 ps
+Flow's final report, shift slow, setup      +169.0 ps      +154.8 ps
+==========================================  =============  ============
 
 The base's sign-off figures are those of ``top_route_15``; the base's
 flow figures were measured again here (``make eco-report``). In the
@@ -449,22 +449,22 @@ pins). A group proof took 10 s to 40 s; one refuting proof
 Layout (``make eco-route eco-final``)
 -------------------------------------
 
-=====================================================  ======
+======================================================  ======
 Count (``build/eco/layout/diff.txt``, ``changes.txt``)  Value
-=====================================================  ======
-Changed end points                                     22
-New registers                                          21
-Cells of the copy (258 logic, 13 inverters)            271
-Cells of the whole cones, without reuse                359
-Reused base nets (13 of them complements)              90
-Cells added by the setup repair                        53
-New cells resized by the repair                        32
-cells_added (copy, registers, repair)                  345
-cells_removed (swept)                                  124
-cells_resized, cells_moved                             0, 0
-nets_rerouted                                          882
-Fill cells left out, new fill cells                    369, 768
-=====================================================  ======
+======================================================  ======
+Changed end points                                      22
+New registers                                           21
+Cells of the copy (258 logic, 13 inverters)             271
+Cells of the whole cones, without reuse                 359
+Reused base nets (13 of them complements)               90
+Cells added by the setup repair                         53
+New cells resized by the repair                         32
+cells_added (copy, registers, repair)                   345
+cells_removed (swept)                                   124
+cells_resized, cells_moved                              0, 0
+nets_rerouted                                           882
+Fill cells left out, new fill cells                     369, 768
+======================================================  ======
 
 The 22 changed end points are those the patch changes:
 ``u_regs.resp_rdata[31:16]`` and ``[1:0]``, ``write_error``,
@@ -530,6 +530,38 @@ Sign-off counts 1,438 rerouted nets where the layout session's own
 record counts 882 (``changes.txt``); the bound is sign-off's. Not run
 in this try: the full sign-off, ``make eco-report``, ``make
 eco-check-bad``, ``make eco-mutants`` (all 25), the gate-level runs.
+
+Replay on the top of release 1.4
+================================
+
+The top was rebuilt on the partition of release 1.4 (final DEF sha256
+61753ac898c9), and the ECO replayed on it by its own scripts. In release
+1.4's build, from commit 9af2780 (``runs/release_1_4.rst``):
+
+- Splice: four groups of changed register pins (``u_regs.resp_rdata``,
+  ``read_error``, ``write_error``, ``u_tap.dr_shift``), each refuted
+  (NOT-EQUIVALENT), so the patched logic stays; no end point outside the
+  patch changed in this synthesis, and the spliced netlist equals it.
+- Change: 21 new registers and 22 changed end points, all of them the
+  patch's. Copy: 268 cells (258 logic cells and 10 inverters of proved
+  complements) of 369 in the whole cones; 99 base nets reused.
+- Clock: the 21 registers on seven leaves, at most three a leaf.
+- Repair: 83 cells added, 21 new cells resized. Goal: none; missed.
+- Sign-off: SIGNOFF PASS, 31 checks; ``[frozen]`` 5 of 5; setup +20.4 ps,
+  hold +10.2 ps; cells_added 372 of 578, cells_removed 122 of 493,
+  cells_moved 0, cells_resized 0, nets_rerouted 1,395 of 2,462.
+- Patched synthesis: no count or read-data end point is among its 20
+  worst paths, which end in the unchanged corrector logic (-83.9 ps at
+  ``u_pwl.dose_hi17[21]``; the base's own synthesis misses there too, and
+  the flow repairs it). OpenSTA on that netlist with the flow
+  constraints and no wires: ``u_regs.limit_count`` +206.9 ps,
+  ``u_regs.resp_rdata`` +249.3 ps.
+
+The first release run of 1.4 (commit f6f7e73) hung all 21 registers on
+one leaf, as release 1.3 did; that leaf's clock slew reached 69.7 ps at
+the typical corner against sign-off's 60 ps, and the ECO top failed its
+clocks check (40 of 44). The spread over several leaves then needed the
+hold repair on the scan links between them.
 
 Open items
 ==========

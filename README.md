@@ -8,96 +8,116 @@ eight 128 x 64 SRAMs each. The top holds the shot queues, the pole sum, the
 piecewise-linear dose corrector, the AXI4-Lite registers, the memory BIST
 controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
-![Top of release 1.3, routed](doc/img/hce_top_eco1_final.png)
+![Top of release 1.4, routed](doc/img/hce_top_eco1_final.png)
 
-The released top of 1.3 (`make pictures-eco`, from the ECO's final DEF of
-sha256 e4abd9b368d7, the one that the release run built and signed off):
-the change order ECO 1 on the routed top of release 1.2 (layout
-`top_route_15`), six partitions, the spine and channel cells, and the VDD
-straps on M8 and M9. The 1.2 top is `doc/img/hce_top_final.png`; the other
-pictures (signal wiring by layer, a window of the lower layers, congestion,
-the spine's density, the partition, the ECO top by layer) are in `doc/img/`,
-with captions.
+The released top of 1.4 (`make pictures-eco`, from the ECO's final DEF of
+the release run; see `runs/release_1_4.rst`): the change order ECO 1 on
+the top rebuilt with the partition of release 1.4, six partitions, the
+spine and channel cells, and the VDD straps on M8 and M9. The rebuilt top
+before the ECO is `doc/img/hce_top_final.png`, the partition
+`doc/img/hce_pole_final.png`; the other pictures are in `doc/img/`, with
+captions (`doc/measurements.rst`).
 
-**Status: release 1.3 is signed off.** It is the change order ECO 1
-(revision 2: the limit events register, identification 0x4843_4502, IDCODE
-0x2EC0_6001) made on the routed top of release 1.2, with the 1.2
-partitions. One `make signoff` on a clean checkout of commit 754f678 (2 h
-24 min, record `runs/release_1_3.rst`) rebuilt release 1.2 unchanged, made
-the ECO, and passed 32 of 32 steps: SIGNOFF PASS for the partition, the 1.2
-top and the ECO top, whose `[frozen]` check passed against the 1.2 top's
-final DEF. The release bars pass for the partition and the ECO top
-(`signoff run --release`: SIGNOFF PASS, in the release record). The ECO's
-method and figures: `runs/eco_1.rst`. Sign-off report excerpts of each
-level from that run: `runs/signoff_release_1_3.rst`. Release notes: `doc/release_1_3.rst`; earlier releases
-1.2 (commit ed2cb25), 1.1 (694bc32) and 1.0 (dd719e8).
+**Status: release 1.4.** The partition and the ECO top are signed off (SIGNOFF
+PASS at each level, and the release bars of the partition), with the
+partition at 22.68 mW on the bench's workload against the power goal of
+at most 40.0 mW; the rebuilt top before the ECO passes too. Two targets
+are open: the partition's share of the capture drop (0.947% against
+0.82%) and the ECO's repair cells (83 against none); see Open items. The
+release run was not one clean run: the first `make signoff` (commit
+f6f7e73) failed the ECO top's clocks check, and after the ECO's fix
+(commit 9af2780) the ECO's steps ran again in the same build (record
+`runs/release_1_4.rst`).
 
-The table below is release 1.3, from that run (commit 754f678). "Top" is
-the released ECO top `hce_top_eco1`; the 1.2 top's figures, where they
+Release 1.4 is the partition's power recovery: a clock gate in front of
+each memory, and the pipeline's data stages loaded only with a valid row
+(`runs/pole_power_1.rst`). The partition draws 22.68 mW on the bench's
+workload (release 1.3: 44.37 mW; goal at most 40.0 mW), and the engine
+138.4 mW (release 1.3: 268.6 mW). The top was rebuilt from its unchanged
+RTL on the new partition, and ECO 1 replayed on it by its own scripts,
+now copying only the 22 end points that the patch changes
+(`runs/eco_1.rst`). Release notes: `doc/release_1_4.rst`; earlier releases
+1.3 (commit 754f678, rebuilt as the release notes 1.4 say), 1.2 (ed2cb25),
+1.1 (694bc32) and 1.0 (dd719e8).
+
+The table below is release 1.4, from its release run (commit f6f7e73, with the ECO's steps run again at commit 9af2780). "Top"
+is the released ECO top `hce_top_eco1`; release 1.3's figures, where they
 differ, follow in brackets.
 
 ## Targets and results
 
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +26.6 ps, hold +9.4 ps | sign-off slack, `pole_route_8` | closed |
-| Clock, top | 1.0 GHz, every mode | setup +50.0 ps, hold +8.4 ps [1.2: +80.3 ps, +8.5 ps] | sign-off slack, ECO 1 on `top_route_15` | closed |
-| Flat timing, both netlists, every register | every mode and corner | setup +17.6 ps (slow, inside the partition), hold +8.8 ps (fast); every register clocked; same on the 1.2 top | `make eco-flat-sta`, `make flat-sta`, `runs/flat_timing.rst` | closed |
+| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +31.9 ps, hold +2.1 ps [1.3: +26.6 ps, +9.4 ps] | sign-off slack | closed |
+| Clock, top | 1.0 GHz, every mode | setup +20.4 ps, hold +10.2 ps [1.3: +50.0 ps, +8.4 ps]; rebuilt top before the ECO +51.1 ps, +10.0 ps | sign-off slack | closed |
+| Partition power on the bench's workload (release 1.4 goal) | at most 40.0 mW, typical corner | 22.685 mW [1.3: 44.365 mW] | sign-off power, goals; `runs/pole_power_1.rst` | closed |
+| Engine power on the workload | the top's own power does not rise; the total falls by six times the partition's saving | 138.43 mW [1.3: 268.6 mW]; top's own 2.32 mW [1.3: 2.4 mW] | sign-off power of the ECO top | closed |
+| Flat timing, both netlists, every register | every mode and corner | ECO top: setup +0.9 ps (slow, func), hold +9.2 ps (fast); top before the ECO: +25.5 ps, +7.1 ps [1.3: +17.6 ps, +8.8 ps] | `make eco-flat-sta`, `make flat-sta` | closed |
 | DRC, LVS, routing | clean | clean at every level | sign-off drc, lvs, routing | closed |
-| Hand-off views against the signed-off database | manifest check; abstract within a derived tolerance of flat timing | partition 105, ECO top 89 (1.2 top 89) manifest items; abstract 102 of 102 (latency-free bounds on the data-path view), LEF against GDS 25 of 25 | `make handoff-check`, `make abstract-check`, `runs/handoff.rst` | closed |
+| Hand-off views against the signed-off database | manifest check; abstract within a derived tolerance of flat timing | partition 105, ECO top 89, top before the ECO 89 manifest items; abstract 102 of 102, LEF against GDS 25 of 25 (second run of the ECO's steps) | `make handoff-check`, `make abstract-check`, `runs/handoff.rst` | closed |
 | Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
 | Dense rate | at most 24 cycles/shot | 24.000 | bench `test=dense` | closed |
-| Windows sharing a word but no cell (DR-11) | 4 cycles/shot (goal 1.02 x 16/lanes) | 4.000 over 1,091 shots (1.000) | bench `test=wordshare` | closed |
+| Windows sharing a word but no cell (DR-11) | 4 cycles/shot (goal 1.02 x 16/lanes) | 4.000 (1.000) | bench `test=wordshare` | closed |
 | Memory BIST, one instance | under 50,000 cycles | 9,330; also on the routed netlists | bench `test=bist`, `make gatesim-record` | closed |
 | Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed |
-| Partition cells (estimate) | about 35,400: the partition's synthesis with the DR-11 logic (plan, section Levels and sizes; first estimate 25,000) | 35,385 synthesized, 40,049 placed | sign-off size, `make measure-cells` | corrected estimate, from this synthesis |
-| Top cells (estimate) | about 13,400: the top's synthesis with the four-level breakpoint compare (plan, section Levels and sizes; first estimate 14,000) | 13,609 synthesized, 23,636 placed [1.2: 13,422, 23,462] | sign-off size | corrected estimate, from the 1.2 synthesis |
-| Cells, all levels (estimate) | about 226,000: six partitions and the top at their syntheses (plan, section Levels and sizes; first estimate 164,000) | 225,850 [1.2: 225,663] (sign-off levels: synthesized logic cells of the top and the six partitions) | sign-off levels | within 0.1% of the corrected estimate |
-| Partition utilization | 56% sized the outline, which requirement 6 fixes at RTL freeze | 56.8% at freeze; 65% with the DR-11 logic in the frozen outline, every other partition target met | flow, `scripts/check_layout.tcl` | outline held (plan, section Partition floorplan) |
+| Partition cells (estimate) | about 35,400: the partition's synthesis with the DR-11 logic (plan, section Levels and sizes; first estimate 25,000) | 35,750 synthesized, 39,418 placed [1.3: 35,385, 40,049] | sign-off size | within 1% of the corrected estimate |
+| Top cells (estimate) | about 13,400 (plan, section Levels and sizes; first estimate 14,000) | 13,487 synthesized, 23,596 placed [1.3: 13,609, 23,636] | sign-off size | corrected estimate, from the 1.2 synthesis |
+| Cells, all levels (estimate) | about 226,000 (plan, section Levels and sizes; first estimate 164,000) | 227,918 [1.3: 225,850] (sign-off levels: synthesized logic cells of the top and the six partitions) | sign-off levels | within 1% of the corrected estimate |
+| Partition utilization | 56% sized the outline, which requirement 6 fixes at RTL freeze | 56.8% at freeze; the frozen outline holds the DR-11 logic and the power changes, every other partition target met | flow, `scripts/check_layout.tcl` | outline held (plan, section Partition floorplan) |
 | Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed |
 | Partition aspect | at most 1.5:1 | 1:1 (119.88 um square) | `scripts/check_layout.tcl` | closed |
-| Partition chains | 8, within 2% | 4 x 838 and 4 x 839, flushed on the routed netlist | `make gatesim-record` (shift-pole) | closed |
-| Top chains | none longer than a partition chain | at most 689 (chain 6 with the 21 new registers) [1.2: 669]; flushed through the TAP | `make eco-scripts` (measure, shift-top) | closed |
-| SLVT share | at most 32% of cells | 11.20% partition, 10.20% top [1.2: 10.08%] | `make measure-cells`, `make eco-scripts` | closed |
-| Hold buffers | under 8% of cell area | 2.62% partition, 5.83% top [1.2: 5.86%] | `make measure-cells`, `make eco-scripts` | closed |
-| Clock skew at registers | within the port budgets | sign-off 15.4 ps partition, 49.1 ps top (all clocks and corners); top `clk` registers 27.4 ps [1.2: 20.4 ps]; instances within 14.6 ps of the top's mean [1.2: 13.6 ps] (30 ps allowed) | sign-off clocks, `make measure-clock`, `make eco-scripts` | closed |
-| Static drop, partition | 0.82% (locked limit) | 0.293% (VDD), 0.296% (VSS) | sign-off ir | closed |
-| Static drop, top | 1.58% (locked limit) | 0.251% (VDD), 0.162% (VSS), same on the 1.2 top | sign-off ir | closed |
-| Static drop, summed, functional | at most 2.4% | 12 of 12 within, worst 0.511% | `make capture-ir`, `make eco-capture-ir` (same figures) | closed |
-| Static drop at capture, partition | 0.82% (DR-15) | 0.660% (VDD), 0.697% (VSS) | `make capture-ir`, `make eco-capture-ir` (same figures) | closed |
-| Static drop at capture, top | 1.58% (DR-15) | 1.453% (VDD), 1.205% (VSS) | `make capture-ir`, `make eco-capture-ir` (same figures) | closed |
-| Static drop at capture, summed | at most 2.4% | 12 of 12 within, worst 2.113% | `make capture-ir`, `make eco-capture-ir` (same figures) | closed |
+| Partition chains | 8, within 2% | 6 x 840 and 2 x 841, flushed on the routed netlist | `make gatesim-record` (shift-pole), `make eco-scripts` | closed |
+| Top chains | none longer than a partition chain | at most 689 (chain 6 with the 21 new registers) against 840; flushed through the TAP | `make eco-scripts` (measure, shift-top) | closed |
+| SLVT share | at most 32% of cells | 12.02% partition, 6.97% top [1.3: 11.20%, 10.20%] | `make measure-cells`, `make eco-scripts` | closed |
+| Hold buffers | under 8% of cell area | 2.25% partition, 5.76% top [1.3: 2.62%, 5.83%] | `make measure-cells`, `make eco-scripts` | closed |
+| Clock skew at registers | within the port budgets | sign-off 19.8 ps partition, 46.8 ps top; instances within 6.3 ps of the top's mean (30 ps allowed) | sign-off clocks, `make eco-scripts` | closed |
+| Static drop, partition | 0.82% (locked limit) | 0.155% (VDD), 0.155% (VSS) [1.3: 0.293%, 0.296%] | sign-off ir | closed |
+| Static drop, top | 1.58% (locked limit) | 0.194% (VDD), 0.152% (VSS) [1.3: 0.251%, 0.162%] | sign-off ir | closed |
+| Static drop, summed, functional | at most 2.4% | 12 of 12 within, worst 0.267% [1.3: 0.511%] | `make capture-ir`, `make eco-capture-ir` | closed |
+| Static drop at capture, partition | 0.82% (DR-15) | 0.907% (VDD), 0.947% (VSS) [1.3: 0.660%, 0.697%] | `make capture-ir`, `make eco-capture-ir` | open |
+| Static drop at capture, top | 1.58% (DR-15) | 1.478% (VDD), 1.135% (VSS) [1.3: 1.453%, 1.205%] | `make capture-ir`, `make eco-capture-ir` | closed |
+| Static drop at capture, summed | at most 2.4% | 12 of 12 within, worst 2.385% [1.3: 2.113%] | `make capture-ir`, `make eco-capture-ir` | closed |
 | Control outputs after reset | never unknown | all known, RTL and routed netlists | `make reset-x` | closed |
-| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 100% / 85%; top 99.4% / 95.5%, 90% / 85% [1.2: 99.4% / 95.4%]; ECO's new logic 25 of 25 mutants caught | sign-off, `make eco-mutants` | closed |
-| Sign-off | SIGNOFF PASS at each level | PASS for the partition, the 1.2 top and the ECO top | `signoff run` | closed |
-| ECO on the signed-off top | cells_moved 0; added, removed and rerouted within bounds derived before the first run | `[frozen]` 5 of 5; cells_moved 0, cells_added 939 of 1,398, cells_removed 765 of 1,540, nets_rerouted 4,305 of 8,422 | sign-off frozen, goals; `runs/eco_1.rst` | closed |
+| Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 100% / 85%; rebuilt top 99.4% / 95.6%, 86.7% / 85%; ECO top 99.4% / 95.7%, 86.7% / 85% | sign-off, `make eco-mutants`, `make scan-en-mutant` | closed |
+| Sign-off | SIGNOFF PASS at each level | PASS for the partition (28 checks; release bars 29), the top before the ECO (29) and the ECO top (31; release bars running at this commit) | `signoff run` | closed |
+| ECO on the signed-off top | cells_moved 0; added, removed and rerouted within bounds derived before the run; no repair cell; only the patch's end points copied | `[frozen]` 5 of 5; cells_moved 0, cells_resized 0, cells_added 372 of 578, cells_removed 122 of 493, nets_rerouted 1,395 of 2,462; 22 end points copied, all of them the patch's (268 cells, 99 base nets reused) [1.3: 58 points, 678 cells]; 83 repair cells [1.3: 240] | sign-off frozen, goals; `runs/eco_1.rst` | repair cells open |
 
 ## Open items
 
-No target is open. These remain, with their best figures:
+These are open, with their best figures:
 
-1. Mutants: of the eleven survivors of sign-off's earlier draws, two now
-   fail a bench run, two are proved equal at `hce_sched`'s outputs (`make
-   formal`), and seven rest on readings of the RTL (`tb/README.rst`). In
-   the release 1.3 run, nine survive (three in the partition's draw, six
-   in each top's), all of them on that list: two proofs, seven readings.
-2. The DR-11 result depends on which sharing shots were in flight; the
-   model computes it from the issue timing. The stalls, resets, tap and
-   bist runs use the workload case, in which no shot shares a word with any
-   of the six before it, so their results do not depend on timing.
-3. Flat timing reads the flow's parasitics, which read the top's former
-   breakpoint cone 11 ps worse than sign-off's extraction
-   (`runs/flat_timing.rst`); sign-off decides.
-4. Not run: capture patterns from an ATPG tool, a launch-on-capture run on
-   the netlists, dynamic drop. A smaller merge (decaying only the window
-   cells on the read path, about 470 um2 less) was built and benched but
-   not placed; it is not in the release.
-5. The ECO's new count logic misses setup by 160.3 ps in the patched
-   synthesis; the ECO repairs it with 240 cells (`runs/eco_1.rst`). An RTL
-   change of the count would take that path off the ECO; none is made.
-6. The ECO copies the cones of 23 end points whose RTL the patch does not
-   touch, since synthesis of the whole top chose other logic for their
-   unreachable states; no sequential proof keeps their old logic.
+1. Static drop at capture, partition: 0.907% (VDD) and 0.947% (VSS)
+   against the 0.82% share of DR-15 (release 1.3: 0.660%, 0.697%). The
+   capture power is nearly that of 1.3 (73.1 against 71.7 mW); the worst
+   point moved to a dense group of adder cells near (80.6, 95.3) um. The
+   sums over the levels stay within 2.4% (worst 2.385%). A placement
+   change of the partition would need the top and the ECO rebuilt; none
+   is made in this release.
+2. ECO repair cells: the ECO places 83 repair cells (goal: none): setup
+   on the read-data cone, which has no base net to stop at, and hold on
+   the scan links between the new registers, which now hang on seven
+   clock leaves (`runs/eco_1.rst`).
+3. The release is not one clean run: the first `make signoff` (commit
+   f6f7e73) passed the partition and the rebuilt top, and failed the ECO
+   top's clocks check (69.7 ps clock slew at one leaf). After the ECO's
+   fix (commit 9af2780) the ECO's steps ran again in the same build
+   (`runs/release_1_4.rst`).
+4. The partition's hold margin is +2.1 ps at the fast corner in
+   sign-off (release 1.3: +9.4 ps); the flow's own final report reads
+   -0.5 ps in shift at the fast corner on its extraction. Sign-off decides.
+5. Mutants: the survivors of this release's draws are in
+   `runs/release_1_4.rst`. One new survivor (the TAP's scan enable stuck
+   at 0) has a test of its own (`tests/scan_en`); the others are on the
+   bench's list (`tb/README.rst`): two rest on proofs (`make formal`),
+   the rest on readings.
+6. Power was judged on routed databases with sign-off's power check; the
+   project's estimate before routing gave no figure (its traced
+   simulation ran out of memory) and is not in the repository.
+7. Not run: capture patterns from an ATPG tool, a launch-on-capture run
+   on the netlists, dynamic drop; the release bars of the rebuilt top
+   before the ECO.
+8. The DR-11 result depends on which sharing shots were in flight; the
+   model computes it from the issue timing (as in 1.3).
 
 ## RTL freeze and the change after it
 
@@ -112,6 +132,13 @@ write-back (specification, sections "Shared words" and "Write-back merge in
 the partition"; review SW-1 to SW-7 in `doc/design_review.rst`). It adds
 17.7% of synthesized area inside the frozen outline.
 
+Release 1.4 changed the partition's RTL after freeze for power, each
+commit naming its reason (the power table of `runs/pole_power_1.rst`):
+clock gates in front of the memories (7df1c5c), the row delay line's data
+stages loaded only behind a valid row (ab78028), and the other pipeline
+data stages loaded only with their row (c4a02c1). The outline, the pins
+and the memory placement are unchanged; the bench passes unchanged.
+
 Revision 2 came after the sign-off of release 1.2, as an ECO on its routed
 top (`runs/eco_1.rst`). `rtl/`, `model/` and `tb/` stay revision 1; the
 RTL, model and bench patches lie in `eco/`, and the ECO's stages in
@@ -119,44 +146,54 @@ RTL, model and bench patches lie in `eco/`, and the ECO's stages in
 
 ## Build and test
 
-The test command is `make test`. It runs eleven steps in two lanes side by
-side, each lane in turn, with a closing count:
+The test command is `make test`. It runs twelve steps in two lanes side
+by side, each lane in turn, with a closing count:
 
 1. Lane 1, `front`: sign-off's lock, design, bench, coverage and mutant
    checks at both levels, five jobs a level.
 2. Lane 2, in turn:
    1. `model-test`: the reference model's own tests.
    2. `formal`: the k-induction proofs on `hce_sched` (`tests/formal`).
-   3. `flat-sta-icg`: the flat timing script on its small clock-gate case.
-   4. `place-pole`: synthesis, floorplan and placement of the partition.
-   5. `check-layout-pole`: the floorplan and scan targets of that placement.
-   6. `early-pole`, `early-top`: sign-off's early checks of constraints and
+   3. `scan-en-mutant`: the scan enable test of the RTL's clock gates
+      (`tests/scan_en`), on the design and on its mutant, which must fail.
+   4. `flat-sta-icg`: the flat timing script on its small clock-gate case.
+   5. `place-pole`: synthesis, floorplan and placement of the partition.
+   6. `check-layout-pole`: the floorplan and scan targets of that placement.
+   7. `early-pole`, `early-top`: sign-off's early checks of constraints and
       taps.
-   7. `eq-pole`: the partition's flow to GDS, and the equivalence proof of
+   8. `eq-pole`: the partition's flow to GDS, and the equivalence proof of
       its final netlist against the RTL.
-   8. `shift-pole`, `reset-x-pole`: the routed partition's chains flushed
+   9. `shift-pole`, `reset-x-pole`: the routed partition's chains flushed
       in simulation, and its control outputs known after reset (four
       states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(11.8 minutes on 15 cores from a fresh clone of commit 7315b36 with an empty HOME: 11 of 11 steps passed; 19.1 minutes before the two lanes, at commit 95c963a).
+(16.0 minutes on 15 cores from a fresh clone of commit b1ecaee with an
+empty HOME: 12 of 12 steps passed, beside a layout run of 8 threads).
 
-`make signoff` is the release run. It rebuilds release 1.2 from the
-committed files to GDS (partition and top), then the change order ECO 1 on
-the 1.2 top, and runs 32 steps in two lanes side by side (`Makefile`,
+`make power-breakdown-pole` writes the partition's power by unit and by
+cell class, and the clock gating that the workload sees, from a sign-off
+run of the partition (`runs/pole_power_1.rst`).
+
+`make signoff` is the release run. It builds the partition and the top
+from the committed files to GDS, then the change order ECO 1 on that top,
+and runs 34 steps in two lanes side by side (`Makefile`,
 `SIGNOFF_LANE_1` and `SIGNOFF_LANE_2`):
 
-1. The sign-off command on the partition, the 1.2 top and the ECO top, in
-   turn.
-2. The project's own scripts on the 1.2 layouts: equivalence, gate-level
+1. The sign-off command on the partition, the top before the ECO and the
+   ECO top, in turn.
+2. The project's own scripts on the partition and the top before the ECO: equivalence, gate-level
    shift, TAP and BIST runs with their record, four-state shift and reset,
    cell shares, chains, clocks, cell growth, capture drop and its sum
-   across the levels, flat timing, pictures.
+   across the levels, flat timing, pictures, and the partition's power
+   breakdown with its failing case (`power-breakdown-pole`,
+   `power-breakdown-bad`).
 3. The ECO's own checks: the patched model and bench (`eco-func`), its
    mutants (`eco-mutants`), equivalence of its final netlist
    (`eco-equiv`), and the project's scripts on its database
    (`eco-scripts`, `eco-capture-ir`).
-4. The hand-off views of the partition, the 1.2 top and the ECO top, with
+4. The hand-off views of the partition, the top before the ECO and the
+   ECO top, with
    their manifests and checks (`handoff`, `handoff-check`,
    `abstract-check`).
 
@@ -165,8 +202,10 @@ the 1.2 top, and runs 32 steps in two lanes side by side (`Makefile`,
 the views of each level into `build/handoff/` with a manifest
 (`doc/integration.rst`, section Views); `build/handoff/hce_top_eco1` holds
 the ECO top's. The flow's targets (`make final-pole`, `make final-top`)
-still rebuild release 1.2 unchanged: the ECO's patches (`eco/`) are applied
-to a copy, and its stages (`flow/eco.mk`) write under `build/eco/` only.
+build the revision 1 top; the ECO's patches (`eco/`) are applied to a
+copy, and its stages (`flow/eco.mk`) write under `build/eco/` only.
+Release 1.3 is rebuilt from its commit, 754f678 (`doc/release_1_4.rst`,
+section "How to rebuild release 1.3").
 `make sim` runs the bench on its own.
 
 ## Tools
@@ -187,7 +226,8 @@ Tcl, and ImageMagick (`magick`, for the pictures).
 | `doc/integration.rst` | integration notes and the hand-off views |
 | `doc/design_review.rst` | review findings DR-1 to DR-15, SW-1 to SW-7 and, for revision 2, RV2-1 to RV2-17 |
 | `doc/measurements.rst` | the project's own measurements and pictures |
-| `doc/release_1_3.rst`, `doc/release_1_2.rst`, `doc/release_1_1.rst`, `doc/release_1_0.rst` | release notes |
+| `doc/release_1_4.rst`, `doc/release_1_3.rst`, `doc/release_1_2.rst`, `doc/release_1_1.rst`, `doc/release_1_0.rst` | release notes |
+| `runs/pole_power_1.rst` | the partition's power: measurement, causes, changes and savings |
 | `runs/` | run table (`runs.csv`) and records |
 
 ## Repository
@@ -201,6 +241,7 @@ Tcl, and ImageMagick (`magick`, for the pictures).
 | `model/` | the bit-exact reference model with its issue timing, and the case generator |
 | `tests/cases/` | generated bench cases, and the flat timing script's clock-gate case |
 | `tests/gatesim/` | gate-level shift, BIST, TAP and reset runs |
+| `tests/scan_en/` | the scan enable test of the RTL's clock gates, and its mutant |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations, hook scripts, hand-off |
 | `tools/` | tool-specific make include, synthesis script, versions |
