@@ -31,3 +31,8 @@ top_route_12,hce_top,6_final,2.3,0.0,12.8,17 edges,0,90112,routed repair with a 
 top_route_13,hce_top,6_final,2.2,0.0,10.1,17 edges,0,89995,release run release_1_1: routed repair for setup alone (run pole_grid_3); hold buffers 5.24% of cell area; sign-off setup +13.1 ps hold +8.9 ps; SIGNOFF PASS
 top_route_14,hce_top,5_1_grt,-49.2,,10.0,,not routed,,breakpoint compare as a tree (run top_route_15); the edge-14 cone meets; the worst path is scan_out[8] from u_pole2's falling-edge chain end under the flow's old 0 ps scan output delay
 top_route_15,hce_top,6_final,73.42,0.0,8.93,,0,90132,breakpoint compare as a tree and scan outputs timed as shift leaves them (run top_route_15); +73.46 ps before the routed repair, which changed nothing; sign-off setup +80.3 ps hold +8.5 ps
+pole_power_1_memgate,hce_pole,6_final,33.8,0.0,6.8,,0,,run pole_power_1 change 1 (memory clock gates); sign-off power 25.994 mW (was 44.365); sign-off --only power,slack,electrical
+pole_power_1_rowdelay,hce_pole,6_final,21.7,0.0,5.1,,0,,run pole_power_1 change 2 (row delay stages gated); sign-off power 24.810 mW
+pole_power_1_pipe,hce_pole,6_final,31.9,0.0,2.1,,0,6226.9,run pole_power_1 change 3 (pipeline data stages gated); sign-off power 22.685 mW; final DEF 1fb5f9614804 as released in 1.4
+release_1_4_top,hce_top,6_final,51.1,0.0,10.0,,0,3758.0,release run release_1_4: the top rebuilt on the 1.4 partition; SIGNOFF PASS; final DEF 61753ac898c9
+release_1_4_eco,hce_top_eco1,6_final,20.4,0.0,10.2,,0,3784.4,release run release_1_4 second run of the ECO's steps (commit 9af2780); SIGNOFF PASS; 83 repair cells; final DEF 5d932225137f
