@@ -10,8 +10,9 @@ controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 
 ![Top of release 1.4, routed](doc/img/hce_top_eco1_final.png)
 
-The released top of 1.4 (`make pictures-eco`, from the ECO's final DEF of
-the release run; see `runs/release_1_4.rst`): the change order ECO 1 on
+The released top of 1.4 (`make pictures-eco`, from the ECO's final DEF,
+sha256 5d932225137f, of the second run of the ECO's steps in release
+1.4's build; see `runs/release_1_4.rst`): the change order ECO 1 on
 the top rebuilt with the partition of release 1.4, six partitions, the
 spine and channel cells, and the VDD straps on M8 and M9. The rebuilt top
 before the ECO is `doc/img/hce_top_final.png`, the partition
