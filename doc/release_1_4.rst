@@ -53,7 +53,7 @@ run of the ECO's steps at commit 9af2780, in the same build
 3. ``hce_top_eco1``: SIGNOFF PASS, 31 checks; ``[frozen]`` 5 of 5; setup
    +20.4 ps, hold +10.2 ps; power 138.43 mW (release 1.3: 268.61 mW);
    cells_added 372 of 578, cells_removed 122 of 493, cells_moved 0,
-   nets_rerouted 1,395 of 2,462. Release bars: running at this commit.
+   nets_rerouted 1,395 of 2,462. Release bars (``signoff run --release``): SIGNOFF PASS, 31 checks.
 
 Hand-off
 ========

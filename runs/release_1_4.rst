@@ -210,7 +210,7 @@ Release bars of the ECO top
 build/signoff/release-hce_top_eco1`` in a clone of commit 15adfd8 beside
 the project, with ``build/`` the release build, from 05:34 UTC. 15adfd8
 adds the second run's ``runs/signoff.csv`` rows, the pictures and the
-gate-level record to 9af2780. Result: running at this commit; its verdict follows in a later commit.
+gate-level record to 9af2780. Result: SIGNOFF PASS, 31 checks (06:24 UTC).
 
 Before and after
 ================

@@ -20,7 +20,7 @@ before the ECO is `doc/img/hce_top_final.png`, the partition
 captions (`doc/measurements.rst`).
 
 **Status: release 1.4.** The partition and the ECO top are signed off (SIGNOFF
-PASS at each level, and the release bars of the partition), with the
+PASS at each level, and the release bars of both), with the
 partition at 22.68 mW on the bench's workload against the power goal of
 at most 40.0 mW; the rebuilt top before the ECO passes too. Two targets
 are open: the partition's share of the capture drop (0.947% against
@@ -80,7 +80,7 @@ differ, follow in brackets.
 | Static drop at capture, summed | at most 2.4% | 12 of 12 within, worst 2.385% [1.3: 2.113%] | `make capture-ir`, `make eco-capture-ir` | closed |
 | Control outputs after reset | never unknown | all known, RTL and routed netlists | `make reset-x` | closed |
 | Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 100% / 85%; rebuilt top 99.4% / 95.6%, 86.7% / 85%; ECO top 99.4% / 95.7%, 86.7% / 85% | sign-off, `make eco-mutants`, `make scan-en-mutant` | closed |
-| Sign-off | SIGNOFF PASS at each level | PASS for the partition (28 checks; release bars 29), the top before the ECO (29) and the ECO top (31; release bars running at this commit) | `signoff run` | closed |
+| Sign-off | SIGNOFF PASS at each level | PASS for the partition (28 checks; release bars 29), the top before the ECO (29) and the ECO top (31; release bars 31) | `signoff run` | closed |
 | ECO on the signed-off top | cells_moved 0; added, removed and rerouted within bounds derived before the run; no repair cell; only the patch's end points copied | `[frozen]` 5 of 5; cells_moved 0, cells_resized 0, cells_added 372 of 578, cells_removed 122 of 493, nets_rerouted 1,395 of 2,462; 22 end points copied, all of them the patch's (268 cells, 99 base nets reused) [1.3: 58 points, 678 cells]; 83 repair cells [1.3: 240] | sign-off frozen, goals; `runs/eco_1.rst` | repair cells open |
 
 ## Open items
