@@ -33,8 +33,10 @@ What changed since 1.3
 6. The top was rebuilt from its unchanged RTL and scripts on the new
    partition abstract, and ECO 1 replayed on it by its own scripts, with
    its ``[frozen]`` block and goals regenerated (``make eco-frozen``).
-7. Open items stand in ``tb/pending`` (empty at this release);
-   ``signoff/pending`` is gone.
+7. Open items stand in ``tb/pending``; ``signoff/pending`` is gone. At
+   this release it holds two rows of the project's own: the partition's
+   capture drop share and the ECO's repair cells. No sign-off check
+   fails.
 
 What each level's sign-off gave
 ===============================

@@ -11,7 +11,7 @@ build, and with what result.
 How it ran
 ==========
 
-1. A clone of commit f6f7e73 (``/work/rel14``) with an empty ``build/``
+1. A clone of commit f6f7e73 with an empty ``build/``
    (a link to an empty folder), on 15 cores and 47 GB.
 2. ``make signoff HCE_CORES=8 SIGNOFF_FLAGS=--record``, one command, from
    02:01:37 UTC on 2026-12-24: the first release run (section "First
@@ -139,7 +139,7 @@ Second run of the ECO's steps
 In the release build, after a fast-forward of the clone to commit 9af2780
 (the partition and the top before the ECO unchanged, so not rebuilt), the
 ECO's steps of ``make signoff`` with the same settings, in two lanes
-(``/var/cache`` script, recorded here): eco-final; then signoff-eco,
+(a shell script outside the repository, whose steps are listed here): eco-final; then signoff-eco,
 handoff, handoff-check and abstract-check in one lane, eco-equiv,
 eco-scripts and capture-ir in the other; then eco-capture-ir.
 

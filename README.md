@@ -85,7 +85,8 @@ differ, follow in brackets.
 
 ## Open items
 
-These are open, with their best figures:
+These are open, with their best figures. Items 1 and 2 stand in
+`tb/pending` as rows of the project's own; no sign-off check fails.
 
 1. Static drop at capture, partition: 0.907% (VDD) and 0.947% (VSS)
    against the 0.82% share of DR-15 (release 1.3: 0.660%, 0.697%). The
