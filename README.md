@@ -170,8 +170,8 @@ by side, each lane in turn, with a closing count:
       states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(16.0 minutes on 15 cores from a fresh clone of commit b1ecaee with an
-empty HOME: 12 of 12 steps passed, beside a layout run of 8 threads).
+(13.5 minutes on 15 cores from a fresh clone of commit fb1bcca with an
+empty HOME: 12 of 12 steps passed).
 
 `make power-breakdown-pole` writes the partition's power by unit and by
 cell class, and the clock gating that the workload sees, from a sign-off
