@@ -7,13 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 and M6 straps; M6 carries the partition's supply pins
-# Place M5 straps of 0.12 um every 2.7 um. At 5.4 um the DR-11 logic gave
+# Place M5 straps of 0.12 um every 1.35 um. At 5.4 um the DR-11 logic gave
 # 1.408% capture drop against the 1.4% share; 0.216 um straps broke M4.W.3
-# at the memory pins in the top's GDS (run pole_grid_2).
+# at the memory pins in the top's GDS (run pole_grid_2). At 2.7 um the
+# partition of release 1.4 gave 0.907% / 0.947% against the 0.82% share
+# (design review DR-15); at 1.35 um, 0.457% / 0.539% (run pole_grid_4).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
