@@ -44,13 +44,10 @@ ECO_SCRIPTS := $(filter-out %/eco_splice.tcl,$(wildcard $(HCE_ROOT)/flow/scripts
 ECO_POLE_CHAINS := $(POLE_RESULTS)/scan_chains.txt
 # 1: the copy stops at nets that the base already computes, proved equal
 ECO_REUSE   ?= 1
-# Cells that the repair may add before eco-route fails. The goal is none,
-# and it is missed: the ECO of release 1.4 places 83 (runs/eco_1.rst, open
-# items), for setup on the read-data cone, which has no base net to stop
-# at, and for hold on the scan links between the new registers, which
-# hang on seven clock leaves. The bound stops the stage where a change
-# needs far more repair.
-ECO_REPAIR_CELLS_MAX ?= 100
+# Cells that the repair may add before eco-route fails. The goal is none:
+# the repair only sizes (tools/eco_repair.tcl). A trial may raise the bar
+# on make's command line (runs/eco_1.rst: the ECO of release 1.4 placed 83).
+ECO_REPAIR_CELLS_MAX ?= 0
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(HCE_ROOT)/flow/top/config.mk WORK_HOME=$(ECO_WORK) \

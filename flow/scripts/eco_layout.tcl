@@ -19,6 +19,8 @@
 # writing the layout and its records, if the router's checks find a fault
 # or the repair added more cells than ECO_REPAIR_CELLS_MAX (default 0).
 
+# Timing-driven seed rounds after the first legal placement (eco_place.tcl)
+set ::eco_weight_rounds 3
 set eco_scripts [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_0_base.odb eco_0_base.sdc
@@ -55,6 +57,29 @@ puts "eco_layout: [llength $::eco_added] cells added, $swept swept"
 # Place the new cells; every existing cell stays
 eco_seed_places $::eco_added
 eco_legalise $::eco_added
+# Timing-driven rounds: weight the nets of late paths and seed again from
+# the legal places; keep the legal placement whose worst slack on
+# placement estimates is best. On the top of release 1.4 the unweighted
+# seeds left the read data's bit 1 at -239 ps on the router's extraction;
+# with weighted seeds it was -160 ps, and sizing alone closed it
+# (runs/eco_1.rst).
+set weights [dict create]
+set best_worst ""
+for {set round 0} {$round <= $::eco_weight_rounds} {incr round} {
+  lassign [eco_timing_weights $::eco_added $weights] weights worst
+  if {$best_worst eq "" || $worst > $best_worst} {
+    set best_worst $worst
+    set best_round $round
+    set best_places [eco_save_places $::eco_added]
+  }
+  if {$round == $::eco_weight_rounds} {
+    break
+  }
+  eco_seed_places $::eco_added $weights 1
+  eco_legalise $::eco_added
+}
+eco_restore_places $::eco_added $best_places
+puts [format "eco_layout: placement of round %d kept, worst slack %.1f ps on placement estimates" $best_round $best_worst]
 set moved [eco_moved $start_places]
 if {[llength $moved] > 0} {
   error "eco_layout: [llength $moved] existing instances moved ([lrange $moved 0 4])"

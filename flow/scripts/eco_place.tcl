@@ -4,7 +4,11 @@
 # Reads FILL_CELLS (the flow's fill masters). Procedures:
 #   eco_snapshot          places of every instance, by name
 #   eco_remove_fill       takes the fill cells out and keeps their places
-#   eco_seed_places       puts each new cell at the mean of its neighbours
+#   eco_seed_places       puts each new cell at the weighted mean of its
+#                         neighbours
+#   eco_timing_weights    net weights from setup slack on the places
+#   eco_save_places       places of instances, by name
+#   eco_restore_places    puts instances back at saved places
 #   eco_legalise          legalises the new cells with every other cell locked
 #   eco_moved             counts existing instances whose place changed
 #   eco_restore_fill      puts back each fill cell that no new cell overlaps
@@ -55,27 +59,39 @@ proc eco_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Put each new cell at the mean centre of the cells it shares nets with
-# Placed neighbours count at their place; new ones at their last estimate.
-# Clock and supply nets are left out, and so are nets of more than 64 pins.
-proc eco_seed_places {insts} {
+# Put each new cell at the weighted mean centre of the cells it shares
+# nets with. Placed neighbours count at their place; new ones at their
+# last estimate, which starts at the core's centre, or at the cell's
+# present place when from_current is 1. A net weighs 1 unless the dict
+# weights gives it more (eco_timing_weights). Clock and supply nets are
+# left out, and so are nets of more than 64 pins.
+proc eco_seed_places {insts {weights {}} {from_current 0}} {
   set new [dict create]
   foreach inst $insts {
     dict set new [$inst getName] 1
   }
   set estimate [dict create]
+  if {$from_current} {
+    foreach inst $insts {
+      dict set estimate [$inst getName] [eco_centre $inst]
+    }
+  }
   set core [[ord::get_db_block] getCoreArea]
   set cx [expr {([$core xMin] + [$core xMax]) / 2}]
   set cy [expr {([$core yMin] + [$core yMax]) / 2}]
   for {set round 0} {$round < $::eco_seed_rounds} {incr round} {
     foreach inst $insts {
-      set sx 0
-      set sy 0
-      set count 0
+      set sx 0.0
+      set sy 0.0
+      set count 0.0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
           continue
+        }
+        set weight 1.0
+        if {[dict exists $weights [$net getName]]} {
+          set weight [dict get $weights [$net getName]]
         }
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
@@ -91,9 +107,9 @@ proc eco_seed_places {insts} {
           } else {
             lassign [eco_centre $neighbour] x y
           }
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-          incr count
+          set sx [expr {$sx + $weight * $x}]
+          set sy [expr {$sy + $weight * $y}]
+          set count [expr {$count + $weight}]
         }
       }
       if {$count > 0} {
@@ -109,8 +125,79 @@ proc eco_seed_places {insts} {
       set x $cx
       set y $cy
     }
+    # Centre to origin
+    set box [$inst getBBox]
+    set x [expr {$x - [$box dx] / 2}]
+    set y [expr {$y - [$box dy] / 2}]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
+  }
+}
+
+# Net weights from setup slack on the present places: each net that a new
+# cell drives weighs 1 + eco_weight_gain * (eco_weight_margin - slack) /
+# clock period, where its driver's slack is below the margin, so that the
+# seeds pull the new cells of late paths together. A net keeps the larger
+# of this weight and its weight in the dict previous, so that weights
+# only grow from round to round. Slack is OpenSTA's on wires estimated
+# from the places (estimate_parasitics -placement). Returns {weights
+# worst}: the weights and the worst slack of a pin that a new cell drives.
+set ::eco_weight_margin 150.0
+set ::eco_weight_gain 20.0
+set ::eco_weight_period 1000.0
+proc eco_timing_weights {insts previous} {
+  estimate_parasitics -placement
+  set weights $previous
+  set worst ""
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} {
+        continue
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < $::eco_weight_margin} {
+        set weight [expr {1.0 + $::eco_weight_gain * ($::eco_weight_margin - $slack) / $::eco_weight_period}]
+        set name [$net getName]
+        if {![dict exists $weights $name] || [dict get $weights $name] < $weight} {
+          dict set weights $name $weight
+        }
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "eco_place: no new cell drives a timed pin"
+  }
+  puts [format "eco_place: %d nets weighted, worst slack %.1f ps on placement estimates" [dict size $weights] $worst]
+  return [list $weights $worst]
+}
+
+# Places and orientations of instances, by name, and their restoration
+proc eco_save_places {insts} {
+  set places [dict create]
+  foreach inst $insts {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+proc eco_restore_places {insts places} {
+  foreach inst $insts {
+    lassign [dict get $places [$inst getName]] location orient
+    $inst setOrient $orient
+    $inst setLocation {*}$location
   }
 }
 

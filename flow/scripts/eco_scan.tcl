@@ -157,16 +157,20 @@ proc eco_chain_flops {elements} {
   return $flops
 }
 
-# Put a new scan flop behind the nearest flop of its clock, in a chain
+# Put a new scan flop behind the nearest flop of its own clock leaf (else
+# of its clock), in a chain
 # that is shorter than the limit. The link from that flop to the next
 # element is cut where it leaves the flop's functional loads: at the first
 # repeater that feeds only the link, or at the next element's pin. Returns
 # {chain flop} of the flop it follows.
 proc eco_stitch {flop chains limit} {
   set clock [eco_clock_port $flop]
+  set leaf [[$flop findITerm CLK] getNet]
   lassign [eco_centre $flop] fx fy
+  # Nearest on the flop's own clock leaf first, so that the links in and
+  # out of it see the skew of one leaf; else nearest on its clock
   set best ""
-  set best_distance 0
+  set best_key {}
   dict for {k elements} $chains {
     if {[llength [eco_chain_flops $elements]] >= $limit} {
       continue
@@ -176,10 +180,12 @@ proc eco_stitch {flop chains limit} {
       set inst [lindex $element 0]
       if {[regexp $::eco_scan_flop_pattern [[$inst getMaster] getName]] && [eco_clock_port $inst] eq $clock} {
         lassign [eco_centre $inst] x y
-        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set other_leaf [expr {[[$inst findITerm CLK] getNet] eq $leaf ? 0 : 1}]
+        set key [list $other_leaf [expr {abs($x - $fx) + abs($y - $fy)}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
           set best [list $k $index]
-          set best_distance $distance
+          set best_key $key
         }
       }
       incr index
