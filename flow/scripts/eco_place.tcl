@@ -134,14 +134,15 @@ proc eco_seed_places {insts {weights {}} {from_current 0}} {
   }
 }
 
-# Net weights from setup slack on the present places: each net that a new
-# cell drives weighs 1 + eco_weight_gain * (eco_weight_margin - slack) /
+# Net weights from setup slack on the present places: each net on a pin
+# of a new cell weighs 1 + eco_weight_gain * (eco_weight_margin - slack) /
 # clock period, where its driver's slack is below the margin, so that the
-# seeds pull the new cells of late paths together. A net keeps the larger
-# of this weight and its weight in the dict previous, so that weights
-# only grow from round to round. Slack is OpenSTA's on wires estimated
-# from the places (estimate_parasitics -placement). Returns {weights
-# worst}: the weights and the worst slack of a pin that a new cell drives.
+# seeds pull the new cells of late paths together, and new loads of a
+# late base net towards its driver. A net keeps the larger of this weight
+# and its weight in the dict previous, so that weights only grow from
+# round to round. Slack is OpenSTA's on wires estimated from the places
+# (estimate_parasitics -placement). Returns {weights worst}: the weights
+# and the worst slack of a driver of such a net.
 set ::eco_weight_margin 150.0
 set ::eco_weight_gain 20.0
 set ::eco_weight_period 1000.0
@@ -149,16 +150,24 @@ proc eco_timing_weights {insts previous} {
   estimate_parasitics -placement
   set weights $previous
   set worst ""
+  set seen [dict create]
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen [$net getName]]} {
         continue
       }
-      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      dict set seen [$net getName] 1
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
       if {[llength $pin] != 1} {
         continue
       }
@@ -179,7 +188,7 @@ proc eco_timing_weights {insts previous} {
     }
   }
   if {$worst eq ""} {
-    error "eco_place: no new cell drives a timed pin"
+    error "eco_place: no net of a new cell has a timed driver"
   }
   puts [format "eco_place: %d nets weighted, worst slack %.1f ps on placement estimates" [dict size $weights] $worst]
   return [list $weights $worst]
