@@ -188,6 +188,7 @@ eco-equiv-bad: $(ECO_BUILD)/final.done
 .PHONY: eco-frozen
 eco-frozen: $(ECO_BUILD)/route.done
 	ECO_DIR=$(ECO_LAYOUT) ECO_START=build/top/hce_top_final.def ECO_OUT=$(ECO_BUILD)/frozen.toml \
+	  ECO_REPAIR_CELLS_MAX=$(ECO_REPAIR_CELLS_MAX) \
 	  tclsh $(HCE_ROOT)/flow/scripts/eco_frozen.tcl
 
 # The ECO's layout checks seen to fail, on a copy with one net opened

@@ -1,7 +1,8 @@
 # ECO sign-off block: the [frozen] table and the ECO's goals
 #
 # Run with tclsh (flow/eco.mk, target eco-frozen).
-# Reads ECO_DIR/diff.txt (eco_diff.tcl), ECO_DIR/changes.txt and
+# Reads ECO_REPAIR_CELLS_MAX (flow/eco.mk), ECO_DIR/diff.txt (eco_diff.tcl),
+# ECO_DIR/changes.txt and
 # ECO_DIR/frozen_except.txt (eco_layout.tcl), and ECO_START (the 1.2 top's
 # final DEF, relative to the project's root).
 # Writes ECO_OUT: a TOML fragment for signoff/hce_top_eco1.toml with the
@@ -13,15 +14,16 @@
 #   cells_moved    0: no existing cell may move.
 #   cells_resized  0: the ECO sizes no cell.
 #   cells_added    C + B: C = copied cells + new registers + their tie
-#                  cells; B = C, an allowance of one cell of the setup
-#                  repair (tools/eco_repair.tcl) per new cell, which only
-#                  the repair's run can count.
+#                  cells; B = ECO_REPAIR_CELLS_MAX, the most cells that the
+#                  repair (tools/eco_repair.tcl) may add before eco-route
+#                  fails: 0 by default, since the repair only sizes.
+#                  (Release 1.4 set B = C, one repair cell per new cell.)
 #   cells_removed  logic cells in the base's fan-in cones of the changed
 #                  end points: the most that the sweep can remove.
 #   nets_rerouted  N + 2 T, where
 #                  N = new nets: outputs of the copy, of the new registers
 #                      and of their tie cells, and one more per cell of
-#                      the repair's allowance B;
+#                      the repair's bar B;
 #                  T = existing nets that the edit touches: the distinct
 #                      nets that feed the copy and the new registers from
 #                      outside it, three more per new register (clock
@@ -86,9 +88,14 @@ proc figure {source key} {
 # Derive the bounds
 set registers [figure diff new_registers]
 set copied [expr {[figure diff copy_cells] + $registers + [figure diff tie_cells]}]
-set added [expr {2 * $copied}]
+set repair_bar [setting ECO_REPAIR_CELLS_MAX]
+if {![string is integer -strict $repair_bar] || $repair_bar < 0} {
+  puts stderr "eco_frozen: ECO_REPAIR_CELLS_MAX is $repair_bar, not a count"
+  exit 1
+}
+set added [expr {$copied + $repair_bar}]
 set removed [figure changes old_cone_cells]
-set new_nets [expr {[figure diff copy_outputs] + [figure diff register_outputs] + [figure diff tie_cells] + $copied}]
+set new_nets [expr {[figure diff copy_outputs] + [figure diff register_outputs] + [figure diff tie_cells] + $repair_bar}]
 set touched [expr {[figure diff feeding_nets] + $register_nets * $registers + [figure changes old_cone_nets]}]
 set rerouted [expr {$new_nets + 2 * $touched}]
 
