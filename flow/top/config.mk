@@ -60,7 +60,7 @@ export SCAN_OUT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # Test-control buffers that the constraints and SCAN_ENABLE name
 export HCE_KEEP_CELLS   = u_tap.u_scan_en_buf.u_buf u_tap.u_test_mode_buf.u_buf
-export POST_GLOBAL_PLACE_TCL = $(HCE_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HCE_FLOW)/scripts/top_post_gpl.tcl
 
 # Placement: no regions, so the shot queues spread along the spine; held in
 # regions they overflowed the spine's horizontal tracks 3 to 1 (runs/top_route_1.rst)
