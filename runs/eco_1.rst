@@ -77,7 +77,13 @@ into a script.
 5. Rewire the changed pins to the new cones and sweep the logic left
    without a load (registers, macros and dont_touch cells stay).
 6. Place the new cells at the mean of their neighbours and legalise them
-   with every other cell locked, then check that no existing instance
+   with every other cell locked. Then three timing-driven rounds
+   (``eco_place.tcl``): on wires estimated from the places, each net on a
+   pin of a new cell whose driver has less than 150 ps of setup slack
+   weighs 1 + 20 x (150 ps - slack) / 1,000 ps (weights only grow from
+   round to round), the new cells are seeded again at their weighted
+   neighbour means and legalised. The legal placement with the best
+   worst slack on estimates is kept. Check that no existing instance
    moved.
 7. Hang each new register on the nearest leaf of the ungated clk tree
    that holds fewer than three new registers (the patched netlist clocks
@@ -86,16 +92,24 @@ into a script.
    69.7 ps at the typical corner against sign-off's 60 ps (release 1.4's
    first run, ``runs/release_1_4.rst``), so they are now spread over
    seven leaves.
-8. Put each new scan flop behind the nearest chain flop of its clock
-   (same clock, so no new lockup latch), cut the link where it leaves the
-   flop's functional loads, and check each chain against the shortest
-   partition chain (838).
+8. Put each new scan flop behind the nearest chain flop of its own clock
+   leaf, else of its clock (same clock, so no new lockup latch), cut the
+   link where it leaves the flop's functional loads, and check each chain
+   against the shortest partition chain. On one leaf both links of the
+   new flop see that leaf's skew only; across leaves the links missed
+   hold by up to 6.9 ps on the top of release 1.4.
 9. Destroy the touched nets' wires, close the incremental global route,
    route in detail.
-10. Repair setup on the new logic alone (``tools/eco_repair.tcl``): every
-    base cell is dont_touch and locked, and the top's barred cells stay
-    barred. A rebuild and sizing without buffers, an incremental route,
-    then laypnr's routed repair. The goal is a repair that adds nothing:
+10. Repair timing on the new logic alone, by sizing only
+    (``tools/eco_repair.tcl``): every base cell is dont_touch and locked,
+    and the top's barred cells stay barred. Setup repair with sizes, pin
+    swaps and threshold swaps only, an incremental route, then laypnr's
+    routed repair with the same moves and no hold or limit repair; last,
+    each new cell whose output net comes within 10% of the 320 ps slew
+    limit takes the next larger drive of its function. No step adds a
+    cell. Until the second release run of 1.4 the repair also buffered
+    and repaired hold (83 cells on the top of release 1.4). The goal is
+    a repair that adds nothing:
     ``changes.txt`` records the cells that it adds, removes and resizes
     (``repair_cells_added``, ``repair_cells_removed``,
     ``repair_cells_resized``), and the stage fails after writing its

@@ -102,132 +102,133 @@ reason = "address bits [1:0] are ignored, and no register is wider than 16 bits 
 [frozen]
 start = "build/top/hce_top_final.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-# The swept cells (122): logic that the changed end points
+# The swept cells (123): logic that the changed end points
 # no longer read, removed; and the new registers (21), which
 # join the clock tree as sinks.
 except = [
-  "_20784_",
-  "_20783_",
-  "_20533_",
-  "_20532_",
-  "_16766_",
-  "_16765_",
-  "_16764_",
-  "_20571_",
-  "_20570_",
-  "_20531_",
-  "_16763_",
-  "_16762_",
-  "_16761_",
-  "_16760_",
-  "_16759_",
-  "_16758_",
-  "_16757_",
-  "_16756_",
-  "_16755_",
-  "_16754_",
-  "_16753_",
-  "_16752_",
-  "_16751_",
-  "load_slew7254",
-  "rebuffer2579",
-  "load_slew6866",
-  "load_slew6674",
-  "rebuffer1431",
-  "load_slew6262",
-  "load_slew7378",
-  "rebuffer1795",
-  "_16323_",
-  "_16322_",
-  "_16319_",
-  "_16318_",
-  "_16315_",
-  "_16312_",
-  "load_slew5478",
-  "load_slew5394",
-  "_16309_",
-  "load_slew7295",
-  "_16308_",
-  "_16307_",
-  "load_slew8018",
-  "load_slew4771",
-  "rebuffer893",
-  "load_slew5847",
-  "_16303_",
-  "load_slew4727",
-  "rebuffer857",
-  "load_slew4582",
-  "load_slew4678",
-  "rebuffer786",
-  "load_slew4492",
-  "_16298_",
-  "_16297_",
-  "load_slew4543",
-  "_16293_",
-  "_16292_",
-  "_16291_",
-  "_16290_",
-  "_16287_",
-  "_16283_",
-  "_16277_",
-  "_16273_",
-  "_16272_",
-  "_16267_",
-  "_16262_",
-  "_16257_",
-  "_16252_",
-  "_16251_",
-  "_16250_",
-  "_16248_",
-  "_16242_",
-  "_16234_",
-  "load_slew5319",
-  "_16230_",
-  "_16229_",
-  "load_slew7488",
-  "load_slew7971",
-  "_16226_",
-  "_16225_",
-  "load_slew6519",
-  "rebuffer2443",
-  "load_slew5849",
-  "load_slew5848",
-  "_16223_",
-  "_16220_",
-  "_16219_",
-  "_16214_",
-  "_16209_",
-  "_16208_",
-  "_16197_",
-  "_16196_",
-  "_16195_",
-  "_16180_",
-  "_16194_",
-  "_16193_",
-  "_16192_",
-  "_16191_",
-  "_16189_",
-  "_16186_",
-  "_16185_",
-  "_16202_",
-  "_16201_",
-  "_16200_",
-  "_16199_",
-  "_16198_",
-  "_16207_",
-  "_16206_",
-  "_16205_",
-  "rebuffer2465",
-  "load_slew5881",
-  "_16204_",
-  "_16203_",
-  "load_slew5878",
-  "load_slew5705",
-  "_16179_",
-  "load_slew4612",
-  "load_slew4627",
-  "load_slew8011",
-  "load_slew4626",
+  "_20717_",
+  "_20716_",
+  "_20465_",
+  "_20464_",
+  "_16687_",
+  "_16686_",
+  "_16685_",
+  "_20505_",
+  "_20504_",
+  "_20463_",
+  "_16684_",
+  "_16683_",
+  "_16682_",
+  "_16681_",
+  "_16680_",
+  "_16679_",
+  "_16678_",
+  "_16677_",
+  "_16676_",
+  "_16675_",
+  "_16674_",
+  "_16673_",
+  "load_slew7252",
+  "_16672_",
+  "load_slew7251",
+  "rebuffer2565",
+  "load_slew6296",
+  "rebuffer1390",
+  "load_slew7134",
+  "rebuffer1756",
+  "_15459_",
+  "_15458_",
+  "load_slew7271",
+  "_15457_",
+  "_15456_",
+  "_15455_",
+  "_15454_",
+  "load_slew5109",
+  "_15453_",
+  "_15451_",
+  "_15450_",
+  "_15449_",
+  "_15448_",
+  "_15446_",
+  "_15444_",
+  "_15443_",
+  "_15442_",
+  "_15438_",
+  "_15434_",
+  "_15430_",
+  "_15426_",
+  "_15425_",
+  "load_slew5147",
+  "load_slew5133",
+  "_15424_",
+  "_15423_",
+  "_15421_",
+  "_15420_",
+  "_15419_",
+  "_15415_",
+  "load_slew7887",
+  "load_slew4339",
+  "load_slew7060",
+  "_15418_",
+  "load_slew4531",
+  "rebuffer853",
+  "load_slew4375",
+  "load_slew4479",
+  "rebuffer784",
+  "load_slew4289",
+  "_15417_",
+  "load_slew4408",
+  "load_slew7760",
+  "load_slew4423",
+  "rebuffer2891",
+  "load_slew5529",
+  "_15283_",
+  "_15282_",
+  "load_slew7555",
+  "_15281_",
+  "_15280_",
+  "load_slew6144",
+  "rebuffer2890",
+  "load_slew5528",
+  "_15277_",
+  "_15273_",
+  "_15272_",
+  "_15271_",
+  "_15270_",
+  "_15269_",
+  "_15268_",
+  "_15267_",
+  "_15266_",
+  "_15265_",
+  "load_slew4931",
+  "_15264_",
+  "_15263_",
+  "_15262_",
+  "_15261_",
+  "_15260_",
+  "_15259_",
+  "_15258_",
+  "_15257_",
+  "_15256_",
+  "_15255_",
+  "_15254_",
+  "load_slew5108",
+  "_15253_",
+  "_15252_",
+  "load_slew5736",
+  "_15251_",
+  "load_slew5738",
+  "load_slew5737",
+  "_15250_",
+  "_15249_",
+  "_15248_",
+  "_15247_",
+  "_15242_",
+  "_15230_",
+  "load_slew4407",
+  "load_slew7889",
+  "load_slew7926",
+  "load_slew4422",
   "u_regs.limit_count[0]$_SDFFE_PP0P_",
   "u_regs.limit_count[1]$_SDFFE_PP0P_",
   "u_regs.limit_count[2]$_SDFFE_PP0P_",
@@ -261,11 +262,11 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "cells_added"
-max = 578
+max = 294
 [[goal]]
 figure = "cells_removed"
-max = 493
+max = 478
 [[goal]]
 figure = "nets_rerouted"
-max = 2462
+max = 2148
 # ECO_FROZEN_END
