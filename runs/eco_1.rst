@@ -577,30 +577,84 @@ the typical corner against sign-off's 60 ps, and the ECO top failed its
 clocks check (40 of 44). The spread over several leaves then needed the
 hold repair on the scan links between them.
 
+No repair cells
+===============
+
+The replay on the top of release 1.4 placed 83 repair cells. Its log
+(``eco_layout.log``) gives the causes:
+
+1. Setup: the copied cone of ``u_regs.resp_rdata[1]`` missed by 239.0 ps
+   on the router's extraction before the repair. The path is 14 cells
+   from ``u_regs.hit_seg`` through the corrector bank's field mux; its
+   last gates sat up to 56 um from the register, since the neighbour
+   mean drew them towards the new limit registers, which the mean in
+   turn drew towards ``u_pwl``. Cells whose mean fell inside a
+   partition were legalised up to 32 um away.
+2. Limits: laypnr's ``repair_design`` inserted 63 of the 83 buffers: 6
+   slew misses, 14 long wires, and nets over the partitions that it
+   sharpens. Sign-off's electrical check judges only the slew and load
+   limits.
+3. Hold: one scan link between new registers on different leaves missed
+   by 3.0 ps to 7.0 ps; the hold repair then padded every end below its
+   10 ps aim with 19 to 20 delay cells.
+
+Changes (commits 3075e0f, 69af1da, 710416f):
+
+1. Timing-driven seeds (``eco_place.tcl``, method step 6). On the top of
+   release 1.4: -239.0 ps before the repair with the plain mean; -160.3
+   ps with weights on the nets that new cells drive; -134.9 ps with the
+   weights also on base nets that new cells load. Without the second
+   kind, a base path lost 34.8 ps to the new loads on
+   ``u_regs.hit_pole``, which sizing of new cells cannot mend.
+2. Each new register stitched behind a register of its own leaf (method
+   step 8): hold on the new links +5.2 ps to +10.0 ps before any repair.
+3. Repair by sizing only (method step 10). The bar
+   ``ECO_REPAIR_CELLS_MAX`` is 0 again, and ``eco_frozen.tcl`` bounds
+   cells_added by C + ``ECO_REPAIR_CELLS_MAX`` (open item 3 below).
+
+Trials (``make eco-route``, router's extraction, flow constraints):
+
+==========================================  =============  =============  =============
+Figure                                      1.4 top        new top,       new top,
+                                            (release 1.4)  4 threads      8 threads
+==========================================  =============  =============  =============
+Worst slack on placement estimates          -91.8 ps       +60.5 ps       +26.8 ps
+Setup before the repair                     -134.9 ps      +11.0 ps       +18.0 ps
+Setup after the repair                      +5.8 ps        +9.9 ps        +18.0 ps
+Hold after the repair                       +5.6 ps        +9.8 ps        +7.7 ps
+Repair cells added / resized                0 / 8          0 / 4          0 / 2
+==========================================  =============  =============  =============
+
+"New top" is the top rebuilt on the partition of run ``pole_grid_4``
+(``runs/pole_grid_4.rst``). The 4-thread column was run before commit
+69af1da (weights only on the nets that new cells drive); the 8-thread column is the top with
+the input port buffers of commit 23f38f9. The last gave: 21 registers
+on 9 leaves; chains 668 to 687 flops; copy 260 cells and 13 inverters
+(97 base nets reused, 13 as complements); 294 cells added, 123 swept.
+Sign-off (``--only frozen,clocks,slack,electrical,routing,equiv``, SIGNOFF
+FAIL as a run of six checks without the goals): the six checks pass;
+setup +51.3 ps, hold +6.2 ps; cells_added 294 of 294, cells_removed 123
+of 478, cells_resized 0, cells_moved 0, nets_rerouted 1,668 of 2,148.
+The release run's figures are in ``runs/release_1_4.rst``.
+
 Open items
 ==========
 
-1. Slew and load limits: the layout session's extraction left 24 pins at
-   or over their limits after the repair; sign-off's electrical check
-   passes (25 of 25). Not measured in the second try (its sign-off run
-   covers frozen, slack, goals and equiv only).
-2. The setup repair: the count no longer needs it (second try: +57.4 ps
-   in synthesis), but the copied cone of ``u_regs.resp_rdata[1]`` still
-   does: 53 buffers in the second try. In the replay on the top of
-   release 1.4, with the new registers spread over seven clock leaves,
-   the repair adds 83 cells: for setup on that cone, and for hold on the
-   scan links between the new registers (-6.9 ps at the fast corner
-   before the repair). The goal of no repair cell is missed. The stage
-   counts the repair's cells and fails above ``ECO_REPAIR_CELLS_MAX``
-   (100), so that a change needing far more repair stops it. Ways still open: a form of bit 1 whose pieces the base
-   computes, or a placement of copied cones that follows their leaves.
-3. The bounds on cells_added and nets_rerouted rest on two allowances,
-   one repair cell per new cell and one moved neighbour per touched net,
-   which are assumptions and not counts. With a repair that adds no cell
-   the first allowance would no longer be needed, and cells_added could
-   be bounded by C alone (a tighter bound); in the second try the repair
-   still adds 53 cells, within the allowance of 292, so the derivation
-   stands unchanged.
+1. Slew and load limits: the repair sizes a new cell's driver where its
+   net comes within 10% of the slew limit, but cannot change a base
+   driver: base nets that new cells load reached 295 ps to 319 ps
+   against 320 ps in the trials, reported and left. Sign-off's
+   electrical check passes (25 of 25).
+2. The sizing-only repair has no fallback: where sizing cannot close
+   setup, the stage still passes (it adds no cell) and sign-off's slack
+   check fails. On the top of release 1.4 sizing took the layout from
+   -134.9 ps to +5.8 ps; on the new top no sizing was needed for setup.
+   The placement weights (margin 150 ps, gain 20) were set on one top
+   and kept.
+3. The bound on cells_added is C + ``ECO_REPAIR_CELLS_MAX``: with the bar
+   at 0 it is met with equality (294 of 294) whenever the copy is as
+   counted. The bound on nets_rerouted still rests on the allowance of
+   one moved neighbour per touched net, an assumption and not a count.
 4. End points whose RTL the patch does not touch: the splice
    (``eco-splice``) keeps the base's logic for each register group that
    eqcheck proves equal to the patched synthesis from reset. Points that
@@ -611,7 +665,8 @@ Open items
    synthesis' hints; where the splice keeps base logic, those hints do
    not describe the kept cones. Not run in the second try.
 5. The ``[frozen]`` except list holds the swept cell names of one layout
-   (765 in the first try, 124 in the second). A new ECO layout needs
+   (765 in the first try, 124 in the second, 123 on the new top). A new
+   ECO layout needs
    ``make eco-frozen`` and a new copy of its block.
 6. Gate-level shift and TAP runs of the project's own scripts on the
    ECO's netlist passed in release 1.3's run (``runs/release_1_3.rst``),

@@ -36,3 +36,8 @@ pole_power_1_rowdelay,hce_pole,6_final,21.7,0.0,5.1,,0,,run pole_power_1 change 
 pole_power_1_pipe,hce_pole,6_final,31.9,0.0,2.1,,0,6226.9,run pole_power_1 change 3 (pipeline data stages gated); sign-off power 22.685 mW; final DEF 1fb5f9614804 as released in 1.4
 release_1_4_top,hce_top,6_final,51.1,0.0,10.0,,0,3758.0,release run release_1_4: the top rebuilt on the 1.4 partition; SIGNOFF PASS; final DEF 61753ac898c9
 release_1_4_eco,hce_top_eco1,6_final,20.4,0.0,10.2,,0,3784.4,release run release_1_4 second run of the ECO's steps (commit 9af2780); SIGNOFF PASS; 83 repair cells; final DEF 5d932225137f
+pole_grid_4_e1,hce_pole,6_final,21.7,0.0,,,0,,run pole_grid_4 trial e1 (M5 straps every 1.35 um; chosen); capture drop 0.457%/0.539%; sign-off setup +25.2 ps hold +10.0 ps power 22.940 mW
+pole_grid_4_e2,hce_pole,6_final,22.9,0.0,,,0,,run pole_grid_4 trial e2 (M6 straps every 2.7 um); capture drop 0.661%/0.693%
+pole_grid_4_e3,hce_pole,6_final,15.8,0.0,,,0,,run pole_grid_4 trial e3 (M5 1.35 um and M6 2.7 um); capture drop 0.387%/0.405%
+eco_1_norepair_14top,hce_top_eco1,5_route,5.8,0.0,5.6,,0,,run eco_1 section No repair cells: on the top of release 1.4; router's extraction after sizing; 0 repair cells; 8 resized
+eco_1_norepair_newtop8,hce_top_eco1,6_final,51.3,0.0,6.2,,0,,run eco_1 section No repair cells: new top at 8 threads; sign-off --only six checks pass; 0 repair cells; cells_added 294 of 294
