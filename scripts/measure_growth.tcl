@@ -40,7 +40,8 @@ set physical_rules {
 }
 
 # Core cells that a step inserts, by the instance name that it gives
-# (seen in the databases of runs pole_route_6 and top_route_9)
+# (seen in the databases of runs pole_route_6 and top_route_9; port_buffer
+# from flow/scripts/top_port_buffers.tcl)
 set name_rules {
   hold          {^hold[0-9]+$}
   clock_tree    {^clkbuf_}
@@ -49,6 +50,7 @@ set name_rules {
   clock_memory  {^hce_memclk_[0-9]+$}
   port_input    {^input[0-9]+$}
   port_output   {^output[0-9]+$}
+  port_back     {^port_buffer[0-9]+$}
   design_slew   {^load_slew[0-9]+$}
   design_length {^max_length[0-9]+$}
   design_cap    {^max_cap[0-9]+$}
@@ -85,6 +87,7 @@ set kind_labels {
   timing_remap    "timing repair, rebuilt logic (remap)"
   port_input      "input port buffers (input)"
   port_output     "output port buffers (output)"
+  port_back       "input port buffers put back after placement (port_buffer)"
   scan_gate       "scan-end gates (scan_out_gate_)"
   scan_buffer     "scan-end buffers (scan_out_gate_N_buf)"
   scan_lockup     "lockup latches (scan_lockup_)"
@@ -100,7 +103,7 @@ set kind_labels {
 set physical_kinds {tap endcap fill physical_other macro}
 
 # Buffer kinds whose loads the table mode prints
-set load_kinds {hold design_slew design_length timing_rebuffer port_input port_output}
+set load_kinds {hold design_slew design_length timing_rebuffer port_input port_output port_back}
 
 # ---------------------------------------------------------------------
 # List mode
