@@ -4,18 +4,18 @@ hce_pole,bench_dense_cycles_per_shot,24
 hce_pole,bench_lanes,4
 hce_pole,bench_sparse_cycles_per_shot,4
 hce_pole,bench_wordshare_cycles_per_shot,4
-hce_pole,cell_area_um2,6226.88
+hce_pole,cell_area_um2,6237.91
 hce_pole,core_area_um2,13858
 hce_pole,die_area_um2,14371.2
 hce_pole,excepted_endpoints,0
 hce_pole,exceptions,10
-hce_pole,hold_slack_ns,0.002075
+hce_pole,hold_slack_ns,0.009952
 hce_pole,period_ns,1
-hce_pole,power_mw,22.6848
-hce_pole,setup_slack_ns,0.031866
+hce_pole,power_mw,22.9399
+hce_pole,setup_slack_ns,0.025194
 hce_pole,synth_cells,35750
 hce_pole,timed_endpoints,60166
-hce_pole,wire_length_um,292409
+hce_pole,wire_length_um,298098
 hce_top,bench_bist_cycles,9330
 hce_top,bench_dense_cycles_per_shot,24
 hce_top,bench_lanes,4
