@@ -21,38 +21,38 @@ hce_top,bench_dense_cycles_per_shot,24
 hce_top,bench_lanes,4
 hce_top,bench_sparse_cycles_per_shot,4
 hce_top,bench_wordshare_cycles_per_shot,4
-hce_top,cell_area_um2,3758.02
+hce_top,cell_area_um2,3666.21
 hce_top,core_area_um2,100662
 hce_top,die_area_um2,102175
 hce_top,excepted_endpoints,1040
 hce_top,exceptions,14
-hce_top,hold_slack_ns,0.009969
+hce_top,hold_slack_ns,0.006443
 hce_top,max_delays_ns,31
 hce_top,period_ns,1
-hce_top,power_mw,138.37
-hce_top,setup_slack_ns,0.051108
+hce_top,power_mw,139.785
+hce_top,setup_slack_ns,0.064836
 hce_top,sparse_rate_vs_lanes,1
-hce_top,synth_cells,13480
+hce_top,synth_cells,13440
 hce_top,timed_endpoints,47624
-hce_top,wire_length_um,248522
+hce_top,wire_length_um,249543
 hce_top,wordshare_rate_vs_lanes,1
 hce_top_eco1,bench_bist_cycles,9330
 hce_top_eco1,bench_dense_cycles_per_shot,24
 hce_top_eco1,bench_lanes,4
 hce_top_eco1,bench_sparse_cycles_per_shot,4
 hce_top_eco1,bench_wordshare_cycles_per_shot,4
-hce_top_eco1,cell_area_um2,3782.58
+hce_top_eco1,cell_area_um2,3687.19
 hce_top_eco1,core_area_um2,100662
 hce_top_eco1,die_area_um2,102175
 hce_top_eco1,excepted_endpoints,1040
 hce_top_eco1,exceptions,14
-hce_top_eco1,hold_slack_ns,0.009731
+hce_top_eco1,hold_slack_ns,0.006197
 hce_top_eco1,max_delays_ns,31
 hce_top_eco1,period_ns,1
-hce_top_eco1,power_mw,138.408
-hce_top_eco1,setup_slack_ns,0.022299
+hce_top_eco1,power_mw,139.838
+hce_top_eco1,setup_slack_ns,0.051344
 hce_top_eco1,sparse_rate_vs_lanes,1
-hce_top_eco1,synth_cells,13487
+hce_top_eco1,synth_cells,13500
 hce_top_eco1,timed_endpoints,47792
-hce_top_eco1,wire_length_um,254829
+hce_top_eco1,wire_length_um,256925
 hce_top_eco1,wordshare_rate_vs_lanes,1
