@@ -3,13 +3,59 @@ Run release_1_4: release 1.4, the partition's power
 ===================================================
 
 Release 1.4 is the partition with its power recovery
-(``runs/pole_power_1.rst``), the top rebuilt from its unchanged RTL and
-scripts on the new partition abstract, and ECO 1 replayed on that top by
-its own scripts (``runs/eco_1.rst``). This record says what ran, on which
-build, and with what result.
+(``runs/pole_power_1.rst``) and its capture-drop grid
+(``runs/pole_grid_4.rst``), the top rebuilt on the new partition abstract
+(its input port buffers held, commit 23f38f9), and ECO 1 replayed on that
+top by its own scripts with no repair cells (``runs/eco_1.rst``).
+
+Release run
+===========
+
+1. A clone of commit 1055f3c with an empty ``build/`` (a link to an empty
+   folder), on 15 cores and 47 GB.
+2. ``make signoff HCE_CORES=8 SIGNOFF_FLAGS=--record``, one command, from
+   09:25:33 to 12:04:58 UTC on 2026-12-24: 34 of 34 steps passed.
+3. ``signoff run signoff/hce_pole.toml --release -j 4 --out
+   build/signoff/release-hce_pole`` in a clone of commit b0dce01 beside
+   the project (1055f3c plus the partition's ``runs/signoff.csv`` row),
+   with ``build/`` the release build: SIGNOFF PASS, 29 checks.
+4. Not run: ``signoff run --release`` on the ECO top and on the top
+   before the ECO. The session ended before there was time for them.
+
+=====================================  ============  ============  ============
+Figure (sign-off)                      hce_pole      hce_top       hce_top_eco1
+=====================================  ============  ============  ============
+Verdict                                PASS (28)     PASS (29)     PASS (30)
+Setup slack, SS                        +25.2 ps      +64.8 ps      +51.3 ps
+Hold slack, FF                         +10.0 ps      +6.4 ps       +6.2 ps
+Power on the workload                  22.940 mW     139.79 mW     139.84 mW
+Cell area                              6,237.9 um2   3,666.2 um2   ..
+Static drop                            0.096%        0.192%        ..
+=====================================  ============  ============  ============
+
+ECO top: cells_added 294 of 294, cells_removed 123 of 478, cells_moved 0,
+cells_resized 0, nets_rerouted 1,668 of 2,148; the repair added no cell
+(``build/eco/layout/changes.txt``). Capture drop (capture-ir,
+eco-capture-ir): partition 0.457% (VDD) and 0.539% (VSS) against 0.82%;
+top 1.483% and 1.147% against 1.58%. The engine's power is 139.84 mW
+(release 1.3: 268.61 mW); six times the partition's saving is 128.55 mW.
+
+Open
+====
+
+1. ``signoff run --release`` on the ECO top and the top before the ECO:
+   not run on this build.
+2. CI was not run on the commits of this run.
+3. Not run: ATPG patterns, a launch-on-capture run, dynamic drop.
+4. The run before this one (commit f6673fc, 08:24 UTC) failed
+   measure-growth on the nine new input port buffers and was stopped at
+   09:24; 1055f3c adds their rule.
+
+Earlier runs of release 1.4 (commit f6f7e73)
+============================================
 
 How it ran
-==========
+----------
 
 1. A clone of commit f6f7e73 with an empty ``build/``
    (a link to an empty folder), on 15 cores and 47 GB.
@@ -27,7 +73,7 @@ How it ran
    steps").
 
 First run
-=========
+---------
 
 ====================  ======  =====================================================
 Step                  Result  Time (UTC) and figure
@@ -76,7 +122,7 @@ rebuilt top that leaf had more sinks already. Every other check of the
 ECO top passed (29).
 
 Sign-off figures of the first run
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ==============  ==============
 Figure                                 hce_pole        hce_top (1.4)
@@ -98,7 +144,7 @@ The partition's release bars (``signoff run --release``): SIGNOFF PASS,
 29 checks.
 
 Mutant survivors of this release
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Partition (three, all on the bench's list in ``tb/README.rst``): items 3
 (``mult_valid_q``'s next value stuck at 1), 4 (bank 7's chip enable stuck
@@ -114,7 +160,7 @@ opens every RTL clock gate, so a table entry loads the held configuration
 write data; the test passes on the design and fails on the mutant.
 
 The ECO's fix
-=============
+-------------
 
 Commit 9af2780 changes the ECO's layout session and its repair
 (``runs/eco_1.rst``, method, item 7):
@@ -134,7 +180,7 @@ clocks,frozen,slack,equiv,electrical,routing``, 6 of 6 passed; ``make
 eco-frozen`` wrote the same ``[frozen]`` block and goals as before.
 
 Second run of the ECO's steps
-=============================
+-----------------------------
 
 In the release build, after a fast-forward of the clone to commit 9af2780
 (the partition and the top before the ECO unchanged, so not rebuilt), the
@@ -158,7 +204,7 @@ eco-capture-ir        FAIL    05:34; the same partition figures; sums pass
 ====================  ======  =====================================================
 
 ECO top's sign-off figures
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =======================================  ==============  ==============
 Figure                                   Release 1.3     Release 1.4
@@ -204,7 +250,7 @@ VDD); top share 1.478% (VDD) and 1.135% (VSS) within 1.58%; partition
 share 0.907% (VDD) and 0.947% (VSS) over 0.82%.
 
 Release bars of the ECO top
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/hce_top_eco1.toml --release -j 8 --out
 build/signoff/release-hce_top_eco1`` in a clone of commit 15adfd8 beside
@@ -213,7 +259,7 @@ adds the second run's ``runs/signoff.csv`` rows, the pictures and the
 gate-level record to 9af2780. Result: SIGNOFF PASS, 31 checks (06:24 UTC).
 
 Before and after
-================
+----------------
 
 =============================================  ================  ================
 Figure                                         Release 1.3       Release 1.4
@@ -244,7 +290,7 @@ u_weights 0.661, u_merge 0.485, u_tables 0.372, u_wrap 0.296, u_reread
 ``runs/pole_power_1.rst``).
 
 Open
-====
+----
 
 1. The partition's share of the capture drop, 0.907% (VDD) and 0.947%
    (VSS) against 0.82% (DR-15); the sums pass (worst 2.385%).

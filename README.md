@@ -19,16 +19,19 @@ before the ECO is `doc/img/hce_top_final.png`, the partition
 `doc/img/hce_pole_final.png`; the other pictures are in `doc/img/`, with
 captions (`doc/measurements.rst`).
 
-**Status: release 1.4.** The partition and the ECO top are signed off (SIGNOFF
-PASS at each level, and the release bars of both), with the
-partition at 22.68 mW on the bench's workload against the power goal of
-at most 40.0 mW; the rebuilt top before the ECO passes too. Two targets
-are open: the partition's share of the capture drop (0.947% against
-0.82%) and the ECO's repair cells (83 against none); see Open items. The
-release run was not one clean run: the first `make signoff` (commit
-f6f7e73) failed the ECO top's clocks check, and after the ECO's fix
-(commit 9af2780) the ECO's steps ran again in the same build (record
-`runs/release_1_4.rst`).
+**Status: release 1.4, release run of commit 1055f3c.** One `make
+signoff` from a clean checkout passed 34 of 34 steps (09:25 to 12:05 UTC,
+`runs/release_1_4.rst`): SIGNOFF PASS for the partition (28 checks;
+release bars 29), the rebuilt top (29) and the ECO top (30). The
+partition draws 22.94 mW on the workload (goal at most 40.0 mW); the
+engine 139.84 mW (release 1.3: 268.61 mW). The partition's capture drop
+is 0.457% / 0.539% against its 0.82% share (M5 straps every 1.35 um,
+`runs/pole_grid_4.rst`), and the ECO adds no repair cell (timing-driven
+seeds, leaf-first stitch, sizing-only repair; `runs/eco_1.rst`).
+Not run on this build: `signoff run --release` on the ECO top and the top
+before the ECO, and CI. The targets table below still gives the figures
+of the earlier 1.4 run (commit f6f7e73) where the release record gives
+newer ones; `runs/release_1_4.rst` rules.
 
 Release 1.4 is the partition's power recovery: a clock gate in front of
 each memory, and the pipeline's data stages loaded only with a valid row
