@@ -663,11 +663,14 @@ Open items
    such points would still be copied. ``scripts/eco_scripts.mk``'s
    ``eco-eq-rtl`` proves the patched RTL against ``ECO_NETLIST`` with the
    synthesis' hints; where the splice keeps base logic, those hints do
-   not describe the kept cones. Not run in the second try.
+   not describe the kept cones. It passed in the release run of commit
+   1055f3c (step eco-scripts).
 5. The ``[frozen]`` except list holds the swept cell names of one layout
    (765 in the first try, 124 in the second, 123 on the new top). A new
    ECO layout needs
    ``make eco-frozen`` and a new copy of its block.
-6. Gate-level shift and TAP runs of the project's own scripts on the
-   ECO's netlist passed in release 1.3's run (``runs/release_1_3.rst``),
-   on the first form. Not run on the second try's layout.
+6. Gate-level shift, TAP, BIST and reset runs of the project's own
+   scripts on the ECO's final netlist passed in the release run of
+   commit 1055f3c (step eco-scripts: eco-shift-top, eco-shift-top-4s,
+   eco-tap-top, eco-bist-top, eco-reset-x-top, each with its failing
+   case where it has one).

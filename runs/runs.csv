@@ -41,3 +41,6 @@ pole_grid_4_e2,hce_pole,6_final,22.9,0.0,,,0,,run pole_grid_4 trial e2 (M6 strap
 pole_grid_4_e3,hce_pole,6_final,15.8,0.0,,,0,,run pole_grid_4 trial e3 (M5 1.35 um and M6 2.7 um); capture drop 0.387%/0.405%
 eco_1_norepair_14top,hce_top_eco1,5_route,5.8,0.0,5.6,,0,,run eco_1 section No repair cells: on the top of release 1.4; router's extraction after sizing; 0 repair cells; 8 resized
 eco_1_norepair_newtop8,hce_top_eco1,6_final,51.3,0.0,6.2,,0,,run eco_1 section No repair cells: new top at 8 threads; sign-off --only six checks pass; 0 repair cells; cells_added 294 of 294
+release_1_4_run_pole,hce_pole,6_final,25.2,0.0,10.0,,0,6237.9,release run release_1_4 of commit 1055f3c (sign-off slack); SIGNOFF PASS 28; release bars PASS 29; power 22.940 mW; final DEF 9e9a154e20bf
+release_1_4_run_top,hce_top,6_final,64.8,0.0,6.4,,0,3666.2,release run release_1_4 of commit 1055f3c (sign-off slack); SIGNOFF PASS 29; final DEF 4da46daa4639
+release_1_4_run_eco,hce_top_eco1,6_final,51.3,0.0,6.2,,0,3687.2,release run release_1_4 of commit 1055f3c (sign-off slack); SIGNOFF PASS 30; 0 repair cells; power 139.84 mW; final DEF 24f5aa83c80a

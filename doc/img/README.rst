@@ -16,13 +16,14 @@ to a status file (``build/LEVEL/picture_final.status``), which the targets
 read.
 
 The targets draw whatever run the build folder holds. The pictures of the
-routed layouts here were drawn by the release run of 1.2
-(``runs/release_1_2.rst``, ``make signoff`` from a clean checkout of commit
-ed2cb25), from layouts ``pole_route_8`` and ``top_route_15``. The
-partition's pictures are unchanged from 1.1; the top's captions below keep
-1.1's sizes and figures. ``make pictures-eco`` draws the change order's top
-(``hce_top_eco1_*.png``, section "Change order top"), from the ECO's final
-layout in the working build (commit 95c963a; ``runs/eco_1.rst``).
+routed layouts here were drawn in the release run of 1.4
+(``runs/release_1_4.rst``, ``make signoff`` from a clean checkout of commit
+1055f3c): ``pictures-pole`` and ``pictures-top`` as steps of that run,
+from the final DEFs with sha256 9e9a154e20bf (partition) and 4da46daa4639
+(top before the ECO), and ``make pictures-eco`` in the same build after
+the run, from the ECO top's final DEF, sha256 24f5aa83c80a. The placed
+pictures (section "Pictures of the placed layouts") are older; that
+section says which runs drew them.
 
 Layer colours, the same in every picture: M1 violet, M2 blue, M3 green,
 M4 yellow, M5 cyan, M6 red, M7 pink, M8 orange, M9 grey. Cut layers (vias)
@@ -31,23 +32,24 @@ are not drawn; a via shows as the pads of its metal layers.
 Partition hce_pole
 ==================
 
-Run ``pole_route_8`` (``runs/runs.csv``), database
+Run ``release_1_4_run_pole`` (``runs/runs.csv``), database
 ``build/pole/orfs/results/asap7/hce_pole/base/6_final.odb``.
 
-``hce_pole_final.png`` (800 x 832 px, 211 kB)
+``hce_pole_final.png`` (800 x 832 px, 225 kB)
    The whole partition, 119.88 um square. The eight 128 x 64 SRAMs
    (``gen_bank[0]`` to ``gen_bank[7]``) are shaded dark blue by their M4
    obstruction. The standard cells show as grey texture between them. The
-   supply straps of both nets run on M5 (cyan, vertical, a pair every
-   2.7 um) and M6 (red, horizontal). The M1 and M2 rails of the rows are not drawn;
+   supply straps of both nets run on M5 (cyan, vertical, one every
+   1.35 um over the logic, ``runs/pole_grid_4.rst``) and M6 (red,
+   horizontal). The M1 and M2 rails of the rows are not drawn;
    ``hce_pole_zoom.png`` shows them.
 
-``hce_pole_route_M4_M5_M6.png`` (1000 x 1032 px, 349 kB)
+``hce_pole_route_M4_M5_M6.png`` (1000 x 1032 px, 361 kB)
    Signal wires on M4 (yellow, horizontal), M5 (cyan, vertical) and M6
    (red, horizontal), with the SRAMs outlined. Clock, scan and reset nets
    are drawn with the signal nets; supply nets are not.
 
-``hce_pole_zoom.png`` (1000 x 657 px, 83 kB)
+``hce_pole_zoom.png`` (1000 x 657 px, 85 kB)
    A window of 8.0 x 5.0 um at x 56.0 um, y 56.0 um, with M1, M2 and M3
    only. The cells show by their M1 pin shapes (violet). The long blue
    lines at a 0.27 um pitch are the rails over the row boundaries: M2
@@ -55,7 +57,7 @@ Run ``pole_route_8`` (``runs/runs.csv``), database
    via stacks from the rails to the straps. The other blue (M2, horizontal)
    and green (M3, vertical) wires are signal routing.
 
-``hce_pole_congestion.png`` (1000 x 1031 px, 244 kB)
+``hce_pole_congestion.png`` (1000 x 1031 px, 255 kB)
    openroad's RUDY congestion estimate of the final placement over the
    whole partition, from blue (0%) to red (100%), with its legend. The
    SRAMs show as uniform, since RUDY takes their area as blocked.
@@ -63,11 +65,11 @@ Run ``pole_route_8`` (``runs/runs.csv``), database
 Top hce_top
 ===========
 
-Run ``top_route_13`` (``runs/runs.csv``), database
+Run ``release_1_4_run_top`` (``runs/runs.csv``), database
 ``build/top/orfs/results/asap7/hce_top/base/6_final.odb``. The partitions
 are drawn from their abstract (``build/pole/abstract/hce_pole.lef``).
 
-``hce_top_final.png`` (800 x 598 px, 47 kB; the README's picture)
+``hce_top_final.png`` (800 x 598 px, 46 kB)
    The whole top, 379.944 x 268.920 um. The six partitions ``u_pole0`` to
    ``u_pole5`` are shaded dark blue by their M6 obstruction. The standard
    cells of the spine (the band between the two rows of partitions) and of
@@ -76,25 +78,25 @@ are drawn from their abstract (``build/pole/abstract/hce_pole.lef``).
    three M9 straps, lie between them and are left out, so that the cells
    show; with them the two layers cover the die.
 
-``hce_top_route_M4_M5.png`` and ``hce_top_route_M6_M7.png`` (1200 x 881 px, 76 kB and 57 kB)
+``hce_top_route_M4_M5.png`` and ``hce_top_route_M6_M7.png`` (1200 x 881 px, 79 kB and 61 kB)
    Signal wires on M4 (yellow) and M5 (cyan), and on M6 (red) and M7
    (pink), with the partitions outlined. The spine carries most wires; the
    east channel carries the wires to the south pins.
 
-``hce_top_zoom.png`` (1000 x 657 px, 84 kB)
+``hce_top_zoom.png`` (1000 x 657 px, 88 kB)
    A window of 8.0 x 5.0 um at x 186.0 um, y 132.0 um, in the spine near
    the clock root, with M1, M2 and M3 only, drawn as ``hce_pole_zoom.png``.
 
-``hce_top_spine_density.png`` (1200 x 202 px, 27 kB)
+``hce_top_spine_density.png`` (1200 x 202 px, 25 kB)
    openroad's placement density heat map of the spine, in 5 um bins, with
    half the spine's height of partitions above and below it. The spine runs
    from y 120.96 um to y 147.96 um across the die. Fill cells are not
-   counted: with them every bin of the rows would be full. Over the 375
-   bins that lie wholly inside the spine the density is 35.1% on average
-   and 74.3% at most, as the script prints them. The partitions
+   counted: with them every bin of the rows would be full. Over the 369
+   bins that lie wholly inside the spine the density is 35.5% on average
+   and 69.0% at most, as the script prints them. The partitions
    count as full. The two ends of the spine are nearly empty.
 
-``hce_top_congestion.png`` (1200 x 202 px, 58 kB)
+``hce_top_congestion.png`` (1200 x 202 px, 59 kB)
    openroad's RUDY congestion estimate over the same window. RUDY takes the
    partitions as blocked.
 
@@ -105,16 +107,22 @@ Pictures of the placed layouts
 ``make report-pole`` and ``make report-top`` from the placed layouts
 (``3_6_place_repair_timing``) with instance outlines only. They are 1.15 MB
 and 0.78 MB, over the sizes above, since those targets neither scale nor
-reduce them.
+reduce them. They were drawn in the working builds of 2026-12-22 (commits
+635e318 and bf5036b), before the RTL freeze's later changes, and show the
+placement of that time, not of release 1.4.
 
 
 Change order top hce_top_eco1
 =============================
 
-``hce_top_eco1_final.png``
-  The ECO 1 top (revision 2) as ``hce_top_final.png`` draws the 1.2 top:
-  partitions, spine and channel cells, VDD straps on M8 and M9. Its 939
-  added cells sit in free sites of the spine; no existing cell moved.
+Run ``release_1_4_run_eco`` (``runs/runs.csv``), database
+``build/eco/orfs/results/asap7/hce_top/base/6_final.odb``.
+
+``hce_top_eco1_final.png`` (800 x 598 px, 46 kB; the README's picture)
+  The ECO 1 top (revision 2) as ``hce_top_final.png`` draws the top
+  before the ECO: partitions, spine and channel cells, VDD straps on M8
+  and M9. Its 294 added cells sit in free sites of the spine; no existing
+  cell moved.
 ``hce_top_eco1_route_M4_M5.png``, ``hce_top_eco1_route_M6_M7.png``
   Signal wiring of the ECO top by layer pair.
 ``hce_top_eco1_zoom.png``
