@@ -24,8 +24,9 @@ What changed since 1.3
    load only with the row they take (``pole_decay``, ``pole_weights``,
    ``pole_deposit``, ``pole_merge``, ``pole_mult``). Register clock pins
    behind a clock gate: 54.2% in 1.3, 97.3% now.
-4. The partition's power on the bench's workload: 44.37 mW in 1.3, 22.68
-   mW now, against a goal of at most 40.0 mW.
+4. The partition's power on the bench's workload: 44.37 mW in 1.3, 22.94
+   mW in the release run (22.68 mW before the grid change of item 7),
+   against a goal of at most 40.0 mW.
 5. ECO 1: the count of the limit events register is formed from the count
    register alone, with the clear last; a splice stage keeps the base's
    logic where a proof from reset allows it, so the ECO copies only the 22
@@ -33,29 +34,45 @@ What changed since 1.3
 6. The top was rebuilt from its unchanged RTL and scripts on the new
    partition abstract, and ECO 1 replayed on it by its own scripts, with
    its ``[frozen]`` block and goals regenerated (``make eco-frozen``).
-7. Open items stand in ``tb/pending``; ``signoff/pending`` is gone. At
-   this release it holds two rows of the project's own: the partition's
-   capture drop share and the ECO's repair cells. No sign-off check
-   fails.
+7. The partition's power grid: M5 straps every 1.35 um over the logic
+   (``flow/scripts/pole_pdn.tcl``). The capture drop's worst points lay
+   midway between the M5 and M6 straps; the partition's capture drop fell
+   from 0.907% / 0.947% to 0.457% / 0.539% (``runs/pole_grid_4.rst``).
+8. The ECO's layout session places each new cell from timing-driven
+   seeds, stitches each new register behind a register of its own clock
+   leaf, and repairs by sizing alone; it adds no repair cell (83 before).
+   Its ``[frozen]`` bound on added cells is the copied cells plus
+   ``ECO_REPAIR_CELLS_MAX`` (0) (``runs/eco_1.rst``).
+9. The top puts a buffer back on each unbuffered data input port after
+   global placement and holds the port nets (``top_post_gpl.tcl``,
+   ``top_port_buffers.tcl``). Timing-driven placement had removed
+   ``shot_out_ready``'s buffer, which sign-off's port_buffers check
+   failed on the rebuilt top.
+10. Open items stand in ``tb/pending``; ``signoff/pending`` is gone. At
+    this release ``tb/pending`` holds no row.
 
 What each level's sign-off gave
 ===============================
 
-From the release run of commit f6f7e73 and, for the ECO top, the second
-run of the ECO's steps at commit 9af2780, in the same build
+From the release run of commit 1055f3c: one ``make signoff`` from a
+clean checkout, 34 of 34 steps passed, 09:25 to 12:05 UTC on 2026-12-24
 (``runs/release_1_4.rst``; report excerpts in
 ``runs/signoff_release_1_4.rst``):
 
-1. ``hce_pole``: SIGNOFF PASS, 28 checks; power 22.685 mW on the workload
-   (goal at most 40.0 mW); setup +31.9 ps, hold +2.1 ps; static drop
-   0.155%. Release bars (``signoff run --release``): SIGNOFF PASS, 29
+1. ``hce_pole``: SIGNOFF PASS, 28 checks; power 22.940 mW on the workload
+   (goal at most 40.0 mW); setup +25.2 ps, hold +10.0 ps; static drop
+   0.096%. Release bars (``signoff run --release``): SIGNOFF PASS, 29
    checks.
-2. ``hce_top`` before the ECO: SIGNOFF PASS, 29 checks; setup +51.1 ps,
-   hold +10.0 ps; power 138.37 mW.
-3. ``hce_top_eco1``: SIGNOFF PASS, 31 checks; ``[frozen]`` 5 of 5; setup
-   +20.4 ps, hold +10.2 ps; power 138.43 mW (release 1.3: 268.61 mW);
-   cells_added 372 of 578, cells_removed 122 of 493, cells_moved 0,
-   nets_rerouted 1,395 of 2,462. Release bars (``signoff run --release``): SIGNOFF PASS, 31 checks.
+2. ``hce_top`` before the ECO: SIGNOFF PASS, 29 checks; setup +64.8 ps,
+   hold +6.4 ps; power 139.79 mW. Release bars: SIGNOFF PASS, 30
+   checks.
+3. ``hce_top_eco1``: SIGNOFF PASS, 30 checks; ``[frozen]`` 5 of 5; setup
+   +51.3 ps, hold +6.2 ps; power 139.84 mW (release 1.3: 268.61 mW);
+   cells_added 294 of 294, cells_removed 123 of 478, cells_moved 0,
+   cells_resized 0, nets_rerouted 1,668 of 2,148; no repair cell.
+   Release bars: SIGNOFF PASS, 31 checks.
+4. The engine: 139.84 mW; six times the partition's saving is 128.55 mW;
+   the top's own power is 2.20 mW (release 1.3: 2.4 mW).
 
 Hand-off
 ========
@@ -68,15 +85,24 @@ and 89 items, ``make abstract-check`` 102 of 102 and LEF against GDS 25 of
 What is open
 ============
 
-1. The partition's share of the capture drop: 0.907% (VDD) and 0.947%
-   (VSS) against 0.82% (DR-15); the sums over the levels pass (worst
-   2.385% against 2.4%).
-2. The ECO places 83 repair cells; the goal is none.
-3. The first release run failed the ECO top's clocks check; the ECO's
-   steps ran again in the same build after the fix.
-4. The partition's hold margin is +2.1 ps at the fast corner.
-5. Not run: the release bars of the top before the ECO, ATPG patterns, a
-   launch-on-capture run, dynamic drop.
+1. Clock arrival of the partition instances against the top's mean:
+   +13.0 ps to +21.8 ps, within the 30 ps allowed (the earlier 1.4 run
+   at commit f6f7e73: -1.3 ps to +6.6 ps). The rebuilt top's own tree
+   came out 43 ps shorter (mean 496.8 ps against 540.1 ps) and the
+   partitions' clock pins 20 ps earlier. Sign-off's slack and clocks
+   checks pass; the cause was not studied.
+2. The partition's grid change (M5 straps every 1.35 um) came with a
+   clock tree of 255 buffers and inverters against 150, which costs
+   0.30 mW; the partition draws 22.94 mW against 22.685 mW before it.
+   Not recovered.
+3. Mutant survivors: the partition's three and the tops' seven are those
+   of the earlier 1.4 run; one (the TAP's scan enable stuck at 0) has a
+   test of its own (``tests/scan_en``), the others are on the bench's
+   list (``tb/README.rst``).
+4. Not run: ATPG capture patterns, a launch-on-capture run on the
+   netlists, dynamic drop.
+5. The DR-11 result depends on which sharing shots were in flight; the
+   model computes it from the issue timing, as in 1.3.
 
 ``runs/release_1_4.rst``, section "Open", holds the same list.
 

@@ -19,37 +19,155 @@ Release run
    build/signoff/release-hce_pole`` in a clone of commit b0dce01 beside
    the project (1055f3c plus the partition's ``runs/signoff.csv`` row),
    with ``build/`` the release build: SIGNOFF PASS, 29 checks.
-4. Not run: ``signoff run --release`` on the ECO top and on the top
-   before the ECO. The session ended before there was time for them.
+4. ``signoff run signoff/hce_top_eco1.toml --release -j 8 --out
+   build/signoff/release-hce_top_eco1`` and ``signoff run
+   signoff/hce_top.toml --release -j 6 --out build/signoff/release-hce_top``,
+   side by side, in a clone of commit d8be891 beside the project (the
+   release commit plus the top's and the ECO top's ``runs/signoff.csv``
+   rows and records), with ``build/`` the release build, from 15:08 UTC:
+   SIGNOFF PASS for the ECO top, 31 checks (15:08 to 16:01 UTC), and
+   for the top before the ECO, 30 checks (15:08 to 16:14 UTC).
+5. ``make pictures-eco`` in the release build, after the run: the ECO
+   top's pictures in ``doc/img/hce_top_eco1_*.png``, from its final DEF
+   (sha256 24f5aa83c80a).
+6. The check lines of the six sign-off runs are in
+   ``runs/signoff_release_1_4.rst``, written by
+   ``scripts/signoff_excerpt.sh`` from their console logs.
+
+Steps
+-----
+
+====================  ======  =============  ==============================================
+Step                  Result  Time (UTC)     Figure
+====================  ======  =============  ==============================================
+eco-func              PASS    09:25 to 09:34 patched model and bench
+final-pole            PASS    09:25 to 09:27 final DEF sha256 9e9a154e20bf
+abstract-pole         PASS    09:27 to 09:28 one timing view a session, three corners
+signoff-pole          PASS    09:28 to 10:00 SIGNOFF PASS, 28 checks
+final-top             PASS    09:34 to 09:38 final DEF sha256 4da46daa4639
+eco-final             PASS    09:38 to 09:45 final DEF sha256 24f5aa83c80a
+flat-sta-icg          PASS    09:45
+eq-pole               PASS    09:45 to 09:46
+report-final-pole     PASS    09:46 to 09:47
+pictures-pole         PASS    09:47 to 09:48
+report-final-top      PASS    09:48
+flat-sta              PASS    09:48 to 10:18 top before the ECO: setup +22.2 ps, hold +9.3 ps
+signoff-top           PASS    10:00 to 10:51 SIGNOFF PASS, 29 checks
+shift-pole-4s         PASS    10:18 to 10:19
+shift-top-4s          PASS    10:19
+tck-gates             PASS    10:19
+reset-x               PASS    10:19
+measure-cells         PASS    10:19          SLVT 12.98% partition, 8.55% top; hold buffers 2.34%, 4.27%
+measure-chains        PASS    10:19          partition 6 x 840 and 2 x 841; top at most 669
+measure-clock         PASS    10:19 to 10:20 instances within 21.8 ps of the top's mean (30 ps)
+measure-growth        PASS    10:20
+pictures-top          PASS    10:20 to 10:21
+eco-equiv             PASS    10:21 to 10:22
+eco-scripts           PASS    10:22 to 11:08 ECO top: flat setup +16.0 ps, hold +9.3 ps; SLVT 8.51%, hold buffers 4.24%; chains at most 687
+signoff-eco           PASS    10:51 to 11:43 SIGNOFF PASS, 30 checks
+eco-mutants           PASS    11:08 to 11:52
+handoff               PASS    11:43 to 11:45
+handoff-check         PASS    11:45          105, 89 and 89 items
+abstract-check        PASS    11:45 to 11:49 102 of 102; LEF against GDS 25 of 25
+gatesim-record        PASS    11:52 to 12:04 record gatesim_3 (``runs/gatesim.rst``)
+capture-ir            PASS    12:04          24 of 24 sums within 2.4%
+eco-capture-ir        PASS    12:04          24 of 24 sums within 2.4%
+power-breakdown-pole  PASS    12:04          tables of section "Before and after"
+power-breakdown-bad   PASS    12:04          the broken netlist failed, as it must
+====================  ======  =============  ==============================================
+
+Sign-off figures
+----------------
 
 =====================================  ============  ============  ============
 Figure (sign-off)                      hce_pole      hce_top       hce_top_eco1
 =====================================  ============  ============  ============
 Verdict                                PASS (28)     PASS (29)     PASS (30)
+Release bars (``--release``)           PASS (29)     PASS (30)     PASS (31)
 Setup slack, SS                        +25.2 ps      +64.8 ps      +51.3 ps
 Hold slack, FF                         +10.0 ps      +6.4 ps       +6.2 ps
 Power on the workload                  22.940 mW     139.79 mW     139.84 mW
-Cell area                              6,237.9 um2   3,666.2 um2   ..
-Static drop                            0.096%        0.192%        ..
+Of it, the top's own                   ..            2.15 mW       2.20 mW
+Cell area                              6,237.9 um2   3,666.2 um2   3,687.2 um2
+Synthesized cells                      35,750        13,440        13,500
+Placed cells                           39,623        22,307        22,478
+Cells, all levels                      ..            227,871       227,931
+Static drop, VDD / VSS                 0.095/0.096%  0.192/0.121%  0.192/0.121%
+Clock skew at registers                18.0 ps       50.5 ps       50.5 ps
+Coverage, lines / branches             100 / 100%    99.4 / 95.6%  99.4 / 95.7%
+Mutants, all / control                 100 / 85%     86.7 / 85%    86.7 / 85%
 =====================================  ============  ============  ============
 
-ECO top: cells_added 294 of 294, cells_removed 123 of 478, cells_moved 0,
-cells_resized 0, nets_rerouted 1,668 of 2,148; the repair added no cell
-(``build/eco/layout/changes.txt``). Capture drop (capture-ir,
-eco-capture-ir): partition 0.457% (VDD) and 0.539% (VSS) against 0.82%;
-top 1.483% and 1.147% against 1.58%. The engine's power is 139.84 mW
-(release 1.3: 268.61 mW); six times the partition's saving is 128.55 mW.
+ECO top: ``[frozen]`` 5 of 5; cells_added 294 of 294, cells_removed 123
+of 478, cells_moved 0, cells_resized 0, nets_rerouted 1,668 of 2,148;
+the repair added no cell and resized two of the new cells
+(``build/eco/layout/changes.txt``). The splice proved 6,892 end points
+unchanged and copied the 22 that the patch changes (21 new registers,
+260 copied cells and 13 inverters of reused complements).
+
+Capture drop (capture-ir, eco-capture-ir): partition 0.457% (VDD) and
+0.539% (VSS) against 0.82%; top 1.483% and 1.147% against 1.58%; sums
+worst 1.941% against 2.4%. Functional sums worst 0.209%.
+
+Before and after
+----------------
+
+The partition's power by class from ``make power-breakdown-pole`` on each
+sign-off run (``build/power/hce_pole_breakdown.rst``); "1.4, f6f7e73" is
+the earlier run of this release, before the grid change.
+
+=============================================  ================  ================  ================
+Figure                                         Release 1.3       1.4, f6f7e73      1.4, 1055f3c
+=============================================  ================  ================  ================
+Partition power on the workload                44.365 mW         22.685 mW         22.940 mW
+Of it, memories (Liberty + 12 mW)              34.618 mW         16.496 mW         16.497 mW
+Of it, registers                               4.374 mW          1.673 mW          1.670 mW
+Of it, clock buffers and inverters             3.807 mW          2.400 mW          2.697 mW
+Of it, clock gates                             0.465 mW          1.032 mW          0.986 mW
+Of it, other logic and hold buffers            1.101 mW          1.083 mW          1.090 mW
+Registers / behind a clock gate                6,716 / 54.2%     6,730 / 97.3%     6,730 / 97.3%
+Clock gates                                    479               975               975
+Clock buffers and inverters                    371               150               255
+Cell area                                      6,229.1 um2       6,226.9 um2       6,237.9 um2
+Setup / hold, partition (sign-off)             +26.6 / +9.4 ps   +31.9 / +2.1 ps   +25.2 / +10.0 ps
+Hold buffers, partition                        2.62%             2.25%             2.34%
+SLVT, partition                                11.20%            12.02%            12.98%
+Static drop, partition                         0.293% / 0.296%   0.155% / 0.155%   0.095% / 0.096%
+Capture drop, partition                        0.660% / 0.697%   0.907% / 0.947%   0.457% / 0.539%
+Capture drop, summed, worst                    2.113%            2.385%            1.941%
+Engine power (ECO top)                         268.61 mW         138.43 mW         139.84 mW
+=============================================  ================  ================  ================
+
+The grid change of commit 930ee22 placed the partition again: the clock
+tree came out with 255 buffers and inverters against 150, which costs
+0.30 mW; the partition stays 17.06 mW under its goal.
+
+By unit, release run (mW, Liberty power without the memories' fixed
+part): u_mem 5.202, u_row_delay 1.338, u_deposit 1.021, u_decay 0.862,
+u_weights 0.683, u_merge 0.446, u_tables 0.371, u_wrap 0.316, u_reread
+0.289, u_ctrl 0.271, u_interp 0.085, ports 0.057.
 
 Open
 ====
 
-1. ``signoff run --release`` on the ECO top and the top before the ECO:
-   not run on this build.
-2. CI was not run on the commits of this run.
-3. Not run: ATPG patterns, a launch-on-capture run, dynamic drop.
-4. The run before this one (commit f6673fc, 08:24 UTC) failed
-   measure-growth on the nine new input port buffers and was stopped at
-   09:24; 1055f3c adds their rule.
+1. Clock arrival of the partition instances against the top's mean:
+   +13.0 ps to +21.8 ps, within the 30 ps allowed (the earlier 1.4 run
+   at commit f6f7e73: -1.3 ps to +6.6 ps). The rebuilt top's own tree
+   came out 43 ps shorter (mean 496.8 ps against 540.1 ps) and the
+   partitions' clock pins 20 ps earlier. Sign-off's slack and clocks
+   checks pass; the cause was not studied.
+2. The partition's grid change (M5 straps every 1.35 um) came with a
+   clock tree of 255 buffers and inverters against 150, which costs
+   0.30 mW; the partition draws 22.94 mW against 22.685 mW before it.
+   Not recovered.
+3. Mutant survivors: the partition's three and the tops' seven are those
+   of the earlier 1.4 run; one (the TAP's scan enable stuck at 0) has a
+   test of its own (``tests/scan_en``), the others are on the bench's
+   list (``tb/README.rst``).
+4. Not run: ATPG capture patterns, a launch-on-capture run on the
+   netlists, dynamic drop.
+5. The DR-11 result depends on which sharing shots were in flight; the
+   model computes it from the issue timing, as in 1.3.
 
 Earlier runs of release 1.4 (commit f6f7e73)
 ============================================

@@ -11,118 +11,103 @@ controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 ![Top of release 1.4, routed](doc/img/hce_top_eco1_final.png)
 
 The released top of 1.4 (`make pictures-eco`, from the ECO's final DEF,
-sha256 5d932225137f, of the second run of the ECO's steps in release
-1.4's build; see `runs/release_1_4.rst`): the change order ECO 1 on
-the top rebuilt with the partition of release 1.4, six partitions, the
-spine and channel cells, and the VDD straps on M8 and M9. The rebuilt top
-before the ECO is `doc/img/hce_top_final.png`, the partition
-`doc/img/hce_pole_final.png`; the other pictures are in `doc/img/`, with
-captions (`doc/measurements.rst`).
+sha256 24f5aa83c80a, of the release run of commit 1055f3c; see
+`runs/release_1_4.rst`): the change order ECO 1 on the top rebuilt with
+the partition of release 1.4, six partitions, the spine and channel
+cells, and the VDD straps on M8 and M9. The rebuilt top before the ECO
+is `doc/img/hce_top_final.png`, the partition
+`doc/img/hce_pole_final.png`, both from the same run; the other pictures
+are in `doc/img/`, with captions (`doc/img/README.rst`).
 
 **Status: release 1.4, release run of commit 1055f3c.** One `make
-signoff` from a clean checkout passed 34 of 34 steps (09:25 to 12:05 UTC,
-`runs/release_1_4.rst`): SIGNOFF PASS for the partition (28 checks;
-release bars 29), the rebuilt top (29) and the ECO top (30). The
-partition draws 22.94 mW on the workload (goal at most 40.0 mW); the
-engine 139.84 mW (release 1.3: 268.61 mW). The partition's capture drop
-is 0.457% / 0.539% against its 0.82% share (M5 straps every 1.35 um,
-`runs/pole_grid_4.rst`), and the ECO adds no repair cell (timing-driven
-seeds, leaf-first stitch, sizing-only repair; `runs/eco_1.rst`).
-Not run on this build: `signoff run --release` on the ECO top and the top
-before the ECO, and CI. The targets table below still gives the figures
-of the earlier 1.4 run (commit f6f7e73) where the release record gives
-newer ones; `runs/release_1_4.rst` rules.
+signoff` from a clean checkout passed 34 of 34 steps (09:25 to 12:05 UTC
+on 2026-12-24, `runs/release_1_4.rst`): SIGNOFF PASS for the partition
+(28 checks), the rebuilt top (29) and the ECO top (30). Release bars
+(`signoff run --release`): partition SIGNOFF PASS (29); the
+ECO top SIGNOFF PASS (31) and the top before the ECO SIGNOFF PASS (30).
+The figures below are those of that run unless a row says otherwise.
+CI (`.ci/run`, section Build and test) passed on commit d8be891 in
+831 s.
 
 Release 1.4 is the partition's power recovery: a clock gate in front of
 each memory, and the pipeline's data stages loaded only with a valid row
-(`runs/pole_power_1.rst`). The partition draws 22.68 mW on the bench's
+(`runs/pole_power_1.rst`). The partition draws 22.94 mW on the bench's
 workload (release 1.3: 44.37 mW; goal at most 40.0 mW), and the engine
-138.4 mW (release 1.3: 268.6 mW). The top was rebuilt from its unchanged
-RTL on the new partition, and ECO 1 replayed on it by its own scripts,
-now copying only the 22 end points that the patch changes
-(`runs/eco_1.rst`). Release notes: `doc/release_1_4.rst`; earlier releases
-1.3 (commit 754f678, rebuilt as the release notes 1.4 say), 1.2 (ed2cb25),
-1.1 (694bc32) and 1.0 (dd719e8).
+139.84 mW (release 1.3: 268.61 mW). The partition's grid has M5 straps
+every 1.35 um, which brought its capture drop within its share
+(`runs/pole_grid_4.rst`). The top was rebuilt from its unchanged RTL on
+the new partition, and ECO 1 replayed on it by its own scripts, copying
+only the 22 end points that the patch changes and adding no repair cell
+(`runs/eco_1.rst`). Release notes: `doc/release_1_4.rst`; earlier
+releases 1.3 (commit 754f678, rebuilt as the release notes 1.4 say), 1.2
+(ed2cb25), 1.1 (694bc32) and 1.0 (dd719e8).
 
-The table below is release 1.4, from its release run (commit f6f7e73, with the ECO's steps run again at commit 9af2780). "Top"
-is the released ECO top `hce_top_eco1`; release 1.3's figures, where they
-differ, follow in brackets.
+"Top" in the table is the released ECO top `hce_top_eco1`; release 1.3's
+figures, where they differ, follow in brackets.
 
 ## Targets and results
 
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +31.9 ps, hold +2.1 ps [1.3: +26.6 ps, +9.4 ps] | sign-off slack | closed |
-| Clock, top | 1.0 GHz, every mode | setup +20.4 ps, hold +10.2 ps [1.3: +50.0 ps, +8.4 ps]; rebuilt top before the ECO +51.1 ps, +10.0 ps | sign-off slack | closed |
-| Partition power on the bench's workload (release 1.4 goal) | at most 40.0 mW, typical corner | 22.685 mW [1.3: 44.365 mW] | sign-off power, goals; `runs/pole_power_1.rst` | closed |
-| Engine power on the workload | the top's own power does not rise; the total falls by six times the partition's saving | 138.43 mW [1.3: 268.6 mW]; top's own 2.32 mW [1.3: 2.4 mW] | sign-off power of the ECO top | closed |
-| Flat timing, both netlists, every register | every mode and corner | ECO top: setup +0.9 ps (slow, func), hold +9.2 ps (fast); top before the ECO: +25.5 ps, +7.1 ps [1.3: +17.6 ps, +8.8 ps] | `make eco-flat-sta`, `make flat-sta` | closed |
+| Clock, SS 0.63 V 100 C, partition | 1.0 GHz, every mode | setup +25.2 ps, hold +10.0 ps [1.3: +26.6 ps, +9.4 ps] | sign-off slack | closed |
+| Clock, top | 1.0 GHz, every mode | setup +51.3 ps, hold +6.2 ps [1.3: +50.0 ps, +8.4 ps]; rebuilt top before the ECO +64.8 ps, +6.4 ps | sign-off slack | closed |
+| Partition power on the bench's workload (release 1.4 goal) | at most 40.0 mW, typical corner | 22.940 mW [1.3: 44.365 mW] | sign-off power, goals; `runs/pole_power_1.rst` | closed |
+| Engine power on the workload | the top's own power does not rise; the total falls by six times the partition's saving | 139.84 mW [1.3: 268.61 mW], a fall of 128.77 mW against six times the saving, 128.55 mW; top's own 2.20 mW [1.3: 2.4 mW] | sign-off power of the ECO top | closed |
+| Flat timing, both netlists, every register | every mode and corner | ECO top: setup +16.0 ps (slow), hold +9.3 ps (fast); top before the ECO: +22.2 ps, +9.3 ps [1.3: +17.6 ps, +8.8 ps] | `make eco-scripts`, `make flat-sta` | closed |
 | DRC, LVS, routing | clean | clean at every level | sign-off drc, lvs, routing | closed |
-| Hand-off views against the signed-off database | manifest check; abstract within a derived tolerance of flat timing | partition 105, ECO top 89, top before the ECO 89 manifest items; abstract 102 of 102, LEF against GDS 25 of 25 (second run of the ECO's steps) | `make handoff-check`, `make abstract-check`, `runs/handoff.rst` | closed |
+| Hand-off views against the signed-off database | manifest check; abstract within a derived tolerance of flat timing | partition 105, ECO top 89, top before the ECO 89 manifest items; abstract 102 of 102, LEF against GDS 25 of 25 | `make handoff-check`, `make abstract-check`, `runs/handoff.rst` | closed |
 | Sparse rate | 4 cycles/shot within 2% | 4.000 | bench `test=workload` | closed |
 | Dense rate | at most 24 cycles/shot | 24.000 | bench `test=dense` | closed |
 | Windows sharing a word but no cell (DR-11) | 4 cycles/shot (goal 1.02 x 16/lanes) | 4.000 (1.000) | bench `test=wordshare` | closed |
 | Memory BIST, one instance | under 50,000 cycles | 9,330; also on the routed netlists | bench `test=bist`, `make gatesim-record` | closed |
 | Loop, read to write-back | at most 24 cycles | 23 | specification, stage table | closed |
-| Partition cells (estimate) | about 35,400: the partition's synthesis with the DR-11 logic (plan, section Levels and sizes; first estimate 25,000) | 35,750 synthesized, 39,418 placed [1.3: 35,385, 40,049] | sign-off size | within 1% of the corrected estimate |
-| Top cells (estimate) | about 13,400 (plan, section Levels and sizes; first estimate 14,000) | 13,487 synthesized, 23,596 placed [1.3: 13,609, 23,636] | sign-off size | corrected estimate, from the 1.2 synthesis |
-| Cells, all levels (estimate) | about 226,000 (plan, section Levels and sizes; first estimate 164,000) | 227,918 [1.3: 225,850] (sign-off levels: synthesized logic cells of the top and the six partitions) | sign-off levels | within 1% of the corrected estimate |
+| Partition cells (estimate) | about 35,400: the partition's synthesis with the DR-11 logic (plan, section Levels and sizes; first estimate 25,000) | 35,750 synthesized, 39,623 placed [1.3: 35,385, 40,049] | sign-off size | within 1% of the corrected estimate |
+| Top cells (estimate) | about 13,400 (plan, section Levels and sizes; first estimate 14,000) | 13,500 synthesized, 22,478 placed [1.3: 13,609, 23,636] | sign-off size | corrected estimate, from the 1.2 synthesis |
+| Cells, all levels (estimate) | about 226,000 (plan, section Levels and sizes; first estimate 164,000) | 227,931 [1.3: 225,850] (sign-off levels: synthesized logic cells of the top and the six partitions) | sign-off levels | within 1% of the corrected estimate |
 | Partition utilization | 56% sized the outline, which requirement 6 fixes at RTL freeze | 56.8% at freeze; the frozen outline holds the DR-11 logic and the power changes, every other partition target met | flow, `scripts/check_layout.tcl` | outline held (plan, section Partition floorplan) |
 | Channels between partitions | at most 10 um | 8.86 um | `scripts/check_layout.tcl` | closed |
 | Partition aspect | at most 1.5:1 | 1:1 (119.88 um square) | `scripts/check_layout.tcl` | closed |
-| Partition chains | 8, within 2% | 6 x 840 and 2 x 841, flushed on the routed netlist | `make gatesim-record` (shift-pole), `make eco-scripts` | closed |
-| Top chains | none longer than a partition chain | at most 689 (chain 6 with the 21 new registers) against 840; flushed through the TAP | `make eco-scripts` (measure, shift-top) | closed |
-| SLVT share | at most 32% of cells | 12.02% partition, 6.97% top [1.3: 11.20%, 10.20%] | `make measure-cells`, `make eco-scripts` | closed |
-| Hold buffers | under 8% of cell area | 2.25% partition, 5.76% top [1.3: 2.62%, 5.83%] | `make measure-cells`, `make eco-scripts` | closed |
-| Clock skew at registers | within the port budgets | sign-off 19.8 ps partition, 46.8 ps top; instances within 6.3 ps of the top's mean (30 ps allowed) | sign-off clocks, `make eco-scripts` | closed |
-| Static drop, partition | 0.82% (locked limit) | 0.155% (VDD), 0.155% (VSS) [1.3: 0.293%, 0.296%] | sign-off ir | closed |
-| Static drop, top | 1.58% (locked limit) | 0.194% (VDD), 0.152% (VSS) [1.3: 0.251%, 0.162%] | sign-off ir | closed |
-| Static drop, summed, functional | at most 2.4% | 12 of 12 within, worst 0.267% [1.3: 0.511%] | `make capture-ir`, `make eco-capture-ir` | closed |
-| Static drop at capture, partition | 0.82% (DR-15) | 0.907% (VDD), 0.947% (VSS) [1.3: 0.660%, 0.697%] | `make capture-ir`, `make eco-capture-ir` | open |
-| Static drop at capture, top | 1.58% (DR-15) | 1.478% (VDD), 1.135% (VSS) [1.3: 1.453%, 1.205%] | `make capture-ir`, `make eco-capture-ir` | closed |
-| Static drop at capture, summed | at most 2.4% | 12 of 12 within, worst 2.385% [1.3: 2.113%] | `make capture-ir`, `make eco-capture-ir` | closed |
+| Partition chains | 8, within 2% | 6 x 840 and 2 x 841, flushed on the routed netlist | `make gatesim-record` (shift-pole), `make measure-chains` | closed |
+| Top chains | none longer than a partition chain | at most 687 (chain 6 with the 21 new registers) against 840; flushed through the TAP | `make eco-scripts` (measure, shift-top) | closed |
+| SLVT share | at most 32% of cells | 12.98% partition, 8.51% top [1.3: 11.20%, 10.20%] | `make measure-cells`, `make eco-scripts` | closed |
+| Hold buffers | under 8% of cell area | 2.34% partition, 4.24% top [1.3: 2.62%, 5.83%] | `make measure-cells`, `make eco-scripts` | closed |
+| Clock skew at registers | within the port budgets | sign-off 18.0 ps partition, 50.5 ps top; port skew 10.5 ps and 43.2 ps; instances within 21.3 ps of the top's mean (30 ps allowed) | sign-off clocks, `make eco-scripts` | closed |
+| Static drop, partition | 0.82% (locked limit) | 0.095% (VDD), 0.096% (VSS) [1.3: 0.293%, 0.296%] | sign-off ir | closed |
+| Static drop, top | 1.58% (locked limit) | 0.192% (VDD), 0.121% (VSS) [1.3: 0.251%, 0.162%] | sign-off ir | closed |
+| Static drop, summed, functional | at most 2.4% | 12 of 12 within, worst 0.209% [1.3: 0.511%] | `make capture-ir`, `make eco-capture-ir` | closed |
+| Static drop at capture, partition | 0.82% (DR-15) | 0.457% (VDD), 0.539% (VSS) [1.3: 0.660%, 0.697%] | `make capture-ir`, `make eco-capture-ir` | closed |
+| Static drop at capture, top | 1.58% (DR-15) | 1.483% (VDD), 1.147% (VSS) [1.3: 1.453%, 1.205%] | `make capture-ir`, `make eco-capture-ir` | closed |
+| Static drop at capture, summed | at most 2.4% | 12 of 12 within, worst 1.941% [1.3: 2.113%] | `make capture-ir`, `make eco-capture-ir` | closed |
 | Control outputs after reset | never unknown | all known, RTL and routed netlists | `make reset-x` | closed |
 | Coverage, mutants | 90%, 85% / 70% | partition 100% / 100%, 100% / 85%; rebuilt top 99.4% / 95.6%, 86.7% / 85%; ECO top 99.4% / 95.7%, 86.7% / 85% | sign-off, `make eco-mutants`, `make scan-en-mutant` | closed |
-| Sign-off | SIGNOFF PASS at each level | PASS for the partition (28 checks; release bars 29), the top before the ECO (29) and the ECO top (31; release bars 31) | `signoff run` | closed |
-| ECO on the signed-off top | cells_moved 0; added, removed and rerouted within bounds derived before the run; no repair cell; only the patch's end points copied | `[frozen]` 5 of 5; cells_moved 0, cells_resized 0, cells_added 372 of 578, cells_removed 122 of 493, nets_rerouted 1,395 of 2,462; 22 end points copied, all of them the patch's (268 cells, 99 base nets reused) [1.3: 58 points, 678 cells]; 83 repair cells [1.3: 240] | sign-off frozen, goals; `runs/eco_1.rst` | repair cells open |
+| Sign-off | SIGNOFF PASS at each level | PASS for the partition (28 checks; release bars 29), the top before the ECO (29; release bars 30) and the ECO top (30; release bars 31) | `signoff run` | closed |
+| ECO on the signed-off top | cells_moved 0; added, removed and rerouted within bounds derived before the run; no repair cell; only the patch's end points copied | `[frozen]` 5 of 5; cells_moved 0, cells_resized 0, cells_added 294 of 294, cells_removed 123 of 478, nets_rerouted 1,668 of 2,148; 22 end points copied, all of them the patch's (294 cells with the 21 registers) [1.3: 58 points, 678 cells]; 0 repair cells [1.3: 240] | sign-off frozen, goals; `runs/eco_1.rst` | closed |
 
 ## Open items
 
-These are open, with their best figures. Items 1 and 2 stand in
-`tb/pending` as rows of the project's own; no sign-off check fails.
+`tb/pending` holds no row; no sign-off check fails.
 
-1. Static drop at capture, partition: 0.907% (VDD) and 0.947% (VSS)
-   against the 0.82% share of DR-15 (release 1.3: 0.660%, 0.697%). The
-   capture power is nearly that of 1.3 (73.1 against 71.7 mW); the worst
-   point moved to a dense group of adder cells near (80.6, 95.3) um. The
-   sums over the levels stay within 2.4% (worst 2.385%). A placement
-   change of the partition would need the top and the ECO rebuilt; none
-   is made in this release.
-2. ECO repair cells: the ECO places 83 repair cells (goal: none): setup
-   on the read-data cone, which has no base net to stop at, and hold on
-   the scan links between the new registers, which now hang on seven
-   clock leaves (`runs/eco_1.rst`).
-3. The release is not one clean run: the first `make signoff` (commit
-   f6f7e73) passed the partition and the rebuilt top, and failed the ECO
-   top's clocks check (69.7 ps clock slew at one leaf). After the ECO's
-   fix (commit 9af2780) the ECO's steps ran again in the same build
-   (`runs/release_1_4.rst`).
-4. The partition's hold margin is +2.1 ps at the fast corner in
-   sign-off (release 1.3: +9.4 ps); the flow's own final report reads
-   -0.5 ps in shift at the fast corner on its extraction. Sign-off decides.
-5. Mutants: the survivors of this release's draws are in
-   `runs/release_1_4.rst`. One new survivor (the TAP's scan enable stuck
-   at 0) has a test of its own (`tests/scan_en`); the others are on the
-   bench's list (`tb/README.rst`): two rest on proofs (`make formal`),
-   the rest on readings.
+1. Clock arrival of the partition instances against the top's mean:
+   +13.0 ps to +21.8 ps, within the 30 ps allowed (the earlier 1.4 run
+   at commit f6f7e73: -1.3 ps to +6.6 ps). The rebuilt top's own tree
+   came out 43 ps shorter (mean 496.8 ps against 540.1 ps) and the
+   partitions' clock pins 20 ps earlier. Sign-off's slack and clocks
+   checks pass; the cause was not studied.
+2. The partition's grid change (M5 straps every 1.35 um) came with a
+   clock tree of 255 buffers and inverters against 150, which costs
+   0.30 mW; the partition draws 22.94 mW against 22.685 mW before it.
+   Not recovered.
+3. Mutant survivors: the partition's three and the tops' seven are those
+   of the earlier 1.4 run; one (the TAP's scan enable stuck at 0) has a
+   test of its own (`tests/scan_en`), the others are on the bench's
+   list (`tb/README.rst`).
+4. Not run: ATPG capture patterns, a launch-on-capture run on the
+   netlists, dynamic drop.
+5. The DR-11 result depends on which sharing shots were in flight; the
+   model computes it from the issue timing, as in 1.3.
 6. Power was judged on routed databases with sign-off's power check; the
    project's estimate before routing gave no figure (its traced
    simulation ran out of memory) and is not in the repository.
-7. Not run: capture patterns from an ATPG tool, a launch-on-capture run
-   on the netlists, dynamic drop; the release bars of the rebuilt top
-   before the ECO.
-8. The DR-11 result depends on which sharing shots were in flight; the
-   model computes it from the issue timing (as in 1.3).
 
 ## RTL freeze and the change after it
 
