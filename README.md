@@ -26,8 +26,8 @@ on 2026-12-24, `runs/release_1_4.rst`): SIGNOFF PASS for the partition
 (`signoff run --release`): partition SIGNOFF PASS (29); the
 ECO top SIGNOFF PASS (31) and the top before the ECO SIGNOFF PASS (30).
 The figures below are those of that run unless a row says otherwise.
-CI (`.ci/run`, section Build and test) passed on commit d8be891 in
-831 s.
+CI (`.ci/run`, section Build and test) passed on commit a7f3cf4 in
+849 s, 12 of 12 steps.
 
 Release 1.4 is the partition's power recovery: a clock gate in front of
 each memory, and the pipeline's data stages loaded only with a valid row
@@ -158,8 +158,8 @@ by side, each lane in turn, with a closing count:
       states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(13.5 minutes on 15 cores from a fresh clone of commit fb1bcca with an
-empty HOME: 12 of 12 steps passed).
+(849 s, 14.2 minutes, on 15 cores from a fresh clone of commit a7f3cf4
+with an empty HOME: 12 of 12 steps passed).
 
 `make power-breakdown-pole` writes the partition's power by unit and by
 cell class, and the clock gating that the workload sees, from a sign-off
