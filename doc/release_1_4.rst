@@ -82,6 +82,12 @@ and ``build/handoff/hce_top_eco1``; ``make handoff-check`` passed 105, 89
 and 89 items, ``make abstract-check`` 102 of 102 and LEF against GDS 25 of
 25.
 
+Continuous integration
+======================
+
+``.ci/run`` from a fresh clone of commit a7f3cf4 with an empty HOME, on
+15 cores: 12 of 12 steps of ``make test`` passed in 849 s.
+
 What is open
 ============
 

@@ -30,7 +30,10 @@ Release run
 5. ``make pictures-eco`` in the release build, after the run: the ECO
    top's pictures in ``doc/img/hce_top_eco1_*.png``, from its final DEF
    (sha256 24f5aa83c80a).
-6. The check lines of the six sign-off runs are in
+6. CI: ``.ci/run`` from a fresh clone of commit a7f3cf4 with an empty
+   HOME, 16:23 to 16:37 UTC: 12 of 12 steps of ``make test`` passed in
+   849 s.
+7. The check lines of the six sign-off runs are in
    ``runs/signoff_release_1_4.rst``, written by
    ``scripts/signoff_excerpt.sh`` from their console logs.
 
