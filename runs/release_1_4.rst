@@ -40,44 +40,44 @@ Release run
 Steps
 -----
 
-====================  ======  =============  ==============================================
-Step                  Result  Time (UTC)     Figure
-====================  ======  =============  ==============================================
-eco-func              PASS    09:25 to 09:34 patched model and bench
-final-pole            PASS    09:25 to 09:27 final DEF sha256 9e9a154e20bf
-abstract-pole         PASS    09:27 to 09:28 one timing view a session, three corners
-signoff-pole          PASS    09:28 to 10:00 SIGNOFF PASS, 28 checks
-final-top             PASS    09:34 to 09:38 final DEF sha256 4da46daa4639
-eco-final             PASS    09:38 to 09:45 final DEF sha256 24f5aa83c80a
+====================  ======  ==============  ==============================================
+Step                  Result  Time (UTC)      Figure
+====================  ======  ==============  ==============================================
+eco-func              PASS    09:25 to 09:34  patched model and bench
+final-pole            PASS    09:25 to 09:27  final DEF sha256 9e9a154e20bf
+abstract-pole         PASS    09:27 to 09:28  one timing view a session, three corners
+signoff-pole          PASS    09:28 to 10:00  SIGNOFF PASS, 28 checks
+final-top             PASS    09:34 to 09:38  final DEF sha256 4da46daa4639
+eco-final             PASS    09:38 to 09:45  final DEF sha256 24f5aa83c80a
 flat-sta-icg          PASS    09:45
 eq-pole               PASS    09:45 to 09:46
 report-final-pole     PASS    09:46 to 09:47
 pictures-pole         PASS    09:47 to 09:48
 report-final-top      PASS    09:48
-flat-sta              PASS    09:48 to 10:18 top before the ECO: setup +22.2 ps, hold +9.3 ps
-signoff-top           PASS    10:00 to 10:51 SIGNOFF PASS, 29 checks
+flat-sta              PASS    09:48 to 10:18  top before the ECO: setup +22.2 ps, hold +9.3 ps
+signoff-top           PASS    10:00 to 10:51  SIGNOFF PASS, 29 checks
 shift-pole-4s         PASS    10:18 to 10:19
 shift-top-4s          PASS    10:19
 tck-gates             PASS    10:19
 reset-x               PASS    10:19
-measure-cells         PASS    10:19          SLVT 12.98% partition, 8.55% top; hold buffers 2.34%, 4.27%
-measure-chains        PASS    10:19          partition 6 x 840 and 2 x 841; top at most 669
-measure-clock         PASS    10:19 to 10:20 instances within 21.8 ps of the top's mean (30 ps)
+measure-cells         PASS    10:19           SLVT 12.98% partition, 8.55% top; hold buffers 2.34%, 4.27%
+measure-chains        PASS    10:19           partition 6 x 840 and 2 x 841; top at most 669
+measure-clock         PASS    10:19 to 10:20  instances within 21.8 ps of the top's mean (30 ps)
 measure-growth        PASS    10:20
 pictures-top          PASS    10:20 to 10:21
 eco-equiv             PASS    10:21 to 10:22
-eco-scripts           PASS    10:22 to 11:08 ECO top: flat setup +16.0 ps, hold +9.3 ps; SLVT 8.51%, hold buffers 4.24%; chains at most 687
-signoff-eco           PASS    10:51 to 11:43 SIGNOFF PASS, 30 checks
+eco-scripts           PASS    10:22 to 11:08  ECO top: flat setup +16.0 ps, hold +9.3 ps; SLVT 8.51%, hold buffers 4.24%; chains at most 687
+signoff-eco           PASS    10:51 to 11:43  SIGNOFF PASS, 30 checks
 eco-mutants           PASS    11:08 to 11:52
 handoff               PASS    11:43 to 11:45
-handoff-check         PASS    11:45          105, 89 and 89 items
-abstract-check        PASS    11:45 to 11:49 102 of 102; LEF against GDS 25 of 25
-gatesim-record        PASS    11:52 to 12:04 record gatesim_3 (``runs/gatesim.rst``)
-capture-ir            PASS    12:04          24 of 24 sums within 2.4%
-eco-capture-ir        PASS    12:04          24 of 24 sums within 2.4%
-power-breakdown-pole  PASS    12:04          tables of section "Before and after"
-power-breakdown-bad   PASS    12:04          the broken netlist failed, as it must
-====================  ======  =============  ==============================================
+handoff-check         PASS    11:45           105, 89 and 89 items
+abstract-check        PASS    11:45 to 11:49  102 of 102; LEF against GDS 25 of 25
+gatesim-record        PASS    11:52 to 12:04  record gatesim_3 (``runs/gatesim.rst``)
+capture-ir            PASS    12:04           24 of 24 sums within 2.4%
+eco-capture-ir        PASS    12:04           24 of 24 sums within 2.4%
+power-breakdown-pole  PASS    12:04           tables of section "Before and after"
+power-breakdown-bad   PASS    12:04           the broken netlist failed, as it must
+====================  ======  ==============  ==============================================
 
 Sign-off figures
 ----------------
