@@ -33,19 +33,19 @@ partition's flow from the floorplan (commit 028dffd, 4 threads; the
 RTL and scripts of release 1.4), then ``make capture-ir-pole`` on its
 final layout.
 
-=================================  ============  ============  ============  ============
-Figure                             release 1.4   e1            e2            e3
-=================================  ============  ============  ============  ============
-M5 strap pitch                     2.7 um        1.35 um       2.7 um        1.35 um
-M6 strap pitch                     5.4 um        5.4 um        2.7 um        2.7 um
-Capture drop VDD                   0.907%        0.457%        0.661%        0.387%
-Capture drop VSS                   0.947%        0.539%        0.693%        0.405%
-Capture power                      73.14 mW      73.63 mW      73.69 mW      74.02 mW
-Global route usage M3 / M4         37.8% / 46.0% 45.2% / 50.8% 38.1% / 49.3% 45.2% / 53.4%
-Global route usage M5 / M6         26.5% / 35.6% 26.6% / 37.7% 26.9% / 35.4% 26.4% / 37.2%
-Router violations                  0             0             0             0
-Setup, flow final report           +25.2 ps      +21.7 ps      +22.9 ps      +15.8 ps
-=================================  ============  ============  ============  ============
+=================================  =============  =============  =============  =============
+Figure                             release 1.4    e1             e2             e3
+=================================  =============  =============  =============  =============
+M5 strap pitch                     2.7 um         1.35 um        2.7 um         1.35 um
+M6 strap pitch                     5.4 um         5.4 um         2.7 um         2.7 um
+Capture drop VDD                   0.907%         0.457%         0.661%         0.387%
+Capture drop VSS                   0.947%         0.539%         0.693%         0.405%
+Capture power                      73.14 mW       73.63 mW       73.69 mW       74.02 mW
+Global route usage M3 / M4         37.8% / 46.0%  45.2% / 50.8%  38.1% / 49.3%  45.2% / 53.4%
+Global route usage M5 / M6         26.5% / 35.6%  26.6% / 37.7%  26.9% / 35.4%  26.4% / 37.2%
+Router violations                  0              0              0              0
+Setup, flow final report           +25.2 ps       +21.7 ps       +22.9 ps       +15.8 ps
+=================================  =============  =============  =============  =============
 
 The M5 straps halve the drop; M6 straps at twice the density take off a
 quarter. The denser M5 grid costs M3 and M4 tracks (its M2-to-M5 via

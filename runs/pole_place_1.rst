@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run pole_place_1: first partition placement
-==========================================
+===========================================
 
 The first placement of ``hce_pole`` from the synthesized RTL, at 1.0 GHz,
 through global placement, scan stitching, repair and the post-placement
@@ -21,15 +21,15 @@ Inputs
 Results
 =======
 
-=========================  ==========  ==========
-Figure                     func        capture
-=========================  ==========  ==========
-Setup WNS, all endpoints   -279.9 ps   -279.9 ps
-Setup TNS, all endpoints   -2192.9 ps  -2192.9 ps
-Setup WNS without scan_out +19.1 ps    +19.1 ps
-Setup TNS without scan_out 0           0
-Hold WNS (ideal clocks)    +7.8 ps     +7.8 ps
-=========================  ==========  ==========
+===========================  ==========  ==========
+Figure                       func        capture
+===========================  ==========  ==========
+Setup WNS, all endpoints     -279.9 ps   -279.9 ps
+Setup TNS, all endpoints     -2192.9 ps  -2192.9 ps
+Setup WNS without scan_out   +19.1 ps    +19.1 ps
+Setup TNS without scan_out   0           0
+Hold WNS (ideal clocks)      +7.8 ps     +7.8 ps
+===========================  ==========  ==========
 
 Placement: final overflow 0.0989, design area 7,520 um2 (54% of the core,
 cells, taps and memories, before the clock tree). 6,392 scan flops in eight

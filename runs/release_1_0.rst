@@ -37,24 +37,24 @@ Verdicts
 Figures (sign-off)
 ==================
 
-=====================  ==============  ==============
-Figure                 hce_pole        hce_top
-=====================  ==============  ==============
-Setup slack            +27.9 ps        +58.2 ps
-Hold slack             +9.3 ps         +8.7 ps
-Power (workload)       43.75 mW        264.68 mW
-Static drop VDD / VSS  0.56% / 0.54%   0.25% / 0.20%
-Synthesized cells      35,385          12,867
-Placed cells           39,453          21,860
-Cells, all levels      ..              225,108
-Cell area              6,106.2 um2     3,636.3 um2
-Wire length            281,170 um      242,000 um
-Coverage, lines        100%            99.3%
-Coverage, branches     100%            95.4%
-Mutants, all           29 of 30        27 of 30
-Mutants, control       16 of 20        17 of 20
-Bench                  sparse 4.000, dense 24.000, wordshare 4.000, BIST 9,330 cycles
-=====================  ==============  ==============
+=====================  =================  ==============
+Figure                 hce_pole           hce_top
+=====================  =================  ==============
+Setup slack            +27.9 ps           +58.2 ps
+Hold slack             +9.3 ps            +8.7 ps
+Power (workload)       43.75 mW           264.68 mW
+Static drop VDD / VSS  0.56% / 0.54%      0.25% / 0.20%
+Synthesized cells      35,385             12,867
+Placed cells           39,453             21,860
+Cells, all levels      ..                 225,108
+Cell area              6,106.2 um2        3,636.3 um2
+Wire length            281,170 um         242,000 um
+Coverage, lines        100%               99.3%
+Coverage, branches     100%               95.4%
+Mutants, all           29 of 30           27 of 30
+Mutants, control       16 of 20           17 of 20
+Bench                  sparse 4.000, de   nse 24.000, wordshare 4.000, BIST 9,330 cycles
+=====================  =================  ==============
 
 The top's drc ran the kit's deck on 206 of the die's 1,026 windows, as
 sign-off draws them; 17 rules that stock blocks break too are not judged.

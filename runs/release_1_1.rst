@@ -52,24 +52,24 @@ Verdicts
 Figures (sign-off)
 ==================
 
-=====================  ==============  ==============
-Figure                 hce_pole        hce_top
-=====================  ==============  ==============
-Setup slack            +26.6 ps        +13.1 ps
-Hold slack             +9.4 ps         +8.9 ps
-Power (workload)       44.37 mW        268.41 mW
-Static drop VDD / VSS  0.29% / 0.30%   0.26% / 0.18%
-Synthesized cells      35,385          12,875
-Placed cells           40,049          21,955
-Cells, all levels      ..              225,116
-Cell area              6,229.1 um2     3,636.6 um2
-Wire length            281,587 um      238,384 um
-Coverage, lines        100%            99.3%
-Coverage, branches     100%            95.4%
-Mutants, all           29 of 30        27 of 30
-Mutants, control       16 of 20        17 of 20
-Bench                  sparse 4.000, dense 24.000, wordshare 4.000, BIST 9,330 cycles
-=====================  ==============  ==============
+=====================  =================  ==============
+Figure                 hce_pole           hce_top
+=====================  =================  ==============
+Setup slack            +26.6 ps           +13.1 ps
+Hold slack             +9.4 ps            +8.9 ps
+Power (workload)       44.37 mW           268.41 mW
+Static drop VDD / VSS  0.29% / 0.30%      0.26% / 0.18%
+Synthesized cells      35,385             12,875
+Placed cells           40,049             21,955
+Cells, all levels      ..                 225,116
+Cell area              6,229.1 um2        3,636.6 um2
+Wire length            281,587 um         238,384 um
+Coverage, lines        100%               99.3%
+Coverage, branches     100%               95.4%
+Mutants, all           29 of 30           27 of 30
+Mutants, control       16 of 20           17 of 20
+Bench                  sparse 4.000, de   nse 24.000, wordshare 4.000, BIST 9,330 cycles
+=====================  =================  ==============
 
 The top's worst setup path runs from the corrector bank's
 ``u_regs.bp_table[1][0]`` to the dose corrector's ``u_pwl.sl14[14]``. The

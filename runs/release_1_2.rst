@@ -37,25 +37,25 @@ Verdicts
 Figures (sign-off)
 ==================
 
-=====================  ==============  ==============
-Figure                 hce_pole        hce_top
-=====================  ==============  ==============
-Setup slack            +26.6 ps        +80.3 ps
-Hold slack             +9.4 ps         +8.5 ps
-Power (workload)       44.37 mW        268.56 mW
-Static drop VDD / VSS  0.293% / 0.296% 0.251% / 0.162%
-Drop limit             0.82%           1.58%
-Synthesized cells      35,385          13,422
-Placed cells           40,049          23,462
-Cells, all levels      ..              225,663
-Cell area              6,229.1 um2     3,774.1 um2
-Wire length            281,587 um      244,600 um
-Coverage, lines        100%            99.4%
-Coverage, branches     100%            95.4%
-Mutants, all           29 of 30        27 of 30
-Mutants, control       16 of 20        17 of 20
-Bench                  sparse 4.000, dense 24.000, wordshare 4.000, BIST 9,330 cycles
-=====================  ==============  ==============
+=====================  =================  ==============
+Figure                 hce_pole           hce_top
+=====================  =================  ==============
+Setup slack            +26.6 ps           +80.3 ps
+Hold slack             +9.4 ps            +8.5 ps
+Power (workload)       44.37 mW           268.56 mW
+Static drop VDD / VSS  0.293% / 0.296%    0.251% / 0.162%
+Drop limit             0.82%              1.58%
+Synthesized cells      35,385             13,422
+Placed cells           40,049             23,462
+Cells, all levels      ..                 225,663
+Cell area              6,229.1 um2        3,774.1 um2
+Wire length            281,587 um         244,600 um
+Coverage, lines        100%               99.4%
+Coverage, branches     100%               95.4%
+Mutants, all           29 of 30           27 of 30
+Mutants, control       16 of 20           17 of 20
+Bench                  sparse 4.000, de   nse 24.000, wordshare 4.000, BIST 9,330 cycles
+=====================  =================  ==============
 
 The top's worst setup path runs from ``u_sched.ent_age[4][2]`` to the
 dose corrector's ``u_pwl.dose_hi17[23]``; the breakpoint compare no longer
