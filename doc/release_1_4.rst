@@ -95,8 +95,15 @@ What is open
    +13.0 ps to +21.8 ps, within the 30 ps allowed (the earlier 1.4 run
    at commit f6f7e73: -1.3 ps to +6.6 ps). The rebuilt top's own tree
    came out 43 ps shorter (mean 496.8 ps against 540.1 ps) and the
-   partitions' clock pins 20 ps earlier. Sign-off's slack and clocks
-   checks pass; the cause was not studied.
+   partitions' clock pins 20 ps earlier. The top's tree is balanced to
+   the partition's slow timing view, whose clock tree path is 232 ps to
+   238 ps at 20 ps to 40 ps of input slew, 24 ps to 30 ps below the
+   partition's own mean register arrival (261.6 ps); the earlier view
+   had the same kind of gap (248 ps to 255 ps against 271.8 ps), and
+   that top's tree placed the pins 10 ps to 17 ps later than the view
+   asked, which hid it. Sign-off's slack and clocks checks pass. No fix
+   was made: the view's gap and the tree's spread were read from the
+   logs, not traced to their source.
 2. The partition's grid change (M5 straps every 1.35 um) came with a
    clock tree of 255 buffers and inverters against 150, which costs
    0.30 mW; the partition draws 22.94 mW against 22.685 mW before it.
