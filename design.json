@@ -40,13 +40,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "aclk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.818,
+      "target_ns": 1.818
     },
     {
       "port": "tck",

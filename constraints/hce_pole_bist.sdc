@@ -2,7 +2,7 @@
 
 # The collars run the macros at the core clock. The functional paths stay
 # timed, since bist_en comes through a wrapper register and no port is static.
-set clk_period 1000
+set clk_period 909
 source [file join [file dirname [info script]] hce_pole_clocks.sdc]
 
 # Scan enable low outside scan test

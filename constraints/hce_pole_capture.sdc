@@ -1,6 +1,6 @@
 # Partition constraints, launch-on-capture mode
 
-set clk_period 1000
+set clk_period 909
 source [file join [file dirname [info script]] hce_pole_clocks.sdc]
 
 # Scan enable static low while clk pulses (launch-on-capture)

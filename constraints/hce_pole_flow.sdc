@@ -3,7 +3,7 @@
 # One SDC serves placement, clock tree and repair. scan_en, test_mode and
 # wrap_hold are left free, unlike in the sign-off modes, so that the scan
 # shift paths get hold repair along with the functional ones.
-set clk_period 1000
+set clk_period 909
 # Scan outputs carry no budget here. With the enable free, the enable's
 # own path through each chain-end gate reaches them, which the sign-off
 # modes hold constant; shift times them at 100 MHz. Scan inputs keep their

@@ -1,6 +1,6 @@
 # Partition constraints, functional mode
 
-set clk_period 1000
+set clk_period 909
 source [file join [file dirname [info script]] hce_pole_clocks.sdc]
 
 # Scan enable low outside scan test

@@ -1,10 +1,10 @@
 # Engine constraints, memory BIST mode
 
 # The controller and the collars run at the core clock, and the tester drives
-# aclk at 500 MHz. No functional path is idle by a constant, so every path stays timed.
+# aclk at 550 MHz. No functional path is idle by a constant, so every path stays timed.
 
-set clk_period 1000
-set aclk_period 2000
+set clk_period 909
+set aclk_period 1818
 source [file join [file dirname [info script]] hce_top_clocks.sdc]
 
 # Test-control roots, the TAP's named buffer cells, by their flat names

@@ -1,9 +1,9 @@
 # Engine constraints, launch-on-capture mode
 
-# The tester drives aclk at 500 MHz, aligned with clk, so AXI paths keep 2.0 ns
+# The tester drives aclk at half the core clock (550 MHz), aligned with clk.
 
-set clk_period 1000
-set aclk_period 2000
+set clk_period 909
+set aclk_period 1818
 source [file join [file dirname [info script]] hce_top_clocks.sdc]
 
 # Test-control roots, the TAP's named buffer cells, by their flat names
@@ -14,5 +14,9 @@ set scan_en_root [get_pins u_tap.u_scan_en_buf.u_buf/Y]
 set_case_analysis 0 $scan_en_root
 # Test mode high in every scan mode
 set_case_analysis 1 $test_mode_root
+
+# AXI budgets, the statement of work, requirement 7, as in func and bist
+set axi_in_delay 900
+set axi_out_delay 900
 
 source [file join [file dirname [info script]] hce_top_ports.sdc]

@@ -3,20 +3,20 @@
 # One SDC serves placement, clock tree and repair. The TAP's scan_en and
 # test_mode roots are left free, unlike in the sign-off modes, so that the
 # scan shift paths get hold repair along with the functional ones.
-set clk_period 1000
+set clk_period 909
 # Scan outputs get the time that shift mode leaves them. Only shift mode
 # opens the chain-end gates (scan_en high); the other sign-off modes hold
 # them closed. Shift runs at 100 MHz with the tester's 4 ns output budget,
 # so a partition's chain end, launched on the falling edge, has
-# 10000 / 2 - 4000 = 1000 ps to reach its port. At this flow's 1000 ps
+# 10000 / 2 - 4000 = 1000 ps to reach its port. At this flow's 909 ps
 # period a falling-edge launch has that time with an output delay of
-# 1000 / 2 - 1000 = -500 ps. Chain ends launched on the rising edge then
-# have 1500 ps here, against 6000 ps in shift. Scan inputs keep their
+# 909 / 2 - 1000 = -546 ps (integer ps). Chain ends launched on the rising
+# edge then have 1455 ps here, against 6000 ps in shift. Scan inputs keep their
 # budget: the scan flops' SI checks stand in every mode.
 set shift_period 10000
 set shift_scan_out_delay 4000
 set scan_out_delay [expr {$clk_period / 2 - ($shift_period / 2 - $shift_scan_out_delay)}]
-set aclk_period 2000
+set aclk_period 1818
 source [file join [file dirname [info script]] hce_top_clocks.sdc]
 
 # AXI budgets, the statement of work, requirement 7

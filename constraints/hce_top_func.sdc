@@ -1,7 +1,7 @@
 # Engine constraints, functional mode
 
-set clk_period 1000
-set aclk_period 2000
+set clk_period 909
+set aclk_period 1818
 source [file join [file dirname [info script]] hce_top_clocks.sdc]
 
 # Test-control roots, the TAP's named buffer cells, by their flat names

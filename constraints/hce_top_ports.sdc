@@ -11,8 +11,15 @@ set port_load 5
 # Budgets: 40% of the port's clock in, 50% out, unless the mode sets a figure
 set in_share 0.4
 set out_share 0.5
-set shot_in_delay [expr {$in_share * $clk_period}]
-set shot_out_delay [expr {$out_share * $clk_period}]
+# Shot interface, the statement of work, requirement 7: 400 ps in and 500 ps
+# out, in ps at any core clock period. A mode that runs clk at the shift
+# rate sets shot_in_delay and shot_out_delay first.
+if {![info exists shot_in_delay]} {
+    set shot_in_delay 400
+}
+if {![info exists shot_out_delay]} {
+    set shot_out_delay 500
+}
 set tap_delay 8000
 if {![info exists axi_in_delay]} {
     set axi_in_delay [expr {$in_share * $aclk_period}]

@@ -18,5 +18,9 @@ set_case_analysis 1 $test_mode_root
 # Tester budget on the scan ports, the statement of work, requirement 7
 set scan_in_delay 4000
 set scan_out_delay 4000
+# Shot ports at the shift clock: 40% of its period in, 50% out, the
+# budget that the limits give every port outside the modes at the core clock
+set shot_in_delay [expr {0.4 * $clk_period}]
+set shot_out_delay [expr {0.5 * $clk_period}]
 
 source [file join [file dirname [info script]] hce_top_ports.sdc]

@@ -84,7 +84,7 @@ $(POLE_BUILD)/place.hash: hce-force $(POLE_BUILD)/floorplan.done
 	@$(HCE_STAMP) $@ $(POLE_BUILD)/floorplan.done $(POLE_SETTINGS) $(POLE_SCRIPTS)
 
 $(POLE_BUILD)/place.done: $(POLE_BUILD)/place.hash
-	@echo "place-pole: placement at 1.0 GHz"
+	@echo "place-pole: placement at 1.1 GHz"
 	$(POLE_ORFS) $(HCE_PLACE_STAGES)
 	HCE_REPORT_DB=$(POLE_RESULTS)/3_6_place_repair_timing.odb HCE_REPORT_DEF=$(POLE_BUILD)/hce_pole_place.def \
 	  $(POLE_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
@@ -269,7 +269,7 @@ $(TOP_BUILD)/place.hash: hce-force $(TOP_BUILD)/floorplan.done
 	@$(HCE_STAMP) $@ $(TOP_BUILD)/floorplan.done $(TOP_SETTINGS) $(TOP_SCRIPTS)
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.hash
-	@echo "place-top: placement at 1.0 GHz"
+	@echo "place-top: placement at 1.1 GHz"
 	$(TOP_ORFS) $(HCE_PLACE_STAGES)
 	HCE_REPORT_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb HCE_REPORT_DEF=$(TOP_BUILD)/hce_top_place.def \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(HCE_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def

@@ -9,10 +9,11 @@ CAPTURE_THREADS := 4
 CAPTURE_ASAP7   := $(FLOW_HOME)/platforms/asap7
 CAPTURE_SUPPLY  := 0.63
 
-# Implementation plan, section Power, item 2: 0.82% for the partition, 1.58%
-# for the top (the locked limits' ir_drop_pct of each level)
-CAPTURE_POLE_GOAL := 0.82
-CAPTURE_TOP_GOAL  := 1.58
+# Implementation plan, section Power, item 2, at the 1.1 GHz speed grade:
+# 0.64% for the partition, 1.76% for the top (the locked limits'
+# ir_drop_pct of each level)
+CAPTURE_POLE_GOAL := 0.64
+CAPTURE_TOP_GOAL  := 1.76
 
 # Slow-corner views: the cells at each threshold, the memory, the partition
 CAPTURE_CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -105,7 +106,7 @@ capture-ir:
 
 # Bad inputs, each of which must fail, and for its own reason:
 # 1. the partition fed at one 6 um square in its corner in place of its M6
-#    pins (feed points removed), so the drop exceeds the 0.82% goal;
+#    pins (feed points removed), so the drop exceeds the 0.64% goal;
 # 2. the top without the partition's tile map (a missing file).
 CAPTURE_BAD := $(CAPTURE_BUILD)/bad
 

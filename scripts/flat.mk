@@ -84,7 +84,7 @@ $(FLAT_BUILD)/%.log: hce-flat-force
 FLAT_BAD := $(FLAT_BUILD)/bad
 # Partition instances with parasitics in the bad run: all but u_pole3
 FLAT_BAD_SPEF_INSTANCES := u_pole0 u_pole1 u_pole2 u_pole4 u_pole5
-# Core clock period of the bad constraints (ps), against 1000 ps in func
+# Core clock period of the bad constraints (ps), against 909 ps in func
 FLAT_BAD_PERIOD := 600
 
 # A run of the bad target must exit non-zero and print the named miss
@@ -106,7 +106,7 @@ flat-sta-bad:
 	  $(FLAT_BAD)/spef.log,FLAT_SPEF_INSTANCES='$(FLAT_BAD_SPEF_INSTANCES)')
 	$(call flat_expect_fail,$(FLAT_BAD)/spef.log,^flat_sta: FAIL annotation u_pole3:)
 	@echo "flat-sta-bad: func constraints with clk at $(FLAT_BAD_PERIOD) ps"
-	sed 's/^set clk_period 1000$$/set clk_period $(FLAT_BAD_PERIOD)/' \
+	sed 's/^set clk_period 909$$/set clk_period $(FLAT_BAD_PERIOD)/' \
 	  $(HCE_ROOT)/constraints/hce_top_func.sdc > $(FLAT_BAD)/hce_top_func.sdc
 	grep -q '^set clk_period $(FLAT_BAD_PERIOD)$$' $(FLAT_BAD)/hce_top_func.sdc
 	cp $(HCE_ROOT)/constraints/hce_top_clocks.sdc $(HCE_ROOT)/constraints/hce_top_ports.sdc $(FLAT_BAD)/

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] measure_common.tcl]
 
-# Plan, power item 2: 2.4% at the workload, 0.82% partition and 1.58% top
+# Plan, power item 2: 2.4% at the workload, 0.64% partition and 1.76% top
 set total_max_pct 2.4
 set instances {u_pole0 u_pole1 u_pole2 u_pole3 u_pole4 u_pole5}
 set nets {VDD VSS}

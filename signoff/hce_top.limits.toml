@@ -12,28 +12,31 @@ cells = 28000
 # of the shot-stream and capture power. Static drop is linear in current,
 # so at the workload's own power the bound is 3 / 1.25 = 2.4%. The drops of
 # the two levels add at each instance, so the 2.4% is divided between them.
-# Random-fill capture is the larger load at both levels, and with the
-# partition's M5 straps every 2.7 um and the top's M7 to M9 mesh at its
-# widest, capture gives 0.70% inside the partition and 1.45% in the top grid
-# from the bumps, whose 50 um pitch the statement of work fixes. The division
-# follows those drops with about 0.12% of margin at each level: 1.58% for
-# the top grid, from the bumps to the partitions' supply pins, and 0.82%
-# inside the partition.
-ir_drop_pct = 1.58
+# Random-fill capture is the larger load at both levels. Release 1.4's
+# capture drops, 0.54% inside the partition (M5 straps every 1.35 um) and
+# 1.48% in the top grid, scale with the clock to 0.59% and 1.63% at the
+# 1.1 GHz speed grade. The division follows those drops in proportion, so
+# that each level keeps the same relative margin (8%) against a common rise
+# in capture power: 0.64% inside the partition, from its supply pins to its
+# cells, and 1.76% for the top grid, from the bumps to the partitions'
+# supply pins.
+ir_drop_pct = 1.76
 
 [routing]
 # Requirement 6: the top routes on M1 to M7; M8 and M9 carry power.
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Requirement 7 gives 1.5 mW per SRAM at 1 GHz. The memories lie inside the
-# hardened partitions, whose power is their own sign-off run's, so the top
-# gives no macro power of its own.
+# Requirement 7 gives 1.5 mW per SRAM at 1 GHz (1.65 mW at 1.1 GHz). The
+# memories lie inside the hardened partitions, whose power is their own
+# sign-off run's, so the top gives no macro power of its own.
 
-# Requirement 5 and 7: clocks, periods and uncertainty, by mode.
+# Requirement 5 and 7: clocks, periods and uncertainty, by mode, at the
+# 1.1 GHz speed grade (the core clock of requirement 5 raised by 10%).
 # Modes: func, shift (scan shift, 100 MHz), capture (launch-on-capture at
-# 1 GHz), bist (memory BIST at 1 GHz). The first entry that matches binds.
-# aclk is clk divided by two (2.0 ns); in shift it runs at the shift rate.
+# 1.1 GHz), bist (memory BIST at 1.1 GHz). The first entry that matches
+# binds. aclk is clk divided by two (1.818 ns, 550 MHz); in shift it runs
+# at the shift rate.
 [[timing.clock]]
 name = ["aclk"]
 modes = ["shift"]
@@ -42,7 +45,7 @@ uncertainty_ns = [0.008, 0.060]
 
 [[timing.clock]]
 name = ["aclk"]
-period_ns = 2.0
+period_ns = 1.818
 uncertainty_ns = [0.008, 0.060]
 
 [[timing.clock]]
@@ -58,20 +61,21 @@ uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = ["*"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
-# Requirement 7: port budgets. Drivers and loads are those of the
+# Requirement 7: port budgets, in ns as the requirement gives them, in
+# the modes that run at the core clock. Drivers and loads are those of the
 # neighbouring blocks of the data-path ASIC: a mid-size buffer and 5 fF.
 [[timing.port]]
 name = ["shot_in_*", "shot_out_*"]
-modes = ["func", "bist"]
+modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["s_axi_*"]
-modes = ["func", "bist"]
+modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.900]
 output_ns = [0.0, 0.900]
 
@@ -86,8 +90,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Every other port and mode: 40% of the port's clock period in, 50% out,
-# the shot interface's share of the core clock.
+# Every other port and mode: 40% of the port's clock period in, 50% out.
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 40.0]

@@ -3,7 +3,7 @@
 # Model (Implementation plan, section Power, item 2; design review DR-9):
 #  1. After shift every scan register holds a random value, so at the
 #     capture edge each register output toggles with probability 0.5:
-#     activity 0.5 per period of its own clock (clk 1.0 GHz, aclk 500 MHz,
+#     activity 0.5 per period of its own clock (clk 1.1 GHz, aclk 550 MHz,
 #     from the capture constraints), duty 0.5. This holds for flops, lockup
 #     latches and the memories' read outputs (read in test mode).
 #  2. The TAP's tck registers are outside the chains (Implementation
@@ -14,7 +14,7 @@
 #     the register and input activities through the combinational logic,
 #     zero-delay, without glitches.
 #  4. Clocks run at their own activity, gated clocks too (every gate open).
-#  5. Each memory draws 1.5 mW at 1 GHz (Implementation plan, section
+#  5. Each memory draws 1.65 mW at 1.1 GHz (1.5 mW at 1 GHz, Implementation plan, section
 #     Power, item 3), in place of its view's figure, which the run reports
 #     beside it.
 #     CAPTURE_MEMORY_VIEW=1 keeps the view's figure, for a sensitivity run.
@@ -50,7 +50,7 @@
 # Figures of the model
 set register_activity 0.5
 set input_activity 0.5
-set memory_power_w 1.5e-3
+set memory_power_w 1.65e-3
 set memory_master fakeram7_128x64
 set tile_count 6
 set nets {VDD VSS}
