@@ -56,6 +56,25 @@ foreach inst [$block getInsts] {
   lappend icgs $inst
 }
 puts "scan_swap: $kept clock gates on excluded clocks keep SE low"
+# ENA and SE of the gate are ORed, so the floorplan's timing repair may swap
+# them as commutative pins ("swap" in its sequence). A gate whose ENA holds
+# the scan enable and whose SE holds the functional enable gets its two nets
+# back on their own pins: the same function, counted and printed.
+set unswapped 0
+foreach inst $icgs {
+  set se [$inst findITerm SE]
+  set ena [$inst findITerm ENA]
+  set se_net [$se getNet]
+  set ena_net [$ena getNet]
+  if {$ena_net eq $enable && $se_net ne $enable && $se_net ne "NULL"} {
+    $se disconnect
+    $ena disconnect
+    $ena connect $se_net
+    $se connect $enable
+    incr unswapped
+  }
+}
+puts "scan_swap: $unswapped clock gates had ENA and SE swapped by repair, now restored"
 set gates 0
 foreach inst $icgs {
   set se [$inst findITerm SE]
