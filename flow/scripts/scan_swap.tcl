@@ -56,34 +56,48 @@ foreach inst [$block getInsts] {
   lappend icgs $inst
 }
 puts "scan_swap: $kept clock gates on excluded clocks keep SE low"
-# ENA and SE of the gate are ORed, so the floorplan's timing repair may swap
-# them as commutative pins ("swap" in its sequence). A gate whose ENA holds
-# the scan enable and whose SE holds the functional enable gets its two nets
-# back on their own pins: the same function, counted and printed.
-set unswapped 0
-foreach inst $icgs {
-  set se [$inst findITerm SE]
-  set ena [$inst findITerm ENA]
-  set se_net [$se getNet]
-  set ena_net [$ena getNet]
-  if {$ena_net eq $enable && $se_net ne $enable && $se_net ne "NULL"} {
-    $se disconnect
-    $ena disconnect
-    $ena connect $se_net
-    $se connect $enable
-    incr unswapped
+# A net that buffers alone lead back to the scan enable: the floorplan's
+# timing repair may rebuffer the scan enable's tree (seen at 0.909 ns)
+proc scan_buffered_from {net enable} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {$net eq $enable} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  return 0
 }
-puts "scan_swap: $unswapped clock gates had ENA and SE swapped by repair, now restored"
+
 set gates 0
+set buffered 0
 foreach inst $icgs {
   set se [$inst findITerm SE]
   set net [$se getNet]
   if {$net eq $enable} {
     continue
   }
+  if {[scan_buffered_from $net $enable]} {
+    incr buffered
+    continue
+  }
   if {![scan_net_is_constant $net]} {
-    utl::error FLW 124 "scan_swap: clock gate [$inst getName] has SE on [$net getName]"
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+      }
+    }
+    set ena_net [[$inst findITerm ENA] getNet]
+    utl::error FLW 124 "scan_swap: clock gate [$inst getName] has SE on [$net getName], driven by {$drivers}; ENA on [$ena_net getName]"
   }
   set tie ""
   if {$net ne "NULL"} {
@@ -100,7 +114,7 @@ foreach inst $icgs {
   }
   incr gates
 }
-puts "scan_swap: $gates clock gates moved to the scan enable"
+puts "scan_swap: $gates clock gates moved to the scan enable, $buffered already on its buffer tree"
 
 # Plain flops left in scan scope are an error
 set left 0
