@@ -574,3 +574,111 @@ A state of "open" means that the fix is not yet made, with the reason.
      - The sentence is kept: release 1.2 is recorded before the change
        order is built.
      - Open until the release record of 1.2 is in the repository
+
+Review of the 1.1 GHz speed grade
+=================================
+
+Entries SG-1 to SG-4 record four failing cases of the speed grade's first
+plan and the fixes taken into the Implementation plan, section "Speed
+grade 1.1 GHz". Each row gives the failing case, its severity, the fix,
+the evidence that exists and the evidence still to run, and its state. A
+state of "open" means that the evidence does not yet exist or does not
+yet pass. The re-timing and sign-off runs at 0.909 ns named below ran on
+release 1.4's layouts in a working build; their record, run ``grade_1``,
+is not yet in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix as built
+     - Test or run
+     - State
+   * - SG-1
+     - A register stage added between issue and output moves every
+       handshake edge after it. A third stage in the slope multiply puts
+       the shot into the output queue at edge 19, not 18, so every
+       ``shot_out`` edge lies one cycle off the model's issue timing
+       (specification, section "Issue timing"). Inside the loop it also
+       makes ``D`` = 24, a multiple of the slot (DR-1).
+     - High
+     - No handshake edge moves. Stages are added only for early work, the
+       tables, BIST, and AXI within its ordering rules.
+     - Evidence: the bench on the locked cases at 0.909 ns with no
+       handshake off its edge. Run on the RTL of release 1.4 (commit
+       7c6e7c9): ``signoff run signoff/hce_top.toml --only design,bench
+       -j 4``. Design 14 of 14, bench 17 of 17 items; 12 of 12 runs
+       BENCH PASS; the runs applied ``clk`` at 0.91 ns and ``aclk`` at
+       1.82 ns. 5,163 ``shot_in`` and 5,163 ``shot_out`` handshakes
+       timed, 0 off their expected cycles. Sparse 4.000, dense 24.000,
+       word-sharing 4.000 cycles a shot; BIST at most 9,340 cycles
+       (release 1.4: 9,330). Verdict SIGNOFF PARTIAL: two checks run. To
+       run: the same bench on the RTL of release 1.5.
+     - Open: passes on release 1.4's RTL; the speed grade's RTL is not
+       written
+   * - SG-2
+     - The first plan took loop-carried stages for early work: the decay
+       factor (edge 5, from the word time read), the corrector's segment
+       (edge 14, from the heat sum) and the merge's bypass (edge 22, from
+       the previous shot's write data). Their operands exist only after
+       the read or the write of the loop, so an added stage there moves
+       the loop or a handshake edge (SG-1).
+     - High
+     - Only the weights and the requested dose are early. Loop-carried
+       stages close by structure or by moving time from a loop stage with
+       room. The specification's stage table gets a budget at 0.909 ns
+       and marks each stage class's operands early or loop-carried
+       (specification, section "Stage table").
+     - Evidence: the re-timing record ``grade_1`` listing those stages;
+       sign-off setup at 0.909 ns with ``D`` = 23 and a dense rate of
+       24.000. Exists: the budget in the specification; the re-timing of
+       release 1.4's partition (412 failing end points, worst -65.8 ps;
+       ``u_decay`` at edge 5 -55.7 ps, ``u_merge`` -56.8 ps) and top
+       (-26.2 ps at ``u_pwl``, edge 14); the dense rate 24.000 at 0.909
+       ns on release 1.4's RTL (SG-1). Not written: record ``grade_1``.
+       Not run: sign-off setup at 0.909 ns on a release 1.5 layout;
+       release 1.4's layouts fail it (partition -65.8 ps, top -26.2 ps,
+       ECO top -39.7 ps).
+     - Open
+   * - SG-3
+     - A division of the 2.4% that leaves one level a margin of 0.03%.
+       0.74% for the partition and 1.66% for the top grid leave the top
+       0.03% above its capture drop scaled to 1.1 GHz (1.63%). A rise of
+       2% in the top's capture power then fails the top while every sum
+       still passes.
+     - Medium
+     - 0.64% inside the partition and 1.76% in the top grid, in
+       proportion to release 1.4's capture drops scaled by 1.1 (0.59% and
+       1.63%): each share is 1.08 times its drop. The partition's M5
+       straps stay at least every 1.35 um. The summed check stays 2.4%.
+     - Evidence: the capture drop of each level and the 12 sums at 1.1
+       GHz with 1.65 mW a memory; the project's capture-drop check seen
+       to fail on a grid with M5 straps every 2.7 um. Exists: the locked
+       limits and the capture-drop check at the new shares and 1.65 mW a
+       memory (commit d9d92e0). At 1.0 GHz the check failed on the 2.7
+       um grid against 0.82% (partition 0.907% VDD, 0.947% VSS; release
+       1.4's first release runs). Not run: the capture drops and sums at
+       1.1 GHz; the check on the 2.7 um grid against 0.64%.
+     - Open
+   * - SG-4
+     - The constraints gave the ports shares of the period, 40% in and
+       50% out. At 0.909 ns the shot ports get 364 ps and 455 ps, and
+       capture's AXI inputs get 727 ps at 1.818 ns, against 400 ps,
+       500 ps and 900 ps in the statement of work.
+     - Medium
+     - The port entries of the locked limits cover ``func``, ``capture``
+       and ``bist``. The constraints state 400 ps, 500 ps and 900 ps in
+       ps in all three modes (commit d9d92e0).
+     - Evidence: sign-off's ``sdc`` check in capture at the new limits.
+       Exists: on release 1.4's layouts, with the constraints of commit
+       7c6e7c9, the check passed 40 of 40 items on the top and on the
+       ECO top, ``input_delay`` and ``output_delay`` in capture holding at
+       three corners; those runs' verdict is SIGNOFF FAIL, on setup
+       slack. At the new limits release 1.4's ECO top misses the 500 ps
+       output budget of ``shot_in_ready`` by 3.8 ps (sign-off slack,
+       ``output_setup``, func, capture and bist). To run: the check in
+       the sign-off of release 1.5's layouts.
+     - Closed in the constraints; open until release 1.5's sign-off

@@ -153,8 +153,11 @@ The README says which commit was signed off and what is still open.
 Clocks
 ======
 
-1. ``clk`` is the core clock, 1.0 GHz.
-2. ``aclk`` is ``clk`` divided by two (500 MHz) in the ASIC's clock
+1. ``clk`` is the core clock, 1.0 GHz in release 1.4. The speed grade
+   of release 1.5 runs it at 1.1 GHz, 0.909 ns (section "Speed grade
+   1.1 GHz: hand-off notes").
+2. ``aclk`` is ``clk`` divided by two (500 MHz in release 1.4, 550 MHz at
+   the 1.1 GHz grade) in the ASIC's clock
    generator, with its rising edges aligned to ``clk``'s at the engine's
    pins. The AXI master runs on the same ``aclk``. The engine times every
    transfer between ``clk`` and ``aclk`` as a path between related clocks
@@ -166,7 +169,8 @@ Clocks
    the test control register is static while ``clk`` runs.
 4. In test, the clock generator must let the tester drive ``aclk`` apart
    from the divider: at the shift rate with ``clk``'s edges (100 MHz) in
-   shift, and at 500 MHz aligned with ``clk`` in capture and BIST.
+   shift, and at half the core clock aligned with ``clk`` in capture and
+   BIST: 500 MHz in release 1.4, 550 MHz at the 1.1 GHz grade.
 5. The engine delays ``aclk``'s tree to meet ``clk``'s mean arrival
    inside. Its insertion delays (functional mode, slow corner, extracted
    parasitics, ``make measure-clock`` on layout ``top_route_13``):
@@ -263,6 +267,10 @@ Ports                               Clock  func     bist     capture  shift
    at it.
 5. The engine meets these budgets in every mode at the slow, typical and
    fast corners (release run ``release_1_1``).
+6. At the 1.1 GHz grade the periods are 0.909 ns for ``clk`` and 1.818 ns
+   for ``aclk`` in func, bist and capture. The shot ports keep 400 ps in
+   and 500 ps out, and AXI 900 ps in and out, in all three modes,
+   capture included (design review SG-4).
 
 Supplies and power grid
 =======================
@@ -303,7 +311,10 @@ the partitions' supply pins, 0.82% inside the partition, and 2.4% summed
 at each of the six instances. The division follows the capture drops that
 the final grids give (0.70% in the partition, 1.45% in the top), with about
 0.12% of margin at each level. A first division, 1.4% and 1.0%, failed the
-top at capture (1.453%) while every sum lay within 2.4%.
+top at capture (1.453%) while every sum lay within 2.4%. At the 1.1 GHz
+grade the division is 0.64% inside the partition and 1.76% for the top
+grid, 2.4% summed (Implementation plan, section "Speed grade 1.1 GHz").
+The table below holds release 1.1's figures at 1.0 GHz.
 
 ================================  =========  =========  =========  =======================
 Analysis                          VDD        VSS        Budget     Run
@@ -333,6 +344,21 @@ Summed, capture, each instance    1.58% to   1.44% to   2.4%       ``release_1_1
    as 5.35 um segments so that the current is spread as the cells are
    (``runs/top_ir_1.rst``).
 4. Dynamic drop was not analysed.
+
+Speed grade 1.1 GHz: hand-off notes
+===================================
+
+1. ``aclk`` is ``clk`` divided by two: 550 MHz (1.818 ns) at the 1.1 GHz
+   grade, with rising edges aligned at the engine's pins. The ASIC's AXI
+   master runs at 550 MHz, on the same ``aclk``.
+2. The memories' clock gates save 18.4 mW of the partition's power
+   (release 1.4, 18.37 mW; Run pole_power_1, section "Changes and their
+   savings"). The saving comes from the Liberty of this memory,
+   ``fakeram7_128x64``: it charges 1.345 pJ on its clock pin on every
+   edge, with no condition on ``ce_in``. A production memory's Liberty
+   usually charges a disabled cycle far less. The 18.4 mW therefore
+   belongs to this model. Re-measure the saving with the production
+   memory's views. The gates stay.
 
 Abstract
 ========

@@ -268,3 +268,19 @@ sum                          39426  10.685
 
 With the 12 mW of the memories' fixed power, 22.685 mW: 17.68 mW
 (39.9%) below release 1.3 and 17.3 mW below the goal.
+
+Note: the memory clock gates' saving belongs to this memory's Liberty
+=====================================================================
+
+1. The memories' clock gates save 18.4 mW at 1.0 GHz (change 1, 18.37 mW
+   measured in run ``try-memgate``).
+2. The saving comes from this memory's Liberty. It charges 1.345 pJ on
+   the clock pin on every edge, with no condition on ``ce_in`` (section
+   "Memory clock pins").
+3. A production memory's Liberty usually charges a disabled cycle far
+   less. The 18.4 mW therefore belongs to this model.
+4. The saving is re-measured with the production memory's views. That
+   run has not been made.
+5. The gates stay.
+6. The same note is in Integration notes, section "Speed grade 1.1 GHz:
+   hand-off notes".

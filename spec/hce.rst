@@ -218,6 +218,61 @@ edge after row 1), heat wrapper 1, spine and sum 2, corrector and dose
 product 5 (one more than planned, for two-stage multipliers at 1.0 GHz in the
 slow corner), dose broadcast 1, deposit 3, serialisation 3, write 1.
 
+Budget at 0.909 ns, the 1.1 GHz speed grade, set before its RTL changes. A
+stage from register to register has the period, 909 ps, less 30 ps of setup
+uncertainty, the flop's setup time of about 36 ps and its clock-to-output
+time of about 50 ps at the slow corner: about 790 ps for logic and wire
+(about 880 ps at 1.0 GHz). A stage that starts at a macro has the macro's
+clock-to-output time, 218 ps, in place of the flop's: about 625 ps. A stage
+that ends at a macro has the macro's setup time, 50 ps, in place of the
+flop's: about 780 ps. An operand is early when it is known at issue: the
+weights, from ``fx``, ``fy`` and the amplitude, and the requested dose.
+Every other operand is loop-carried: it depends on the words that the read
+returns, and through them on the write-back of the shots before. A stage is
+added only where no handshake edge moves: for work on early operands, in the
+tables, in BIST and in AXI. The edge numbers of the tables in this section and
+in section "Write-back merge in the partition" stay as they are.
+
+=============================  ======================  ======  ===========  ==============================
+Stage class                    Edges                   Stages  Budget       Operands
+=============================  ======================  ======  ===========  ==============================
+read data                      4                       1       625 ps       loop-carried: the words read
+decay index and table          5                       1       790 ps       loop-carried: the word time
+                                                                            read; the shot's ``t`` is
+                                                                            early
+decay multiply                 6, 7                    2       790 ps each  loop-carried: the cells read
+interpolation                  8 to 10                 3       790 ps each  loop-carried: the decayed
+                                                                            central cells; ``fx``, ``fy``
+                                                                            early
+heat wrapper                   11                      1       790 ps       loop-carried: the heat
+spine and sum                  12, 13                  2       790 ps each  loop-carried: the six heats
+segment                        14                      1       790 ps       loop-carried: the heat sum
+slope multiply                 15, 16                  2       790 ps each  loop-carried: ``d``
+dose multiply                  17, 18                  2       790 ps each  the requested dose early; the
+                                                                            factor loop-carried
+dose wrapper                   19                      1       790 ps       loop-carried: the corrected
+                                                                            dose
+weights' table and multiplies  before the deposit      5       790 ps each  early: ``fx``, ``fy``, the
+                               multiply; no handshake                       amplitude
+                               edge
+deposit multiply               20; rows 2, 0, 3 one    1       790 ps       the weights early; the
+                               edge later each                              corrected dose loop-carried
+increment                      21; rows 2, 0, 3 one    1       790 ps       loop-carried: the deposit
+                               edge later each                              product
+add and saturate               22 to 25, a row each    1       790 ps       loop-carried: the decayed cell
+                                                                            and its increment
+reread data                    21 (rows 1, 2), 22      1       625 ps       loop-carried: the words
+                               (rows 0, 3)                                  reread; at edge 22 the bypass
+                                                                            of the previous shot's write
+                                                                            data
+merge index and table          22 (rows 1, 2), 23      1       790 ps       loop-carried: the reread word
+                               (rows 0, 3)                                  time; at edge 22 the bypass of
+                                                                            the previous shot's write data
+merge multiply                 23, 24 (rows 1, 2);     2       790 ps each  loop-carried: the cells
+                               24, 25 (rows 0, 3)                           outside the window
+write                          26                      1       780 ps       loop-carried: the merged words
+=============================  ======================  ======  ===========  ==============================
+
 Overlap
 -------
 
