@@ -85,6 +85,8 @@ module hce_pole
   logic [COORD_W-1:0]              interp_y;
   logic [PHASE_W-1:0]              weight_py;
   logic [PHASE_W-1:0]              weight_px;
+  logic [2:0]                      weight_cx_slot;
+  logic                            dose_load;
   logic [CELL_IDX_W-1:0]           deposit_cx;
   logic [CELL_IDX_W-1:0]           deposit_cy;
   logic [CELL_IDX_W-1:0]           reread_cx;
@@ -148,6 +150,7 @@ module hce_pole
     .clk(clk),
     .test_mode(test_mode),
     .wrap_hold(wrap_hold),
+    .dose_load(dose_load),
     .rst_n(rst_n),
     .iss_valid(iss_valid),
     .iss_clear(iss_clear),
@@ -211,6 +214,8 @@ module hce_pole
     .interp_y(interp_y),
     .weight_py(weight_py),
     .weight_px(weight_px),
+    .weight_cx_slot(weight_cx_slot),
+    .dose_load(dose_load),
     .deposit_cx(deposit_cx),
     .deposit_cy(deposit_cy),
     .reread_cx(reread_cx),
@@ -381,6 +386,7 @@ module hce_pole
     .row_pos(weight_row_pos),
     .py(weight_py),
     .px(weight_px),
+    .cx_slot(weight_cx_slot),
     .gauss_table(gauss_table),
     .amplitude(amplitude),
     .out_valid(weight_valid),

@@ -25,9 +25,15 @@ module pole_ctrl
   output logic [COORD_W-1:0]       interp_x,
   output logic [COORD_W-1:0]       interp_y,
 
-  // Weight context, rows at edges 16 to 19 and 18 to 21
+  // Weight context: row phase for the row table lookups at edges 15 to 18,
+  // column phase and window column slot for the column table lookup at
+  // edge 17
   output logic [PHASE_W-1:0]       weight_py,
   output logic [PHASE_W-1:0]       weight_px,
+  output logic [2:0]               weight_cx_slot,
+
+  // Dose input cell load, edge 19
+  output logic                     dose_load,
 
   // Deposit and write context, edges 22 to 25
   output logic [CELL_IDX_W-1:0]    deposit_cx,
@@ -54,7 +60,9 @@ module pole_ctrl
 
   // First marker of each row stream
   localparam int DECAY_MARK = ISSUE_TO_READ + 1;
-  localparam int WEIGHT_MARK = ISSUE_TO_DOSE - 3;
+  // The weights' row stream starts with the row table lookup, four edges
+  // ahead of the weights at edge ISSUE_TO_DOSE + 1
+  localparam int WEIGHT_MARK = ISSUE_TO_DOSE - 4;
 
   logic [COORD_W-1:0]  ctx2_x;
   logic [COORD_W-1:0]  ctx2_y;
@@ -111,16 +119,21 @@ module pole_ctrl
       ctx11_px <= interp_x[FRAC_W-1:FRAC_W-PHASE_W];
       ctx11_py <= interp_y[FRAC_W-1:FRAC_W-PHASE_W];
     end
+    if (mark[13]) begin
+      weight_py <= ctx11_py;
+    end
     if (mark[14]) begin
       ctx15_cx <= ctx11_cx;
       ctx15_cy <= ctx11_cy;
       ctx15_px <= ctx11_px;
-      weight_py <= ctx11_py;
+    end
+    if (mark[15]) begin
+      weight_px <= ctx15_px;
+      weight_cx_slot <= ctx15_cx[2:0];
     end
     if (mark[16]) begin
       ctx17_cx <= ctx15_cx;
       ctx17_cy <= ctx15_cy;
-      weight_px <= ctx15_px;
     end
     if (mark[20]) begin
       deposit_cx <= ctx17_cx;
@@ -144,6 +157,10 @@ module pole_ctrl
       merge_t <= ctx16_t;
     end
   end
+
+  // The top drives the dose after edge ISSUE_TO_DOSE; its input cells load
+  // it at the next edge and hold it for the four rows of the deposit
+  assign dose_load = mark[ISSUE_TO_DOSE];
 
   assign reread_cx = ctx17_cx;
   assign reread_cy = ctx17_cy;

@@ -10,12 +10,14 @@ module pole_deposit
   input  logic                                 rst_n,
   input  logic                                 check_en,
 
-  // Wrapped dose, and the shot marker of edge 19
+  // Wrapped dose, and the shot marker of edge 19. The dose input cells
+  // load only at edge 19 of a shot and hold the dose for its four rows.
   input  logic                                 dose_valid,
   input  logic [DOSE_W-1:0]                    dose_value,
   input  logic                                 dose_mark,
 
-  // Weights of one window row
+  // Weights of one window row, lane m for the window column at slots m
+  // and m + 4 (pole_weights)
   input  logic                                 weight_valid,
   input  logic [1:0]                           weight_pos,
   input  logic [LANES-1:0][AMP_W-1:0]          weight,
@@ -47,9 +49,6 @@ module pole_deposit
   localparam int DOSE_PARTS = 4;
   localparam int ADD_W = CELL_W + AMP_W;
 
-  logic [DOSE_W-1:0]                 dose_hold_q;
-  logic [DOSE_W-1:0]                 dose;
-
   // Rounding drops the low product bits
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0][PROD_W-1:0]      product;
@@ -64,15 +63,6 @@ module pole_deposit
   logic [ROW_CELLS-1:0]              in_window;
   logic [ROW_CELLS-1:0][CELL_W-1:0]  new_cells;
   logic [BANKS-1:0][WORD_CELLS-1:0]  window_en;
-
-  // Dose held for rows 2, 0 and 3
-  always_ff @(posedge clk) begin
-    if (dose_mark) begin
-      dose_hold_q <= dose_value;
-    end
-  end
-
-  assign dose = dose_mark ? dose_value : dose_hold_q;
 
   // The top drives the dose exactly at the edge this pipeline counts
   always_ff @(posedge clk) begin
@@ -92,7 +82,7 @@ module pole_deposit
     ) u_mult (
       .clk(clk),
       .en(weight_valid),
-      .a(dose),
+      .a(dose_value),
       .b(weight[j]),
       .product(product[j])
     );
@@ -120,16 +110,18 @@ module pole_deposit
     end
   end
 
-  // Add and saturate, window column j at slot (cx - 1 + j) mod 8
+  // Add and saturate, window column j at slot (cx - 1 + j) mod 8. The
+  // weights come in lane order, so slot s takes lane s mod 4 (the window's
+  // four columns hold four consecutive slots, one of each residue).
   always_comb begin
     pair = cy_bank + window_row(inc_pos_q) - 2'd1;
     for (int s = 0; s < ROW_CELLS; s++) begin
-      logic [2:0] lane;
+      logic [2:0] column;
       logic [ADD_W-1:0] sum;
 
-      lane = 3'(s) - cx_slot + 3'd1;
-      in_window[s] = lane < 3'(LANES);
-      sum = ADD_W'(row_cells[s]) + ADD_W'(inc_q[lane[1:0]]);
+      column = 3'(s) - cx_slot + 3'd1;
+      in_window[s] = column < 3'(LANES);
+      sum = ADD_W'(row_cells[s]) + ADD_W'(inc_q[s % LANES]);
       if (sum > ADD_W'(CELL_MAX)) begin
         new_cells[s] = CELL_W'(CELL_MAX);
       end else begin

@@ -5,6 +5,8 @@ module pole_wrap
   input  logic                    clk,
   input  logic                    test_mode,
   input  logic                    wrap_hold,
+  // Dose input cells load at the shot's dose edge only, outside test mode
+  input  logic                    dose_load,
 
   // Port side, inputs
   input  logic                    rst_n,
@@ -74,7 +76,6 @@ module pole_wrap
       core_iss_y <= iss_y;
       core_iss_t <= iss_t;
       core_dose_valid <= dose_valid;
-      core_dose_value <= dose_value;
       core_cfg_we <= cfg_we;
       core_cfg_addr <= cfg_addr;
       core_cfg_wdata <= cfg_wdata;
@@ -85,6 +86,15 @@ module pole_wrap
       core_bist_addr <= bist_addr;
       core_bist_bg <= bist_bg;
       core_bist_inv <= bist_inv;
+    end
+  end
+
+  // Dose input cells: they hold the dose between a shot's dose edges, so
+  // that the deposit reads them for all four rows without a select. In
+  // test mode they load as every other input cell.
+  always_ff @(posedge clk) begin
+    if (!hold && (test_mode || dose_load)) begin
+      core_dose_value <= dose_value;
     end
   end
 

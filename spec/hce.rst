@@ -419,7 +419,9 @@ Partition ports
 ===============
 
 Every functional port bit of ``hce_pole`` passes through a one-flop wrapper
-cell. Test ports do not.
+cell. Test ports do not. Outside test mode the ``dose_value`` cells load only
+at edge 19 of a shot and hold the dose for the shot's four deposit rows; in
+test mode they load as every other input cell.
 
 ==============  =====  =====  ================================================
 Port            Dir    Bits   Meaning
