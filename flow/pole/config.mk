@@ -75,9 +75,12 @@ export POST_CTS_TCL     = $(HCE_FLOW)/scripts/cts_post.tcl
 
 # Repair margins at both corners (ps)
 # The memories need about 50 ps of hold at each input; flat timing reads
-# hold inside a block 4 to 6 ps worse than the block alone.
+# hold inside a block 4 to 6 ps worse than the block alone. At 0.909 ns a
+# partition with a 10 ps margin missed hold by 3.2 ps at sign-off on a scan
+# input (scan_in[0] to a wrapper cell's SI, fast corner), 13 ps below the
+# flow's figure: the margin is 15 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # Supplies of cells added in routing and the final step
 export POST_GLOBAL_ROUTE_TCL = $(HCE_FLOW)/scripts/supplies.tcl
