@@ -62,9 +62,9 @@ export TNS_END_PERCENT  = 100
 export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/floorplan_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
 
-# Clock tree: clock wires on M5, skew bounded at 25 ps so that port-path
-# registers stay within 30 ps of the mean arrival; repair after the
-# constraints are read again. Each memory's clock pin is the only load of
+# Clock tree: skew bounded at 25 ps so that port-path registers stay
+# within 30 ps of the mean arrival; repair after the constraints are read
+# again. Each memory's clock pin is the only load of
 # its own clock gate (pole_collar), which the tree clocks as a register
 # sink, so no memory pin is detached from its net (HCE_CTS_DETACH unset).
 export HCE_CTS_SDC      = $(HCE_POLE_SDC)
@@ -72,6 +72,15 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = $(HCE_FLOW)/scripts/cts_pre.tcl
 export POST_CTS_TCL     = $(HCE_FLOW)/scripts/cts_post.tcl
+# Clock layers (run clock_2). The M5 straps every 1.35 um take 0.312 um of
+# each pitch; their M2-to-M5 via stacks take M3 and M4 tracks, the fullest
+# layers in global routing (M3 44%, M4 50%; M5 26%, M6 38%). Clock trunks
+# go on M5 and M6, clear of the via stacks and with the least resistance;
+# leaf nets stay on the signal layers, where global routing puts 88% of
+# their wire on M1 to M4. Estimates give clock wires M2 and M3 values.
+export HCE_CLOCK_LAYERS = M5-M6
+export HCE_CLOCK_RC_LAYERS = M2 M3
+export PRE_GLOBAL_ROUTE_TCL = $(HCE_FLOW)/scripts/cts_layers.tcl
 
 # Repair margins at both corners (ps)
 # The memories need about 50 ps of hold at each input; flat timing reads

@@ -24,10 +24,157 @@
 # or, with an ideal clock, HCE_ABSTRACT_DIR/DESIGN_NAME_CORNER_datapath.lib
 # (library DESIGN_NAME_CORNER_datapath); the cell is DESIGN_NAME in both.
 # Writes the LEF if named.
+# With a propagated clock, the clock tree path tables of each clock port
+# (max_clock_tree_path, min_clock_tree_path) are written anew with the
+# partition's mean register arrival; see "Clock tree path" below.
 
 # One corner a session, so that no view takes another corner's delays
 set corner $::env(HCE_ABSTRACT_CORNER)
 set key "[string toupper $corner]_LIB_FILES"
+
+# ---------------------------------------------------------------------
+# Clock tree path
+#
+# The top's tree balances each instance's clk pin to the view's
+# max_clock_tree_path, so that table must hold the partition's mean
+# register arrival. write_timing_model's own tables do not: on the
+# partition of release 1.4 (slow corner) its max rise figures lay 4.6 ps
+# to 5.3 ps below the mean late arrival of the rising-edge registers at
+# 0 ps to 40 ps of input slew, its max fall figures within 0.7 ps of the
+# mean, and its min figures 2.3 ps to 3.8 ps above the mean early arrival
+# (run record clock_2). Each clock port's four tables are therefore
+# written anew, one entry for each input slew of the table's own index:
+#   max_clock_tree_path  mean late arrival (rise, fall)
+#   min_clock_tree_path  mean early arrival (rise, fall)
+# at the rising-edge, edge-triggered registers' clock pins, memories and
+# other macros left out, as the project's clock measurement counts them.
+# Fall figures count from the clock's falling edge. Every register pin
+# must have an arrival: one without stops the view.
+
+# Clock pins of the rising-edge registers of a clock, macros left out
+proc abstract_register_clock_pins {clock} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0} {
+    error "abstract: clock $clock reaches no register"
+  }
+  return $pins
+}
+
+# Mean arrivals {max_rise max_fall min_rise min_fall} in ps at the pins,
+# with the given input slew (ps) at the clock's port
+proc abstract_mean_arrivals {clock port pins slew} {
+  set_input_transition $slew [get_ports $port]
+  set fall_edge [lindex [[get_clocks $clock] waveform] 1]
+  # The session counts time in ps; the waveform is held in seconds
+  set fall_edge_ps [expr {$fall_edge * 1e12}]
+  set sums {0.0 0.0 0.0 0.0}
+  foreach pin $pins {
+    set values [list \
+      [get_property $pin arrival_max_rise] \
+      [expr {[get_property $pin arrival_max_fall] - $fall_edge_ps}] \
+      [get_property $pin arrival_min_rise] \
+      [expr {[get_property $pin arrival_min_fall] - $fall_edge_ps}]]
+    set next {}
+    foreach sum $sums value $values {
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "abstract: [get_full_name $pin] has no clock arrival ($value)"
+      }
+      lappend next [expr {$sum + $value}]
+    }
+    set sums $next
+  }
+  set count [llength $pins]
+  return [lmap sum $sums {expr {$sum / $count}}]
+}
+
+# Index (input slews, ps) of a one-dimensional table template
+proc abstract_template_index {text template} {
+  set pattern "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"\\)"
+  if {![regexp $pattern $text -> index]} {
+    error "abstract: no index of template $template in the view"
+  }
+  return [split $index ","]
+}
+
+# Name of the pin group that holds a text position
+proc abstract_pin_at {text position} {
+  set head [string range $text 0 $position]
+  set found [regexp -all -inline {pin\("([^"]+)"\)} $head]
+  if {[llength $found] == 0} {
+    error "abstract: clock tree path outside a pin group"
+  }
+  return [lindex $found end]
+}
+
+# Rewrite the clock tree path tables of a written view
+proc abstract_clock_tree_paths {view} {
+  set handle [open $view r]
+  set text [read $handle]
+  close $handle
+  # Table columns by table kind: cell_rise and cell_fall of max and min
+  set columns {max_clock_tree_path {0 1} min_clock_tree_path {2 3}}
+  set group_pattern {timing_type : (max|min)_clock_tree_path;\s*cell_rise\(([^)]+)\)\s*\{\s*values\("([^"]*)"\);\s*\}\s*cell_fall\(([^)]+)\)\s*\{\s*values\("([^"]*)"\);}
+  set start 0
+  set rewritten 0
+  set ports {}
+  set cache [dict create]
+  while {[regexp -start $start -indices $group_pattern $text all kind rise_template rise_values fall_template fall_values]} {
+    set port [abstract_pin_at $text [lindex $all 0]]
+    set type "[string range $text {*}$kind]_clock_tree_path"
+    set clock ""
+    foreach candidate [all_clocks] {
+      if {[lsearch -exact [lmap source [get_property $candidate sources] {get_full_name $source}] $port] >= 0} {
+        set clock [get_full_name $candidate]
+      }
+    }
+    if {$clock eq ""} {
+      error "abstract: $type on $port, which is no clock's port"
+    }
+    set pins [abstract_register_clock_pins $clock]
+    set edits {}
+    foreach range [list $rise_values $fall_values] template [list $rise_template $fall_template] \
+        column [dict get $columns $type] edge {rise fall} {
+      set index [abstract_template_index $text [string range $text {*}$template]]
+      set old [split [string range $text {*}$range] ","]
+      set new {}
+      foreach slew $index before $old {
+        if {![dict exists $cache $clock $slew]} {
+          dict set cache $clock $slew [abstract_mean_arrivals $clock $port $pins $slew]
+        }
+        set mean [lindex [dict get $cache $clock $slew] $column]
+        lappend new [format %.2f $mean]
+        puts [format "abstract: %s %s %s at %s ps: %.2f ps by write_timing_model, %.2f ps mean register arrival (%d registers)" \
+          $port $type $edge $slew $before $mean [llength $pins]]
+      }
+      lappend edits $range [join $new ","]
+    }
+    # Later range first, so that the earlier one keeps its place
+    lassign $edits rise_range rise_text fall_range fall_text
+    set text [string replace $text {*}$fall_range $fall_text]
+    set text [string replace $text {*}$rise_range $rise_text]
+    set start [expr {[lindex $rise_range 0] + [string length $rise_text]}]
+    lappend ports $port
+    incr rewritten
+  }
+  if {$rewritten == 0} {
+    error "abstract: no clock tree path in $view"
+  }
+  foreach port [lsort -unique $ports] {
+    set_input_transition 0 [get_ports $port]
+  }
+  set handle [open $view w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "abstract: $rewritten clock tree path groups written with the mean register arrival"
+}
 
 # Clock of the view: propagated (normal view) or ideal (data-path view)
 set clock_kind propagated
@@ -105,6 +252,9 @@ if {$clock_kind eq "propagated"} {
 set_clock_latency -source 0 [all_clocks]
 set view $::env(HCE_ABSTRACT_DIR)/$library.lib
 write_timing_model -library_name $library -cell_name $::env(DESIGN_NAME) $view
+if {$clock_kind eq "propagated"} {
+  abstract_clock_tree_paths $view
+}
 abstract_record output $view
 puts "abstract: wrote the $corner view ($clock_kind clock)"
 

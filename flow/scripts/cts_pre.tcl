@@ -1,8 +1,9 @@
 # Clock tree settings and memory clock pins
 
-# Clock wires on M5
-# The platform estimates clock wires at 51 ohm/um; M5 has 19.
-set_wire_rc -clock -layer M5
+# Clock routing layers and clock wire values (cts_layers.tcl)
+# set_wire_rc -clock alone does not steer the tree: the tree builder
+# prices trunks by the layers they will be routed on (run clock_2).
+source [file join [file dirname [info script]] cts_layers.tcl]
 
 # Memory clock pins off the tree
 # The tree builder would put the memories on a macro tree of their own,

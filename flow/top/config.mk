@@ -73,7 +73,7 @@ export TNS_END_PERCENT  = 100
 export PRE_FLOORPLAN_TCL = $(HCE_FLOW)/scripts/floorplan_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HCE_FLOW)/scripts/dont_use.tcl
 
-# Clock tree: one root at the spine centre, clock wires on M5, balanced to
+# Clock tree: one root at the spine centre, M5 clock wire values, balanced to
 # the partitions' insertion delay from their timing views; skew bounded at
 # 25 ps; repair after the constraints are read again
 export HCE_CLOCK_ROOT_TCL = $(HCE_FLOW)/scripts/top_clock_root.tcl
@@ -83,6 +83,9 @@ export HCE_CTS_SDC      = $(HCE_TOP_SDC)
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = $(HCE_FLOW)/scripts/cts_pre.tcl
+# Clock wire values of M5 for estimates; clock trunks on the router's own
+# layers (cts_layers.tcl)
+export HCE_CLOCK_RC_LAYERS = M5
 # aclk is delayed at its root to clk's mean register arrival
 export HCE_CTS_BALANCE  = aclk clk
 export HCE_CTS_DELAY_CELL = BUFx2_ASAP7_75t_R
