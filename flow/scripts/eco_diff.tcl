@@ -31,8 +31,11 @@ interp recursionlimit {} 20000
 # Patterns for the reuse candidates' simulation
 set eco_sim_patterns 512
 set eco_sim_seed 20260101
-# Rounds of the proof before it gives up
-set eco_max_rounds 12
+# Rounds of the proof before it gives up. eqcheck names at most 16
+# differing points a round; the 1.1 GHz patch, whose corrector word is
+# selected at the decode edge, needs more than 12 rounds (12 rounds moved
+# 192 points and had not settled).
+set eco_max_rounds 64
 
 set eco_top $::env(DESIGN_NAME)
 set eco_dir $::env(ECO_DIR)

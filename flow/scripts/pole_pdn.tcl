@@ -12,11 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # at the memory pins in the top's GDS (run pole_grid_2). At 2.7 um the
 # partition of release 1.4 gave 0.907% / 0.947% against the 0.82% share
 # (design review DR-15); at 1.35 um, 0.457% / 0.539% (run pole_grid_4).
+# M6 straps every 2.7 um at the 1.1 GHz speed grade (1.65 mW a memory,
+# 0.64% share): with M6 every 5.4 um a trial partition (x-c1) gave
+# 0.624% / 0.638%, with M6 every 2.7 um (x-c2) 0.531% / 0.507% (run
+# grade_2).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
