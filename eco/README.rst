@@ -30,8 +30,9 @@ Files
    with an event leaves 1; reset with the core reset. The identification
    0x4843_4502 (``hce_regs``) and the IDCODE 0x2EC0_6001 (``hce_tap``).
    ``hce_top`` connects the two event lines. ``hce_pole`` and the
-   ``pole_*`` files are not touched. 21 flip-flops are added: 2 at edge 17,
-   2 flags, 16 count bits and the decode flag ``hit_limit``.
+   ``pole_*`` files are not touched. 37 flip-flops are added: 2 at edge 17,
+   2 flags, 16 count bits, the decode flag ``hit_limit`` and the 16 bits of
+   ``seg_rdata``, the corrector word of the request.
 
    The form of the logic serves the change order on the routed top
    (``runs/eco_1.rst``). The count's step (``count_step``) and its
@@ -43,7 +44,13 @@ Files
    the identification word under ``hit_id`` and the limit events word
    (``limit_word``) under ``hit_limit``. The hit flags are decoded from
    one word address at one edge and reset together, so at most one is set
-   and the OR reads as the priority chain of revision 1 did.
+   and the OR reads as the priority chain of revision 1 did. For the
+   1.1 GHz top the corrector word is no longer selected at the execute
+   edge: ``seg_rdata`` takes it from ``addr_q`` on every edge, with no load
+   enable (so synthesis adds no clock gate), and holds the word of the
+   request from the decode edge on; the execute edge ORs it in. Its copied
+   read-data cone met 1.0 ns by 18 ps before sizing in release 1.4 and
+   missed 0.909 ns by 39.5 ps at sign-off (trial x-g0, run grade_2).
 ``model.patch``
    Against ``model/`` and ``tests/cases/README.rst``. The model of
    revision 2: the identification values, the limit events register

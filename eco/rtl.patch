@@ -64,7 +64,7 @@
    logic        hit_seg;
    logic        hit_pole;
    logic        write_error;
-@@ -94,12 +101,23 @@
+@@ -94,12 +101,27 @@
    assign pole_match = (page >= POLE_FIRST_PAGE) && (page < POLE_FIRST_PAGE + 6'(POLES))
                        && (pole_word <= CFG_LAST);
    assign mapped = (word == WORD_ID) || (word == WORD_CONTROL) || (word == WORD_STATUS)
@@ -79,6 +79,10 @@
 +  // the limit events words, held as nets of their own (keep), so that the
 +  // change order can find them, or their complements, in the routed top
 +  (* keep *) logic [31:0] read_data_rest;
++  // Revision 2: the corrector word of a request, selected at the decode
++  // edge (seg_rdata, 0 where the request hits no corrector word)
++  logic [15:0] seg_pick;
++  logic [15:0] seg_rdata;
 +
 +  // Limit events register fields (revision 2)
 +  logic        limit_low_flag;
@@ -89,7 +93,7 @@
    logic [15:0] pole_rdata;
  
    // Corrector bank
-@@ -127,6 +145,7 @@
+@@ -127,6 +149,7 @@
        hit_id <= 1'b0;
        hit_control <= 1'b0;
        hit_status <= 1'b0;
@@ -97,7 +101,7 @@
        hit_seg <= 1'b0;
        hit_pole <= 1'b0;
        write_error <= 1'b0;
-@@ -153,6 +172,7 @@
+@@ -153,6 +176,7 @@
            hit_id <= (word == WORD_ID);
            hit_control <= (word == WORD_CONTROL);
            hit_status <= (word == WORD_STATUS);
@@ -105,58 +109,81 @@
            hit_seg <= seg_match;
            hit_pole <= pole_match;
            write_error <= !mapped || read_only;
-@@ -215,27 +235,38 @@
+@@ -214,28 +238,58 @@
+     end
    end
  
++  // Corrector word of the request's address, for the decode edge. The
++  // corrector changes only by a write, and the slave takes one transaction
++  // at a time, so no write falls between the decode and execute edges of
++  // a read: the word read is the one that stands at the execute edge.
    always_comb begin
 -    read_data = '0;
 -    if (hit_id) begin
 -      read_data = ID_VALUE;
--    end
-+    read_data_rest = '0;
++    case (addr_q[3:2])
++      SEG_FIELD_BP: seg_pick = {1'b0, bp_table[addr_q[7:4]]};
++      SEG_FIELD_SLOPE: seg_pick = slope_table[addr_q[7:4]];
++      SEG_FIELD_OFFSET: seg_pick = offset_table[addr_q[7:4]];
++      default: seg_pick = '0;
++    endcase
++  end
++
++  // Corrector word register, loaded on every edge: addr_q holds from the
++  // decode edge to the response, so at the execute edge it holds the word
++  // of this request. It has no load enable, so synthesis gives it no clock
++  // gate and the base's clock gates keep their names.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      seg_rdata <= '0;
++    end else begin
++      seg_rdata <= seg_match ? seg_pick : '0;
+     end
++  end
++
++  // The hit flags are decoded from one word address at one edge and reset
++  // together, so at most one is set, and seg_rdata is 0 unless hit_seg is
++  // set: each word is gated by its flag and the words are ORed, as the
++  // priority order of revision 1 reads with one flag set. The status,
++  // pole and limit events words are taken at the execute edge.
++  always_comb begin
++    read_data_rest = {16'd0, seg_rdata};
      if (hit_control) begin
 -      read_data = {31'd0, halt};
-+      read_data_rest = {31'd0, halt};
++      read_data_rest = read_data_rest | {31'd0, halt};
      end
      if (hit_status) begin
 -      read_data = {17'd0, stat_bist_busy, stat_clear_busy, stat_inflight,
 -                   stat_outq_level, stat_inq_level};
-+      read_data_rest = {17'd0, stat_bist_busy, stat_clear_busy, stat_inflight,
-+                        stat_outq_level, stat_inq_level};
-     end
-     if (hit_seg) begin
-       case (seg_field)
+-    end
+-    if (hit_seg) begin
+-      case (seg_field)
 -        SEG_FIELD_BP: read_data = {17'd0, bp_table[seg_index]};
 -        SEG_FIELD_SLOPE: read_data = {16'd0, slope_table[seg_index]};
 -        SEG_FIELD_OFFSET: read_data = {16'd0, offset_table[seg_index]};
 -        default: read_data = '0;
-+        SEG_FIELD_BP: read_data_rest = {17'd0, bp_table[seg_index]};
-+        SEG_FIELD_SLOPE: read_data_rest = {16'd0, slope_table[seg_index]};
-+        SEG_FIELD_OFFSET: read_data_rest = {16'd0, offset_table[seg_index]};
-+        default: read_data_rest = '0;
-       endcase
+-      endcase
++      read_data_rest = read_data_rest
++                       | {17'd0, stat_bist_busy, stat_clear_busy, stat_inflight,
++                          stat_outq_level, stat_inq_level};
      end
      if (hit_pole) begin
 -      read_data = {16'd0, pole_rdata};
-+      read_data_rest = {16'd0, pole_rdata};
++      read_data_rest = read_data_rest | {16'd0, pole_rdata};
 +    end
 +  end
 +
-+  // The identification word where no other register is hit, as the order
-+  // of revision 1 gives it. The hit flags are decoded from one word address
-+  // at one edge and reset together, so at most one is set: the limit
-+  // events word (revision 2) is ORed in.
 +  always_comb begin
 +    read_data = read_data_rest;
-+    if (hit_id && !(hit_control || hit_status || hit_seg || hit_pole)) begin
-+      read_data = ID_VALUE;
++    if (hit_id) begin
++      read_data = read_data | ID_VALUE;
 +    end
 +    if (hit_limit) begin
 +      read_data = read_data | limit_word;
      end
    end
  
-@@ -268,4 +299,44 @@
+@@ -268,4 +322,44 @@
      end
    end
  

@@ -49,11 +49,123 @@ if {[catch {package require json}]} {
   package require json
 }
 
+# Clock gate signature: the sorted register keys that its GCLK clocks.
+# Returns a dict of gate instance name to signature, for a netlist as
+# eco_read_netlist returns it.
+proc eco_gate_signatures {netlist} {
+  set clocked [dict create]
+  dict for {name inst} [dict get $netlist insts] {
+    lassign $inst master pins
+    if {[dict exists $pins CLK] && ![string match "ICG*" $master]} {
+      dict lappend clocked [dict get $pins CLK] [eco_register_key $name]
+    }
+  }
+  set signatures [dict create]
+  dict for {name inst} [dict get $netlist insts] {
+    lassign $inst master pins
+    if {[string match "ICG*" $master] && [dict exists $pins GCLK]} {
+      set net [dict get $pins GCLK]
+      set keys {}
+      if {[dict exists $clocked $net]} {
+        set keys [lsort [dict get $clocked $net]]
+      }
+      dict set signatures $name $keys
+    }
+  }
+  return $signatures
+}
+
+# Synthesis numbers its clock gates (clockgate$_N) in an order that a
+# change elsewhere shifts, so a gate's name is no identity. Each gate of the
+# patched netlist that clocks exactly the registers of one base gate takes
+# that gate's name; a gate that matches none keeps its own name, or, where
+# a matched gate takes that name, becomes eco_NAME, a new gate. Returns the
+# patched netlist renamed and the renames (old name to new name).
+proc eco_align_gates {new base} {
+  set base_by_signature [dict create]
+  dict for {name keys} [eco_gate_signatures $base] {
+    if {[llength $keys] > 0} {
+      dict set base_by_signature $keys $name
+    }
+  }
+  set base_insts [dict get $base insts]
+  set renames [dict create]
+  set targets [dict create]
+  set unmatched {}
+  set matched 0
+  dict for {name keys} [eco_gate_signatures $new] {
+    if {[llength $keys] > 0 && [dict exists $base_by_signature $keys]} {
+      set target [dict get $base_by_signature $keys]
+      incr matched
+      dict set targets $target 1
+      if {$target ne $name} {
+        dict set renames $name $target
+      }
+    } else {
+      lappend unmatched $name
+    }
+  }
+  # A gate that matches none keeps its name, unless a matched gate takes it
+  foreach name $unmatched {
+    if {[dict exists $targets $name]} {
+      dict set renames $name "eco_$name"
+    }
+  }
+  set insts [dict create]
+  dict for {name inst} [dict get $new insts] {
+    if {[dict exists $renames $name]} {
+      set name [dict get $renames $name]
+    }
+    if {[dict exists $insts $name]} {
+      error "eco_diff: two clock gates of the patched netlist take the name $name"
+    }
+    dict set insts $name $inst
+  }
+  puts "eco_diff: clock gates matched to base gates by their registers: $matched, renamed [dict size $renames]"
+  dict set new insts $insts
+  return [list $new $renames]
+}
+
+# Write the patched netlist's text with its clock gates renamed (renames:
+# old name to new name), statement by statement, to path
+proc eco_write_aligned {source path renames} {
+  set handle [open $source r]
+  set text [read $handle]
+  close $handle
+  set out {}
+  foreach statement [split $text ";"] {
+    set trimmed [string trim $statement]
+    if {[regexp {^(\S+)\s+(\\\S+\s|\S+)\s*\(} $trimmed -> master name]} {
+      set plain [eco_plain $name]
+      if {[dict exists $renames $plain]} {
+        set target [dict get $renames $plain]
+        set at [string first [string trim $name] $statement]
+        set statement "[string range $statement 0 [expr {$at - 1}]]\\$target [string range $statement [expr {$at + [string length [string trim $name]]}] end]"
+      }
+    }
+    lappend out $statement
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $out ";"]
+  close $handle
+}
+
 # Read and index both netlists
 puts "eco_diff: reading $::env(ECO_NEW_NETLIST)"
-set ::eco_new [eco_index [eco_read_netlist $::env(ECO_NEW_NETLIST) $eco_top]]
+set eco_new_read [eco_read_netlist $::env(ECO_NEW_NETLIST) $eco_top]
 puts "eco_diff: reading $::env(ECO_BASE_NETLIST)"
-set ::eco_base [eco_index [eco_read_netlist $::env(ECO_BASE_NETLIST) $eco_top]]
+set eco_base_read [eco_read_netlist $::env(ECO_BASE_NETLIST) $eco_top]
+lassign [eco_align_gates $eco_new_read $eco_base_read] eco_new_aligned eco_gate_renames
+set ::eco_new [eco_index $eco_new_aligned]
+# Later steps read the patched netlist's text (eco_splice.tcl): give them
+# the renamed copy
+if {[dict size $eco_gate_renames] > 0} {
+  set eco_aligned_path [file normalize $eco_dir/patched_aligned.v]
+  eco_write_aligned $::env(ECO_NEW_NETLIST) $eco_aligned_path $eco_gate_renames
+  set ::env(ECO_NEW_NETLIST) $eco_aligned_path
+  puts "eco_diff: patched netlist with its clock gates renamed: $eco_aligned_path"
+}
+set ::eco_base [eco_index $eco_base_read]
 
 # Check that the ports agree: the ECO adds and removes none
 foreach side {inputs outputs} {
