@@ -31,6 +31,11 @@ interp recursionlimit {} 20000
 # Patterns for the reuse candidates' simulation
 set eco_sim_patterns 512
 set eco_sim_seed 20260101
+# A copy that reads a base net adds a load to the base's driver, which the
+# ECO may not size. At 1.1 GHz a reused net of an INVx1 took a long wire to
+# the copy and 310 ps of slew, and a base clock gate enable missed setup by
+# 7.2 ps (trial x-c2, run grade_2): reuse only nets of drive 2 or more.
+set eco_reuse_min_drive 2
 # Rounds of the proof before it gives up. eqcheck names at most 16
 # differing points a round; the 1.1 GHz patch, whose corrector word is
 # selected at the decode edge, needs more than 12 rounds (12 rounds moved
@@ -400,11 +405,31 @@ proc eco_routed_base_nets {} {
   }
   set nets {}
   dict for {net driver} [dict get $::eco_base driver] {
-    if {[lindex $driver 0] eq "cell" && [dict exists $routed $net]} {
-      lappend nets $net
+    if {[lindex $driver 0] ne "cell" || ![dict exists $routed $net]} {
+      continue
     }
+    set master [lindex [dict get $::eco_base insts [lindex $driver 1]] 0]
+    if {[eco_drive $master] < $::eco_reuse_min_drive} {
+      continue
+    }
+    lappend nets $net
   }
   return $nets
+}
+
+# Drive strength of a kit cell from its name (FUNCTIONx<drive>[f]_ASAP7_*:
+# x1 = 1, x1p5 = 1.5, xp5 = 0.5, xp67 = 0.67); 0 for a name without one
+proc eco_drive {master} {
+  if {![regexp {x(\d*)(p(\d+))?f?_ASAP7} $master -> whole - fraction]} {
+    return 0
+  }
+  if {$whole eq ""} {
+    set whole 0
+  }
+  if {$fraction eq ""} {
+    return $whole
+  }
+  return [expr {$whole + double("0.$fraction")}]
 }
 
 # Reuse candidates: copy outputs whose simulated word a base net shares,
