@@ -584,8 +584,8 @@ grade 1.1 GHz". Each row gives the failing case, its severity, the fix,
 the evidence that exists and the evidence still to run, and its state. A
 state of "open" means that the evidence does not yet exist or does not
 yet pass. The re-timing and sign-off runs at 0.909 ns named below ran on
-release 1.4's layouts in a working build; their record, run ``grade_1``,
-is not yet in the repository.
+release 1.4's layouts (run ``grade_1``) and on trial layouts of the speed
+grade (run ``grade_2``); no release run of 1.5 has been made.
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +617,9 @@ is not yet in the repository.
        word-sharing 4.000 cycles a shot; BIST at most 9,340 cycles
        (release 1.4: 9,330). Verdict SIGNOFF PARTIAL: two checks run. To
        run: the same bench on the RTL of release 1.5.
-     - Open: passes on release 1.4's RTL; the speed grade's RTL is not
-       written
+     - Open: passes on release 1.4's RTL and in the trials' bench runs
+       (full partition sign-off of trial x-r1: bench 15 of 15); the
+       release run is to come
    * - SG-2
      - The first plan took loop-carried stages for early work: the decay
        factor (edge 5, from the word time read), the corrector's segment
@@ -638,17 +639,17 @@ is not yet in the repository.
        release 1.4's partition (412 failing end points, worst -65.8 ps;
        ``u_decay`` at edge 5 -55.7 ps, ``u_merge`` -56.8 ps) and top
        (-26.2 ps at ``u_pwl``, edge 14); the dense rate 24.000 at 0.909
-       ns on release 1.4's RTL (SG-1). Not written: record ``grade_1``.
-       Not run: sign-off setup at 0.909 ns on a release 1.5 layout;
-       release 1.4's layouts fail it (partition -65.8 ps, top -26.2 ps,
-       ECO top -39.7 ps).
+       ns on release 1.4's RTL (SG-1); record ``grade_1`` (the loop's 23
+       stages at 0.909 ns); on trial layouts (run ``grade_2``) sign-off
+       setup passes at every loop stage with ``D`` = 23 (partition 72 of
+       72, top and ECO top 84 of 84). Not run: the release run.
      - Open
    * - SG-3
      - A division of the 2.4% that leaves one level a margin of 0.03%.
-       0.74% for the partition and 1.66% for the top grid leave the top
-       0.03% above its capture drop scaled to 1.1 GHz (1.63%). A rise of
-       2% in the top's capture power then fails the top while every sum
-       still passes.
+       The first draft's 0.62% for the partition and 1.78% for the top
+       grid left the partition 0.027% above its capture drop scaled to
+       1.1 GHz (0.593%), while release 1.4's logic change alone had raised
+       that drop by 36% on one grid.
      - Medium
      - 0.64% inside the partition and 1.76% in the top grid, in
        proportion to release 1.4's capture drops scaled by 1.1 (0.59% and
@@ -660,8 +661,13 @@ is not yet in the repository.
        limits and the capture-drop check at the new shares and 1.65 mW a
        memory (commit d9d92e0). At 1.0 GHz the check failed on the 2.7
        um grid against 0.82% (partition 0.907% VDD, 0.947% VSS; release
-       1.4's first release runs). Not run: the capture drops and sums at
-       1.1 GHz; the check on the 2.7 um grid against 0.64%.
+       1.4's first release runs). Run ``grade_1``: release 1.4's layouts
+       at 1.1 GHz, partition 0.593%, top 1.630%, sums worst 2.133%, 24 of
+       24 items. Run ``grade_2``: a trial partition with M5 straps every
+       2.7 um fails the check (0.923% VDD, 0.930% VSS against 0.64%);
+       with M5 every 1.35 um and M6 every 2.7 um it passes (0.531%,
+       0.507%). Not run: the top's share and the sums on the release
+       layouts.
      - Open
    * - SG-4
      - The constraints gave the ports shares of the period, 40% in and

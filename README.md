@@ -6,7 +6,9 @@ with its own Gaussian spread. Each pole keeps a 64 x 64 heat map of the
 current subfield in a hardened partition `hce_pole`, placed six times with
 eight 128 x 64 SRAMs each. The top holds the shot queues, the pole sum, the
 piecewise-linear dose corrector, the AXI4-Lite registers, the memory BIST
-controller and the TAP. The target is ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
+controller and the TAP. Release 1.4 is signed off in ASAP7 at 1.0 GHz (SS,
+0.63 V, 100 C). Release 1.5, the 1.1 GHz speed grade (`clk` 0.909 ns,
+`aclk` 1.818 ns), is in progress on main: section "Speed grade 1.1 GHz".
 
 ![Top of release 1.4, routed](doc/img/hce_top_eco1_final.png)
 
@@ -45,7 +47,59 @@ releases 1.3 (commit 754f678, rebuilt as the release notes 1.4 say), 1.2
 "Top" in the table is the released ECO top `hce_top_eco1`; release 1.3's
 figures, where they differ, follow in brackets.
 
-## Targets and results
+## Speed grade 1.1 GHz (release 1.5, in progress)
+
+**Status: not signed off at 1.1 GHz; no release run has been made.**
+Main holds the locked 1.1 GHz limits (`signoff lock` passes): `clk`
+0.909 ns in func, capture and bist, `aclk` 1.818 ns (550 MHz), 1.65 mW a
+memory, the static drop divided 0.64% inside the partition and 1.76% in
+the top grid (sum 2.4%), the shot ports 400 ps in and 500 ps out and AXI
+900 ps in func, capture and bist, and the partition's workload energy at
+most 510.0 nJ. The function, LANES = 4, the rates in cycles, the loop
+D = 23, every shot handshake edge, the outline, the pins and the macro
+placement are release 1.4's. The figures below come from trials (clones
+of main, `signoff run --only`), recorded in `runs/grade_1.rst` and
+`runs/grade_2.rst`; none is a release run.
+
+1. Release 1.4's layouts re-timed at 0.909 ns (`runs/grade_1.rst`):
+   partition -65.8 ps (412 end points), top -26.2 ps, ECO top -39.7 ps,
+   flat -68.8 ps and -75.0 ps. The layouts were repaired at 1.0 ns.
+2. The same RTL placed and repaired at 0.909 ns (trial x-g0) meets setup
+   at every stage of both levels and in flat timing (slow +18.9 ps, fast
+   hold +10.0 ps).
+3. Changes made on main: the weights' table lookups in a stage of their
+   own, the dose input cells holding the dose, the weights in lane
+   order (7220bc5); partition hold margin 15 ps; the partition view's
+   clock tree path and the clock measurement corrected, partition clock
+   trunks on M5 and M6 (`runs/clock_2.rst`); partition M6 straps every
+   2.7 um; ECO 1's corrector word taken at the decode edge, and the ECO's
+   difference matching clock gates by their registers and reusing only
+   base nets of drive 2 or more.
+4. Trial partition on that main (x-c2): sign-off timing 72 of 72; capture
+   drop 0.531% / 0.507% against 0.64%. Full partition sign-off of x-r1
+   (before the clock and grid changes): 28 checks pass and `record`
+   fails, as it must before `--record`; 25.971 mW; 500.24 nJ against
+   510.0 nJ.
+5. Trial top and ECO top (x-c2): sign-off timing 84 of 84 each; the ECO
+   top's setup +9.9 ps, hold +7.4 ps, no repair cell.
+
+Open for release 1.5: the release run (`make signoff` from a clean
+checkout) and the release bars; every figure of the table below at
+1.1 GHz; the top's capture drop and the sums at 1.1 GHz on the new
+layouts; the instances' clock arrival within 10 ps on the release top
+(trial top: +5.4 ps to +10.3 ps by `make measure-clock`, -0.2 ps to
++4.5 ps flat, `runs/clock_2.rst`).
+
+### Release 1.4 at 1.0 GHz
+
+Release 1.4 stays buildable from its commit: `git checkout 1055f3c` into a
+clone with an empty `build/`, then `make signoff HCE_CORES=8`. That checkout
+holds the 1.0 GHz limits (`clk` 1.0 ns, `aclk` 2.0 ns, 1.5 mW a memory,
+drop shares 0.82% and 1.58%), and its constraints and flow; the limits of
+later commits do not apply to it. Its records (`runs/release_1_4.rst`)
+were written after that commit and are read from main.
+
+## Targets and results (release 1.4, 1.0 GHz)
 
 | Target (statement of work) | Required | Measured | Source | State |
 |---|---|---|---|---|
