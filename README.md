@@ -90,6 +90,18 @@ layouts; the instances' clock arrival within 10 ps on the release top
 (trial top: +5.4 ps to +10.3 ps by `make measure-clock`, -0.2 ps to
 +4.5 ps flat, `runs/clock_2.rst`).
 
+Hand-off notes (`doc/integration.rst`, section "Speed grade 1.1 GHz:
+hand-off notes"):
+
+1. `aclk` is `clk` divided by two, 550 MHz at 1.1 GHz: the ASIC's AXI
+   master runs at 550 MHz.
+2. The memories' clock gates save 18.4 mW a partition (release 1.4,
+   `runs/pole_power_1.rst`) because this memory's Liberty charges its
+   clock pin on every edge with no condition on `ce_in`. A production
+   memory's Liberty usually charges a disabled cycle far less, so the
+   saving belongs to this model; the figure is to be measured again with
+   the production memory's views. The gates stay.
+
 ### Release 1.4 at 1.0 GHz
 
 Release 1.4 stays buildable from its commit: `git checkout 1055f3c` into a
