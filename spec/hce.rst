@@ -845,14 +845,18 @@ Clocks and modes
 =======  ======  ========  ===================================================
 Clock    Port    Period    Note
 =======  ======  ========  ===================================================
-clk      clk     1.0 ns    10 ns in ``shift``
-aclk     aclk    2.0 ns    10 ns in ``shift``; related to ``clk``
+clk      clk     0.909 ns  10 ns in ``shift``; 1.0 ns in release 1.4
+aclk     aclk    1.818 ns  ``clk`` divided by two (550 MHz); 10 ns in
+                           ``shift``; related to ``clk``
 tck      tck     20 ns     asynchronous to both
 =======  ======  ========  ===================================================
 
 Modes: ``func`` (functional), ``shift`` (scan shift at 100 MHz), ``capture``
-(launch-on-capture at 1.0 GHz) and ``bist`` (memory BIST at 1.0 GHz). The
-tester drives ``aclk`` in every mode, at the shift rate in ``shift``.
+(launch-on-capture at 1.1 GHz) and ``bist`` (memory BIST at 1.1 GHz). The
+tester drives ``aclk`` in every mode, at half the core clock in ``capture``
+and ``bist``, and at the shift rate in ``shift``. The shot ports keep
+400 ps in and 500 ps out and the AXI ports 900 ps, in ``func``,
+``capture`` and ``bist``.
 
 Revisions
 =========
