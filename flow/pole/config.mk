@@ -72,14 +72,15 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -max_skew 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = $(HCE_FLOW)/scripts/cts_pre.tcl
 export POST_CTS_TCL     = $(HCE_FLOW)/scripts/cts_post.tcl
-# Clock layers (run clock_2). The M5 straps every 1.35 um take 0.312 um of
-# each pitch; their M2-to-M5 via stacks take M3 and M4 tracks, the fullest
-# layers in global routing (M3 44%, M4 50%; M5 26%, M6 38%). Clock trunks
-# go on M5 and M6, clear of the via stacks and with the least resistance;
-# leaf nets stay on the signal layers, where global routing puts 88% of
-# their wire on M1 to M4. Estimates give clock wires M2 and M3 values.
-export HCE_CLOCK_LAYERS = M5-M6
-export HCE_CLOCK_RC_LAYERS = M2 M3
+# Clock layers (runs clock_2 and grade_2). Clock trunks on M5 and M6 with
+# M2/M3 wire values gave a tree of 202 cells against 371 and 0.44 mW less
+# clock power, but concentrated the partition's capture current: the top's
+# capture drop rose to 1.822% against its 1.76% share (trials x-c1, x-f1),
+# where the router's own layers with M5 wire values give 1.706% and the
+# partition 0.448% / 0.500% (trial x-c4). The trunks stay on the router's
+# choice; the tree's estimates take M5's wire values, as in release 1.4.
+export HCE_CLOCK_LAYERS =
+export HCE_CLOCK_RC_LAYERS = M5
 export PRE_GLOBAL_ROUTE_TCL = $(HCE_FLOW)/scripts/cts_layers.tcl
 
 # Repair margins at both corners (ps)
