@@ -311,3 +311,15 @@ Commands and folders
   (tree cells by load), ``guides.tcl`` (clock route guides by layer),
   ``topcts.tcl`` with ``unfix_view.py`` (top tree on both views),
   ``bad_abs.tcl`` and ``bad/`` (bad inputs).
+
+After this run: capture drop
+============================
+
+The trunk layers of finding 2 were taken back (run grade_2). With the
+partition's clock trunks on M5 and M6 the top's capture drop at 1.1 GHz
+was 1.822% VDD against its 1.76% share (trial x-c1; 1.827% on x-f1); with
+the router's own trunk layers and M5 wire values it is 1.706%, and the
+partition's own 0.448% / 0.500% against 0.624% / 0.638% (trial x-c4,
+M6 straps every 2.7 um on both). The fewer, larger tree cells concentrate
+the capture current that every clock pin draws at full activity. The
+clock view and measurement of finding 1 stay.

@@ -28,6 +28,11 @@ Trials
    SG-3).
 6. h-loop and h-top: RTL restructures of the loop-carried stages and of
    the corrector's segment (below, "Not adopted").
+7. x-f1: commit 447de85 (x-c2's changes) built at 8 threads through the
+   ECO's route, for the ECO's ``[frozen]`` block (commit 8f41f8a), then the
+   three sign-off runs side by side, 5 threads each.
+8. x-c4: commit f147acd with the partition's clock trunks on the router's
+   own layers and M5 wire values (commit f9b943b), 8 threads.
 
 Results
 =======
@@ -65,6 +70,26 @@ x-c2 ECO top      reuse only of nets of drive 2 or more;          84 of 84; setu
                                                                   +7.4 ps
 x-c3 partition    capture drop, M5 straps every 2.7 um            0.923% / 0.930% against 0.64%:
                                                                   fails, as it must
+x-c1, x-f1 top    capture drop, partition trunks on M5 and M6     1.822% and 1.827% VDD against
+                                                                  1.76%: fails
+x-g0 top          capture drop, release 1.4's tree                1.652% VDD: passes
+x-c4 partition    capture drop, router's trunk layers             0.448% / 0.500%
+x-c4 top          capture drop                                    1.706% / 1.267%: passes
+x-c4 partition    sign-off timing                                 72 of 72; setup +14.0 ps
+                                                                  (u_weights row multiply),
+                                                                  hold +12.3 ps
+x-c4 top          sign-off timing                                 84 of 84
+x-f1 partition    full sign-off, stopped by a full disk           19 checks run; 18 pass, routing
+                                                                  errs (disk); slack 72 of 72,
+                                                                  bench 15 of 15, power 3 of 3
+x-f1 top          full sign-off, stopped by a full disk           22 pass (slack 84 of 84, sdc
+                                                                  40 of 40, clocks 44 of 44);
+                                                                  power, ir, mutants, gatesim,
+                                                                  drc, levels err (disk)
+x-f1 ECO top      full sign-off, stopped by a full disk           frozen 5 of 5, slack 84 of 84;
+                                                                  electrical fails: slew
+                                                                  0.328 ns against 0.32 ns at
+                                                                  eco1__15900_/A1
 ================  ==============================================  ===============================
 
 The partition's worst slack at each loop stage, func, slow corner, ps
@@ -176,14 +201,40 @@ Not adopted
    edges 13 and 14 could mix old and new values for one shot, a new rule
    for users; and the top closes edge 14 by the flow (x-g0, x-c2: +38.7 ps).
 
+The disk
+========
+
+At 21:45 UTC the machine's disk filled (trial builds and sign-off folders,
+about 120 GB), and every run then in progress stopped: the three
+sign-off runs of x-f1, and x-c4's first top build. The sign-off lines
+above are those written before the stop; the checks marked "errs" ran out
+of disk and judged nothing. Older trial folders were removed and x-c4 was
+built again.
+
+The ECO's slew
+==============
+
+The ECO top of x-f1 fails sign-off's electrical check at one pin: net
+``_05574_``, a partition's read-data output, drove a base buffer
+(``load_slew4669``) in the top before the ECO. The ECO swept that buffer
+with the old read path and connected the copied AO221 (``eco1__15900_``)
+to the partition pin's net itself, far from the pin: 328 ps of slew
+against 320 ps. The ECO's repair sizes only its own cells and cannot mend
+a base driver. Open: the copy should read such a net through its base
+buffer, or the sweep keep the buffer.
+
 Weaknesses
 ==========
 
 1. The x-c2 ECO top passes setup by 9.9 ps and hold by 7.4 ps: little
    margin for the release run's own layout.
-2. The capture drop of x-c2 is the partition's alone; the top's share
-   and the sums at 1.1 GHz on these layouts were not run (run grade_1
-   gives 1.630% and 2.133% on release 1.4's top).
+2. The top's capture share was run on x-g0, x-c1, x-f1 and x-c4; the
+   summed check at 1.1 GHz on these layouts was not (it needs sign-off's
+   ir folders of both levels; run grade_1 gives 2.133% on release 1.4's
+   layouts). x-c4's top passes its share by 0.054% only.
 3. The M5 2.7 um grid of x-c3 was judged only by its capture drop.
-4. The trials' tops and ECOs ran at 6 threads; the release runs at 8, so
-   its layouts are not these.
+4. The trials' tops and ECOs before x-f1 ran at 6 threads; the release
+   runs at 8. x-f1 and x-c4 ran at 8, but x-f1's partition clock trunks
+   are no longer those of main, so the committed ECO ``[frozen]`` block
+   (derived on x-f1) must be derived again on main's layout.
+5. x-c4 was judged by its capture drop and sign-off timing only.

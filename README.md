@@ -70,25 +70,37 @@ of main, `signoff run --only`), recorded in `runs/grade_1.rst` and
 3. Changes made on main: the weights' table lookups in a stage of their
    own, the dose input cells holding the dose, the weights in lane
    order (7220bc5); partition hold margin 15 ps; the partition view's
-   clock tree path and the clock measurement corrected, partition clock
-   trunks on M5 and M6 (`runs/clock_2.rst`); partition M6 straps every
-   2.7 um; ECO 1's corrector word taken at the decode edge, and the ECO's
-   difference matching clock gates by their registers and reusing only
-   base nets of drive 2 or more.
-4. Trial partition on that main (x-c2): sign-off timing 72 of 72; capture
-   drop 0.531% / 0.507% against 0.64%. Full partition sign-off of x-r1
-   (before the clock and grid changes): 28 checks pass and `record`
-   fails, as it must before `--record`; 25.971 mW; 500.24 nJ against
-   510.0 nJ.
-5. Trial top and ECO top (x-c2): sign-off timing 84 of 84 each; the ECO
-   top's setup +9.9 ps, hold +7.4 ps, no repair cell.
+   clock tree path and the clock measurement corrected
+   (`runs/clock_2.rst`); partition M6 straps every 2.7 um; ECO 1's
+   corrector word taken at the decode edge, and the ECO's difference
+   matching clock gates by their registers and reusing only base nets of
+   drive 2 or more. Partition clock trunks on M5 and M6 were tried and
+   taken back: they cut the tree from 371 to 202 cells but took the top's
+   capture drop to 1.822% against its 1.76% share.
+4. Trial partition (x-c4, main at f9b943b): sign-off timing 72 of 72
+   (setup +14.0 ps, hold +12.3 ps), capture drop 0.448% / 0.500% against
+   0.64%; its top: sign-off timing 84 of 84, capture drop 1.706% /
+   1.267% against 1.76%. Trial x-c2 (M6
+   every 2.7 um with the M5-M6 trunks): partition sign-off timing 72 of
+   72, 25.436 mW, 489.93 nJ against 510.0 nJ.
+5. Trial sign-offs of x-f1 (the M5-M6 trunks) ran until the disk filled:
+   partition 18 checks pass (slack 72 of 72, bench, coverage, power); top
+   22 pass (slack 84 of 84, clocks, sdc); ECO top frozen 5 of 5 and slack
+   84 of 84, but electrical fails on one copied pin's slew (0.328 ns
+   against 0.32 ns, `runs/grade_2.rst`, section "The ECO's slew").
 
-Open for release 1.5: the release run (`make signoff` from a clean
-checkout) and the release bars; every figure of the table below at
-1.1 GHz; the top's capture drop and the sums at 1.1 GHz on the new
-layouts; the instances' clock arrival within 10 ps on the release top
-(trial top: +5.4 ps to +10.3 ps by `make measure-clock`, -0.2 ps to
-+4.5 ps flat, `runs/clock_2.rst`).
+Open for release 1.5:
+
+1. The ECO's slew at a copied pin fed by a partition output whose base
+   buffer the sweep removed.
+2. The ECO's `[frozen]` block (committed from x-f1) to be derived again on
+   main's layout (`make eco-frozen`).
+3. The release run (`make signoff` from a clean checkout) and the release
+   bars; every figure of the table below at 1.1 GHz; the summed capture
+   drop at 1.1 GHz; the instances' clock arrival within 10 ps on the
+   release top (trial: +5.4 ps to +10.3 ps by `make measure-clock`,
+   -0.2 ps to +4.5 ps flat, `runs/clock_2.rst`).
+4. The top's capture share passes by 0.054% on x-c4: little margin.
 
 Hand-off notes (`doc/integration.rst`, section "Speed grade 1.1 GHz:
 hand-off notes"):
