@@ -220,8 +220,13 @@ The ECO top of x-f1 fails sign-off's electrical check at one pin: net
 with the old read path and connected the copied AO221 (``eco1__15900_``)
 to the partition pin's net itself, far from the pin: 328 ps of slew
 against 320 ps. The ECO's repair sizes only its own cells and cannot mend
-a base driver. Open: the copy should read such a net through its base
-buffer, or the sweep keep the buffer.
+a base driver. One fix was tried and not adopted (trial x-f2, main at
+8bcf5e0 with the change, 8 threads): the copy read every partition output
+through the base's buffer on that net where there was one (59 nets). The
+routed ECO layout then had 529 DRC violations and 18 wiring faults, and
+the flow's setup slack was -9.3 ps after the repair (0 cells added, 42
+resized). Open: a fix that keeps the buffers the copy needs without
+crowding the router.
 
 Weaknesses
 ==========

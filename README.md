@@ -89,6 +89,9 @@ of main, `signoff run --only`), recorded in `runs/grade_1.rst` and
    84 of 84, but electrical fails on one copied pin's slew (0.328 ns
    against 0.32 ns, `runs/grade_2.rst`, section "The ECO's slew").
 
+CI (`.ci/run` from a fresh clone with an empty HOME) passed 12 of 12
+steps on commit f9b943b in 958 s; later commits change records only.
+
 Open for release 1.5:
 
 1. The ECO's slew at a copied pin fed by a partition output whose base
