@@ -102,967 +102,949 @@ reason = "address bits [1:0] are ignored, and no register is wider than 16 bits 
 [frozen]
 start = "build/top/hce_top_final.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-# The swept cells (957): logic that the changed end points
+# The swept cells (939): logic that the changed end points
 # no longer read, removed; and the new registers (37), which
 # join the clock tree as sinks.
 except = [
-  "_21704_",
-  "_21703_",
-  "_21451_",
-  "_21450_",
-  "_16281_",
-  "_16280_",
-  "_16265_",
-  "_16264_",
-  "load_slew5368",
-  "_16263_",
-  "_16262_",
-  "_16261_",
-  "_16260_",
-  "_16259_",
-  "_16258_",
-  "_16257_",
-  "_16256_",
-  "_16255_",
-  "_16254_",
-  "load_slew5261",
-  "_16253_",
-  "_16252_",
-  "load_slew5278",
-  "_16251_",
-  "load_slew5445",
-  "load_slew7419",
-  "_16278_",
-  "_16274_",
-  "_16273_",
-  "load_slew6986",
-  "_16272_",
-  "load_slew4837",
-  "load_slew7745",
-  "rebuffer897",
-  "_16271_",
-  "rebuffer860",
-  "load_slew4645",
-  "rebuffer926",
-  "load_slew4720",
-  "load_slew4772",
-  "rebuffer824",
-  "load_slew4601",
-  "_16270_",
-  "load_slew7108",
-  "_16269_",
-  "load_slew5222",
-  "_16268_",
-  "_16245_",
-  "_16266_",
-  "_16279_",
-  "_16481_",
-  "_16480_",
-  "_16479_",
-  "_16478_",
-  "_16477_",
-  "_16476_",
-  "_16475_",
-  "_16474_",
-  "_16473_",
-  "_16250_",
-  "_16249_",
-  "_16248_",
-  "load_slew7107",
-  "_16247_",
-  "_16246_",
-  "_16242_",
-  "load_slew7106",
-  "_16241_",
-  "_16240_",
-  "_16239_",
-  "_16238_",
-  "load_slew5238",
-  "_16236_",
-  "_16235_",
-  "_16234_",
-  "load_slew5371",
-  "_16233_",
-  "_16232_",
-  "_16230_",
-  "load_slew4625",
-  "rebuffer925",
-  "load_slew4719",
-  "load_slew4771",
-  "rebuffer823",
-  "load_slew4600",
-  "_16229_",
-  "load_slew4699",
-  "load_slew4836",
-  "rebuffer896",
-  "load_slew4672",
-  "load_slew4808",
-  "rebuffer859",
-  "load_slew4644",
-  "_16228_",
-  "load_slew7350",
-  "_16224_",
-  "_16223_",
-  "_16222_",
-  "_16221_",
-  "_16220_",
-  "_16219_",
-  "_16218_",
-  "_16217_",
-  "load_slew7105",
-  "_16216_",
-  "_16215_",
-  "_16214_",
-  "_16213_",
-  "load_slew7418",
-  "_16212_",
-  "_16211_",
-  "_16210_",
-  "_16209_",
-  "_16208_",
-  "_16207_",
-  "_16206_",
-  "_16205_",
-  "_16204_",
-  "_16203_",
-  "_16202_",
-  "_16201_",
-  "_16200_",
-  "_16199_",
-  "_16197_",
-  "_16195_",
-  "_16191_",
-  "_16187_",
-  "_16183_",
-  "_16182_",
-  "_16181_",
-  "_16180_",
-  "_16179_",
-  "load_slew7209",
-  "_16178_",
-  "_16177_",
-  "load_slew7677",
-  "rebuffer895",
-  "load_slew4671",
-  "load_slew5976",
-  "load_slew7663",
-  "load_slew4624",
-  "_16174_",
-  "load_slew4698",
-  "load_slew4869",
-  "rebuffer2927",
-  "load_slew4718",
-  "load_slew4807",
-  "rebuffer858",
-  "load_slew4643",
-  "load_slew7104",
-  "_16173_",
-  "_16172_",
-  "load_slew4770",
-  "rebuffer822",
-  "load_slew4599",
-  "_16169_",
-  "load_slew7417",
-  "_16168_",
-  "_16152_",
-  "_16151_",
-  "_16150_",
-  "_16149_",
-  "_16148_",
-  "_16147_",
-  "_16146_",
-  "_16145_",
-  "rebuffer1749",
-  "_16144_",
-  "_16143_",
-  "_16142_",
-  "_16141_",
-  "_16140_",
-  "_16136_",
-  "_16132_",
-  "_16128_",
-  "_16160_",
-  "_16154_",
-  "_16167_",
-  "_16166_",
-  "_16165_",
-  "_16164_",
-  "_16163_",
-  "load_slew4623",
-  "load_slew4833",
-  "load_slew7854",
-  "load_slew4832",
-  "rebuffer894",
-  "load_slew4670",
-  "_16161_",
-  "load_slew4697",
-  "load_slew4868",
-  "rebuffer2926",
-  "load_slew4717",
-  "load_slew4806",
-  "rebuffer857",
-  "load_slew4642",
-  "_16159_",
-  "_16158_",
-  "load_slew4867",
-  "rebuffer2342",
-  "load_slew4598",
-  "load_slew5710",
-  "_16156_",
-  "_16153_",
-  "_16124_",
-  "_16123_",
-  "_16122_",
-  "_16116_",
-  "_16115_",
-  "_16114_",
-  "_16113_",
-  "_16112_",
-  "_16121_",
-  "_16120_",
-  "load_slew5235",
-  "_16119_",
-  "_16118_",
-  "_16117_",
-  "_16109_",
-  "_16108_",
-  "_16107_",
-  "load_slew5471",
-  "_16111_",
-  "_16110_",
-  "_16106_",
-  "_16105_",
-  "_16103_",
-  "_16102_",
-  "_16104_",
-  "_16095_",
-  "_16101_",
-  "_16100_",
-  "load_slew4831",
-  "rebuffer893",
-  "load_slew4769",
-  "rebuffer820",
-  "load_slew4597",
-  "_16099_",
-  "rebuffer2349",
-  "load_slew4716",
-  "_16098_",
-  "_16094_",
-  "_16093_",
-  "load_slew4641",
-  "_16090_",
-  "_16089_",
-  "_16088_",
-  "load_slew7103",
-  "_16087_",
-  "_16086_",
-  "_16085_",
-  "_16084_",
-  "_16083_",
-  "_16082_",
-  "_16081_",
-  "load_slew5436",
-  "_16080_",
-  "rebuffer2348",
-  "load_slew4715",
-  "load_slew6985",
-  "_16079_",
-  "load_slew4830",
-  "rebuffer892",
-  "load_slew4768",
-  "rebuffer819",
-  "load_slew4596",
-  "_16078_",
-  "load_slew4805",
-  "rebuffer856",
-  "load_slew4640",
-  "_16075_",
-  "_16074_",
-  "_16073_",
-  "_16072_",
-  "_16071_",
-  "load_slew5470",
-  "_16070_",
-  "_16069_",
-  "_16068_",
-  "_16067_",
-  "_16066_",
-  "_16065_",
-  "_16064_",
-  "_16063_",
-  "_16062_",
-  "_16058_",
-  "_16057_",
-  "_16056_",
-  "_16052_",
-  "_16048_",
-  "_16047_",
-  "_16046_",
-  "_16045_",
-  "_16032_",
-  "_16019_",
-  "_16018_",
-  "_16017_",
-  "_16026_",
-  "_16025_",
-  "_16024_",
-  "_16023_",
-  "_16022_",
-  "_16031_",
-  "_16030_",
-  "_16029_",
-  "_16028_",
-  "_16027_",
-  "_16020_",
-  "_16021_",
-  "_16041_",
-  "_16040_",
-  "_16039_",
-  "_16038_",
-  "load_slew4696",
-  "rebuffer2347",
-  "load_slew4714",
-  "load_slew6428",
-  "load_slew6984",
-  "_16036_",
-  "load_slew4829",
-  "rebuffer891",
-  "load_slew4669",
-  "load_slew4767",
-  "rebuffer818",
-  "load_slew4595",
-  "_16035_",
-  "load_slew4804",
-  "rebuffer855",
-  "load_slew4639",
-  "_16043_",
-  "_16042_",
-  "_16044_",
-  "_16016_",
-  "_16015_",
-  "_16010_",
-  "_15997_",
-  "_15996_",
-  "_15994_",
-  "_15993_",
-  "_15992_",
-  "_15991_",
-  "_15990_",
-  "_15989_",
-  "_16002_",
-  "_16001_",
-  "_16000_",
-  "_15999_",
-  "_15998_",
-  "_16005_",
-  "_16004_",
-  "_16014_",
-  "_15988_",
-  "_15987_",
-  "load_slew6982",
-  "_15986_",
-  "load_slew4828",
-  "rebuffer890",
-  "load_slew4668",
-  "load_slew4766",
-  "rebuffer817",
-  "load_slew4594",
-  "_15985_",
-  "rebuffer854",
-  "load_slew4638",
-  "_16011_",
-  "_16013_",
-  "_16012_",
-  "_16008_",
-  "_16007_",
-  "load_slew4695",
-  "rebuffer2346",
-  "load_slew4713",
-  "load_slew6427",
-  "_21490_",
-  "_21489_",
-  "_21449_",
-  "_16472_",
-  "_16471_",
-  "_16470_",
-  "_16469_",
-  "_16468_",
-  "_16467_",
-  "_16466_",
-  "load_slew7283",
-  "rebuffer1743",
-  "load_slew7253",
-  "load_slew6553",
-  "rebuffer1417",
-  "load_slew5978",
-  "load_slew7146",
-  "rebuffer1732",
-  "_16465_",
-  "_16464_",
-  "_16463_",
-  "_16458_",
-  "_16457_",
-  "_16456_",
-  "_16455_",
-  "_16454_",
-  "_16459_",
-  "_16462_",
-  "_16460_",
-  "_16461_",
-  "_16453_",
-  "load_slew6989",
-  "_16449_",
-  "load_slew7678",
-  "load_slew4842",
-  "rebuffer903",
-  "load_slew4678",
-  "load_slew4779",
-  "load_slew4778",
-  "rebuffer830",
-  "load_slew4607",
-  "_16450_",
-  "load_slew4809",
-  "rebuffer866",
-  "load_slew4651",
-  "rebuffer931",
-  "load_slew4727",
-  "load_slew4628",
-  "load_slew7352",
-  "_16452_",
-  "_16451_",
-  "_16447_",
-  "_16448_",
-  "_16446_",
-  "load_slew7484",
-  "_16445_",
-  "_16444_",
-  "_16443_",
-  "_16442_",
-  "_16441_",
-  "_16440_",
-  "_16439_",
-  "_16438_",
-  "_16437_",
-  "load_slew4871",
-  "rebuffer2925",
-  "rebuffer902",
-  "load_slew4677",
-  "_16434_",
-  "_16430_",
-  "_16426_",
-  "_16422_",
-  "_16421_",
-  "load_slew5441",
-  "_16420_",
-  "rebuffer865",
-  "load_slew4650",
-  "load_slew4627",
-  "load_slew4777",
-  "rebuffer829",
-  "load_slew4606",
-  "_16419_",
-  "rebuffer930",
-  "load_slew4726",
-  "load_slew7667",
-  "load_slew4702",
-  "_16418_",
-  "_16417_",
-  "_16416_",
-  "_16415_",
-  "_16414_",
-  "_16413_",
-  "_16412_",
-  "_16411_",
-  "_16410_",
-  "_16409_",
-  "_16408_",
-  "_16407_",
-  "_16406_",
-  "_16405_",
-  "_16404_",
-  "load_slew7213",
-  "_16393_",
-  "_16392_",
-  "load_slew5384",
-  "_16391_",
-  "_16390_",
-  "_16389_",
-  "_16403_",
-  "_16402_",
-  "_16401_",
-  "load_slew7270",
-  "_16395_",
-  "_15879_",
-  "load_slew7102",
-  "_15878_",
-  "load_slew5447",
-  "_15874_",
-  "load_slew4701",
-  "rebuffer929",
-  "load_slew4725",
-  "_15871_",
-  "_15869_",
-  "load_slew4841",
-  "rebuffer901",
-  "load_slew4676",
-  "_15859_",
-  "load_slew4626",
-  "rebuffer864",
-  "load_slew4649",
-  "load_slew4776",
-  "rebuffer828",
-  "load_slew4605",
-  "load_slew7113",
-  "_16394_",
-  "_16388_",
-  "_16387_",
-  "_16386_",
-  "_16385_",
-  "_16384_",
-  "_16400_",
-  "_16399_",
-  "load_slew5286",
-  "_16398_",
-  "_16397_",
-  "_16396_",
-  "_16383_",
-  "load_slew7420",
-  "_16382_",
-  "_16381_",
-  "_16373_",
-  "_16372_",
-  "_16371_",
-  "load_slew7269",
-  "_16378_",
-  "_16377_",
-  "_16376_",
-  "_16375_",
-  "_16374_",
-  "_16370_",
-  "load_slew7112",
-  "_16369_",
-  "load_slew5383",
-  "_16368_",
-  "_16367_",
-  "_16366_",
-  "_16380_",
-  "_16379_",
-  "_16365_",
-  "load_slew6988",
-  "_16364_",
-  "rebuffer863",
-  "load_slew4648",
-  "load_slew4775",
-  "rebuffer827",
-  "load_slew4604",
-  "_16363_",
-  "rebuffer2350",
-  "load_slew4724",
-  "rebuffer1104",
-  "load_slew5712",
-  "_16362_",
-  "_16361_",
-  "_16360_",
-  "load_slew4840",
-  "rebuffer900",
-  "load_slew7747",
-  "load_slew4675",
-  "_16358_",
-  "load_slew5446",
-  "load_slew7212",
-  "_16356_",
-  "_16355_",
-  "_16354_",
-  "_16353_",
-  "_16352_",
-  "_16351_",
-  "_16350_",
-  "_16349_",
-  "_16338_",
-  "_16337_",
-  "load_slew6975",
-  "_16336_",
-  "_16335_",
-  "_16334_",
-  "load_slew7210",
-  "_16333_",
-  "load_slew7110",
-  "_16332_",
-  "load_slew5382",
-  "_16331_",
-  "_16330_",
-  "_16329_",
-  "load_slew7268",
-  "_16328_",
-  "_16327_",
-  "_16326_",
-  "load_slew7082",
-  "_16325_",
-  "_16324_",
-  "_16323_",
-  "_16348_",
-  "_16347_",
-  "_16346_",
-  "load_slew7211",
-  "_16345_",
-  "_16344_",
-  "load_slew7111",
-  "_16343_",
-  "_16342_",
-  "load_slew4700",
-  "rebuffer928",
-  "load_slew4723",
-  "load_slew4722",
-  "load_slew5979",
-  "_16341_",
-  "_16340_",
-  "rebuffer862",
-  "load_slew4647",
-  "load_slew4774",
-  "rebuffer826",
-  "load_slew4603",
-  "_16339_",
-  "_16243_",
-  "load_slew4839",
-  "rebuffer899",
-  "load_slew4674",
-  "_15983_",
-  "_16237_",
-  "load_slew5440",
-  "_16322_",
-  "load_slew7101",
-  "_16321_",
-  "_16292_",
-  "_16291_",
-  "load_slew7083",
-  "rebuffer1723",
-  "_16290_",
-  "load_slew7155",
-  "_16289_",
-  "load_slew6962",
-  "rebuffer1722",
-  "_16288_",
-  "rebuffer1721",
-  "load_slew6960",
-  "_16287_",
-  "_16286_",
-  "_16285_",
-  "load_slew6957",
-  "_15995_",
-  "_16284_",
-  "load_slew7084",
-  "rebuffer1725",
-  "load_slew5377",
-  "rebuffer1724",
-  "load_slew6955",
-  "_16283_",
-  "load_slew6958",
-  "rebuffer1720",
-  "rebuffer1719",
-  "_16282_",
-  "load_slew6736",
-  "load_slew7081",
-  "rebuffer1716",
-  "load_slew6956",
-  "_16320_",
-  "_16319_",
-  "_16231_",
-  "load_slew7109",
-  "_16318_",
-  "load_slew6976",
-  "_16317_",
-  "load_slew6821",
-  "rebuffer861",
-  "load_slew4646",
-  "load_slew4773",
-  "rebuffer825",
-  "load_slew4602",
-  "load_slew6987",
-  "_16316_",
-  "load_slew6738",
-  "rebuffer927",
-  "load_slew4721",
-  "_16315_",
-  "load_slew4991",
-  "load_slew4990",
-  "rebuffer1415",
-  "_16314_",
-  "_16313_",
-  "_15867_",
-  "load_slew7756",
-  "load_slew4838",
-  "rebuffer898",
-  "load_slew4673",
-  "_16310_",
-  "_16306_",
-  "_16302_",
-  "_16300_",
-  "load_slew7351",
-  "_16298_",
-  "_16297_",
-  "_16296_",
-  "rebuffer1731",
-  "load_slew7085",
-  "rebuffer1730",
-  "rebuffer1729",
-  "_16295_",
-  "load_slew6981",
-  "load_slew6980",
-  "_16294_",
-  "load_slew7154",
-  "rebuffer1744",
-  "load_slew6979",
-  "_16293_",
-  "load_slew6983",
-  "_16003_",
-  "load_slew6959",
-  "_15982_",
-  "_15981_",
-  "_15980_",
-  "_15975_",
-  "_15974_",
-  "load_slew6750",
-  "_15973_",
-  "load_slew6749",
-  "_15972_",
-  "load_slew6748",
-  "_15971_",
-  "_15970_",
-  "_15969_",
-  "_15968_",
-  "load_slew6747",
-  "_15967_",
-  "_15966_",
-  "_15877_",
-  "_15876_",
-  "_15965_",
-  "load_slew6978",
-  "_15964_",
-  "_15963_",
-  "load_slew5977",
-  "_15962_",
-  "_15961_",
-  "_15960_",
-  "rebuffer1750",
-  "_15948_",
-  "_15947_",
-  "_15875_",
-  "_15959_",
-  "load_slew4694",
-  "_15873_",
-  "load_slew4712",
-  "load_slew4711",
-  "load_slew6902",
-  "rebuffer1660",
-  "_15872_",
-  "load_slew6425",
-  "_15870_",
-  "load_slew6977",
-  "_15957_",
-  "load_slew4827",
-  "rebuffer889",
-  "load_slew6823",
-  "rebuffer1576",
-  "_15865_",
-  "load_slew6822",
-  "rebuffer1575",
-  "_15858_",
-  "load_slew4765",
-  "rebuffer816",
-  "load_slew4593",
-  "load_slew6819",
-  "rebuffer1573",
-  "_15856_",
-  "_15956_",
-  "load_slew6737",
-  "_15863_",
-  "load_slew7664",
-  "load_slew4637",
-  "load_slew6820",
-  "rebuffer1574",
-  "_15857_",
-  "_15946_",
-  "_15945_",
-  "_15944_",
-  "_15943_",
-  "load_slew6974",
-  "_15942_",
-  "_15941_",
-  "load_slew6973",
-  "_15940_",
-  "_15939_",
-  "_15938_",
-  "load_slew6972",
-  "_15937_",
-  "_15936_",
-  "load_slew6971",
-  "_15935_",
-  "_15934_",
-  "load_slew6970",
-  "_15933_",
-  "_15932_",
-  "_15931_",
-  "load_slew6969",
-  "_15930_",
-  "_15929_",
-  "rebuffer1748",
-  "_15928_",
-  "_15927_",
-  "_15926_",
-  "_15925_",
-  "_15924_",
-  "load_slew6968",
-  "_15923_",
-  "_15922_",
-  "load_slew6967",
-  "_15921_",
-  "_15920_",
-  "load_slew6966",
-  "_15919_",
-  "_15918_",
-  "_15861_",
-  "_15917_",
-  "_15916_",
-  "rebuffer1726",
-  "_15915_",
-  "_15914_",
-  "load_slew6746",
-  "_15913_",
-  "_15912_",
-  "load_slew6965",
-  "_15911_",
-  "_15910_",
-  "load_slew6745",
-  "_15909_",
-  "load_slew6964",
-  "_15908_",
-  "_15907_",
-  "_15906_",
-  "_15905_",
-  "load_slew6963",
-  "_15904_",
-  "_15903_",
-  "load_slew6744",
-  "_15902_",
-  "_15901_",
-  "load_slew6961",
-  "_15900_",
-  "load_slew6743",
-  "_15899_",
-  "_15898_",
-  "_15897_",
-  "_15896_",
-  "_15895_",
-  "_15894_",
-  "_15893_",
-  "_15892_",
-  "load_slew6742",
-  "_15891_",
-  "_15890_",
-  "_15889_",
-  "load_slew6741",
-  "_15888_",
-  "load_slew6424",
-  "_15866_",
-  "load_slew6740",
-  "_15887_",
-  "_15862_",
-  "_15886_",
-  "_15860_",
-  "_15885_",
-  "_15884_",
-  "load_slew6735",
-  "load_slew6739",
-  "_15883_",
-  "_15882_",
-  "_15881_",
-  "_15880_",
-  "_15855_",
-  "_15854_",
-  "_15853_",
-  "_15852_",
-  "_15851_",
-  "_15850_",
-  "load_slew5467",
-  "_15849_",
-  "_15848_",
-  "_15847_",
-  "_15846_",
-  "_15845_",
-  "load_slew6734",
-  "_15842_",
-  "_15841_",
-  "_15840_",
-  "_15839_",
-  "_15844_",
-  "_15843_",
-  "rebuffer7819",
-  "_15979_",
-  "_15838_",
-  "_15837_",
-  "load_slew7267",
-  "_15829_",
-  "_15828_",
-  "_15825_",
-  "_15821_",
-  "_15820_",
-  "_15819_",
-  "_15818_",
-  "_15817_",
-  "_15816_",
-  "_15815_",
-  "_15814_",
-  "_15813_",
-  "_15812_",
-  "_15811_",
-  "_15810_",
-  "_15809_",
-  "load_slew5688",
-  "_15808_",
-  "_15807_",
-  "_15806_",
-  "_15805_",
-  "_15804_",
-  "_15799_",
-  "_15798_",
-  "_15793_",
-  "_15792_",
-  "_15788_",
-  "_15781_",
-  "_15787_",
-  "_15786_",
-  "_15780_",
-  "_15779_",
-  "_15778_",
-  "_15777_",
-  "_15776_",
-  "_15775_",
-  "_15774_",
-  "_15773_",
-  "_15772_",
-  "_15771_",
-  "_15770_",
-  "_15769_",
-  "_15768_",
-  "_15767_",
-  "load_slew6251",
-  "load_slew5844",
-  "_15836_",
-  "load_slew4693",
-  "load_slew4710",
-  "_15833_",
-  "_15832_",
-  "load_slew4870",
-  "load_slew2780",
-  "rebuffer814",
+  "_21699_",
+  "_21698_",
+  "_21448_",
+  "_21447_",
+  "_17341_",
+  "_17340_",
+  "_17339_",
+  "_17321_",
+  "_17320_",
+  "_17319_",
+  "load_slew5875",
+  "rebuffer846",
+  "load_slew5736",
+  "load_slew5947",
+  "rebuffer920",
+  "load_slew5841",
+  "rebuffer812",
+  "load_slew5697",
+  "_17318_",
+  "load_slew7927",
+  "_17316_",
+  "load_slew5915",
+  "load_slew5914",
+  "rebuffer883",
+  "_17315_",
+  "load_slew8104",
+  "_17314_",
+  "_17338_",
+  "_17337_",
+  "_17336_",
+  "_17335_",
+  "_17334_",
+  "_17333_",
+  "_17332_",
+  "_17331_",
+  "_17330_",
+  "_17329_",
+  "_17328_",
+  "_17327_",
+  "_17326_",
+  "load_slew6389",
+  "_17325_",
+  "_17324_",
+  "_17323_",
+  "_17322_",
+  "_17523_",
+  "_17522_",
+  "_17521_",
+  "_17520_",
+  "_17519_",
+  "_17518_",
+  "_17517_",
+  "_17516_",
+  "_17515_",
+  "_17312_",
+  "load_slew8378",
+  "_17311_",
+  "_17289_",
+  "_17288_",
+  "_17287_",
+  "_17286_",
+  "_17285_",
+  "_17284_",
+  "_17283_",
+  "_17282_",
+  "load_slew8187",
+  "_17281_",
+  "load_slew6351",
+  "_17280_",
+  "_17310_",
+  "_17309_",
+  "_17308_",
+  "_17307_",
+  "_17304_",
+  "_17303_",
+  "_17302_",
+  "_17301_",
+  "_17300_",
+  "_17299_",
+  "_17298_",
+  "_17297_",
+  "_17296_",
+  "_17295_",
+  "_17293_",
+  "load_slew5946",
+  "rebuffer919",
+  "load_slew5840",
+  "rebuffer811",
+  "_17292_",
+  "load_slew5913",
+  "load_slew5912",
+  "rebuffer882",
+  "load_slew5874",
+  "load_slew5735",
+  "load_slew7926",
+  "_17291_",
+  "_17290_",
+  "_17279_",
+  "load_slew8587",
+  "_17278_",
+  "_17277_",
+  "_17276_",
+  "_17275_",
+  "_17274_",
+  "_17273_",
+  "_17272_",
+  "_17271_",
+  "_17269_",
+  "load_slew5911",
+  "load_slew5910",
+  "rebuffer881",
+  "load_slew7297",
+  "_17270_",
+  "load_slew5945",
+  "load_slew5944",
+  "rebuffer918",
+  "load_slew5873",
+  "rebuffer844",
+  "_17265_",
+  "load_slew5839",
+  "rebuffer810",
+  "load_slew5696",
+  "_17264_",
+  "_17263_",
+  "_17262_",
+  "_17261_",
+  "_17260_",
+  "_17259_",
+  "_17258_",
+  "_17257_",
+  "_17256_",
+  "_17255_",
+  "_17254_",
+  "_17253_",
+  "_17252_",
+  "_17251_",
+  "_17250_",
+  "_17249_",
+  "_17248_",
+  "_17247_",
+  "_17246_",
+  "_17245_",
+  "_17244_",
+  "load_slew8517",
+  "_17243_",
+  "_17242_",
+  "_17241_",
+  "_17240_",
+  "_17239_",
+  "_17238_",
+  "_17236_",
+  "load_slew8103",
+  "_17235_",
+  "_17234_",
+  "_17233_",
+  "_17232_",
+  "_17231_",
+  "_17230_",
+  "_17227_",
+  "_17228_",
+  "_17229_",
+  "_17226_",
+  "_17225_",
+  "_17218_",
+  "load_slew5943",
+  "rebuffer917",
+  "load_slew5872",
+  "rebuffer843",
+  "load_slew5734",
+  "_17217_",
+  "_17216_",
+  "_17213_",
+  "load_slew5909",
+  "rebuffer880",
+  "load_slew8755",
+  "load_slew5765",
+  "_17220_",
+  "_17222_",
+  "_17221_",
+  "_17224_",
+  "_17223_",
+  "_17219_",
+  "load_slew5838",
+  "rebuffer809",
+  "load_slew6664",
+  "_17212_",
+  "load_slew8516",
+  "_17211_",
+  "_17207_",
+  "_17206_",
+  "_17205_",
+  "_17204_",
+  "_17203_",
+  "_17202_",
+  "_17188_",
+  "_17187_",
+  "_17186_",
+  "_17185_",
+  "_17184_",
+  "_17183_",
+  "_17182_",
+  "_17181_",
+  "_17180_",
+  "_17179_",
+  "_17210_",
+  "_17201_",
+  "_17200_",
+  "load_slew5908",
+  "rebuffer879",
+  "load_slew5764",
+  "load_slew5837",
+  "rebuffer808",
+  "_17199_",
+  "load_slew5942",
+  "load_slew5941",
+  "rebuffer916",
+  "load_slew5808",
+  "_17195_",
+  "_17194_",
+  "load_slew8102",
+  "_17193_",
+  "_17192_",
+  "load_slew5871",
+  "rebuffer842",
+  "_17190_",
+  "load_slew6456",
+  "_17189_",
+  "_17209_",
+  "_17208_",
+  "_17178_",
+  "load_slew8377",
+  "_17177_",
+  "_17176_",
+  "_17175_",
+  "_17174_",
+  "_17173_",
+  "_17172_",
+  "_17171_",
+  "_17170_",
+  "load_slew5940",
+  "rebuffer915",
+  "load_slew5807",
+  "load_slew6660",
+  "_17169_",
+  "load_slew5907",
+  "rebuffer878",
+  "load_slew5836",
+  "rebuffer807",
+  "load_slew5695",
+  "load_slew8101",
+  "_17168_",
+  "_17167_",
+  "load_slew8677",
+  "load_slew5733",
+  "_17165_",
+  "_17164_",
+  "_17163_",
+  "_17162_",
+  "_17161_",
+  "_17160_",
+  "_17159_",
+  "_17158_",
+  "_17157_",
+  "_17156_",
+  "_17155_",
+  "_17154_",
+  "_17153_",
+  "_17152_",
+  "_17151_",
+  "_17150_",
+  "_17149_",
+  "_17148_",
+  "_17147_",
+  "_17146_",
+  "_17145_",
+  "_17144_",
+  "_17143_",
+  "_17142_",
+  "_17141_",
+  "_17140_",
+  "_17139_",
+  "load_slew5939",
+  "rebuffer914",
+  "load_slew5806",
+  "load_slew6565",
+  "load_slew6564",
+  "_17138_",
+  "load_slew5906",
+  "rebuffer877",
+  "load_slew5835",
+  "rebuffer806",
+  "load_slew7924",
+  "_17137_",
+  "load_slew5732",
+  "_17136_",
+  "_17135_",
+  "_17134_",
+  "_17133_",
+  "_17132_",
+  "_17131_",
+  "_17130_",
+  "_17129_",
+  "_17127_",
+  "_17126_",
+  "_17125_",
+  "_17124_",
+  "_17123_",
+  "_17122_",
+  "_17121_",
+  "_17120_",
+  "_17119_",
+  "_17118_",
+  "_17117_",
+  "_17116_",
+  "_17115_",
+  "_17114_",
+  "_17113_",
+  "_17112_",
+  "_17111_",
+  "_17110_",
+  "_17109_",
+  "_17108_",
+  "_17107_",
+  "_17105_",
+  "load_slew5905",
+  "rebuffer876",
+  "load_slew5763",
+  "load_slew5834",
+  "rebuffer805",
+  "load_slew5694",
+  "_17106_",
+  "load_slew8766",
+  "load_slew5938",
+  "rebuffer913",
+  "load_slew5805",
+  "load_slew6568",
+  "load_slew7922",
+  "_17104_",
+  "load_slew5870",
+  "rebuffer841",
+  "load_slew5731",
+  "_17103_",
+  "load_slew7902",
+  "_17102_",
+  "_17101_",
+  "_17100_",
+  "_17099_",
+  "_17098_",
+  "_17097_",
+  "_17096_",
+  "_17095_",
+  "_17094_",
+  "_17093_",
+  "_17092_",
+  "_21487_",
+  "_21486_",
+  "_21446_",
+  "_17514_",
+  "_17513_",
+  "_17512_",
+  "_17511_",
+  "_17510_",
+  "_17509_",
+  "load_slew8173",
+  "_17508_",
+  "load_slew8147",
+  "rebuffer1733",
+  "load_slew7897",
+  "load_slew8724",
+  "load_slew7896",
+  "load_slew7706",
+  "rebuffer1444",
+  "load_slew7429",
+  "load_slew8038",
+  "_17507_",
+  "load_slew8519",
+  "_17506_",
+  "_17498_",
+  "_17497_",
+  "_17496_",
+  "load_slew6410",
+  "load_slew6497",
+  "_17495_",
+  "load_slew7913",
+  "_17494_",
+  "_17503_",
+  "_17502_",
+  "_17501_",
+  "_17500_",
+  "load_slew6448",
+  "_17499_",
+  "_17504_",
+  "_17505_",
+  "_17493_",
+  "_17492_",
+  "load_slew5882",
   "rebuffer852",
-  "load_slew4636",
-  "load_slew7662",
-  "load_slew4622",
-  "load_slew4826",
-  "load_slew4825",
+  "load_slew5740",
+  "load_slew5953",
+  "rebuffer926",
+  "load_slew5813",
+  "load_slew7788",
+  "rebuffer1681",
+  "_17491_",
+  "load_slew5922",
+  "rebuffer889",
+  "load_slew5770",
+  "load_slew5849",
+  "rebuffer818",
+  "load_slew5701",
+  "_17490_",
+  "_17489_",
+  "_17488_",
+  "load_slew6499",
+  "_17487_",
+  "_17486_",
+  "_17485_",
+  "_17484_",
+  "_17483_",
+  "_17482_",
+  "_17481_",
+  "_17480_",
+  "_17479_",
+  "_17478_",
+  "_17477_",
+  "_17476_",
+  "_17475_",
+  "_17474_",
+  "_17473_",
+  "_17472_",
+  "_17471_",
+  "_17470_",
+  "_17469_",
+  "_17468_",
+  "_17467_",
+  "_17466_",
+  "load_slew5881",
+  "load_slew8760",
+  "rebuffer851",
+  "load_slew5739",
+  "load_slew5848",
+  "load_slew5847",
+  "rebuffer817",
+  "load_slew5700",
+  "_17465_",
+  "load_slew6801",
+  "load_slew8767",
+  "load_slew5952",
+  "rebuffer925",
+  "load_slew5812",
+  "_17464_",
+  "_17463_",
+  "_17462_",
+  "load_slew5921",
   "rebuffer888",
-  "load_slew4667",
+  "load_slew5769",
+  "_17461_",
+  "_17460_",
+  "_17459_",
+  "_17458_",
+  "load_slew8380",
+  "_17457_",
+  "_17456_",
+  "_17455_",
+  "_17451_",
+  "load_slew5951",
+  "rebuffer924",
+  "load_slew5811",
+  "load_slew6701",
+  "_17450_",
+  "_17452_",
+  "load_slew5880",
+  "rebuffer850",
+  "load_slew5738",
+  "load_slew5846",
+  "load_slew5845",
+  "rebuffer816",
+  "load_slew5699",
+  "_17446_",
+  "_17447_",
+  "_17449_",
+  "_17454_",
+  "_17453_",
+  "load_slew5920",
+  "rebuffer887",
+  "load_slew5768",
+  "load_slew7904",
+  "load_slew7925",
+  "_17166_",
+  "_17445_",
+  "_17444_",
+  "_17443_",
+  "_17442_",
+  "_17441_",
+  "_17440_",
+  "_17439_",
+  "_17438_",
+  "_17437_",
+  "_17436_",
+  "_17435_",
+  "_17434_",
+  "_17433_",
+  "_17432_",
+  "load_slew6366",
+  "_17431_",
+  "_17430_",
+  "_17429_",
+  "load_slew8581",
+  "_17428_",
+  "_17427_",
+  "_17426_",
+  "_17425_",
+  "_17424_",
+  "_17423_",
+  "_17422_",
+  "load_slew5879",
+  "load_slew5878",
+  "rebuffer849",
+  "load_slew5737",
+  "load_slew5844",
+  "rebuffer815",
+  "load_slew5698",
+  "_17421_",
+  "load_slew5950",
+  "rebuffer923",
+  "load_slew5810",
+  "_17420_",
+  "_17419_",
+  "_17418_",
+  "_17417_",
+  "_17416_",
+  "load_slew5919",
+  "rebuffer886",
+  "load_slew5767",
+  "_17415_",
+  "load_slew6461",
+  "_17409_",
+  "_17408_",
+  "load_slew6401",
+  "_17407_",
+  "_17406_",
+  "_17405_",
+  "_17404_",
+  "_17403_",
+  "_17402_",
+  "_17401_",
+  "_17400_",
+  "_17412_",
+  "_17411_",
+  "_17410_",
+  "_17414_",
+  "_17413_",
+  "rebuffer1679",
+  "_17399_",
+  "load_slew8379",
+  "_17398_",
+  "_17397_",
+  "_17396_",
+  "_17395_",
+  "_17394_",
+  "_17393_",
+  "load_slew7906",
+  "load_slew7907",
+  "_17392_",
+  "_17391_",
+  "load_slew7923",
+  "_17128_",
+  "_17390_",
+  "_17389_",
+  "_17388_",
+  "load_slew8151",
+  "_17387_",
+  "_17386_",
+  "rebuffer1740",
+  "rebuffer1739",
+  "_17385_",
+  "_17384_",
+  "_17383_",
+  "load_slew7918",
+  "_17382_",
+  "load_slew8062",
+  "rebuffer1741",
+  "load_slew8063",
+  "_17381_",
+  "_17380_",
+  "_17379_",
+  "_17378_",
+  "load_slew8061",
+  "rebuffer1737",
+  "load_slew8150",
+  "rebuffer1750",
+  "_17377_",
+  "_17376_",
+  "_17375_",
+  "load_slew8060",
+  "_17374_",
+  "load_slew7619",
+  "load_slew5949",
+  "rebuffer922",
+  "load_slew5809",
+  "load_slew7292",
+  "load_slew6700",
+  "_17373_",
+  "rebuffer1442",
+  "_17372_",
+  "load_slew8762",
+  "load_slew5877",
+  "rebuffer848",
+  "load_slew5843",
+  "rebuffer814",
+  "load_slew7737",
+  "_17371_",
+  "load_slew5918",
+  "load_slew5917",
+  "rebuffer885",
+  "_17370_",
+  "_17369_",
+  "load_slew8039",
+  "_17368_",
+  "_17367_",
+  "_17366_",
+  "rebuffer1756",
+  "_17365_",
+  "load_slew7628",
+  "load_slew7915",
+  "rebuffer1755",
+  "_17364_",
+  "load_slew7912",
+  "rebuffer1753",
+  "load_slew7910",
+  "_17363_",
+  "_17362_",
+  "_17361_",
+  "_17360_",
+  "_17359_",
+  "load_slew7630",
+  "load_slew7921",
+  "rebuffer1757",
+  "_17358_",
+  "load_slew7917",
+  "_17357_",
+  "_17356_",
+  "_17237_",
+  "load_slew7905",
+  "rebuffer1738",
+  "_17355_",
+  "load_slew7903",
+  "load_slew8093",
+  "_17354_",
+  "_17353_",
+  "load_slew7919",
+  "_17352_",
+  "_17351_",
+  "_17350_",
+  "load_slew7295",
+  "_17349_",
+  "load_slew5916",
+  "rebuffer884",
+  "load_slew5766",
+  "load_slew7739",
+  "_17348_",
+  "_17347_",
+  "_17346_",
+  "rebuffer1443",
+  "_17294_",
+  "_17345_",
+  "_17344_",
+  "load_slew5876",
+  "rebuffer847",
+  "load_slew5842",
+  "rebuffer813",
+  "_17343_",
+  "load_slew5948",
+  "rebuffer921",
+  "load_slew6699",
+  "_17342_",
+  "load_slew7898",
+  "_16885_",
+  "_17091_",
+  "load_slew8515",
+  "_17090_",
+  "load_slew8719",
+  "rebuffer1678",
+  "_17079_",
+  "_17078_",
+  "_17077_",
+  "rebuffer1758",
+  "_17076_",
+  "load_slew7920",
+  "_17075_",
+  "_17074_",
+  "_17073_",
+  "_17072_",
+  "load_slew8100",
+  "_17071_",
+  "load_slew7293",
+  "_17070_",
+  "_17069_",
+  "_17068_",
+  "_17067_",
+  "_17066_",
+  "rebuffer1742",
+  "_17065_",
+  "load_slew7629",
+  "_17064_",
+  "_17063_",
+  "_17062_",
+  "_17047_",
+  "_17061_",
+  "_17060_",
+  "load_slew8099",
+  "_17059_",
+  "_17058_",
+  "load_slew7916",
+  "_17057_",
+  "load_slew8098",
+  "_17056_",
+  "_17055_",
+  "_17054_",
+  "_17053_",
+  "_17052_",
+  "load_slew7914",
+  "_17051_",
+  "_17050_",
+  "load_slew6491",
+  "load_slew7627",
+  "_17049_",
+  "load_slew7626",
+  "_17048_",
+  "_17046_",
+  "rebuffer1754",
+  "_17045_",
+  "_17044_",
+  "_17043_",
+  "load_slew7911",
+  "_17042_",
+  "_17041_",
+  "_17040_",
+  "load_slew7296",
+  "_17039_",
+  "_17038_",
+  "_17037_",
+  "load_slew7909",
+  "_17036_",
+  "_17035_",
+  "load_slew7908",
+  "_17034_",
+  "_17033_",
+  "_17032_",
+  "_17031_",
+  "_17030_",
+  "load_slew8097",
+  "_17029_",
+  "_17028_",
+  "load_slew8096",
+  "_17027_",
+  "_17026_",
+  "load_slew8095",
+  "_17025_",
+  "_17024_",
+  "_17023_",
+  "load_slew7625",
+  "_17022_",
+  "load_slew7791",
+  "rebuffer1686",
+  "load_slew7789",
+  "load_slew8094",
+  "_17021_",
+  "_17020_",
+  "_17019_",
+  "_17018_",
+  "_17017_",
+  "load_slew7624",
+  "_17016_",
+  "_17015_",
+  "_17014_",
+  "_17013_",
+  "load_slew7623",
+  "_17012_",
+  "_17011_",
+  "_17010_",
+  "_17009_",
+  "load_slew7622",
+  "_17008_",
+  "load_slew7790",
+  "rebuffer1685",
+  "_17007_",
+  "_17006_",
+  "load_slew7621",
+  "_17005_",
+  "_17004_",
+  "_17003_",
+  "rebuffer1752",
+  "_17002_",
+  "_17001_",
+  "_17000_",
+  "rebuffer1684",
+  "_16999_",
+  "_16998_",
+  "rebuffer1683",
+  "_16997_",
+  "_16996_",
+  "load_slew7294",
+  "_16995_",
+  "_16994_",
+  "load_slew7620",
+  "_16993_",
+  "rebuffer1751",
+  "_16992_",
+  "_16991_",
+  "load_slew7901",
+  "_16990_",
+  "_16989_",
+  "_16988_",
+  "_16987_",
+  "_16986_",
+  "_16985_",
+  "_16984_",
+  "rebuffer1736",
+  "_16890_",
+  "_16886_",
+  "_16889_",
+  "_16983_",
+  "_16982_",
+  "load_slew5937",
+  "load_slew5936",
+  "rebuffer912",
+  "_16981_",
+  "load_slew6567",
+  "load_slew6827",
+  "_16980_",
+  "load_slew6193",
+  "_16979_",
+  "load_slew5904",
+  "rebuffer875",
+  "rebuffer1571",
+  "_16978_",
+  "load_slew7738",
+  "rebuffer1570",
+  "_16977_",
+  "load_slew5833",
+  "rebuffer804",
+  "rebuffer1569",
+  "_16976_",
+  "load_slew7899",
+  "_16898_",
+  "load_slew7618",
+  "_16897_",
+  "_16896_",
+  "_16895_",
+  "load_slew5730",
+  "load_slew7736",
+  "load_slew7291",
+  "_16894_",
+  "load_slew7617",
+  "_16893_",
+  "_16892_",
+  "_16891_",
+  "_16888_",
+  "_16887_",
+  "rebuffer1677",
+  "_16884_",
+  "_16883_",
+  "_16879_",
+  "load_slew5935",
+  "rebuffer911",
+  "load_slew5804",
+  "_16876_",
+  "_16875_",
+  "load_slew5832",
+  "load_slew5831",
+  "rebuffer803",
+  "load_slew5869",
+  "rebuffer840",
+  "load_slew5729",
+  "load_slew5903",
+  "load_slew5902",
+  "rebuffer874",
+  "_16862_",
+  "_16848_",
+  "_16847_",
+  "_16846_",
+  "_16845_",
+  "_16844_",
+  "_16843_",
+  "_16837_",
+  "_16836_",
+  "_16835_",
+  "_16834_",
+  "_16833_",
+  "_16832_",
+  "load_slew7616",
+  "_16831_",
+  "_16829_",
+  "_16827_",
+  "load_slew6809",
+  "_16828_",
+  "_16830_",
+  "load_slew6803",
+  "_16821_",
+  "_16826_",
+  "_16824_",
+  "load_slew6670",
+  "_16823_",
+  "load_slew7104",
+  "_16822_",
+  "_16825_",
+  "_16820_",
+  "_16819_",
+  "_16818_",
+  "_16817_",
+  "load_slew6746",
+  "_16816_",
+  "load_slew6808",
+  "_16815_",
+  "_16814_",
+  "_16813_",
+  "_16812_",
+  "_16810_",
+  "_16809_",
+  "_16808_",
+  "_16861_",
+  "_16860_",
+  "_16859_",
+  "_16858_",
+  "_16857_",
+  "_16856_",
+  "_16855_",
+  "_16854_",
+  "_16853_",
+  "_16852_",
+  "_16811_",
+  "_16851_",
+  "_16850_",
+  "_16807_",
+  "_16849_",
+  "_16867_",
+  "load_slew6566",
+  "_16865_",
   "u_regs.seg_rdata[0]$_SDFF_PP0_",
   "u_regs.seg_rdata[1]$_SDFF_PP0_",
   "u_regs.seg_rdata[2]$_SDFF_PP0_",
@@ -1112,11 +1094,11 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "cells_added"
-max = 843
+max = 828
 [[goal]]
 figure = "cells_removed"
-max = 1330
+max = 1274
 [[goal]]
 figure = "nets_rerouted"
-max = 7535
+max = 7416
 # ECO_FROZEN_END
