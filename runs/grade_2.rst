@@ -228,6 +228,18 @@ the flow's setup slack was -9.3 ps after the repair (0 cells added, 42
 resized). Open: a fix that keeps the buffers the copy needs without
 crowding the router.
 
+On main's layout (trial x-f2 at fbb74a4, the router's clock trunk layers,
+8 threads; the ``[frozen]`` block of commit 7296e7d was derived from it)
+the ECO replays with no repair cell, and ``signoff run
+signoff/hce_top_eco1.toml --only timing,frozen -j 8`` gives: frozen 5 of
+5; electrical fails, 12 pins over the 320 ps slew limit at the slow
+corner (worst ``eco1__16073_/B2``, 406 ps); slack fails on hold at one
+end point in every mode and corner, ``u_regs.wdata_q[0]`` to the new
+register ``u_regs.limit_low_flag``, -32.3 ps at the slow corner and
+-13.9 ps at the fast one. The ECO's repair sizes only and adds no hold
+cell, and its new register is stitched and placed without a hold bound
+on its data input. Both are open for release 1.5.
+
 Weaknesses
 ==========
 

@@ -94,10 +94,14 @@ steps on commit f9b943b in 958 s; later commits change records only.
 
 Open for release 1.5:
 
-1. The ECO's slew at a copied pin fed by a partition output whose base
-   buffer the sweep removed.
-2. The ECO's `[frozen]` block (committed from x-f1) to be derived again on
-   main's layout (`make eco-frozen`).
+1. The ECO on main's layout (trial x-f2, `[frozen]` block of 7296e7d
+   derived from it, 5 of 5): 12 copied pins over the 320 ps slew limit
+   (worst 406 ps) and one hold miss into the new register
+   `u_regs.limit_low_flag` (-32.3 ps slow, -13.9 ps fast). The ECO's
+   repair sizes only and adds no cell; a fix is open.
+2. The ECO's slew at a copied pin fed by a partition output whose base
+   buffer the sweep removed (x-f1); reading through the base's buffers
+   crowded the router (x-f2, 529 DRC violations) and was not adopted.
 3. The release run (`make signoff` from a clean checkout) and the release
    bars; every figure of the table below at 1.1 GHz; the summed capture
    drop at 1.1 GHz; the instances' clock arrival within 10 ps on the
