@@ -4,7 +4,8 @@
 # Writes an reStructuredText file with the check lines and the verdict of
 # each sign-off run named on the command line, copied from that run's
 # console log with its note lines left out. Fails on a missing log, and on
-# a log without a verdict line (SIGNOFF PASS, OPEN or FAIL).
+# a log without a verdict line (SIGNOFF PASS, OPEN, FAIL, or PARTIAL for a
+# run of some checks only).
 #
 # Usage: sh scripts/signoff_excerpt.sh OUT TITLE INTRO [HEADING SOURCE LOG]...
 #   OUT      the file to write
@@ -54,7 +55,7 @@ while [ $# -gt 0 ]; do
     rm -f "$tmp"
     exit 1
   fi
-  if ! grep -qE '^SIGNOFF (PASS|OPEN|FAIL) ' "$log"; then
+  if ! grep -qE '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL) ' "$log"; then
     echo "signoff_excerpt: no verdict line in $log" >&2
     rm -f "$tmp"
     exit 1

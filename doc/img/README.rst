@@ -127,3 +127,21 @@ Run ``release_1_4_run_eco`` (``runs/runs.csv``), database
   Signal wiring of the ECO top by layer pair.
 ``hce_top_eco1_zoom.png``
   The same window of the spine as ``hce_top_zoom.png``.
+
+
+Speed grade 1.1 GHz, trial x-f2
+===============================
+
+Trial x-f2 of run ``grade_2`` (``runs/grade_2.rst``): main at fbb74a4,
+8 threads, drawn by ``make pictures-pole pictures-top pictures-eco`` in
+that trial's clone and copied here under new names; not a release run.
+The release 1.4 pictures above stay as they are.
+
+``grade2_hce_pole_final.png``
+  The partition at 1.1 GHz (final DEF sha256 a49a95bf01f4): memories,
+  cells, M5 straps every 1.35 um and M6 straps every 2.7 um.
+``grade2_hce_top_final.png``
+  The top on that partition (final DEF sha256 03b938be8787).
+``grade2_hce_top_eco1_final.png``
+  ECO 1 replayed on that top (final DEF sha256 fb091b75a3a1); it fails
+  sign-off's slew and hold checks (``runs/grade_2.rst``).

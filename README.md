@@ -93,6 +93,12 @@ CI (`.ci/run` from a fresh clone with an empty HOME) passed 12 of 12
 steps on commit f9b943b in 958 s; later commits change records and the
 ECO's sign-off configuration (its `[frozen]` block), which CI does not run.
 
+Pictures of trial x-f2 (main at fbb74a4, not a release run):
+`doc/img/grade2_hce_pole_final.png`, `doc/img/grade2_hce_top_final.png`,
+`doc/img/grade2_hce_top_eco1_final.png` (captions in
+`doc/img/README.rst`). The ECO top's two failing checks stand in
+`tb/pending`.
+
 Open for release 1.5:
 
 1. The ECO on main's layout (trial x-f2, `[frozen]` block of 7296e7d
@@ -171,7 +177,8 @@ were written after that commit and are read from main.
 
 ## Open items
 
-`tb/pending` holds no row; no sign-off check fails.
+`tb/pending` held no row at release 1.4; it now lists the ECO top's two
+failing checks at 1.1 GHz (section "Speed grade 1.1 GHz").
 
 1. Clock arrival of the partition instances against the top's mean:
    +13.0 ps to +21.8 ps, within the 30 ps allowed (the earlier 1.4 run
