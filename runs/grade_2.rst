@@ -236,9 +236,13 @@ signoff/hce_top_eco1.toml --only timing,frozen -j 8`` gives: frozen 5 of
 corner (worst ``eco1__16073_/B2``, 406 ps); slack fails on hold at one
 end point in every mode and corner, ``u_regs.wdata_q[0]`` to the new
 register ``u_regs.limit_low_flag``, -32.3 ps at the slow corner and
--13.9 ps at the fast one. The ECO's repair sizes only and adds no hold
-cell, and its new register is stitched and placed without a hold bound
-on its data input. Both are open for release 1.5.
+-13.9 ps at the fast one; clocks fails on clock slew at the typical
+corner, 82.0 ps against 60 ps on 12 clock pins of new registers (worst
+``u_regs.limit_low_flag``), which hang on existing leaves of the tree.
+The ECO's repair sizes only and adds no hold cell, and its new registers
+are placed and clocked without those bounds. All three are open for
+release 1.5 and stand in ``tb/pending``. The check lines of these runs:
+``runs/signoff_grade_2.rst``.
 
 Weaknesses
 ==========

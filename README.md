@@ -96,7 +96,7 @@ ECO's sign-off configuration (its `[frozen]` block), which CI does not run.
 Pictures of trial x-f2 (main at fbb74a4, not a release run):
 `doc/img/grade2_hce_pole_final.png`, `doc/img/grade2_hce_top_final.png`,
 `doc/img/grade2_hce_top_eco1_final.png` (captions in
-`doc/img/README.rst`). The ECO top's two failing checks stand in
+`doc/img/README.rst`). The ECO top's three failing checks stand in
 `tb/pending`.
 
 Open for release 1.5:
@@ -104,8 +104,10 @@ Open for release 1.5:
 1. The ECO on main's layout (trial x-f2, `[frozen]` block of 7296e7d
    derived from it, 5 of 5): 12 copied pins over the 320 ps slew limit
    (worst 406 ps) and one hold miss into the new register
-   `u_regs.limit_low_flag` (-32.3 ps slow, -13.9 ps fast). The ECO's
-   repair sizes only and adds no cell; a fix is open.
+   `u_regs.limit_low_flag` (-32.3 ps slow, -13.9 ps fast), and clock
+   slew 82.0 ps against 60 ps at 12 new registers' clock pins. The ECO's
+   repair sizes only and adds no cell; a fix is open. Excerpts:
+   `runs/signoff_grade_2.rst`.
 2. The ECO's slew at a copied pin fed by a partition output whose base
    buffer the sweep removed (x-f1); reading through the base's buffers
    crowded the router (x-f2, 529 DRC violations) and was not adopted.
@@ -178,7 +180,7 @@ were written after that commit and are read from main.
 ## Open items
 
 `tb/pending` held no row at release 1.4; it now lists the ECO top's two
-failing checks at 1.1 GHz (section "Speed grade 1.1 GHz").
+three failing checks at 1.1 GHz (section "Speed grade 1.1 GHz").
 
 1. Clock arrival of the partition instances against the top's mean:
    +13.0 ps to +21.8 ps, within the 30 ps allowed (the earlier 1.4 run
