@@ -179,7 +179,7 @@ were written after that commit and are read from main.
 
 ## Open items
 
-`tb/pending` held no row at release 1.4; it now lists the ECO top's two
+`tb/pending` held no row at release 1.4; it now lists the ECO top's
 three failing checks at 1.1 GHz (section "Speed grade 1.1 GHz").
 
 1. Clock arrival of the partition instances against the top's mean:
