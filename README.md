@@ -90,8 +90,8 @@ of main, `signoff run --only`), recorded in `runs/grade_1.rst` and
    against 0.32 ns, `runs/grade_2.rst`, section "The ECO's slew").
 
 CI (`.ci/run` from a fresh clone with an empty HOME) passed 12 of 12
-steps on commit f9b943b in 958 s; later commits change records and the
-ECO's sign-off configuration (its `[frozen]` block), which CI does not run.
+steps on commit 9dbbe2a in 689 s (earlier on f9b943b in 958 s); later
+commits change this record only.
 
 Pictures of trial x-f2 (main at fbb74a4, not a release run):
 `doc/img/grade2_hce_pole_final.png`, `doc/img/grade2_hce_top_final.png`,
