@@ -28,9 +28,17 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Bench in the simulator, every run
+# Bench in the simulator: every run of the design description, then the
+# runs that it leaves out (tb/README.rst, "Runs"); fails if any run fails
+BENCH_ADDED_RUNS := cut_write scan_cycle
+
 sim:
 	sh tb/run_bench.sh
+	@status=0; \
+	for run in $(BENCH_ADDED_RUNS); do \
+	  sh eco/bench_run.sh . build/sim +test=$$run || status=1; \
+	done; \
+	exit $$status
 
 # Sign-off front end: lock, design, bench, coverage and mutants at each level
 # front runs both levels side by side, seven jobs each, to keep CI short.

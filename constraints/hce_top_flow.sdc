@@ -29,15 +29,29 @@ source [file join [file dirname [info script]] hce_top_ports.sdc]
 # memories' chip enables falls under the one clk cycle bound on tck to clk
 # transfers. test_mode is a static control: the TAP changes it only on a tck
 # falling edge, at Update-IR or in Test-Logic-Reset (the specification,
-# section "TAP"), or at trst_n, and never while the engine runs a shot, a
-# subfield clear or a BIST run. The memories are then idle for 4 clk edges before a change
-# and for 10 after it, which an assertion in hce_top checks in every bench
-# run. A change therefore has half a tck period, 10 clk cycles, to reach the
-# memories. Only flat timing holds the memories; the top alone sees each
-# partition as a block, and this bound then applies to no path.
-set test_mode_settle [expr {$tck_period / 2}]
+# section "TAP"), or at trst_n, with the clocks stopped while an instruction
+# that changes it is loaded (test description, "Test ports and clocks").
+# An assertion in hce_top checks in every bench run that no clk edge uses a
+# memory within TEST_MODE_SETTLE_PS of a change, in time. Its window and
+# this bound are one figure, read here from hce_top's localparam in the
+# repository (rtl/hce_top.sv beside this folder). Only flat timing holds the
+# memories; the top alone sees each partition as a block, and this bound
+# then applies to no path, so the figure is read only where memories are
+# loaded.
+proc hce_test_mode_settle_ps {rtl_file} {
+    set handle [open $rtl_file r]
+    set text [read $handle]
+    close $handle
+    set pattern {localparam longint TEST_MODE_SETTLE_PS = ([0-9]+);}
+    if {![regexp $pattern $text -> settle_ps]} {
+        error "hce_top_flow.sdc: no TEST_MODE_SETTLE_PS in $rtl_file"
+    }
+    return $settle_ps
+}
 set test_mode_memories [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_128x64" *]
 if {[llength $test_mode_memories] > 0} {
+    set test_mode_settle [hce_test_mode_settle_ps \
+        [file join [file dirname [info script]] .. rtl hce_top.sv]]
     set_max_delay $test_mode_settle -ignore_clock_latency \
         -through [get_pins u_tap.u_test_mode_buf.u_buf/Y] -to $test_mode_memories
 }

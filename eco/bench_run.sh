@@ -1,8 +1,8 @@
 #!/bin/sh
-# One bench run of the patched copy beside the design description's runs
-# Runs the bench that tb/run_bench.sh built, from the copy (so with its
-# cases), with the plusargs given and +period_ns=1, as run_bench.sh runs
-# each run. Prints the verdict and the run's wall-clock time; fails unless
+# One bench run beside the design description's runs
+# Runs the bench that tb/run_bench.sh built, from SRC (the repository, or
+# the ECO's patched copy with its cases), with the plusargs given and
+# +period_ns=1, as run_bench.sh runs each run. Prints the verdict and the run's wall-clock time; fails unless
 # the run's last verdict is BENCH PASS and it printed no BENCH FAIL.
 # Reads: OUT/obj/vhce_tb, SRC/tests/cases. Writes: OUT/<run name>.log.
 # Usage: sh eco/bench_run.sh SRC OUT PLUSARGS...

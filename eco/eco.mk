@@ -51,10 +51,15 @@ eco-model-test: $(ECO_FUNC_BUILD)/cases.stamp
 	cd $(ECO_FUNC_SRC) && $(PYTHON) model/test_model.py
 
 # Patched bench: every run of the copy's design description, then the
-# count to 65535 (limit_count), which the design description leaves out
+# runs that the design description leaves out: the count to 65535
+# (limit_count) and the base bench's added runs (BENCH_ADDED_RUNS)
 eco-bench: $(ECO_FUNC_BUILD)/cases.stamp
 	cd $(ECO_FUNC_SRC) && HCE_BENCH_OUT=$(ECO_FUNC_BUILD)/sim sh tb/run_bench.sh
-	sh $(ECO_FUNC_DIR)/bench_run.sh $(ECO_FUNC_SRC) $(ECO_FUNC_BUILD)/sim +test=limit_count
+	@status=0; \
+	for run in limit_count $(BENCH_ADDED_RUNS); do \
+	  sh $(ECO_FUNC_DIR)/bench_run.sh $(ECO_FUNC_SRC) $(ECO_FUNC_BUILD)/sim +test=$$run || status=1; \
+	done; \
+	exit $$status
 
 # Mutants of the revision 2 RTL lines; fails if one survives
 eco-mutants: $(ECO_FUNC_BUILD)/cases.stamp

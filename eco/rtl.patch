@@ -249,10 +249,10 @@
 +  logic limit_low;
 +  logic limit_high;
 +
-   hce_regs u_regs (
-     .clk(clk),
-     .rst_n(core_rst_n),
-@@ -251,7 +255,9 @@
+   // Register requests from the AXI side
+   // A one-cycle rst_n lets the register file leave reset before the aclk
+   // side has dropped a request that the reset cut: the clk side runs from
+@@ -263,7 +267,9 @@
      .stat_outq_level(outq_level),
      .stat_inflight(inflight),
      .stat_clear_busy(clear_busy),
@@ -263,7 +263,7 @@
    );
  
    // Input queue
-@@ -535,7 +541,9 @@
+@@ -547,7 +553,9 @@
      .dose_load(dose_load),
      .dose_next(dose_next),
      .dose_valid(dose_valid),

@@ -41,7 +41,7 @@
    localparam logic [15:0] ADDR_CORR0_BP = 16'h0100;
    localparam logic [15:0] ADDR_POLE3_DECAY0 = 16'h1C00;
    localparam logic [15:0] ADDR_POLE0_DECAY63 = 16'h10FC;
-@@ -72,6 +89,8 @@
+@@ -85,6 +102,8 @@
    int unsigned seed = 1;
    // Case folder (+cases=DIR)
    string cases_dir = "tests/cases";
@@ -50,7 +50,7 @@
  
    // Clocks and resets
    logic clk;
-@@ -263,6 +282,31 @@
+@@ -295,6 +314,31 @@
      cyc <= cyc + 1;
    end
  
@@ -82,7 +82,7 @@
    // Watchdog
    initial begin
      #(period_ns * 1ns);
-@@ -383,6 +427,8 @@
+@@ -415,6 +459,8 @@
  
    // Load a case's table writes over AXI; orders rotate if asked.
    // Expected responses come from wresp.hex where the case has one, else OKAY.
@@ -91,7 +91,7 @@
    task automatic load_cfg(input string name, input bit rotate);
      word_q_t cfg;
      word_q_t wresp;
-@@ -418,6 +464,7 @@
+@@ -450,6 +496,7 @@
        end
      end
      $display("loaded %0d cfg writes", cfg.size());
@@ -99,7 +99,7 @@
    endtask
  
    // Load a case's shots and expected outputs into the agents
-@@ -463,6 +510,50 @@
+@@ -495,6 +542,50 @@
      $display("case %s: timed by the model, %0d stall windows", name, stalls.size());
    endtask
  
@@ -150,7 +150,7 @@
    // Wait for the stream start; fail if the configuration writes ran past it
    task automatic wait_stream_start();
      longint origin;
-@@ -504,7 +595,11 @@
+@@ -536,7 +627,11 @@
      u_sink.restart();
      if (u_src.gaps_on) u_sink.start_windows();
      u_src.restart();
@@ -163,7 +163,7 @@
      // No extra output after the last
      ctl_cycles(200);
      if (u_sink.next != n) note_error($sformatf("%0d outputs for %0d shots", u_sink.next, n));
-@@ -573,6 +668,7 @@
+@@ -605,6 +700,7 @@
      load_cfg(name, 0);
      load_stream(name);
      load_timing(name);
@@ -171,7 +171,7 @@
      wait_stream_start();
      run_stream();
    endtask
-@@ -837,6 +933,12 @@
+@@ -869,6 +965,12 @@
      expect_read(ADDR_ID, AXI_ID, RESP_OKAY);
      expect_read(ADDR_STATUS, 32'h0, RESP_OKAY);
      expect_read(ADDR_CONTROL, 32'h0, RESP_OKAY);
@@ -184,7 +184,7 @@
      // Control read-write
      expect_write(ADDR_CONTROL, 32'h1, 4'hF, 1, RESP_OKAY);
      expect_read(ADDR_CONTROL, 32'h1, RESP_OKAY);
-@@ -1159,8 +1261,10 @@
+@@ -1191,8 +1293,10 @@
      int inst;
      int bank;
      int addr;
@@ -196,7 +196,7 @@
      planted_fault(inst, bank, addr);
      // Status after reset, before any start: not running, not done, no fail
      u_tap.shift_ir(IR_MBIST, cap);
-@@ -1176,6 +1280,8 @@
+@@ -1208,6 +1312,8 @@
      // Select 7 covers the fault's instance; select 0 gives the figure
      bist_run(7, bist_expect(7, inst, bank), addr, c);
      $display("FIGURE bist_cycles %0d", first_cycles);
@@ -205,7 +205,7 @@
      // Leave MBIST. Shots without a subfield start read every word as the
      // select-7 run left it (specification, section Memory BIST)
      u_tap.shift_ir(IR_BYPASS, cap);
-@@ -1188,6 +1294,11 @@
+@@ -1220,6 +1326,11 @@
      load_stream("workload");
      if (u_src.shots[0][START_BIT] !== 1'b1) note_error("the workload's first shot has no subfield start");
      run_prefix(RECOVERY_SHOTS);
@@ -217,7 +217,7 @@
    endtask
  
    // Run: wordshare, then the merge and merge_gaps cases, each after its
-@@ -1207,6 +1318,526 @@
+@@ -1239,6 +1350,526 @@
      print_rate("dense_cycles_per_shot", 0);
    endtask
  
@@ -741,10 +741,10 @@
 +    test_limit_reset();
 +  endtask
 +
-   // Dispatch
-   initial begin
-     rst_n = 1'b0;
-@@ -1214,6 +1845,7 @@
+   // Stop clk and aclk before the next rising edge and wait until they stand
+   task automatic stop_clocks();
+     clocks_run = 0;
+@@ -1359,6 +1990,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("cases=%s", cases_dir));
@@ -752,7 +752,7 @@
      $display("run test=%s seed=%0d period_ns=%0.3f cases=%s", test, seed, period_ns, cases_dir);
      setup_agents();
      case (test)
-@@ -1231,6 +1863,20 @@
+@@ -1376,6 +2008,20 @@
        "wordshare": test_wordshare();
        "merge":     run_case("merge");
        "merge_gaps": run_case("merge_gaps");
@@ -770,9 +770,9 @@
 +        load_cfg("limits", 0);
 +        test_limit_reset();
 +      end
+       "cut_write": test_cut_write();
+       "scan_cycle": test_scan_cycle();
        default:     note_error($sformatf("unknown test %s", test));
-     endcase
-     finish_run();
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -15,6 +15,13 @@
@@ -836,9 +836,9 @@
 +case, timed, after its own reset), ``+test=limit_edge`` and
 +``+test=limit_reset`` run one part alone; ``eco/mutants.py`` uses them.
  
- Timing
- ======
-@@ -205,8 +227,12 @@
+ Two more runs stand outside the design description, for the same reason.
+ ``make sim`` runs them after the twelve, with ``eco/bench_run.sh`` on the
+@@ -239,8 +261,12 @@
  of merge_gaps' 859 shots; see "Known limits" for the rest.
  
  Runs timed by the model, with the port timing check: ``workload``,
@@ -853,7 +853,7 @@
  
  Runs that the model does not time: ``stalls`` (halt, status polls, random
  gaps and stalls), ``resets`` (``rst_n`` during traffic), ``tap`` (TAP
-@@ -236,6 +262,89 @@
+@@ -270,6 +296,89 @@
     data check first fails at output shot 724. With that copy's ``in.hex``
     and ``out.hex`` alone, only the timing check fails.
  
@@ -943,7 +943,7 @@
  Status register test
  ====================
  
-@@ -612,3 +721,23 @@
+@@ -646,3 +755,23 @@
     only case with stall windows.
  7. The model does not time halt, BIST mode or a reset during traffic, so
     the runs that use them are not checked cycle by cycle (see "Timing").

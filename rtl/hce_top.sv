@@ -228,11 +228,23 @@ module hce_top
   logic [2:0] inflight;
   logic clear_busy;
 
+  // Register requests from the AXI side
+  // A one-cycle rst_n lets the register file leave reset before the aclk
+  // side has dropped a request that the reset cut: the clk side runs from
+  // the fourth edge after rst_n is sampled low, and the aclk side is reset
+  // at the next aclk edge, so a request can still stand in between. The
+  // register file takes a request only once both domains are out of
+  // reset: both_out rises one clk cycle after axi_rst_n, when the aclk
+  // side has been reset and holds no request from before the reset.
+  logic regs_req_valid;
+
+  assign regs_req_valid = req_valid & both_out;
+
   hce_regs u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .req_valid(req_valid),
+    .req_valid(regs_req_valid),
     .req_write(req_write),
     .req_addr(req_addr),
     .req_wdata(req_wdata),
@@ -571,56 +583,86 @@ module hce_top
     end
   end
 
-  // Check that test_mode changes only while the memories are idle
+  // Check that no memory is used while a test_mode change is on its way
   // test_mode reaches every memory's chip enable through the collars with no
-  // synchroniser. The flow's constraints bound that path at half a tck
-  // period, TEST_MODE_SETTLE clk cycles, in place of one clk cycle. That
-  // holds because the TAP changes test_mode only on a tck falling edge, at
-  // Update-IR or in Test-Logic-Reset, or at trst_n, and never while the
-  // engine runs a shot, a subfield clear or a BIST run. From a clk edge that
-  // sees test_mode changed, the memories have been idle for MEMORY_TAIL
-  // edges, which covers a write-back that trails the in-flight count, and
-  // stay idle for TEST_MODE_SETTLE edges. The check starts once the checks
-  // have been armed and stays on in test mode, since the RTL keeps its state
-  // through it. These registers have no load outside the assertions and
-  // vanish in synthesis.
-  localparam int TEST_MODE_SETTLE = 10;
-  localparam int MEMORY_TAIL = 4;
+  // synchroniser. The TAP changes it on a tck falling edge, at Update-IR or
+  // in Test-Logic-Reset, or at trst_n, and the test description has the
+  // clocks stopped while an instruction that changes it is loaded. The
+  // flow's constraints bound its path from u_tap.u_test_mode_buf to every
+  // memory at TEST_MODE_SETTLE_PS, which they read from this file. A clk
+  // edge at which a memory is used must lie at least that long after a
+  // change, and a change at least that long after such an edge, so that the
+  // rule does not depend on the path's early arrival either. Both are
+  // measured in time, since clk may stop between them.
+  //
+  // A memory counts as used at a clk edge while a shot issues or is in
+  // flight, a subfield clear runs, or BIST runs or enables a partition. The
+  // initial clear counts from its issue: after a core reset, clear_busy is
+  // high while the clear waits for its slot, with no memory access. A core
+  // reset clears these at its first edge, but the partitions' memory
+  // requests registered before it still reach the memories at the next
+  // MEMORY_TAIL edges, which count as used too. The check starts once the
+  // checks have been armed and stays on in test mode, since the RTL keeps
+  // its state through it.
+  //
+  // Yosys reads the RTL without assertions, so the times live only in the
+  // assertions' statements: the stamps are written by their pass actions.
+  // These variables have no load outside the assertions and vanish in
+  // synthesis.
+  // 9,090 ps: ten periods of the 909 ps clk
+  localparam longint TEST_MODE_SETTLE_PS = 9090;
+  localparam int MEMORY_TAIL = 1;
 
-  logic memory_busy;
+  logic memory_work;
+  logic memory_use;
 
   /* verilator lint_off PROCASSINIT */
   logic       tm_known = 1'b0;
-  logic       tm_last = 1'b0;
-  logic [3:0] tm_settle = '0;
-  logic [3:0] tm_quiet = '0;
+  logic       tm_clear_issued = 1'b0;
+  logic [1:0] tm_tail = '0;
+  longint     tm_change_ps = 0;
+  longint     tm_use_ps = 0;
   /* verilator lint_on PROCASSINIT */
 
-  assign memory_busy = core_rst_n && (iss_valid || iss_clear || inflight != '0 || clear_busy
-                                      || bist_running || bist_en != '0);
+  assign memory_work = iss_valid || iss_clear || inflight != '0
+                    || (clear_busy && tm_clear_issued)
+                    || bist_running || bist_en != '0;
+  assign memory_use = memory_work || (!core_rst_n && tm_tail != '0);
 
+  // Initial clear issued since the last core reset; edges of the tail
   always_ff @(posedge clk) begin
-    tm_last <= test_mode;
+    if (!core_rst_n) begin
+      tm_clear_issued <= 1'b0;
+    end else if (iss_clear) begin
+      tm_clear_issued <= 1'b1;
+    end
+    if (memory_work) begin
+      tm_tail <= 2'(MEMORY_TAIL);
+    end else if (tm_tail != '0) begin
+      tm_tail <= tm_tail - 2'd1;
+    end
     if (checks_armed) begin
       tm_known <= 1'b1;
     end
-    if (memory_busy) begin
-      tm_quiet <= '0;
-    end else if (tm_quiet != 4'hF) begin
-      tm_quiet <= tm_quiet + 4'd1;
+  end
+
+  // A change: long enough after the last clk edge that used a memory
+  always @(test_mode) begin
+    if (tm_known) begin
+      assert (longint'($realtime / 1ps) - tm_use_ps >= TEST_MODE_SETTLE_PS)
+        tm_change_ps = longint'($realtime / 1ps);
+      else $error("hce_top: test_mode changed to %b within %0d ps of a clk edge that used the memories",
+                  test_mode, TEST_MODE_SETTLE_PS);
     end
-    if (tm_known && test_mode != tm_last) begin
-      tm_settle <= 4'(TEST_MODE_SETTLE);
-    end else if (tm_settle != '0) begin
-      tm_settle <= tm_settle - 4'd1;
-    end
-    if (tm_known && test_mode != tm_last) begin
-      assert (!memory_busy && tm_quiet >= 4'(MEMORY_TAIL))
-        else $error("hce_top: test_mode changed to %b with the memories in use (idle for %0d edges)", test_mode, tm_quiet);
-    end
-    if (tm_settle != '0) begin
-      assert (!memory_busy)
-        else $error("hce_top: memories in use %0d clk edges after test_mode changed", TEST_MODE_SETTLE + 1 - int'(tm_settle));
+  end
+
+  // A clk edge that uses a memory: long enough after the last change
+  always_ff @(posedge clk) begin
+    if (tm_known && memory_use) begin
+      assert (longint'($realtime / 1ps) - tm_change_ps >= TEST_MODE_SETTLE_PS)
+        tm_use_ps <= longint'($realtime / 1ps);
+      else $error("hce_top: memories in use within %0d ps after test_mode changed",
+                  TEST_MODE_SETTLE_PS);
     end
   end
 

@@ -47,6 +47,19 @@ module hce_tb;
   localparam int POWER_UP_CYCLES = 16;
   localparam int RECOVERY_SHOTS = 150;
   localparam int DR_PROBE_BITS = 40;
+  // Cut write run: edges from the AW and W handshakes (an aclk edge) to the
+  // one edge that samples rst_n low; even offsets are aclk edges
+  localparam int CUT_FIRST = 2;
+  localparam int CUT_LAST = 6;
+  // Scan cycle run: the last shot writes back at edge 26 of its stage
+  // table and leaves shot_out at edge 20 when the output queue is empty
+  // and shot_out_ready high (specification, section "Issue timing"), so
+  // 6 edges after its output handshake; the clocks stop 2 edges later.
+  // Shots streamed before the scan, and shift cycles in SCAN_SHIFT.
+  localparam int WRITEBACK_AFTER_OUT = 6;
+  localparam int SCAN_IDLE_EDGES = 2;
+  localparam int SCAN_SHOTS = 40;
+  localparam int SCAN_SHIFT_CYCLES = 64;
 
   // Stream start: the cycle after this edge, counted from the first edge
   // that samples rst_n high (edge 0), is stream cycle 0. The configuration
@@ -125,6 +138,23 @@ module hce_tb;
   bit     status_saw_fly = 0;
   bit     status_saw_all = 0;
 
+  // Clock stop, for the runs that stop clk and aclk around a TAP
+  // instruction change: clocks_run low stops both clocks before the next
+  // clk rising edge, and clocks_stopped tells that they stand. After a
+  // start, the first rising edge comes half a period later. With
+  // clocks_run high the stop points take no time.
+  bit clocks_run = 1;
+  bit clocks_stopped = 0;
+
+  task automatic clock_stop_point();
+    if (!clocks_run) begin
+      clocks_stopped = 1;
+      wait (clocks_run);
+      #(period_ns * 0.5ns);
+      clocks_stopped = 0;
+    end
+  endtask
+
   // clk and aclk from one process, rising edges aligned
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -132,11 +162,13 @@ module hce_tb;
     aclk = 1'b0;
     #(period_ns * 0.5ns);
     forever begin
+      clock_stop_point();
       clk = 1'b1;
       aclk = 1'b1;
       #(period_ns * 0.5ns);
       clk = 1'b0;
       #(period_ns * 0.5ns);
+      clock_stop_point();
       clk = 1'b1;
       aclk = 1'b0;
       #(period_ns * 0.5ns);
@@ -1207,6 +1239,119 @@ module hce_tb;
     print_rate("dense_cycles_per_shot", 0);
   endtask
 
+  // Stop clk and aclk before the next rising edge and wait until they stand
+  task automatic stop_clocks();
+    clocks_run = 0;
+    wait (clocks_stopped);
+  endtask
+
+  // Start clk and aclk; the first rising edge comes half a period later
+  task automatic start_clocks();
+    clocks_run = 1;
+  endtask
+
+  // One cut write: the AW and W handshakes of a write of data to addr at an
+  // aclk edge H, BREADY held low, then rst_n low for one clk cycle, sampled
+  // low at edge H + lag only. Once the engine is ready again, addr must
+  // still read kept: the reset dropped the write (specification, "Resets"),
+  // and its response never comes (the AXI agent's monitor).
+  task automatic cut_write(input logic [15:0] addr, input logic [31:0] data,
+                           input logic [31:0] kept, input int lag);
+    bit ok;
+    longint handshake;
+    u_axi.write_start(addr, data, ok);
+    if (!ok) finish_run();
+    // cyc counts the edges before this cycle, so the handshake edge is cyc - 1
+    handshake = cyc - 1;
+    if (lag > 1) ctl_cycles(lag - 1);
+    rst_n = 1'b0;
+    u_src.stop();
+    u_sink.check_en = 0;
+    u_axi.check_en = 0;
+    u_axi.drop();
+    ctl_edge();
+    rst_n = 1'b1;
+    $display("cut write 0x%08h to 0x%04h: handshakes at edge %0d, rst_n sampled low at edge %0d only (%s edge)",
+             data, addr, handshake, rst_first, (lag % 2 == 0) ? "an aclk" : "no aclk");
+    if (rst_first != handshake + lag || rst_last != rst_first) begin
+      note_error($sformatf("cut write: rst_n sampled low at edges %0d to %0d, exp %0d alone",
+                           rst_first, rst_last, handshake + lag));
+    end
+    wait_ready_after_reset();
+    expect_read(addr, kept, RESP_OKAY);
+  endtask
+
+  // Run: cut writes. A one-cycle rst_n drops a write whose response is
+  // pending, with rst_n sampled low on an aclk edge and off it: the control
+  // register, a decay entry and a corrector entry keep their values. Then
+  // the workload's tables and the first shots, checked.
+  task automatic test_cut_write();
+    logic [31:0] decay;
+    logic [31:0] corr;
+    logic [1:0] resp;
+    bit ok;
+    power_up();
+    expect_read(ADDR_CONTROL, 32'h0, RESP_OKAY);
+    for (int lag = CUT_FIRST; lag <= CUT_LAST; lag++) begin
+      cut_write(ADDR_CONTROL, 32'h1, 32'h0, lag);
+    end
+    u_axi.read(ADDR_POLE0_DECAY63, decay, resp, ok);
+    if (!ok || resp !== RESP_OKAY) note_error($sformatf("decay entry read: resp %b", resp));
+    u_axi.read(ADDR_CORR0_BP, corr, resp, ok);
+    if (!ok || resp !== RESP_OKAY) note_error($sformatf("corrector entry read: resp %b", resp));
+    for (int lag = CUT_FIRST; lag <= CUT_FIRST + 1; lag++) begin
+      cut_write(ADDR_POLE0_DECAY63, decay ^ 32'h0000_1555, decay, lag);
+      cut_write(ADDR_CORR0_BP, corr ^ 32'h0000_0001, corr, lag);
+    end
+    load_cfg("workload", 0);
+    load_stream("workload");
+    run_prefix(RECOVERY_SHOTS);
+  endtask
+
+  // Run: scan entry and exit. SCAN_SHOTS shots, the clocks stopped
+  // SCAN_IDLE_EDGES edges after the last write-back; TESTCTRL and then
+  // SCAN_SHIFT loaded with the clocks stopped; shift cycles; the clocks
+  // stopped again and BYPASS loaded; the clocks started with rst_n low for
+  // one clk cycle (test description, "Test ports and clocks" and
+  // "Power-up"). Then the workload's tables and first shots, checked.
+  task automatic test_scan_cycle();
+    logic [63:0] dout;
+    logic [3:0] cap;
+    longint out_edge;
+    power_up();
+    load_cfg("workload", 0);
+    load_stream("workload");
+    u_src.shots = u_src.shots[0:SCAN_SHOTS-1];
+    u_sink.expect_q = u_sink.expect_q[0:SCAN_SHOTS-1];
+    u_sink.restart();
+    u_src.restart();
+    wait_checked(SCAN_SHOTS, stream_limit());
+    out_edge = cyc - 1;
+    u_src.stop();
+    ctl_cycles(WRITEBACK_AFTER_OUT + SCAN_IDLE_EDGES);
+    stop_clocks();
+    $display("scan: last shot out at edge %0d, clocks stopped after edge %0d", out_edge, cyc - 1);
+    u_sink.check_en = 0;
+    u_axi.check_en = 0;
+    u_tap.shift_ir(IR_TESTCTRL, cap);
+    u_tap.shift_dr(16, {48'h0, TESTCTRL_RESET}, dout);
+    u_tap.shift_ir(IR_SCAN_SHIFT, cap);
+    start_clocks();
+    ctl_cycles(SCAN_SHIFT_CYCLES);
+    stop_clocks();
+    u_tap.shift_ir(IR_BYPASS, cap);
+    rst_n = 1'b0;
+    start_clocks();
+    ctl_edge();
+    rst_n = 1'b1;
+    $display("scan: left with rst_n sampled low at edge %0d only", rst_first);
+    if (rst_last != rst_first) note_error($sformatf("scan: rst_n sampled low at edges %0d to %0d", rst_first, rst_last));
+    wait_ready_after_reset();
+    load_cfg("workload", 0);
+    load_stream("workload");
+    run_prefix(RECOVERY_SHOTS);
+  endtask
+
   // Dispatch
   initial begin
     rst_n = 1'b0;
@@ -1231,6 +1376,8 @@ module hce_tb;
       "wordshare": test_wordshare();
       "merge":     run_case("merge");
       "merge_gaps": run_case("merge_gaps");
+      "cut_write": test_cut_write();
+      "scan_cycle": test_scan_cycle();
       default:     note_error($sformatf("unknown test %s", test));
     endcase
     finish_run();

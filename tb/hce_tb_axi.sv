@@ -164,6 +164,42 @@ module hce_tb_axi
     ok = 1;
   endtask
 
+  // Present a write with AW and W together and wait for both handshakes.
+  // BREADY stays low, so the response is pending until the top takes it or
+  // drops the transaction. Returns after the edge of the later handshake.
+  task automatic write_start(input logic [15:0] addr, input logic [31:0] data,
+                             output bit ok);
+    bit aw_done;
+    bit w_done;
+    int n;
+    aw_done = 0;
+    w_done = 0;
+    ok = 0;
+    write_open = 1;
+    request_point();
+    awaddr = addr;
+    wdata = data;
+    wstrb = 4'hF;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    n = 0;
+    while (!(aw_done && w_done)) begin
+      @(posedge aclk);
+      if (awvalid && awready) aw_done = 1;
+      if (wvalid && wready) w_done = 1;
+      #(skew_ns * 1ns);
+      if (aw_done) awvalid = 1'b0;
+      if (w_done) wvalid = 1'b0;
+      n++;
+      if (n > timeout_cycles) begin
+        note_error($sformatf("AXI write 0x%04h: no AW/W handshake in %0d aclk cycles", addr, n));
+        drop();
+        return;
+      end
+    end
+    ok = 1;
+  endtask
+
   // Present a read address and wait for its handshake
   task automatic read_start(input logic [15:0] addr, output bit ok);
     int n;
