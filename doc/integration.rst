@@ -208,9 +208,11 @@ Reset        Kind                          What it does
                                            the decay, Gaussian and corrector tables.
                                            Leaves the TAP as it is.
 ``trst_n``   asynchronous, active low      Resets the TAP alone: Test-Logic-Reset,
-                                           IDCODE selected, ``scan_en``, ``test_mode``
-                                           and BIST mode off, TESTCTRL at 0x01F8. The
-                                           shot streams and registers run on.
+                                           IDCODE selected, ``scan_en`` and
+                                           ``test_mode`` off, TESTCTRL at 0x01F8. It
+                                           leaves the MBIST instruction; a BIST run in
+                                           progress goes on to its end. The shot
+                                           streams and registers run on.
 ===========  ============================  ============================================
 
 1. Assert ``trst_n`` at power-up and release it with ``tms`` high. Without

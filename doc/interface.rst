@@ -27,11 +27,13 @@ Shot streams
 4. The input queue holds 16 shots. The output path holds 16 shots, its
    output register included. A shot issues only when the output path will
    have room for it, so a low ``shot_out_ready`` never stalls a shot that
-   has issued.
-5. Shots whose windows share no memory word issue one per 4 cycles. A shot
-   whose window shares a word with a shot issued less than 24 cycles earlier
-   issues 24 cycles after that shot. Two windows share a word when their rows
-   are within 3 of each other and their word ranges
+   has issued. The output path offers its next shot in the cycle after a
+   handshake.
+5. Shots whose windows share no cell issue one per 4 cycles, also where they
+   share a memory word. A shot whose window shares a cell with a shot issued
+   less than 24 cycles earlier (rows within 3 and columns within 3) issues
+   24 cycles after that shot. Two windows share a word when their rows are
+   within 3 of each other and their word ranges
    ``[max(cx-1,0) >> 2, min(cx+2,63) >> 2]`` intersect.
 6. A shot with the subfield start bit waits until every earlier shot has
    written back. The engine then clears every cell of all six poles to state
@@ -45,8 +47,11 @@ Requests that meet
 ===============================================  ============================================
 Case                                             Outcome
 ===============================================  ============================================
-Two shots share a memory word                    The later shot issues after the earlier
+Two shots share a cell                           The later shot issues after the earlier
                                                  one's write-back and sees its deposit.
+Two shots share a word but no cell               The later shot issues on the next slot,
+                                                 and both deposits are kept
+                                                 (specification, "Shared words").
 Two shots share no word                          Independent; the result equals the
                                                  sequential one.
 A shot arrives during a subfield clear           It waits in the input queue.
@@ -99,11 +104,10 @@ A transaction in progress when ``rst_n`` falls   It is dropped, including one wh
 Status register
 ---------------
 
-The fields of the status register (byte address 0x0008) are not sampled in
-one cycle. A shot leaves the input queue level in the cycle it issues and
-enters the count of shots in flight one cycle later, so one read can miss a
-shot in both fields. The count of shots in flight covers the shots issued and
-not yet written back.
+Every field of the status register (byte address 0x0008) is taken at the
+read's sample edge. A shot leaves the input queue level in the cycle it
+issues and counts in flight after edges 1 to 26 of its stage table, so one
+read can miss a shot in both fields.
 
 Identification
 --------------

@@ -55,8 +55,9 @@ BIST      MBIST         1 GHz          500 MHz, rising edges    50 MHz
 
 ``scan_en`` and ``test_mode`` come from the TAP's instruction register.
 They change only on the falling edge of ``tck`` in Update-IR, and at
-Test-Logic-Reset, so they are static while ``clk`` runs. Stop ``clk`` and ``aclk`` while you change the
-instruction or TESTCTRL.
+Test-Logic-Reset, so they are static while ``clk`` runs. Stop ``clk`` and
+``aclk`` while you load or leave SCAN_SHIFT or SCAN_CAPTURE, and while you
+change TESTCTRL in those instructions.
 
 Scan structure
 ==============
@@ -228,9 +229,10 @@ MBIST       16      write: [0] start request, other bits ignored.
 The manufacturer field of IDCODE is 0, which is no JEDEC code. The value is
 the specification's.
 
-``trst_n`` and Test-Logic-Reset restore IDCODE, clear ``scan_en``,
-``test_mode``, BIST mode and the start request, and reset TESTCTRL to
-0x01F8. ``rst_n`` does not touch the TAP.
+``trst_n`` and Test-Logic-Reset restore IDCODE, leaving the MBIST
+instruction, clear ``scan_en``, ``test_mode`` and the start request, and
+reset TESTCTRL to 0x01F8. A BIST run in progress goes on to its end.
+``rst_n`` does not touch the TAP.
 
 State walks
 -----------

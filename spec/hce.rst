@@ -394,8 +394,9 @@ there when all of these hold in that cycle:
    the start shot then issues 132 cycles after the clear's edge. A clear,
    like an issue, waits while halt is set or BIST mode is on.
 
-The initial clear starts at edge ``X + 6``; ``shot_in_ready`` is high from
-the cycle after edge ``X + 139``.
+The initial clear starts at edge ``X + 6``, or, if BIST mode is on, at the
+first phase-0 edge after it ends. ``shot_in_ready`` is high from the cycle
+after the clear's edge + 133.
 
 A shot enters the output queue at edge 18, is at its head after edge 19, and
 can be accepted at ``shot_out`` at edge 20 at the earliest.
@@ -530,11 +531,14 @@ Resets
 ``rst_n`` resets the ``clk`` and ``aclk`` logic. It is synchronous to ``clk``.
 Inside the engine it is registered and stretched to at least three ``clk``
 cycles, so that an ``aclk`` edge always samples it, however short the pulse.
-From the first ``aclk`` edge at or after the ``clk`` edge that samples
+``shot_in_ready`` and ``shot_out_valid`` are low from the cycle after E0,
+the ``clk`` edge that samples ``rst_n`` low, until both domains have left
+reset and the initial clear has ended. A shot taken at ``shot_out`` at E0
+has left, and a shot accepted at ``shot_in`` at E0 is dropped with the
+queues. From the first ``aclk`` edge at or after the ``clk`` edge that samples
 ``rst_n`` low until both domains have left reset and the initial clear has
-ended, ``shot_in_ready``, ``shot_out_valid``,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low. A reset drops every shot in the queues and in
+ended, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+and ``s_axi_rvalid`` are low. A reset drops every shot in the queues and in
 flight, and every AXI transaction in progress, including one whose handshake
 completes on that first ``aclk`` edge. It also clears the BIST fail flags
 and, in revision 2, the limit events register. The pole tables and the
@@ -575,6 +579,12 @@ Address           Type  Content
 Types: RO, read only; RW, read and write; RW1C (revision 2), read, and a
 write of 1 to a field's clear bit clears that field (section "Limit events
 register (revision 2)").
+
+A write takes effect at one ``clk`` edge, its write edge, after its address
+and data handshakes and before ``s_axi_bvalid`` rises. A read returns the
+register as it stood before one ``clk`` edge, its sample edge, after its
+address handshake and before ``s_axi_rvalid`` rises. Bits that the table does
+not name read 0, and writes to them are ignored.
 
 Address bits [1:0] are ignored. Configuration words 0x82 to 0xFF of a pole and
 the fourth word of a corrector segment (0x010C + 16m) are unmapped. When a
@@ -651,12 +661,9 @@ Clears and reads:
    written 0 leaves its field unchanged. Bits [31:3] are ignored. The write
    returns OKAY. A write with any other ``wstrb`` returns SLVERR and clears
    nothing.
-7. A write takes effect at one ``clk`` edge, its write edge, which falls
-   after the write's address and data handshakes and before
-   ``s_axi_bvalid`` rises.
-8. A read returns the register as it stands before one ``clk`` edge, its
-   sample edge, which falls after the read address handshake and before
-   ``s_axi_rvalid`` rises. All three fields come from that one edge.
+7. A write takes effect at its write edge (section "AXI4-Lite registers").
+8. A read returns the register as it stood before its sample edge (section
+   "AXI4-Lite registers"). All three fields come from that one edge.
 
 Requests that meet at one ``clk`` edge:
 
@@ -770,13 +777,18 @@ TESTCTRL: [2:0] instance select (0 to 5, 7 for all), [8:3] scan load mask (bit
 
 MBIST register: Update-DR with bit 0 set raises the start request, and a run
 starts on the selected instance (or all six) when the request rises. Update-DR
-with bit 0 clear, every new instruction, Test-Logic-Reset and ``trst_n`` lower
-it. A reset therefore never starts a run, and a second run needs a new
-instruction or a 0 written first. Select 6 enables no instance. Capture-DR loads {running, done, any fail, 5'b0,
+with bit 0 clear, every Update-IR, the same instruction included,
+Test-Logic-Reset and ``trst_n`` lower it. A reset therefore never starts a
+run, and a second run needs an Update-IR or a 0 written first. A rise that
+reaches the engine during a core reset starts no run, so write 0 and then 1
+after the reset. Select 6 enables no instance, and a run then takes its full
+length, reports done with no fail and changes no memory. Capture-DR loads {running, done, any fail, 5'b0,
 fail[7:0]}, where fail holds the sticky flags of the selected instance's eight
 macros (for select 7, the OR over the instances). The start request crosses from
 ``tck`` to ``clk`` through a two-flop synchroniser, and the status back the
-same way; the status is stable while read. The instruction register, the
+same way; the status is stable while read. BIST mode reaches the ``clk``
+domain through a two-flop synchroniser, two to three ``clk`` edges after the
+falling edge of ``tck`` in Update-IR, both when it begins and when it ends. The instruction register, the
 test controls and TESTCTRL update on the falling edge of ``tck``, and ``tdo``
 changes on the falling edge; ``tdo`` is 0 outside the shift states. The
 instance select and the load mask are static while ``clk`` runs a test.
@@ -834,7 +846,9 @@ launch-on-capture: ``scan_en`` is static while ``clk`` pulses. The input
 wrapper cells of a partition hold their value in capture when ``wrap_hold``
 is set and ``test_mode`` is high, for a test of the instance alone; with ``wrap_hold`` clear they
 capture the spine, so the connections between the levels and the transitions
-launched from input wrappers are tested at speed.
+launched from input wrappers are tested at speed. While ``wrap_hold`` holds
+the input cells in SCAN_CAPTURE, a read of a pole configuration word returns
+no defined data.
 
 Clock gating uses ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 ``hce_clkgate``, with the test enable on ``scan_en``.
