@@ -84,7 +84,7 @@ check-layout-top: place-top
 # jobs a level (10 threads); the other lane at most 8 (the partition's
 # placement), so both take 18 threads of the machine's 15 cores.
 CI_LANE_FRONT = front
-CI_LANE_REST  = model-test formal scan-en-mutant flat-sta-icg place-pole check-layout-pole early-pole early-top \
+CI_LANE_REST  = model-test sim formal scan-en-mutant flat-sta-icg place-pole check-layout-pole early-pole early-top \
   eq-pole shift-pole reset-x-pole
 CI_STEPS      = $(CI_LANE_FRONT) $(CI_LANE_REST)
 CI_FRONT_JOBS := 5
@@ -129,7 +129,7 @@ signoff-eco: eco-final $(ECO_FUNC_BUILD)/cases.stamp
 SIGNOFF_LANE_1 = final-pole abstract-pole signoff-pole signoff-top signoff-eco \
   handoff handoff-check abstract-check
 SIGNOFF_LANE_2 = eco-func final-top eco-final flat-sta-icg eq-pole report-final-pole pictures-pole \
-  report-final-top flat-sta shift-pole-4s shift-top-4s tck-gates reset-x \
+  report-final-top flat-sta test-mode-bound shift-pole-4s shift-top-4s tck-gates reset-x \
   measure-cells measure-chains measure-clock measure-growth pictures-top \
   eco-equiv eco-scripts eco-mutants gatesim-record capture-ir eco-capture-ir \
   power-breakdown-pole power-breakdown-bad
@@ -160,6 +160,8 @@ SIGNOFF_NEEDS_report-final-top  := final-top
 SIGNOFF_NEEDS_pictures-top      := final-top
 # The final layouts of both levels, and the partition's abstract
 SIGNOFF_NEEDS_flat-sta          := final-top
+SIGNOFF_NEEDS_test-mode-bound   := final-top
+SIGNOFF_AFTER_test-mode-bound   := flat-sta
 SIGNOFF_NEEDS_measure-cells     := final-top
 SIGNOFF_NEEDS_measure-chains    := final-top
 SIGNOFF_NEEDS_measure-clock     := final-top

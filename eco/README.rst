@@ -163,6 +163,10 @@ saturate. To include it, give the ``limits`` run ``+limit_count=1`` in the
 copy's ``design.json`` (a change to ``tb.patch``): the twelve runs then
 took 37 s to 42 s on the build machine.
 
+``make eco-bench`` runs ``limit_count`` after the twelve, and then the
+repository bench's two added runs, ``cut_write`` and ``scan_cycle``
+(``tb/README.rst``, "Runs"), on the copy.
+
 Mutants
 =======
 

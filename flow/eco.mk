@@ -48,6 +48,24 @@ ECO_REUSE   ?= 1
 # the repair only sizes (tools/eco_repair.tcl). A trial may raise the bar
 # on make's command line (runs/eco_1.rst: the ECO of release 1.4 placed 83).
 ECO_REPAIR_CELLS_MAX ?= 0
+# Sites of padding on each side of a new cell while it is legalised
+# (flow/scripts/eco_place.tcl), so that the new cells spread and the
+# router keeps room between their pins. On the 1.1 GHz top of commit
+# e7ec2e3 the ECO's 851 cells sat at the mouth of a south channel, where
+# the top's layer adjustment already binds: the incremental global route
+# left an overflow of 1,556 and the detailed route 1,196 violations. Two
+# sites a side left 716 (runs/reset_ordering_1.rst, section "ECO route").
+ECO_PLACE_PADDING ?= 2
+# Rounds that route the nets of the router's violations again after the
+# repair (flow/scripts/eco_route.tcl, eco_reroute_violations); each round
+# also lets global routing move the nets around them. One round of 438
+# nets cleared the 716 violations above.
+ECO_REROUTE_ROUNDS ?= 4
+# New registers that one clock leaf may take (flow/scripts/eco_layout.tcl).
+# At 2 the 1.1 GHz top of commit e7ec2e3 missed setup (-26.6 ps into
+# u_regs.limit_count, -9.3 ps at shot_in_ready), and 1 found too few
+# leaves; 3 stays (runs/reset_ordering_1.rst, section "ECO route").
+ECO_LEAF_NEW_MAX ?= 3
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(HCE_ROOT)/flow/top/config.mk WORK_HOME=$(ECO_WORK) \
@@ -116,7 +134,7 @@ ECO_LAYOUT_ENV = ECO_NEW_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(TOP_NETLIST) 
   ECO_LIBS='$(HCE_SYNTH_LIBS)' ECO_REUSE=$(ECO_REUSE) ECO_THREADS=$(HCE_CORES) \
   ECO_DIR=$(ECO_LAYOUT) ECO_POLE_CHAINS=$(ECO_POLE_CHAINS) \
   ECO_CHECK_TCL=$(HCE_ROOT)/tools/eco_check.tcl ECO_REPAIR_TCL=$(HCE_ROOT)/tools/eco_repair.tcl \
-  ECO_REPAIR_CELLS_MAX=$(ECO_REPAIR_CELLS_MAX)
+  ECO_REPAIR_CELLS_MAX=$(ECO_REPAIR_CELLS_MAX) ECO_PLACE_PADDING=$(ECO_PLACE_PADDING) ECO_REROUTE_ROUNDS=$(ECO_REROUTE_ROUNDS) ECO_LEAF_NEW_MAX=$(ECO_LEAF_NEW_MAX)
 
 $(ECO_BUILD)/route.hash: hce-force $(ECO_NETLIST) $(TOP_BUILD)/final.done
 	@$(HCE_STAMP) $@ $(ECO_NETLIST) $(TOP_NETLIST) $(TOP_BUILD)/final.done $(ECO_POLE_CHAINS) \

@@ -137,5 +137,86 @@ Other checks run
    on its mutant, as before.
 2. ``eco/eco_src.sh``: the three patches apply with no fuzz.
 
-The flat timing of the bound (flow constraints session) is read on the
-change's layout; its result stands in the README.
+Flat timing of the bound
+========================
+
+On the layouts of the release run of commit e7ec2e3, ``make flat-sta``
+passed every session; the flow constraints session (``flow_slow``) met
+setup by 5.9 ps over all its end points, the bound's among them.
+``make test-mode-bound`` (``scripts/test_mode_bound.tcl``, slow corner,
+the same layouts, run in trial x-eco of the same commit) read the figure
+from ``rtl/hce_top.sv`` and applied it to the 48 memories
+(``bound 9090 ps, 48 memories``). The three worst paths through
+``u_tap.u_test_mode_buf.u_buf/Y``:
+
+=====================================================  =========  ==========
+End point                                              Arrival    Slack
+=====================================================  =========  ==========
+``u_pole0/u_mem.gen_bank[2].u_collar.u_ram/ce_in``     811.6 ps   +8,228.4 ps
+``u_pole3/u_mem.gen_bank[2].u_collar.u_ram/ce_in``     808.9 ps   +8,231.1 ps
+``u_pole0/u_mem.gen_bank[1].u_collar.u_ram/ce_in``     802.4 ps   +8,237.6 ps
+=====================================================  =========  ==========
+
+The worst path runs from ``u_tap.test_mode_q`` (falling edge of ``tck``)
+through the root buffer, eight spine buffers, the partition's input
+buffer and the collar's gate, with 50 ps of the memory's setup. The
+target's bad input, the figure set to 500 ps in a copy of the RTL beside
+a copy of the constraints, failed as it must: ``test_mode_bound: worst
+slack -361.6 ps``, ``FAIL a path misses the bound``.
+
+ECO route
+=========
+
+ECO 1 replayed by its scripts on the top of this change (release run of
+commit e7ec2e3, ``make signoff HCE_CORES=8``) failed at its route:
+``eco_layout: the routed layout has 1197 check faults`` (1,196 router
+violations, 1 wiring fault). A trial clone of the same commit at 8
+threads (x-eco) repeated it exactly. The ECO had routed clean on the top
+of commit fbb74a4 (trial x-f2 of ``runs/grade_2.rst``); the top's RTL
+change moved its placement.
+
+Cause, read from the router's report and the placement:
+
+1. 1,080 of the 1,200 reported violations lie in one 20 um square, x 260
+   to 280 um and y 120 to 140 um: the spine over the mouth of the channel
+   between the second and third south partitions. The top's layer
+   adjustment (``top_grt_pre.tcl``) names these mouths as its binding
+   places.
+2. The ECO's 851 new cells sit there: 45 to 74 in each 10 um x 5 um bin
+   around x 260 to 290 um, y 125 to 135 um, where the spine's cells take
+   about 60% of the area. Up to 94 new cells were legalised over 12 rows
+   from their seeds for want of free sites nearer.
+3. The incremental global route of the 2,143 touched and new nets left an
+   overflow of 1,556 against the adjusted capacity, and each detailed
+   route call stopped with the count rising again (its best 571).
+
+Fixes, each judged by the ECO's own route, expected against measured:
+
+1. None (release run; trial x-eco): 1,196 violations.
+2. Two sites of padding on each side of a new cell while it is legalised
+   (``ECO_PLACE_PADDING``). Expected: the new cells spread over more free
+   sites, fewer violations. Measured: overflow 1,293, 716 violations.
+3. With that, rounds that route the nets named in the violations again,
+   letting global routing move their neighbours (``ECO_REROUTE_ROUNDS``,
+   at most 4). Expected: those nets find room around the mouth. Measured:
+   one round of 438 nets, 0 violations and 0 wiring faults.
+
+The flow's setup slack after the ECO's repair (sizing only, 60 cells
+resized, none added) was -11.2 ps on its own extraction. The ECO's
+``[frozen]`` block was derived from this layout (``make eco-frozen``:
+cells added at most 851, removed at most 1,335, nets rerouted at most
+7,557) and ``signoff run signoff/hce_top_eco1.toml --only timing,frozen
+-j 8`` on trial x-eco gave: frozen 5 of 5; setup and hold met in every
+mode and corner, so the pending row on hold was removed; electrical open
+on slew, 11 pins over 320 ps at the slow corner (worst
+``eco1__16543_/B1``, 378.4 ps; the repair's log names their drivers as
+base cells or ports); clocks open on clock slew, 77.9 ps against 60 ps
+at the typical corner on 22 pins (worst ``u_regs.limit_count[13]``).
+
+One change for the clock slew was tried and not adopted: two new
+registers at most a leaf in place of three (``ECO_LEAF_NEW_MAX``; one a
+leaf found too few leaves, ``FLW-0183``). Expected: less load on each
+leaf that takes new registers. Measured: 19 leaves, the route closed with
+no rerouting round, but setup failed (-26.6 ps into
+``u_regs.limit_count[15]``, 8 end points; -9.3 ps at ``shot_in_ready``),
+and 10 pins stayed over the slew limit. Three stays.

@@ -136,3 +136,39 @@ flat-sta-icg:
 	grep -q -E '^flat_sta: PASS register clocks: 2 register clock pins' $(FLAT_ICG)/function.log
 	grep -q -E '^flat_sta: hold path [0-9]: .* u_launch -> u_capture,' $(FLAT_ICG)/function.log
 	@echo "flat-sta-icg: the flop behind the gate is clocked and captures only with the constants moved"
+
+# The test_mode bound (scripts/test_mode_bound.tcl): paths from the TAP's
+# test_mode root to the 48 memories against TEST_MODE_SETTLE_PS, at the
+# slow corner on the final layouts; then its bad input, a copy of the
+# constraints beside a copy of hce_top.sv whose figure is TM_BAD_PS, below
+# the paths' arrival, which must fail on the bound.
+TM_BUILD  := $(FLAT_BUILD)/test_mode
+TM_BAD    := $(TM_BUILD)/bad
+TM_BAD_PS := 500
+
+# $(call tm_session,SDC,LOG)
+define tm_session
+( TM_LIBS='$(call flat_libs,SS)' TM_SDC=$(1) \
+  TM_TOP_V=$(FLAT_TOP_V) TM_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  TM_POLE_V=$(FLAT_POLE_V) TM_POLE_SPEF=$(FLAT_POLE_SPEF) \
+  $(FLAT_STA) $(HCE_ROOT)/scripts/test_mode_bound.tcl; echo $$? > $(2).rc ) > $(2) 2>&1; \
+grep -E '^test_mode_bound:' $(2)
+endef
+
+.PHONY: test-mode-bound
+test-mode-bound:
+	rm -rf $(TM_BUILD)
+	mkdir -p $(TM_BAD)/constraints $(TM_BAD)/rtl
+	@echo "test-mode-bound: the flow's constraints"
+	@$(call tm_session,$(HCE_ROOT)/constraints/hce_top_flow.sdc,$(TM_BUILD)/bound.log)
+	test "$$(cat $(TM_BUILD)/bound.log.rc)" = 0
+	grep -q '^test_mode_bound: PASS$$' $(TM_BUILD)/bound.log
+	@echo "test-mode-bound: bad input, the figure at $(TM_BAD_PS) ps"
+	cp $(HCE_ROOT)/constraints/*.sdc $(TM_BAD)/constraints/
+	sed 's/^\( *localparam longint TEST_MODE_SETTLE_PS = \)[0-9]*;/\1$(TM_BAD_PS);/' \
+	  $(HCE_ROOT)/rtl/hce_top.sv > $(TM_BAD)/rtl/hce_top.sv
+	grep -q 'TEST_MODE_SETTLE_PS = $(TM_BAD_PS);' $(TM_BAD)/rtl/hce_top.sv
+	@-$(call tm_session,$(TM_BAD)/constraints/hce_top_flow.sdc,$(TM_BAD)/bound.log)
+	test "$$(cat $(TM_BAD)/bound.log.rc)" != 0
+	grep -q '^test_mode_bound: FAIL a path misses the bound' $(TM_BAD)/bound.log
+	@echo "test-mode-bound: the bound holds, and the bad input failed as it must"

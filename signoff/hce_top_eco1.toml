@@ -102,949 +102,960 @@ reason = "address bits [1:0] are ignored, and no register is wider than 16 bits 
 [frozen]
 start = "build/top/hce_top_final.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-# The swept cells (939): logic that the changed end points
+# The swept cells (950): logic that the changed end points
 # no longer read, removed; and the new registers (37), which
 # join the clock tree as sinks.
 except = [
-  "_21699_",
-  "_21698_",
-  "_21448_",
-  "_21447_",
-  "_17341_",
-  "_17340_",
-  "_17339_",
-  "_17321_",
-  "_17320_",
-  "_17319_",
-  "load_slew5875",
-  "rebuffer846",
-  "load_slew5736",
-  "load_slew5947",
-  "rebuffer920",
-  "load_slew5841",
-  "rebuffer812",
-  "load_slew5697",
-  "_17318_",
-  "load_slew7927",
-  "_17316_",
-  "load_slew5915",
-  "load_slew5914",
-  "rebuffer883",
-  "_17315_",
-  "load_slew8104",
-  "_17314_",
-  "_17338_",
-  "_17337_",
-  "_17336_",
-  "_17335_",
-  "_17334_",
-  "_17333_",
-  "_17332_",
-  "_17331_",
-  "_17330_",
-  "_17329_",
-  "_17328_",
-  "_17327_",
-  "_17326_",
-  "load_slew6389",
-  "_17325_",
-  "_17324_",
-  "_17323_",
-  "_17322_",
-  "_17523_",
-  "_17522_",
-  "_17521_",
-  "_17520_",
-  "_17519_",
-  "_17518_",
-  "_17517_",
-  "_17516_",
-  "_17515_",
-  "_17312_",
-  "load_slew8378",
-  "_17311_",
-  "_17289_",
-  "_17288_",
-  "_17287_",
-  "_17286_",
-  "_17285_",
-  "_17284_",
-  "_17283_",
-  "_17282_",
-  "load_slew8187",
-  "_17281_",
-  "load_slew6351",
-  "_17280_",
-  "_17310_",
-  "_17309_",
-  "_17308_",
-  "_17307_",
-  "_17304_",
-  "_17303_",
-  "_17302_",
-  "_17301_",
-  "_17300_",
-  "_17299_",
-  "_17298_",
-  "_17297_",
-  "_17296_",
-  "_17295_",
-  "_17293_",
-  "load_slew5946",
-  "rebuffer919",
-  "load_slew5840",
-  "rebuffer811",
-  "_17292_",
-  "load_slew5913",
-  "load_slew5912",
-  "rebuffer882",
-  "load_slew5874",
-  "load_slew5735",
-  "load_slew7926",
-  "_17291_",
-  "_17290_",
-  "_17279_",
-  "load_slew8587",
-  "_17278_",
-  "_17277_",
-  "_17276_",
-  "_17275_",
-  "_17274_",
-  "_17273_",
-  "_17272_",
-  "_17271_",
-  "_17269_",
-  "load_slew5911",
-  "load_slew5910",
-  "rebuffer881",
-  "load_slew7297",
-  "_17270_",
-  "load_slew5945",
-  "load_slew5944",
-  "rebuffer918",
-  "load_slew5873",
-  "rebuffer844",
-  "_17265_",
-  "load_slew5839",
-  "rebuffer810",
-  "load_slew5696",
-  "_17264_",
-  "_17263_",
-  "_17262_",
-  "_17261_",
-  "_17260_",
-  "_17259_",
-  "_17258_",
-  "_17257_",
-  "_17256_",
-  "_17255_",
-  "_17254_",
-  "_17253_",
-  "_17252_",
-  "_17251_",
-  "_17250_",
-  "_17249_",
-  "_17248_",
-  "_17247_",
-  "_17246_",
-  "_17245_",
-  "_17244_",
-  "load_slew8517",
-  "_17243_",
-  "_17242_",
-  "_17241_",
-  "_17240_",
-  "_17239_",
-  "_17238_",
-  "_17236_",
-  "load_slew8103",
-  "_17235_",
-  "_17234_",
-  "_17233_",
-  "_17232_",
-  "_17231_",
-  "_17230_",
-  "_17227_",
-  "_17228_",
-  "_17229_",
-  "_17226_",
-  "_17225_",
-  "_17218_",
-  "load_slew5943",
-  "rebuffer917",
-  "load_slew5872",
-  "rebuffer843",
-  "load_slew5734",
-  "_17217_",
-  "_17216_",
-  "_17213_",
-  "load_slew5909",
-  "rebuffer880",
-  "load_slew8755",
-  "load_slew5765",
-  "_17220_",
-  "_17222_",
-  "_17221_",
-  "_17224_",
-  "_17223_",
-  "_17219_",
-  "load_slew5838",
-  "rebuffer809",
-  "load_slew6664",
-  "_17212_",
-  "load_slew8516",
-  "_17211_",
-  "_17207_",
-  "_17206_",
-  "_17205_",
-  "_17204_",
-  "_17203_",
-  "_17202_",
-  "_17188_",
-  "_17187_",
-  "_17186_",
-  "_17185_",
-  "_17184_",
-  "_17183_",
-  "_17182_",
-  "_17181_",
-  "_17180_",
-  "_17179_",
-  "_17210_",
-  "_17201_",
-  "_17200_",
-  "load_slew5908",
-  "rebuffer879",
-  "load_slew5764",
-  "load_slew5837",
-  "rebuffer808",
-  "_17199_",
-  "load_slew5942",
-  "load_slew5941",
-  "rebuffer916",
-  "load_slew5808",
-  "_17195_",
-  "_17194_",
-  "load_slew8102",
-  "_17193_",
-  "_17192_",
-  "load_slew5871",
-  "rebuffer842",
-  "_17190_",
-  "load_slew6456",
-  "_17189_",
-  "_17209_",
-  "_17208_",
-  "_17178_",
-  "load_slew8377",
-  "_17177_",
-  "_17176_",
-  "_17175_",
-  "_17174_",
-  "_17173_",
-  "_17172_",
-  "_17171_",
-  "_17170_",
-  "load_slew5940",
-  "rebuffer915",
-  "load_slew5807",
-  "load_slew6660",
-  "_17169_",
-  "load_slew5907",
-  "rebuffer878",
-  "load_slew5836",
-  "rebuffer807",
-  "load_slew5695",
-  "load_slew8101",
-  "_17168_",
-  "_17167_",
-  "load_slew8677",
-  "load_slew5733",
-  "_17165_",
-  "_17164_",
-  "_17163_",
-  "_17162_",
-  "_17161_",
-  "_17160_",
-  "_17159_",
-  "_17158_",
-  "_17157_",
-  "_17156_",
-  "_17155_",
-  "_17154_",
-  "_17153_",
-  "_17152_",
-  "_17151_",
-  "_17150_",
-  "_17149_",
-  "_17148_",
-  "_17147_",
-  "_17146_",
-  "_17145_",
-  "_17144_",
-  "_17143_",
-  "_17142_",
-  "_17141_",
-  "_17140_",
-  "_17139_",
-  "load_slew5939",
-  "rebuffer914",
-  "load_slew5806",
-  "load_slew6565",
-  "load_slew6564",
-  "_17138_",
-  "load_slew5906",
-  "rebuffer877",
-  "load_slew5835",
-  "rebuffer806",
-  "load_slew7924",
-  "_17137_",
-  "load_slew5732",
-  "_17136_",
-  "_17135_",
-  "_17134_",
-  "_17133_",
-  "_17132_",
-  "_17131_",
-  "_17130_",
-  "_17129_",
-  "_17127_",
-  "_17126_",
-  "_17125_",
-  "_17124_",
-  "_17123_",
-  "_17122_",
-  "_17121_",
-  "_17120_",
-  "_17119_",
-  "_17118_",
-  "_17117_",
-  "_17116_",
-  "_17115_",
-  "_17114_",
-  "_17113_",
-  "_17112_",
-  "_17111_",
-  "_17110_",
-  "_17109_",
-  "_17108_",
-  "_17107_",
-  "_17105_",
-  "load_slew5905",
-  "rebuffer876",
-  "load_slew5763",
-  "load_slew5834",
-  "rebuffer805",
-  "load_slew5694",
-  "_17106_",
-  "load_slew8766",
-  "load_slew5938",
-  "rebuffer913",
-  "load_slew5805",
-  "load_slew6568",
-  "load_slew7922",
-  "_17104_",
-  "load_slew5870",
-  "rebuffer841",
-  "load_slew5731",
-  "_17103_",
-  "load_slew7902",
-  "_17102_",
-  "_17101_",
-  "_17100_",
-  "_17099_",
-  "_17098_",
-  "_17097_",
-  "_17096_",
-  "_17095_",
-  "_17094_",
-  "_17093_",
-  "_17092_",
-  "_21487_",
-  "_21486_",
-  "_21446_",
-  "_17514_",
-  "_17513_",
-  "_17512_",
-  "_17511_",
-  "_17510_",
-  "_17509_",
-  "load_slew8173",
-  "_17508_",
-  "load_slew8147",
-  "rebuffer1733",
-  "load_slew7897",
-  "load_slew8724",
-  "load_slew7896",
-  "load_slew7706",
-  "rebuffer1444",
-  "load_slew7429",
-  "load_slew8038",
-  "_17507_",
-  "load_slew8519",
-  "_17506_",
-  "_17498_",
-  "_17497_",
-  "_17496_",
-  "load_slew6410",
-  "load_slew6497",
-  "_17495_",
-  "load_slew7913",
-  "_17494_",
-  "_17503_",
-  "_17502_",
-  "_17501_",
-  "_17500_",
-  "load_slew6448",
-  "_17499_",
-  "_17504_",
-  "_17505_",
-  "_17493_",
-  "_17492_",
-  "load_slew5882",
-  "rebuffer852",
-  "load_slew5740",
-  "load_slew5953",
-  "rebuffer926",
-  "load_slew5813",
-  "load_slew7788",
-  "rebuffer1681",
-  "_17491_",
-  "load_slew5922",
-  "rebuffer889",
-  "load_slew5770",
-  "load_slew5849",
-  "rebuffer818",
-  "load_slew5701",
-  "_17490_",
-  "_17489_",
-  "_17488_",
-  "load_slew6499",
-  "_17487_",
-  "_17486_",
-  "_17485_",
-  "_17484_",
-  "_17483_",
-  "_17482_",
-  "_17481_",
-  "_17480_",
-  "_17479_",
-  "_17478_",
-  "_17477_",
-  "_17476_",
-  "_17475_",
-  "_17474_",
-  "_17473_",
-  "_17472_",
-  "_17471_",
-  "_17470_",
-  "_17469_",
-  "_17468_",
-  "_17467_",
-  "_17466_",
-  "load_slew5881",
-  "load_slew8760",
-  "rebuffer851",
-  "load_slew5739",
-  "load_slew5848",
-  "load_slew5847",
-  "rebuffer817",
-  "load_slew5700",
-  "_17465_",
-  "load_slew6801",
-  "load_slew8767",
-  "load_slew5952",
-  "rebuffer925",
-  "load_slew5812",
-  "_17464_",
-  "_17463_",
-  "_17462_",
-  "load_slew5921",
-  "rebuffer888",
-  "load_slew5769",
-  "_17461_",
-  "_17460_",
-  "_17459_",
-  "_17458_",
-  "load_slew8380",
-  "_17457_",
-  "_17456_",
-  "_17455_",
-  "_17451_",
-  "load_slew5951",
-  "rebuffer924",
-  "load_slew5811",
-  "load_slew6701",
-  "_17450_",
-  "_17452_",
-  "load_slew5880",
-  "rebuffer850",
-  "load_slew5738",
-  "load_slew5846",
-  "load_slew5845",
-  "rebuffer816",
-  "load_slew5699",
-  "_17446_",
-  "_17447_",
-  "_17449_",
-  "_17454_",
-  "_17453_",
-  "load_slew5920",
-  "rebuffer887",
-  "load_slew5768",
-  "load_slew7904",
-  "load_slew7925",
-  "_17166_",
-  "_17445_",
-  "_17444_",
-  "_17443_",
-  "_17442_",
-  "_17441_",
-  "_17440_",
-  "_17439_",
-  "_17438_",
-  "_17437_",
-  "_17436_",
-  "_17435_",
-  "_17434_",
-  "_17433_",
-  "_17432_",
-  "load_slew6366",
-  "_17431_",
-  "_17430_",
-  "_17429_",
-  "load_slew8581",
-  "_17428_",
-  "_17427_",
-  "_17426_",
-  "_17425_",
-  "_17424_",
-  "_17423_",
-  "_17422_",
-  "load_slew5879",
-  "load_slew5878",
-  "rebuffer849",
-  "load_slew5737",
-  "load_slew5844",
+  "_21683_",
+  "_21682_",
+  "_21431_",
+  "_21429_",
+  "_16203_",
+  "_16202_",
+  "load_slew8278",
+  "_16201_",
+  "_16183_",
+  "_16182_",
+  "_16181_",
+  "rebuffer2386",
+  "load_slew5388",
+  "rebuffer2392",
+  "load_slew5460",
+  "load_slew8553",
+  "load_slew5511",
   "rebuffer815",
-  "load_slew5698",
-  "_17421_",
-  "load_slew5950",
-  "rebuffer923",
-  "load_slew5810",
-  "_17420_",
-  "_17419_",
-  "_17418_",
-  "_17417_",
-  "_17416_",
-  "load_slew5919",
-  "rebuffer886",
-  "load_slew5767",
-  "_17415_",
-  "load_slew6461",
-  "_17409_",
-  "_17408_",
-  "load_slew6401",
-  "_17407_",
-  "_17406_",
-  "_17405_",
-  "_17404_",
-  "_17403_",
-  "_17402_",
-  "_17401_",
-  "_17400_",
-  "_17412_",
-  "_17411_",
-  "_17410_",
-  "_17414_",
-  "_17413_",
-  "rebuffer1679",
-  "_17399_",
-  "load_slew8379",
-  "_17398_",
-  "_17397_",
-  "_17396_",
-  "_17395_",
-  "_17394_",
-  "_17393_",
-  "load_slew7906",
-  "load_slew7907",
-  "_17392_",
-  "_17391_",
-  "load_slew7923",
-  "_17128_",
-  "_17390_",
-  "_17389_",
-  "_17388_",
-  "load_slew8151",
-  "_17387_",
-  "_17386_",
-  "rebuffer1740",
-  "rebuffer1739",
-  "_17385_",
-  "_17384_",
-  "_17383_",
-  "load_slew7918",
-  "_17382_",
-  "load_slew8062",
-  "rebuffer1741",
-  "load_slew8063",
-  "_17381_",
-  "_17380_",
-  "_17379_",
-  "_17378_",
-  "load_slew8061",
-  "rebuffer1737",
-  "load_slew8150",
-  "rebuffer1750",
-  "_17377_",
-  "_17376_",
-  "_17375_",
-  "load_slew8060",
-  "_17374_",
-  "load_slew7619",
-  "load_slew5949",
-  "rebuffer922",
-  "load_slew5809",
-  "load_slew7292",
-  "load_slew6700",
-  "_17373_",
-  "rebuffer1442",
-  "_17372_",
-  "load_slew8762",
-  "load_slew5877",
-  "rebuffer848",
-  "load_slew5843",
+  "load_slew5354",
+  "load_slew8049",
+  "_16180_",
+  "_16179_",
+  "load_slew6214",
+  "_16177_",
+  "load_slew5564",
+  "rebuffer883",
+  "load_slew5423",
+  "load_slew5422",
+  "load_slew5375",
+  "load_slew7881",
+  "_16176_",
+  "_16198_",
+  "_16197_",
+  "_16196_",
+  "_16195_",
+  "_16194_",
+  "_16193_",
+  "_16192_",
+  "_16191_",
+  "_16190_",
+  "_16189_",
+  "_16188_",
+  "_16187_",
+  "_16186_",
+  "_16185_",
+  "load_slew5741",
+  "_16184_",
+  "_16200_",
+  "_16199_",
+  "_16417_",
+  "_16416_",
+  "_16415_",
+  "_16414_",
+  "_16413_",
+  "_16412_",
+  "_16411_",
+  "_16410_",
+  "_16409_",
+  "_16171_",
+  "_16170_",
+  "_16169_",
+  "_16168_",
+  "_16167_",
+  "_16166_",
+  "_16165_",
+  "load_slew7962",
+  "_16164_",
+  "_16163_",
+  "_16162_",
+  "_16161_",
+  "_16160_",
+  "_16159_",
+  "load_slew8048",
+  "_16158_",
+  "_16157_",
+  "_16156_",
+  "_16154_",
+  "_16153_",
+  "_16152_",
+  "_16151_",
+  "_16150_",
+  "_16149_",
+  "load_slew5691",
+  "_16148_",
+  "_16147_",
+  "_16146_",
+  "_16145_",
+  "_16143_",
+  "rebuffer916",
+  "load_slew5459",
+  "load_slew5510",
   "rebuffer814",
-  "load_slew7737",
-  "_17371_",
-  "load_slew5918",
-  "load_slew5917",
-  "rebuffer885",
-  "_17370_",
-  "_17369_",
-  "load_slew8039",
-  "_17368_",
-  "_17367_",
-  "_17366_",
-  "rebuffer1756",
-  "_17365_",
-  "load_slew7628",
-  "load_slew7915",
-  "rebuffer1755",
-  "_17364_",
-  "load_slew7912",
-  "rebuffer1753",
-  "load_slew7910",
-  "_17363_",
-  "_17362_",
-  "_17361_",
-  "_17360_",
-  "_17359_",
-  "load_slew7630",
-  "load_slew7921",
-  "rebuffer1757",
-  "_17358_",
-  "load_slew7917",
-  "_17357_",
-  "_17356_",
-  "_17237_",
-  "load_slew7905",
-  "rebuffer1738",
-  "_17355_",
-  "load_slew7903",
-  "load_slew8093",
-  "_17354_",
-  "_17353_",
-  "load_slew7919",
-  "_17352_",
-  "_17351_",
-  "_17350_",
-  "load_slew7295",
-  "_17349_",
-  "load_slew5916",
-  "rebuffer884",
-  "load_slew5766",
-  "load_slew7739",
-  "_17348_",
-  "_17347_",
-  "_17346_",
-  "rebuffer1443",
-  "_17294_",
-  "_17345_",
-  "_17344_",
-  "load_slew5876",
-  "rebuffer847",
-  "load_slew5842",
-  "rebuffer813",
-  "_17343_",
-  "load_slew5948",
-  "rebuffer921",
-  "load_slew6699",
-  "_17342_",
-  "load_slew7898",
-  "_16885_",
-  "_17091_",
-  "load_slew8515",
-  "_17090_",
-  "load_slew8719",
-  "rebuffer1678",
-  "_17079_",
-  "_17078_",
-  "_17077_",
-  "rebuffer1758",
-  "_17076_",
-  "load_slew7920",
-  "_17075_",
-  "_17074_",
-  "_17073_",
-  "_17072_",
-  "load_slew8100",
-  "_17071_",
-  "load_slew7293",
-  "_17070_",
-  "_17069_",
-  "_17068_",
-  "_17067_",
-  "_17066_",
-  "rebuffer1742",
-  "_17065_",
-  "load_slew7629",
-  "_17064_",
-  "_17063_",
-  "_17062_",
-  "_17047_",
-  "_17061_",
-  "_17060_",
-  "load_slew8099",
-  "_17059_",
-  "_17058_",
-  "load_slew7916",
-  "_17057_",
-  "load_slew8098",
-  "_17056_",
-  "_17055_",
-  "_17054_",
-  "_17053_",
-  "_17052_",
-  "load_slew7914",
-  "_17051_",
-  "_17050_",
-  "load_slew6491",
-  "load_slew7627",
-  "_17049_",
-  "load_slew7626",
-  "_17048_",
-  "_17046_",
-  "rebuffer1754",
-  "_17045_",
-  "_17044_",
-  "_17043_",
-  "load_slew7911",
-  "_17042_",
-  "_17041_",
-  "_17040_",
-  "load_slew7296",
-  "_17039_",
-  "_17038_",
-  "_17037_",
-  "load_slew7909",
-  "_17036_",
-  "_17035_",
-  "load_slew7908",
-  "_17034_",
-  "_17033_",
-  "_17032_",
-  "_17031_",
-  "_17030_",
-  "load_slew8097",
-  "_17029_",
-  "_17028_",
-  "load_slew8096",
-  "_17027_",
-  "_17026_",
-  "load_slew8095",
-  "_17025_",
-  "_17024_",
-  "_17023_",
-  "load_slew7625",
-  "_17022_",
-  "load_slew7791",
-  "rebuffer1686",
-  "load_slew7789",
-  "load_slew8094",
-  "_17021_",
-  "_17020_",
-  "_17019_",
-  "_17018_",
-  "_17017_",
-  "load_slew7624",
-  "_17016_",
-  "_17015_",
-  "_17014_",
-  "_17013_",
-  "load_slew7623",
-  "_17012_",
-  "_17011_",
-  "_17010_",
-  "_17009_",
-  "load_slew7622",
-  "_17008_",
-  "load_slew7790",
-  "rebuffer1685",
-  "_17007_",
-  "_17006_",
-  "load_slew7621",
-  "_17005_",
-  "_17004_",
-  "_17003_",
-  "rebuffer1752",
-  "_17002_",
-  "_17001_",
-  "_17000_",
-  "rebuffer1684",
-  "_16999_",
-  "_16998_",
-  "rebuffer1683",
-  "_16997_",
-  "_16996_",
-  "load_slew7294",
-  "_16995_",
-  "_16994_",
-  "load_slew7620",
-  "_16993_",
-  "rebuffer1751",
-  "_16992_",
-  "_16991_",
-  "load_slew7901",
-  "_16990_",
-  "_16989_",
-  "_16988_",
-  "_16987_",
-  "_16986_",
-  "_16985_",
-  "_16984_",
-  "rebuffer1736",
-  "_16890_",
-  "_16886_",
-  "_16889_",
-  "_16983_",
-  "_16982_",
-  "load_slew5937",
-  "load_slew5936",
+  "load_slew5353",
+  "_16142_",
+  "load_slew5563",
+  "rebuffer882",
+  "load_slew5421",
+  "rebuffer846",
+  "load_slew8451",
+  "load_slew5387",
+  "_16141_",
+  "_16140_",
+  "_16139_",
+  "_16138_",
+  "_16137_",
+  "_16136_",
+  "_16135_",
+  "_16134_",
+  "_16133_",
+  "_16132_",
+  "_16131_",
+  "_16130_",
+  "_16129_",
+  "_16128_",
+  "_16127_",
+  "_16126_",
+  "_16125_",
+  "_16124_",
+  "_16121_",
+  "load_slew6213",
+  "_16119_",
+  "load_slew6212",
+  "load_slew6211",
+  "_16115_",
+  "load_slew6210",
+  "load_slew6209",
+  "_16111_",
+  "_16107_",
+  "_16105_",
+  "_16104_",
+  "_16103_",
+  "_16102_",
+  "_16097_",
+  "load_slew5612",
+  "rebuffer2385",
+  "load_slew5605",
+  "load_slew2790",
+  "load_slew7880",
+  "_16100_",
+  "load_slew5562",
+  "rebuffer881",
+  "load_slew5420",
+  "load_slew5374",
+  "_16101_",
+  "load_slew5442",
+  "load_slew5458",
+  "rebuffer845",
+  "load_slew8450",
+  "load_slew5386",
+  "_16106_",
+  "_16094_",
+  "_16093_",
+  "_16076_",
+  "_16075_",
+  "_16074_",
+  "_16073_",
+  "_16072_",
+  "_16071_",
+  "_16070_",
+  "_16069_",
+  "_16068_",
+  "_16067_",
+  "_16066_",
+  "_16065_",
+  "_16064_",
+  "load_slew5641",
+  "_16063_",
+  "_16062_",
+  "_16092_",
+  "_16061_",
+  "_16090_",
+  "_16091_",
+  "_16089_",
+  "_16088_",
+  "_16087_",
+  "_16086_",
+  "_16085_",
+  "load_slew5441",
+  "load_slew5457",
+  "rebuffer844",
+  "load_slew5385",
+  "_16079_",
+  "load_slew6208",
+  "load_slew6207",
+  "load_slew5609",
+  "rebuffer812",
+  "load_slew5602",
+  "rebuffer2384",
+  "_16084_",
+  "_16083_",
+  "_16080_",
+  "load_slew5561",
+  "load_slew5560",
+  "rebuffer880",
+  "load_slew5419",
+  "_16060_",
+  "load_slew8277",
+  "_16059_",
+  "_16058_",
+  "_16055_",
+  "_16054_",
+  "_16053_",
+  "_16052_",
+  "_16051_",
+  "_16044_",
+  "_16043_",
+  "_16042_",
+  "_16056_",
+  "_16050_",
+  "_16049_",
+  "_16048_",
+  "_16046_",
+  "_16045_",
+  "_16057_",
+  "_16041_",
+  "_16040_",
+  "_16039_",
+  "_16038_",
+  "_16037_",
+  "load_slew7961",
+  "_16036_",
+  "_16035_",
+  "rebuffer915",
+  "load_slew8466",
+  "load_slew5456",
+  "load_slew5455",
+  "_16034_",
+  "_16031_",
+  "load_slew5559",
+  "rebuffer879",
+  "load_slew5509",
+  "rebuffer811",
+  "load_slew5352",
+  "_16030_",
+  "_16029_",
+  "_16028_",
+  "_16027_",
+  "_16026_",
+  "_16025_",
+  "_16024_",
+  "_16023_",
+  "_16022_",
+  "_16021_",
+  "_16020_",
+  "load_slew7960",
+  "_16019_",
+  "_16018_",
+  "load_slew7258",
+  "rebuffer914",
+  "load_slew8454",
+  "load_slew5454",
+  "rebuffer2488",
+  "load_slew6301",
+  "load_slew6300",
+  "_16017_",
+  "load_slew5558",
+  "rebuffer878",
+  "load_slew5418",
+  "load_slew5508",
+  "rebuffer810",
+  "load_slew8447",
+  "load_slew5351",
+  "_16016_",
+  "_16015_",
+  "_16012_",
+  "_16011_",
+  "_16010_",
+  "_16009_",
+  "_16008_",
+  "_16007_",
+  "_16006_",
+  "_16005_",
+  "_16004_",
+  "_16003_",
+  "_16002_",
+  "_16001_",
+  "_16000_",
+  "_15999_",
+  "_15998_",
+  "load_slew8276",
+  "_15997_",
+  "_15996_",
+  "_15995_",
+  "_15994_",
+  "_15993_",
+  "_15992_",
+  "_15991_",
+  "_15990_",
+  "load_slew5716",
+  "_15989_",
+  "_15988_",
+  "_15987_",
+  "load_slew5750",
+  "_15986_",
+  "_15985_",
+  "_15984_",
+  "_15983_",
+  "_15982_",
+  "_15981_",
+  "_15977_",
+  "load_slew7959",
+  "_15976_",
+  "_15975_",
+  "load_slew5453",
+  "load_slew5452",
+  "rebuffer2487",
+  "_15974_",
+  "load_slew5557",
+  "rebuffer877",
+  "load_slew5507",
+  "rebuffer809",
+  "load_slew5350",
+  "_15973_",
+  "_15972_",
+  "_15980_",
+  "_15979_",
+  "_15978_",
+  "load_slew5845",
+  "_15969_",
+  "_15968_",
+  "_15967_",
+  "_15966_",
+  "_15965_",
+  "_15964_",
+  "load_slew7958",
+  "_15963_",
+  "_15962_",
+  "load_slew5592",
   "rebuffer912",
-  "_16981_",
-  "load_slew6567",
-  "load_slew6827",
-  "_16980_",
-  "load_slew6193",
-  "_16979_",
-  "load_slew5904",
-  "rebuffer875",
-  "rebuffer1571",
-  "_16978_",
-  "load_slew7738",
-  "rebuffer1570",
-  "_16977_",
-  "load_slew5833",
-  "rebuffer804",
-  "rebuffer1569",
-  "_16976_",
-  "load_slew7899",
-  "_16898_",
-  "load_slew7618",
-  "_16897_",
-  "_16896_",
-  "_16895_",
-  "load_slew5730",
-  "load_slew7736",
-  "load_slew7291",
-  "_16894_",
+  "_15961_",
+  "load_slew8552",
+  "load_slew5556",
+  "rebuffer876",
+  "load_slew5506",
+  "load_slew8547",
+  "rebuffer808",
+  "load_slew5349",
+  "_15960_",
+  "load_slew7879",
+  "load_slew5494",
+  "_15958_",
+  "_15957_",
+  "_15956_",
+  "_15955_",
+  "_15954_",
+  "_15953_",
+  "_15952_",
+  "_15951_",
+  "_15950_",
+  "_15949_",
+  "_15948_",
+  "_15947_",
+  "_15946_",
+  "_15945_",
+  "_15944_",
+  "_15943_",
+  "_15942_",
+  "_15941_",
+  "_15940_",
+  "_21470_",
+  "_21469_",
+  "_21428_",
+  "_16408_",
+  "_16407_",
+  "_16406_",
+  "_16405_",
+  "_16404_",
+  "_16403_",
+  "load_slew8003",
+  "rebuffer2333",
+  "load_slew8199",
+  "_16402_",
+  "rebuffer2625",
+  "load_slew8132",
+  "load_slew7825",
+  "rebuffer2588",
+  "load_slew7362",
+  "rebuffer1402",
+  "load_slew6881",
+  "_16400_",
+  "_16399_",
+  "_16398_",
+  "_16397_",
+  "_16395_",
+  "load_slew5542",
+  "rebuffer852",
+  "rebuffer922",
+  "load_slew5468",
+  "load_slew5467",
+  "load_slew7257",
+  "load_slew5376",
+  "load_slew7885",
+  "_16393_",
+  "load_slew5568",
+  "load_slew5567",
+  "rebuffer889",
+  "load_slew5425",
+  "load_slew5517",
+  "rebuffer821",
+  "load_slew8448",
+  "load_slew5360",
+  "_16394_",
+  "_16392_",
+  "load_slew5811",
+  "_16396_",
+  "_16391_",
+  "_16390_",
+  "_16389_",
+  "_16388_",
+  "_16387_",
+  "_16386_",
+  "_16385_",
+  "_16384_",
+  "_16383_",
+  "_16382_",
+  "_16381_",
+  "load_slew8153",
+  "_16374_",
+  "_16373_",
+  "_16369_",
+  "load_slew5611",
+  "rebuffer888",
+  "load_slew5604",
+  "rebuffer2391",
+  "_16366_",
+  "_16362_",
+  "_16358_",
+  "_16357_",
+  "_16356_",
+  "load_slew5541",
+  "rebuffer851",
+  "load_slew5394",
+  "load_slew5393",
+  "load_slew5516",
+  "rebuffer820",
+  "load_slew5359",
+  "load_slew7884",
+  "_16355_",
+  "rebuffer921",
+  "load_slew5466",
+  "_16380_",
+  "_16379_",
+  "_16376_",
+  "_16377_",
+  "_16378_",
+  "_16375_",
+  "_16354_",
+  "_16353_",
+  "_16352_",
+  "_16351_",
+  "_16350_",
+  "_16349_",
+  "_16344_",
+  "_16345_",
+  "_16348_",
+  "_16347_",
+  "_16346_",
+  "_16343_",
+  "_16342_",
+  "_16341_",
+  "_16338_",
+  "_16337_",
+  "_16339_",
+  "_16340_",
+  "_16322_",
+  "_16321_",
+  "load_slew5829",
+  "_16320_",
+  "_16319_",
+  "_16318_",
+  "_16317_",
+  "_16316_",
+  "_16315_",
+  "_16314_",
+  "_16313_",
+  "_16325_",
+  "_16324_",
+  "_16323_",
+  "_16336_",
+  "_16330_",
+  "_16329_",
+  "load_slew5615",
+  "rebuffer2390",
+  "load_slew5566",
+  "rebuffer887",
+  "_16326_",
+  "_16335_",
+  "_16334_",
+  "_16333_",
+  "rebuffer920",
+  "load_slew8551",
+  "load_slew5465",
+  "load_slew5464",
+  "_16332_",
+  "load_slew6154",
+  "_16331_",
+  "rebuffer850",
+  "load_slew5392",
+  "load_slew8554",
+  "load_slew5515",
+  "rebuffer819",
+  "load_slew5358",
+  "_16312_",
+  "_16311_",
+  "_16293_",
+  "_16292_",
+  "_16291_",
+  "_16290_",
+  "_16289_",
+  "_16288_",
+  "_16287_",
+  "_16286_",
+  "_16285_",
+  "_16284_",
+  "_16308_",
+  "_16307_",
+  "_16306_",
+  "_16305_",
+  "_16304_",
+  "_16303_",
+  "_14653_",
+  "load_slew7883",
+  "_16302_",
+  "load_slew5610",
+  "rebuffer886",
+  "load_slew5603",
+  "rebuffer2389",
+  "_16301_",
+  "rebuffer919",
+  "load_slew8457",
+  "load_slew5463",
+  "_16300_",
+  "load_slew5969",
+  "_16299_",
+  "rebuffer849",
+  "load_slew5391",
+  "load_slew5514",
+  "rebuffer818",
+  "load_slew5357",
+  "_16296_",
+  "_16295_",
+  "_16294_",
+  "_16310_",
+  "_16309_",
+  "_16283_",
+  "_16282_",
+  "_16281_",
+  "_16260_",
+  "_16278_",
+  "_16261_",
+  "rebuffer1752",
+  "_16267_",
+  "_16266_",
+  "rebuffer918",
+  "load_slew8456",
+  "load_slew5462",
+  "_16265_",
+  "load_slew5968",
+  "_16264_",
+  "load_slew5540",
+  "rebuffer848",
+  "load_slew5390",
+  "load_slew5513",
+  "rebuffer817",
+  "load_slew5356",
+  "_16259_",
+  "_16258_",
+  "_16257_",
+  "_16256_",
+  "_16255_",
+  "_16254_",
+  "_16253_",
+  "_16252_",
+  "load_slew5827",
+  "_16251_",
+  "load_slew7862",
+  "_16250_",
+  "_16249_",
+  "_16248_",
+  "_16247_",
+  "_16246_",
+  "_16245_",
+  "_16244_",
   "load_slew7617",
-  "_16893_",
-  "_16892_",
-  "_16891_",
-  "_16888_",
-  "_16887_",
-  "rebuffer1677",
-  "_16884_",
-  "_16883_",
-  "_16879_",
-  "load_slew5935",
+  "_16047_",
+  "_16280_",
+  "_16279_",
+  "_16277_",
+  "load_slew5614",
+  "rebuffer2388",
+  "rebuffer885",
+  "load_slew5424",
+  "load_slew5892",
+  "_15959_",
+  "_16243_",
+  "_16242_",
+  "_16241_",
+  "_16240_",
+  "load_slew7877",
+  "load_slew7876",
+  "load_slew7918",
+  "rebuffer1753",
+  "_16239_",
+  "load_slew7639",
+  "rebuffer1729",
+  "load_slew7875",
+  "_16238_",
+  "rebuffer1796",
+  "load_slew7925",
+  "rebuffer1795",
+  "_16237_",
+  "load_slew7629",
+  "_16236_",
+  "_16235_",
+  "_16234_",
+  "_16230_",
+  "load_slew5613",
+  "rebuffer2387",
+  "load_slew5565",
+  "rebuffer884",
+  "load_slew7716",
+  "_16227_",
+  "load_slew7254",
+  "_16223_",
+  "_16219_",
+  "_16144_",
+  "_16218_",
+  "rebuffer1751",
+  "_16217_",
+  "load_slew7718",
+  "load_slew5539",
+  "rebuffer847",
+  "load_slew5389",
+  "load_slew7255",
+  "load_slew5512",
+  "rebuffer816",
+  "load_slew5355",
+  "load_slew7715",
+  "rebuffer1592",
+  "load_slew7882",
+  "_16216_",
+  "rebuffer917",
+  "load_slew8455",
+  "load_slew5461",
+  "_16215_",
+  "load_slew5967",
+  "_16214_",
+  "_16213_",
+  "load_slew7867",
+  "_16212_",
+  "rebuffer1791",
+  "_16211_",
+  "load_slew7924",
+  "rebuffer1790",
+  "_16210_",
+  "load_slew7922",
+  "rebuffer1788",
+  "load_slew7621",
+  "load_slew7861",
+  "_16209_",
+  "_16208_",
+  "_16207_",
+  "load_slew7860",
+  "_16206_",
+  "rebuffer1746",
+  "rebuffer1747",
+  "load_slew7923",
+  "_16205_",
+  "load_slew7632",
+  "rebuffer1794",
+  "rebuffer1793",
+  "_16204_",
+  "load_slew7917",
+  "rebuffer1744",
+  "load_slew7916",
+  "rebuffer1743",
+  "load_slew7859",
+  "_15939_",
+  "load_slew7857",
+  "load_slew7957",
+  "_15938_",
+  "load_slew7878",
+  "_15937_",
+  "_15936_",
+  "_15935_",
+  "_15934_",
+  "load_slew7260",
+  "_15933_",
+  "load_slew7640",
+  "_15932_",
+  "_15931_",
+  "load_slew7614",
+  "_14652_",
+  "_15930_",
+  "_15929_",
+  "_15928_",
+  "_15927_",
+  "load_slew7638",
+  "_15926_",
+  "load_slew7637",
+  "_15925_",
+  "load_slew7636",
+  "_15924_",
+  "_15923_",
+  "load_slew7956",
+  "_15922_",
+  "_15921_",
+  "load_slew7259",
+  "_15920_",
+  "load_slew5591",
   "rebuffer911",
-  "load_slew5804",
-  "_16876_",
-  "_16875_",
-  "load_slew5832",
-  "load_slew5831",
-  "rebuffer803",
-  "load_slew5869",
-  "rebuffer840",
-  "load_slew5729",
-  "load_slew5903",
-  "load_slew5902",
+  "load_slew5451",
+  "rebuffer1686",
+  "_15919_",
+  "load_slew6297",
+  "load_slew7361",
+  "rebuffer1400",
+  "_15918_",
+  "_15917_",
+  "rebuffer1594",
+  "_15916_",
+  "load_slew5555",
+  "rebuffer875",
+  "load_slew5417",
+  "load_slew7717",
+  "rebuffer1593",
+  "_15915_",
+  "load_slew5505",
+  "rebuffer807",
+  "load_slew5348",
+  "load_slew7256",
+  "_15914_",
+  "_15913_",
+  "_15912_",
+  "load_slew7635",
+  "_15910_",
+  "load_slew7714",
+  "rebuffer1590",
+  "_15909_",
+  "load_slew7634",
+  "_15907_",
+  "load_slew7633",
+  "_15906_",
+  "_14645_",
+  "_15905_",
+  "_15904_",
+  "_15903_",
+  "load_slew7253",
+  "load_slew7631",
+  "_15902_",
+  "load_slew7630",
+  "_15901_",
+  "_15900_",
+  "_15899_",
+  "load_slew7955",
+  "_15898_",
+  "load_slew6880",
+  "_15897_",
+  "load_slew7874",
+  "_15896_",
+  "_15895_",
+  "_15894_",
+  "_15893_",
+  "load_slew7873",
+  "_15892_",
+  "_15891_",
+  "load_slew7872",
+  "_15890_",
+  "_15889_",
+  "load_slew7871",
+  "_15888_",
+  "_15887_",
+  "_15886_",
+  "load_slew7869",
+  "_15884_",
+  "_15883_",
+  "load_slew7870",
+  "_15885_",
+  "_15882_",
+  "load_slew7868",
+  "_15881_",
+  "_15880_",
+  "_15879_",
+  "_15878_",
+  "load_slew7440",
+  "rebuffer1684",
+  "rebuffer1681",
+  "load_slew7866",
+  "_15877_",
+  "_15876_",
+  "_15875_",
+  "load_slew7628",
+  "_15874_",
+  "_15873_",
+  "load_slew7865",
+  "_15872_",
+  "_15871_",
+  "load_slew7627",
+  "_15870_",
+  "_15869_",
+  "_15868_",
+  "_15867_",
+  "_15866_",
+  "load_slew7864",
+  "_15865_",
+  "_15864_",
+  "load_slew7626",
+  "_15863_",
+  "load_slew7863",
+  "_15862_",
+  "_15861_",
+  "_15860_",
+  "_15859_",
+  "_15858_",
+  "_15857_",
+  "rebuffer1682",
+  "load_slew7954",
+  "_15856_",
+  "rebuffer1745",
+  "load_slew7625",
+  "_15855_",
+  "_15854_",
+  "load_slew7624",
+  "_15853_",
+  "_15852_",
+  "load_slew7623",
+  "_15851_",
+  "_15850_",
+  "rebuffer1789",
+  "_15849_",
+  "_15848_",
+  "load_slew7622",
+  "_15847_",
+  "_15846_",
+  "_15845_",
+  "_15844_",
+  "rebuffer1683",
+  "_15843_",
+  "_15842_",
+  "_15841_",
+  "_15840_",
+  "_15839_",
+  "_15838_",
+  "load_slew7620",
+  "_15837_",
+  "_15836_",
+  "_15835_",
+  "load_slew7619",
+  "_15834_",
+  "_14651_",
+  "load_slew7618",
+  "_15833_",
+  "_15832_",
+  "_15831_",
+  "load_slew7252",
+  "_15830_",
+  "_14648_",
+  "load_slew7858",
+  "_15829_",
+  "rebuffer1742",
+  "_15828_",
+  "_15827_",
+  "_15826_",
+  "_15825_",
+  "_15824_",
+  "_14646_",
+  "_15823_",
+  "_15822_",
+  "_15821_",
+  "_15817_",
+  "load_slew6725",
+  "rebuffer1394",
+  "_15815_",
+  "_15820_",
+  "_15819_",
+  "load_slew6234",
+  "_15811_",
+  "_15810_",
+  "_15809_",
+  "_15808_",
+  "_15807_",
+  "_15806_",
+  "load_slew5833",
+  "_15805_",
+  "_15804_",
+  "_15803_",
+  "_15802_",
+  "_15801_",
+  "_15800_",
+  "_15799_",
+  "_15798_",
+  "_15797_",
+  "_15796_",
+  "_15795_",
+  "_15790_",
+  "_15789_",
+  "_15784_",
+  "_15783_",
+  "_15782_",
+  "load_slew7251",
+  "_15777_",
+  "_15776_",
+  "load_slew6423",
+  "load_slew6623",
+  "_15818_",
+  "_15771_",
+  "_15770_",
+  "_15769_",
+  "_15768_",
+  "_15767_",
+  "_15766_",
+  "_15765_",
+  "_15764_",
+  "_15763_",
+  "_15762_",
+  "_15761_",
+  "_15760_",
+  "_15759_",
+  "load_slew6498",
+  "_15758_",
+  "load_slew6508",
+  "_15757_",
+  "_15756_",
+  "_15755_",
+  "_15754_",
+  "rebuffer1094",
+  "rebuffer936",
+  "load_slew6451",
+  "_14650_",
+  "_15753_",
+  "load_slew6308",
+  "load_slew6450",
+  "_15752_",
+  "load_slew5450",
+  "_15749_",
+  "_15748_",
+  "load_slew5504",
+  "rebuffer806",
+  "load_slew8446",
+  "load_slew5347",
+  "rebuffer843",
+  "load_slew5384",
+  "load_slew8449",
+  "load_slew5373",
+  "load_slew5554",
+  "load_slew5553",
   "rebuffer874",
-  "_16862_",
-  "_16848_",
-  "_16847_",
-  "_16846_",
-  "_16845_",
-  "_16844_",
-  "_16843_",
-  "_16837_",
-  "_16836_",
-  "_16835_",
-  "_16834_",
-  "_16833_",
-  "_16832_",
-  "load_slew7616",
-  "_16831_",
-  "_16829_",
-  "_16827_",
-  "load_slew6809",
-  "_16828_",
-  "_16830_",
-  "load_slew6803",
-  "_16821_",
-  "_16826_",
-  "_16824_",
-  "load_slew6670",
-  "_16823_",
-  "load_slew7104",
-  "_16822_",
-  "_16825_",
-  "_16820_",
-  "_16819_",
-  "_16818_",
-  "_16817_",
-  "load_slew6746",
-  "_16816_",
-  "load_slew6808",
-  "_16815_",
-  "_16814_",
-  "_16813_",
-  "_16812_",
-  "_16810_",
-  "_16809_",
-  "_16808_",
-  "_16861_",
-  "_16860_",
-  "_16859_",
-  "_16858_",
-  "_16857_",
-  "_16856_",
-  "_16855_",
-  "_16854_",
-  "_16853_",
-  "_16852_",
-  "_16811_",
-  "_16851_",
-  "_16850_",
-  "_16807_",
-  "_16849_",
-  "_16867_",
-  "load_slew6566",
-  "_16865_",
+  "load_slew8550",
+  "load_slew5416",
+  "load_slew5415",
   "u_regs.seg_rdata[0]$_SDFF_PP0_",
   "u_regs.seg_rdata[1]$_SDFF_PP0_",
   "u_regs.seg_rdata[2]$_SDFF_PP0_",
@@ -1094,11 +1105,11 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "cells_added"
-max = 828
+max = 851
 [[goal]]
 figure = "cells_removed"
-max = 1274
+max = 1335
 [[goal]]
 figure = "nets_rerouted"
-max = 7416
+max = 7557
 # ECO_FROZEN_END

@@ -139,12 +139,17 @@ proc eco_leaves_by_distance {pin root} {
   return $leaves
 }
 
-# New registers a leaf may take. One leaf took all 21 registers in
-# release 1.3; on the top of release 1.4 the leaf so loaded reached a
-# 69.7 ps clock slew at the typical corner against sign-off's 60 ps. Each
-# register now takes the nearest leaf that holds fewer than this many new
+# New registers a leaf may take (ECO_LEAF_NEW_MAX). One leaf took all 21
+# registers in release 1.3; on the top of release 1.4 the leaf so loaded
+# reached a 69.7 ps clock slew at the typical corner against sign-off's
+# 60 ps. At three a leaf, the 1.1 GHz top of commit e7ec2e3 reached
+# 77.9 ps on 22 clock pins (open; flow/eco.mk says why three stays). Each
+# register takes the nearest leaf that holds fewer than this many new
 # registers.
 set eco_leaf_new_max 3
+if {[info exists ::env(ECO_LEAF_NEW_MAX)] && $::env(ECO_LEAF_NEW_MAX) ne ""} {
+  set eco_leaf_new_max $::env(ECO_LEAF_NEW_MAX)
+}
 set clock_leaves [dict create]
 set leaf_new [dict create]
 dict for {name entry} [dict get $::eco_new insts] {
@@ -265,6 +270,14 @@ dict for {name master} $before_repair {
   }
 }
 puts "eco_layout: the setup repair added $repair_added cells, removed $repair_removed and resized $repair_resized (goal: none added)"
+
+# Route the nets of any violations left again (ECO_REROUTE_ROUNDS rounds)
+set reroute_rounds 0
+if {[info exists ::env(ECO_REROUTE_ROUNDS)] && $::env(ECO_REROUTE_ROUNDS) ne ""} {
+  set reroute_rounds $::env(ECO_REROUTE_ROUNDS)
+}
+set reroute_left [eco_reroute_violations $reroute_rounds]
+puts "eco_layout: $reroute_left router violations left after $reroute_rounds rounds of rerouting"
 set ::eco_added {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $start_places [$inst getName]]} {

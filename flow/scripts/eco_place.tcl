@@ -17,6 +17,12 @@
 # Rounds of the neighbour mean for cells joined only to new cells
 set ::eco_seed_rounds 20
 
+# Sites of padding on each side of a new cell while it is legalised
+set ::eco_place_padding 0
+if {[info exists ::env(ECO_PLACE_PADDING)] && $::env(ECO_PLACE_PADDING) ne ""} {
+  set ::eco_place_padding $::env(ECO_PLACE_PADDING)
+}
+
 # Place, orientation, status and master of every instance
 proc eco_snapshot {} {
   set places [dict create]
@@ -228,7 +234,21 @@ proc eco_legalise {insts} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # Padding of the new cells, in sites on each side (ECO_PLACE_PADDING):
+  # it spreads them over more free sites, which leaves the router room
+  # between their pins
+  set names {}
+  foreach inst $insts {
+    lappend names [$inst getName]
+  }
+  set padding $::eco_place_padding
+  if {$padding > 0 && [llength $names] > 0} {
+    set_placement_padding -instances [get_cells $names] -left $padding -right $padding
+  }
   detailed_placement
+  if {$padding > 0 && [llength $names] > 0} {
+    set_placement_padding -instances [get_cells $names] -left 0 -right 0
+  }
   foreach inst $restore {
     $inst setPlacementStatus PLACED
   }

@@ -8,6 +8,7 @@
 #   eco_wire_marks       a mark of each net's wire, to count rerouted nets
 #   eco_drop_wires       destroys the wires of the touched nets
 #   eco_detail_route     detailed route as the flow runs it
+#   eco_reroute_violations  routes the nets of the violations again
 # Writes REPORTS_DIR/eco_route_drc.rpt (through detailed_route).
 
 # Layers and adjustments of the flow's global route
@@ -78,6 +79,49 @@ proc eco_detail_route {} {
     }
   }
   detailed_route {*}$args
+}
+
+# Nets named in a detailed-route report's violations ("srcs: net:NAME"),
+# the supplies left out
+proc eco_violation_nets {path} {
+  if {![file exists $path]} {
+    error "eco_route: no router report $path"
+  }
+  set names [dict create]
+  set handle [open $path r]
+  while {[gets $handle line] >= 0} {
+    if {![string match "srcs:*" [string trim $line]]} {
+      continue
+    }
+    foreach word [lrange [split [string trim $line]] 1 end] {
+      if {[string match "net:*" $word]} {
+        set name [string range $word 4 end]
+        if {$name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+
+# Route again the nets of the last detailed route's violations, with the
+# nets around them that global routing moves, for at most ROUNDS rounds
+# while violations are left. Returns the violations left.
+proc eco_reroute_violations {rounds} {
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  set left [eco_drc_count $report]
+  for {set round 1} {$round <= $rounds && $left > 0} {incr round} {
+    set names [eco_violation_nets $report]
+    global_route -start_incremental
+    set dropped [eco_drop_wires $names]
+    global_route -end_incremental
+    eco_detail_route
+    set left [eco_drc_count $report]
+    puts "eco_route: round $round, wires of $dropped nets of the violations routed again, $left violations left"
+  }
+  return $left
 }
 
 # Count the violations in a detailed-route report ("violation type" lines)
