@@ -44,3 +44,6 @@ eco_1_norepair_newtop8,hce_top_eco1,6_final,51.3,0.0,6.2,,0,,run eco_1 section N
 release_1_4_run_pole,hce_pole,6_final,25.2,0.0,10.0,,0,6237.9,release run release_1_4 of commit 1055f3c (sign-off slack); SIGNOFF PASS 28; release bars PASS 29; power 22.940 mW; final DEF 9e9a154e20bf
 release_1_4_run_top,hce_top,6_final,64.8,0.0,6.4,,0,3666.2,release run release_1_4 of commit 1055f3c (sign-off slack); SIGNOFF PASS 29; final DEF 4da46daa4639
 release_1_4_run_eco,hce_top_eco1,6_final,51.3,0.0,6.2,,0,3687.2,release run release_1_4 of commit 1055f3c (sign-off slack); SIGNOFF PASS 30; 0 repair cells; power 139.84 mW; final DEF 24f5aa83c80a
+reset_ordering_1_run_pole,hce_pole,6_final,14.0,0.0,12.3,,0,6498.5,run of commit 3d8a4f5 at 1.1 GHz (sign-off slack); SIGNOFF PASS 28; power 25.197 mW; energy 485.3 nJ; final DEF a49a95bf01f4
+reset_ordering_1_run_top,hce_top,6_final,42.8,0.0,7.3,,0,3782.7,run of commit 3d8a4f5 at 1.1 GHz (sign-off slack); SIGNOFF PASS 29; flat slow setup +5.9 ps fast hold +8.1 ps; final DEF 36cfcafe3eda
+reset_ordering_1_run_eco,hce_top_eco1,6_final,6.4,0.0,0.5,,0,3782.2,run of commit 3d8a4f5 at 1.1 GHz (sign-off slack); SIGNOFF OPEN 28 (electrical slew and clock slew pending); flat slow setup -5.6 ps; 0 repair cells; power 153.88 mW; final DEF 1247ca15bde1

@@ -7,31 +7,59 @@ current subfield in a hardened partition `hce_pole`, placed six times with
 eight 128 x 64 SRAMs each. The top holds the shot queues, the pole sum, the
 piecewise-linear dose corrector, the AXI4-Lite registers, the memory BIST
 controller and the TAP. Release 1.4 is signed off in ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C). Release 1.5, the 1.1 GHz speed grade (`clk` 0.909 ns,
-`aclk` 1.818 ns), is in progress on main: section "Speed grade 1.1 GHz".
+0.63 V, 100 C). Main holds the limits of the 1.1 GHz speed grade (`clk`
+0.909 ns, `aclk` 1.818 ns); release 1.5 is not made: section "Speed
+grade 1.1 GHz".
 
-![Top of release 1.4, routed](doc/img/hce_top_eco1_final.png)
+![ECO top at 1.1 GHz, routed](doc/img/hce_top_eco1_final.png)
 
-The released top of 1.4 (`make pictures-eco`, from the ECO's final DEF,
-sha256 24f5aa83c80a, of the release run of commit 1055f3c; see
-`runs/release_1_4.rst`): the change order ECO 1 on the top rebuilt with
-the partition of release 1.4, six partitions, the spine and channel
-cells, and the VDD straps on M8 and M9. The rebuilt top before the ECO
-is `doc/img/hce_top_final.png`, the partition
-`doc/img/hce_pole_final.png`, both from the same run; the other pictures
-are in `doc/img/`, with captions (`doc/img/README.rst`).
+The ECO top at 1.1 GHz (`make pictures-eco` after the run of commit
+3d8a4f5, from the ECO's final DEF, sha256 1247ca15bde1): the change order
+ECO 1 on the top, six partitions, the spine and channel cells, and the
+VDD straps on M8 and M9. The top before the ECO is
+`doc/img/hce_top_final.png` (DEF 36cfcafe3eda) and the partition
+`doc/img/hce_pole_final.png` (DEF a49a95bf01f4), both drawn as steps of
+that run; captions in `doc/img/README.rst`.
 
-**Status: release 1.4, release run of commit 1055f3c.** One `make
-signoff` from a clean checkout passed 34 of 34 steps (09:25 to 12:05 UTC
-on 2026-12-24, `runs/release_1_4.rst`): SIGNOFF PASS for the partition
-(28 checks), the rebuilt top (29) and the ECO top (30). Release bars
-(`signoff run --release`): partition SIGNOFF PASS (29); the
-ECO top SIGNOFF PASS (31) and the top before the ECO SIGNOFF PASS (30).
-The figures below are those of that run unless a row says otherwise.
-CI (`.ci/run`, section Build and test) passed on commit a7f3cf4 in
-849 s, 12 of 12 steps.
+**Status: main at the commit that carries this README; figures from the
+run of commit 3d8a4f5.** `make signoff HCE_CORES=8
+SIGNOFF_FLAGS=--record` from a clean checkout of 3d8a4f5 with an empty
+`build/` (09:44 to 11:42 UTC on 2026-12-25): 34 of 35 steps passed; `eco-scripts`
+failed on the ECO top's flat timing. Sign-off at 1.1 GHz:
 
-Release 1.4 is the partition's power recovery: a clock gate in front of
+1. Partition: SIGNOFF PASS (28 checks). Setup +14.0 ps, hold +12.3 ps,
+   25.197 mW and 485.3 nJ on the workload (goals 40.0 mW and 510.0 nJ),
+   static drop 0.113%.
+2. Top before the ECO: SIGNOFF PASS (29 checks). Setup +42.8 ps, hold
+   +7.3 ps. Flat timing of both netlists: slow setup +5.9 ps, fast hold
+   +8.1 ps in every mode.
+3. ECO top `hce_top_eco1`: SIGNOFF OPEN (28 checks pass; open: electrical
+   and clocks, the two rows of `tb/pending`). Setup +6.4 ps, hold
+   +0.5 ps, `[frozen]` 5 of 5 (851 cells added, 950 removed, 4,258 nets
+   rerouted, none moved). Its flat timing misses slow setup by 5.6 ps
+   (`make eco-scripts`; section "Speed grade 1.1 GHz", open item 3).
+4. Capture drop at 1.1 GHz (`make capture-ir`, `make eco-capture-ir`):
+   partition 0.448% (VDD) and 0.500% (VSS) against its 0.64% share, top
+   1.706% and 1.268% against 1.76%, summed at most 2.153% against 2.4%.
+5. Equivalence, gate-level shift, TAP, BIST and reset runs, the hand-off
+   views and their checks, and the ECO's bench, equivalence and mutants
+   pass (steps of the run). Excerpts of the three sign-off runs:
+   `runs/signoff_reset_ordering_1.rst`; figures: `runs/signoff.csv`,
+   `runs/runs.csv`.
+
+No release bars (`signoff run --release`) were run. Release 1.4 (1.0 GHz)
+stays the last signed-off release; release 1.5 (1.1 GHz) is not made.
+
+The change of this run (section "Reset ordering and the test_mode
+check"): the register file takes an AXI request only once both clock
+domains are out of reset, the test_mode assertion measures time, and the
+flow's bound on test_mode to the memories is the assertion's window,
+9,090 ps. Two bench runs that failed before it pass in both revisions.
+
+Release 1.4, signed off at 1.0 GHz in the release run of commit 1055f3c
+(`runs/release_1_4.rst`; SIGNOFF PASS for the partition, the rebuilt top
+and the ECO top, and the release bars), is the partition's power
+recovery: a clock gate in front of
 each memory, and the pipeline's data stages loaded only with a valid row
 (`runs/pole_power_1.rst`). The partition draws 22.94 mW on the bench's
 workload (release 1.3: 44.37 mW; goal at most 40.0 mW), and the engine
@@ -44,22 +72,53 @@ only the 22 end points that the patch changes and adding no repair cell
 releases 1.3 (commit 754f678, rebuilt as the release notes 1.4 say), 1.2
 (ed2cb25), 1.1 (694bc32) and 1.0 (dd719e8).
 
-"Top" in the table is the released ECO top `hce_top_eco1`; release 1.3's
-figures, where they differ, follow in brackets.
+"Top" in the table of release 1.4 is the released ECO top
+`hce_top_eco1`; release 1.3's figures, where they differ, follow in
+brackets.
 
-## Speed grade 1.1 GHz (release 1.5, in progress)
+## Reset ordering and the test_mode check
 
-**Status: not signed off at 1.1 GHz; no release run has been made.**
-Main holds the locked 1.1 GHz limits (`signoff lock` passes): `clk`
+Three faults of the top, mended in one change (commits b8b71e4 and
+3d8a4f5; run record `runs/reset_ordering_1.rst`):
+
+1. A register write cut by a one-cycle `rst_n` on an `aclk` edge ran
+   after the reset: the register file left reset two `clk` edges before
+   the AXI side dropped the request. The register file now takes a
+   request only while `both_out` is high. Both revisions take the mend.
+2. The test_mode assertion in `hce_top` counted `clk` edges, so it fired
+   on scan entry and exit with the clocks stopped as the test description
+   gives them, and it counted the initial clear's wait as memory use. It
+   now measures time: no `clk` edge that uses a memory within
+   `TEST_MODE_SETTLE_PS` (9,090 ps) of a test_mode change, either way.
+3. The flow's bound on the test_mode paths to the memories was half a
+   `tck` period (10,000 ps), looser than its reason. It is now
+   `TEST_MODE_SETTLE_PS`, which the flow's constraints read from
+   `rtl/hce_top.sv`. `make test-mode-bound` times it flat on the final
+   layouts: worst +8,228.4 ps (arrival 811.6 ps), 48 memories; it fails
+   on a copy with the figure at 500 ps.
+
+Two bench runs outside the design description (`+test=cut_write`,
+`+test=scan_cycle`; `make sim`, `make eco-bench`) failed on both
+revisions before the change and pass after it. The new assertion fails
+on two bad inputs (scan entered with shots streaming; the initial clear
+3 ns after a change). The ECO's route on the new top needed two changes
+of its scripts (padding of the new cells, and routing the nets of the
+router's violations again); the ECO then met setup and hold at sign-off.
+
+## Speed grade 1.1 GHz (release 1.5, not made)
+
+**Status: the partition and the top before the ECO give SIGNOFF PASS at
+1.1 GHz in the run of commit 3d8a4f5; the ECO top is open on two checks;
+no release bars, no release 1.5.** The figures in the numbered list
+below come from earlier trials, recorded in `runs/grade_1.rst` and
+`runs/grade_2.rst`. Main holds the locked 1.1 GHz limits (`signoff lock` passes): `clk`
 0.909 ns in func, capture and bist, `aclk` 1.818 ns (550 MHz), 1.65 mW a
 memory, the static drop divided 0.64% inside the partition and 1.76% in
 the top grid (sum 2.4%), the shot ports 400 ps in and 500 ps out and AXI
 900 ps in func, capture and bist, and the partition's workload energy at
 most 510.0 nJ. The function, LANES = 4, the rates in cycles, the loop
 D = 23, every shot handshake edge, the outline, the pins and the macro
-placement are release 1.4's. The figures below come from trials (clones
-of main, `signoff run --only`), recorded in `runs/grade_1.rst` and
-`runs/grade_2.rst`; none is a release run.
+placement are release 1.4's.
 
 1. Release 1.4's layouts re-timed at 0.909 ns (`runs/grade_1.rst`):
    partition -65.8 ps (412 end points), top -26.2 ps, ECO top -39.7 ps,
@@ -89,34 +148,36 @@ of main, `signoff run --only`), recorded in `runs/grade_1.rst` and
    84 of 84, but electrical fails on one copied pin's slew (0.328 ns
    against 0.32 ns, `runs/grade_2.rst`, section "The ECO's slew").
 
-CI (`.ci/run` from a fresh clone with an empty HOME) passed 12 of 12
-steps on commit 9dbbe2a in 689 s (earlier on f9b943b in 958 s); later
-commits change this record only.
+CI (`.ci/run` from a fresh clone with an empty HOME) passed 13 of 13
+steps on commit 3d8a4f5 in 689 s; the commits after it change records,
+pictures and documents only.
 
 Pictures of trial x-f2 (main at fbb74a4, not a release run):
 `doc/img/grade2_hce_pole_final.png`, `doc/img/grade2_hce_top_final.png`,
 `doc/img/grade2_hce_top_eco1_final.png` (captions in
-`doc/img/README.rst`). The ECO top's three failing checks stand in
+`doc/img/README.rst`). The ECO top's two open checks stand in
 `tb/pending`.
 
-Open for release 1.5:
+Open for release 1.5 (figures of the run of commit 3d8a4f5):
 
-1. The ECO on main's layout (trial x-f2, `[frozen]` block of 7296e7d
-   derived from it, 5 of 5): 12 copied pins over the 320 ps slew limit
-   (worst 406 ps) and one hold miss into the new register
-   `u_regs.limit_low_flag` (-32.3 ps slow, -13.9 ps fast), and clock
-   slew 82.0 ps against 60 ps at 12 new registers' clock pins. The ECO's
-   repair sizes only and adds no cell; a fix is open. Excerpts:
-   `runs/signoff_grade_2.rst`.
-2. The ECO's slew at a copied pin fed by a partition output whose base
-   buffer the sweep removed (x-f1); reading through the base's buffers
-   crowded the router (x-f2, 529 DRC violations) and was not adopted.
-3. The release run (`make signoff` from a clean checkout) and the release
-   bars; every figure of the table below at 1.1 GHz; the summed capture
-   drop at 1.1 GHz; the instances' clock arrival within 10 ps on the
-   release top (trial: +5.4 ps to +10.3 ps by `make measure-clock`,
-   -0.2 ps to +4.5 ps flat, `runs/clock_2.rst`).
-4. The top's capture share passes by 0.054% on x-c4: little margin.
+1. ECO top, electrical: 11 pins over the 320 ps slew limit at the slow
+   corner (worst `eco1__16543_/B1`, 378.4 ps), inputs of copied cells fed
+   by base drivers or ports. The ECO's repair sizes only its own cells
+   and adds none. Reading partition outputs through the base's buffers
+   crowded the router (trial x-f2, 529 DRC violations) and was not
+   adopted.
+2. ECO top, clocks: clock slew 77.9 ps against 60 ps at the typical
+   corner on 22 clock pins of leaves that took new registers (three at
+   most a leaf). Two at most a leaf broke setup (`runs/reset_ordering_1.rst`).
+3. ECO top, flat timing (`make eco-scripts`): slow setup -5.6 ps (TNS
+   -12.8 ps) on the base path `u_pwl.sl14[7]` to `u_pwl.slope_lo15[23]`
+   and `[24]`, whose launch clock arrives 106 ps after its capture clock;
+   hold +0.5 ps. Sign-off's slack check on the ECO top passes (+6.4 ps).
+   The top before the ECO meets flat timing (+5.9 ps).
+4. Instances' clock arrival against the top's mean at the slow corner
+   (`make measure-clock`): -14.8 ps to -6.9 ps; u_pole1 and u_pole4 lie
+   outside the 10 ps goal, all within the 30 ps allowed.
+5. No release bars and no release record 1.5.
 
 Hand-off notes (`doc/integration.rst`, section "Speed grade 1.1 GHz:
 hand-off notes"):
@@ -179,8 +240,9 @@ were written after that commit and are read from main.
 
 ## Open items
 
-`tb/pending` held no row at release 1.4; it now lists the ECO top's
-three failing checks at 1.1 GHz (section "Speed grade 1.1 GHz").
+`tb/pending` held no row at release 1.4; it now lists the ECO top's two
+open checks at 1.1 GHz (section "Speed grade 1.1 GHz"). The items below
+are release 1.4's.
 
 1. Clock arrival of the partition instances against the top's mean:
    +13.0 ps to +21.8 ps, within the 30 ps allowed (the earlier 1.4 run
@@ -231,6 +293,12 @@ stages loaded only behind a valid row (ab78028), and the other pipeline
 data stages loaded only with their row (c4a02c1). The outline, the pins
 and the memory placement are unchanged; the bench passes unchanged.
 
+Commit b8b71e4 changed the top's RTL for a fault: the register file takes
+an AXI request only while both clock domains are out of reset (section
+"Reset ordering and the test_mode check"). The test_mode assertion in
+the same file changed too; it has no logic in the netlist. The partition's
+RTL, the outline, the pins and the memory placement are unchanged.
+
 Revision 2 came after the sign-off of release 1.2, as an ECO on its routed
 top (`runs/eco_1.rst`). `rtl/`, `model/` and `tb/` stay revision 1; the
 RTL, model and bench patches lie in `eco/`, and the ECO's stages in
@@ -238,30 +306,34 @@ RTL, model and bench patches lie in `eco/`, and the ECO's stages in
 
 ## Build and test
 
-The test command is `make test`. It runs twelve steps in two lanes side
+The test command is `make test`. It runs thirteen steps in two lanes side
 by side, each lane in turn, with a closing count:
 
 1. Lane 1, `front`: sign-off's lock, design, bench, coverage and mutant
    checks at both levels, five jobs a level.
 2. Lane 2, in turn:
    1. `model-test`: the reference model's own tests.
-   2. `formal`: the k-induction proofs on `hce_sched` (`tests/formal`).
-   3. `scan-en-mutant`: the scan enable test of the RTL's clock gates
+   2. `sim`: the bench in Verilator, the design description's twelve runs
+      and the two that it leaves out (`cut_write`, `scan_cycle`;
+      `tb/README.rst`, "Runs").
+   3. `formal`: the k-induction proofs on `hce_sched` (`tests/formal`).
+   4. `scan-en-mutant`: the scan enable test of the RTL's clock gates
       (`tests/scan_en`), on the design and on its mutant, which must fail.
-   4. `flat-sta-icg`: the flat timing script on its small clock-gate case.
-   5. `place-pole`: synthesis, floorplan and placement of the partition.
-   6. `check-layout-pole`: the floorplan and scan targets of that placement.
-   7. `early-pole`, `early-top`: sign-off's early checks of constraints and
+   5. `flat-sta-icg`: the flat timing script on its small clock-gate case.
+   6. `place-pole`: synthesis, floorplan and placement of the partition.
+   7. `check-layout-pole`: the floorplan and scan targets of that placement.
+   8. `early-pole`, `early-top`: sign-off's early checks of constraints and
       taps.
-   8. `eq-pole`: the partition's flow to GDS, and the equivalence proof of
+   9. `eq-pole`: the partition's flow to GDS, and the equivalence proof of
       its final netlist against the RTL.
-   9. `shift-pole`, `reset-x-pole`: the routed partition's chains flushed
+   10. `shift-pole`, `reset-x-pole`: the routed partition's chains flushed
       in simulation, and its control outputs known after reset (four
       states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(849 s, 14.2 minutes, on 15 cores from a fresh clone of commit a7f3cf4
-with an empty HOME: 12 of 12 steps passed).
+(689 s, 11.5 minutes, on 15 cores from a fresh clone of commit 3d8a4f5
+with an empty HOME, beside the last steps of that commit's run: 13 of 13
+steps passed).
 
 `make power-breakdown-pole` writes the partition's power by unit and by
 cell class, and the clock gating that the workload sees, from a sign-off
@@ -269,7 +341,7 @@ run of the partition (`runs/pole_power_1.rst`).
 
 `make signoff` is the release run. It builds the partition and the top
 from the committed files to GDS, then the change order ECO 1 on that top,
-and runs 34 steps in two lanes side by side (`Makefile`,
+and runs 35 steps in two lanes side by side (`Makefile`,
 `SIGNOFF_LANE_1` and `SIGNOFF_LANE_2`):
 
 1. The sign-off command on the partition, the top before the ECO and the
@@ -277,7 +349,8 @@ and runs 34 steps in two lanes side by side (`Makefile`,
 2. The project's own scripts on the partition and the top before the ECO: equivalence, gate-level
    shift, TAP and BIST runs with their record, four-state shift and reset,
    cell shares, chains, clocks, cell growth, capture drop and its sum
-   across the levels, flat timing, pictures, and the partition's power
+   across the levels, flat timing and the test_mode bound
+   (`test-mode-bound`), pictures, and the partition's power
    breakdown with its failing case (`power-breakdown-pole`,
    `power-breakdown-bad`).
 3. The ECO's own checks: the patched model and bench (`eco-func`), its
