@@ -172,7 +172,9 @@ Open for release 1.5 (figures of the run of commit 3d8a4f5):
 3. ECO top, flat timing (`make eco-scripts`): slow setup -5.6 ps (TNS
    -12.8 ps) on the base path `u_pwl.sl14[7]` to `u_pwl.slope_lo15[23]`
    and `[24]`, whose launch clock arrives 106 ps after its capture clock;
-   hold +0.5 ps. Sign-off's slack check on the ECO top passes (+6.4 ps).
+   hold +0.5 ps. Its launch leaf, `clknet_leaf_86_clk_root_y`, took three
+   new registers (`u_regs.limit_count[11]` to `[13]`, the worst clock-slew
+   pin among them). Sign-off's slack check on the ECO top passes (+6.4 ps).
    The top before the ECO meets flat timing (+5.9 ps).
 4. Instances' clock arrival against the top's mean at the slow corner
    (`make measure-clock`): -14.8 ps to -6.9 ps; u_pole1 and u_pole4 lie
