@@ -149,8 +149,8 @@ placement are release 1.4's.
    against 0.32 ns, `runs/grade_2.rst`, section "The ECO's slew").
 
 CI (`.ci/run` from a fresh clone with an empty HOME) passed 13 of 13
-steps on commit 3d8a4f5 in 689 s; the commits after it change records,
-pictures and documents only.
+steps on commit de1672b in 616 s (on 3d8a4f5 in 689 s); the commit after
+it changes this README only.
 
 Pictures of trial x-f2 (main at fbb74a4, not a release run):
 `doc/img/grade2_hce_pole_final.png`, `doc/img/grade2_hce_top_final.png`,
@@ -333,9 +333,8 @@ by side, each lane in turn, with a closing count:
       states).
 
 `.ci/run` checks that the machine's tools are present and calls `make test`
-(689 s, 11.5 minutes, on 15 cores from a fresh clone of commit 3d8a4f5
-with an empty HOME, beside the last steps of that commit's run: 13 of 13
-steps passed).
+(616 s, 10.3 minutes, on 15 cores from a fresh clone of commit de1672b
+with an empty HOME: 13 of 13 steps passed; earlier 689 s on 3d8a4f5).
 
 `make power-breakdown-pole` writes the partition's power by unit and by
 cell class, and the clock gating that the workload sees, from a sign-off
